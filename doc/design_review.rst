@@ -1,0 +1,166 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by readers who had no
+part in it and had only the requirements and the plan. They worked concrete
+cases through it and reported faults that they could show. A second round of
+cases, also from the plan alone, followed. The plan was fixed as the table
+says. The last column names the test or run that covers each case. A case
+whose cover has not run yet says so.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Two STOREs back to back with ``ro_ready`` high. If ``ro_ready`` is
+       registered at the pin, the output register learns of the transfer one
+       edge late, so row A is shown and taken twice, or the rate halves.
+     - serious
+     - ``ro_ready`` is the one input not registered at the pin. It drives the
+       row-out register enables and the staging pop directly, with about
+       390 ps.
+     - bench runs ``test=store_burst`` (ro_ready held high: one row a cycle,
+       no duplicate) and ``test=random`` (random ro_ready); the path is timed
+       at sign-off (not run yet)
+   * - S2
+     - The CFG clock-gate override forces every gate open, then a MOPA into
+       ZA0.S. Rows 1 to 3 of every tile load row 0's adder output, and the
+       queue head and staging reload every cycle.
+     - serious
+     - Gates that act as write enables (array rows, queue head, staging) are
+       never forced. The override reaches only pipeline-stage gates whose
+       registers hold don't-care data when invalid.
+     - bench run ``test=cfg_override`` (override set in mid-stream, results
+       bit-exact)
+   * - S3
+     - ``rst_n`` sampled low at E0 with ``op_valid`` high. Through a pin
+       register and a two-stage tree ``op_ready`` falls only after E3, so three
+       transfers are accepted and dropped. With a one-cycle reset a STORE row
+       in a tile read register can reach the row mux after the top's tags
+       were cleared.
+     - serious
+     - ``op_ready``, ``ld_ready`` and ``ro_valid`` take ``rst_n`` from the pin.
+       Every reset branch has three register stages, so both levels leave reset
+       on one edge. The transfer at E0 is discarded. The minimum reset length
+       is one edge (Figwort-MMA interface, Reset).
+     - bench run ``test=reset`` (mid-traffic, every valid high, one-edge
+       reset, an access in the first cycle after ready rises); random start
+       states in sign-off's gate-level runs (not run yet)
+   * - S4
+     - The head waits on a LOAD with no staged row. Two entries pair into the
+       SRAM and a STORE waits alone in the pairing buffer. When the load row
+       arrives and the head drains, the STORE never issues, and the neighbor,
+       waiting for that row, sends nothing more.
+     - serious
+     - The head fills in entry order from the SRAM, then the pairing buffer,
+       then the input. An input bypasses only when both are empty.
+     - bench run ``test=order`` (the directed sequence) and ``test=random``
+       (long head stalls)
+   * - S5
+     - INT16 into ZA0.D with phases split by element needs 32 lane products
+       for elements 0 and 1, but only 16 lanes sit under lanes 0 to 3. About
+       460 to 580 wires would cross the middle of the tile.
+     - serious
+     - Phases are split by product. In each phase every 64-bit element adds
+       two of its four halfword products using the lanes under its own two
+       32-bit lanes, so no column data leaves its 64-bit slice.
+     - INT16 cases in every random bench run; the tile's first placement read
+       for congestion at its middle (runs record of the tile placement)
+   * - S6
+     - STORE (tag 1) then STATUS (tag 2). The STORE's row reaches staging about
+       eight cycles after issue, while a STATUS built at issue is ready at once
+       and overtakes it.
+     - serious
+     - STATUS travels the pipeline with the latency of a STORE and joins the
+       row mux as a ninth source.
+     - bench run ``test=order`` (STORE then STATUS back to back, tag order)
+   * - S7
+     - A tile sized at 68% of its first netlist ends at 73 to 84% once scan,
+       the tree and repair are added. The planned stack also gave a 1.24:1
+       outline.
+     - serious
+     - Utilization is counted on the final layout. The outline is sized from
+       the scan netlist's area times the growth measured at the first
+       placement and tree, and the aspect ratio is solved exactly.
+     - the utilization script on each placed layout; the outline fixed at
+       RTL freeze (not done yet)
+   * - S8
+     - About 2.1 to 2.4 W/mm2 in the sustained run. A 2% share of the drop
+       for the top is too little, since a comparable top read 2.7% with one
+       feed point a bump.
+     - serious
+     - The 3% is shared as 2.5% at the top and 0.5% in a tile, with feed points
+       spread over each bump's pad.
+     - sign-off's ir check at each level and the sum of both levels' drops
+       (first full pass, not run yet)
+   * - S9
+     - With ``scan_en`` held at 1 the flow's timer passes no edge through a
+       clock gate, so shift-mode hold behind the gates is never repaired.
+     - serious
+     - The flow's constraints leave ``scan_en`` free. Only the sign-off
+       ``shift`` mode holds it at 1.
+     - sign-off slack in ``shift`` at the fast corner at both levels, and the
+       scan-shift simulation (first full pass, not run yet)
+   * - M1
+     - INT16 at 16 lanes writes its last phase at cycle 9, so the latency
+       margin is one stage, not four.
+     - minor
+     - Latency is counted to the last phase.
+     - bench run ``test=latency``
+   * - M2
+     - About 1,700 SRAM inputs need hold buffers for the macros' 50 ps hold,
+       missing from the top's cell budget.
+     - minor
+     - Counted in the top's cells and channel widths.
+     - top placement (cell count and channel congestion)
+   * - M3
+     - The loop budget is about 530 ps, not 560, once the scan flop's
+       clock-to-output and the 4:1 row select are counted.
+     - minor
+     - The first tile synthesis reads the T4 paths against 530 ps.
+     - tile trial synthesis
+   * - M4
+     - The 128-bit read-port fallback halves the row-out bypass rate.
+     - minor
+     - Stated in the plan. The fallback is not used unless M7 overflows.
+     - top global route (not run yet)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An INT16 MOPA has written phase 0 when reset clears phase 1. The
+       element holds half its products. The plan did not say whether ZA is
+       cleared, kept or undefined, and a bench that starts from zeros hides it.
+     - serious
+     - ZA is undefined after reset until ZERO or LOAD writes each row
+       (Figwort-MMA interface, Accumulator array). The model tracks defined
+       rows, and the bench zeroes or loads every row after each reset.
+     - bench run ``test=reset``; sign-off's gate-level runs from random
+       starts
+   * - R2
+     - STATUS followed at once by a CFG that clears the counters. If CFG
+       acts at issue and STATUS reads live counters at the row mux, STATUS
+       returns cleared counts and counts later MOPAs.
+     - serious
+     - CFG writes and counter events travel a token pipeline with the
+       latency of a STORE and act at the row-mux stage, where STATUS samples.
+     - bench run ``test=order`` (STATUS before and after a CFG in a stream)

@@ -1,0 +1,332 @@
+Figwort-MMA interface
+=====================
+
+Figwort-MMA accumulates outer products of two 256-bit vectors into a 1 KB
+accumulator array (ZA) held in flops. It is driven by the core's vector unit
+over three valid/ready interfaces on the block's south edge. This note gives
+everything that can be seen at the ports, and is written so that a testbench
+and a reference model can be built from it alone.
+
+Ports
+-----
+
+All signals are synchronous to the rising edge of ``clk``. A transfer happens
+on a rising edge at which valid and ready are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - the one clock, 1.45 GHz (689.6 ps) in functional mode
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``op_valid``, ``op_ready``
+     - in, out
+     - 1
+     - operand and command handshake
+   * - ``op_col``
+     - in
+     - 256
+     - column operand (``Zm``)
+   * - ``op_row``
+     - in
+     - 256
+     - row operand (``Zn``)
+   * - ``op_col_pred``
+     - in
+     - 32
+     - column predicate, one bit a byte
+   * - ``op_row_pred``
+     - in
+     - 32
+     - row predicate, one bit a byte
+   * - ``op_cmd``
+     - in
+     - 24
+     - command
+   * - ``ld_valid``, ``ld_ready``
+     - in, out
+     - 1
+     - row load handshake
+   * - ``ld_data``
+     - in
+     - 256
+     - row to be loaded
+   * - ``ld_row``
+     - in
+     - 5
+     - ZA row index of that row
+   * - ``ro_valid``, ``ro_ready``
+     - out, in
+     - 1
+     - row out handshake
+   * - ``ro_data``
+     - out
+     - 256
+     - stored row or status vector
+   * - ``ro_tag``
+     - out
+     - 8
+     - tag of the STORE or STATUS that produced the row
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, held low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36
+     - scan chains: bits 0 to 31 are the tiles' (four per tile, tile p on
+       bits 4p to 4p+3), bits 32 to 35 the top's own
+
+Byte ``a`` of a vector is bits ``8a+7`` to ``8a``. Predicate bit ``a`` governs
+byte ``a`` of its operand.
+
+Accumulator array
+-----------------
+
+ZA is 32 rows of 256 bits, numbered 0 to 31. Software sees it through two
+views.
+
+* The 32-bit view has four tiles ZA0.S to ZA3.S, each 8 x 8 elements of
+  32 bits. Row ``i`` of ZAk.S is ZA row ``4i+k``, and its element ``j`` is
+  bits ``32j+31`` to ``32j``.
+* The 64-bit view has eight tiles ZA0.D to ZA7.D, each 4 x 4 elements of
+  64 bits. Row ``i`` of ZAk.D is ZA row ``8i+k``, and its element ``j`` is
+  bits ``64j+63`` to ``64j``.
+
+STORE and LOAD address ZA rows by their index 0 to 31, whatever view the
+software has in mind.
+
+After a reset the contents of ZA are undefined. Software must write every row
+that it will read with ZERO or LOAD first. Reset does not clear ZA, because
+its 8,192 flops have no reset, and a reset in the middle of an INT16 MOPA can
+leave an element with some of its products added.
+
+Commands
+--------
+
+Every operand transfer carries a 24-bit command in ``op_cmd``. The opcode is
+in bits 23 to 21. Fields that a command does not use are ignored, and so are
+the vectors and predicates of every command but MOPA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Fields
+   * - 0
+     - NOP
+     - none; completes with no effect
+   * - 1
+     - MOPA
+     - bit 20 size (0 INT8 into 32 bits, 1 INT16 into 64 bits), bit 19 row
+       operand signed, bit 18 column operand signed, bits 2 to 0 tile
+       (bit 2 is ignored for INT8)
+   * - 2
+     - ZERO
+     - bits 7 to 0 mask of 64-bit tiles
+   * - 3
+     - LOAD
+     - none
+   * - 4
+     - STORE
+     - bits 4 to 0 ZA row, bits 15 to 8 tag
+   * - 5
+     - STATUS
+     - bits 15 to 8 tag
+   * - 6
+     - reserved
+     - treated as NOP
+   * - 7
+     - CFG
+     - bits 17 and 16 register, bits 15 to 0 data
+
+MOPA
+~~~~
+
+INT8 into ZAk.S (k is bits 1 and 0 of the tile field) adds to element
+``(i, j)``, for ``i`` and ``j`` from 0 to 7::
+
+    ZAk.S[i][j] += sum over b = 0..3 of
+                   Pr[4i+b] * Pc[4j+b] * R8[4i+b] * C8[4j+b]
+
+``R8[a]`` is byte ``a`` of ``op_row`` and ``C8[a]`` byte ``a`` of ``op_col``,
+each taken as signed or unsigned by its own command bit. ``Pr`` and ``Pc`` are
+the row and column predicate bits (0 or 1).
+
+INT16 into ZAk.D (k is the whole tile field) adds to element ``(i, j)``, for
+``i`` and ``j`` from 0 to 3::
+
+    ZAk.D[i][j] += sum over b = 0..3 of
+                   Pr[8i+2b] * Pc[8j+2b] * R16[4i+b] * C16[4j+b]
+
+``R16[h]`` is halfword ``h`` (bits ``16h+15`` to ``16h``). Only the even
+predicate bit of each halfword counts, and the odd one is ignored.
+
+The product and the sum are exact, and the result wraps to 32 or 64 bits in
+two's complement. There is no saturation. An inactive product contributes
+zero, so an element none of whose products is active keeps its value.
+
+ZERO
+~~~~
+
+Mask bit ``k`` writes zero to every row of ZAk.D, that is every ZA row ``r``
+with ``r mod 8 = k``. A mask of all ones clears the whole array. A mask of
+zero does nothing.
+
+LOAD
+~~~~
+
+LOAD takes the oldest row received on the load interface and not yet used,
+and writes it to ZA row ``ld_row`` as given with that row. The n-th LOAD since
+reset takes the n-th load row since reset. A LOAD waits at the head of the
+queue until its row has arrived, and every later command waits behind it.
+
+STORE
+~~~~~
+
+STORE sends ZA row ``r`` on the row-out interface with the command's tag. The
+row holds every command ahead of the STORE and none after it.
+
+STATUS
+~~~~~~
+
+STATUS sends a status vector on the row-out interface with the command's tag.
+The vector holds eight 32-bit words, word ``w`` in bits ``32w+31`` to ``32w``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - MOPA commands counted
+   * - 1
+     - ZERO commands counted
+   * - 2
+     - LOAD commands counted
+   * - 3
+     - STORE commands counted
+   * - 4
+     - STATUS commands counted
+   * - 5
+     - configuration register CTRL, upper bits zero
+   * - 6
+     - multiplier lanes per tile (32 or 16)
+   * - 7
+     - block identifier, ``0x4D4D4131``
+
+Each counter counts the commands of its opcode that are ahead of the STATUS,
+from the last reset or counter clear, while CTRL bit 1 is set. A STATUS is not
+counted in its own vector. Counters wrap at 32 bits.
+
+CFG
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Name
+     - Effect of a write
+   * - 0
+     - CTRL
+     - bit 0 clock-gate override, bit 1 counter enable; reset value 2
+   * - 1
+     - CLEAR
+     - every counter is set to zero; the data are ignored
+   * - 2, 3
+     - none
+     - ignored
+
+The clock-gate override holds the clock gates of the pipeline stages open. It
+changes power alone, never a result. The gates that write the array, the
+queue head and the staging registers are not affected by it.
+
+Ordering
+--------
+
+Commands complete in the order in which they were accepted. Every result is
+that of executing the commands one at a time in that order. In particular:
+
+* MOPA then STORE of a row that the MOPA writes: the STORE sends the updated
+  row.
+* LOAD then MOPA on the loaded row: the MOPA adds to the loaded value.
+* Two STOREs: their rows leave in command order, as do STOREs and STATUS.
+* CFG in a stream: it acts after every command ahead of it and before every
+  command behind it. A STATUS right after a CFG that clears the counters reads
+  zero counts, and a STATUS right before it reads the counts from before.
+* Load rows may arrive before or after their LOAD commands, in any
+  interleaving with operand transfers. Only their order among themselves
+  matters.
+
+Throughput and latency
+----------------------
+
+With ``LANES`` multiplier lanes a tile (32 in this build), one INT8 MOPA issues
+every ``32/LANES`` cycles and one INT16 MOPA every ``64/LANES`` cycles, back to
+back into the same tile with no bubble. That is ``8 * LANES`` INT8 and
+``LANES`` INT16 multiply-accumulates a cycle. ZERO, LOAD, STORE, STATUS, CFG
+and NOP issue in one cycle each. The operand queue accepts one entry a cycle
+while it has room, so ``op_ready`` stays high under a sustained stream of
+single-cycle commands.
+
+Latency is counted in rising edges from the edge ``E0`` at which a command is
+accepted, with the queue empty and nothing else in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - command leaves the queue (issue)
+     - ``E1``
+   * - MOPA, ZERO or LOAD writes ZA (single phase)
+     - ``E6``
+   * - last phase of an INT16 MOPA writes ZA (32 lanes; 16 lanes ``E9``)
+     - ``E7``
+   * - STORE or STATUS row first shown with ``ro_valid`` high
+     - after ``E8``, transferred at ``E9`` if ``ro_ready`` is high
+
+A command updates ZA at most ten cycles after it leaves the queue.
+
+Handshakes
+----------
+
+``op_ready`` and ``ld_ready`` are driven from registers. ``op_ready`` is high
+while the operand queue (128 entries) has room, and ``ld_ready`` while the
+load staging (64 rows) has room. A STORE or STATUS waits at issue until a slot
+of the 64-row store staging is free, so ``op_ready`` can fall while
+``ro_ready`` is held low.
+
+``ro_valid``, ``ro_data`` and ``ro_tag`` are driven from registers and hold
+their values while ``ro_valid`` is high and ``ro_ready`` is low. ``ro_ready``
+is used in the same cycle, unregistered, so back-to-back rows leave one a
+cycle while it is held high. A row is never shown twice.
+
+Reset
+-----
+
+``rst_n`` is synchronous. Let ``E0`` be the first rising edge that samples it
+low and ``En`` the last.
+
+* A transfer on any interface at ``E0`` is discarded with the rest of the state
+  in flight. ``op_ready``, ``ld_ready`` and ``ro_valid`` are low after ``E0``.
+* Every control register of the block is reset at the edges ``E3`` to
+  ``En+3``. The reset passes through three register stages, the same number on
+  every branch.
+* ``op_ready`` and ``ld_ready`` rise after ``En+4``. The first transfer can
+  therefore happen at ``En+5``.
+* The minimum reset length is one edge: ``rst_n`` low at a single rising edge
+  clears the whole block. Queues, staging, counters and CTRL return to their
+  reset values. ZA is left undefined.
+* From power-up the outputs are undefined until ``E1``.
