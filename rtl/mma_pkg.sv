@@ -17,7 +17,7 @@ package mma_pkg;
   localparam int STORE_DEPTH = 64;
   localparam int TAG_BITS = 8;
   localparam int TILE_CHAINS = 4;
-  localparam int TOP_CHAINS = 4;
+  localparam int TOP_CHAINS = 6;
   localparam int SCAN_BITS = TILES * TILE_CHAINS + TOP_CHAINS;
   localparam logic [31:0] BLOCK_ID = 32'h4D4D_4131;
 
