@@ -82,9 +82,9 @@ on a rising edge at which valid and ready are both high.
      - scan shift enable, held low in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 36
+     - 38
      - scan chains: bits 0 to 31 are the tiles' (four per tile, tile p on
-       bits 4p to 4p+3), bits 32 to 35 the top's own
+       bits 4p to 4p+3), bits 32 to 37 the top's own
 
 Byte ``a`` of a vector is bits ``8a+7`` to ``8a``. Predicate bit ``a`` governs
 byte ``a`` of its operand.
@@ -299,12 +299,20 @@ accepted, with the queue empty and nothing else in flight.
 
 A command updates ZA at most ten cycles after it leaves the queue.
 
+Behind other commands a command issues later: no earlier than one edge after
+the last phase of the command ahead of it, and later still while a LOAD waits
+for its row or a STORE or STATUS for a staging slot. A STORE or STATUS row is
+first shown eight edges after its issue edge, or later if rows ahead of it are
+still waiting on the row-out interface.
+
 Handshakes
 ----------
 
-``op_ready`` and ``ld_ready`` are driven from registers. ``op_ready`` is high
-while the operand queue (128 entries) has room, and ``ld_ready`` while the
-load staging (64 rows) has room. A STORE or STATUS waits at issue until a slot
+``op_ready`` and ``ld_ready`` are driven from registers. After each edge,
+``op_ready`` is high exactly when the operand queue holds fewer than 128
+entries, counting the transfers and the issue of that edge. ``ld_ready`` is
+high exactly when the load staging holds fewer than 64 rows not yet taken by a
+LOAD. A STORE or STATUS waits at issue until a slot
 of the 64-row store staging is free, so ``op_ready`` can fall while
 ``ro_ready`` is held low.
 
@@ -319,8 +327,9 @@ Reset
 ``rst_n`` is synchronous. Let ``E0`` be the first rising edge that samples it
 low and ``En`` the last.
 
-* A transfer on any interface at ``E0`` is discarded with the rest of the state
-  in flight. ``op_ready``, ``ld_ready`` and ``ro_valid`` are low after ``E0``.
+* An operand or load transfer at ``E0`` is discarded with the rest of the
+  state in flight. A row taken on the row-out interface at ``E0`` has been
+  delivered. ``op_ready``, ``ld_ready`` and ``ro_valid`` are low after ``E0``.
 * Every control register of the block is reset at the edges ``E3`` to
   ``En+3``. The reset passes through three register stages, the same number on
   every branch.
@@ -329,4 +338,5 @@ low and ``En`` the last.
 * The minimum reset length is one edge: ``rst_n`` low at a single rising edge
   clears the whole block. Queues, staging, counters and CTRL return to their
   reset values. ZA is left undefined.
-* From power-up the outputs are undefined until ``E1``.
+* From power-up the outputs are undefined until ``E0``, and follow these
+  rules from then on.

@@ -1,0 +1,307 @@
+Figwort-MMA implementation plan
+===============================
+
+Figwort-MMA is the widening integer outer-product accumulator of a server
+core's matrix extension. It accumulates outer products of two 256-bit vectors
+into a 1 KB accumulator array (ZA) held in flops. INT8 operands form four-way
+dot products into 32-bit elements and INT16 operands four-way dot products into
+64-bit elements. It is built in ASAP7 for one clock of 1.45 GHz (689.6 ps) as
+two levels: the tile ``mma_tile``, hardened once and placed eight times
+(``u_tile0`` to ``u_tile7``), and the top ``mma_top``, which holds eight SRAMs
+and the control. What the ports and registers show is in the Figwort-MMA
+interface note. This note gives the structure, the sizes and the budgets, and
+how each was derived.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Functional clock
+     - 1.45 GHz, period 689.6 ps; setup at SS 0.63 V 100 C with 5% OCV, hold at
+       SS and FF
+   * - Scan shift
+     - 100 MHz, period 10 ns
+   * - Uncertainty
+     - 20 ps setup, 8 ps hold
+   * - Top inputs
+     - 276 ps external delay on operand, command, load and ``ro_ready``
+   * - Top outputs
+     - 310 ps external delay on row out
+   * - Outline
+     - 1.25:1 rectangle, every pin on the long south edge
+   * - Utilization
+     - 68% in a tile, 62% for the top's own cells
+   * - Channels between tiles
+     - at most 10 um, routing only
+   * - Routing layers
+     - tiles M1 to M5, top up to M7, M8 and M9 power
+   * - Static IR drop
+     - 3% per rail in all, shared as 2.5% at the top and 0.5% in a tile; each
+       SRAM taken at 3 mW
+   * - SLVT share
+     - at most 32% of cells at each level
+   * - Scan
+     - full scan, chains of at most 1,500 flops, clock gating
+   * - Throughput
+     - ``8 * LANES`` INT8 and ``LANES`` INT16 multiply-accumulates a cycle
+       with back-to-back issue into one ZA tile
+
+Sizing parameter
+----------------
+
+``LANES`` is the number of INT8 multiplier lanes a tile. The specification
+accepts 16 to 32 and estimates about 36,000 cells a tile at 32 lanes. The first
+synthesis of the full tile at SS gave the counts below, so ``LANES`` is 32, the
+value nearest the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - LANES
+     - Cells
+     - Flops
+     - Cell area (um2)
+   * - ``mma_tile``
+     - 32
+     - 18,494
+     - 3,089
+     - 2,583
+   * - ``mma_tile``
+     - 16
+     - 12,372
+     - 2,530
+     - 1,771
+   * - ``mma_top``
+     - 32
+     - 21,040 with the 16 boxes
+     - 7,020
+     - 3,490 standard cells, 9,655 macros
+
+Both counts are trial syntheses at SS with LVT and RVT cells and about 50 ps
+of setup margin. The tile comes in at about half the estimate because the
+element sums are finished in binary at T3 (see below), which removes the
+carry-save term and its flops from the loop.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Work
+   * - pin
+     - top
+     - input registers at the pins
+   * - Q
+     - top
+     - head of the operand queue, issue checks, per-tile control
+   * - B
+     - top
+     - broadcast register, drives the tile stack
+   * - T0
+     - tile
+     - input registers at the tile pins
+   * - T1
+     - tile
+     - predicate masking and lane operand select
+   * - T2
+     - tile
+     - 9 x 9 lane products
+   * - T3
+     - tile
+     - element sums in binary: four INT8 products, two INT16 halfword
+       products, or load data
+   * - T4
+     - tile
+     - accumulate, zero, load or row read; the loop stage
+   * - R
+     - tile, top
+     - tile read register at the pins, then the row mux register
+   * - out
+     - top
+     - store staging and the row-out registers
+
+A command accepted at ``E0`` with the queue empty issues at ``E1`` and writes
+ZA at ``E6``. That is six cycles after it leaves the queue, or seven for the
+last phase of an INT16 MOPA at 32 lanes (nine at 16 lanes), against the limit
+of ten. A STORE's row is in the row-out registers after ``E8``.
+
+Each tile updates one local row a cycle. The next value of the row is
+``(row AND keep) + S``, where ``S`` is the element sum from T3. For ZERO and
+LOAD the row select reads zero, so ``keep`` costs no gate of its own. The loop
+is a 4:1 row select, a 32-bit adder for each element and a carry-select mux
+for the upper half of each 64-bit element. Rows are written through clock
+gates, so no hold mux stands between the adder and the flops.
+
+The loop budget is the period less the scan flop's clock-to-output (about
+85 ps at SS), its setup (about 25 ps), the 20 ps uncertainty and 5% OCV on the
+remaining logic: 689.6 - 85 - 25 - 20 = 560 ps, and 560 / 1.05 = 533 ps. The
+first synthesis put about 518 ps of logic in the loop.
+
+INT16 operations run in two phases at 32 lanes, split by product: in phase 0
+every 64-bit element adds its halfword products 0 and 2, in phase 1 products 1
+and 3, each from the eight lanes under its own two 32-bit lanes. No column data
+leaves its 64-bit slice, so the tile stays bit-sliced.
+
+Memories
+--------
+
+All SRAMs sit at the top behind wrappers (``mma_sram_64x256`` around
+fakeram7_64x256 and ``mma_rf_128x64`` around fakeregfile_128x64). Their
+Liberty is typical only, so they carry a 10% derate, and figures that rest on
+them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Holds
+   * - ``col_w``, ``row_w``
+     - fakeram7_64x256
+     - queue vectors, lanes 0 to 3, two entries a word
+   * - ``col_e``, ``row_e``
+     - fakeram7_64x256
+     - queue vectors, lanes 4 to 7, two entries a word
+   * - predicate file
+     - fakeregfile_128x64
+     - both predicates of each entry
+   * - command file
+     - fakeregfile_128x64
+     - the 24-bit command of each entry
+   * - load staging
+     - fakeram7_64x256
+     - 64 load rows, row indexes in flops
+   * - store staging
+     - fakeram7_64x256
+     - 64 rows out, tags in flops
+
+The queue writes a pair of entries every other cycle and reads a pair on the
+cycles between, so it sustains one push and one pop a cycle. A write-pairing
+buffer and a four-entry head buffer of flops surround the macros. The head
+fills in entry order from the SRAM, then the pairing buffer, then the input.
+An input bypasses straight to issue only when all of these are empty.
+
+Clocking
+--------
+
+There is one clock, ``clk``. Two modes are timed: ``func`` at 689.6 ps and
+``shift`` at 10 ns with ``scan_en`` held at 1. Clock gates are ICGx1 cells
+behind ``mma_clock_gate``, with their test enable on ``scan_en``. Tiles gate
+each accumulator row and the T1, T2, T3 and read registers. The T0 registers
+load every cycle, because a gate enable from the ``bc_valid`` pin needs about
+70 ps more than a flop input and missed the tile's input budget. The top gates
+its queue head buffer and staging registers. The CFG clock-gate override opens
+only the pipeline-stage gates, never those that act as write enables.
+
+The flow's constraints leave ``scan_en`` free, so that shift paths behind the
+gates get hold repair. Only the sign-off ``shift`` mode holds it at 1.
+
+The top's tree balances its own flops, the SRAM clock pins and the eight tile
+clock pins against the tiles' internal insertion delay, which the tile's timing
+views carry.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It passes through three register
+stages on every branch: the pin register, a second stage with one copy for
+each tile and top unit, and a third stage inside each unit or tile. Every
+control flop at both levels therefore leaves reset on the same edge. The
+``op_ready``, ``ld_ready`` and ``ro_valid`` registers also take ``rst_n``
+straight from the pin, so no transfer is accepted while the logic behind a
+port is in reset.
+
+The minimum reset length follows from the tree. A single edge with ``rst_n``
+low reaches every control flop three edges later, one edge at each stage, and
+a synchronous reset needs only that one edge. So the minimum is one edge. The
+readies rise four edges after the last low edge, once the third stage has been
+released.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - top inputs to pin registers
+     - 689.6 - 276 - 20 = 393.6 ps less OCV
+   * - top pin registers to outputs
+     - 689.6 - 310 - 20 = 359.6 ps less OCV
+   * - ``ro_ready`` to row-out enables and staging pop
+     - about 390 ps
+   * - top broadcast register to tile input register
+     - one cycle, up to about 200 um of M7
+   * - tile read register to top row mux register
+     - one cycle, the same distance down
+   * - accumulate loop
+     - about 533 ps of logic
+
+The tile's port budgets split those two one-cycle paths between the levels.
+The external delay at the tile's inputs is 500 ps. That covers the broadcast
+register's clock-to-output (about 85 ps), 200 um of M7 with a repeater (about
+120 ps), the top's clock-tree skew to the tile and about 250 ps of buffering of
+the 256-bit column word across eight tiles, and leaves the tile about 170 ps
+from its pin to its T0 flop. The external delay at the tile's read outputs is
+440 ps: the tile has about 230 ps from its read register to its pins, and the
+top about 440 ps of wire, buffering and the row mux ahead of its register.
+Scan inputs and outputs carry 350 to 410 ps, which the 10 ns shift clock never
+uses.
+
+Floorplan
+---------
+
+The die is a 1.25:1 rectangle with every pin on the long south edge. From
+south to north it holds the south region of the top and then the tile stack.
+
+* The south region has the pin strip along the south edge, with each lane's
+  input and output registers under its pins. Above it is the macro row:
+  ``col_w`` and ``row_w`` under lanes 0 to 3, ``col_e`` and ``row_e`` under
+  lanes 4 to 7, and the staging macros and register files in the middle beside
+  command decode. Each macro's pin edge faces a logic channel. The broadcast
+  and row-mux strip lies along the top of the region, under the tile stack,
+  each lane's bits at its lane's x position.
+* The eight tiles are full-width strips, ``u_tile0`` lowest, with channels of
+  at most 10 um between them for routing only. Inside a tile, column element
+  ``j`` sits at lane ``j``'s x position, so column data rise straight from the
+  pins and row data fall straight back to them.
+* Tile pins are on M5 along each tile's south edge, at their lane's x
+  position. The top reaches them over the tiles on M7 and M6.
+* The pin file puts, for each 32-bit lane in turn and each of its bytes, the
+  column, row, load and out byte together with their predicate bits, lanes
+  ascending west to east. Command, handshakes, clock, reset and scan pins sit
+  between lanes 3 and 4.
+
+Utilization is counted on the final layout: standard-cell area over the area
+where cells can be placed, 68% in a tile, and 62% for the top's own cells over
+the south region less the macros and their halos. The outline is sized from
+the scan netlist's cell area times the growth that the first placement and
+tree measure, and the aspect ratio is solved for exactly.
+
+Power
+-----
+
+Tiles have M1 and M2 rails and M5 straps, which are their power pins. The top
+has rails and an M5 and M6 mesh in the south region, and an M8 and M9 mesh over
+the whole die that drops onto the tiles' M5 straps. IR drop is analysed from
+feed points on M9 at a bump array of 40 um pitch for each rail, with several
+points spread over each bump's pad, and each SRAM at 3 mW. The 3% limit is
+shared as 2.5% at the top and 0.5% in a tile, since their drops add.
+
+Scan
+----
+
+Scan is full scan with mux-D flops (ASAP7 SDFH, which has only QN, so chains
+invert). Flops are swapped after the floorplan and stitched by location after
+a first global placement. Each tile has four chains of about 780 flops, each
+on its own top-level ``scan_in`` and ``scan_out`` bit. The top's own flops
+(about 7,000) form six chains of about 1,170.
