@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN mma_tile ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 274000 15660 ) ;
+DIEAREA ( 0 0 ) ( 278000 15660 ) ;
 ROW ROW_0 asap7sc7p5t 216 270 N DO 5917 BY 1 STEP 54 0 ;
 COMPONENTS 5 ;
     - flop0 SDFHx1_ASAP7_75t_L + PLACED ( 1000 270 ) N ;

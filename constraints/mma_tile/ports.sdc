@@ -1,0 +1,37 @@
+# DRIVERS AND LOADS
+# Outputs drive about 200 um of M7 to the row mux strip, with no repeater
+# over the tile stack. The tile's timing views are written without the
+# driving cell, which would else count into every arc of the view.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 30 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# BROADCAST INPUTS AND RESET
+set broadcast [get_ports {bc_* rst_n}]
+set_input_delay {*}$outside -max 500 $broadcast
+set_input_delay {*}$outside -min 0 $broadcast
+
+# READ OUTPUTS
+set read [get_ports {rd_*}]
+set_output_delay {*}$outside -max 440 $read
+set_output_delay {*}$outside -min 0 $read
+
+# SCAN
+set_input_delay {*}$outside -max 700 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 400 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max 410 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
+
+# SCAN ENABLE
+# scan_en is held low in functional operation and changes only between shift
+# and capture, a whole shift period (10 ns) ahead of the next capture edge.
+# Its fan-out to every scan flop and clock gate gets two cycles; hold keeps
+# its check at the launching edge.
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+set_multicycle_path -hold 1 -from [get_ports scan_en]

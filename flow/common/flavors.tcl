@@ -1,0 +1,51 @@
+# Share of a threshold flavor. Repair takes the fast flavor freely, so the
+# cells of that flavor with the most setup slack go back to the main flavor
+# until the flavor is within its share of the cells.
+
+proc flavor_counts {suffix} {
+    set total 0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        incr total
+        if {[string match *$suffix [$master getName]]} {
+            incr count
+        }
+    }
+    return [list $count $total]
+}
+
+proc limit_flavor_share {from to share margins} {
+    foreach margin $margins {
+        lassign [flavor_counts $from] count total
+        set excess [expr {$count - int($share * $total)}]
+        if {$excess <= 0} break
+        set candidates {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [[$inst getMaster] getName]
+            if {![string match *$from $name] || [$inst isDoNotTouch]} continue
+            set twin [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+            if {$twin eq "NULL"} continue
+            set slack 1e30
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+                if {$pin eq ""} continue
+                set slack [expr {min($slack, [sta::time_sta_ui [get_property $pin slack_max]])}]
+            }
+            if {$slack > $margin} {
+                lappend candidates [list $slack $inst $twin]
+            }
+        }
+        set swapped 0
+        foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+            if {$swapped >= $excess} break
+            [lindex $candidate 1] swapMaster [lindex $candidate 2]
+            incr swapped
+        }
+        puts "Flavors: $swapped cells from $from to $to above $margin ps of slack"
+    }
+    lassign [flavor_counts $from] count total
+    puts [format "Flavors: %d of %d cells are %s (%.1f%%)" $count $total $from [expr {100.0 * $count / $total}]]
+}

@@ -1,0 +1,45 @@
+# Timing, area and placement figures of a stage, written to the build folder.
+
+proc write_stage_reports {build stage} {
+    set prefix $build/${stage}
+    report_checks -path_delay max -group_path_count 20 -format end > ${prefix}_setup_ends.txt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${prefix}_setup_paths.txt
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${prefix}_hold_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
+
+    # Utilization counts cells, taps and macros over the core as sign-off
+    # does, and standard cells alone over the rows.
+    set block [ord::get_db_block]
+    set cells 0
+    set area 0.0
+    set standard_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} continue
+        incr cells
+        set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set area [expr {$area + $cell_area}]
+        if {![$master isBlock]} {
+            set standard_area [expr {$standard_area + $cell_area}]
+        }
+    }
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set summary [open ${prefix}_summary.txt w]
+    puts $summary [format "cells %d" $cells]
+    puts $summary [format "cell_area_um2 %.1f" [expr {$area / 1e6}]]
+    puts $summary [format "core_area_um2 %.1f" [expr {$core_area / 1e6}]]
+    puts $summary [format "utilization_pct %.1f" [expr {100.0 * $area / $core_area}]]
+    puts $summary [format "standard_cell_area_um2 %.1f" [expr {$standard_area / 1e6}]]
+    puts $summary [format "row_utilization_pct %.1f" [expr {100.0 * $standard_area / $row_area}]]
+    puts $summary [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $summary [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    close $summary
+    puts [read [open ${prefix}_summary.txt]]
+}

@@ -1,0 +1,53 @@
+source flow/common/read.tcl
+source flow/common/block.tcl
+source flow/common/scan.tcl
+source flow/common/flavors.tcl
+source flow/common/risers.tcl
+source flow/top/settings.tcl
+
+read_db $build/floorplan.odb
+read_sdc $top(sdc)
+
+# BROADCAST RISERS
+keep_broadcast_risers $top(tile_master) $top(riser_buffer) $top(riser_gap)
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $top(density)
+
+# SCAN CHAINS
+# Stitched by location once cells have their rough places. The chains start
+# and end at the scan pins in the middle of the south edge.
+stitch_scan_chains scan_in scan_out $top(scan_bits) $top(scan_max_length) $top(scan_stripe) \
+    [expr {$block(width) / 2}]
+
+# REPAIR
+# Every switching port gets a buffer of its own, and scan_en, reset and the
+# broadcast nets get buffer trees.
+estimate_parasitics -placement
+buffer_ports
+set_max_fanout $top(max_fanout) [current_design]
+repair_design
+repair_timing -setup
+
+# THRESHOLD FLAVORS
+# Setup repair takes SLVT freely. Cells with the most slack go back to LVT
+# until SLVT is within its share, and a second repair keeps every flavor.
+limit_flavor_share $top(fast_flavor) $top(main_flavor) $top(fast_share) {150 100 60 40 25 10}
+set_opt_config -keep_sizing_vt 1
+repair_timing -setup -skip_vt_swap
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+source flow/common/reports.tcl
+write_stage_reports $build place
+
+# CONGESTION
+# A global route of a copy tells whether and where the placement crowds.
+check_routability -report_file $build/place_congestion.rpt
+
+write_db $build/place.odb
+write_def $build/place.def
