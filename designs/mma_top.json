@@ -55,14 +55,16 @@
       "+test=reset +seed=3",
       "+test=reset +seed=4",
       "+test=latency",
-      "+test=workload"
+      "+test=workload",
+      "+test=fill"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mma_model.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "mma_tile"
   ],
   "platform": "asap7",
   "flow": null,

@@ -299,11 +299,23 @@ accepted, with the queue empty and nothing else in flight.
 
 A command updates ZA at most ten cycles after it leaves the queue.
 
-Behind other commands a command issues later: no earlier than one edge after
-the last phase of the command ahead of it, and later still while a LOAD waits
-for its row or a STORE or STATUS for a staging slot. A STORE or STATUS row is
-first shown eight edges after its issue edge, or later if rows ahead of it are
-still waiting on the row-out interface.
+Behind other commands a command issues one edge after the last phase of the
+command ahead of it, with these exceptions:
+
+* A LOAD waiting for its row issues two edges after the row's transfer.
+* LOADs whose rows have gone into the load staging SRAM issue at most one
+  every two edges, and while load rows keep arriving one an edge the SRAM
+  takes the writes first, so those LOADs wait until the arrivals pause or the
+  staging is full.
+* A STORE or STATUS waiting for a store staging slot issues two edges after
+  the row-out transfer that frees one.
+* The queue SRAM path can add an edge or two when the queue is not empty.
+
+A STORE or STATUS row can first be taken at the eighth edge after its issue
+edge, or later if rows ahead of it are still waiting on the row-out
+interface. Rows that find the store staging empty leave one a cycle while
+``ro_ready`` is high. Rows that have waited in the store staging SRAM leave one
+every two cycles.
 
 Handshakes
 ----------

@@ -24,6 +24,7 @@ F_CONSEC = 1 << 6
 F_WINDOW = 1 << 7
 F_LANES = 1 << 8
 F_PROMPT = 1 << 9
+F_DELAY = 1 << 10
 
 # LOAD RELEASE CODES
 RELEASE_NOW = 0xFFFF
@@ -34,6 +35,7 @@ RO_HIGH = 0
 RO_RANDOM = 1
 RO_STALLS = 2
 RO_MOSTLY = 3
+RO_HOLD = 4                      # low until no transfer for a while, then high
 
 # VALID GAP POLICIES
 GAP_NONE = 0
@@ -651,6 +653,107 @@ def gen_latency(case):
     case.store_all()
 
 
+def gen_fill(case):
+    rng = case.rng
+    case.start_segment()
+    case.mode(RO_HIGH, GAP_NONE, GAP_NONE)
+    case.op(zero(0xFF))
+
+    # LOAD STAGING FULL: 80 rows offered back to back, 64 taken, then LOADs drain them in order
+    for _ in range(80):
+        case.load_row(rng.randrange(32), case.row_data())
+    groups = [1, 1, 2, 1, 3, 1, 4, 1, 8, 1, 2]
+    while case.model.load_rows:
+        size = min(groups.pop(0) if groups else 1, len(case.model.load_rows))
+        indices = [index for index, _ in list(case.model.load_rows)[:size]]
+        for _ in range(size):
+            if len(case.model.load_rows) == 80:
+                # the first LOAD comes once the staging has been full for a while
+                case.op(load(case.junk()), flags=F_DELAY, arg=120)
+            else:
+                case.op(load(case.junk()), flags=F_CHAIN)
+        for index in indices:
+            case.op(store(index, case.next_tag()), flags=F_CHAIN)
+
+    # OPERAND QUEUE FULL: a LOAD blocks the head, 127 commands fill the queue behind it
+    case.op(load(), flags=F_IDLE)
+    last = None
+    for count in range(160):
+        choice = rng.random()
+        if choice < 0.4:
+            position = case.random_mopa(pred="full", flags=F_CHAIN)
+        elif choice < 0.55:
+            position = case.op(store(rng.randrange(32), case.next_tag()), flags=F_CHAIN)
+        elif choice < 0.65:
+            position = case.op(status(case.next_tag()), flags=F_CHAIN)
+        elif choice < 0.75:
+            position = case.op(zero(rng.getrandbits(8)), flags=F_CHAIN)
+        else:
+            position = case.op(nop(case.junk(), reserved=rng.random() < 0.5), flags=F_CHAIN)
+        if count == 126:
+            last = position
+    # the row arrives 60 edges after the 128th entry was taken
+    case.load_row(rng.randrange(32), case.row_data(), last, 60)
+    case.store_all()
+
+    # STORE STAGING FULL: 64 STOREs with ro_ready low, then the 65th waits and the queue fills behind it
+    case.op(nop(), flags=F_IDLE)
+    case.mode(RO_HOLD, GAP_NONE, GAP_NONE)
+    for _ in range(64):
+        case.op(store(rng.randrange(32), case.next_tag()), flags=F_CHAIN)
+    case.op(status(case.next_tag()), flags=F_CHAIN)
+    for count in range(140):
+        choice = rng.random()
+        if choice < 0.3:
+            case.random_mopa(int16=False, pred="full", flags=F_CHAIN)
+        elif choice < 0.5:
+            case.op(store(rng.randrange(32), case.next_tag()), flags=F_CHAIN)
+        else:
+            case.op(nop(case.junk()), flags=F_CHAIN)
+    case.mode(RO_HIGH, GAP_NONE, GAP_NONE)
+    case.store_all()
+
+    # LOAD, STORE, ZERO AND MOPA IN BACK-TO-BACK CYCLES ON ONE TILE
+    sequences = [
+        ["load", "store_same"],
+        ["load", "store_other"],
+        ["load", "store_same", "mopa", "store_same"],
+        ["load", "zero_same", "store_same"],
+        ["load", "zero_other", "store_same"],
+        ["load", "mopa", "store_same"],
+        ["load", "store_other", "mopa", "store_same"],
+        ["load", "zero_other", "mopa", "store_same"],
+        ["load", "load", "store_same", "store_same"],
+        ["store_same", "load", "store_same"],
+        ["load", "store_same", "load", "store_same"],
+        ["mopa", "load", "store_same", "mopa", "store_same"],
+    ]
+    for trial in range(3):
+        for sequence in sequences:
+            index = rng.choice([0, 1, 2, 3]) if trial < 2 else rng.randrange(32)
+            int16 = rng.random() < 0.5
+            tile = index % 8 if int16 else index % 4
+            other = (index + rng.choice([1, 2, 3, 4, 8])) % 32
+            for kind in sequence:
+                if kind == "load":
+                    case.load_row(index, case.row_data())
+            case.op(nop(), flags=F_IDLE)
+            for kind in sequence:
+                if kind == "load":
+                    case.op(load(case.junk()), flags=F_CHAIN)
+                elif kind == "store_same":
+                    case.op(store(index, case.next_tag(), case.junk()), flags=F_CHAIN)
+                elif kind == "store_other":
+                    case.op(store(other, case.next_tag(), case.junk()), flags=F_CHAIN)
+                elif kind == "zero_same":
+                    case.op(zero(1 << (index % 8), case.junk()), flags=F_CHAIN)
+                elif kind == "zero_other":
+                    case.op(zero(1 << (other % 8) if other % 8 != index % 8 else 0, case.junk()), flags=F_CHAIN)
+                else:
+                    case.random_mopa(tile=tile, int16=int16, pred="full", flags=F_CHAIN)
+    case.store_all()
+
+
 def gen_workload(case):
     case.start_segment()
     case.mode(RO_HIGH, GAP_NONE, GAP_NONE)
@@ -684,6 +787,7 @@ GENERATORS = [
     ("reset", gen_reset, 108),
     ("latency", gen_latency, 109),
     ("workload", gen_workload, 110),
+    ("fill", gen_fill, 111),
 ]
 
 

@@ -21,6 +21,7 @@ module mma_tb;
   localparam int F_WINDOW = 7;
   localparam int F_LANES = 8;
   localparam int F_PROMPT = 9;
+  localparam int F_DELAY = 10;
 
   localparam logic [15:0] RELEASE_NOW = 16'hFFFF;
   localparam logic [15:0] RELEASE_NEVER = 16'hFFFE;
@@ -30,12 +31,18 @@ module mma_tb;
   localparam int RO_RANDOM = 1;
   localparam int RO_STALLS = 2;
   localparam int RO_MOSTLY = 3;
+  localparam int RO_HOLD = 4;
   localparam int GAP_NONE = 0;
   localparam int GAP_SHORT = 1;
   localparam int GAP_LONG = 2;
 
   localparam int ROW_LATENCY = 9;            // accept edge to row transfer, idle block
+  localparam int ISSUE_TO_ROW = 8;           // issue edge to the first edge that samples the row
+  localparam int OPEN_EDGE = 1 << 30;        // issue edge not bounded above
+  localparam int HISTORY = 1024;             // edges of handshakes waiting for their verdict
   localparam int RESET_TO_READY = 4;         // ready rises after En+4
+  localparam int HOLD_EDGES = 48;            // RO_HOLD releases ro_ready after this long without a transfer
+  localparam int AIM_EDGES = 200;
   localparam int IDLE_EDGES = 16;
   localparam int CUT_STALL_EDGES = 64;
   localparam int STALL_LIMIT = 4000;
@@ -210,14 +217,53 @@ module mma_tb;
   int rows_accepted;
   int rows_received;
   int rows_sent;                             // load rows transferred since reset
-  int issued_bound;
-  logic op_room_before;
-  logic load_room_before;
-  int loads_before [CMD_MAX+1];
   int row_accept_edge [EXPECT_MAX];
   int row_accept_index [EXPECT_MAX];
   logic [11:0] row_flags [EXPECT_MAX];
   int row_arg [EXPECT_MAX];
+  logic [TAG_BITS-1:0] row_tag [EXPECT_MAX];
+
+  // issue model of the commands accepted since reset
+  int cmd_accept_edge [CMD_MAX];
+  int cmd_phases [CMD_MAX];
+  int cmd_load_number [CMD_MAX];             // n-th LOAD since reset, or -1
+  int cmd_row_number [CMD_MAX];              // n-th STORE or STATUS since reset, or -1
+  int cmd_loads_before [CMD_MAX];
+  int cmd_issue_low [CMD_MAX];
+  int cmd_issue_high [CMD_MAX];
+  int load_edge [LOAD_MAX];                  // transfer edge of each load row since reset
+  int row_edge [EXPECT_MAX];                 // transfer edge of each row out since reset
+  int loads_accepted;
+  int resolved;                              // commands whose issue edge is bounded
+  int row_shown;                             // rows out first shown since reset
+  int late_loads;
+  int late_load_edges;
+  int history_edge [HISTORY];
+  logic history_op_ready [HISTORY];
+  logic history_ld_ready [HISTORY];
+  int history_accepted [HISTORY];
+  int history_rows_sent [HISTORY];
+  int history_count;
+  int history_judged;
+  int history_next_accepted;                 // counts after the last edge
+  int history_next_rows_sent;
+
+  // ro_valid expected after this edge, judged at the next
+  logic expect_valid;
+  int expect_ro_valid;
+  int judged_edges;
+  int judged_op_edges;
+  int judged_ld_edges;
+  int judged_ro_edges;
+  int timed_rows;
+
+  // row taken at E0 of a reset in mid-traffic
+  int e0_expect_ptr;
+  int e0_segment;
+  int e0_outstanding;
+  int e0_rows;
+  logic cut_aim_row;
+  int cut_wait;
 
   int timed_outstanding;                     // rows whose transfer edge is checked
   int last_accept_edge;
@@ -358,6 +404,14 @@ module mma_tb;
     done = 1'b0;
     done_edge = 0;
     first_access_edge = -1;
+    judged_edges = 0;
+    late_loads = 0;
+    late_load_edges = 0;
+    judged_op_edges = 0;
+    judged_ld_edges = 0;
+    judged_ro_edges = 0;
+    timed_rows = 0;
+    e0_rows = 0;
     sampled_reset_before = 1'b1;
     ro_valid_before = 1'b0;
     ro_ready_before = 1'b0;
@@ -406,11 +460,15 @@ module mma_tb;
     rows_accepted = 0;
     rows_received = 0;
     rows_sent = 0;
-    issued_bound = 0;
+    loads_accepted = 0;
+    resolved = 0;
+    history_count = 0;
+    history_judged = 0;
+    history_next_accepted = 0;
+    history_next_rows_sent = 0;
+    row_shown = 0;
+    expect_valid = 1'b0;
     timed_outstanding = 0;
-    loads_before[0] = 0;
-    op_room_before = 1'b0;
-    load_room_before = 1'b0;
     op_presenting = 1'b0;
     load_presenting = 1'b0;
     load_eligible_edge = -1;
@@ -419,6 +477,8 @@ module mma_tb;
     load_gap_left = 0;
     cut_armed = 1'b0;
     cut_delay = -1;
+    cut_aim_row = 1'b0;
+    cut_wait = 0;
     if (segment_reset_length[next] > 0) begin
       int count = segment_commands[next];
       cut_accepts = count / 3 + random_below(count - count / 3 + 1);
@@ -482,6 +542,11 @@ module mma_tb;
       RO_HIGH: return 1'b1;
       RO_RANDOM: return 1'(random32());
       RO_MOSTLY: return random_below(10) != 0;
+      RO_HOLD: begin
+        if (edge_count - last_progress_edge < HOLD_EDGES) return 1'b0;
+        ro_policy = RO_HIGH;
+        return 1'b1;
+      end
       default: begin
         if (ro_run_left == 0) begin
           ro_run_level = random_below(10) >= 3;
@@ -498,6 +563,214 @@ module mma_tb;
            edge_count - last_accept_edge >= IDLE_EDGES;
   endfunction
 
+  // ISSUE MODEL
+  // A command issues one edge after its acceptance and one edge after the last phase of the command
+  // ahead. A LOAD issues no earlier than the edge after its row arrives, and how much later the load
+  // staging lets it go is not part of the contract, so its issue edge is open above. A STORE or STATUS
+  // whose slot was still held when it was accepted issues no earlier than the edge after the row 64
+  // places ahead leaves on row out, and is open above too. Every other issue edge follows exactly from
+  // the one ahead. A row first shown pins its own issue edge and, through the rules, those around it.
+  function automatic int wait_floor(int position);
+    int floor = 0;
+    if (cmd_load_number[position] >= 0) begin
+      floor = load_edge[cmd_load_number[position]] + 1;
+    end
+    if (cmd_row_number[position] >= STORE_DEPTH) begin
+      floor = row_edge[cmd_row_number[position] - STORE_DEPTH] + 1;
+    end
+    return floor;
+  endfunction
+
+  function automatic logic wait_open(int position);
+    if (cmd_load_number[position] >= 0) return 1'b1;
+    if (cmd_row_number[position] >= STORE_DEPTH) begin
+      return row_edge[cmd_row_number[position] - STORE_DEPTH] >= cmd_accept_edge[position];
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic bound_issue(int position);
+    int floor = wait_floor(position);
+    int low = cmd_accept_edge[position] + 1;
+    int high = low;
+    if (position > 0) begin
+      if (cmd_issue_low[position-1] + cmd_phases[position-1] > low) begin
+        low = cmd_issue_low[position-1] + cmd_phases[position-1];
+      end
+      if (cmd_issue_high[position-1] + cmd_phases[position-1] > high) begin
+        high = cmd_issue_high[position-1] >= OPEN_EDGE ? OPEN_EDGE : cmd_issue_high[position-1] + cmd_phases[position-1];
+      end
+    end
+    if (floor > low) low = floor;
+    if (floor > high) high = floor;
+    if (wait_open(position)) high = OPEN_EDGE;
+    // bounds narrowed earlier stay narrowed
+    if (position < resolved) begin
+      if (cmd_issue_low[position] > low) low = cmd_issue_low[position];
+      if (cmd_issue_high[position] < high) high = cmd_issue_high[position];
+    end
+    cmd_issue_low[position] = low;
+    cmd_issue_high[position] = high;
+  endtask
+
+  task automatic resolve_issues();
+    while (resolved < accepted) begin
+      if (cmd_load_number[resolved] >= rows_sent) break;
+      if (cmd_row_number[resolved] >= STORE_DEPTH && cmd_row_number[resolved] - STORE_DEPTH >= rows_received) break;
+      bound_issue(resolved);
+      resolved++;
+    end
+  endtask
+
+  function automatic int loads_among(int count);
+    return count < accepted ? cmd_loads_before[count] : loads_accepted;
+  endfunction
+
+  // commands among the first count that surely, or possibly, issued by an edge
+  function automatic int issued_by(int at, int count, logic surely);
+    int low = 0;
+    int high = count < resolved ? count : resolved;
+    int middle;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if ((surely ? cmd_issue_high[middle] : cmd_issue_low[middle]) <= at) low = middle + 1;
+      else high = middle;
+    end
+    return low;
+  endfunction
+
+  // a row first shown at an edge gives its STORE or STATUS issue edge, unless a row ahead held it back
+  task automatic row_first_shown(int row, int shown);
+    int position = row_accept_index[row];
+    int issue = shown - ISSUE_TO_ROW;
+    logic exact;
+    if (position >= resolved) return;
+    if (row > 0 && row_edge[row-1] >= cmd_issue_low[position] + ISSUE_TO_ROW) begin
+      if (issue < cmd_issue_high[position]) cmd_issue_high[position] = issue;
+    end else begin
+      if (issue < cmd_issue_low[position] || issue > cmd_issue_high[position]) begin
+        fail($sformatf("row %0d (tag %02x) first shown after edge %0d, so issued at edge %0d, not between edges %0d and %0d",
+                       row, row_tag[row], shown - 1, issue, cmd_issue_low[position],
+                       cmd_issue_high[position] >= OPEN_EDGE ? -1 : cmd_issue_high[position]));
+        return;
+      end
+      cmd_issue_low[position] = issue;
+      cmd_issue_high[position] = issue;
+      timed_rows++;
+    end
+
+    // back through the commands ahead: an issue later than its acceptance allows and free of waits
+    // was set by the command ahead
+    for (int k = position; k > 0; k--) begin
+      exact = cmd_issue_low[k] == cmd_issue_high[k] && cmd_issue_low[k] > cmd_accept_edge[k] + 1 &&
+              !wait_open(k) && cmd_issue_low[k] > wait_floor(k);
+      if (exact && cmd_issue_low[k-1] != cmd_issue_low[k] - cmd_phases[k-1]) begin
+        cmd_issue_low[k-1] = cmd_issue_low[k] - cmd_phases[k-1];
+        cmd_issue_high[k-1] = cmd_issue_low[k-1];
+        count_late_load(k-1);
+      end else if (cmd_issue_high[k] - cmd_phases[k-1] < cmd_issue_high[k-1]) begin
+        cmd_issue_high[k-1] = cmd_issue_high[k] - cmd_phases[k-1];
+      end else begin
+        break;
+      end
+    end
+    count_late_load(position);
+    for (int k = position + 1; k < resolved; k++) begin
+      bound_issue(k);
+    end
+  endtask
+
+  // LOADs pinned later than a row already staged would allow
+  task automatic count_late_load(int position);
+    int edge_due;
+    if (cmd_load_number[position] < 0 || cmd_issue_low[position] != cmd_issue_high[position]) return;
+    if (position > 0 && cmd_issue_low[position-1] != cmd_issue_high[position-1]) return;
+    edge_due = cmd_accept_edge[position] + 1;
+    if (position > 0 && cmd_issue_low[position-1] + cmd_phases[position-1] > edge_due) begin
+      edge_due = cmd_issue_low[position-1] + cmd_phases[position-1];
+    end
+    if (wait_floor(position) > edge_due) edge_due = wait_floor(position);
+    if (cmd_issue_low[position] > edge_due) begin
+      late_loads++;
+      late_load_edges += cmd_issue_low[position] - edge_due;
+    end
+  endtask
+
+  // ro_valid after this edge: 0 low, 1 high, 2 either
+  task automatic predict_row_valid();
+    int position;
+    expect_ro_valid = 0;
+    if (rows_received < rows_accepted && row_accept_index[rows_received] < resolved) begin
+      position = row_accept_index[rows_received];
+      if (edge_count + 1 >= cmd_issue_low[position] + ISSUE_TO_ROW) begin
+        expect_ro_valid = 2;
+        // a row ahead still waiting when this one is due delays it by an amount the contract leaves open
+        if (cmd_issue_high[position] < OPEN_EDGE && edge_count + 1 >= cmd_issue_high[position] + ISSUE_TO_ROW &&
+            (rows_received == 0 || row_edge[rows_received-1] < cmd_issue_low[position] + ISSUE_TO_ROW)) begin
+          expect_ro_valid = 1;
+        end
+      end
+    end
+    expect_valid = 1'b1;
+  endtask
+
+  // op_ready and ld_ready after an edge are judged once the issue bounds decide them
+  task automatic record_handshakes();
+    int slot;
+    if (history_count - history_judged >= HISTORY) judge_handshakes(1'b0);
+    slot = history_count % HISTORY;
+    history_edge[slot] = edge_count - 1;
+    history_op_ready[slot] = op_ready;
+    history_ld_ready[slot] = ld_ready;
+    history_accepted[slot] = history_next_accepted;
+    history_rows_sent[slot] = history_next_rows_sent;
+    history_count++;
+  endtask
+
+  task automatic judge_handshakes(logic force_all);
+    int slot;
+    int at;
+    int surely;
+    int maybe;
+    int load_surely;
+    int load_maybe;
+    while (history_judged < history_count) begin
+      slot = history_judged % HISTORY;
+      at = history_edge[slot];
+      surely = issued_by(at, history_accepted[slot], 1'b1);
+      maybe = issued_by(at, history_accepted[slot], 1'b0);
+      if (surely != maybe && !force_all && history_count - history_judged < HISTORY) break;
+      load_surely = history_rows_sent[slot] - loads_among(surely);
+      load_maybe = history_rows_sent[slot] - loads_among(maybe);
+      if (history_accepted[slot] - surely < QUEUE_DEPTH) begin
+        judged_op_edges++;
+        if (history_op_ready[slot] !== 1'b1) begin
+          fail($sformatf("op_ready low after edge %0d with %0d of %0d commands in the queue (%0d to %0d issued)",
+                         at, history_accepted[slot] - surely, QUEUE_DEPTH, surely, maybe));
+        end
+      end else if (history_accepted[slot] - maybe >= QUEUE_DEPTH) begin
+        judged_op_edges++;
+        if (history_op_ready[slot] !== 1'b0) begin
+          fail($sformatf("op_ready high after edge %0d with the queue full (%0d commands, %0d to %0d issued)",
+                         at, history_accepted[slot] - maybe, surely, maybe));
+        end
+      end
+      if (load_surely < LOAD_DEPTH) begin
+        judged_ld_edges++;
+        if (history_ld_ready[slot] !== 1'b1) begin
+          fail($sformatf("ld_ready low after edge %0d with %0d of %0d load rows staged",
+                         at, load_surely, LOAD_DEPTH));
+        end
+      end else if (load_maybe >= LOAD_DEPTH) begin
+        judged_ld_edges++;
+        if (history_ld_ready[slot] !== 1'b0) begin
+          fail($sformatf("ld_ready high after edge %0d with %0d load rows staged", at, load_maybe));
+        end
+      end
+      history_judged++;
+    end
+  endtask
+
 
   // EVERY EDGE
   always @(posedge clk) begin
@@ -505,7 +778,6 @@ module mma_tb;
     logic load_transfer;
     logic ro_transfer;
     logic reset_edge;
-    int window_start;
     logic [535:0] entry;
     int row;
     logic [255:0] mask;
@@ -514,8 +786,6 @@ module mma_tb;
     logic [11:0] flags;
     logic offer;
     logic [311:0] load_entry;
-    logic op_room;
-    logic load_room;
 
     edge_count++;
     reset_edge = !rst_n;
@@ -524,8 +794,7 @@ module mma_tb;
     ro_transfer = rst_n && ro_valid && ro_ready;
 
     // RESET WINDOW
-    window_start = power_up ? reset_e0 + 1 : reset_e0;
-    if (edge_count > window_start && edge_count <= reset_en + RESET_TO_READY + 1) begin
+    if (edge_count > reset_e0 && edge_count <= reset_en + RESET_TO_READY + 1) begin
       if (edge_count <= reset_en + RESET_TO_READY) begin
         if (op_ready !== 1'b0 || ld_ready !== 1'b0 || ro_valid !== 1'b0) begin
           fail($sformatf("after E%0d of a %0d-edge reset: op_ready %b ld_ready %b ro_valid %b, expected all low",
@@ -563,23 +832,52 @@ module mma_tb;
       fail("bench error: ro_ready low while a timed row is outstanding");
     end
 
-    // READY WHILE THERE IS ROOM
-    if (!in_reset && edge_count > first_access_edge) begin
-      if (ro_valid && rows_received < rows_accepted) begin
-        if (row_accept_index[rows_received] + 1 > issued_bound) begin
-          issued_bound = row_accept_index[rows_received] + 1;
+    // port trace for debugging a failure
+    if ($test$plusargs("trace")) begin
+      $display("trace edge %0d: op %b%b %06x ld %b%b ro %b%b %02x, %0d accepted, %0d load rows, %0d of %0d rows out",
+               edge_count, op_valid, op_ready, op_cmd, ld_valid, ld_ready, ro_valid, ro_ready, ro_tag,
+               accepted, rows_sent, rows_received, rows_accepted);
+    end
+
+    // HANDSHAKES AND ROW-OUT VALID AS THE ISSUE MODEL PREDICTS
+    if (!in_reset && expect_valid) begin
+      judged_edges++;
+      record_handshakes();
+      if (expect_ro_valid != 2) begin
+        judged_ro_edges++;
+        if (ro_valid !== 1'(expect_ro_valid)) begin
+          if (rows_received < rows_accepted && row_accept_index[rows_received] < resolved) begin
+            fail($sformatf("ro_valid %b after edge %0d, expected %0d: row %0d (tag %02x) issued at edges %0d to %0d",
+                           ro_valid, edge_count - 1, expect_ro_valid, rows_received, row_tag[rows_received],
+                           cmd_issue_low[row_accept_index[rows_received]],
+                           cmd_issue_high[row_accept_index[rows_received]]));
+          end else begin
+            fail($sformatf("ro_valid %b after edge %0d, expected %0d: %0d rows received, %0d STOREs and STATUS accepted",
+                           ro_valid, edge_count - 1, expect_ro_valid, rows_received, rows_accepted));
+          end
         end
       end
-      op_room = accepted - issued_bound <= QUEUE_DEPTH - 2;
-      load_room = rows_sent - loads_before[issued_bound] <= LOAD_DEPTH - 2;
-      if (op_room && op_room_before && op_ready !== 1'b1) begin
-        fail($sformatf("op_ready low with at most %0d commands queued", accepted - issued_bound));
+    end
+
+    // FIRST SHOWING OF A ROW
+    if (!in_reset && ro_valid === 1'b1 && row_shown == rows_received && rows_received < rows_accepted) begin
+      row_first_shown(rows_received, edge_count);
+      row_shown++;
+    end
+
+    // ROW TAKEN AT E0
+    if (edge_count == reset_e0 && !power_up && ro_valid === 1'b1 && ro_ready === 1'b1) begin
+      entry = expect_mem[e0_expect_ptr];
+      e0_rows++;
+      if (e0_outstanding == 0 || entry[528] || int'(entry[527:520]) != e0_segment) begin
+        fail($sformatf("row tag %02x taken at E0 with no row outstanding", ro_tag));
+      end else begin
+        mask = entry[255:0];
+        if (ro_tag !== entry[519:512] || (ro_data & mask) !== (entry[511:256] & mask)) begin
+          fail($sformatf("row taken at E0: expected tag %02x data %064x, got tag %02x data %064x (mask %064x)",
+                         entry[519:512], entry[511:256] & mask, ro_tag, ro_data & mask, mask));
+        end
       end
-      if (load_room && load_room_before && ld_ready !== 1'b1) begin
-        fail($sformatf("ld_ready low with at most %0d load rows staged", rows_sent - loads_before[issued_bound]));
-      end
-      op_room_before = op_room;
-      load_room_before = load_room;
     end
 
     // ROW-OUT TRANSFER
@@ -620,6 +918,7 @@ module mma_tb;
         end
         expect_ptr++;
       end
+      row_edge[rows_received] = edge_count;
       rows_received++;
       last_row_edge = edge_count;
     end
@@ -633,9 +932,22 @@ module mma_tb;
       if (!op_presenting) begin
         fail("an operand transfer that the bench did not offer");
       end else begin
+        cmd_accept_edge[accepted] = edge_count;
+        cmd_phases[accepted] = 1;
+        if (cmd[OPCODE_MSB:OPCODE_LSB] == OP_MOPA) begin
+          cmd_phases[accepted] = cmd[MOPA_SIZE_BIT] ? PHASES_INT16 : PHASES_INT8;
+        end
+        cmd_load_number[accepted] = -1;
+        cmd_loads_before[accepted] = loads_accepted;
+        if (cmd[OPCODE_MSB:OPCODE_LSB] == OP_LOAD) begin
+          cmd_load_number[accepted] = loads_accepted;
+          loads_accepted++;
+        end
+        cmd_row_number[accepted] = produces_row(cmd) ? rows_accepted : -1;
         if (produces_row(cmd)) begin
           row_accept_edge[rows_accepted] = edge_count;
           row_accept_index[rows_accepted] = accepted;
+          row_tag[rows_accepted] = cmd[TAG_MSB:TAG_LSB];
           row_flags[rows_accepted] = cmd_flags(op_position);
           row_arg[rows_accepted] = int'(cmd_arg(op_position));
           if (row_flags[rows_accepted][F_LATENCY] || row_flags[rows_accepted][F_CONSEC]) begin
@@ -643,8 +955,6 @@ module mma_tb;
           end
           rows_accepted++;
         end
-        loads_before[accepted+1] = loads_before[accepted] +
-                                   (cmd[OPCODE_MSB:OPCODE_LSB] == OP_LOAD ? 1 : 0);
         accepted++;
         cmd_ptr = op_position + 1;
       end
@@ -658,11 +968,20 @@ module mma_tb;
       if (!load_presenting) begin
         fail("a load transfer that the bench did not offer");
       end
+      load_edge[rows_sent] = edge_count;
       rows_sent++;
       load_ptr++;
       load_presenting = 1'b0;
       load_eligible_edge = -1;
       last_progress_edge = edge_count;
+    end
+
+    if (!in_reset) begin
+      resolve_issues();
+      predict_row_valid();
+      history_next_accepted = accepted;
+      history_next_rows_sent = rows_sent;
+      judge_handshakes(1'b0);
     end
 
     sampled_reset_before = reset_edge;
@@ -709,18 +1028,27 @@ module mma_tb;
       if (!cut_armed && (accepted >= cut_accepts || edge_count - last_progress_edge >= CUT_STALL_EDGES)) begin
         cut_armed = 1'b1;
         cut_delay = random_below(16);
+        cut_aim_row = random_below(2) == 0;
+        cut_wait = 0;
       end
       if (cut_armed) begin
-        if (cut_delay == 0) begin
+        // half the resets wait for a held row, so that E0 takes it
+        if (cut_delay == 0 && (!cut_aim_row || (ro_valid && !ro_ready) || cut_wait >= AIM_EDGES)) begin
+          judge_handshakes(1'b1);
+          e0_expect_ptr = expect_ptr;
+          e0_segment = segment;
+          e0_outstanding = rows_accepted - rows_received;
+          ro_ready <= cut_aim_row ? 1'b1 : 1'(random32());
           start_reset(segment_reset_length[segment]);
           begin_segment(segment + 1);
           drive_op_junk(1'b1);
           // a STORE or STATUS offered at E0 shows as a spurious row if it is kept
           op_cmd <= {1'(random32()) ? OP_STORE : OP_STATUS, 21'(random32())};
           drive_load_junk(1'b1);
-          ro_ready <= 1'(random32());
-        end else begin
+        end else if (cut_delay > 0) begin
           cut_delay--;
+        end else begin
+          cut_wait++;
         end
       end
     end
@@ -745,6 +1073,8 @@ module mma_tb;
             offer = block_idle();
           end else if (flags[F_CHAIN]) begin
             offer = 1'b1;
+          end else if (flags[F_DELAY]) begin
+            offer = edge_count - last_accept_edge >= int'(cmd_arg(cmd_ptr));
           end else if (op_gap_left > 0) begin
             op_gap_left--;
           end else begin
@@ -810,6 +1140,7 @@ module mma_tb;
 
   // RESULTS
   task automatic finish_run();
+    judge_handshakes(1'b1);
     if (op_ready !== 1'b1) begin
       fail("op_ready low with the queue drained");
     end
@@ -835,6 +1166,10 @@ module mma_tb;
         fail($sformatf("INT16 rate %0.2f below %0d MACs a cycle", int16_rate, lanes_seen));
       end
     end
+    $display("bench: %0d edges judged, op_ready exact at %0d, ld_ready at %0d, ro_valid at %0d",
+             judged_edges, judged_op_edges, judged_ld_edges, judged_ro_edges);
+    $display("bench: %0d rows first shown exactly eight edges after their issue, %0d rows taken at E0", timed_rows, e0_rows);
+    $display("bench: %0d LOADs issued later than their row allowed, by %0d edges in all", late_loads, late_load_edges);
     $display("FIGURE cycles %0d", edge_count);
     $display("bench: %0d segments, %0d rows checked in the last, %0d edges", segment + 1, rows_received, edge_count);
     if (errors == 0) begin
