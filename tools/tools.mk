@@ -10,11 +10,19 @@ SYNTH_EFFORT ?= high
 SYNTH_LEAK_PRICE ?= 0.15
 
 # LAYOUT
+# Stage scripts source LAYOUT_HOOKS for the steps that need the tool's own
+# commands.
 PNR = laypnr -exit
+LAYOUT_HOOKS := tools/layout.tcl
+export LAYOUT_HOOKS
 
 # SIMULATION AND EQUIVALENCE
 SIM = poppy
 EQUIV = eqcheck
+
+# A four-state run of a bench: $(1) is its top module and $(2) a file that
+# lists its sources. The simulator runs in four states unless told otherwise.
+SIM_FOUR_STATE = $(SIM) sim -f $(2) --top $(1)
 
 # VERSIONS
 # Part of every stage's stamp, so that a new tool reruns the flow.

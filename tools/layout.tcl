@@ -1,0 +1,30 @@
+# Layout steps that need laypnr's own commands or options. The stage scripts
+# in flow/ call these procs and otherwise keep to OpenROAD's commands.
+
+# CLOCK TREE
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it,
+# and -max_sink_slew holds the slew at the register clock pins.
+proc build_clock_tree {buffers root sink_slew skew} {
+    clock_tree_synthesis -buf_list $buffers -root_buf $root -max_sink_slew $sink_slew -max_skew $skew
+}
+
+# CONGESTION
+# Routes a copy of the placed design without timing and writes the crowded
+# places, the worst first.
+proc predict_congestion {report} {
+    check_routability -report_file $report
+}
+
+# PORT BUFFERS
+# Every switching port keeps a buffer of its own through all later repairs,
+# which would else take out an input buffer that gains no time.
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
+
+# ROUTING RULES
+# Counts the violations of the technology LEF's rules on the routed design
+# and writes them to the report.
+proc check_routing_rules {report} {
+    detailed_route -check_only -output_drc $report
+}
