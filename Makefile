@@ -7,9 +7,9 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(foreach flavor,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
 .PHONY: all tile top test-checks
-all: place-mma_top
-tile: place-mma_tile
-top: place-mma_top
+all: handoff-mma_top
+tile: handoff-mma_tile
+top: handoff-mma_top
 
 # STAGES
 # Each stage writes its database under build/LEVEL/ and runs only when the
@@ -38,14 +38,20 @@ design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 # LEVEL_FLOW is the folder of its layout scripts and LEVEL_SDC the
 # constraints of synthesis and layout. LEVEL_BOXES are the modules that
 # synthesis leaves as instances, with their views in LEVEL_LEFS and
-# LEVEL_LIBS_SLOW and _FAST, which LEVEL_VIEWS builds.
+# LEVEL_LIBS_SLOW, _FAST and _TYPICAL, which LEVEL_VIEWS builds. LEVEL_GDS
+# are the layouts of those instances for the GDS, built by LEVEL_GDS_VIEWS,
+# and LEVEL_GDS_EMPTY the cells that may stay empty there.
 mma_tile_FLOW := flow/tile
 mma_tile_SDC := constraints/mma_tile/func.sdc
 mma_tile_BOXES :=
 mma_tile_LEFS :=
 mma_tile_LIBS_SLOW :=
 mma_tile_LIBS_FAST :=
+mma_tile_LIBS_TYPICAL :=
 mma_tile_VIEWS :=
+mma_tile_GDS :=
+mma_tile_GDS_VIEWS :=
+mma_tile_GDS_EMPTY :=
 
 MEMORIES := fakeram7_64x256 fakeregfile_128x64
 mma_top_FLOW := flow/top
@@ -54,18 +60,33 @@ mma_top_BOXES := mma_tile
 mma_top_LEFS := $(BUILD)/mma_tile/mma_tile.lef $(foreach memory,$(MEMORIES),$(PLATFORM)/lef/$(memory).lef)
 mma_top_LIBS_SLOW := $(BUILD)/mma_tile/mma_tile_slow.lib $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
 mma_top_LIBS_FAST := $(BUILD)/mma_tile/mma_tile_fast.lib $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
+mma_top_LIBS_TYPICAL :=
 mma_top_VIEWS := abstract-mma_tile
+mma_top_GDS := $(BUILD)/mma_tile/final.gds
+mma_top_GDS_VIEWS := gds-mma_tile
+mma_top_GDS_EMPTY := "fake*"
 
-COMMON_FLOW := $(wildcard flow/common/*.tcl)
+COMMON_FLOW := $(wildcard flow/common/*.tcl) tools/layout.tcl
+KIT_GDS := $(foreach flavor,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+KIT_TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+KIT_LAYERS := $(PLATFORM)/KLayout/asap7.lyt
 
+# Layout stages in order, each reading the database of the one before. A
+# level's eco stage runs where its flow has an eco.tcl, and the finish stage
+# reads the database of the last routed stage.
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_CONSTRAINTS = $$(wildcard constraints/$(1)/*.sdc) $$(wildcard constraints/common/*.sdc)
 $(1)_ENV = BUILD_DIR=$$($(1)_DIR) MACRO_LEFS="$$($(1)_LEFS)" \
-    MACRO_LIBS_SLOW="$$($(1)_LIBS_SLOW)" MACRO_LIBS_FAST="$$($(1)_LIBS_FAST)"
-$(1)_FLOW_IN = $$($(1)_CONSTRAINTS) $(COMMON_FLOW) $$($(1)_FLOW)/settings.tcl $$($(1)_LEFS) $$($(1)_LIBS_SLOW)
+    MACRO_LIBS_SLOW="$$($(1)_LIBS_SLOW)" MACRO_LIBS_FAST="$$($(1)_LIBS_FAST)" \
+    MACRO_LIBS_TYPICAL="$$($(1)_LIBS_TYPICAL)"
+$(1)_FLOW_IN = $$($(1)_CONSTRAINTS) $(COMMON_FLOW) $$($(1)_FLOW)/settings.tcl $$($(1)_LEFS) $$($(1)_LIBS_SLOW) \
+    $$($(1)_LIBS_FAST)
+$(1)_ROUTED := $$(if $$(wildcard $$($(1)_FLOW)/eco.tcl),eco,route)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) check-$(1) early-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1) \
+    abstract-$(1) handoff-$(1) picture-$(1) picture-place-$(1) check-$(1) check-place-$(1) early-$(1) \
+    signoff-$(1) clean-$(1)
 
 synth-$(1): $$($(1)_VIEWS)
 	$$(call run_stage,$(1),synth,\
@@ -85,37 +106,102 @@ place-$(1): floorplan-$(1)
 	    env $$($(1)_ENV) $$(PNR) $$($(1)_FLOW)/place.tcl,\
 	    $$($(1)_DIR)/floorplan.odb $$($(1)_FLOW_IN) $$($(1)_FLOW)/place.tcl)
 
-# Views of a level for the level above, one corner a session.
-abstract-$(1): place-$(1)
+cts-$(1): place-$(1)
+	$$(call run_stage,$(1),cts,\
+	    env $$($(1)_ENV) $$(PNR) $$($(1)_FLOW)/cts.tcl,\
+	    $$($(1)_DIR)/place.odb $$($(1)_FLOW_IN) $$($(1)_FLOW)/cts.tcl)
+
+# Global route, judged before the detailed route: the stage fails on
+# overflow or on a setup miss that the detailed route would not close.
+groute-$(1): cts-$(1)
+	$$(call run_stage,$(1),groute,\
+	    env $$($(1)_ENV) $$(PNR) $$($(1)_FLOW)/groute.tcl,\
+	    $$($(1)_DIR)/cts.odb $$($(1)_FLOW_IN) $$($(1)_FLOW)/groute.tcl)
+
+route-$(1): groute-$(1)
+	$$(call run_stage,$(1),route,\
+	    env $$($(1)_ENV) $$(PNR) $$($(1)_FLOW)/route.tcl,\
+	    $$($(1)_DIR)/groute.odb $$($(1)_FLOW_IN) $$($(1)_FLOW)/route.tcl)
+
+# A scripted ECO on the routed database mends the last misses.
+eco-$(1): route-$(1)
+	$$(call run_stage,$(1),eco,\
+	    env $$($(1)_ENV) $$(PNR) $$($(1)_FLOW)/eco.tcl,\
+	    $$($(1)_DIR)/route.odb $$($(1)_FLOW_IN) $$($(1)_FLOW)/eco.tcl)
+
+finish-$(1): $$($(1)_ROUTED)-$(1)
+	$$(call run_stage,$(1),finish,\
+	    env $$($(1)_ENV) ROUTED_STAGE=$$($(1)_ROUTED) $$(PNR) $$($(1)_FLOW)/finish.tcl,\
+	    $$($(1)_DIR)/$$($(1)_ROUTED).odb $$($(1)_FLOW_IN) $$($(1)_FLOW)/finish.tcl)
+
+# GDS from the final DEF, with the kit's cells and the instances' own
+# layouts kept as instances.
+gds-$(1): finish-$(1) $$($(1)_GDS_VIEWS)
+	$$(call run_stage,$(1),gds,\
+	    $$(PYTHON_EXE) flow/common/gds.py --def $$($(1)_DIR)/final.def --layers $(KIT_LAYERS) \
+	    --lef $(KIT_TECH_LEF) $(KIT_LEFS) $$($(1)_LEFS) --gds $(KIT_GDS) $$($(1)_GDS) \
+	    --allow-empty $$($(1)_GDS_EMPTY) --out $$($(1)_DIR)/final.gds,\
+	    $$($(1)_DIR)/final.def flow/common/gds.py $$($(1)_LEFS) $$($(1)_GDS))
+
+# Views of a level for the level above, from its final database, one corner
+# a session.
+abstract-$(1): finish-$(1)
 	$$(call run_stage,$(1),abstract,\
 	    for corner in slow fast; do \
-	        env $$($(1)_ENV) CORNERS=$$$$corner ABSTRACT_STAGE=place $$(PNR) $$($(1)_FLOW)/abstract.tcl || exit 1; \
+	        env $$($(1)_ENV) CORNERS=$$$$corner $$(PNR) $$($(1)_FLOW)/abstract.tcl || exit 1; \
 	    done,\
-	    $$($(1)_DIR)/place.odb $$($(1)_FLOW_IN) $$($(1)_FLOW)/abstract.tcl)
+	    $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_FLOW_IN) $$($(1)_FLOW)/abstract.tcl)
 
-# A picture of the placed layout, drawn by OpenROAD's own viewer.
-picture-$(1): place-$(1)
+# The hand-off: GDS, LEF, Liberty at SS and FF, netlist, parasitics and
+# constraints, all under build/LEVEL/.
+handoff-$(1): gds-$(1) abstract-$(1)
+	@cd $$($(1)_DIR) && ls -l final.gds $(1).lef $(1)_slow.lib $(1)_fast.lib final.v final.spef final.sdc
+
+# Pictures of the final and of the placed layout, drawn by OpenROAD's own
+# viewer.
+picture-$(1): finish-$(1)
 	$$(call run_stage,$(1),picture,\
+	    env QT_QPA_PLATFORM=offscreen DEF=$$($(1)_DIR)/final.def IMAGE=$$($(1)_DIR)/final.png \
+	    RESOLUTION=0.1 MACRO_LEFS="$$($(1)_LEFS)" $(OPENROAD) -no_init -exit flow/common/picture.tcl,\
+	    $$($(1)_DIR)/final.def flow/common/kit.tcl flow/common/picture.tcl)
+
+picture-place-$(1): place-$(1)
+	$$(call run_stage,$(1),picture_place,\
 	    env QT_QPA_PLATFORM=offscreen DEF=$$($(1)_DIR)/place.def IMAGE=$$($(1)_DIR)/place.png \
 	    RESOLUTION=0.1 MACRO_LEFS="$$($(1)_LEFS)" $(OPENROAD) -no_init -exit flow/common/picture.tcl,\
 	    $$($(1)_DIR)/place.def flow/common/kit.tcl flow/common/picture.tcl)
 
-# Floorplan, scan and flavor targets held by the project's own checks.
-check-$(1): place-$(1)
-	$(PYTHON) scripts/check_floorplan.py --def $$($(1)_DIR)/place.def --lef $(KIT_LEFS) $$($(1)_LEFS) \
-	    --settings $$($(1)_FLOW)/settings.tcl
-	$(PYTHON) scripts/check_scan.py --def $$($(1)_DIR)/place.def --lef $(KIT_LEFS) $$($(1)_LEFS) \
-	    --settings $$($(1)_FLOW)/settings.tcl
-	$(PYTHON) scripts/check_layers.py --def $$($(1)_DIR)/place.def --settings $$($(1)_FLOW)/settings.tcl \
-	    --limits signoff/$(1).limits.toml
-	$(PYTHON) scripts/check_flavors.py --def $$($(1)_DIR)/place.def --lef $(KIT_LEFS) $$($(1)_LEFS)
+# Floorplan, scan, layer and flavor targets held by the project's own checks,
+# on the placed and on the final layout.
+check-place-$(1): place-$(1)
+	$$(call layout_checks,$(1),place)
+
+check-$(1): finish-$(1)
+	$$(call layout_checks,$(1),final)
 
 # Sign-off's early checks of constraints and taps on the placed layout.
 early-$(1): place-$(1)
 	signoff run signoff/$(1).toml --early $$($(1)_DIR)/place.def
 
+# The whole sign-off, one at a time on the machine. SIGNOFF_ARGS=--record
+# renews the level's row in runs/signoff.csv.
+signoff-$(1): gds-$(1)
+	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q "[s]ignoff run signoff/"; then \
+	    echo "another whole sign-off run is going"; exit 1; fi
+	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(THREADS) $(SIGNOFF_ARGS)
+
 clean-$(1):
 	rm -rf $$($(1)_DIR)
+endef
+
+define layout_checks
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/$(1)/$(2).def --lef $(KIT_LEFS) $($(1)_LEFS) \
+	    --settings $($(1)_FLOW)/settings.tcl --stage $(2)
+	$(PYTHON) scripts/check_scan.py --def $(BUILD)/$(1)/$(2).def --lef $(KIT_LEFS) $($(1)_LEFS) \
+	    --settings $($(1)_FLOW)/settings.tcl
+	$(PYTHON) scripts/check_layers.py --def $(BUILD)/$(1)/$(2).def --settings $($(1)_FLOW)/settings.tcl \
+	    --limits signoff/$(1).limits.toml
+	$(PYTHON) scripts/check_flavors.py --def $(BUILD)/$(1)/$(2).def --lef $(KIT_LEFS) $($(1)_LEFS)
 endef
 
 $(foreach level,mma_tile mma_top,$(eval $(call level_rules,$(level))))
@@ -133,3 +219,6 @@ test-checks:
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/layout/missing.def --lef $(KIT_LEFS) \
 	    --settings flow/tile/settings.tcl
 	@echo "every check failed on its bad input"
+
+include scripts/ci.mk
+include scripts/checks.mk

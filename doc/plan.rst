@@ -247,15 +247,19 @@ Timing budgets
      - about 533 ps of logic
 
 The tile's port budgets split those two one-cycle paths between the levels.
-The external delay at the tile's inputs is 500 ps. That covers the broadcast
-register's clock-to-output (about 85 ps), 200 um of M7 with a repeater (about
-120 ps), the top's clock-tree skew to the tile and about 250 ps of buffering of
-the 256-bit column word across eight tiles, and leaves the tile about 170 ps
-from its pin to its T0 flop. The external delay at the tile's read outputs is
-440 ps: the tile has about 230 ps from its read register to its pins, and the
-top about 440 ps of wire, buffering and the row mux ahead of its register.
-Scan inputs and outputs carry 350 to 410 ps, which the 10 ns shift clock never
-uses.
+The external delay at the tile's inputs is 460 ps. That covers the broadcast
+register's clock-to-output (about 90 ps), a strong buffer under the stack
+(about 25 ps), 200 um of M7 (about 70 ps) and vias (about 25 ps), about 210 ps
+in all, and leaves the rest for the clock skew between the levels. The tile
+keeps about 210 ps from its pin to its T0 flop. The first budget was 500 ps,
+and sign-off, which times each corner alone, then read +0.5 ps of setup at SS
+against +3.5 ps of hold at FF on the input ports, since the FF hold delay
+repair costs about 115 ps at SS. The external delay at the tile's read outputs
+is 440 ps: the tile has about 230 ps from its read register to its pins, and
+the top about 440 ps for the wire, the 9:1 row mux, setup and skew ahead of its
+register.
+Scan inputs and outputs carry 400 and 410 ps. ``scan_en`` has two cycles for
+setup (see Scan).
 
 Floorplan
 ---------
@@ -281,6 +285,16 @@ south to north it holds the south region of the top and then the tile stack.
   ascending west to east. Command, handshakes, clock, reset and scan pins sit
   between lanes 3 and 4.
 
+The die is 278 x 222.4 um. Each tile is a 278 x 16.47 um strip of 59 rows,
+the channels are 2 um, and the south region is 74.64 um high. The tile's
+height is the scan netlist's cell area (2,544.6 um2) times an expected growth
+of 1.175, over 68%, and the final tile came out at 67.2% with a growth of 1.16.
+The width is the narrowest that keeps the top at or under 62%: at 276 um the
+tile needs 60 rows, the south region shrinks to 70.88 um and the top would
+land at about 67%. The row operand slice and its predicate bits enter each
+tile in their own byte lane (byte ``b`` of ``bc_row`` in lane ``b``), which
+spreads them over the width instead of crowding the middle.
+
 Utilization is counted on the final layout: standard-cell area over the area
 where cells can be placed, 68% in a tile, and 62% for the top's own cells over
 the south region less the macros and their halos. The outline is sized from
@@ -302,6 +316,25 @@ Scan
 
 Scan is full scan with mux-D flops (ASAP7 SDFH, which has only QN, so chains
 invert). Flops are swapped after the floorplan and stitched by location after
-a first global placement. Each tile has four chains of about 780 flops, each
+a first global placement. ``scan_en`` reaches every flop and gate of both
+levels through buffer trees, and from the top's pin to the farthest tile flop
+it needs about 725 to 785 ps, more than a cycle. It changes only in test, when
+the clock runs at 10 ns, so the layout constraints give it two cycles for
+setup and one for hold. The scan-shift simulation asserts that ``scan_en``
+changes at least two cycles before the next capture edge. Each tile has four chains of about 780 flops, each
 on its own top-level ``scan_in`` and ``scan_out`` bit. The top's own flops
 (about 7,000) form six chains of about 1,170.
+
+Known limitations
+-----------------
+
+* Both staging SRAMs give a write priority over a read. A load stream of one
+  row a cycle therefore holds off every SRAM read until the load staging holds
+  64 rows, and LOADs wait meanwhile. Back-to-back STOREs while ``ro_ready`` is
+  low now and then fill the store staging the same way, and the output stalls
+  for up to about 64 cycles while it fills. Nothing is lost and nothing
+  deadlocks, and over a long stream the SRAM path moves one row every two
+  cycles. Alternating reads and writes would need ``ld_ready`` to fall for
+  single edges while rows are still free, which the interface note does not
+  allow, and for stores it would need issue to pace STOREs while the SRAM holds
+  rows.

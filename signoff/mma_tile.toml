@@ -23,13 +23,13 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.460]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 30
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.460]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 30
 
@@ -62,3 +62,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into four chains on the layout database"
+
+[[allow]]
+what = "unread_input"
+names = ["bc_phase[1]"]
+reason = "at 32 lanes an INT16 operation takes two phases, so only bc_phase[0] is read; the tile keeps the two-bit port of the 16-lane build"
+
+# The tile is tested where it stands, by the block's bench, and by its own.
+[[extra_bench]]
+top = "tile_tb"
+files = ["tests/tile/tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# The tile's rails are fed from the block's grid over its M5 straps, which
+# are its power pins, so the drop is taken from those pins and held to the
+# tile's share of the limit.
+[power]
+mode = "func"

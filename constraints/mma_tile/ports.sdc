@@ -11,8 +11,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # BROADCAST INPUTS AND RESET
+# The top takes about 280 ps from its broadcast register to the farthest
+# tile: clock-to-output, the riser buffer, 200 um of M7 and its skew to the
+# tile. The tile keeps the rest, because the zero minimum delay asks for
+# about 40 ps of hold delay at FF on each input, which is 120 ps at SS.
 set broadcast [get_ports {bc_* rst_n}]
-set_input_delay {*}$outside -max 500 $broadcast
+set_input_delay {*}$outside -max 460 $broadcast
 set_input_delay {*}$outside -min 0 $broadcast
 
 # READ OUTPUTS

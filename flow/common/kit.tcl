@@ -17,6 +17,7 @@ foreach corner {SS FF TT} {
 
 set kit(corner,slow) SS
 set kit(corner,fast) FF
+set kit(corner,typical) TT
 
 # PHYSICAL VIEWS
 set kit(tech_lef) $kit(platform)/lef/asap7_tech_1x_201209.lef

@@ -6,5 +6,11 @@ foreach lef [concat $kit(cell_lefs) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
 read_def $::env(DEF)
-save_image -resolution $::env(RESOLUTION) -display_option {Nets/Power false} \
+
+# AREA, in um, draws a part of the layout alone.
+set area {}
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+    set area [list -area $::env(AREA)]
+}
+save_image -resolution $::env(RESOLUTION) {*}$area -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} $::env(IMAGE)

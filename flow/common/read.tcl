@@ -2,6 +2,7 @@
 # repository's root with THREADS and BUILD_DIR set by the Makefile.
 
 source flow/common/kit.tcl
+source $::env(LAYOUT_HOOKS)
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
@@ -14,10 +15,15 @@ foreach lef [concat $kit(cell_lefs) $::env(MACRO_LEFS)] {
 }
 set macro_libs(slow) $::env(MACRO_LIBS_SLOW)
 set macro_libs(fast) $::env(MACRO_LIBS_FAST)
+set macro_libs(typical) {}
+if {[info exists ::env(MACRO_LIBS_TYPICAL)]} {
+    set macro_libs(typical) $::env(MACRO_LIBS_TYPICAL)
+}
 
 # TIMING VIEWS
 # Setup is closed at the slow corner and hold at both. A timing view of a
-# level is written in a session with its corner alone.
+# level is written in a session with its corner alone, and the clock slew is
+# judged at the typical corner.
 set corners {slow fast}
 if {[info exists ::env(CORNERS)]} {
     set corners $::env(CORNERS)

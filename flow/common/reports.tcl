@@ -43,3 +43,30 @@ proc write_stage_reports {build stage} {
     close $summary
     puts [read [open ${prefix}_summary.txt]]
 }
+
+# Skew, insertion delay and the slowest edge at the register clock pins, at
+# each corner of the session.
+proc write_clock_reports {build stage} {
+    set prefix $build/${stage}
+    set report [open ${prefix}_clock.txt w]
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        puts $report "CORNER $corner"
+        with_output_to_variable skew [list report_clock_skew -scenes $corner -digits 1]
+        with_output_to_variable latency [list report_clock_latency -scenes $corner -digits 1]
+        puts $report $skew
+        puts $report $latency
+    }
+    set slowest 0.0
+    set slowest_pin ""
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $slowest} {
+            set slowest $slew
+            set slowest_pin [get_full_name $pin]
+        }
+    }
+    puts $report [format "clock_slew_ps %.1f at %s" $slowest $slowest_pin]
+    close $report
+    puts [read [open ${prefix}_clock.txt]]
+}

@@ -20,6 +20,7 @@ stitch_scan_chains scan_in scan_out $tile(scan_bits) $tile(scan_max_length) $til
 # Every switching port gets a buffer of its own, and scan_en, reset and the
 # broadcast nets get buffer trees.
 estimate_parasitics -placement
+keep_port_buffers
 buffer_ports
 set_max_fanout $tile(max_fanout) [current_design]
 repair_design
@@ -43,7 +44,7 @@ write_stage_reports $build place
 
 # CONGESTION
 # A global route of a copy tells whether and where the placement crowds.
-check_routability -report_file $build/place_congestion.rpt
+predict_congestion $build/place_congestion.rpt
 
 write_db $build/place.odb
 write_def $build/place.def

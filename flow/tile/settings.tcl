@@ -3,7 +3,7 @@
 # FLOORPLAN
 # The strip spans the block's die, and its height holds the final cell area
 # at the target utilization. Growth is the final cell area over the scan
-# netlist's, as the first placement and tree measure it.
+# netlist's, about 1.17 on the routed tile, which ends at 67%.
 set tile(top) mma_tile
 set tile(sdc) constraints/mma_tile/func.sdc
 set tile(utilization) 0.68
@@ -13,10 +13,13 @@ set tile(margin_y) 0.27
 set tile(tap_distance) 25
 
 # POWER GRID
-# M1 and M2 rails, and M5 straps that are the tile's power pins.
+# M1 and M2 rails, and M5 straps that are the tile's power pins. The tile
+# holds 0.5% of static drop on each rail, and nearly all of it lies on the
+# thin rails between two straps, so the straps stand 5.4 um apart. At
+# 10.8 um the routed tile dropped 0.77%.
 set tile(strap_width) 0.12
 set tile(strap_spacing) 0.072
-set tile(strap_pitch) 10.8
+set tile(strap_pitch) 5.4
 set tile(strap_offset) 2.0
 
 # PINS
@@ -38,7 +41,54 @@ set tile(scan_stripe) 2.0
 
 # THRESHOLD FLAVORS
 # SLVT is capped at 32% of the cells; placement leaves room for the tree
-# and hold repair.
+# and hold repair, and the later stages hold it at the final share.
 set tile(fast_flavor) _ASAP7_75t_SL
 set tile(main_flavor) _ASAP7_75t_L
 set tile(fast_share) 0.28
+set tile(final_fast_share) 0.30
+
+# CLOCK TREE
+# BUFx12f buffers on wires priced as M5 build a tree of about 160 ps at SS
+# over the strip. SLVT buffers take 20 ps off the LVT tree, and with it a
+# tenth of the derate that port paths pay on both sides of their window.
+# Sign-off allows 60 ps of clock slew at the typical corner, and the tree is
+# built at the slow one, where edges are slower. Port registers must lie
+# within 34 ps of the mean arrival. A skew limit of 20 ps, which includes
+# the builder's reserve for routing, added three levels of buffers and
+# 35 ps of insertion, and with that derate about 700 more hold buffers on
+# the input ports. At 40 ps the tree's own skew is about 13 ps.
+set tile(clock_buffers) BUFx12f_ASAP7_75t_SL
+set tile(clock_root) BUFx16f_ASAP7_75t_SL
+set tile(clock_wire_layer) M5
+set tile(clock_sink_slew) 60
+set tile(clock_skew) 40
+
+# TIMING REPAIR
+# The hold margin covers the few picoseconds by which hold inside a block
+# reads worse in flat timing of the whole block.
+set tile(hold_margin) 6
+set tile(setup_margin) 10
+
+# ROUTING
+# Global routing keeps a quarter of each layer's tracks for the detailed
+# router, as the platform does.
+set tile(route_adjustment) 0.25
+set tile(groute_least_slack) -10
+
+# ECO
+# On the routed database the margins are small, so that only the ends that
+# miss are changed. Sign-off times each corner alone, and at SS alone the
+# input ports count from another reference register, up to about 6 ps later
+# than with both corners loaded.
+set tile(eco_setup_margin) 5
+set tile(eco_hold_margin) 5
+
+# FILL
+# Each flavor has its own implant, so a gap takes the fill of its
+# neighbours' flavor.
+set tile(fill_cells) {}
+foreach flavor {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend tile(fill_cells) ${cell}_ASAP7_75t_$flavor
+    }
+}
