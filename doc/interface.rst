@@ -79,7 +79,9 @@ on a rising edge at which valid and ready are both high.
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable, held low in functional mode
+     - scan shift enable, held low in functional mode; it may change only
+       when the next two rising edges of ``clk`` are at least a cycle away
+       from the change (at the 10 ns shift clock, any change between edges)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 38

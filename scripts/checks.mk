@@ -1,0 +1,137 @@
+# PROJECT'S OWN CHECKS
+# What sign-off does not measure, run once both levels have a layout and a
+# whole sign-off run: scan shift through every chain, a four-state run of the
+# RTL, flat timing across the hierarchy, and the levels' summed IR drop with
+# their clock figures. Each check prints one PASS or FAIL line, and fails
+# when it cannot run.
+
+CHECKS_DIR := $(BUILD)/checks
+CHECKS_THREADS ?= 4
+CHECK_STAGE ?= final
+SIGNOFF_OUT ?= $(BUILD)/signoff
+SCAN_SIMULATOR ?= verilator
+TIMER ?= sta
+
+# The specification's limit on the static drop of each rail, which the two
+# levels share.
+IR_DROP_LIMIT := 3.0
+
+MEMORY_MODELS := sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv
+MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
+SCAN_MODELS := tests/scan/scan_flops.sv sim/ICGx1_ASAP7_75t_R.sv
+TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.sdc
+
+OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing hierarchy-figures
+
+.PHONY: own-checks test-own-checks $(OWN_CHECKS) flat-timing-place
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# NETLIST OF A LAYOUT
+# Written from the DEF of CHECK_STAGE, which the GDS is also made from.
+define layout_netlist
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@env DEF=$(BUILD)/$(1)/$(CHECK_STAGE).def NETLIST=$(CHECKS_DIR)/$(1)/$(CHECK_STAGE).v MACRO_LEFS="$($(1)_LEFS)" \
+	    $(OPENROAD) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/layout_views.tcl \
+	    > $(CHECKS_DIR)/$(1)/$(CHECK_STAGE)_netlist.log 2>&1 || \
+	    { echo "FAIL no netlist of $(1) from $(BUILD)/$(1)/$(CHECK_STAGE).def, log in $(CHECKS_DIR)/$(1)"; exit 1; }
+endef
+
+# SCAN SHIFT
+# Chain lengths are those that placement recorded when it stitched the
+# chains. At the top, the tiles' chains take the low scan bits, four a tile.
+scan-shift-mma_tile:
+	$(call layout_netlist,mma_tile)
+	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/mma_tile/$(CHECK_STAGE).v --top mma_tile \
+	    --record $(BUILD)/mma_tile/place.log --models $(SCAN_MODELS) --work $(CHECKS_DIR)/mma_tile/scan \
+	    --threads $(CHECKS_THREADS) --simulator $(SCAN_SIMULATOR)
+
+scan-shift-mma_top:
+	$(call layout_netlist,mma_tile)
+	$(call layout_netlist,mma_top)
+	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/mma_top/$(CHECK_STAGE).v \
+	    $(CHECKS_DIR)/mma_tile/$(CHECK_STAGE).v --top mma_top --record $(BUILD)/mma_top/place.log \
+	    --block-record $(BUILD)/mma_tile/place.log --blocks 8 --models $(SCAN_MODELS) $(MEMORY_MODELS) \
+	    --work $(CHECKS_DIR)/mma_top/scan --threads $(CHECKS_THREADS) --simulator $(SCAN_SIMULATOR)
+
+# FOUR-STATE RESET
+# The simulator's four-state command comes from SIM_FOUR_STATE in the tool
+# layer, given the bench's top module and its list of sources.
+FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
+four_state = $(PYTHON) scripts/check_four_state.py --models $(MEMORY_MODELS) sim/ICGx1_ASAP7_75t_R.sv \
+    --work $(1) --simulate "$(call SIM_FOUR_STATE,xcheck_tb,$(1)/sources.f)"
+
+four-state:
+	$(call four_state,$(FOUR_STATE_DIR))
+
+# FLAT TIMING
+# From the netlists and parasitics of the levels' sign-off runs.
+flat-timing:
+	$(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top --block-out $(SIGNOFF_OUT)/mma_tile \
+	    --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) --work $(CHECKS_DIR)/flat \
+	    --jobs $(CHECKS_THREADS)
+
+# The same on the placed levels, with ideal clocks and the parasitics that
+# placement estimates, for a look before the layouts are routed.
+PLACED_DIR := $(CHECKS_DIR)/placed
+define placed_views
+	@mkdir -p $(PLACED_DIR)/$(1)/layout $(PLACED_DIR)/$(1)/parasitics
+	env DEF=$(BUILD)/$(1)/place.def NETLIST=$(PLACED_DIR)/$(1)/layout/final.v \
+	    SPEF=$(PLACED_DIR)/$(1)/parasitics/SS.spef MACRO_LEFS="$($(1)_LEFS)" MACRO_LIBS="$($(1)_LIBS_SLOW)" \
+	    $(OPENROAD) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/layout_views.tcl \
+	    > $(PLACED_DIR)/$(1)/views.log 2>&1 || { tail -n 5 $(PLACED_DIR)/$(1)/views.log; exit 1; }
+	cp $(PLACED_DIR)/$(1)/parasitics/SS.spef $(PLACED_DIR)/$(1)/parasitics/FF.spef
+endef
+
+flat-timing-place:
+	$(call placed_views,mma_tile)
+	$(call placed_views,mma_top)
+	$(PYTHON) scripts/check_flat_timing.py --top-out $(PLACED_DIR)/mma_top --block-out $(PLACED_DIR)/mma_tile \
+	    --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) --clocks ideal \
+	    --work $(CHECKS_DIR)/flat_place --jobs $(CHECKS_THREADS)
+
+# IR DROP AND CLOCKS
+hierarchy-figures:
+	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile/report.json \
+	    mma_top=$(SIGNOFF_OUT)/mma_top/report.json --ir-limit $(IR_DROP_LIMIT)
+
+# CHECKS OF THE OWN CHECKS
+# Each check passes on its good case, where there is one, and fails on each
+# bad case with the failure that the case was written for.
+CASES := tests/cases
+comma := ,
+CASES_DIR := $(CHECKS_DIR)/cases
+scan_case = $(PYTHON) scripts/check_scan_shift.py --netlist $(CASES)/scan/$(1).v --top scan_case \
+    --record $(CASES)/scan/$(2).log --models $(SCAN_MODELS) --work $(CASES_DIR)/scan_$(1)_$(2) --threads 2 \
+    --simulator $(SCAN_SIMULATOR) $(3)
+flat_case = $(PYTHON) scripts/check_flat_timing.py --top case_top --block case_tile --top-out $(CASES)/flat/$(1) \
+    --block-out $(CASES)/flat/$(2) --mode func=$(CASES)/flat/$(3).sdc --timer $(TIMER) \
+    --work $(CASES_DIR)/flat_$(1)_$(2)_$(3) --jobs 2
+hierarchy_case = $(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(CASES)/hierarchy/tile_report.json \
+    mma_top=$(CASES)/hierarchy/$(1) --ir-limit $(IR_DROP_LIMIT)
+
+# expect_failure: a command, then a text that its output must hold
+define expect_failure
+	@echo "expect failure: $(2)"
+	@output=$$($(1) 2>&1); status=$$?; echo "$$output" | tail -n 4; \
+	if [ $$status -eq 0 ] || ! echo "$$output" | grep -q -- "$(2)"; then \
+	    echo "FAIL the check did not fail with '$(2)'"; exit 1; fi
+endef
+
+test-own-checks:
+	$(call scan_case,good,chains)
+	$(call expect_failure,$(call scan_case,broken_chain,chains),the chain is broken)
+	$(call expect_failure,$(call scan_case,inverted_chain,chains),it shifts as 3 flops$(comma) not inverting)
+	$(call expect_failure,$(call scan_case,good,long_chain),expected 4 flops)
+	$(call expect_failure,$(call scan_case,good,chains,--plusargs @$(CASES)/scan/scan_en_one_cycle.args),under two periods)
+	$(call expect_failure,$(call scan_case,good,missing),cannot run)
+	$(call expect_failure,$(call four_state,$(CASES_DIR)/four_state_no_reset) --plusargs @$(CASES)/xcheck/no_reset.args,op_ready x)
+	$(call expect_failure,$(call four_state,$(CASES_DIR)/four_state_rows) --plusargs @$(CASES)/xcheck/undefined_rows.args,unknown bits in ro_data)
+	$(call flat_case,top,tile,slow_clock)
+	$(call expect_failure,$(call flat_case,top,tile,fast_clock),setup slack)
+	$(call expect_failure,$(call flat_case,top,bare_tile,slow_clock),loaded drivers have no parasitics)
+	$(call expect_failure,$(call flat_case,missing,tile,slow_clock),cannot run: missing)
+	$(call expect_failure,$(call hierarchy_case,top_over_share.json),over 3.0%)
+	$(call expect_failure,$(call hierarchy_case,missing.json),cannot run)
+	@echo "every own check failed on its bad input"
