@@ -1,0 +1,42 @@
+# CONTINUOUS INTEGRATION
+# The layout runs at full size to CI_STAGE at both levels. Its last database,
+# CI_DATABASE, is held to the flow's checks and proved equal to the RTL.
+CI_STAGE ?= finish
+CI_DATABASE ?= final
+EQUIV_SCRIPT ?= tools/equiv.sh
+OPENROAD ?= openroad
+
+.PHONY: ci test-equiv equiv-mma_tile equiv-mma_top flow-report-mma_tile flow-report-mma_top test-flow-report
+ci:
+	CI_STAGE=$(CI_STAGE) bash scripts/ci.sh
+
+equiv-mma_tile equiv-mma_top: equiv-%:
+	DESIGN_FILES="$(call design_files,$*)" DESIGN_BLACKBOXES="$($*_BOXES)" \
+	    MACRO_LIBS="$($*_LIBS_SLOW)" THREADS=$(THREADS) \
+	    bash $(EQUIV_SCRIPT) $* $(BUILD)/$*/$(CI_DATABASE).odb
+
+# The accumulate adder with the size ignored in its carry select must be
+# found unequal; any other end of the run fails this test.
+test-equiv: place-mma_tile
+	DESIGN_FILES="$(subst rtl/mma_tile_adder.sv,tests/cases/equiv/mma_tile_adder_wrong.sv,$(call design_files,mma_tile))" \
+	    THREADS=$(THREADS) bash $(EQUIV_SCRIPT) mma_tile $(BUILD)/mma_tile/place.odb > $(BUILD)/test-equiv.log 2>&1; \
+	    grep -q "Verdict: NOT-EQUIVALENT" $(BUILD)/test-equiv.log
+
+flow-report-mma_tile flow-report-mma_top: flow-report-%:
+	LEVEL=$* STAGE=$(CI_DATABASE) BUILD_DIR=$(BUILD)/$* MACRO_LEFS="$($*_LEFS)" \
+	    MACRO_LIBS_SLOW="$($*_LIBS_SLOW)" MACRO_LIBS_FAST="$($*_LIBS_FAST)" SDC_FILE="$($*_SDC)" \
+	    $(OPENROAD) -exit -no_init scripts/check_flow.tcl > $(BUILD)/$*/check_flow.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/$*/check_flow.log; exit 1; }
+	@tail -n 1 $(BUILD)/$*/check_flow.log
+
+# A constraint that names a missing port, and constraints that leave the
+# ports free, must each fail the flow check on the finished tile.
+test-flow-report: finish-mma_tile
+	for sdc in tests/cases/flow/unmatched.sdc tests/cases/flow/unconstrained.sdc; do \
+	    LEVEL=mma_tile STAGE=final BUILD_DIR=$(BUILD)/mma_tile MACRO_LEFS= MACRO_LIBS_SLOW= MACRO_LIBS_FAST= \
+	        SDC_FILE=$$sdc $(OPENROAD) -exit -no_init scripts/check_flow.tcl > $(BUILD)/test-flow-report.log 2>&1; \
+	    status=$$?; \
+	    grep -q "^FAIL mma_tile final" $(BUILD)/test-flow-report.log && [ $$status -ne 0 ] || \
+	        { echo "the flow check passed on $$sdc"; exit 1; }; \
+	done
+	@echo "the flow check failed on each bad input"

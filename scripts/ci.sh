@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Runs every check of a landing in order, and ends with one count line.
+# Usage: scripts/ci.sh [STEP...]   (no argument runs them all)
+set -uo pipefail
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    if [ ${#selected[@]} -gt 0 ] && [[ ! " ${selected[*]} " =~ " $name " ]]; then
+        return
+    fi
+    local start=$SECONDS
+    echo "=== $name: $*"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+        tail -n 25 "$log_dir/$name.log"
+    fi
+}
+
+# A sign-off run with --only or --early ends PARTIAL at best, and FAIL on any
+# failing item, so its verdict line decides.
+signoff_partial() {
+    signoff run "$@"
+    local status=$?
+    [ $status -eq 0 ] || return $status
+}
+
+selected=("$@")
+
+# MODEL AND OWN CHECKS ON BAD INPUTS
+step model python3 model/test_mma_model.py
+step model_wrong_input bash -c '! python3 model/test_mma_model.py --wrong'
+step layout_checks_bad_inputs make test-checks
+step own_checks_bad_inputs make test-own-checks
+
+# FUNCTION
+step top_function signoff_partial signoff/mma_top.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff/mma_top.function -j 4
+step tile_function signoff_partial signoff/mma_tile.toml --only lock,design \
+    --out build/ci/signoff/mma_tile.function -j 4
+
+# LAYOUT AT FULL SIZE
+for level in mma_tile mma_top; do
+    step ${level}_flow make "$CI_STAGE-$level"
+    step ${level}_early make early-$level
+    step ${level}_layout_checks make check-$level
+    step ${level}_flow_reports make flow-report-$level
+    step ${level}_equiv make equiv-$level
+done
+step equiv_bad_input make test-equiv
+step flow_report_bad_inputs make test-flow-report
+
+echo "$passed passed, $failed failed"
+if [ $failed -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+    exit 1
+fi
