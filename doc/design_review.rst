@@ -28,9 +28,9 @@ First round
      - ``ro_ready`` is the one input not registered at the pin. It drives the
        row-out register enables and the staging pop directly, with about
        390 ps.
-     - bench runs ``test=store_burst`` (ro_ready held high: one row a cycle,
-       no duplicate) and ``test=random`` (random ro_ready); the path is timed
-       at sign-off (not run yet)
+     - bench runs ``test=burst`` (80 rows with ro_ready held high, one a
+       cycle, no duplicate, then random ro_ready) and ``test=mix_control``;
+       the path is timed in the top's sign-off
    * - S2
      - The CFG clock-gate override forces every gate open, then a MOPA into
        ZA0.S. Rows 1 to 3 of every tile load row 0's adder output, and the
@@ -39,8 +39,8 @@ First round
      - Gates that act as write enables (array rows, queue head, staging) are
        never forced. The override reaches only pipeline-stage gates whose
        registers hold don't-care data when invalid.
-     - bench run ``test=cfg_override`` (override set in mid-stream, results
-       bit-exact)
+     - bench run ``test=override`` (override set and cleared in mid-stream,
+       all 32 rows stored bit-exact)
    * - S3
      - ``rst_n`` sampled low at E0 with ``op_valid`` high. Through a pin
        register and a two-stage tree ``op_ready`` falls only after E3, so three
@@ -52,9 +52,10 @@ First round
        Every reset branch has three register stages, so both levels leave reset
        on one edge. The transfer at E0 is discarded. The minimum reset length
        is one edge (Figwort-MMA interface, Reset).
-     - bench run ``test=reset`` (mid-traffic, every valid high, one-edge
-       reset, an access in the first cycle after ready rises); random start
-       states in sign-off's gate-level runs (not run yet)
+     - bench runs ``test=reset`` with two seeds (eight mid-traffic resets
+       each, every valid high, mostly one edge long, ready checked edge by
+       edge, an access at the first edge allowed); the four-state reset check;
+       sign-off's gate-level runs from random starts (passed at the tile)
    * - S4
      - The head waits on a LOAD with no staged row. Two entries pair into the
        SRAM and a STORE waits alone in the pairing buffer. When the load row
@@ -63,8 +64,8 @@ First round
      - serious
      - The head fills in entry order from the SRAM, then the pairing buffer,
        then the input. An input bypasses only when both are empty.
-     - bench run ``test=order`` (the directed sequence) and ``test=random``
-       (long head stalls)
+     - bench run ``test=stall`` (the directed sequence with one to eight
+       MOPAs behind the blocked LOAD, and random head stalls)
    * - S5
      - INT16 into ZA0.D with phases split by element needs 32 lane products
        for elements 0 and 1, but only 16 lanes sit under lanes 0 to 3. About
@@ -73,8 +74,9 @@ First round
      - Phases are split by product. In each phase every 64-bit element adds
        two of its four halfword products using the lanes under its own two
        32-bit lanes, so no column data leaves its 64-bit slice.
-     - INT16 cases in every random bench run; the tile's first placement read
-       for congestion at its middle (runs record of the tile placement)
+     - INT16 cases in ``test=arith`` and the mixed runs, bit-exact; the tile's
+       placement read for congestion at its middle (none found, tile placement
+       record)
    * - S6
      - STORE (tag 1) then STATUS (tag 2). The STORE's row reaches staging about
        eight cycles after issue, while a STATUS built at issue is ready at once
@@ -91,8 +93,8 @@ First round
      - Utilization is counted on the final layout. The outline is sized from
        the scan netlist's area times the growth measured at the first
        placement and tree, and the aspect ratio is solved exactly.
-     - the utilization script on each placed layout; the outline fixed at
-       RTL freeze (not done yet)
+     - the floorplan check on each placed and final layout; the final tile
+       came out at 67.2% with a growth of 1.16 (tile sign-off)
    * - S8
      - About 2.1 to 2.4 W/mm2 in the sustained run. A 2% share of the drop
        for the top is too little, since a comparable top read 2.7% with one
@@ -100,22 +102,23 @@ First round
      - serious
      - The 3% is shared as 2.5% at the top and 0.5% in a tile, with feed points
        spread over each bump's pad.
-     - sign-off's ir check at each level and the sum of both levels' drops
-       (first full pass, not run yet)
+     - sign-off's ir check at each level (tile 0.42%) and the hierarchy
+       check's sum of both levels' drops (needs the top's sign-off run)
    * - S9
      - With ``scan_en`` held at 1 the flow's timer passes no edge through a
        clock gate, so shift-mode hold behind the gates is never repaired.
      - serious
      - The flow's constraints leave ``scan_en`` free. Only the sign-off
        ``shift`` mode holds it at 1.
-     - sign-off slack in ``shift`` at the fast corner at both levels, and the
-       scan-shift simulation (first full pass, not run yet)
+     - sign-off slack in ``shift`` at the fast corner (passed at the tile),
+       and the scan-shift simulation through every chain of both levels
    * - M1
      - INT16 at 16 lanes writes its last phase at cycle 9, so the latency
        margin is one stage, not four.
      - minor
      - Latency is counted to the last phase.
-     - bench run ``test=latency``
+     - bench run ``test=latency`` (idle STORE taken exactly at E9, and a
+       STORE right behind each kind of command)
    * - M2
      - About 1,700 SRAM inputs need hold buffers for the macros' 50 ps hold,
        missing from the top's cell budget.
@@ -154,8 +157,9 @@ Second round
      - ZA is undefined after reset until ZERO or LOAD writes each row
        (Figwort-MMA interface, Accumulator array). The model tracks defined
        rows, and the bench zeroes or loads every row after each reset.
-     - bench run ``test=reset``; sign-off's gate-level runs from random
-       starts
+     - bench runs ``test=reset``, which zero or load every row after each
+       reset, and the model, which never compares an undefined bit;
+       sign-off's gate-level runs from random starts
    * - R2
      - STATUS followed at once by a CFG that clears the counters. If CFG
        acts at issue and STATUS reads live counters at the row mux, STATUS
@@ -163,4 +167,5 @@ Second round
      - serious
      - CFG writes and counter events travel a token pipeline with the
        latency of a STORE and act at the row-mux stage, where STATUS samples.
-     - bench run ``test=order`` (STATUS before and after a CFG in a stream)
+     - bench run ``test=order`` (STATUS right before and right after a CFG
+       CLEAR and a CTRL write)
