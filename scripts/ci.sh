@@ -40,7 +40,7 @@ selected=("$@")
 
 # MODEL AND OWN CHECKS ON BAD INPUTS
 step model python3 model/test_mma_model.py
-step model_wrong_input bash -c '! python3 model/test_mma_model.py --wrong'
+step model_wrong_input bash -c '! python3 model/test_mma_model.py --wrong > build/ci/model_wrong.out 2>&1 && grep -q "deliberately wrong: expected" build/ci/model_wrong.out'
 step layout_checks_bad_inputs make test-checks
 step own_checks_bad_inputs make test-own-checks
 

@@ -1,0 +1,86 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS 0.63 V 100 C
+with 5% OCV and 20 ps setup uncertainty. Hold at placement is with ideal
+clocks. Overflow is from the placement's congestion estimate until a level is
+routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - tile trial synthesis
+     - mma_tile
+     - synthesis
+     - +54 (estimate, 70 ps uncertainty)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 2,583
+     - `tile_synthesis`_
+   * - tile place 1
+     - mma_tile
+     - placement, 320 um strip
+     - -15.2
+     - -595
+     - -1.0
+     - n/a
+     - n/a
+     - 2,987
+     - `tile_place`_
+   * - tile place 2
+     - mma_tile
+     - placement, 278 um strip
+     - +30.3
+     - 0
+     - +2.2
+     - 1% of the strip over 100%
+     - n/a
+     - 2,714
+     - `tile_place`_
+   * - top place 1
+     - mma_top
+     - placement, broadcast repaired net by net
+     - -42
+     - n/a
+     - n/a
+     - 32% of the die over capacity on M7
+     - n/a
+     - n/a
+     - `top_place`_
+   * - top place 2
+     - mma_top
+     - placement, one buffer a broadcast net
+     - +28.1
+     - 0
+     - -2.3
+     - none at global route, M7 31.9%
+     - n/a
+     - 4,790
+     - `top_place`_
+   * - tile final
+     - mma_tile
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +13.4
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 2,958
+     - `tile_backend`_
+
+.. _tile_synthesis: tile_synthesis.rst
+.. _tile_place: tile_place.rst
+.. _top_place: top_place.rst
+.. _tile_backend: tile_backend.rst
