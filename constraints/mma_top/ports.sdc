@@ -1,5 +1,9 @@
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without the driving cell, which would
+# else count into every arc of the view.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 8 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -33,3 +37,10 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 # keeps its check at the launching edge.
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 set_multicycle_path -hold 1 -from [get_ports scan_en]
+
+# SCAN INPUTS
+# scan_in reaches only the scan inputs of the first flops of each chain,
+# which capture it only in shift, at 10 ns. In functional mode its paths to
+# the far tiles get two cycles; hold keeps its check at the launching edge.
+set_multicycle_path -setup 2 -from [get_ports scan_in*]
+set_multicycle_path -hold 1 -from [get_ports scan_in*]

@@ -71,38 +71,107 @@ tapcell -distance $top(tap_distance) -tapcell_master $kit(tap_cell) -endcap_mast
     -halo_width_x $top(macro_halo) -halo_width_y $top(tile_channel)
 
 # POWER GRID
+# The south region has M1 and M2 rails under an M5
+# and M6 mesh, and an M8 and M9 mesh spans the die. Over the tiles the M8
+# pairs drop onto the tiles' M5 straps through stacked vias in M6 and M7. In
+# the south region M8 reaches M6 through M7 straps instead, since stacked
+# vias there would cut the M6 tracks that the block's logic routes on. The
+# memories' M4 pins are reached by M5, M6 and M7 straps of their own.
+
+set south_top $south
+set core_bottom $top(margin)
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# CORE
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $top(mesh_width) -spacing $top(mesh_spacing) -pitch $top(mesh_pitch) -offset 2.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $top(mesh_pitch) -offset 1.0
-# M8 pairs repeat at the tile pitch, one across the middle of each tile.
-set tile_pitch [expr {$tile_height + $top(tile_channel)}]
-set pair [expr {2 * $top(upper_width) + $top(upper_spacing)}]
-set first_tile [expr {$south + $top(tile_channel)}]
-set offset [expr {fmod($first_tile + ($tile_height - $pair) / 2 - $top(margin), $tile_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width $top(upper_width) -spacing $top(upper_spacing) -pitch $tile_pitch -offset $offset
-add_pdn_stripe -grid core -layer M9 -width $top(upper_width) -spacing $top(upper_spacing) -pitch $top(upper_pitch) -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width $top(m5_width) -spacing $top(m5_spacing) -pitch $top(m5_pitch) \
+    -offset $top(m5_offset)
+
+# M6 and M8 run across the south region alone, each pair of M6 halfway
+# between two pairs of M8. The lowest M8 pair lies over the pin strip below
+# the memories. Offsets place the centre of a pair's first strap.
+set south_height [expr {$south_top - $core_bottom}]
+set m8_pair [expr {2 * $top(m8_width) + $top(m8_spacing)}]
+set m6_pair [expr {2 * $top(m6_width) + $top(m6_spacing)}]
+set m8_count [expr {int(($south_height - $top(m8_offset) - $m8_pair) / $top(south_pitch)) + 1}]
+add_pdn_stripe -grid core -layer M8 -width $top(m8_width) -spacing $top(m8_spacing) -pitch $top(south_pitch) \
+    -offset $top(m8_offset) -number_of_straps $m8_count
+set m6_offset [expr {$top(m8_offset) + ($top(south_pitch) + $top(m8_width) + $top(m8_spacing)) / 2.0 \
+    - ($top(m6_width) + $top(m6_spacing)) / 2.0}]
+set m6_count [expr {int(($south_height - $m6_offset - $m6_pair) / $top(south_pitch)) + 1}]
+add_pdn_stripe -grid core -layer M6 -width $top(m6_width) -spacing $top(m6_spacing) -pitch $top(south_pitch) \
+    -offset $m6_offset -number_of_straps $m6_count
+# M7 straps run at half the tiles' strap pitch, every other one on the
+# tracks over the tiles' M5 straps, which the vias down to those straps
+# block anyway.
+set tile_master [[ord::get_db] findMaster $top(tile_master)]
+set strap_x ""
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] ne "GROUND"} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            if {$strap_x eq "" || $x < $strap_x} {
+                set strap_x $x
+            }
+        }
+    }
+}
+add_pdn_stripe -grid core -layer M7 -width $top(m7_width) -spacing $top(m7_spacing) -pitch $top(m7_pitch) \
+    -offset $strap_x -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width $top(m9_width) -spacing $top(m9_spacing) -pitch $top(m9_pitch) \
+    -offset $top(m9_offset)
+
+# The deck wants 45 nm between V6 cuts and between V7 cuts, and 57 nm
+# between V8 cuts, wider than the default via arrays give.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $top(stack_cut_pitch)
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $top(stack_cut_pitch)
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top(m9_cut_pitch)
 
-# Tiles join the upper mesh from their M5 straps, memories their M4 pins
-# through M5 straps of their own.
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $top(tile_master)
-add_pdn_connect -grid tiles -layers {M5 M8}
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_128x64} \
-    -halo [list $top(macro_halo) $top(macro_halo) $top(macro_halo) $top(macro_halo)]
-add_pdn_stripe -grid memories -layer M5 -width $top(mesh_width) -spacing $top(mesh_spacing) -pitch 5.4 -offset 1.0
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
-pdngen
+# TILES
+# Pairs of M8 spread evenly over each tile.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $top(tile_master) -starts_with POWER
+set tile_pitch [expr {$tile_height / $top(tile_m8_pairs)}]
+add_pdn_stripe -grid tiles -layer M8 -width $top(m8_width) -spacing $top(m8_spacing) -pitch $tile_pitch \
+    -offset [expr {($tile_pitch - $m8_pair + $top(m8_width)) / 2.0}] -number_of_straps $top(tile_m8_pairs)
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch $top(stack_cut_pitch)
+add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch $top(m9_cut_pitch)
+
+# MEMORIES
+# Sign-off draws each memory's current at the middle of its supply pins, on
+# one of the register file's thin M4 strips, so the narrow register files get
+# closer M5 and M6 straps. The first
+# strap stands well inside the pin edge, where the router needs M5 to reach
+# the pins.
+foreach {name cells pitch m6_pitch} [list rams fakeram7_64x256 $top(ram_m5_pitch) $top(south_pitch) \
+        files fakeregfile_128x64 $top(file_m5_pitch) $top(file_m6_pitch)] {
+    define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -starts_with POWER \
+        -halo [list $top(macro_halo) $top(macro_halo) $top(macro_halo) $top(macro_halo)]
+    add_pdn_stripe -grid $name -layer M5 -width $top(m5_width) -spacing $top(m5_spacing) -pitch $pitch \
+        -offset $top(memory_m5_offset)
+    add_pdn_stripe -grid $name -layer M6 -width $top(m6_width) -spacing $top(m6_spacing) -pitch $m6_pitch \
+        -offset 2.0
+    add_pdn_stripe -grid $name -layer M7 -width $top(m7_width) -spacing $top(m7_spacing) -pitch $top(m7_pitch) \
+        -offset 1.5
+    add_pdn_connect -grid $name -layers {M4 M5}
+    add_pdn_connect -grid $name -layers {M5 M6}
+    add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch $top(stack_cut_pitch)
+    add_pdn_connect -grid $name -layers {M7 M8} -cut_pitch $top(stack_cut_pitch)
+}
+
+# The report of vias that could not be made is written only when there are
+# some, so an old one goes first.
+file delete -force $build/grid_failed_vias.rpt
+pdngen -failed_via_report $build/grid_failed_vias.rpt
 
 # PINS
 set tracks [free_tracks $top(pin_layer) $top(pin_clearance) $top(pin_length)]

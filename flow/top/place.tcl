@@ -11,6 +11,100 @@ read_sdc $top(sdc)
 # BROADCAST RISERS
 keep_broadcast_risers $top(tile_master) $top(riser_buffer) $top(riser_gap)
 
+# LANE REGIONS
+# The broadcast and row mux registers stay in a band along the foot of the
+# stack, each bit in the lane of the tile pins that it drives or reads.
+# Placement would else pull them towards the memories and draw the tile
+# wires across the strip. A region takes its own cells alone, so the band is
+# kept narrow.
+proc register_lane {name} {
+    if {![regexp {^u_\w+\.(\w+)\[(\d+)\]} $name -> register bit]} {
+        return ""
+    }
+    switch $register {
+        bc_col - row_data { return [expr {$bit / 32}] }
+        bc_col_pred { return [expr {$bit / 4}] }
+        bc_row { return [expr {($bit % 64) / 8}] }
+        bc_row_pred { return [expr {$bit % 8}] }
+    }
+    return ""
+}
+
+# The gates that feed only such a register, such as the row mux's AND-OR
+# tree, join its lane too.
+proc lane_cone {inst depth} {
+    set cone {}
+    if {$depth == 0} {
+        return $cone
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getITerms]] > 2} continue
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[$master getType] ne "CORE" || [$master isSequential] || [$source isDoNotTouch]} continue
+        lappend cone $source {*}[lane_cone $source [expr {$depth - 1}]]
+    }
+    return $cone
+}
+
+set block_db [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set foot ""
+foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ne $top(tile_master)} continue
+    set y [[$inst getBBox] yMin]
+    if {$foot eq "" || $y < $foot} {
+        set foot $y
+    }
+}
+set foot [expr {$foot - round($top(tile_channel) * $dbu)}]
+set band_bottom [expr {$foot - round($top(foot_band) * $dbu)}]
+set spans {}
+for {set lane 0} {$lane < $lanes(count)} {incr lane} {
+    lappend spans $lane [lane_span $block(width) $lane]
+}
+lappend spans control [control_span $block(width)]
+foreach {lane span} $spans {
+    lassign $span x0 x1
+    set region [odb::dbRegion_create $block_db foot_$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] $band_bottom [expr {round($x1 * $dbu)}] $foot
+    set lane_group($lane) [odb::dbGroup_create $region foot_$lane]
+}
+
+# The risers join the band at the lane of their tile pins, so that placement
+# cannot draw them away from the stack.
+proc lane_at {x spans} {
+    foreach {lane span} $spans {
+        lassign $span x0 x1
+        if {$x >= $x0 && $x <= $x1} {
+            return $lane
+        }
+    }
+    return [lindex $spans 0]
+}
+
+set grouped 0
+foreach inst [$block_db getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match riser* $name]} {
+        set lane [lane_at [expr {[lindex [$inst getLocation] 0] / double($dbu)}] $spans]
+        $lane_group($lane) addInst $inst
+        incr grouped
+        continue
+    }
+    set lane [register_lane $name]
+    if {$lane eq ""} continue
+    foreach member [lsort -unique [list $inst {*}[lane_cone $inst $top(lane_cone_depth)]]] {
+        if {[$member getGroup] ne "NULL"} continue
+        $lane_group($lane) addInst $member
+        incr grouped
+    }
+}
+puts "Lane regions: $grouped cells"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $top(density)
 

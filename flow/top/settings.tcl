@@ -26,14 +26,37 @@ set top(port_strip) 6.0
 set top(macro_halo) 1.0
 
 # POWER GRID
-# Rails and an M5 and M6 mesh in the south region, and an M8 and M9 mesh
-# over the die that drops onto the tiles' M5 straps.
-set top(mesh_width) 0.12
-set top(mesh_spacing) 0.072
-set top(mesh_pitch) 10.8
-set top(upper_width) 1.6
-set top(upper_spacing) 1.0
-set top(upper_pitch) 20.0
+# M5 straps at half the tiles' pitch, so that every logic channel between
+# memories holds a pair. M8 and M6 pairs alternate up the south region.
+# M8 and M9 straps are as wide as the layers allow, and M9 pairs repeat at
+# 6 um, so that each bump's pad covers straps of its own net.
+set top(m5_width) 0.12
+set top(m5_spacing) 0.072
+set top(m5_pitch) 5.4
+set top(m5_offset) 2.0
+set top(ram_m5_pitch) 5.4
+set top(file_m5_pitch) 2.7
+set top(file_m6_pitch) 2.7
+set top(memory_m5_offset) 2.5
+set top(south_pitch) 10.8
+set top(tile_m8_pairs) 2
+set top(m6_width) 0.288
+set top(m6_spacing) 0.096
+set top(m7_width) 0.16
+set top(m7_spacing) 0.072
+set top(m7_pitch) 5.4
+set top(m8_width) 2.0
+set top(m8_spacing) 1.0
+set top(m8_offset) 1.5
+set top(m9_width) 2.0
+set top(m9_spacing) 1.0
+set top(m9_pitch) 6.0
+set top(m9_offset) 3.0
+set top(m8_resistance) 8.4e-3
+set top(m9_resistance) 8.9e-3
+# Via pitches that keep V6 and V7 cuts 45 nm apart and V8 cuts 57 nm.
+set top(stack_cut_pitch) 0.078
+set top(m9_cut_pitch) 0.114
 
 # PINS
 set top(pin_layer) M7
@@ -45,10 +68,13 @@ set top(signal_layers) M2-M7
 set top(clock_layers) M4-M7
 
 # PLACEMENT
-# Risers of the broadcast nets start this far below the stack.
+# Risers of the broadcast nets start this far below the stack, just below
+# the band that holds the broadcast and row mux registers of each lane.
 set top(density) 0.65
 set top(riser_buffer) BUFx12f_ASAP7_75t_L
-set top(riser_gap) 4.0
+set top(riser_gap) 6.0
+set top(foot_band) 5.4
+set top(lane_cone_depth) 4
 set top(max_fanout) 24
 # The top's own chains are bits 32 to 37 of the scan ports; the others are
 # the tiles'. About 7,000 flops need six chains under 1,500.
@@ -61,3 +87,46 @@ set top(scan_stripe) 2.0
 set top(fast_flavor) _ASAP7_75t_SL
 set top(main_flavor) _ASAP7_75t_L
 set top(fast_share) 0.28
+
+# CLOCK TREE
+# One tree for the block's registers, the memories and the eight tile clock
+# pins. Each tile's view states its own insertion delay, about 150 ps at SS,
+# and the builder reaches the tile pins that much earlier, so that the
+# registers at both levels are clocked together. The memories are taken off
+# while the tree is built and then hung on its nearest register branch;
+# otherwise the builder puts them on a macro tree of their own, clocked well
+# ahead of the registers.
+set top(clock_buffers) BUFx12f_ASAP7_75t_SL
+set top(clock_root) BUFx16f_ASAP7_75t_SL
+set top(clock_wire_layer) M5
+set top(clock_sink_slew) 60
+set top(clock_skew) 20
+set top(memory_cells) {fakeram7_64x256 fakeregfile_128x64}
+set top(memory_clock_pins) {clk rclk wclk}
+
+# TIMING REPAIR
+# The memories need 50 ps of hold on every input at both corners.
+set top(hold_margin) 6
+set top(setup_margin) 10
+set top(final_fast_share) 0.30
+
+# ROUTING
+# The detailed route follows where global routes leave a few ends that miss
+# by up to 100 ps. Here setup reads far worse on global routes than on the
+# extracted wires of the detailed route: one run read -86.7 ps and 2 failing
+# ends at global route, and +10.3 ps on the extracted wires. The ECO on
+# extracted wires mends what is left.
+set top(route_adjustment) 0.25
+set top(groute_least_slack) -100
+
+# ECO
+set top(eco_setup_margin) 5
+set top(eco_hold_margin) 3
+
+# FILL
+set top(fill_cells) {}
+foreach flavor {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend top(fill_cells) ${cell}_ASAP7_75t_$flavor
+    }
+}

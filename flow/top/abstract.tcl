@@ -1,0 +1,24 @@
+# Views of the block for the chip: its LEF and one corner's timing model,
+# in a session with that corner alone. The model comes from the routed
+# database with its extracted wires and propagated clocks, and from
+# constraints without the driving cell on the inputs, which would else count
+# into every arc.
+
+source flow/common/read.tcl
+source flow/top/settings.tcl
+
+read_db $build/final.odb
+read_spef $build/final.spef
+set timing_view 1
+set ::clock_tree_built 1
+read_sdc $top(sdc)
+set_propagated_clock [all_clocks]
+
+set corner [lindex $corners 0]
+write_timing_model -corner $corner -library_name $top(top)_$corner $build/$top(top)_$corner.lib
+
+# The LEF blocks M1 to M7 over the whole block. Its pins are the signal pins
+# on M7 along the south edge and the M9 power straps.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/$top(top).lef
+}
