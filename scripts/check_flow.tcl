@@ -56,8 +56,9 @@ read_def $def
 
 # CONSTRAINTS
 # Every warning while the constraints are read is taken as an object that a
-# constraint names and the layout lacks.
-set ::clock_tree_built 1
+# constraint names and the layout lacks. Before the tree, clocks are ideal.
+set routed [expr {![info exists ::env(ROUTED)] || $::env(ROUTED)}]
+set ::clock_tree_built $routed
 set log [open $build/check_flow_sdc.log w]
 with_output_to_variable sdc_output {
     foreach sdc $::env(SDC_FILE) {
@@ -71,7 +72,9 @@ foreach line [split $sdc_output "\n"] {
         fail "$level constraints: $line"
     }
 }
-set_propagated_clock [all_clocks]
+if {$routed} {
+    set_propagated_clock [all_clocks]
+}
 
 with_output_to_variable setup_output {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
 set unconstrained [regexp -all -line {^\s*\S} $setup_output]
@@ -113,8 +116,13 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTING
+# A level that does not route yet is checked through its placement, and says
+# so: its routing and extracted slack are not judged.
+if {!$routed} {
+    puts "NOT RUN $level $stage: routing checks, since the level is not routed yet"
+}
 set unrouted 0
-foreach net [$block getNets] {
+foreach net [expr {$routed ? [$block getNets] : {}}] {
     if {[$net isSpecial]} continue
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     if {$pins < 2} continue
@@ -129,7 +137,8 @@ if {$unrouted > 0} {
     fail "$level: $unrouted nets are not routed"
 }
 set drc_report $build/${stage}_drc.rpt
-if {![file exists $drc_report]} {
+if {!$routed} {
+} elseif {![file exists $drc_report]} {
     fail "$level: no router report $drc_report"
 } else {
     set file [open $drc_report]
@@ -142,11 +151,17 @@ if {![file exists $drc_report]} {
 
 # SLACK
 set spef $build/$stage.spef
-if {![file exists $spef]} {
+if {!$routed} {
+    source $kit(platform)/setRC.tcl
+    estimate_parasitics -placement
+}
+if {$routed && ![file exists $spef]} {
     fail "$level: no parasitics $spef"
 } else {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+    if {$routed} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
     }
     foreach {kind direction} {setup max hold min} {
         set slack [sta::time_sta_ui [sta::worst_slack_cmd $direction]]

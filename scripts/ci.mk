@@ -1,19 +1,27 @@
 # CONTINUOUS INTEGRATION
-# The layout runs at full size to CI_STAGE at both levels. Its last database,
-# CI_DATABASE, is held to the flow's checks and proved equal to the RTL.
-CI_STAGE ?= finish
-CI_DATABASE ?= final
+# Each level's layout runs at full size to its CI stage, through detailed
+# routing once the level routes. The database that the stage leaves is held
+# to the flow's checks and proved equal to the RTL.
+mma_tile_CI_STAGE ?= finish
+mma_tile_CI_DATABASE ?= final
+mma_tile_CI_ROUTED ?= 1
+mma_top_CI_STAGE ?= finish
+mma_top_CI_DATABASE ?= final
+mma_top_CI_ROUTED ?= 1
 EQUIV_SCRIPT ?= tools/equiv.sh
 OPENROAD ?= openroad
 
-.PHONY: ci test-equiv equiv-mma_tile equiv-mma_top flow-report-mma_tile flow-report-mma_top test-flow-report
+.PHONY: ci ci-flow-mma_tile ci-flow-mma_top test-equiv equiv-mma_tile equiv-mma_top flow-report-mma_tile flow-report-mma_top test-flow-report
 ci:
-	CI_STAGE=$(CI_STAGE) bash scripts/ci.sh
+	bash scripts/ci.sh
+
+ci-flow-mma_tile ci-flow-mma_top: ci-flow-%:
+	$(MAKE) $($*_CI_STAGE)-$*
 
 equiv-mma_tile equiv-mma_top: equiv-%:
 	DESIGN_FILES="$(call design_files,$*)" DESIGN_BLACKBOXES="$($*_BOXES)" \
 	    MACRO_LIBS="$($*_LIBS_SLOW)" THREADS=$(THREADS) \
-	    bash $(EQUIV_SCRIPT) $* $(BUILD)/$*/$(CI_DATABASE).odb
+	    bash $(EQUIV_SCRIPT) $* $(BUILD)/$*/$($*_CI_DATABASE).odb
 
 # The accumulate adder with the size ignored in its carry select must be
 # found unequal; any other end of the run fails this test.
@@ -23,7 +31,7 @@ test-equiv: place-mma_tile
 	    grep -q "Verdict: NOT-EQUIVALENT" $(BUILD)/test-equiv.log
 
 flow-report-mma_tile flow-report-mma_top: flow-report-%:
-	LEVEL=$* STAGE=$(CI_DATABASE) BUILD_DIR=$(BUILD)/$* MACRO_LEFS="$($*_LEFS)" \
+	LEVEL=$* STAGE=$($*_CI_DATABASE) ROUTED=$($*_CI_ROUTED) BUILD_DIR=$(BUILD)/$* MACRO_LEFS="$($*_LEFS)" \
 	    MACRO_LIBS_SLOW="$($*_LIBS_SLOW)" MACRO_LIBS_FAST="$($*_LIBS_FAST)" SDC_FILE="$($*_SDC)" \
 	    $(OPENROAD) -exit -no_init scripts/check_flow.tcl > $(BUILD)/$*/check_flow.log 2>&1 || \
 	    { tail -n 20 $(BUILD)/$*/check_flow.log; exit 1; }

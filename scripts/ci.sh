@@ -52,7 +52,7 @@ step tile_function signoff_partial signoff/mma_tile.toml --only lock,design \
 
 # LAYOUT AT FULL SIZE
 for level in mma_tile mma_top; do
-    step ${level}_flow make "$CI_STAGE-$level"
+    step ${level}_flow make ci-flow-$level
     step ${level}_early make early-$level
     step ${level}_layout_checks make check-$level
     step ${level}_flow_reports make flow-report-$level
