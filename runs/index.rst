@@ -79,8 +79,49 @@ routed.
      - 0
      - 2,958
      - `tile_backend`_
+   * - top global route 1
+     - mma_top
+     - global route, routed tile views
+     - -130.5
+     - -232
+     - +4.0
+     - stopped on congestion over the foot of the stack
+     - n/a
+     - 5,745
+     - `top_backend`_
+   * - top route 1
+     - mma_top
+     - detailed route, lane bands
+     - -74.9 at global route
+     - -334
+     - +1.5
+     - none
+     - 423 at the register files
+     - n/a
+     - `top_backend`_
+   * - top route 2
+     - mma_top
+     - detailed route, register file abstract, risers in the bands
+     - +17.9
+     - 0
+     - -1.8
+     - none
+     - 0
+     - 5,583
+     - `top_backend`_
+   * - top final
+     - mma_top
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +35.4
+     - 0
+     - +3.4 (FF)
+     - none
+     - 0
+     - 5,659
+     - `top_backend`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst
 .. _tile_backend: tile_backend.rst
+.. _top_backend: top_backend.rst

@@ -20,6 +20,24 @@ read_spef $build/eco_before.spef
 # No design repair: it lays chains of buffers on long wires that were met
 # on the extracted wires already. Hold goes first, as at global route.
 global_route -start_incremental
+
+# CLOCK EDGES
+# Sign-off allows 60 ps of clock slew at the typical corner, which is about
+# 80 ps at SS here. Each tree buffer whose registers see more at SS takes
+# the next size up.
+set upsized {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $top(eco_clock_slew)} continue
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set index [lsearch -exact $top(clock_sizes) [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $top(clock_sizes)] - 1 || $inst in $upsized} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $top(clock_sizes) [expr {$index + 1}]]]
+    lappend upsized $inst
+}
+puts "Clock edges: [llength $upsized] tree buffers upsized"
+
 repair_timing -hold -hold_margin $top(eco_hold_margin) -setup_margin $top(eco_setup_margin)
 repair_timing -setup -setup_margin $top(eco_setup_margin) -skip_pin_swap
 limit_flavor_share $top(fast_flavor) $top(main_flavor) $top(final_fast_share) {150 100 60 40 25 10}

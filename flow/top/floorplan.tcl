@@ -71,15 +71,12 @@ tapcell -distance $top(tap_distance) -tapcell_master $kit(tap_cell) -endcap_mast
     -halo_width_x $top(macro_halo) -halo_width_y $top(tile_channel)
 
 # POWER GRID
-# The south region has M1 and M2 rails under an M5
-# and M6 mesh, and an M8 and M9 mesh spans the die. Over the tiles the M8
-# pairs drop onto the tiles' M5 straps through stacked vias in M6 and M7. In
-# the south region M8 reaches M6 through M7 straps instead, since stacked
-# vias there would cut the M6 tracks that the block's logic routes on. The
-# memories' M4 pins are reached by M5, M6 and M7 straps of their own.
-
-set south_top $south
-set core_bottom $top(margin)
+# The south region has M1 and M2 rails under an M5 and M6 mesh, and an M8
+# and M9 mesh spans the die. Over the tiles the M8 pairs drop onto the
+# tiles' M5 straps through stacked vias in M6 and M7. In the south region M8
+# reaches M6 through M7 straps instead, since stacked vias there would cut
+# the M6 tracks that the block's logic routes on. The memories' M4 pins are
+# reached by M5, M6 and M7 straps of their own.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -96,7 +93,7 @@ add_pdn_stripe -grid core -layer M5 -width $top(m5_width) -spacing $top(m5_spaci
 # M6 and M8 run across the south region alone, each pair of M6 halfway
 # between two pairs of M8. The lowest M8 pair lies over the pin strip below
 # the memories. Offsets place the centre of a pair's first strap.
-set south_height [expr {$south_top - $core_bottom}]
+set south_height [expr {$south - $top(margin)}]
 set m8_pair [expr {2 * $top(m8_width) + $top(m8_spacing)}]
 set m6_pair [expr {2 * $top(m6_width) + $top(m6_spacing)}]
 set m8_count [expr {int(($south_height - $top(m8_offset) - $m8_pair) / $top(south_pitch)) + 1}]
@@ -107,6 +104,7 @@ set m6_offset [expr {$top(m8_offset) + ($top(south_pitch) + $top(m8_width) + $to
 set m6_count [expr {int(($south_height - $m6_offset - $m6_pair) / $top(south_pitch)) + 1}]
 add_pdn_stripe -grid core -layer M6 -width $top(m6_width) -spacing $top(m6_spacing) -pitch $top(south_pitch) \
     -offset $m6_offset -number_of_straps $m6_count
+
 # M7 straps run at half the tiles' strap pitch, every other one on the
 # tracks over the tiles' M5 straps, which the vias down to those straps
 # block anyway.
@@ -143,15 +141,16 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $top(tile_master
 set tile_pitch [expr {$tile_height / $top(tile_m8_pairs)}]
 add_pdn_stripe -grid tiles -layer M8 -width $top(m8_width) -spacing $top(m8_spacing) -pitch $tile_pitch \
     -offset [expr {($tile_pitch - $m8_pair + $top(m8_width)) / 2.0}] -number_of_straps $top(tile_m8_pairs)
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch $top(stack_cut_pitch)
+# The M6 and M7 pieces of each stack may be no taller than 0.64 um (M6.W.2),
+# so a stack takes a few rows of cuts, not the whole M8 width.
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch $top(stack_cut_pitch) -max_rows $top(stack_rows)
 add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch $top(m9_cut_pitch)
 
 # MEMORIES
 # Sign-off draws each memory's current at the middle of its supply pins, on
 # one of the register file's thin M4 strips, so the narrow register files get
-# closer M5 and M6 straps. The first
-# strap stands well inside the pin edge, where the router needs M5 to reach
-# the pins.
+# closer M5 and M6 straps. The first strap stands well inside the pin edge,
+# where the router needs M5 to reach the pins.
 foreach {name cells pitch m6_pitch} [list rams fakeram7_64x256 $top(ram_m5_pitch) $top(south_pitch) \
         files fakeregfile_128x64 $top(file_m5_pitch) $top(file_m6_pitch)] {
     define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -starts_with POWER \

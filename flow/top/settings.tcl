@@ -26,10 +26,13 @@ set top(port_strip) 6.0
 set top(macro_halo) 1.0
 
 # POWER GRID
-# M5 straps at half the tiles' pitch, so that every logic channel between
-# memories holds a pair. M8 and M6 pairs alternate up the south region.
-# M8 and M9 straps are as wide as the layers allow, and M9 pairs repeat at
-# 6 um, so that each bump's pad covers straps of its own net.
+# M5 and M7 straps at half the tiles' pitch, so that every logic channel
+# between memories holds a pair. M8 and M6 pairs alternate up the south
+# region, and each tile has two M8 pairs. M8 and M9 straps are as wide as the
+# layers allow, and M9 pairs repeat at 6 um, so that each bump's pad covers
+# straps of its own net. With these the estimated drop was 2.25% of VDD,
+# against 4.1% with M7 straps at the tiles' pitch and 10.8 um of M6 over the
+# register files.
 set top(m5_width) 0.12
 set top(m5_spacing) 0.072
 set top(m5_pitch) 5.4
@@ -56,6 +59,7 @@ set top(m8_resistance) 8.4e-3
 set top(m9_resistance) 8.9e-3
 # Via pitches that keep V6 and V7 cuts 45 nm apart and V8 cuts 57 nm.
 set top(stack_cut_pitch) 0.078
+set top(stack_rows) 6
 set top(m9_cut_pitch) 0.114
 
 # PINS
@@ -122,6 +126,8 @@ set top(groute_least_slack) -100
 # ECO
 set top(eco_setup_margin) 5
 set top(eco_hold_margin) 3
+set top(eco_clock_slew) 75
+set top(clock_sizes) {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # FILL
 set top(fill_cells) {}
