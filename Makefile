@@ -6,10 +6,16 @@ PYTHON ?= python3
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(foreach flavor,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
-.PHONY: all tile top test-checks
+.PHONY: all tile top test-checks signoff
 all: handoff-mma_top
 tile: handoff-mma_tile
 top: handoff-mma_top
+
+# Every level from the RTL to GDS and its whole sign-off run, the tile first,
+# since the top's run needs the tile's to have passed, then the project's own
+# checks across both.
+signoff: signoff-mma_tile signoff-mma_top
+	$(MAKE) own-checks
 
 # STAGES
 # Each stage writes its database under build/LEVEL/ and runs only when the

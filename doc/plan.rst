@@ -325,6 +325,43 @@ changes at least two cycles before the next capture edge. Each tile has four cha
 on its own top-level ``scan_in`` and ``scan_out`` bit. The top's own flops
 (about 7,000) form six chains of about 1,170.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit fa08c47. No RTL file has changed since, and the
+layouts and sign-off runs of both levels are built from it. After the freeze
+an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
+
+The outline is 278 x 222.4 um (61,827 um2, 1.250:1). From the final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell area (um2)
+     - Placeable area (um2)
+     - Utilization
+     - Target
+   * - ``mma_tile``, 278 x 16.47 um
+     - 2,957.7
+     - 4,421.5
+     - 67.2%
+     - 68%
+   * - ``mma_top``, south region
+     - 5,659 standard cells
+     - rows of the south region
+     - 63.9%
+     - 62%
+
+The tile's 59 rows at 278 um give 68% within a row's quantum. The top's rows
+came out at 63.9%, because the SRAMs' 50 ps hold at every input took about
+1,600 hold buffers in the last repair. From the measured areas, 62% at the top
+would need about 9,130 um2 of rows, about 1.0 um more die width (279 x
+223.2 um) with the tile strip re-solved. The floorplan check holds each level
+to its target within two points, and both pass; the outline stays at
+278 x 222.4 um.
+
 Known limitations
 -----------------
 
