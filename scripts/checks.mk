@@ -125,6 +125,7 @@ test-own-checks:
 	$(call expect_failure,$(call scan_case,inverted_chain,chains),it shifts as 3 flops$(comma) not inverting)
 	$(call expect_failure,$(call scan_case,good,long_chain),expected 4 flops)
 	$(call expect_failure,$(call scan_case,good,chains,--plusargs @$(CASES)/scan/scan_en_one_cycle.args),under two periods)
+	$(call expect_failure,$(call scan_case,good,chains,--period-ns 1.0),under two functional periods)
 	$(call expect_failure,$(call scan_case,good,missing),cannot run)
 	$(call expect_failure,$(call four_state,$(CASES_DIR)/four_state_no_reset) --plusargs @$(CASES)/xcheck/no_reset.args,op_ready x)
 	$(call expect_failure,$(call four_state,$(CASES_DIR)/four_state_rows) --plusargs @$(CASES)/xcheck/undefined_rows.args,unknown bits in ro_data)

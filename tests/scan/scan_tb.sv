@@ -42,6 +42,20 @@ module scan_tb;
     end
   end
 
+  // SCAN INPUT PROTOCOL
+  // The top times scan_in with a two-cycle setup exception in functional
+  // mode, so scan_in must settle two functional periods before any edge.
+  localparam real FUNCTIONAL_PERIOD = 0.6896;
+  real scan_in_changed = 0.0;
+
+  always @(posedge clk) begin
+    if ($realtime - scan_in_changed < 2.0 * FUNCTIONAL_PERIOD) begin
+      $display("SCAN FAIL: clock edge at %0.1f ns came %0.3f ns after scan_in changed, under two functional periods",
+               $realtime, $realtime - scan_in_changed);
+      protocol_errors++;
+    end
+  end
+
   // PATTERNS
   // Each load is a lone bit in a field of its inverse, long enough to clear
   // the longest chain, then a random stretch as long again, then a flush.
@@ -82,6 +96,9 @@ module scan_tb;
   task automatic shift();
     for (int cycle = 0; cycle < cycles; cycle++) begin
       seen[cycle] = scan_out;
+      if (scan_in !== sent[cycle]) begin
+        scan_in_changed = $realtime;
+      end
       scan_in = sent[cycle];
       clock_cycle();
     end
