@@ -30,7 +30,7 @@ First round
        390 ps.
      - bench runs ``test=burst`` (80 rows with ro_ready held high, one a
        cycle, no duplicate, then random ro_ready) and ``test=mix_control``;
-       the path is timed in the top's sign-off
+       the path is timed in the top's sign-off, which passes
    * - S2
      - The CFG clock-gate override forces every gate open, then a MOPA into
        ZA0.S. Rows 1 to 3 of every tile load row 0's adder output, and the
@@ -94,7 +94,8 @@ First round
        the scan netlist's area times the growth measured at the first
        placement and tree, and the aspect ratio is solved exactly.
      - the floorplan check on each placed and final layout; the final tile
-       came out at 67.2% with a growth of 1.16 (tile sign-off)
+       came out at 67.2% with a growth of 1.16, the top at 63.9% (listed
+       as pending against 62%)
    * - S8
      - About 2.1 to 2.4 W/mm2 in the sustained run. A 2% share of the drop
        for the top is too little, since a comparable top read 2.7% with one
@@ -102,16 +103,17 @@ First round
      - serious
      - The 3% is shared as 2.5% at the top and 0.5% in a tile, with feed points
        spread over each bump's pad.
-     - sign-off's ir check at each level (tile 0.42%) and the hierarchy
-       check's sum of both levels' drops (needs the top's sign-off run)
+     - sign-off's ir check at each level (tile 0.42%, top 2.43%) and the
+       hierarchy check's sum of the worst rails, 2.85% against 3%
    * - S9
      - With ``scan_en`` held at 1 the flow's timer passes no edge through a
        clock gate, so shift-mode hold behind the gates is never repaired.
      - serious
      - The flow's constraints leave ``scan_en`` free. Only the sign-off
        ``shift`` mode holds it at 1.
-     - sign-off slack in ``shift`` at the fast corner (passed at the tile),
-       and the scan-shift simulation through every chain of both levels
+     - sign-off slack in ``shift`` at the fast corner (+6.6 ps at the tile,
+       +3.4 ps at the top), and the scan-shift simulation through every chain
+       of both levels
    * - M1
      - INT16 at 16 lanes writes its last phase at cycle 9, so the latency
        margin is one stage, not four.
@@ -124,18 +126,20 @@ First round
        missing from the top's cell budget.
      - minor
      - Counted in the top's cells and channel widths.
-     - top placement (cell count and channel congestion)
+     - top layout: about 1,600 hold buffers at the SRAM inputs in the last
+       repair, rows at 63.9% (top back-end record)
    * - M3
      - The loop budget is about 530 ps, not 560, once the scan flop's
        clock-to-output and the 4:1 row select are counted.
      - minor
      - The first tile synthesis reads the T4 paths against 530 ps.
-     - tile trial synthesis
+     - tile trial synthesis (about 518 ps of loop logic) and the tile's
+       sign-off, setup +13.4 ps at SS
    * - M4
      - The 128-bit read-port fallback halves the row-out bypass rate.
      - minor
      - Stated in the plan. The fallback is not used unless M7 overflows.
-     - top global route (not run yet)
+     - top global route: M7 did not overflow, so the full read port stays
 
 Second round
 ------------

@@ -51,12 +51,22 @@ Closed:
   lines and branches, and catches 30 of 30 mutants and 19 of 20 control
   mutants. The surviving control mutant (a stuck guard in the load staging's
   room term) changes no port, as far as the bench's fill cases can tell.
+- The project's own checks pass apart from the flat-timing row below: scan
+  shift through all 38 chains of the top and the four of the tile, the
+  four-state reset check, and the summed IR drop (2.85% against 3%).
 - CI runs both levels at full size through detailed routing, their early
   sign-off, the floorplan, scan and flow checks, and equivalence of each
   level's last netlist with the RTL.
 - The RTL is frozen at commit fa08c47.
 
 Open:
+
+- Flat timing across the hierarchy (`make own-checks`) meets setup in both
+  modes and hold at SS, but reads -4.8 ps of hold at FF on a top input port
+  (`ld_data[176]`). The flat run counts port delays from the mean clock
+  arrival over both levels' registers, where the top's sign-off counts from
+  the top's own and passes; no path across the tile boundary fails. It is
+  listed in signoff/pending.
 
 - The top's utilization is 63.9% against 62% (within the floorplan check's
   two points). A die about 1 um wider would meet it; see the plan's RTL freeze
