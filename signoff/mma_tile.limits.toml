@@ -21,3 +21,8 @@ ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M5"
+
+[[goal]]
+figure = "die_area_um2"
+min = 4300
+max = 4650

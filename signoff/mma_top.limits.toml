@@ -63,3 +63,8 @@ min = 1.0
 figure = "int16_rate_ratio"
 value = "bench_int16_macs_per_cycle / bench_lanes"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 60000
+max = 63000
