@@ -104,7 +104,7 @@ synth-$(1): $$($(1)_VIEWS)
 	$$(call run_stage,$(1),synth,\
 	    env DESIGN_TOP=$(1) DESIGN_FILES="$$(call design_files,$(1))" DESIGN_SDC="$$($(1)_SDC)" \
 	    DESIGN_BLACKBOXES="$$($(1)_BOXES)" MACRO_LIBS="$$($(1)_LIBS_SLOW)" SYNTH_DIR=$$($(1)_DIR) \
-	    SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $$(SYNTH),\
+	    SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $$(call SYNTH,$$($(1)_DIR)),\
 	    designs/$(1).json $$(call design_files,$(1)) $$($(1)_CONSTRAINTS) $$($(1)_LIBS_SLOW) \
 	    tools/synth.tcl flow/common/kit.tcl)
 
