@@ -5,7 +5,8 @@ THREADS ?= 8
 export THREADS
 
 # SYNTHESIS
-SYNTH = gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl
+# $(1) is the level's build folder, which takes the run record.
+SYNTH = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl
 SYNTH_EFFORT ?= high
 SYNTH_LEAK_PRICE ?= 0.15
 
