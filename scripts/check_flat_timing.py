@@ -35,7 +35,11 @@ def session(arguments, mode, sdc, corner):
     except subprocess.TimeoutExpired:
         return name, None, f"ran past {arguments.timeout} s, log in {log}"
     results = []
+    references = []
     for line in read_text(log).splitlines():
+        if line.startswith("FLAT REFERENCE "):
+            references.append(line[len("FLAT REFERENCE "):])
+            continue
         if not line.startswith("FLAT ") or line.startswith(("FLAT UNANNOTATED ", "FLAT PARTIAL ")):
             continue
         result = RESULT.match(line)
@@ -44,7 +48,11 @@ def session(arguments, mode, sdc, corner):
         results.append(result)
     if status != 0 or len(results) != 1:
         return name, None, f"the timer ended with {status} and no result, log in {log}"
-    return name, results[0], None
+    # The port budgets must count from the top's own registers.
+    if len(references) != 1:
+        return name, None, f"the constraints took {len(references)} port references from the top's registers, " \
+                           f"not one, log in {log}"
+    return name, (results[0], references[0]), None
 
 
 def main():
@@ -95,8 +103,10 @@ def main():
         if error:
             problems.append(f"{name} cannot run: {error}")
             continue
+        result, reference = result
         mode, corner, clocks, copies, setup, setup_total, hold, hold_total, unannotated, partial = result.groups()
         setup, hold = float(setup), float(hold)
+        print(f"{mode} {corner}: port reference {reference}")
         print(f"{mode} {corner} ({clocks} clocks, {copies} tile copies): setup {setup:.1f} ps (TNS {setup_total}), "
               f"hold {hold:.1f} ps (TNS {hold_total}), {unannotated} loaded drivers without parasitics and "
               f"{partial} with parasitics to some loads only")

@@ -132,6 +132,7 @@ test-own-checks:
 	$(call flat_case,top,tile,slow_clock)
 	$(call expect_failure,$(call flat_case,top,tile,fast_clock),setup slack)
 	$(call expect_failure,$(call flat_case,top,bare_tile,slow_clock),loaded drivers have no parasitics)
+	$(call expect_failure,$(call flat_case,top,tile,mean_reference),took 0 port references)
 	$(call expect_failure,$(call flat_case,missing,tile,slow_clock),cannot run: missing)
 	$(call expect_failure,$(call hierarchy_case,top_over_share.json),over 3.0%)
 	$(call expect_failure,$(call hierarchy_case,missing.json),cannot run)

@@ -63,9 +63,68 @@ foreach line [split $annotation \n] {
     }
 }
 
+# PORT REFERENCE
+# The top's port budgets count from the clock arrival at its own registers,
+# as in its constraints and sign-off. Flat, the registers of the tile copies
+# would join that mean and move it by about 150 ps, since the tree reaches
+# the tile pins ahead of the top's registers. The constraints call this
+# procedure in place of at_mean_arrival when it is named, and it takes the
+# top register nearest the mean of the top's registers at every corner.
+proc top_port_reference {clock} {
+    global copies
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        puts "FLAT REFERENCE $name ideal"
+        return [list -clock $name]
+    }
+    set own {}
+    dict for {pin corners} $pins {
+        set instance [get_full_name [$pin instance]]
+        set inside 0
+        foreach copy $copies {
+            if {[string first "$copy/" $instance] == 0} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            dict set own $pin $corners
+        }
+    }
+    if {![dict size $own]} {
+        error "no register of the top on clock $name"
+    }
+    set sums {}
+    dict for {pin corners} $own {
+        dict for {corner time} $corners {
+            set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+            dict set sums $corner [expr {$sum + $time}]
+        }
+    }
+    set ranked {}
+    dict for {pin corners} $own {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} continue
+        set off 0
+        dict for {corner time} [dict get $rising $name] {
+            set mean [expr {[dict get $sums $corner] / [dict size $own]}]
+            set off [expr {max($off, abs($time - $mean))}]
+        }
+        lappend ranked [list $off [get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        error "every register of the top sees clock $name inverted"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    set means [lmap {corner sum} $sums {format "%s %.1f" $corner [sta::time_sta_ui [expr {$sum / [dict size $own]}]]}]
+    puts [format "FLAT REFERENCE %s %s registers %d of %d mean %s" $name $label [dict size $own] [dict size $pins] \
+        [join $means ", "]]
+    return [list -clock $name -reference_pin $pin]
+}
+set ::port_reference top_port_reference
+
 # CONSTRAINTS
-# The committed SDC of the mode is read as after the clock tree, so that
-# port budgets count from the mean clock arrival at the registers. A layout
+# The committed SDC of the mode is read as after the clock tree. A layout
 # placed without its tree is timed with ideal clocks.
 set propagated [expr {$::env(CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated

@@ -7,7 +7,13 @@ if {![info exists ::timing_view]} {
 set_load 8 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Flat timing across both levels names a procedure that leaves the tiles'
+# registers out of the mean, so that the budgets keep this reference.
+if {[info exists ::port_reference]} {
+    set outside [$::port_reference clk]
+} else {
+    set outside [at_mean_arrival clk]
+}
 
 # OPERAND, LOAD AND ROW-OUT INTERFACES
 # ro_ready is the one input not registered at the pins: it drives the row-out

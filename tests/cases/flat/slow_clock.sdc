@@ -1,4 +1,6 @@
 create_clock -name clk -period 1000 [get_ports clk]
-set_input_delay -clock clk -max 0 [get_ports a]
-set_input_delay -clock clk -min 30 [get_ports a]
-set_output_delay -clock clk 0 [get_ports y]
+source /opt/signoff/sdc.tcl
+set outside [$::port_reference clk]
+set_input_delay {*}$outside -max 0 [get_ports a]
+set_input_delay {*}$outside -min 30 [get_ports a]
+set_output_delay {*}$outside 0 [get_ports y]

@@ -1,0 +1,7 @@
+# Port delays from the mean over every register, the tiles' too.
+create_clock -name clk -period 1000 [get_ports clk]
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 0 [get_ports a]
+set_input_delay {*}$outside -min 30 [get_ports a]
+set_output_delay {*}$outside 0 [get_ports y]
