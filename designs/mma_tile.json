@@ -23,27 +23,17 @@
     "sync": true
   },
   "bench": {
-    "top": "mma_tb",
+    "top": "tile_tb",
     "files": [
-      "rtl/mma_reset_tree.sv",
-      "rtl/mma_sram_64x256.sv",
-      "rtl/mma_rf_128x64.sv",
-      "rtl/mma_op_queue.sv",
-      "rtl/mma_load_stage.sv",
-      "rtl/mma_store_stage.sv",
-      "rtl/mma_issue.sv",
-      "rtl/mma_broadcast.sv",
-      "rtl/mma_row_mux.sv",
-      "rtl/mma_status.sv",
-      "rtl/mma_top.sv",
-      "sim/fakeram7_64x256.sv",
-      "sim/fakeregfile_128x64.sv",
-      "tb/mma_tb.sv"
+      "tests/tile/tile_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset +seed=3",
+      "+test=override +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

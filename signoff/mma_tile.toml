@@ -68,14 +68,16 @@ what = "unread_input"
 names = ["bc_phase[1]"]
 reason = "at 32 lanes an INT16 operation takes two phases, so only bc_phase[0] is read; the tile keeps the two-bit port of the 16-lane build"
 
-# The tile is tested where it stands, by the block's bench, and by its own.
-[[extra_bench]]
-top = "tile_tb"
-files = ["tests/tile/tile_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+# The tile's own bench, at its ports, is the main bench of this level (design
+# description). The block's bench reaches the tile only through the top, which
+# never broadcasts at the edge where the tile leaves reset and takes rd_data only
+# with rd_valid, so faults in the tile's reset and clock-gate override logic can't
+# show at the block's ports. An extra bench can't name an instance, so the block's
+# bench tests the tile where it stands in the top's sign-off alone.
 
 # The tile's rails are fed from the block's grid over its M5 straps, which
 # are its power pins, so the drop is taken from those pins and held to the
 # tile's share of the limit.
 [power]
 mode = "func"
+workload = "test=workload"

@@ -14,16 +14,20 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tile_tb 
   --Mdir "$out/obj" -o tile_tb $sources "$root/tests/tile/tile_tb.sv" >"$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "FAIL: testbench build"; exit 1; }
 
+# Same runs as the tile's sign-off bench
 status=0
-for seed in 1 2 3; do
-  log="$out/seed$seed.log"
-  timeout 120 "$out/obj/tile_tb" +seed=$seed >"$log" 2>&1 || true
+for run in "test=workload" "test=random seed=1" "test=random seed=2" "test=reset seed=3" "test=override seed=4"; do
+  name=$(echo "$run" | tr ' =' '_-')
+  log="$out/$name.log"
+  args=$(for word in $run; do printf '+%s ' "$word"; done)
+  # shellcheck disable=SC2086
+  timeout 120 "$out/obj/tile_tb" $args +period_ns=0.6896 >"$log" 2>&1 || true
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-    echo "seed $seed: $(grep '^lanes' "$log") PASS"
+    echo "$run: $(grep '^test ' "$log") PASS"
   else
     grep -m 5 -i "error" "$log" || true
-    echo "seed $seed: FAIL"
+    echo "$run: FAIL"
     status=1
   fi
 done
