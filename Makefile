@@ -88,6 +88,7 @@ KIT_LAYERS := $(PLATFORM)/KLayout/asap7.lyt
 # reads the database of the last routed stage.
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
+$(1)_PINS := $$(wildcard $$($(1)_FLOW)/pins.csv)
 $(1)_CONSTRAINTS = $$(wildcard constraints/$(1)/*.sdc) $$(wildcard constraints/common/*.sdc)
 $(1)_ENV = BUILD_DIR=$$($(1)_DIR) MACRO_LEFS="$$($(1)_LEFS)" \
     MACRO_LIBS_SLOW="$$($(1)_LIBS_SLOW)" MACRO_LIBS_FAST="$$($(1)_LIBS_FAST)" \
@@ -111,7 +112,7 @@ synth-$(1): $$($(1)_VIEWS)
 floorplan-$(1): synth-$(1)
 	$$(call run_stage,$(1),floorplan,\
 	    env $$($(1)_ENV) $$(PNR) $$($(1)_FLOW)/floorplan.tcl,\
-	    $$($(1)_DIR)/synth.v $$($(1)_FLOW_IN) $$($(1)_FLOW)/floorplan.tcl)
+	    $$($(1)_DIR)/synth.v $$($(1)_FLOW_IN) $$($(1)_PINS) $$($(1)_FLOW)/floorplan.tcl)
 
 place-$(1): floorplan-$(1)
 	$$(call run_stage,$(1),place,\
@@ -208,7 +209,7 @@ endef
 
 define layout_checks
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/$(1)/$(2).def --lef $(KIT_LEFS) $($(1)_LEFS) \
-	    --settings $($(1)_FLOW)/settings.tcl --stage $(2)
+	    --settings $($(1)_FLOW)/settings.tcl --stage $(2) $(if $($(1)_PINS),--pins $($(1)_PINS))
 	$(PYTHON) scripts/check_scan.py --def $(BUILD)/$(1)/$(2).def --lef $(KIT_LEFS) $($(1)_LEFS) \
 	    --settings $($(1)_FLOW)/settings.tcl
 	$(PYTHON) scripts/check_layers.py --def $(BUILD)/$(1)/$(2).def --settings $($(1)_FLOW)/settings.tcl \
@@ -223,6 +224,10 @@ $(foreach level,mma_tile mma_top,$(eval $(call level_rules,$(level))))
 test-checks:
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/layout/pin_off_edge.def --lef $(KIT_LEFS) \
 	    --settings flow/tile/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def tests/cases/layout/south_pins.def --lef $(KIT_LEFS) \
+	    --settings flow/tile/settings.tcl --pins tests/cases/layout/south_pins.csv
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/layout/south_pins.def --lef $(KIT_LEFS) \
+	    --settings flow/tile/settings.tcl --pins tests/cases/layout/swapped_pins.csv
 	! $(PYTHON) scripts/check_scan.py --def tests/cases/layout/flop_off_chain.def --lef $(KIT_LEFS) \
 	    --settings flow/tile/settings.tcl
 	! $(PYTHON) scripts/check_layers.py --def tests/cases/layout/wire_above_top.def \

@@ -283,7 +283,9 @@ south to north it holds the south region of the top and then the tile stack.
 * The pin file puts, for each 32-bit lane in turn and each of its bytes, the
   column, row, load and out byte together with their predicate bits, lanes
   ascending west to east. Command, handshakes, clock, reset and scan pins sit
-  between lanes 3 and 4.
+  between lanes 3 and 4. The pin file is ``flow/top/pins.csv``, with one row a
+  pin giving its direction, lane, byte, layer and centre along the south edge,
+  and the floorplan places the pins from it.
 
 The die is 278 x 222.4 um. Each tile is a 278 x 16.47 um strip of 59 rows,
 the channels are 2 um, and the south region is 74.64 um high. The tile's

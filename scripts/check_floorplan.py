@@ -1,17 +1,22 @@
 """Holds a placed or routed layout to its floorplan: outline, utilization,
-pin sides and order, and for the block its macro orientations and the
-channels between tiles."""
+pin sides and order, the block's pins to its pin file, and for the block its
+macro orientations and the channels between tiles."""
 
 import argparse
+import csv
 import re
 
-from layout_files import CheckError, Def, Lef, fail, lane_span, read_block, read_settings
+from layout_files import CheckError, Def, Lef, fail, lane_span, read_block, read_settings, read_text, statements, \
+    unescape
 
 LANE_PORTS = ("bc_col", "rd_data", "bc_col_pred", "bc_row", "bc_row_pred", "op_col", "op_row", "ld_data",
               "ro_data", "op_col_pred", "op_row_pred")
 BYTE_PORTS = ("bc_col_pred", "op_col_pred", "op_row_pred")
 # The tile's row slice has one byte in each lane.
 SLICE_PORTS = ("bc_row", "bc_row_pred")
+PIN_FILE_COLUMNS = ["pin", "direction", "lane", "byte", "layer", "x_um"]
+# Pins are placed at the pin file's centres, on a 1 nm grid.
+PIN_TOLERANCE = 0.002
 
 
 def bit(name):
@@ -78,6 +83,51 @@ def check_pins(layout, settings, lanes, problems):
     print(f"{len(layout.pins)} pins on {layer} along the south edge, {len(order)} lane groups")
 
 
+def read_pin_file(path):
+    lines = [line for line in read_text(path).splitlines() if line and not line.startswith("#")]
+    rows = list(csv.DictReader(lines))
+    if not rows or list(rows[0].keys()) != PIN_FILE_COLUMNS:
+        raise CheckError(f"{path} has no rows under the columns {','.join(PIN_FILE_COLUMNS)}")
+    return rows
+
+
+def pin_directions(path):
+    return {unescape(tokens[0]): tokens[tokens.index("DIRECTION") + 1].lower()
+            for tokens in statements(read_text(path), "PINS") if "DIRECTION" in tokens}
+
+
+def check_pin_file(layout, directions, rows, problems):
+    listed = set()
+    for row in rows:
+        name = row["pin"]
+        if name in listed:
+            problems.append(f"pin file lists {name} twice")
+            continue
+        listed.add(name)
+        if name not in layout.pins or layout.pins[name][2] in ("POWER", "GROUND"):
+            problems.append(f"pin file lists {name}, which is not a port of the layout")
+            continue
+        layer, place, _ = layout.pins[name]
+        if directions.get(name) != row["direction"]:
+            problems.append(f"pin {name} is an {directions.get(name)} port, the pin file has {row['direction']}")
+        if layer != row["layer"]:
+            problems.append(f"pin {name} is on {layer}, the pin file has {row['layer']}")
+        port, index = bit(name)
+        if port in LANE_PORTS and index is not None:
+            if (row["lane"], row["byte"]) != tuple(str(value) for value in lane_of(port, index)):
+                problems.append(f"pin file puts {name} in lane {row['lane']} byte {row['byte']}")
+        if place is None:
+            continue
+        x = float(row["x_um"])
+        if abs(place[0] - x) > PIN_TOLERANCE:
+            problems.append(f"pin {name} is at x {place[0]:.3f}, the pin file has {x:.3f}")
+    ports = [name for name, (_, _, use) in layout.pins.items() if use not in ("POWER", "GROUND")]
+    for name in ports:
+        if name not in listed:
+            problems.append(f"port {name} is not in the pin file")
+    print(f"{len(rows)} rows of the pin file against {len(ports)} ports")
+
+
 def check_macros(layout, lef, settings, problems):
     tiles = sorted((place[1], name) for name, (master, place) in layout.components.items()
                    if master == settings.get("tile_master") and place)
@@ -110,6 +160,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--block", default="flow/common/block.tcl")
     parser.add_argument("--stage", choices=("place", "final"), default="place")
+    parser.add_argument("--pins", help="pin file that the block's pins must follow")
     arguments = parser.parse_args()
     try:
         layout = Def(arguments.def_file)
@@ -127,8 +178,12 @@ def main():
             problems.append(f"die aspect {width / height:.4f} is not {aspect}")
         check_utilization(layout, lef, settings, arguments.stage, problems)
         check_pins(layout, settings, lanes, problems)
+        if arguments.pins:
+            check_pin_file(layout, pin_directions(arguments.def_file), read_pin_file(arguments.pins), problems)
+        elif settings.get("level") == "block":
+            problems.append("the block's pins are held to no pin file")
         check_macros(layout, lef, settings, problems)
-    except (CheckError, KeyError) as error:
+    except (CheckError, KeyError, ValueError) as error:
         fail(f"floorplan check cannot run: {error}")
     for problem in problems:
         print(f"FAIL {problem}")

@@ -3,7 +3,6 @@ source flow/common/block.tcl
 source flow/common/pins.tcl
 source flow/common/scan.tcl
 source flow/top/settings.tcl
-source flow/top/pins.tcl
 
 read_verilog $build/synth.v
 link_design $top(top)
@@ -173,24 +172,39 @@ file delete -force $build/grid_failed_vias.rpt
 pdngen -failed_via_report $build/grid_failed_vias.rpt
 
 # PINS
-set tracks [free_tracks $top(pin_layer) $top(pin_clearance) $top(pin_length)]
-array set taken {}
-for {set lane 0} {$lane < $lanes(count)} {incr lane} {
-    place_south_pins [lane_pins $lane] {*}[lane_span $width $lane] $top(pin_layer) $top(pin_length) tracks taken
+# Each row of the pin file places one port at its centre on the south edge.
+# A row on a track that a strap now covers stops the floorplan, so that the
+# pin file is mended rather than a pin moved.
+set free {}
+foreach x [free_tracks $top(pin_layer) $top(pin_clearance) $top(pin_length)] {
+    dict set free [ord::microns_to_dbu $x] 1
 }
-place_south_pins [control_pins] {*}[control_span $width] $top(pin_layer) $top(pin_length) tracks taken
-
-# Pin file for the hand-off: port, layer and centre.
-set pin_file [open $build/pins.csv w]
-puts $pin_file "port,layer,x_um,y_um"
-foreach bterm [lsort -dictionary [lmap b [$block_db getBTerms] {$b getName}]] {
-    set pins [[$block_db findBTerm $bterm] getBPins]
-    if {[llength $pins] != 1} continue
-    set box [lindex [[lindex $pins 0] getBoxes] 0]
-    puts $pin_file [format "%s,%s,%.3f,%.3f" $bterm [[$box getTechLayer] getName] \
-        [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+set y [expr {[ord::dbu_to_microns [[$block_db getDieArea] yMin]] + $top(pin_length) / 2}]
+set pin_width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $top(pin_layer)] getWidth]]
+set placed {}
+set pin_file [open flow/top/pins.csv]
+while {[gets $pin_file line] >= 0} {
+    if {[string match "#*" $line] || [string match "pin,*" $line]} continue
+    lassign [split $line ,] name direction lane byte layer x
+    if {$layer ne $top(pin_layer) || ![dict exists $free [ord::microns_to_dbu $x]]} {
+        error "Pins: $name at $x um on $layer is not on a free $top(pin_layer) track"
+    }
+    set bterm [$block_db findBTerm $name]
+    if {$bterm eq "NULL" || [string tolower [$bterm getIoType]] ne $direction} {
+        error "Pins: $name is not an $direction port of $top(top)"
+    }
+    if {[dict exists $placed $name]} {
+        error "Pins: $name is in the pin file twice"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $top(pin_length)]
+    dict set placed $name 1
 }
 close $pin_file
+foreach bterm [$block_db getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+        error "Pins: port [$bterm getName] is not in the pin file"
+    }
+}
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def
