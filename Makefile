@@ -63,20 +63,14 @@ MEMORIES := fakeram7_64x256 fakeregfile_128x64
 mma_top_FLOW := flow/top
 mma_top_SDC := constraints/mma_top/func.sdc
 mma_top_BOXES := mma_tile
-mma_top_LEFS := $(BUILD)/mma_tile/mma_tile.lef $(PLATFORM)/lef/fakeram7_64x256.lef \
-    $(BUILD)/mma_top/views/fakeregfile_128x64.lef
+mma_top_LEFS := $(BUILD)/mma_tile/mma_tile.lef $(foreach memory,$(MEMORIES),$(PLATFORM)/lef/$(memory).lef)
 mma_top_LIBS_SLOW := $(BUILD)/mma_tile/mma_tile_slow.lib $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
 mma_top_LIBS_FAST := $(BUILD)/mma_tile/mma_tile_fast.lib $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
 mma_top_LIBS_TYPICAL := $(BUILD)/mma_tile/mma_tile_typical.lib $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
-mma_top_VIEWS := abstract-mma_tile $(BUILD)/mma_top/views/fakeregfile_128x64.lef
+mma_top_VIEWS := abstract-mma_tile
 mma_top_GDS := $(BUILD)/mma_tile/final.gds
 mma_top_GDS_VIEWS := gds-mma_tile
 mma_top_GDS_EMPTY := "fake*"
-
-# The register file's abstract with its supply strips clear of its pins.
-$(BUILD)/mma_top/views/fakeregfile_128x64.lef: $(PLATFORM)/lef/fakeregfile_128x64.lef flow/top/memory_lef.py
-	@mkdir -p $(@D)
-	$(PYTHON) flow/top/memory_lef.py $< $@
 
 COMMON_FLOW := $(wildcard flow/common/*.tcl) tools/layout.tcl
 KIT_GDS := $(foreach flavor,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)

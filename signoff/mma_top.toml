@@ -22,13 +22,8 @@ sdc = ["constraints/mma_top/shift.sdc"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
-# The layout is made with a copy of the register file's abstract whose M4
-# supply strips start at the edge of its M4 obstruction, clear of the
-# signal pins' end-of-line spacing; pins, size and obstructions are the
-# kit's.
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "build/mma_top/views/fakeregfile_128x64.lef"
 model = ["sim/fakeregfile_128x64.sv"]
 
 # The tile is hardened once and placed eight times.

@@ -171,6 +171,21 @@ foreach {name cells pitch m6_pitch} [list rams fakeram7_64x256 $top(ram_m5_pitch
 file delete -force $build/grid_failed_vias.rpt
 pdngen -failed_via_report $build/grid_failed_vias.rpt
 
+# REGISTER FILE PIN EDGE
+# The register file's abstract starts its M4 supply strips 24 nm from the
+# pin ends, inside the end-of-line keep-out of M4, and a via dropped onto a
+# pin beside a strip breaks it. V4 is blocked along the pin edge, so that
+# the router enters every pin on M4 from the west.
+lassign $top(file_pin_blockage) layer west east
+set layer [[ord::get_db_tech] findLayer $layer]
+foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ne $top(file_master)} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block_db $layer [expr {[$box xMin] + round($west * $dbu)}] [$box yMin] \
+        [expr {[$box xMin] + round($east * $dbu)}] [$box yMax]
+    puts "Pin edge of [$inst getName]: [$layer getName] blocked"
+}
+
 # PINS
 # Each row of the pin file places one port at its centre on the south edge.
 # A row on a track that a strap now covers stops the floorplan, so that the

@@ -24,6 +24,10 @@ set top(macros) {u_op_queue.u_col_w.u_macro u_op_queue.u_row_w.u_macro u_load_st
 set top(macro_orient) R0
 set top(port_strip) 6.0
 set top(macro_halo) 1.0
+# Register file pin edge: V4 blocked from 24 nm west of the edge to the M4
+# obstruction.
+set top(file_master) fakeregfile_128x64
+set top(file_pin_blockage) {V4 -0.024 0.1}
 
 # POWER GRID
 # M5 and M7 straps at half the tiles' pitch, so that every logic channel
