@@ -254,7 +254,45 @@ in all, and leaves the rest for the clock skew between the levels. The tile
 keeps about 210 ps from its pin to its T0 flop. The first budget was 500 ps,
 and sign-off, which times each corner alone, then read +0.5 ps of setup at SS
 against +3.5 ps of hold at FF on the input ports, since the FF hold delay
-repair costs about 115 ps at SS. The external delay at the tile's read outputs
+repair costs about 115 ps at SS.
+
+The minimum delays come from the block's shortest paths at FF, measured on
+its routed layout against the mean clock arrival at the tile's own registers
+(``make tile-budgets``, on the sign-off runs of the tile with zero minimum
+delays and of the top built on it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile pins
+     - Shortest external path at FF (ps)
+     - Minimum delay (ps)
+   * - ``rst_n``
+     - +43.9 (input arrives after the registers' clock)
+     - 30
+   * - ``bc_*``
+     - +51.5 (``bc_valid``), +63 to +73 on the operand and size pins
+     - 30
+   * - ``scan_en``
+     - +67.8
+     - 30
+   * - ``scan_in``
+     - +20.6
+     - 0
+   * - ``rd_*``
+     - -0.3 (the top's hold requirement at the pin)
+     - 0
+   * - ``scan_out``
+     - +25.6
+     - 0
+
+Each input minimum keeps 14 ps of the shortest path in hand, for the skew
+that a new tree at the top can put between the broadcast registers and the
+tile pins and for the few picoseconds by which a block's hold reads worse
+flat than alone. The flat run across both levels checks hold at every tile
+pin. With a minimum of zero, the tile needed about 40 ps of hold delay at FF
+on every input, which cost about 115 ps at SS and made an input port the
+tile's worst setup path. The few scan inputs and the outputs keep zero. The external delay at the tile's read outputs
 is 440 ps: the tile has about 230 ps from its read register to its pins, and
 the top about 440 ps for the wire, the 9:1 row mux, setup and skew ahead of its
 register.

@@ -23,7 +23,7 @@ TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.s
 
 OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing hierarchy-figures
 
-.PHONY: own-checks test-own-checks $(OWN_CHECKS) flat-timing-place
+.PHONY: own-checks test-own-checks $(OWN_CHECKS) flat-timing-place tile-budgets
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
@@ -71,6 +71,24 @@ flat-timing:
 	$(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top --block-out $(SIGNOFF_OUT)/mma_tile \
 	    --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) --work $(CHECKS_DIR)/flat \
 	    --jobs $(CHECKS_THREADS)
+
+# The tile's shortest external paths at FF, from the levels' sign-off runs,
+# which give its minimum input and output delays (plan, Timing budgets).
+BUDGETS_DIR := $(CHECKS_DIR)/budgets
+tile-budgets:
+	@mkdir -p $(BUDGETS_DIR)
+	env LEVEL=tile TOP=mma_tile NETLIST=$(SIGNOFF_OUT)/mma_tile/layout/final.v \
+	    SPEF=$(SIGNOFF_OUT)/mma_tile/parasitics/FF.spef SDC=$(mma_tile_SDC) MACRO_LIBS= \
+	    $(TIMER) -no_splash -no_init -exit scripts/tile_budgets.tcl > $(BUDGETS_DIR)/tile.log 2>&1 || \
+	    { tail -n 5 $(BUDGETS_DIR)/tile.log; exit 1; }
+	latency=$$(awk '$$1 == "BUDGET" && $$2 == "latency" {print $$3}' $(BUDGETS_DIR)/tile.log); \
+	test -n "$$latency" || { echo "FAIL no tile latency in $(BUDGETS_DIR)/tile.log"; exit 1; }; \
+	env LEVEL=top TILE_LATENCY=$$latency BLOCK=mma_tile TOP=mma_top NETLIST=$(SIGNOFF_OUT)/mma_top/layout/final.v \
+	    SPEF=$(SIGNOFF_OUT)/mma_top/parasitics/FF.spef SDC=$(mma_top_SDC) \
+	    MACRO_LIBS="$(BUILD)/mma_tile/mma_tile_fast.lib $(MEMORY_LIBS)" \
+	    $(TIMER) -no_splash -no_init -exit scripts/tile_budgets.tcl > $(BUDGETS_DIR)/top.log 2>&1 || \
+	    { tail -n 5 $(BUDGETS_DIR)/top.log; exit 1; }
+	grep "^BUDGET" $(BUDGETS_DIR)/tile.log $(BUDGETS_DIR)/top.log
 
 # The same on the placed levels, with ideal clocks and the parasitics that
 # placement estimates, for a look before the layouts are routed.

@@ -23,13 +23,13 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.0, 0.460]
+input_ns = [0.030, 0.460]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 30
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.460]
+input_ns = [0.030, 0.460]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 30
 
@@ -41,7 +41,7 @@ load_ff = 30
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.700]
+input_ns = [0.030, 0.700]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 30
 

@@ -13,11 +13,14 @@ set outside [at_mean_arrival clk]
 # BROADCAST INPUTS AND RESET
 # The top takes about 280 ps from its broadcast register to the farthest
 # tile: clock-to-output, the riser buffer, 200 um of M7 and its skew to the
-# tile. The tile keeps the rest, because the zero minimum delay asks for
-# about 40 ps of hold delay at FF on each input, which is 120 ps at SS.
+# tile. The shortest of these paths at FF arrives 44 ps after the tile's
+# mean register clock (rst_n, 52 ps on bc_valid). The minimum delay keeps
+# 14 ps of that for the tree's skew between the levels and for the tile
+# timed alone, and a zero would ask for about 40 ps of hold delay on every
+# input.
 set broadcast [get_ports {bc_* rst_n}]
 set_input_delay {*}$outside -max 460 $broadcast
-set_input_delay {*}$outside -min 0 $broadcast
+set_input_delay {*}$outside -min 30 $broadcast
 
 # READ OUTPUTS
 set read [get_ports {rd_*}]
@@ -26,7 +29,7 @@ set_output_delay {*}$outside -min 0 $read
 
 # SCAN
 set_input_delay {*}$outside -max 700 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 30 [get_ports scan_en]
 set_input_delay {*}$outside -max 400 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 410 [get_ports {scan_out*}]

@@ -3,11 +3,12 @@
 # FLOORPLAN
 # The strip spans the block's die, and its height holds the final cell area
 # at the target utilization. Growth is the final cell area over the scan
-# netlist's, about 1.17 on the routed tile, which ends at 67%.
+# netlist's: 1.13 on the routed tile once its inputs carry their minimum
+# delay, against 1.16 with a minimum of zero.
 set tile(top) mma_tile
 set tile(sdc) constraints/mma_tile/func.sdc
 set tile(utilization) 0.68
-set tile(growth) 1.175
+set tile(growth) 1.13
 set tile(margin_x) 0.216
 set tile(margin_y) 0.27
 set tile(tap_distance) 25
