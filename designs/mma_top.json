@@ -53,7 +53,7 @@
       "+test=burst",
       "+test=override",
       "+test=reset +seed=3",
-      "+test=reset +seed=4",
+      "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=latency",
       "+test=workload",
       "+test=fill"

@@ -52,10 +52,10 @@ First round
        Every reset branch has three register stages, so both levels leave reset
        on one edge. The transfer at E0 is discarded. The minimum reset length
        is one edge (Figwort-MMA interface, Reset).
-     - bench runs ``test=reset`` with two seeds (eight mid-traffic resets
-       each, every valid high, mostly one edge long, ready checked edge by
-       edge, an access at the first edge allowed); the four-state reset check;
-       sign-off's gate-level runs from random starts (passed at the tile)
+     - bench runs ``test=reset`` with two seeds, the second from a random
+       start, and the four-state reset check (see the reset cases below);
+       sign-off's gate-level runs of every bench run from random starts,
+       passed at both levels
    * - S4
      - The head waits on a LOAD with no staged row. Two entries pair into the
        SRAM and a STORE waits alone in the pairing buffer. When the load row
@@ -173,3 +173,60 @@ Second round
        latency of a STORE and act at the row-mux stage, where STATUS samples.
      - bench run ``test=order`` (STATUS right before and right after a CFG
        CLEAR and a CTRL write)
+
+Reset and workload cases
+------------------------
+
+The requirements ask for the reset to be tested alone in mid-traffic, with an
+access in the first cycle after it ends, and at its minimum length from a
+random start, and for a sustained same-tile workload. The block has one clock
+and one reset, so resets together and resets in each cycle of a transfer
+between clocks do not apply. The table names the run that covers each case.
+The counts come from the summary lines that each bench run prints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Case
+     - Run
+     - What the run checks
+   * - Reset alone, in mid-traffic
+     - bench ``test=reset`` with seeds 3 and 4
+     - Nine resets a run, each cut into a random stream once between a third
+       and all of its segment's commands have been taken, about half of them
+       timed to a row held on row out, which E0 then takes. ``op_valid`` and
+       ``ld_valid`` stay high from E0 to En+4, and the command offered at E0
+       is a STORE or STATUS, which would show as a spurious row if it were
+       kept. ``op_ready``, ``ld_ready`` and ``ro_valid`` are checked low after
+       every edge from E0 to En+3. A row taken at E0 is checked as delivered
+       (3 and 4 such rows), and every later row is compared bit-exact with the
+       model.
+   * - Access in the first cycle after the reset
+     - the same runs, and the power-up reset of every bench run
+     - Both readies are checked high and ``ro_valid`` low after En+4. The
+       command offered at En+5 must be taken there, after all ten resets of
+       each ``test=reset`` run and after the power-up reset of the other ten
+       runs. A load row offered at En+5 must be taken too, which happens
+       after 6 of the 10 resets of each ``test=reset`` run and 5 power-up
+       resets.
+   * - Reset at its minimum length, one edge, from a random start
+     - bench ``test=reset`` with seed 4; sign-off's gate-level runs; the
+       four-state reset check
+     - Every bench run begins with a power-up reset of one edge, and 7 of the
+       10 resets of each ``test=reset`` run last one edge. The seed 4 run
+       starts the RTL with random values in every flop and SRAM word (the
+       simulator's random initialization), so its first one-edge reset must
+       clear a random state. Sign-off repeats all twelve runs on the
+       synthesized and final netlists from three random starts and from all
+       ones. The four-state check starts from unknown values and requires the
+       control outputs to be known after a one-edge reset.
+   * - Sustained same-tile workload, INT8 and INT16 at back-to-back issue
+     - bench ``test=workload``
+     - 1,024 INT8 MOPAs into ZA1.S, then 512 INT16 MOPAs into ZA5.D, each
+       window offered back to back behind 256 MOPAs into the same tile. Two
+       STOREs around each window time it by their rows. The run fails below
+       8 x lanes INT8 or lanes INT16 multiply-accumulates a cycle, so a single
+       bubble fails it. It prints ``FIGURE int8_macs_per_cycle 256.00``,
+       ``FIGURE int16_macs_per_cycle 32.00`` and ``FIGURE lanes 32``, the lanes
+       read back by STATUS, and every row is compared bit-exact.

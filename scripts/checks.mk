@@ -21,7 +21,7 @@ MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
 SCAN_MODELS := tests/scan/scan_flops.sv sim/ICGx1_ASAP7_75t_R.sv
 TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.sdc
 
-OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing hierarchy-figures
+OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing hierarchy-figures formal
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS) flat-timing-place tile-budgets
 
@@ -108,6 +108,12 @@ flat-timing-place:
 	$(PYTHON) scripts/check_flat_timing.py --top-out $(PLACED_DIR)/mma_top --block-out $(PLACED_DIR)/mma_tile \
 	    --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) --clocks ideal \
 	    --work $(CHECKS_DIR)/flat_place --jobs $(CHECKS_THREADS)
+
+# LOAD STAGING GUARD
+# The proof that the one surviving control mutant of the block changes no
+# output, with its bad inputs, which must fail.
+formal:
+	FORMAL_DIR=$(CHECKS_DIR)/formal FORMAL_JOBS=$(CHECKS_THREADS) tests/formal/run.sh
 
 # IR DROP AND CLOCKS
 hierarchy-figures:

@@ -47,8 +47,9 @@ step own_checks_bad_inputs make test-own-checks
 # FUNCTION
 step top_function signoff_partial signoff/mma_top.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff/mma_top.function -j 4
-step tile_function signoff_partial signoff/mma_tile.toml --only lock,design \
+step tile_function signoff_partial signoff/mma_tile.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff/mma_tile.function -j 4
+step load_guard_proof make formal
 
 # LAYOUT AT FULL SIZE
 for level in mma_tile mma_top; do

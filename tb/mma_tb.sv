@@ -212,6 +212,10 @@ module mma_tb;
   logic load_presenting;
   int load_eligible_edge;
   int first_access_edge;
+  int resets_done;                           // resets whose readies have risen, power-up included
+  int one_edge_resets;
+  int first_op_transfers;                    // transfers at En+5
+  int first_load_transfers;
 
   int accepted;                              // commands accepted since reset
   int rows_accepted;
@@ -404,6 +408,10 @@ module mma_tb;
     done = 1'b0;
     done_edge = 0;
     first_access_edge = -1;
+    resets_done = 0;
+    one_edge_resets = 0;
+    first_op_transfers = 0;
+    first_load_transfers = 0;
     judged_edges = 0;
     late_loads = 0;
     late_load_edges = 0;
@@ -810,6 +818,8 @@ module mma_tb;
     if (edge_count == first_access_edge) begin
       if (!op_transfer) fail("no operand transfer at En+5");
       if (ld_valid && !load_transfer) fail("no load transfer at En+5");
+      if (op_transfer) first_op_transfers++;
+      if (load_transfer) first_load_transfers++;
     end
     if (edge_count > reset_en + RESET_TO_READY + 1) begin
       power_up = 1'b0;
@@ -1016,6 +1026,8 @@ module mma_tb;
       end else begin
         in_reset = 1'b0;
         first_access_edge = edge_count + 1;
+        resets_done++;
+        if (reset_en == reset_e0) one_edge_resets++;
         last_accept_edge = edge_count;
         last_progress_edge = edge_count;
         op_gap_left = 0;
@@ -1169,6 +1181,8 @@ module mma_tb;
     $display("bench: %0d edges judged, op_ready exact at %0d, ld_ready at %0d, ro_valid at %0d",
              judged_edges, judged_op_edges, judged_ld_edges, judged_ro_edges);
     $display("bench: %0d rows first shown exactly eight edges after their issue, %0d rows taken at E0", timed_rows, e0_rows);
+    $display("bench: %0d resets, %0d of one edge, with %0d operand and %0d load transfers at En+5",
+             resets_done, one_edge_resets, first_op_transfers, first_load_transfers);
     $display("bench: %0d LOADs issued later than their row allowed, by %0d edges in all", late_loads, late_load_edges);
     $display("FIGURE cycles %0d", edge_count);
     $display("bench: %0d segments, %0d rows checked in the last, %0d edges", segment + 1, rows_received, edge_count);
