@@ -174,6 +174,56 @@ Second round
      - bench run ``test=order`` (STATUS right before and right after a CFG
        CLEAR and a CTRL write)
 
+Clock structure
+---------------
+
+The change that clocks the memories ahead of their registers was read by a
+reader who had no part in it, with the requirements and the plan first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Each memory's buffer stood beside the memory and hung on a far tree
+       net, so up to 137 um of new wire loaded the tree. Of the registers,
+       1,416 came up to 15 ps later, and a tapped net's slew reached 66.6 ps
+       at TT against 60 ps.
+     - serious
+     - The branch is a chain of buffers, the first beside the tap and one
+       more every 50 um, so the tree sees one buffer input and no long wire.
+     - the top's sign-off run (clock slew at TT, skew and timing at SS, TT
+       and FF) and the flat run across both levels
+   * - C2
+     - The lead was not controlled: a buffer and its wire took 27 to 34 ps
+       against the 15 ps assumed, and the leads at FF were 11 to 31 ps.
+     - serious
+     - The tree stage measures each memory's lead, corrects its estimate and
+       tries other taps for up to eight rounds, and stops with an error below
+       25 ps at SS.
+     - the tree stage's lead check, which prints each memory's lead at SS and
+       FF in its log (35 to 55 ps and 28 to 44 ps on the final layout)
+   * - C3
+     - The plan said the tree balances the SRAM clock pins, and the channel
+       between tiles changed with no reason given.
+     - minor
+     - The plan's Clocking section states the lead, and the channel has its
+       own change and reason in the plan's outline.
+     - plan, Clocking and RTL freeze and outline; the top's memory clock run
+       record
+   * - C4
+     - A memory with no early tap within reach fell back silently, and a clock
+       with no tree buffer gave a bare Tcl error.
+     - minor
+     - Taps are chosen over the whole tree by estimated arrival, and a clock
+       without tree buffers stops the stage with its name.
+     - the tree stage's log on the final layout
+
 Reset and workload cases
 ------------------------
 

@@ -204,9 +204,15 @@ only the pipeline-stage gates, never those that act as write enables.
 The flow's constraints leave ``scan_en`` free, so that shift paths behind the
 gates get hold repair. Only the sign-off ``shift`` mode holds it at 1.
 
-The top's tree balances its own flops, the SRAM clock pins and the eight tile
-clock pins against the tiles' internal insertion delay, which the tile's timing
-views carry.
+The top's tree balances its own flops and the eight tile clock pins against
+the tiles' internal insertion delay, which the tile's timing views carry. The
+memories are clocked ahead of their registers on purpose. Every memory input
+needs 50 ps of hold, which a register's clock-to-output at FF (about 35 ps)
+and a short wire do not give, so each memory clock pin has a branch of its own
+from an early point of the tree that reaches it about 45 ps ahead of the
+registers' mean at SS (about 35 ps at FF). The reads out of the memories gain
+that time and the writes into them lose it. The tree stage measures each
+memory's lead and stops below 25 ps at SS.
 
 Reset
 -----

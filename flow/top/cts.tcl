@@ -39,37 +39,177 @@ puts "Clock tree: [expr {[llength $memory_clocks] / 2}] memory clock pins taken 
 set_wire_rc -clock -layer $top(clock_wire_layer)
 build_clock_tree $top(clock_buffers) $top(clock_root) $top(clock_sink_slew) $top(clock_skew)
 
-# Each memory clock pin joins the nearest register branch of its own clock,
-# which no gate lies on.
-set branches {}
-foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] getType] ne "CORE"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [dict exists $branches $net]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    dict set branches $net [list {*}[lrange [$driver getAvgXY] 1 2] [[clock_source $net] getName]]
+# MEMORY TAPS
+# The memories need 50 ps of hold on every input. Each memory clock pin gets
+# a branch of its own, hung beside a buffer pin of the tree that the clock
+# reaches early, so that the memory is clocked memory_clock_lead ahead of the
+# registers' mean at SS. The tree sees one more buffer input there, and the
+# branch's own buffers drive the wire to the memory. The memory reads gain
+# the lead, and the register-to-memory paths lose it.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Latest (slow corner) or earliest (fast corner) rising clock at a pin.
+proc clock_arrival {iterm side} {
+    set pin [sta::db_to_sta_pin $iterm]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+    if {$path eq "NULL"} {
+        error "Clock tree: no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [sta::time_sta_ui [$path arrival]]
 }
-foreach {iterm source} $memory_clocks {
+
+proc register_means {} {
+    set late {}
+    set early {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] getType] ne "CORE"} continue
+        lappend late [clock_arrival $iterm max]
+        lappend early [clock_arrival $iterm min]
+    }
+    list [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+}
+lassign [register_means] late_mean early_mean
+puts [format "Clock tree: registers' mean arrival %.1f ps at SS, %.1f ps at FF" $late_mean $early_mean]
+
+# Taps are the buffer pins of the tree by their clock, with their place and
+# arrival.
+set taps {}
+foreach net [$block_db getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set source [[clock_source $net] getName]
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        dict lappend taps $source [list $net {*}[lrange [$iterm getAvgXY] 1 2] [clock_arrival $iterm max]]
+    }
+}
+
+# The branch from a tap to its memory is a chain of buffers, the first
+# beside the tap and one more for every memory_clock_segment of distance,
+# so that its delay grows with the distance by about
+# memory_clock_buffer_delay a segment. Each memory takes the tap whose
+# estimate lands nearest the target, and in each round the error measured at
+# the memory corrects that memory's estimates, until its lead at SS lies
+# within memory_clock_tolerance of the target.
+proc segments {distance} {
+    global top
+    expr {max(1, int(ceil($distance / $top(memory_clock_segment))))}
+}
+
+proc choose_tap {iterm source correction {tried {}}} {
+    global taps top late_mean dbu
+    if {![dict exists $taps $source]} {
+        error "Clock tree: the tree has no buffer on $source for [[$iterm getInst] getName]"
+    }
     lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set goal [expr {$late_mean - $top(memory_clock_lead)}]
     set best ""
-    set distance 0
-    dict for {net place} $branches {
-        lassign $place branch_x branch_y branch_source
-        if {$branch_source ne $source} continue
-        set d [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
-        if {$best eq "" || $d < $distance} {
-            set best $net
-            set distance $d
+    foreach tap [dict get $taps $source] {
+        if {[lrange $tap 0 2] in $tried} continue
+        lassign $tap net tap_x tap_y time
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        set estimate [expr {$time + [segments $distance] * $top(memory_clock_buffer_delay) + $correction}]
+        set miss [expr {abs($estimate - $goal)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $estimate {*}$tap $distance]
         }
     }
-    if {$best eq ""} {
-        error "Clock tree: no register branch of $source for [[$iterm getInst] getName]"
+    return [lrange $best 1 end]
+}
+
+# Builds the chain from a tap to a memory clock pin, after taking away the
+# memory's earlier chain.
+set chain_count 0
+proc build_chain {iterm tap chain} {
+    global block_db top dbu chain_count
+    foreach inst $chain {
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        foreach pin [$inst getITerms] {
+            $pin disconnect
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
     }
-    $iterm connect $best
-    puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$distance / 1000.0}]]
+    $iterm disconnect
+
+    lassign $tap estimate net tap_x tap_y time distance
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set count [segments $distance]
+    set master [[ord::get_db] findMaster $top(memory_clock_buffer)]
+    set chain {}
+    for {set index 0} {$index < $count} {incr index} {
+        set fraction [expr {double($index) / $count}]
+        set name memory_clock_[incr chain_count]
+        set inst [odb::dbInst_create $block_db $master $name]
+        $inst setLocation [expr {round($tap_x + $fraction * ($x - $tap_x) + $top(memory_clock_buffer_gap) * $dbu)}] \
+            [expr {round($tap_y + $fraction * ($y - $tap_y))}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $block_db $name]
+        $net setSigType CLOCK
+        [$inst findITerm Y] connect $net
+        lappend chain $inst
+    }
+    $iterm connect $net
+    return $chain
+}
+
+set memory_chains {}
+foreach {iterm source} $memory_clocks {
+    set tap [choose_tap $iterm $source 0]
+    dict set memory_chains $iterm [list [build_chain $iterm $tap {}] $source $tap 0 {}]
+}
+
+# A memory that misses the target tries taps it has not tried, and ends on
+# the one that came nearest.
+for {set round 0} {$round <= $top(memory_clock_rounds)} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {iterm entry} $memory_chains {
+        lassign $entry chain source tap correction tried
+        set arrival [clock_arrival $iterm max]
+        set miss [expr {abs($late_mean - $arrival - $top(memory_clock_lead))}]
+        if {[dict exists $tried [lrange $tap 1 3]]} continue
+        dict set tried [lrange $tap 1 3] [list $miss $tap]
+        if {$miss <= $top(memory_clock_tolerance)} {
+            dict set memory_chains $iterm [list $chain $source $tap $correction $tried]
+            continue
+        }
+        if {$round == $top(memory_clock_rounds)} {
+            set next [lindex [lsort -real -index 0 [dict values $tried]] 0 1]
+        } else {
+            set correction [expr {$correction + $arrival - [lindex $tap 0]}]
+            set next [choose_tap $iterm $source $correction [dict keys $tried]]
+        }
+        if {[lrange $next 1 3] ne [lrange $tap 1 3]} {
+            set chain [build_chain $iterm $next $chain]
+            incr moved
+        }
+        dict set memory_chains $iterm [list $chain $source $next $correction $tried]
+    }
+    if {!$moved} break
+}
+
+estimate_parasitics -placement
+dict for {iterm entry} $memory_chains {
+    lassign $entry chain source tap correction tried
+    lassign $tap estimate net tap_x tap_y time distance
+    set late_lead [expr {$late_mean - [clock_arrival $iterm max]}]
+    set early_lead [expr {$early_mean - [clock_arrival $iterm min]}]
+    puts [format "Clock tree: %s/%s from %s, %.1f um away over %d buffers, %.1f ps ahead at SS and %.1f ps at FF" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $distance [llength $chain] \
+        $late_lead $early_lead]
+    if {$late_lead < $top(memory_clock_lead) - 2 * $top(memory_clock_tolerance)} {
+        error "Clock tree: [[$iterm getInst] getName] is clocked only $late_lead ps ahead at SS"
+    }
 }
 
 # Port budgets count from the mean clock arrival at the registers, which

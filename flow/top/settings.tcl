@@ -101,9 +101,9 @@ set top(fast_share) 0.28
 # pins. Each tile's view states its own insertion delay, about 150 ps at SS,
 # and the builder reaches the tile pins that much earlier, so that the
 # registers at both levels are clocked together. The memories are taken off
-# while the tree is built and then hung on its nearest register branch;
+# while the tree is built and then tapped from it ahead of their registers;
 # otherwise the builder puts them on a macro tree of their own, clocked well
-# ahead of the registers.
+# ahead of the registers by no chosen amount.
 set top(clock_buffers) BUFx12f_ASAP7_75t_SL
 set top(clock_root) BUFx16f_ASAP7_75t_SL
 set top(clock_wire_layer) M5
@@ -111,6 +111,16 @@ set top(clock_sink_slew) 60
 set top(clock_skew) 20
 set top(memory_cells) {fakeram7_64x256 fakeregfile_128x64}
 set top(memory_clock_pins) {clk rclk wclk}
+# The memories take their clock this much ahead of the registers' mean at
+# SS, where their 50 ps of hold meets a register's clock-to-output and a
+# short wire. A buffer with up to 50 um of wire takes about 25 ps at SS.
+set top(memory_clock_lead) 45
+set top(memory_clock_tolerance) 10
+set top(memory_clock_rounds) 8
+set top(memory_clock_buffer) BUFx12f_ASAP7_75t_SL
+set top(memory_clock_buffer_delay) 25
+set top(memory_clock_segment) 50
+set top(memory_clock_buffer_gap) 1.5
 
 # TIMING REPAIR
 # The memories need 50 ps of hold on every input at both corners.
