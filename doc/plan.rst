@@ -331,15 +331,14 @@ south to north it holds the south region of the top and then the tile stack.
   pin giving its direction, lane, byte, layer and centre along the south edge,
   and the floorplan places the pins from it.
 
-The die is 278 x 222.4 um. Each tile is a 278 x 16.47 um strip of 59 rows,
-the channels are 2 um, and the south region is 74.64 um high. The tile's
-height is the scan netlist's cell area (2,544.6 um2) times an expected growth
-of 1.175, over 68%, and the final tile came out at 67.2% with a growth of 1.16.
-The width is the narrowest that keeps the top at or under 62%: at 276 um the
-tile needs 60 rows, the south region shrinks to 70.88 um and the top would
-land at about 67%. The row operand slice and its predicate bits enter each
-tile in their own byte lane (byte ``b`` of ``bc_row`` in lane ``b``), which
-spreads them over the width instead of crowding the middle.
+The die is 278 x 222.4 um. Each tile is a 278 x 15.93 um strip of 57 rows,
+the channels between the tiles and below the lowest are 2.48 um, and the south
+region is 75.12 um high. The tile's height is the scan netlist's cell area
+(2,546 um2) times a growth of 1.13 over 68%, and the final tile came out at
+68.2%. The width sets the lanes' pitch and the pin file, and stays at 278 um.
+The row operand slice and its predicate bits enter each tile in their own byte
+lane (byte ``b`` of ``bc_row`` in lane ``b``), which spreads them over the
+width instead of crowding the middle.
 
 Utilization is counted on the final layout: standard-cell area over the area
 where cells can be placed, 68% in a tile, and 62% for the top's own cells over
@@ -379,7 +378,22 @@ layouts and sign-off runs of both levels are built from it. After the freeze
 an RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
 
-The outline is 278 x 222.4 um (61,827 um2, 1.250:1). From the final layouts:
+The outline is 278 x 222.4 um (61,827 um2, 1.250:1), inside the die area goals
+of 60,000 to 63,000 um2 for the block and 4,300 to 4,650 um2 for the tile
+(4,428 um2). It follows from the targets as below.
+
+* The width is held at 278 um, since it sets the lanes' pitch, the pin file and
+  the tile's pins, and the aspect ratio then gives 222.4 um of height.
+* A tile's final cells (2,914 um2) at 68% need 4,286 um2 of placeable area,
+  56.5 rows of 277.6 um. Fifty-seven rows give 68.2%.
+* The top's own cells at 62% need about 9,090 um2 of rows beside the macros,
+  their halos and the pin strip. What the eight tiles leave of the height goes
+  to the south region and the eight channels. A channel 0.01 um wider takes
+  about 25 um2 of rows from the south region, 0.2 points of the top's
+  utilization, so the channel sets the top's rows finely.
+* Runs that changed only the channel between 2.41 and 2.49 um ended between
+  5,557 and 5,754 um2 of cells at the top, about 0.7 points either way. The
+  channel is held at 2.48 um, where the final layout comes out at 62.3%.
 
 .. list-table::
    :header-rows: 1
@@ -389,24 +403,23 @@ The outline is 278 x 222.4 um (61,827 um2, 1.250:1). From the final layouts:
      - Placeable area (um2)
      - Utilization
      - Target
-   * - ``mma_tile``, 278 x 16.47 um
-     - 2,957.7
-     - 4,421.5
-     - 67.2%
+   * - ``mma_tile``, 278 x 15.93 um
+     - 2,914.5
+     - 4,271.6
+     - 68.2%
      - 68%
    * - ``mma_top``, south region
-     - 5,659 standard cells
-     - rows of the south region
-     - 63.9%
+     - 5,636.3 standard cells
+     - 9,047 of rows
+     - 62.3%
      - 62%
 
-The tile's 59 rows at 278 um give 68% within a row's quantum. The top's rows
-came out at 63.9%, because the SRAMs' 50 ps hold at every input took about
-1,600 hold buffers in the last repair. From the measured areas, 62% at the top
-would need about 9,130 um2 of rows, about 1.0 um more die width (279 x
-223.2 um) with the tile strip re-solved. The floorplan check holds each level
-to its target within two points, and both pass; the outline stays at
-278 x 222.4 um.
+The first outline had 59-row tiles and 2 um channels, and the top came out at
+63.9%, because the memories' 50 ps hold took about 1,300 hold buffers and the
+tile's inputs carried about 40 ps of hold delay each. The tile's inputs now
+carry their measured minimum delay (see Timing budgets) and the memories are
+clocked ahead of their registers (see Clocking), and the outline was
+re-solved as above.
 
 Known limitations
 -----------------
