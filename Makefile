@@ -58,6 +58,7 @@ mma_tile_VIEWS :=
 mma_tile_GDS :=
 mma_tile_GDS_VIEWS :=
 mma_tile_GDS_EMPTY :=
+mma_tile_PICTURE_WIDTH := 1200
 
 MEMORIES := fakeram7_64x256 fakeregfile_128x64
 mma_top_FLOW := flow/top
@@ -71,8 +72,10 @@ mma_top_VIEWS := abstract-mma_tile
 mma_top_GDS := $(BUILD)/mma_tile/final.gds
 mma_top_GDS_VIEWS := gds-mma_tile
 mma_top_GDS_EMPTY := "fake*"
+mma_top_PICTURE_WIDTH := 800
 
 COMMON_FLOW := $(wildcard flow/common/*.tcl) tools/layout.tcl
+PICTURE_SCALE := 2
 KIT_GDS := $(foreach flavor,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 KIT_TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 KIT_LAYERS := $(PLATFORM)/KLayout/asap7.lyt
@@ -165,18 +168,28 @@ handoff-$(1): gds-$(1) abstract-$(1)
 	@cd $$($(1)_DIR) && ls -l final.gds $(1).lef $(1)_slow.lib $(1)_fast.lib final.v final.spef final.sdc
 
 # Pictures of the final and of the placed layout, drawn by OpenROAD's own
-# viewer.
+# viewer at PICTURE_SCALE times their width and scaled down, since the
+# viewer leaves out cells of less than about a pixel. The top adds the
+# placement density of its south region.
 picture-$(1): finish-$(1)
 	$$(call run_stage,$(1),picture,\
-	    env QT_QPA_PLATFORM=offscreen DEF=$$($(1)_DIR)/final.def IMAGE=$$($(1)_DIR)/final.png \
-	    RESOLUTION=0.1 MACRO_LEFS="$$($(1)_LEFS)" $(OPENROAD) -no_init -exit flow/common/picture.tcl,\
-	    $$($(1)_DIR)/final.def flow/common/kit.tcl flow/common/picture.tcl)
+	    rm -f $$($(1)_DIR)/final_full.png $$($(1)_DIR)/final.png && \
+	    env QT_QPA_PLATFORM=offscreen BUILD_DIR=$$($(1)_DIR) STAGE=final BOXES="$$($(1)_BOXES)" \
+	    SCALE=$(PICTURE_SCALE) WIDTH=$$($(1)_PICTURE_WIDTH) MACRO_LEFS="$$($(1)_LEFS)" \
+	    $(OPENROAD) -no_init -exit flow/pictures/$(1).tcl && \
+	    $$(PYTHON_EXE) flow/pictures/shrink.py --factor $(PICTURE_SCALE) $$($(1)_DIR)/final_full.png \
+	    $$($(1)_DIR)/final.png,\
+	    $$($(1)_DIR)/final.def flow/common/kit.tcl flow/pictures/$(1).tcl flow/pictures/shrink.py)
 
 picture-place-$(1): place-$(1)
 	$$(call run_stage,$(1),picture_place,\
-	    env QT_QPA_PLATFORM=offscreen DEF=$$($(1)_DIR)/place.def IMAGE=$$($(1)_DIR)/place.png \
-	    RESOLUTION=0.1 MACRO_LEFS="$$($(1)_LEFS)" $(OPENROAD) -no_init -exit flow/common/picture.tcl,\
-	    $$($(1)_DIR)/place.def flow/common/kit.tcl flow/common/picture.tcl)
+	    rm -f $$($(1)_DIR)/place_full.png $$($(1)_DIR)/place.png && \
+	    env QT_QPA_PLATFORM=offscreen BUILD_DIR=$$($(1)_DIR) STAGE=place BOXES="$$($(1)_BOXES)" \
+	    SCALE=$(PICTURE_SCALE) WIDTH=$$($(1)_PICTURE_WIDTH) MACRO_LEFS="$$($(1)_LEFS)" \
+	    $(OPENROAD) -no_init -exit flow/pictures/$(1).tcl && \
+	    $$(PYTHON_EXE) flow/pictures/shrink.py --factor $(PICTURE_SCALE) $$($(1)_DIR)/place_full.png \
+	    $$($(1)_DIR)/place.png,\
+	    $$($(1)_DIR)/place.def flow/common/kit.tcl flow/pictures/$(1).tcl flow/pictures/shrink.py)
 
 # Floorplan, scan, layer and flavor targets held by the project's own checks,
 # on the placed and on the final layout.
@@ -212,6 +225,36 @@ define layout_checks
 endef
 
 $(foreach level,mma_tile mma_top,$(eval $(call level_rules,$(level))))
+
+# WORST PATHS BY CLASS
+# Each level's path classes at SS in mode func, timed from the netlist and
+# parasitics of its sign-off run in SIGNOFF_OUT, the top with the tile's
+# Liberty view. PATH_CLASS_LIBS can name a copy of the views that the top's
+# run read, where the build's own have changed since.
+PATH_CLASSES_DIR := $(BUILD)/path_classes
+PATH_CLASS_LIBS ?= $(mma_top_LIBS_SLOW)
+
+define path_classes
+	env LEVEL=$(1) SIGNOFF_RUN=$(SIGNOFF_OUT)/$(1) CORNER=SS MODE=func MACRO_LIBS="$(2)" \
+	    REPORT=$(PATH_CLASSES_DIR)/$(1).txt $(TIMER) -no_splash -no_init -threads $(CHECKS_THREADS) \
+	    -exit scripts/path_classes.tcl > $(PATH_CLASSES_DIR)/$(1).log 2>&1 || \
+	    { grep "PATH CLASSES ERROR" $(PATH_CLASSES_DIR)/$(1).log || tail -n 20 $(PATH_CLASSES_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(PATH_CLASSES_DIR)
+	rm -f $(PATH_CLASSES_DIR)/mma_tile.txt $(PATH_CLASSES_DIR)/mma_top.txt $(PATH_CLASSES_DIR)/path_classes.txt
+	$(call path_classes,mma_tile,$(mma_tile_LIBS_SLOW))
+	$(call path_classes,mma_top,$(PATH_CLASS_LIBS))
+	@{ echo "Worst setup path of each class at SS (0.63 V, 100 C) with 5% OCV and propagated clocks,"; \
+	  echo "timed from each level's sign-off run with its netlist, parasitics, libraries and"; \
+	  echo "constraints, at checkout $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with local changes'). Cells are those on the"; \
+	  echo "data path between the launching and the capturing element, and buffers counts the"; \
+	  echo "buffers and inverters among them."; \
+	  echo; cat $(PATH_CLASSES_DIR)/mma_tile.txt; echo; cat $(PATH_CLASSES_DIR)/mma_top.txt; } \
+	  > $(PATH_CLASSES_DIR)/path_classes.txt
+	@cat $(PATH_CLASSES_DIR)/path_classes.txt
 
 # CHECKS OF THE CHECKS
 # Each check must fail on its bad input and when its input is missing.
