@@ -6,10 +6,11 @@ PYTHON ?= python3
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(foreach flavor,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
-.PHONY: all tile top test-checks signoff
+.PHONY: all tile top handoff test-checks signoff
 all: handoff-mma_top
 tile: handoff-mma_tile
 top: handoff-mma_top
+handoff: handoff-mma_tile handoff-mma_top
 
 # Every level from the RTL to GDS and its whole sign-off run, the tile first,
 # since the top's run needs the tile's to have passed, then the project's own
@@ -162,10 +163,33 @@ abstract-$(1): finish-$(1)
 	    done,\
 	    $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_FLOW_IN) $$($(1)_FLOW)/abstract.tcl)
 
-# The hand-off: GDS, LEF, Liberty at SS and FF, netlist, parasitics and
-# constraints, all under build/LEVEL/.
+# The hand-off views under build/LEVEL/handoff/: the final GDS, netlist and
+# parasitics, the abstract's LEF and Liberty, and each mode's constraints as
+# sign-off reads them, written out with their reference registers resolved.
+# The clock's insertion delay is measured one corner a session. The manifest
+# lists every file and fails on a view that is missing or inconsistent.
 handoff-$(1): gds-$(1) abstract-$(1)
-	@cd $$($(1)_DIR) && ls -l final.gds $(1).lef $(1)_slow.lib $(1)_fast.lib final.v final.spef final.sdc
+	$$(call run_stage,$(1),handoff,\
+	    rm -rf $$($(1)_DIR)/handoff && mkdir -p $$($(1)_DIR)/handoff && \
+	    cp $$($(1)_DIR)/final.gds $$($(1)_DIR)/handoff/$(1).gds && \
+	    cp $$($(1)_DIR)/final.v $$($(1)_DIR)/handoff/$(1).v && \
+	    cp $$($(1)_DIR)/final.spef $$($(1)_DIR)/handoff/$(1).spef && \
+	    cp $$($(1)_DIR)/$(1).lef $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_DIR)/$(1)_$$(corner).lib) \
+	        $$($(1)_DIR)/handoff/ && \
+	    for mode in $(HANDOFF_MODES); do \
+	        env $$($(1)_ENV) CORNERS="$(HANDOFF_CORNERS)" MODE_SDC=constraints/$(1)/$$$$mode.sdc \
+	            VIEW=$$($(1)_DIR)/handoff/$(1)_$$$$mode.sdc $$(PNR) flow/handoff/constraints.tcl || exit 1; \
+	    done && \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        env $$($(1)_ENV) CORNERS=$$$$corner LEVEL_SDC=$$($(1)_SDC) VIEW=$$($(1)_DIR)/handoff/$(1)_clock.txt \
+	            $$(PNR) flow/handoff/clock.tcl || exit 1; \
+	    done && \
+	    $$(if $$($(1)_HANDOFF_FILES),cp $$($(1)_HANDOFF_FILES) $$($(1)_DIR)/handoff/ &&) \
+	    $$(PYTHON_EXE) flow/handoff/manifest.py --level $(1) --folder $$($(1)_DIR)/handoff \
+	        --database $$($(1)_DIR)/final.odb --allow-empty $$($(1)_GDS_EMPTY),\
+	    $$(addprefix $$($(1)_DIR)/,final.odb final.gds final.v final.spef $(1).lef) \
+	    $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_DIR)/$(1)_$$(corner).lib) $$($(1)_FLOW_IN) \
+	    $$($(1)_LIBS_TYPICAL) $(HANDOFF_SCRIPTS) $$($(1)_HANDOFF_FILES))
 
 # Pictures of the final and of the placed layout, drawn by OpenROAD's own
 # viewer at PICTURE_SCALE times their width and scaled down, since the
@@ -223,6 +247,15 @@ define layout_checks
 	    --limits signoff/$(1).limits.toml
 	$(PYTHON) scripts/check_flavors.py --def $(BUILD)/$(1)/$(2).def --lef $(KIT_LEFS) $($(1)_LEFS)
 endef
+
+# HAND-OFF
+# Each level's views at every corner and in every mode, with the files in
+# LEVEL_HANDOFF_FILES delivered beside them as they are.
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_SCRIPTS := flow/handoff/constraints.tcl flow/handoff/clock.tcl flow/handoff/manifest.py
+mma_tile_HANDOFF_FILES :=
+mma_top_HANDOFF_FILES := flow/top/pins.csv
 
 $(foreach level,mma_tile mma_top,$(eval $(call level_rules,$(level))))
 

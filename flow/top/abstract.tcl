@@ -17,8 +17,9 @@ set_propagated_clock [all_clocks]
 set corner [lindex $corners 0]
 write_timing_model -corner $corner -library_name $top(top)_$corner $build/$top(top)_$corner.lib
 
-# The LEF blocks M1 to M7 over the whole block. Its pins are the signal pins
-# on M7 along the south edge and the M9 power straps.
+# The LEF blocks M1 to M9 over the whole block, since the supply mesh on M8
+# and M9 covers it. Its pins are the signal pins on M7 along the south edge
+# and the M9 supply straps.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/$top(top).lef
 }
