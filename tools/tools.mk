@@ -28,3 +28,11 @@ SIM_FOUR_STATE = $(SIM) sim -f $(2) --top $(1)
 # VERSIONS
 # Part of every stage's stamp, so that a new tool reruns the flow.
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version)
+
+# TOOLS PRESENT
+# Fails when a tool that the flow names here is not installed.
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool > /dev/null || { echo "FAIL: $$tool is not installed on this machine"; exit 1; }; \
+	done
