@@ -1,4 +1,5 @@
 include tools/tools.mk
+.DEFAULT_GOAL := all
 
 BUILD := build
 OPENROAD ?= openroad
