@@ -147,13 +147,13 @@ proc build_chain {iterm tap chain} {
     set chain {}
     for {set index 0} {$index < $count} {incr index} {
         set fraction [expr {double($index) / $count}]
-        set name memory_clock_[incr chain_count]
-        set inst [odb::dbInst_create $block_db $master $name]
+        incr chain_count
+        set inst [odb::dbInst_create $block_db $master memory_clock_buffer_$chain_count]
         $inst setLocation [expr {round($tap_x + $fraction * ($x - $tap_x) + $top(memory_clock_buffer_gap) * $dbu)}] \
             [expr {round($tap_y + $fraction * ($y - $tap_y))}]
         $inst setPlacementStatus PLACED
         [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $block_db $name]
+        set net [odb::dbNet_create $block_db memory_clock_$chain_count]
         $net setSigType CLOCK
         [$inst findITerm Y] connect $net
         lappend chain $inst
