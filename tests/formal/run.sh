@@ -18,6 +18,7 @@ expected="survivor=PASS contract=PASS stuck_low=FAIL no_pop_rule=FAIL contract_b
 tasks=$(for entry in $expected; do printf '%s ' "${entry%%=*}"; done)
 
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 rm -rf "$out"/load_guard_*
 cd "$root/tests/formal"
 timeout "$limit" sby -j "$jobs" --prefix "$out/load_guard" load_guard.sby $tasks >"$out/load_guard.log" 2>&1 || true
