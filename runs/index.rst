@@ -119,9 +119,71 @@ routed.
      - 0
      - 5,659
      - `top_backend`_
+   * - tile closure
+     - mma_tile
+     - GDS and whole sign-off, inputs' minimum delay 30 ps, 57 rows, own bench as main bench, SIGNOFF PASS
+     - +28.4
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 2,902
+     - `tile_backend`_
+   * - top route, kit's register file view
+     - mma_top
+     - detailed route, kit's register file abstract
+     - not extracted (+12.9 at global route)
+     - 0 (global route)
+     - 0.0 (global route)
+     - none
+     - 416, 407 at the register files
+     - 5,664
+     - `top_regfile_abstract`_
+   * - top route, kit's view with V4 blocked
+     - mma_top
+     - detailed route, kit's register file abstract, V4 blocked at the pin edge
+     - +11.3
+     - 0
+     - +4.0
+     - none
+     - 0
+     - 5,664
+     - `top_regfile_abstract`_
+   * - top memory clock, before
+     - mma_top
+     - finish, memories on their registers' branch, final outline
+     - +37.7
+     - 0
+     - +3.5
+     - none
+     - 0
+     - 5,815
+     - `top_memory_clock`_
+   * - top memory clock, after
+     - mma_top
+     - finish, memories clocked 35 to 55 ps ahead, final outline
+     - +39.1
+     - 0
+     - +6.7
+     - none
+     - 0
+     - 5,636
+     - `top_memory_clock`_
+   * - top closure
+     - mma_top
+     - GDS and whole sign-off, memories clocked ahead, kit's register file view, 2.48 um channels, SIGNOFF PASS
+     - +43.6
+     - 0
+     - +6.7 (FF)
+     - none
+     - 0
+     - 5,636
+     - `top_backend`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst
 .. _tile_backend: tile_backend.rst
 .. _top_backend: top_backend.rst
+.. _top_regfile_abstract: top_regfile_abstract.rst
+.. _top_memory_clock: top_memory_clock.rst

@@ -85,3 +85,93 @@ listed as an extra bench, reaches 88.2% of branches and leaves four mutants in
 the clock-gate override logic alive; these bars count only at a release.
 
 Report excerpt: ``mma_tile_signoff.txt``.
+
+Minimum input delays
+--------------------
+
+The tile's inputs carried a minimum delay of 0 ps, while the block's
+shortest path into a tile arrives at least 43.9 ps after the tile's mean
+register clock at FF (``rst_n``; ``make tile-budgets`` on the signed-off
+layouts). The zero made repair pad every input with about 40 ps of hold
+delay at FF, about 115 ps at SS, which made an input port the tile's worst
+setup path. The inputs now carry 30 ps (plan, Timing budgets), and the flat
+run across both levels checks hold at the tile pins. The cell area fell, so
+the strip was re-solved from 59 rows to 57 at the same width. Hold buffers
+are counted as the repair's ``hold`` cells in the final layout; the earlier
+record's 1,299 was the tree stage's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Minimum 0 ps, 59 rows
+     - Minimum 30 ps, 59 rows
+     - Minimum 30 ps, 57 rows (final)
+   * - hold buffers in the final layout
+     - 2,221
+     - 1,060
+     - 1,290
+   * - cell area
+     - 2,957.7 um2
+     - 2,880.0 um2
+     - 2,901.8 um2 (sign-off)
+   * - utilization
+     - 67.2%
+     - 65.1%
+     - 68.2%
+   * - worst setup at SS
+     - +13.4 ps, ``bc_col[64]`` to ``t0_col[64]`` (sign-off)
+     - +24.2 ps, inside the multiplier (flow)
+     - +28.4 ps, ``t2_product[422]`` to ``t3_increment[218]`` (sign-off)
+   * - worst input port setup at SS
+     - +13.4 ps (sign-off)
+     - not measured
+     - above +28.4 ps (sign-off; the worst path is internal)
+   * - hold at FF
+     - +6.6 ps (sign-off)
+     - +7.9 ps (flow)
+     - +7.9 ps (sign-off)
+
+Main bench
+----------
+
+The tile's own bench, at the tile's ports, is now the level's main bench. It
+checks ``rd_valid`` at every edge, ``rd_data`` holding between rows while the
+override is clear, and that beats are dropped through every reset edge, so
+the four control mutants in the override and reset logic are caught. Its
+workload run keeps the tile busy throughout, where the block's workload left
+tile 0 idle through the INT16 half, so the tile's power rose from 10.7 to
+19.1 mW and its IR drop from 0.42% to 0.46% against 0.5%.
+
+Final run
+---------
+
+The whole sign-off run on the final tile (``make signoff-mma_tile``) gave
+SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells placed, cell area
+     - 18,860 and 2,901.8 um2
+   * - utilization
+     - 68.2%, 57 rows of 278 um
+   * - setup at SS, TT and FF
+     - +28.4, +77.3 and +100.2 ps
+   * - hold at SS, TT and FF
+     - +16.6, +13.4 and +7.9 ps
+   * - clock insertion at SS, TT and FF
+     - 144, 111 and 95 ps
+   * - clock skew, port skew at SS, clock slew at TT
+     - 18.6 ps, 11.5 ps (limit 34.5), 27.3 ps (limit 60)
+   * - IR drop VDD and VSS
+     - 0.46% and 0.45% against 0.5%
+   * - power on the tile's workload
+     - 19.1 mW at TT
+   * - coverage, mutants (main bench alone)
+     - 100% of lines and branches, 30 of 30 and 20 of 20 in control logic
+   * - router violations, DRC beyond stock rules
+     - 0, 0
+

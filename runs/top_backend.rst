@@ -192,3 +192,68 @@ here and up to 0.5% in a tile, against 3%), and flat timing across the
 tile boundary. The drop rests on the memories' 3 mW each from the locked
 limits, and the memories' timing on their typical-only views, so both are
 estimates.
+
+Closure
+-------
+
+The top was rebuilt on the tile with its inputs' minimum delays (see the
+tile's record) and on the kit's own register file abstract with V4 blocked
+at the pin edge (``top_regfile_abstract``). The memories are clocked about
+45 ps ahead of their registers (``top_memory_clock``), which took the hold
+buffers on memory pins from about 1,300 to 143. With 57-row tiles the
+channels between the tiles became 2.48 um, which sets the top's rows to
+62.3% (plan, RTL freeze and outline).
+
+Flat timing across both levels now counts the top's port budgets from the
+top's own registers, as its constraints and sign-off do. The earlier -4.8 ps
+of hold at FF on ``ld_data[176]`` came from counting them from the mean over
+both levels' registers.
+
+The whole sign-off run on the final layout (``make signoff-mma_top``) gave
+SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before closure
+     - Final
+   * - setup at SS
+     - +35.4 ps
+     - +43.6 ps (``ro_ready`` to ``u_store_stage.stored_rows[4]``)
+   * - setup at TT and FF
+     -
+     - +141.8 and +183.6 ps
+   * - hold at SS, TT and FF
+     - +24.8 ps at SS, +3.4 ps at FF
+     - +21.4, +12.7 and +6.7 ps (a scan link in ``u_op_queue``)
+   * - clock latency and skew at SS
+     - 263 ps, 27 ps
+     - 275 ps, 19.4 ps
+   * - port register skew at SS, clock slew at TT
+     - 19.7 ps, 51.1 ps
+     - 11.3 ps (limit 34.5), 28.7 ps (limit 60)
+   * - IR drop, VDD and VSS
+     - 2.17% and 2.43%
+     - 2.17% and 2.43%, against 2.5%, at the register files
+   * - power on the workload, TT
+     - 175.1 mW
+     - 242.9 mW, each tile at 19.13 mW from its own busy workload
+   * - standard cells, rows used
+     - 5,659 um2, 63.9%
+     - 5,636 um2 in the flow's count, 62.3% (floorplan check)
+   * - SLVT share
+     - 5.4%
+     - 4.8% of 36,046 cells
+   * - router markers, DRC beyond stock
+     - 0 and 0
+     - 0 and 0
+   * - die area
+     - 61,827 um2
+     - 61,827 um2 (goal 60,000 to 63,000)
+
+The top's power counts each tile with the power of the tile's own workload
+run, which keeps every tile busy every cycle, so it stands above the block's
+workload, where a tile is idle part of the time. The memories' 65 mW rest on
+the limits' 3 mW a memory and are estimates.
+
