@@ -264,32 +264,41 @@ repair costs about 115 ps at SS.
 
 The minimum delays come from the block's shortest paths at FF, measured on
 its routed layout against the mean clock arrival at the tile's own registers
-(``make tile-budgets``, on the sign-off runs of the tile with zero minimum
-delays and of the top built on it):
+(``make tile-budgets``). They were first derived on the sign-off runs of the
+tile with zero minimum delays and of the top built on it. That first
+measurement left out ``bc_rows`` and the two sign pins, which the script then
+did not list; the final layouts give every pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Tile pins
-     - Shortest external path at FF (ps)
+     - Shortest external path at FF, first layouts (ps)
+     - On the final layouts (ps)
      - Minimum delay (ps)
    * - ``rst_n``
      - +43.9 (input arrives after the registers' clock)
+     - +76.2
      - 30
    * - ``bc_*``
      - +51.5 (``bc_valid``), +63 to +73 on the operand and size pins
+     - +60.5 (``bc_rows``) to +139.1 (``bc_cg_override``)
      - 30
    * - ``scan_en``
      - +67.8
+     - +62.7
      - 30
    * - ``scan_in``
      - +20.6
+     - +21.4
      - 0
    * - ``rd_*``
      - -0.3 (the top's hold requirement at the pin)
+     - +3.6
      - 0
    * - ``scan_out``
      - +25.6
+     - +25.2
      - 0
 
 Each input minimum keeps 14 ps of the shortest path in hand, for the skew

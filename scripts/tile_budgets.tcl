@@ -68,11 +68,7 @@ sta::find_requireds
 # Input delays count from the tile's mean register arrival, which is its
 # clock pin's arrival plus the tile's own latency.
 set latency $::env(TILE_LATENCY)
-set groups {bc_col bc_row bc_col_pred bc_row_pred bc_valid bc_size bc_phase bc_sign bc_op bc_cg_override rst_n
-            scan_en scan_in rd_data rd_pred rd_valid scan_out}
-foreach group $groups {
-    set worst($group) ""
-}
+set worst {}
 foreach tile [get_cells -filter "ref_name == $::env(BLOCK)" *] {
     set name [get_full_name $tile]
     set clock_pin [get_pins $name/clk]
@@ -80,7 +76,7 @@ foreach tile [get_cells -filter "ref_name == $::env(BLOCK)" *] {
     foreach pin [get_pins $name/*] {
         set port [get_property $pin lib_pin_name]
         regsub {\[.*} $port {} group
-        if {$group eq "clk" || ![info exists worst($group)]} continue
+        if {$group eq "clk"} continue
         if {[get_property $pin direction] eq "input"} {
             set time [earliest $pin]
             if {$time eq ""} continue
@@ -90,15 +86,14 @@ foreach tile [get_cells -filter "ref_name == $::env(BLOCK)" *] {
             if {$time eq ""} continue
             set value [expr {$reference - $time}]
         }
-        if {$worst($group) eq "" || $value < [lindex $worst($group) 0]} {
-            set worst($group) [list $value [get_full_name $pin]]
+        if {![dict exists $worst $group] || $value < [lindex [dict get $worst $group] 0]} {
+            dict set worst $group [list $value [get_full_name $pin]]
         }
     }
 }
-foreach group $groups {
-    if {$worst($group) eq ""} {
-        puts "BUDGET $group none"
-        continue
-    }
-    puts [format "BUDGET %s %.1f %s" $group {*}$worst($group)]
+if {![dict size $worst]} {
+    error "no pin of $::env(BLOCK) has a timed path"
+}
+foreach group [lsort [dict keys $worst]] {
+    puts [format "BUDGET %s %.1f %s" $group {*}[dict get $worst $group]]
 }
