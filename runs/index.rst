@@ -179,6 +179,26 @@ routed.
      - 0
      - 5,636
      - `top_backend`_
+   * - flat timing
+     - mma_top with eight mma_tile
+     - flat timing across both levels, the top's own registers as port reference, final layouts
+     - +28.4
+     - 0
+     - +6.7 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - `flat_timing`_
+   * - clean sign-off, release 1.0
+     - mma_tile, mma_top
+     - ``make signoff`` on a clean checkout of f33dfa1, both levels SIGNOFF PASS, own checks pass; release runs
+     - +28.4 and +43.6
+     - 0
+     - +7.9 and +6.7 (FF)
+     - none
+     - 0
+     - 2,902 and 5,636
+     - `top_backend`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst
@@ -187,3 +207,4 @@ routed.
 .. _top_backend: top_backend.rst
 .. _top_regfile_abstract: top_regfile_abstract.rst
 .. _top_memory_clock: top_memory_clock.rst
+.. _flat_timing: flat_timing.rst
