@@ -602,6 +602,7 @@ byte-identical final DEFs and the same sign-off figures.
        modes), the summed IR drop (2.89% against 3%) and the load staging
        guard proof.
    * - hand-off run
-     - ``make handoff`` of 24 December 2026 on the databases of the two
-       sign-off runs (the same GDS), with the scripts that ``manifest.txt``
-       names.
+     - ``make handoff`` on the build of the same clean checkout, after the
+       release runs of both levels (SIGNOFF PASS at the release bars,
+       ``runs/release.txt``), with the scripts of commit f33dfa1 that
+       ``manifest.txt`` names.
