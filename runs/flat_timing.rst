@@ -12,10 +12,10 @@ them, of which the tiles' registers arrive earlier, and the reference moved
 by about 150 ps.
 
 The flat script now defines the reference procedure that the top's port
-constraints call when it is named. It takes the rule of the sign-off command's port script
-over the top's own 7,071 registers and leaves every register inside a tile
-copy out. The check fails unless each session takes exactly one such
-reference, and a bad case with constraints that take the mean over every
+constraints call when it is named. It takes the rule of the sign-off command's
+port script over the top's own 7,071 registers and leaves every register
+inside a tile copy out. The check fails unless each session takes exactly one
+such reference, and a bad case with constraints that take the mean over every
 register fails as it must (``make test-own-checks``).
 
 .. list-table::
