@@ -199,6 +199,16 @@ routed.
      - 0
      - 2,902 and 5,636
      - `top_backend`_
+   * - path classes
+     - mma_tile, mma_top
+     - worst setup path of each class at SS on the clean sign-off's layouts
+     - loop +40.8, ro_ready +43.8, row mux +77.7, memory write +94.0, broadcast +114.1, memory read +128.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `path_classes`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst
@@ -208,3 +218,4 @@ routed.
 .. _top_regfile_abstract: top_regfile_abstract.rst
 .. _top_memory_clock: top_memory_clock.rst
 .. _flat_timing: flat_timing.rst
+.. _path_classes: path_classes.txt
