@@ -24,5 +24,5 @@ top_layer = "M5"
 
 [[goal]]
 figure = "die_area_um2"
-min = 4300
-max = 4650
+min = 4000
+max = 4450

@@ -66,5 +66,5 @@ min = 1.0
 
 [[goal]]
 figure = "die_area_um2"
-min = 60000
-max = 63000
+min = 56000
+max = 62000
