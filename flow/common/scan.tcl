@@ -120,3 +120,152 @@ proc remove_undriven_ties {net} {
         odb::dbNet_destroy $net
     }
 }
+
+# RESTITCH BY CLOCK BRANCH
+# Once the tree stands, each chain is laid anew over whole leaf clusters, so
+# that neighbouring flops share the tree down to their leaf driver wherever
+# the chain allows. Leaves are taken in order of x into chains of near-equal
+# length, on the same scan port bits as before. A chain runs out from the
+# scan pins over every other leaf of its band and back over the rest, and
+# within a leaf the flops follow x.
+proc restitch_scan_chains {in_port out_port bits origin_x} {
+    global kit
+    lassign $kit(scan_pins) enable_pin input_pin output_pin
+    set block [ord::get_db_block]
+
+    # Ends of the chains, which stay: the net that feeds the first scan
+    # input, and the pin that the last scan output drives.
+    set heads {}
+    set tails {}
+    foreach bit $bits {
+        set net [[$block findBTerm "$in_port\[$bit\]"] getNet]
+        dict set heads $bit [scan_head_net $net $input_pin]
+        dict set tails $bit [scan_tail_pin [$block findBTerm "$out_port\[$bit\]"]]
+    }
+
+    # Flops by leaf driver.
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm $input_pin] eq "NULL"} continue
+        set clock [[$inst findITerm CLK] getNet]
+        dict lappend leaves [[$clock getFirstOutput] getInst] $inst
+    }
+    set ordered {}
+    dict for {driver flops} $leaves {
+        lappend ordered [list [expr {[lindex [$driver getLocation] 0] / 1000.0}] $flops]
+    }
+    set ordered [lsort -real -index 0 $ordered]
+    set total 0
+    foreach leaf $ordered {
+        incr total [llength [lindex $leaf 1]]
+    }
+
+    # Old links go, and the chains are laid leaf by leaf.
+    foreach leaf $ordered {
+        foreach inst [lindex $leaf 1] {
+            [$inst findITerm $input_pin] disconnect
+        }
+    }
+    set chains [llength $bits]
+    set taken 0
+    set chain 0
+    set band {}
+    foreach leaf $ordered {
+        lappend band $leaf
+        incr taken [llength [lindex $leaf 1]]
+        if {$taken >= ($chain + 1) * $total / $chains || $leaf eq [lindex $ordered end]} {
+            set bit [lindex $bits $chain]
+            set order [scan_band_order $band $origin_x]
+            set net [dict get $heads $bit]
+            foreach inst $order {
+                [$inst findITerm $input_pin] connect $net
+                set net [output_net [$inst findITerm $output_pin]]
+            }
+            set tail [dict get $tails $bit]
+            set old [$tail getNet]
+            $tail disconnect
+            $tail connect $net
+            remove_unloaded_buffers $old
+            puts "Scan: chain $bit has [llength $order] flops over [llength $band] leaves"
+            set band {}
+            incr chain
+        }
+    }
+}
+
+proc scan_band_order {band origin_x} {
+    set keyed [lmap leaf $band {list [expr {abs([lindex $leaf 0] - $origin_x)}] {*}$leaf}]
+    set by_distance [lmap leaf [lsort -real -index 0 $keyed] {lrange $leaf 1 end}]
+    set out {}
+    set back {}
+    set index 0
+    foreach leaf $by_distance {
+        if {$index % 2 == 0} {
+            lappend out $leaf
+        } else {
+            set back [linsert $back 0 $leaf]
+        }
+        incr index
+    }
+    set order {}
+    foreach leaf [concat $out $back] {
+        set flops [lmap inst [lindex $leaf 1] {list [expr {[lindex [$inst getLocation] 0]}] $inst}]
+        foreach flop [lsort -integer -index 0 $flops] {
+            lappend order [lindex $flop 1]
+        }
+    }
+    return $order
+}
+
+# The net that feeds a chain's first scan input: the port's own net, or the
+# output of the buffers that the port drives.
+proc scan_head_net {net input_pin} {
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq $input_pin} {
+                return $net
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm Y] getNet]
+            }
+        }
+        if {$next eq ""} {
+            error "Scan: no scan input behind [$net getName]"
+        }
+        set net $next
+    }
+}
+
+# The pin that takes the chain's last scan output: the input of the port's
+# buffer, or the port itself.
+proc scan_tail_pin {port} {
+    set driver [[$port getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] findITerm A]
+    }
+    return $port
+}
+
+proc remove_unloaded_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0} return
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} return
+        set inst [$driver getInst]
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}

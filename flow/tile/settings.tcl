@@ -49,20 +49,22 @@ set tile(fast_share) 0.28
 set tile(final_fast_share) 0.30
 
 # CLOCK TREE
-# BUFx12f buffers on wires priced as M5 build a tree of about 160 ps at SS
-# over the strip. SLVT buffers take 20 ps off the LVT tree, and with it a
-# tenth of the derate that port paths pay on both sides of their window.
-# Sign-off allows 60 ps of clock slew at the typical corner, and the tree is
-# built at the slow one, where edges are slower. Port registers must lie
-# within 34 ps of the mean arrival. A skew limit of 20 ps, which includes
-# the builder's reserve for routing, added three levels of buffers and
-# 35 ps of insertion, and with that derate about 700 more hold buffers on
-# the input ports. At 40 ps the tree's own skew is about 13 ps.
-set tile(clock_buffers) BUFx12f_ASAP7_75t_SL
-set tile(clock_root) BUFx16f_ASAP7_75t_SL
+# Leaves of at most 32 flops hold a leaf driver's load near 20 fF, where an
+# ICGx8DC or BUFx12f takes about 25 ps at SS. A tap drives six leaves,
+# about 40 fF with the gates' 6 fF clock pins. The trunk buffers stand four
+# fifths of the way from the root to the centre of their taps. The router
+# takes no wider rule than one track, so wires from the root to the taps get
+# only twice the spacing. The clock pin is driven by the top's spine buffer.
+set tile(clock_leaf_size) 32
+set tile(clock_leaf_buffer) BUFx12f_ASAP7_75t_SL
+set tile(clock_leaf_gate) ICGx8DC_ASAP7_75t_SL
+set tile(clock_tap_fanout) 6
+set tile(clock_tap_buffer) BUFx16f_ASAP7_75t_SL
+set tile(clock_trunk_buffer) BUFx24_ASAP7_75t_SL
+set tile(clock_root) BUFx24_ASAP7_75t_SL
+set tile(clock_trunk_reach) 0.8
+set tile(clock_rule) *2
 set tile(clock_wire_layer) M5
-set tile(clock_sink_slew) 60
-set tile(clock_skew) 40
 
 # TIMING REPAIR
 # The hold margin covers the few picoseconds by which hold inside a block

@@ -1,0 +1,179 @@
+# Clock distribution built by script: leaf clusters with their own drivers,
+# taps over groups of leaves, and a trunk from the clock pin.
+
+# SINKS
+# The register clock pins that a net drives, through nothing but wires.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc clock_gates {net} {
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates [$iterm getInst]
+        }
+    }
+    return $gates
+}
+
+proc iterm_x {iterm} {
+    lindex [$iterm getAvgXY] 1
+}
+
+proc iterm_y {iterm} {
+    lindex [$iterm getAvgXY] 2
+}
+
+# Centre of a list of pins, in database units.
+proc pins_centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+}
+
+# Cuts pins sorted by x into groups of at most size, of near-equal counts.
+proc cut_by_x {iterms size} {
+    set sorted [lsort -real -command {apply {{a b} {expr {[iterm_x $a] - [iterm_x $b]}}}} $iterms]
+    set count [llength $sorted]
+    if {$count == 0} {
+        return {}
+    }
+    set groups [expr {int(ceil(double($count) / $size))}]
+    set result {}
+    set first 0
+    for {set group 1} {$group <= $groups} {incr group} {
+        set last [expr {$group * $count / $groups - 1}]
+        lappend result [lrange $sorted $first $last]
+        set first [expr {$last + 1}]
+    }
+    return $result
+}
+
+# CELLS AND NETS
+proc place_cell {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc new_buffer {master name input_net x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    place_cell $inst $x $y
+    [$inst findITerm A] connect $input_net
+    set output [new_clock_net ${name}_clk]
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+# A copy of a clock gate, on the same enable and test enable.
+proc copy_gate {gate master name input_net x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    place_cell $inst $x $y
+    foreach pin {ENA SE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$inst findITerm CLK] connect $input_net
+    set output [new_clock_net ${name}_clk]
+    [$inst findITerm GCLK] connect $output
+    return $inst
+}
+
+proc move_pins {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Driver of a net's leaves: the output pin of the instance.
+proc driver_input {inst} {
+    foreach pin {A CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    error "Clock tree: [$inst getName] has no clock input"
+}
+
+# LEAVES
+# Each domain (the clock pin's own registers, or one gate's) is cut into
+# clusters by region and then by x. A cluster's driver stands at its centre:
+# a leaf buffer on the clock net, or a copy of the domain's gate, which then
+# replaces the gate. Returns the drivers.
+proc build_leaves {clock_net regions leaf_size leaf_buffer leaf_gate} {
+    global dbu
+    set domains [list [list {} $clock_net]]
+    foreach gate [clock_gates $clock_net] {
+        lappend domains [list $gate [[$gate findITerm GCLK] getNet]]
+    }
+    set leaves {}
+    foreach domain $domains {
+        lassign $domain gate net
+        set by_region {}
+        foreach sink [clock_sinks $net] {
+            set x [expr {[iterm_x $sink] / double($dbu)}]
+            set region 0
+            foreach span $regions {
+                if {$x >= [lindex $span 0] && $x < [lindex $span 1]} break
+                incr region
+            }
+            dict lappend by_region $region $sink
+        }
+        foreach region [lsort -integer [dict keys $by_region]] {
+            foreach cluster [cut_by_x [dict get $by_region $region] $leaf_size] {
+                lassign [pins_centre $cluster] x y
+                set index [llength $leaves]
+                if {$gate eq ""} {
+                    set inst [new_buffer $leaf_buffer clock_leaf_$index $clock_net $x $y]
+                    move_pins $cluster [[$inst findITerm Y] getNet]
+                } else {
+                    set inst [copy_gate $gate $leaf_gate "[$gate getName]_leaf_$index" $clock_net $x $y]
+                    move_pins $cluster [[$inst findITerm GCLK] getNet]
+                }
+                lappend leaves $inst
+            }
+        }
+        if {$gate ne ""} {
+            odb::dbInst_destroy $gate
+            odb::dbNet_destroy $net
+        }
+    }
+    return $leaves
+}
+
+# TAPS
+# Leaf drivers in order of x, in groups of at most fanout, each under a tap
+# buffer on the group's centre line. Returns the taps.
+proc build_taps {leaves fanout master prefix input_net y} {
+    set taps {}
+    set inputs [lmap leaf $leaves {driver_input $leaf}]
+    foreach group [cut_by_x $inputs $fanout] {
+        lassign [pins_centre $group] x
+        set tap [new_buffer $master ${prefix}_[llength $taps] $input_net $x $y]
+        move_pins $group [[$tap findITerm Y] getNet]
+        lappend taps $tap
+    }
+    return $taps
+}
