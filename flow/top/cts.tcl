@@ -1,6 +1,8 @@
 source flow/common/read.tcl
 source flow/common/flavors.tcl
 source flow/common/reports.tcl
+source flow/common/block.tcl
+source flow/common/scan.tcl
 source flow/top/settings.tcl
 
 read_db $build/place.odb
@@ -211,6 +213,9 @@ dict for {iterm entry} $memory_chains {
         error "Clock tree: [[$iterm getInst] getName] is clocked only $late_lead ps ahead at SS"
     }
 }
+
+# SCAN CHAINS BY CLOCK BRANCH
+restitch_scan_chains scan_in scan_out $top(scan_bits) [expr {$block(width) / 2}]
 
 # Port budgets count from the mean clock arrival at the registers, which
 # the tree has just set, so the constraints are read again.

@@ -10,7 +10,7 @@ set top(sdc) constraints/mma_top/func.sdc
 set top(utilization) 0.62
 set top(margin) 0.27
 set top(tile_master) mma_tile
-set top(tile_channel) 2.48
+set top(tile_channel) 2.67
 set top(max_channel) 10.0
 set top(tap_distance) 25
 
