@@ -44,15 +44,15 @@ endef
 scan-shift-mma_tile:
 	$(call layout_netlist,mma_tile)
 	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/mma_tile/$(CHECK_STAGE).v --top mma_tile \
-	    --record $(BUILD)/mma_tile/place.log --models $(SCAN_MODELS) --work $(CHECKS_DIR)/mma_tile/scan \
+	    --record $(BUILD)/mma_tile/cts.log --models $(SCAN_MODELS) --work $(CHECKS_DIR)/mma_tile/scan \
 	    --threads $(CHECKS_THREADS) --simulator $(SCAN_SIMULATOR)
 
 scan-shift-mma_top:
 	$(call layout_netlist,mma_tile)
 	$(call layout_netlist,mma_top)
 	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/mma_top/$(CHECK_STAGE).v \
-	    $(CHECKS_DIR)/mma_tile/$(CHECK_STAGE).v --top mma_top --record $(BUILD)/mma_top/place.log \
-	    --block-record $(BUILD)/mma_tile/place.log --blocks 8 --models $(SCAN_MODELS) $(MEMORY_MODELS) \
+	    $(CHECKS_DIR)/mma_tile/$(CHECK_STAGE).v --top mma_top --record $(BUILD)/mma_top/cts.log \
+	    --block-record $(BUILD)/mma_tile/cts.log --blocks 8 --models $(SCAN_MODELS) $(MEMORY_MODELS) \
 	    --work $(CHECKS_DIR)/mma_top/scan --threads $(CHECKS_THREADS) --simulator $(SCAN_SIMULATOR)
 
 # FOUR-STATE RESET
@@ -120,6 +120,30 @@ hierarchy-figures:
 	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile/report.json \
 	    mma_top=$(SIGNOFF_OUT)/mma_top/report.json --ir-limit $(IR_DROP_LIMIT)
 
+# HOLD CELLS AND POWER BY GROUP
+# Reports, not held to a target. The hold buffers of each level's
+# CHECK_STAGE layout by the class of pin that their chains end on, and the
+# power of each level's sign-off run by group, which must add up to the
+# run's total. The top reads the tile's run for the power of its tiles.
+hold_classes = $(PYTHON) scripts/hold_classes.py --def $(BUILD)/$(1)/$(CHECK_STAGE).def --lef $(KIT_LEFS) $($(1)_LEFS) \
+    $(if $($(1)_BOXES),--blocks $($(1)_BOXES)) --out $(CHECKS_DIR)/$(1)/$(CHECK_STAGE)_hold_classes.txt
+power_groups = $(PYTHON) scripts/power_groups.py --instances $(SIGNOFF_OUT)/$(1)/power/instances.tsv \
+    --def $(SIGNOFF_OUT)/$(1)/layout/final.def --report $(SIGNOFF_OUT)/$(1)/report.json \
+    --lef $(KIT_LEFS) $($(1)_LEFS) --clock clk --limits signoff/$(1).limits.toml \
+    $(foreach box,$($(1)_BOXES),--block $(box)=$(SIGNOFF_OUT)/$(box)/report.json) \
+    --out $(CHECKS_DIR)/$(1)/power_groups.txt
+
+.PHONY: hold-classes power-groups
+hold-classes:
+	@mkdir -p $(CHECKS_DIR)/mma_tile $(CHECKS_DIR)/mma_top
+	$(call hold_classes,mma_tile)
+	$(call hold_classes,mma_top)
+
+power-groups:
+	@mkdir -p $(CHECKS_DIR)/mma_tile $(CHECKS_DIR)/mma_top
+	$(call power_groups,mma_tile)
+	$(call power_groups,mma_top)
+
 # CHECKS OF THE OWN CHECKS
 # Each check passes on its good case, where there is one, and fails on each
 # bad case with the failure that the case was written for.
@@ -134,6 +158,10 @@ flat_case = $(PYTHON) scripts/check_flat_timing.py --top case_top --block case_t
     --work $(CASES_DIR)/flat_$(1)_$(2)_$(3) --jobs 2
 hierarchy_case = $(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(CASES)/hierarchy/tile_report.json \
     mma_top=$(CASES)/hierarchy/$(1) --ir-limit $(IR_DROP_LIMIT)
+hold_case = $(PYTHON) scripts/hold_classes.py --def $(CASES)/layout/$(1).def --lef $(KIT_LEFS) \
+    --out $(CASES_DIR)/hold_$(1).txt
+power_case = $(PYTHON) scripts/power_groups.py --instances $(CASES)/power/$(1).tsv --def $(CASES)/layout/hold_chains.def \
+    --report $(CASES)/power/$(2).json --lef $(KIT_LEFS) --clock clk --out $(CASES_DIR)/power_$(1)_$(2).txt
 
 # expect_failure: a command, then a text that its output must hold
 define expect_failure
@@ -160,4 +188,12 @@ test-own-checks:
 	$(call expect_failure,$(call flat_case,missing,tile,slow_clock),cannot run: missing)
 	$(call expect_failure,$(call hierarchy_case,top_over_share.json),over 3.0%)
 	$(call expect_failure,$(call hierarchy_case,missing.json),cannot run)
+	@mkdir -p $(CASES_DIR)
+	$(call hold_case,hold_chains)
+	$(call expect_failure,$(call hold_case,hold_dangling),hold cell hold3 drives no pin)
+	$(call expect_failure,$(call hold_case,missing),cannot run)
+	$(call power_case,instances,report)
+	$(call expect_failure,$(call power_case,truncated,report),cannot parse line 10)
+	$(call expect_failure,$(call power_case,instances,other_total),the run's total is 0.116 mW)
+	$(call expect_failure,$(call power_case,missing,report),cannot run)
 	@echo "every own check failed on its bad input"
