@@ -4,8 +4,12 @@
 # CLOCK TREE
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it,
 # and -max_sink_slew holds the slew at the register clock pins.
-proc build_clock_tree {buffers root sink_slew skew} {
-    clock_tree_synthesis -buf_list $buffers -root_buf $root -max_sink_slew $sink_slew -max_skew $skew
+proc build_clock_tree {buffers root sink_slew skew {nets {}}} {
+    set only {}
+    if {[llength $nets]} {
+        set only [list -clk_nets $nets]
+    }
+    clock_tree_synthesis -buf_list $buffers -root_buf $root -max_sink_slew $sink_slew -max_skew $skew {*}$only
 }
 
 # CONGESTION
