@@ -17,9 +17,10 @@ sdc = ["constraints/mma_tile/shift.sdc"]
 # Budgets of the tile's ports, taken from the block's one-cycle paths between
 # its broadcast register, the tile registers at the pins and its row mux
 # register over about 200 um of M7 (Figwort-MMA plan, Timing budgets).
+# The clock pin is driven by a riser buffer of the top's clock distribution.
 [[timing.port]]
 name = "clk"
-driver = "BUFx4_ASAP7_75t_R"
+driver = "BUFx24_ASAP7_75t_SL"
 
 [[timing.port]]
 name = "bc_*"

@@ -119,7 +119,7 @@ proc driver_input {inst} {
 
 # LEAVES
 # Each domain (the clock pin's own registers, or one gate's) is cut into
-# clusters by region and then by x. A cluster's driver stands at its centre:
+# clusters by region and then by x. A region is a span of x, or a box. A cluster's driver stands at its centre:
 # a leaf buffer on the clock net, or a copy of the domain's gate, which then
 # replaces the gate. Returns the drivers.
 proc build_leaves {clock_net regions leaf_size leaf_buffer leaf_gate} {
@@ -134,9 +134,11 @@ proc build_leaves {clock_net regions leaf_size leaf_buffer leaf_gate} {
         set by_region {}
         foreach sink [clock_sinks $net] {
             set x [expr {[iterm_x $sink] / double($dbu)}]
+            set y [expr {[iterm_y $sink] / double($dbu)}]
             set region 0
-            foreach span $regions {
-                if {$x >= [lindex $span 0] && $x < [lindex $span 1]} break
+            foreach box $regions {
+                lassign $box x0 x1 y0 y1
+                if {$x >= $x0 && $x < $x1 && ($y0 eq "" || ($y >= $y0 && $y < $y1))} break
                 incr region
             }
             dict lappend by_region $region $sink
@@ -176,4 +178,52 @@ proc build_taps {leaves fanout master prefix input_net y} {
         lappend taps $tap
     }
     return $taps
+}
+
+# ARRIVALS
+# Latest (slow corner) or earliest (fast corner) rising clock at a pin.
+proc clock_arrival {iterm side} {
+    set pin [sta::db_to_sta_pin $iterm]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+    if {$path eq "NULL"} {
+        error "Clock tree: no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+# Mean rising clock at the registers, late and early, on wires estimated
+# from placement or a global route, or as extracted.
+proc register_means {{model placement}} {
+    if {$model eq "global_routing"} {
+        global_route
+    }
+    if {$model ne "extracted"} {
+        estimate_parasitics -$model
+    }
+    set late {}
+    set early {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] getType] ne "CORE"} continue
+        lappend late [clock_arrival $iterm max]
+        lappend early [clock_arrival $iterm min]
+    }
+    list [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+}
+
+# Midway between the tile view's early and late clock tree paths at a 20 ps
+# edge, taken late.
+proc tile_clock_insertion {lib_file} {
+    set text [read [open $lib_file]]
+    set paths {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set start [string first "timing_type : $kind;" $text]
+        set first [string first "values(\"" $text $start]
+        set last [string first "\"" $text [expr {$first + 8}]]
+        if {$start < 0 || $first < 0 || $last < 0} {
+            error "Clock tree: no $kind in $lib_file"
+        }
+        lappend paths [lindex [split [string range $text [expr {$first + 8}] [expr {$last - 1}]] ,] 3]
+    }
+    expr {[tcl::mathop::+ {*}$paths] / 2.0}
 }

@@ -3,6 +3,7 @@ source flow/common/flavors.tcl
 source flow/common/reports.tcl
 source flow/common/block.tcl
 source flow/common/scan.tcl
+source flow/common/clock.tcl
 source flow/top/settings.tcl
 
 read_db $build/place.odb
@@ -35,11 +36,177 @@ foreach inst [$block_db getInsts] {
 }
 puts "Clock tree: [expr {[llength $memory_clocks] / 2}] memory clock pins taken off"
 
-# CLOCK TREE
+# TILE CLOCK PINS
+# Taken off too, and fed from the clock pin by branches of their own.
+set tile_clocks {}
+foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ne $top(tile_master)} continue
+    set iterm [$inst findITerm clk]
+    lappend tile_clocks $iterm
+    $iterm disconnect
+}
+
+# REGISTERS' TREE
+# Every gate's registers are spread over the width of the south region, so
+# the leaves are clusters by lane span, by band of height and by clock
+# domain, each gated cluster on its own copy of its gate. The tree builder
+# then builds the levels above the leaf drivers.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_net [[$block_db findBTerm clk] getNet]
+set south_height 1e12
+foreach iterm $tile_clocks {
+    set south_height [expr {min($south_height, [[[$iterm getInst] getBBox] yMin] / double($dbu))}]
+}
+set spans {}
+for {set lane 0} {$lane < $lanes(count)} {incr lane} {
+    lappend spans [lane_span $block(width) $lane]
+}
+lappend spans [control_span $block(width)]
+set regions {}
+for {set band 0} {$band < $top(clock_leaf_bands)} {incr band} {
+    set y0 [expr {$band * $south_height / $top(clock_leaf_bands)}]
+    set y1 [expr {$band == $top(clock_leaf_bands) - 1 ? 1e9 : ($band + 1) * $south_height / $top(clock_leaf_bands)}]
+    foreach span $spans {
+        lappend regions [list {*}$span $y0 $y1]
+    }
+}
+set leaves [build_leaves $clock_net $regions $top(clock_leaf_size) $top(clock_leaf_buffer) $top(clock_leaf_gate)]
+puts "Clock tree: [llength $leaves] leaf drivers"
+detailed_placement
+
 # The platform prices clock wires at about 51 ohm/um, while the tree is
 # routed on M4 to M7 at about 12 to 19.
 set_wire_rc -clock -layer $top(clock_wire_layer)
-build_clock_tree $top(clock_buffers) $top(clock_root) $top(clock_sink_slew) $top(clock_skew)
+build_clock_tree $top(clock_buffers) $top(clock_root) $top(clock_sink_slew) $top(clock_skew) [$clock_net getName]
+
+
+# TILE BRANCHES AND REGISTER DELAY
+# A tile clocks its registers its own insertion after its clock pin, and the
+# top's registers must be clocked with them. Each tile pin is driven from
+# the clock pin by a branch of buffers at the north edge of the south
+# region, and each branch is lengthened until its tile is reached as late as
+# the farthest one. The top's registers then wait for the tiles behind delay
+# buffers ahead of the tree's root, so that their mean at SS lies the tiles'
+# insertion after the tile pins.
+set_propagated_clock [all_clocks]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set tile_insertion [expr {$top(late_derate) * [tile_clock_insertion [lindex $macro_libs(slow) 0]]}]
+puts [format "Clock tree: a tile clocks its registers %.1f ps after its pin at SS" $tile_insertion]
+
+# Rebuilds a chain of count buffers from source_net to the given pins.
+proc rebuild_chain {name chain source_net pins count x y} {
+    global top
+    foreach inst $chain {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    set net $source_net
+    set chain {}
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [new_buffer $top(clock_delay_buffer) ${name}_$index $net $x $y]
+        set net [[$inst findITerm Y] getNet]
+        lappend chain $inst
+    }
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    return $chain
+}
+
+set clock_port [$block_db findBTerm clk]
+set port_net [$clock_port getNet]
+set pin_box [$clock_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [$pin_box yMax]
+set south_top 1e12
+foreach iterm $tile_clocks {
+    set south_top [expr {min($south_top, [[[$iterm getInst] getBBox] yMin])}]
+}
+set branch_y [expr {round($south_top - $top(tile_branch_gap) * $dbu)}]
+set root_pins [lsearch -all -inline -not -exact [$port_net getITerms] NULL]
+
+# Branches: spine buffers at the clock pin, each for a group of tiles, and
+# for each tile its delay buffers and a riser buffer that drives the wire up
+# to the tile pin.
+set tile_clocks [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $tile_clocks]
+set group_size [expr {int(ceil(double([llength $tile_clocks]) / $top(tile_spines)))}]
+set branches {}
+set riser_nets {}
+set spine_nets {}
+set index 0
+foreach iterm $tile_clocks {
+    if {$index % $group_size == 0} {
+        set spine [new_buffer $top(tile_riser_buffer) clock_spine_[expr {$index / $group_size}] $port_net $pin_x $pin_y]
+            set spine_net [[$spine findITerm Y] getNet]
+        lappend spine_nets $spine_net
+    }
+    set x [expr {round($pin_x + ($index - 3.5) * $top(tile_branch_pitch) * $dbu)}]
+    set riser [new_buffer $top(tile_riser_buffer) clock_riser_$index $spine_net $x $branch_y]
+    $iterm connect [[$riser findITerm Y] getNet]
+    lappend riser_nets [[$riser findITerm Y] getNet]
+    dict set branches $iterm [list $riser {} 0 $x $spine_net]
+    incr index
+}
+
+set_net_routing -layers $top(tile_branch_layers) [concat $spine_nets $riser_nets]
+
+# Placement estimates price the long wires up to the tiles far too slow, so
+# the branches and the registers' delay are judged on global routes.
+set_routing_layers -signal $top(signal_layers) -clock $top(clock_layers)
+set_global_routing_layer_adjustment $top(signal_layers) $top(route_adjustment)
+
+proc tile_arrivals {} {
+    global branches
+    global_route
+    estimate_parasitics -global_routing
+    set arrivals {}
+    dict for {iterm entry} $branches {
+        dict set arrivals $iterm [clock_arrival $iterm max]
+    }
+    return $arrivals
+}
+
+for {set round 0} {$round < $top(clock_balance_rounds)} {incr round} {
+    set arrivals [tile_arrivals]
+    set goal [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set changed 0
+    dict for {iterm entry} $branches {
+        lassign $entry riser chain count x spine_net
+        set short [expr {$goal - [dict get $arrivals $iterm]}]
+        set more [expr {$count + int(floor($short / $top(clock_delay_step) + 0.5))}]
+        if {$more == $count || $more < 0} continue
+        set chain [rebuild_chain clock_tile_delay_[lsearch [dict keys $branches] $iterm] $chain $spine_net \
+            [list [$riser findITerm A]] $more $x [expr {$branch_y - round(2 * $top(tile_branch_gap) * $dbu)}]]
+        dict set branches $iterm [list $riser $chain $more $x $spine_net]
+        incr changed
+    }
+    if {!$changed} break
+}
+set arrivals [tile_arrivals]
+set tile_pin_time [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+dict for {iterm entry} $branches {
+    puts [format "Clock tree: %s/clk reached at %.1f ps at SS over %d delay buffers" \
+        [[$iterm getInst] getName] [dict get $arrivals $iterm] [lindex $entry 2]]
+}
+
+# Delay ahead of the registers' tree.
+set delay_chain {}
+set delay_count 0
+for {set round 0} {$round < $top(clock_balance_rounds)} {incr round} {
+    lassign [register_means global_routing] late_mean early_mean
+    set short [expr {$tile_pin_time + $tile_insertion - $late_mean}]
+    set more [expr {$delay_count + int(floor($short / $top(clock_delay_step) + 0.5))}]
+    if {$more == $delay_count || $more < 0} break
+    set delay_chain [rebuild_chain clock_register_delay $delay_chain [lindex $spine_nets 0] $root_pins $more \
+        [expr {round($pin_x + 2 * $dbu)}] $pin_y]
+    set delay_count $more
+}
+lassign [register_means global_routing] late_mean early_mean
+puts [format "Clock tree: %d delay buffers; registers' mean %.1f ps at SS, tiles' registers about %.1f ps" \
+    $delay_count $late_mean [expr {$tile_pin_time + $tile_insertion}]]
 
 # MEMORY TAPS
 # The memories need 50 ps of hold on every input. Each memory clock pin gets
@@ -53,27 +220,6 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Latest (slow corner) or earliest (fast corner) rising clock at a pin.
-proc clock_arrival {iterm side} {
-    set pin [sta::db_to_sta_pin $iterm]
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
-    if {$path eq "NULL"} {
-        error "Clock tree: no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    return [sta::time_sta_ui [$path arrival]]
-}
-
-proc register_means {} {
-    set late {}
-    set early {}
-    foreach pin [all_registers -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {[[[$iterm getInst] getMaster] getType] ne "CORE"} continue
-        lappend late [clock_arrival $iterm max]
-        lappend early [clock_arrival $iterm min]
-    }
-    list [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
-}
 lassign [register_means] late_mean early_mean
 puts [format "Clock tree: registers' mean arrival %.1f ps at SS, %.1f ps at FF" $late_mean $early_mean]
 
@@ -87,6 +233,7 @@ foreach net [$block_db getNets] {
     set source [[clock_source $net] getName]
     foreach iterm [$net getITerms] {
         if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        if {[string match clock_* [[$iterm getInst] getName]]} continue
         dict lappend taps $source [list $net {*}[lrange [$iterm getAvgXY] 1 2] [clock_arrival $iterm max]]
     }
 }

@@ -10,7 +10,7 @@ set top(sdc) constraints/mma_top/func.sdc
 set top(utilization) 0.62
 set top(margin) 0.27
 set top(tile_master) mma_tile
-set top(tile_channel) 2.67
+set top(tile_channel) 2.65
 set top(max_channel) 10.0
 set top(tap_distance) 25
 
@@ -109,6 +109,23 @@ set top(clock_root) BUFx16f_ASAP7_75t_SL
 set top(clock_wire_layer) M5
 set top(clock_sink_slew) 60
 set top(clock_skew) 20
+# Tile branches and the registers' delay are built of BUFx12f, about 20 ps
+# a buffer at SS. The tile's insertion is taken late by the setup derate.
+# Branches run on M6 and M7 over the tile stack.
+set top(clock_delay_buffer) BUFx12f_ASAP7_75t_SL
+set top(clock_delay_step) 20
+set top(clock_balance_rounds) 4
+set top(late_derate) 1.05
+set top(tile_branch_gap) 1.0
+set top(tile_branch_pitch) 2.0
+set top(tile_riser_buffer) BUFx24_ASAP7_75t_SL
+set top(tile_spines) 1
+set top(tile_branch_layers) M6-M7
+# Leaves of the registers' tree as in the tile, in four bands of height.
+set top(clock_leaf_size) 32
+set top(clock_leaf_bands) 4
+set top(clock_leaf_buffer) BUFx12f_ASAP7_75t_SL
+set top(clock_leaf_gate) ICGx8DC_ASAP7_75t_SL
 set top(memory_cells) {fakeram7_64x256 fakeregfile_128x64}
 set top(memory_clock_pins) {clk rclk wclk}
 # The memories take their clock this much ahead of the registers' mean at
