@@ -1,9 +1,10 @@
 # PROJECT'S OWN CHECKS
 # What sign-off does not measure, run once both levels have a layout and a
 # whole sign-off run: scan shift through every chain, a four-state run of the
-# RTL, flat timing across the hierarchy, and the levels' summed IR drop with
-# their clock figures. Each check prints one PASS or FAIL line, and fails
-# when it cannot run.
+# RTL, flat timing across the hierarchy, the levels' summed IR drop with
+# their clock figures, and each level's LEF and Liberty views against its own
+# timing. Each check prints one PASS or FAIL line, and fails when it cannot
+# run.
 
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_THREADS ?= 4
@@ -21,9 +22,10 @@ MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
 SCAN_MODELS := tests/scan/scan_flops.sv sim/ICGx1_ASAP7_75t_R.sv
 TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.sdc
 
-OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing hierarchy-figures formal
+OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing hierarchy-figures formal views-mma_tile \
+    views-mma_top
 
-.PHONY: own-checks test-own-checks $(OWN_CHECKS) flat-timing-place tile-budgets
+.PHONY: own-checks test-own-checks $(OWN_CHECKS) flat-timing-place tile-budgets views
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
@@ -120,6 +122,28 @@ hierarchy-figures:
 	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile/report.json \
 	    mma_top=$(SIGNOFF_OUT)/mma_top/report.json --ir-limit $(IR_DROP_LIMIT)
 
+# TIMING VIEWS
+# Each level's LEF and Liberty views, timed as the level above reads them,
+# against the level's own timing on the netlist and parasitics that they
+# were written from, at SS and FF. The tile's are the views that the top
+# reads, and the block's those of its hand-off folder. The tolerance is 2% of
+# the functional period (integration notes, Timing views).
+VIEWS_TOLERANCE := 13.8
+VIEWS_DIR := $(CHECKS_DIR)/views
+mma_tile_CHECKED_VIEWS := $(BUILD)/mma_tile/mma_tile
+mma_tile_CHECKED_LAYOUT := $(BUILD)/mma_tile/final
+mma_top_CHECKED_VIEWS := $(BUILD)/mma_top/handoff/mma_top
+mma_top_CHECKED_LAYOUT := $(BUILD)/mma_top/handoff/mma_top
+
+views: views-mma_tile views-mma_top
+
+views-mma_tile views-mma_top: views-%:
+	$(PYTHON) scripts/check_views.py --level $* --lef $($*_CHECKED_VIEWS).lef \
+	    --views SS=$($*_CHECKED_VIEWS)_slow.lib FF=$($*_CHECKED_VIEWS)_fast.lib \
+	    --netlist $($*_CHECKED_LAYOUT).v --spef $($*_CHECKED_LAYOUT).spef --sdc $($*_SDC) \
+	    --macro-lefs $($*_LEFS) --macro-libs $(addprefix SS=,$($*_LIBS_SLOW)) $(addprefix FF=,$($*_LIBS_FAST)) \
+	    --tolerance $(VIEWS_TOLERANCE) --timer $(OPENROAD) --work $(VIEWS_DIR)/$* --jobs $(CHECKS_THREADS)
+
 # HOLD CELLS AND POWER BY GROUP
 # Reports, not held to a target. The hold buffers of each level's
 # CHECK_STAGE layout by the class of pin that their chains end on, and the
@@ -160,6 +184,10 @@ hierarchy_case = $(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(CASES)
     mma_top=$(CASES)/hierarchy/$(1) --ir-limit $(IR_DROP_LIMIT)
 hold_case = $(PYTHON) scripts/hold_classes.py --def $(CASES)/layout/$(1).def --lef $(KIT_LEFS) \
     --out $(CASES_DIR)/hold_$(1).txt
+views_case = $(PYTHON) scripts/check_views.py --level case_block --lef $(CASES)/views/$(1).lef \
+    --views SS=$(CASES)/views/$(2).lib FF=$(CASES)/views/$(3).lib --netlist $(CASES)/views/case_block.v \
+    --spef $(CASES)/views/case_block.spef --sdc $(CASES)/views/case_block.sdc --tolerance $(VIEWS_TOLERANCE) \
+    --timer $(OPENROAD) --work $(CASES_DIR)/views_$(1)_$(2)_$(3) --jobs 2
 power_case = $(PYTHON) scripts/power_groups.py --instances $(CASES)/power/$(1).tsv --def $(CASES)/layout/hold_chains.def \
     --report $(CASES)/power/$(2).json --lef $(KIT_LEFS) --clock clk --out $(CASES_DIR)/power_$(1)_$(2).txt
 
@@ -196,4 +224,9 @@ test-own-checks:
 	$(call expect_failure,$(call power_case,truncated,report),cannot parse line 10)
 	$(call expect_failure,$(call power_case,instances,other_total),the run's total is 0.116 mW)
 	$(call expect_failure,$(call power_case,missing,report),cannot run)
+	$(call views_case,case_block,case_block_slow,case_block_fast)
+	$(call expect_failure,$(call views_case,case_block,case_block_slow_late,case_block_fast),SS: setup slack of d)
+	$(call expect_failure,$(call views_case,case_block,case_block_slow,case_block_slow),FF: setup slack of q)
+	$(call expect_failure,$(call views_case,case_block_without_q,case_block_slow,case_block_fast),port q is timed on the block and missing from the view)
+	$(call expect_failure,$(call views_case,missing,case_block_slow,case_block_fast),cannot run: missing)
 	@echo "every own check failed on its bad input"

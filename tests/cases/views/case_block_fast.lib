@@ -1,0 +1,62 @@
+/* The case block's own timing at FF (0.77 V, 0 C), counted from its
+   clock pin. Delay arcs are nominal, and the checks hold the derated paths,
+   as in the hand-off views. */
+library (case_block_fast) {
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  pulling_resistance_unit : "1kohm";
+  leakage_power_unit : "1pW";
+  capacitive_load_unit (1, fF);
+  input_threshold_pct_rise : 50;
+  input_threshold_pct_fall : 50;
+  output_threshold_pct_rise : 50;
+  output_threshold_pct_fall : 50;
+  slew_lower_threshold_pct_rise : 10;
+  slew_lower_threshold_pct_fall : 10;
+  slew_upper_threshold_pct_rise : 90;
+  slew_upper_threshold_pct_fall : 90;
+  nom_process : 1.0;
+  nom_voltage : 0.77;
+  nom_temperature : 0;
+
+  cell (case_block) {
+    area : 9.33;
+    is_macro_cell : true;
+    timing_model_type : extracted;
+    pin (clk) {
+      direction : input;
+      clock : true;
+      capacitance : 6.5;
+    }
+    pin (d) {
+      direction : input;
+      capacitance : 1.5;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("-2.7"); }
+        fall_constraint (scalar) { values ("-2.7"); }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("24.1"); }
+        fall_constraint (scalar) { values ("24.1"); }
+      }
+    }
+    pin (q) {
+      direction : output;
+      capacitance : 0;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (scalar) { values ("88.7"); }
+        cell_fall (scalar) { values ("85.7"); }
+        rise_transition (scalar) { values ("30.7"); }
+        fall_transition (scalar) { values ("26.5"); }
+      }
+    }
+  }
+}
