@@ -17,10 +17,11 @@ sdc = ["constraints/mma_tile/shift.sdc"]
 # Budgets of the tile's ports, taken from the block's one-cycle paths between
 # its broadcast register, the tile registers at the pins and its row mux
 # register over about 200 um of M7 (Figwort-MMA plan, Timing budgets).
-# The clock pin is driven by a riser buffer of the top's clock distribution.
+# The clock pin is driven by a riser buffer of the top's clock distribution,
+# here the strongest cell that a port's driver may be.
 [[timing.port]]
 name = "clk"
-driver = "BUFx24_ASAP7_75t_SL"
+driver = "BUFx8_ASAP7_75t_SL"
 
 [[timing.port]]
 name = "bc_*"

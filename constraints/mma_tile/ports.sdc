@@ -2,10 +2,11 @@
 # Outputs drive about 200 um of M7 to the row mux strip, with no repeater
 # over the tile stack. The tile's timing views are written without the
 # driving cell, which would else count into every arc of the view.
-# The clock pin is driven by a buffer of the top's clock spine.
+# The clock pin is driven by a riser buffer of the top's clock tree, as
+# strong a cell as a port's driver may be.
 if {![info exists ::timing_view]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-    set_driving_cell -lib_cell BUFx24_ASAP7_75t_SL -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_SL -pin Y [get_ports clk]
 }
 set_load 30 [all_outputs]
 

@@ -65,6 +65,36 @@ proc cut_by_x {iterms size} {
     return $result
 }
 
+# SUPPLY STRAPS
+# Centres in x of a supply net's upright straps on a layer. A clock buffer
+# centred under a strap draws its current over the shortest rail.
+proc strap_centres {net_name layer} {
+    set centres {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer || [$box getDX] >= [$box getDY]} continue
+            lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    if {![llength $centres]} {
+        error "Clock tree: no $net_name straps on $layer"
+    }
+    lsort -integer -unique $centres
+}
+
+proc centre_under_strap {inst centres} {
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x y
+    set centre [expr {$x + $width / 2}]
+    set best [lindex $centres 0]
+    foreach strap $centres {
+        if {abs($strap - $centre) < abs($best - $centre)} {
+            set best $strap
+        }
+    }
+    $inst setLocation [expr {$best - $width / 2}] $y
+}
+
 # CELLS AND NETS
 proc place_cell {inst x y} {
     $inst setLocation $x $y

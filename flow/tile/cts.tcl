@@ -54,6 +54,14 @@ foreach side {west east} {
     puts "Clock tree: $side trunk drives [llength $taps] taps over [llength $half] leaves"
 }
 
+# The root, trunk and tap buffers stand under a power strap each.
+set straps [strap_centres VDD $tile(pin_layer)]
+foreach inst [$block_db getInsts] {
+    if {[regexp {^clock_(root|trunk|tap)} [$inst getName]]} {
+        centre_under_strap $inst $straps
+    }
+}
+
 # Root, trunk and tap nets keep to M4 and M5, and twice the spacing.
 create_ndr -name clock_trunk -spacing $tile(clock_rule)
 foreach net $rule_nets {
