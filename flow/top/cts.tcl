@@ -140,7 +140,7 @@ set index 0
 foreach iterm $tile_clocks {
     if {$index % $group_size == 0} {
         set spine [new_buffer $top(tile_riser_buffer) clock_spine_[expr {$index / $group_size}] $port_net $pin_x $pin_y]
-            set spine_net [[$spine findITerm Y] getNet]
+        set spine_net [[$spine findITerm Y] getNet]
         lappend spine_nets $spine_net
     }
     set x [expr {round($pin_x + ($index - 3.5) * $top(tile_branch_pitch) * $dbu)}]
@@ -152,6 +152,13 @@ foreach iterm $tile_clocks {
 }
 
 set_net_routing -layers $top(tile_branch_layers) [concat $spine_nets $riser_nets]
+
+# Each riser stands under a power strap of its own, since eight BUFx24 side by
+# side read more drop than the top may have.
+set straps [strap_centres VDD M5]
+dict for {iterm entry} $branches {
+    centre_under_strap [lindex $entry 0] $straps
+}
 
 # Placement estimates price the long wires up to the tiles far too slow, so
 # the branches and the registers' delay are judged on global routes.

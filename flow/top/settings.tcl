@@ -117,7 +117,7 @@ set top(clock_delay_step) 20
 set top(clock_balance_rounds) 4
 set top(late_derate) 1.05
 set top(tile_branch_gap) 1.0
-set top(tile_branch_pitch) 2.0
+set top(tile_branch_pitch) 5.4
 set top(tile_riser_buffer) BUFx24_ASAP7_75t_SL
 set top(tile_spines) 1
 set top(tile_branch_layers) M6-M7
