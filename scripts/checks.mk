@@ -136,6 +136,8 @@ mma_top_CHECKED_VIEWS := $(BUILD)/mma_top/handoff/mma_top
 mma_top_CHECKED_LAYOUT := $(BUILD)/mma_top/handoff/mma_top
 
 views: views-mma_tile views-mma_top
+views-mma_tile: abstract-mma_tile
+views-mma_top: handoff-mma_top
 
 views-mma_tile views-mma_top: views-%:
 	$(PYTHON) scripts/check_views.py --level $* --lef $($*_CHECKED_VIEWS).lef \
