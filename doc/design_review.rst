@@ -224,6 +224,85 @@ reader who had no part in it, with the requirements and the plan first.
        without tree buffers stops the stage with its name.
      - the tree stage's log on the final layout
 
+Clock distribution
+------------------
+
+The clock distribution built by script at both levels (the plan's Clocking
+section) was read by a reader who had no part in it, with the requirements
+and the plan alone, before the release runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The tree stage stops only below 25 ps of memory lead at SS, about
+       19 ps at FF. With a 35 ps clock-to-output, 50 ps of hold and 8 ps of
+       uncertainty the memory inputs miss hold by 4 ps before wire and OCV.
+     - serious
+     - None to the stop: it is a coarse check of the tap choice. Hold at
+       every memory pin is repaired at SS and FF with the flow's margin and
+       signed off at both corners with OCV, from the memory's own launching
+       registers.
+     - the top's sign-off run (hold at SS and FF); the hold report counts
+       the hold cells on memory pins
+   * - D2
+     - The floor table's loads could not clock 3,089 flops: a root with two
+       loads under three levels of eight reaches 1,024 flops, and the built
+       tree has leaves of 32 and trunks of eleven taps.
+     - medium
+     - The floor is derived again from the counts that a fanout of 8 forces
+       (387 leaf drivers, 49 and 7 above them and the root), with each
+       stage's load and the wire, and the plan says where the built tree
+       differs.
+     - plan, Tile clock distribution
+   * - D3
+     - The tile tree has no balancing step, skew target or slew derivation. A
+       tap beside the trunk is reached about 23 ps before the farthest one,
+       and 77.6 um of trunk wire alone gives about 41 ps of slew. A 33-flop
+       span could leave a leaf of one flop.
+     - medium
+     - The plan states the spread, the sign-off limits it is held to (port
+       registers within 30 ps of the mean, 60 ps of clock slew at TT) and the
+       slowest edge. Clusters are cut into near-equal counts, so 33 flops
+       give 17 and 16. A trunk at the centre of its taps was built and read
+       10.9 ps later on the mean, so the trunk stays at four fifths.
+     - the tile's sign-off run (clock slew, port skew); the clock run record
+   * - D4
+     - Loop and pipeline paths launch and capture at different gate copies,
+       often under different taps, so about 4.6 ps of clock OCV comes off the
+       loop's 15 ps of headroom.
+     - medium
+     - Taps in pipeline order within each lane were built and measured: hold
+       cells fell from 310 to 128, the worst setup stayed at +21.1 ps on
+       global routes, and the insertion rose by 4.8 ps. Setup is signed off
+       with OCV and CRPR, so the taps stay in order of x.
+     - the tile's sign-off run (setup at SS); the clock run record
+   * - D5
+     - The top's port budgets give no clock reference, and 288 ps of
+       insertion plus 85 ps of clock-to-output would exceed 359.6 ps if the
+       budget counted from the clock pin.
+     - minor
+     - None needed: every port budget counts from the mean clock arrival at
+       the block's registers (Timing budgets), and sign-off holds the port
+       registers within 30 ps of that mean.
+     - the top's sign-off run (port skew and port slacks)
+   * - D6
+     - Stale figures: the tile's minimum input delays were measured on the
+       old tree, the reason for leaving T0 ungated assumed a gate near the
+       root, and the top's flop count and the wire over the stack differ
+       between sections.
+     - minor
+     - The input minimum delays were measured again on the final layouts.
+       The flop count reads 7,063 throughout and the wire 131.4 um. T0 stays
+       ungated, because the RTL is frozen for this change.
+     - the tile-budget run on the final layouts; plan
+
 Reset and workload cases
 ------------------------
 

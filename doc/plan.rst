@@ -193,7 +193,7 @@ Clocking
 --------
 
 There is one clock, ``clk``. Two modes are timed: ``func`` at 689.6 ps and
-``shift`` at 10 ns with ``scan_en`` held at 1. Clock gates are ICGx1 cells
+``shift`` at 10 ns with ``scan_en`` held at 1. Clock gates are ICG cells
 behind ``mma_clock_gate``, with their test enable on ``scan_en``. Tiles gate
 each accumulator row and the T1, T2, T3 and read registers. The T0 registers
 load every cycle, because a gate enable from the ``bc_valid`` pin needs about
@@ -204,15 +204,174 @@ only the pipeline-stage gates, never those that act as write enables.
 The flow's constraints leave ``scan_en`` free, so that shift paths behind the
 gates get hold repair. Only the sign-off ``shift`` mode holds it at 1.
 
-The top's tree balances its own flops and the eight tile clock pins against
-the tiles' internal insertion delay, which the tile's timing views carry. The
-memories are clocked ahead of their registers on purpose. Every memory input
-needs 50 ps of hold, which a register's clock-to-output at FF (about 35 ps)
-and a short wire do not give, so each memory clock pin has a branch of its own
-from an early point of the tree that reaches it about 45 ps ahead of the
-registers' mean at SS (about 35 ps at FF). The reads out of the memories gain
-that time and the writes into them lose it. The tree stage measures each
-memory's lead and stops below 25 ps at SS.
+Tile clock distribution
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile is a 278 um strip with its clock pin in the middle of the south
+edge. It holds 3,089 flops: 378 on the clock pin itself and the rest behind
+eight gates (four accumulator rows and the read register of 256 flops each,
+T1 with 583, T2 with 551 and T3 with 297). Every gate's flops are spread
+over the whole width, so a single gate in the middle would need a strip-wide
+tree of its own. The tree is therefore built by script in four stages.
+
+* Leaves are clusters of at most 32 flops, by lane (eight lane spans and the
+  control span) and by clock domain, cut along x into near-equal counts (a
+  span with 33 flops gets 17 and 16). A gated cluster is driven by its own
+  copy of the domain's gate (ICGx8DC, on the gate's enable and test enable),
+  and a free cluster by a BUFx12f. Each driver stands at its cluster's centre.
+  There are about 130 leaves.
+* Taps are BUFx16f, one for each six leaves in order of x, on the strip's
+  centre line.
+* Each half of the strip has a BUFx24 trunk buffer, four fifths of the way
+  from the clock pin to the centre of its taps. Nearer the pin the trunk's
+  wire grows faster than the root's shrinks, and at the centre of its taps
+  the root's wire does (both were built, see the run record).
+* The root is a BUFx24 at the clock pin. The top drives the pin from a
+  BUFx24 riser, and the tile's constraints give the pin a BUFx8 driver, the
+  strongest that a port's driver may be.
+
+The root, trunk and tap buffers stand centred under a pair of the tile's M5
+power straps. The tile's drop limit is 0.5%, and a BUFx24 trunk buffer
+halfway between two straps read 0.56% on the rails beside it.
+
+Root, trunk and tap nets keep to M4 and M5 with twice the spacing. The router
+takes no rule wider than one track (a two- or three-track rule came out
+tapered on every segment), so their width stays at one track.
+
+There is no balancing step. The halves are alike, and the spread left is the
+trunk wire's: a tap beside its trunk buffer is reached about 20 ps before the
+farthest one. Sign-off holds the registers on port paths within 30 ps of the
+mean at every corner, and the clock edge at every register within 60 ps at
+TT. The tree is built at SS, where the slowest edge at a register is under
+45 ps.
+
+The floor of the insertion at SS follows from the sinks, a fanout of 8 and
+the wire. The kit's Liberty sets no fanout limit, but we take 8 for the floor.
+At eight loads a driver, 3,089 flops need at least 387 leaf drivers, 49
+drivers above them, 7 above those and the root, so a register is four
+drivers from the pin. With copies of the gates as leaf drivers the gates add
+no stage. A single gate for each domain adds one, because T1's 583 flops need
+73 leaf buffers, 10 and 2 above them and then the gate below the root, five
+drivers in all. The delays below are from the SLVT Liberty at SS with a 25 ps
+input edge, and the wire from M4's values (20.3 ohm/um, 0.189 fF/um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell and load
+     - Delay (ps)
+   * - root
+     - BUFx24, seven level-1 buffers (16 fF) and 26 fF of wire, 10 ps edge
+     - 30
+   * - level 1
+     - BUFx16f, seven level-2 buffers (16 fF) and 8 fF of wire
+     - 26
+   * - level 2
+     - BUFx16f, eight gate copies (48 fF) and 5 fF of wire
+     - 35
+   * - leaf
+     - ICGx8DC, eight flops (4 fF) and 3 fF of wire
+     - 18
+   * - wire
+     - 139 um from the pin to the strip's end over the three nets above the
+       leaves, in spans of about 46 um, each ending on its next driver
+     - 22
+   * - total
+     - 
+     - 131
+
+The five-driver form comes to about 155 ps. The floor is therefore about
+131 ps, and 120 ps lies below it. The built tree differs from the floor's in
+its loads (leaves of 32 flops, taps of six leaves, a trunk for each half) but
+has the same four drivers.
+
+Top clock distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's distribution has three parts, all from the clock pin in the middle
+of the south edge.
+
+* A spine buffer (BUFx24) at the pin drives a riser buffer (BUFx24) for each
+  tile at the north edge of the south region, 73 um up. The channels between
+  tiles hold no rows, so each riser drives the whole M7 wire up to its tile's
+  clock pin, up to 131.4 um for ``u_tile7``. Branch nets keep to M6 and M7.
+  A nearer tile gets delay buffers (BUFx12f, about 15 ps each) ahead of its
+  riser until it is reached as late as the farthest.
+* The registers' leaves are built as in the tile: clusters of at most 32
+  flops by lane span, by a quarter of the south region's height and by clock
+  domain, each gated cluster on its own ICGx8DC copy of its gate. The top's
+  15 gates each drive 90 to 602 flops spread over the whole width, as in the
+  tile. The tree builder builds the levels above the leaf drivers.
+* A chain of delay buffers from the spine buffer feeds the registers' tree,
+  so that the registers' mean at SS lies the tile's own insertion after the
+  tile pins. The tile's insertion is read from its view, midway between the
+  early and late clock tree paths at a 20 ps edge, and taken late.
+
+The tree stage balances the branches and the delay chain on a global route,
+because placement estimates price the long wires up to the tiles about 40
+ps slow. The global route still reads them 15 to 40 ps slow, so the eco stage
+measures the tile pins and the registers' mean again on the extracted wires.
+It adds delay buffers to a branch that is more than half a step early, and
+adds or removes buffers of the registers' chain until the two levels' means
+lie within half a step (about 8 ps).
+
+The memories are clocked ahead of their registers on purpose. Every memory
+input needs 50 ps of hold, which a register's clock-to-output at FF (about 35
+ps) and a short wire do not give, so each memory clock pin has a branch of its
+own from an early point of the registers' tree that reaches it about 45 ps
+ahead of the registers' mean at SS (about 35 ps at FF). The reads out of the
+memories gain that time and the writes into them lose it. The tree stage
+measures each memory's lead and stops below 25 ps at SS. The memory pins'
+hold is then repaired and signed off at FF like any other.
+
+The floor of the top's insertion is the farthest tile pin's arrival plus the
+tile's own insertion, since the top's registers are clocked with the tiles'.
+The specification drives the clock pin from a BUFx4, whose edge reaches the
+spine buffer about 10 ps late and about 30 ps slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell and load
+     - Delay (ps)
+   * - pin
+     - the BUFx4 driving the spine buffer and the delay chain (5 fF)
+     - 10
+   * - spine
+     - BUFx24, eight risers (19 fF) and 73 um of M7 (11 fF), 30 ps edge
+     - 31
+   * - spine wire
+     - 73 um of M7 (12.5 ohm/um, 0.147 fF/um) ending on the risers
+     - 22
+   * - riser
+     - BUFx24, 131.4 um of M7 (19 fF) and the tile pin, 40 ps edge
+     - 33
+   * - riser wire
+     - 131.4 um of M7 to ``u_tile7``'s clock pin
+     - 20
+   * - tile
+     - the tile's floor
+     - 131
+   * - total
+     - 
+     - 247
+
+With an ideal edge at the pin the floor is about 235 ps. The target of 230 ps
+lies below the floor as the specification drives the pin.
+
+Scan order by clock branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Chains are stitched by location after the first placement, and laid anew once
+the tree stands. Leaves are taken in order of x into chains of near-equal
+length on the same scan port bits, and within a chain every flop of a leaf
+follows the one before, so that a scan link between two flops of one leaf has
+no clock skew but the leaf's own wire. A chain runs out from the scan pins
+over every other leaf of its band and back over the rest. Links then cross
+from one leaf to the next about once every 25 flops in the tile and every 20
+at the top.
 
 Reset
 -----
@@ -274,37 +433,55 @@ did not list; the final layouts give every pin.
 
    * - Tile pins
      - Shortest external path at FF, first layouts (ps)
-     - On the final layouts (ps)
+     - Release 1.0 final layouts (ps)
+     - Release 1.1 final layouts (ps)
      - Minimum delay (ps)
    * - ``rst_n``
      - +43.9 (input arrives after the registers' clock)
      - +76.2
+     - +30.2
      - 30
    * - ``bc_*``
      - +51.5 (``bc_valid``), +63 to +73 on the operand and size pins
      - +60.5 (``bc_rows``) to +139.1 (``bc_cg_override``)
+     - +26.8 (``bc_rows``), +27.7 (``bc_valid``) to +65.8
      - 30
    * - ``scan_en``
      - +67.8
      - +62.7
+     - +39.5
      - 30
    * - ``scan_in``
      - +20.6
      - +21.4
+     - -0.4
      - 0
    * - ``rd_*``
      - -0.3 (the top's hold requirement at the pin)
      - +3.6
+     - +28.7
      - 0
    * - ``scan_out``
      - +25.6
      - +25.2
+     - +46.1
      - 0
 
-Each input minimum keeps 14 ps of the shortest path in hand, for the skew
-that a new tree at the top can put between the broadcast registers and the
-tile pins and for the few picoseconds by which a block's hold reads worse
-flat than alone. The flat run across both levels checks hold at every tile
+In release 1.0 the tiles' registers were clocked 20 to 55 ps ahead of the
+top's, which lengthened every path into a tile by that much. Release 1.1
+clocks both levels together, so at FF, where the tiles' insertion is the
+larger share, the top's registers now lead the tiles' by about 10 ps and the
+shortest paths into the tiles fell by 30 to 35 ps. The 30 ps minimum on
+``bc_rows`` and ``bc_valid`` now exceeds the shortest path by up to 3.2 ps,
+and the zero on ``scan_in`` by 0.4 ps, so the tile's own hold check at those
+pins is that much optimistic. The flat run across both levels times the real
+paths and passes hold at +7.2 ps. The minimums stay as they were for this
+release, and the tile's pending list carries the item.
+
+On the release 1.0 layouts each input minimum kept 14 ps of the shortest
+path in hand, for the skew that a new tree at the top can put between the
+broadcast registers and the tile pins and for the few picoseconds by which a
+block's hold reads worse flat than alone. The flat run across both levels checks hold at every tile
 pin. With a minimum of zero, the tile needed about 40 ps of hold delay at FF
 on every input, which cost about 115 ps at SS and made an input port the
 tile's worst setup path. The few scan inputs and the outputs keep zero. The external delay at the tile's read outputs
@@ -369,15 +546,16 @@ Scan
 ----
 
 Scan is full scan with mux-D flops (ASAP7 SDFH, which has only QN, so chains
-invert). Flops are swapped after the floorplan and stitched by location after
-a first global placement. ``scan_en`` reaches every flop and gate of both
+invert). Flops are swapped after the floorplan, stitched by location after
+a first global placement and laid anew by clock branch after the tree (see
+Clocking). ``scan_en`` reaches every flop and gate of both
 levels through buffer trees, and from the top's pin to the farthest tile flop
 it needs about 725 to 785 ps, more than a cycle. It changes only in test, when
 the clock runs at 10 ns, so the layout constraints give it two cycles for
 setup and one for hold. The scan-shift simulation asserts that ``scan_en``
-changes at least two cycles before the next capture edge. Each tile has four chains of about 780 flops, each
-on its own top-level ``scan_in`` and ``scan_out`` bit. The top's own flops
-(about 7,000) form six chains of about 1,170.
+changes at least two cycles before the next capture edge. Each tile has four
+chains of 750 to 788 flops, each on its own top-level ``scan_in`` and
+``scan_out`` bit. The top's 7,063 flops form six chains of 1,158 to 1,184.
 
 RTL freeze and outline
 ----------------------
@@ -388,21 +566,26 @@ an RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
 
 The outline is 278 x 222.4 um (61,827 um2, 1.250:1), inside the die area goals
-of 60,000 to 63,000 um2 for the block and 4,300 to 4,650 um2 for the tile
+of 56,000 to 62,000 um2 for the block and 4,000 to 4,450 um2 for the tile
 (4,428 um2). It follows from the targets as below.
 
 * The width is held at 278 um, since it sets the lanes' pitch, the pin file and
-  the tile's pins, and the aspect ratio then gives 222.4 um of height.
-* A tile's final cells (2,914 um2) at 68% need 4,286 um2 of placeable area,
-  56.5 rows of 277.6 um. Fifty-seven rows give 68.2%.
-* The top's own cells at 62% need about 9,090 um2 of rows beside the macros,
+  the tile's pins, and the aspect ratio then gives 222.4 um of height. The
+  block can shrink only with a narrower lane pitch.
+* A tile's final cells (2,849 um2 in sign-off's count) at 68% need 4,190 um2
+  of placeable area, 55.9 rows of 277.6 um. Fifty-seven rows give 67.0%, and
+  fifty-six would give 67.9%. The cells moved by 53 um2 from release 1.0,
+  less than a row (75 um2), so the tile keeps 57 rows and the pin file and
+  stack stay as they are.
+* The top's own cells at 62% need about 8,640 um2 of rows beside the macros,
   their halos and the pin strip. What the eight tiles leave of the height goes
   to the south region and the eight channels. A channel 0.01 um wider takes
   about 25 um2 of rows from the south region, 0.2 points of the top's
   utilization, so the channel sets the top's rows finely.
-* Runs that changed only the channel between 2.41 and 2.49 um ended between
-  5,557 and 5,754 um2 of cells at the top, about 0.7 points either way. The
-  channel is held at 2.48 um, where the final layout comes out at 62.3%.
+* The clock distribution of release 1.1 took the top's cells from 5,636 to
+  about 5,360 um2, mostly hold cells. Runs at channels of 2.60 to 2.77 um
+  ended between 5,257 and 5,370 um2, and the channel is held at 2.65 um (a
+  south region of 73.76 um), where the final layout comes out at 62.7%.
 
 .. list-table::
    :header-rows: 1
@@ -413,22 +596,22 @@ of 60,000 to 63,000 um2 for the block and 4,300 to 4,650 um2 for the tile
      - Utilization
      - Target
    * - ``mma_tile``, 278 x 15.93 um
-     - 2,914.5
+     - 2,849.0
      - 4,271.6
-     - 68.2%
+     - 67.0%
      - 68%
    * - ``mma_top``, south region
-     - 5,636.3 standard cells
-     - 9,047 of rows
-     - 62.3%
+     - 5,359.2 standard cells
+     - 8,547 of rows
+     - 62.7%
      - 62%
 
 The first outline had 59-row tiles and 2 um channels, and the top came out at
 63.9%, because the memories' 50 ps hold took about 1,300 hold buffers and the
-tile's inputs carried about 40 ps of hold delay each. The tile's inputs now
-carry their measured minimum delay (see Timing budgets) and the memories are
-clocked ahead of their registers (see Clocking), and the outline was
-re-solved as above.
+tile's inputs carried about 40 ps of hold delay each. The tile's inputs then
+carried their measured minimum delay (see Timing budgets) and the memories
+were clocked ahead of their registers (see Clocking), and the outline was
+re-solved at 2.48 um channels. Release 1.1 re-solved it again as above.
 
 Known limitations
 -----------------
