@@ -50,16 +50,18 @@ SRAMs is empty.
    * - ``mma_top.lef``
      - all
      - ``make abstract-mma_top``
-     - No run here reads it. The manifest holds its size to the GDS.
+     - The views check builds its parent from the pins (Timing views). The
+       manifest holds its size to the GDS.
    * - ``mma_top_slow.lib``
      - SS, 0.63 V, 100 C
      - ``make abstract-mma_top``
-     - No run here reads it. The manifest checks its conditions and its
-       clock-to-output against the other corners.
+     - The views check times it against the block's own timing (Timing
+       views). The manifest checks its conditions and its clock-to-output
+       against the other corners.
    * - ``mma_top_typical.lib``
      - TT, 0.70 V, 25 C
      - ``make abstract-mma_top``
-     - As for SS.
+     - The manifest, as for SS.
    * - ``mma_top_fast.lib``
      - FF, 0.77 V, 0 C
      - ``make abstract-mma_top``
@@ -109,7 +111,8 @@ SRAMs is empty.
      - SS, TT, FF
      - ``make abstract-mma_tile``
      - The block's synthesis (SS), its layout (SS and FF, TT for the clock
-       slew), its Liberty views and its sign-off at all three corners.
+       slew), its Liberty views and its sign-off at all three corners. The
+       views check times the SS and FF views against the tile's own timing.
    * - ``mma_tile.v``, ``mma_tile.spef``
      - all, every corner
      - ``make finish-mma_tile``
@@ -166,22 +169,22 @@ view's clock pin.
      - SS 0.63 V 100 C
      - TT 0.70 V 25 C
      - FF 0.77 V 0 C
-   * - ``mma_top``, latest clock-to-output (``scan_out[15]``)
-     - 486.4
-     - 365.9
-     - 300.6
+   * - ``mma_top``, latest clock-to-output
+     - 498.1 (``scan_out[11]``)
+     - 385.1 (``scan_out[28]``)
+     - 330.0 (``scan_out[28]``)
    * - ``mma_top``, minimum period
-     - 636.2
-     - 500.6
-     - 459.7
-   * - ``mma_tile``, latest clock-to-output (``scan_out[3]``)
-     - 297.1
-     - 221.3
-     - 179.7
+     - 630.8
+     - 531.1
+     - 522.6
+   * - ``mma_tile``, latest clock-to-output (``scan_out[0]``)
+     - 286.7
+     - 215.2
+     - 177.0
    * - ``mma_tile``, minimum period
-     - 667.2
-     - 486.4
-     - 396.6
+     - 666.2
+     - 491.0
+     - 401.7
 
 Clock
 -----
@@ -190,23 +193,22 @@ Clock
 10 ns for scan shift, and the block assumes 20 ps of setup and 8 ps of hold
 uncertainty on it. The pin loads the parent's driver with about 13 fF.
 
-The block's tree clocks its own registers, the SRAMs and the eight tile clock
-pins from ``clk``. It reaches each tile pin early, by about the insertion
-delay that the tile's Liberty view states, and the tile's own tree adds the
-rest. On the final layouts the tiles' registers come out roughly 20 to 55 ps
-ahead of the block's mean at SS (the tile pins' arrival below plus the
-tile's own mean). That skew stays inside the block, and the flat run across
-both levels times it. The parent should balance its tree to the mean arrival
-at the block's registers, because the port budgets count from that mean.
+The block's clock distribution starts at ``clk`` on the south edge. A spine
+buffer beside the pin drives a riser buffer for each tile at the top of the
+south region, and each riser drives the wire up to its tile's clock pin. The
+tiles' own trees add their insertion, and the block's registers wait for it
+behind a chain of delay buffers, so that the registers of both levels are
+clocked together. The tile pins come out within 10 ps of each other, and the
+tiles' registers within about 2 ps of the block's mean at SS and 15 ps at FF
+(table below).
+The parent should balance its tree to the mean arrival at the block's
+registers, because the port budgets count from that mean.
 
 The SRAMs are not balanced with the registers. Every SRAM input needs 50 ps
 of hold, which a register's clock-to-output at FF and a short wire do not
 give, so each SRAM clock pin has a buffer chain of its own from an early
 point of the tree and is clocked about 45 ps ahead of the registers' mean at
-SS. The tree stage reads leads of 35 to 55 ps at SS and 28 to 44 ps at FF,
-and on the final database the SRAM clock pins arrive 35 to 62 ps ahead of
-the mean at SS and 23 to 39 ps ahead at FF (table below). Reads out of the
-SRAMs gain the lead and writes into them lose it.
+SS. Reads out of the SRAMs gain the lead and writes into them lose it.
 
 .. list-table:: Insertion delay from ``clk`` with an ideal edge at the pin, in ps (hand-off run)
    :header-rows: 1
@@ -216,39 +218,37 @@ SRAMs gain the lead and writes into them lose it.
      - Range of those registers
      - SRAM clock pins
      - Tile clock pins
-     - Liberty clock tree path, early and late
+     - Tile's registers, mean
    * - SS 0.63 V 100 C
-     - 245.6
-     - 238.4 to 256.5
-     - 183.7 to 210.2
-     - 59.1 to 92.5
-     - 179.4 and 263.4
+     - 238.5
+     - 223.3 to 248.3
+     - 170.3 to 193.5
+     - 102.6 to 111.9
+     - about 236
    * - TT 0.70 V 25 C
-     - 194.0
-     - 185.9 to 203.2
-     - 147.2 to 167.1
-     - 50.9 to 74.6
-     - 144.1 and 208.3
+     - 187.6
+     - 172.9 to 197.8
+     - 138.8 to 153.3
+     - 87.0 to 94.9
+     - about 196
    * - FF 0.77 V 0 C
-     - 167.5
-     - 158.1 to 177.0
-     - 128.4 to 144.7
-     - 46.8 to 65.6
-     - 126.0 and 181.1
+     - 162.2
+     - 147.6 to 172.5
+     - 123.7 to 133.9
+     - 79.8 to 87.5
+     - about 177
 
 The register columns cover the 7,063 registers of the top level, which are
 the ones that face the ports. Each register and each macro clock pin is taken
 midway between its early and late arrival, in one session a corner on the
 final database with propagated clocks. The SRAM column covers the six
 ``clk`` pins of the fakeram7_64x256 macros and the ``rclk`` and ``wclk`` pins
-of the two register files. Inside a tile, the registers see a mean of 132.6,
-103.6 and 88.5 ps from the tile's clock pin at SS, TT and FF (the tile's
-``mma_tile_clock.txt``). The last column is the ``min_clock_tree_path`` and
-``max_clock_tree_path`` of the block's Liberty at 0 ps of input transition,
-as the model gives them, and these cover the tiles' registers too. They grow
-by 2 to 4 ps for 20 ps of transition at the pin. Sign-off drives ``clk``
-through a BUFx4 cell and reads means of 274.8, 211.5 and 179.1 ps at SS, TT
-and FF. The difference is that cell's delay.
+of the two register files. The last column adds the tiles' own mean from
+their clock pin (129.2, 104.8 and 92.9 ps at SS, TT and FF from the tile's
+``mma_tile_clock.txt``, with a sharper edge at the pin than the riser gives)
+to the tile pins' mean. Sign-off drives ``clk`` through a BUFx4 cell and
+reads means of 247.0 and 166.6 ps at SS and FF. The difference is that
+cell's delay and slower edge.
 
 Port budgets
 ------------
@@ -273,59 +273,59 @@ uncertainty. The derivation is in the implementation plan, Timing budgets.
    * - ``op_valid``
      - in
      - 276 and 0
-     - +77.0
-     - +22.5
+     - +50.2
+     - +33.2
    * - ``op_col``, ``op_row``, ``op_col_pred``, ``op_row_pred``, ``op_cmd``
      - in
      - 276 and 0
-     - +96.2
-     - +15.2
+     - +91.0
+     - +9.3
    * - ``ld_valid``
      - in
      - 276 and 0
-     - +52.2
-     - +13.5
+     - +47.7
+     - +25.3
    * - ``ld_data``, ``ld_row``
      - in
      - 276 and 0
-     - +123.7
-     - +13.4
+     - +91.9
+     - +9.1
    * - ``ro_ready``
      - in
      - 276 and 0
-     - +43.6
-     - +19.0
+     - +40.0
+     - +20.8
    * - ``rst_n``
      - in
      - 276 and 0
-     - +70.7 or more
-     - +16.7
+     - +47.7 or more
+     - +24.8
    * - ``op_ready``, ``ld_ready``
      - out
      - 310 and 0
-     - +111.2
-     - +88.5
+     - +120.9
+     - +74.1
    * - ``ro_valid``, ``ro_data``, ``ro_tag``
      - out
      - 310 and 0
-     - +91.6
-     - +62.8
+     - +71.2
+     - +55.8
    * - ``scan_en``, ``scan_in``
      - in
      - 276 and 0, two cycles for setup
-     - +472.8
-     - +11.6
+     - +439.3
+     - +18.6
    * - ``scan_out``
      - out
      - 310 and 0
-     - +86.2
-     - +78.0
+     - +67.8
+     - +67.5
 
 Each figure is the worst slack among the endpoints whose worst path starts
 or ends at those ports, from sign-off's endpoint slacks. ``rst_n`` reaches
-its pin register at +205.0 ps, and it also drives the ``op_ready``,
+its pin register at +182.7 ps, and it also drives the ``op_ready``,
 ``ld_ready`` and ``ro_valid`` registers, whose worst setup paths start at
-other ports (+70.7 ps and more).
+other ports (+47.7 ps and more).
 
 The operand, load and reset inputs are registered at the pins, and every
 output comes straight from a register. ``ro_ready`` is the exception. It is
@@ -337,6 +337,83 @@ south edge. The interface note, Handshakes, gives what it does.
 
 In shift mode the budgets are 2,000 ps at every port against the 10 ns
 clock.
+
+Timing views
+------------
+
+The Liberty views count every arc from the clock edge at ``clk``, while the
+port budgets count from the block's registers. A parent that times the block
+from its views therefore moves each budget by the clock arrival, behind the
+``clk`` pin, at the register that the constraints take for the mean (``L``),
+late for the maximum delays and early for the minimum ones. Counted from the
+clock edge at ``clk``, the port delays are:
+
+* inputs: a maximum of 276 ps + ``L`` late and a minimum of ``L`` early;
+* outputs: a maximum of 310 ps - ``L`` late and a minimum of -``L`` early.
+
+.. list-table:: ``L`` of the block, in ps (views check run)
+   :header-rows: 1
+
+   * - Corner
+     - Late
+     - Early
+   * - SS 0.63 V 100 C
+     - 268.6
+     - 227.3
+   * - FF 0.77 V 0 C
+     - 179.7
+     - 153.2
+
+These arrivals are taken with the BUFx4 driver that sign-off puts on
+``clk``, and they lie above the mean of the Clock table because the driver
+gives the pin a slower edge than the ideal one there. The views' delay arcs
+are nominal, so the parent derates the block's cell for on-chip variation as
+it does its other cells (5% in the check). The setup and hold arcs already
+hold the block's derated paths inside, and a delay derate leaves them alone.
+
+``make views``, which ``make own-checks`` runs, times both levels this way at
+SS and FF and holds the views to the level's own timing. One session times
+the level's routed netlist with its parasitics, its own constraints and
+propagated clocks, the top with the tile's Liberty views as in its sign-off.
+A second session reads the LEF and the Liberty view into a generated parent
+that holds one instance, with the same constraints and the port delays moved
+as above. Every port's worst setup and hold slack must agree within 13.8 ps,
+2% of the period, and the check also fails on a port that one side lacks or
+times alone. The views cannot carry much better than that. Each port is a
+single capacitance in them, so the parent's driver sees none of the
+resistance of a long net at the pin, and the delays inside are tabulated for
+a clean ramp there. On the ports whose net at the pin is long (15 to 26 fF,
+most of ``scan_in`` bits 8 to 23 and five ``op_row_pred`` bits) this came to
+up to 12.7 ps at SS on the release 1.0 layout. On the release 1.1 layout it
+comes to 14.0 ps on ``op_row_pred[6]`` and 13.9 ps on ``scan_in[8]``, so the
+check fails on those two ports, and the block's pending list carries them.
+Every other port agrees within the tolerance.
+
+.. list-table:: The views against the level's own timing, worst difference in ps (views check run)
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Setup
+     - Hold
+   * - ``mma_top``
+     - SS
+     - -14.0 (``op_row_pred[6]``)
+     - +13.1 (``op_row_pred[6]``)
+   * - ``mma_top``
+     - FF
+     - -8.7 (``scan_in[8]``)
+     - +7.9 (``op_row_pred[6]``)
+   * - ``mma_tile``
+     - SS and FF
+     - +0.8
+     - -1.1
+
+A difference is the view's slack less the level's own. On the long nets the
+views are pessimistic in setup and optimistic in hold. At SS the ports that
+differ in hold by more than the 8 ps of hold uncertainty have at least 61 ps
+of hold slack (``op_row_pred[4]``), and at FF ``op_row_pred[6]``, the
+closest, has 56.7 ps.
 
 Reset
 -----
@@ -357,29 +434,53 @@ The block has full scan on mux-D flops, with 38 chains on ``scan_in`` and
 ``scan_out`` and one enable, ``scan_en``. Bits 0 to 31 are the tiles'
 chains, four for each tile, and bits 32 to 37 are the block's own.
 
-.. list-table:: Chains (placement logs of both levels)
+.. list-table:: Chains (tree-stage logs of both levels)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
      - Flops in
      - Flops a chain
      - ``scan_out`` against ``scan_in``
-   * - ``4p``, ``4p+1``, ``4p+2`` for tile ``u_tile<p>``
+   * - ``4p`` for tile ``u_tile<p>``
      - tile ``p``
-     - 772
-     - delayed 772 shifts, not inverted
+     - 781
+     - delayed 781 shifts, inverted
+   * - ``4p+1`` for tile ``u_tile<p>``
+     - tile ``p``
+     - 788
+     - delayed 788 shifts, not inverted
+   * - ``4p+2`` for tile ``u_tile<p>``
+     - tile ``p``
+     - 770
+     - delayed 770 shifts, not inverted
    * - ``4p+3`` for tile ``u_tile<p>``
      - tile ``p``
-     - 773
-     - delayed 773 shifts, inverted
-   * - 32 to 36
+     - 750
+     - delayed 750 shifts, not inverted
+   * - 32
+     - the block
+     - 1,184
+     - delayed 1,184 shifts, not inverted
+   * - 33
+     - the block
+     - 1,183
+     - delayed 1,183 shifts, inverted
+   * - 34
+     - the block
+     - 1,179
+     - delayed 1,179 shifts, inverted
+   * - 35
+     - the block
+     - 1,182
+     - delayed 1,182 shifts, not inverted
+   * - 36
      - the block
      - 1,177
      - delayed 1,177 shifts, inverted
    * - 37
      - the block
-     - 1,178
-     - delayed 1,178 shifts, not inverted
+     - 1,158
+     - delayed 1,158 shifts, not inverted
 
 The scan flop of the PDK (SDFH) has only an inverted output and stores the
 inverse of its selected input, so every link of a chain inverts. A chain of
@@ -422,36 +523,36 @@ Liberty view gives.
      - Value
      - Limit
    * - Block grid, VDD
-     - 2.17% (15.2 mV)
+     - 2.42% (17.0 mV)
      - 2.5%
    * - Block grid, VSS
      - 2.43% (17.0 mV)
      - 2.5%
    * - Tile grid, VDD and VSS
-     - 0.46% (3.2 mV) and 0.45% (3.2 mV)
+     - 0.43% (3.0 mV) and 0.34% (2.4 mV)
      - 0.5%
    * - Both levels, the worst rail of each
-     - 2.89% (0.46% + 2.43%)
+     - 2.86% (0.43% + 2.43%)
      - 3%
    * - Power on the workload, TT
-     - 242.9 mW
+     - 246.5 mW
      -
    * - of which the eight tiles
-     - 153.1 mW (19.13 mW each)
+     - 154.5 mW (19.32 mW each)
      -
    * - of which the eight SRAMs
-     - 65.2 mW (estimate)
+     - 65.3 mW (estimate)
      -
    * - of which the top level's own cells
-     - 24.7 mW
+     - 26.7 mW
      -
 
 The top's power comes from sign-off's run of the bench's sustained same-tile
 workload (``test=workload``), at 0.69 ns and TT, with activity from a run
 without cell delays, so glitch power is left out. Each tile counts with the
-19.13 mW of the tile's own workload run, which keeps the tile busy every
+19.32 mW of the tile's own workload run, which keeps the tile busy every
 cycle. The figure is therefore above what the block's workload draws, where
-a tile is idle part of the time. The SRAMs' 65.2 mW are the 41.2 mW that
+a tile is idle part of the time. The SRAMs' 65.3 mW are the 41.3 mW that
 their Liberty views give on the run's activity and 3 mW for each of the
 eight. The summed drop is the project's own hierarchy check on the two
 sign-off runs (own checks run).
@@ -476,7 +577,7 @@ them.
 
 Inside, the south region along the pin edge holds the pin registers, the
 SRAM row and the control, and the eight tiles stack above it with
-``u_tile0`` lowest. A channel of 2.48 um lies below each tile, for routing
+``u_tile0`` lowest. A channel of 2.65 um lies below each tile, for routing
 only.
 
 .. list-table:: Floorplan (final layouts)
@@ -491,15 +592,15 @@ only.
      -
      -
    * - south region
-     - 278 x 75.12 um
-     - 62.3% of the rows beside the macros
+     - 278 x 73.76 um
+     - 62.9% of the rows beside the macros
      - 62%
    * - tile, ``mma_tile``, eight
      - 278 x 15.93 um, 57 rows
-     - 68.2%
+     - 67.0%
      - 68%
    * - channel, eight
-     - 2.48 um high
+     - 2.65 um high
      -
      - at most 10 um
 
@@ -513,7 +614,8 @@ Memories
 The SRAMs have typical views alone. Their arcs therefore carry 10% of derate
 in place of 5% at every corner, and every figure that rests on them is an
 estimate: the SRAM path slacks, the SRAMs' share of the power and the worst
-IR drop, which lies at the register files on both rails.
+IR drop, which lies at the register files on VSS and at the clock buffers
+beside the command register file on VDD.
 
 .. list-table:: SRAM paths, worst slack in ps, estimates (top sign-off run)
    :header-rows: 1
@@ -523,20 +625,22 @@ IR drop, which lies at the register files on both rails.
      - Slack
    * - ``ro_ready`` to the store staging's ``ce_in``
      - setup at SS
-     - +59.5
-   * - ``u_op_queue.stored_words`` to ``u_col_w`` ``addr_in``
+     - +60.1
+   * - ``u_op_queue.side_ready`` to the load staging's ``ce_in``
      - setup at SS
-     - +94.0
-   * - ``u_row_w`` ``rd_out`` to the queue head (``u_op_queue.g_slot``)
+     - +86.8
+   * - ``u_row_e`` ``rd_out`` to the queue head (``u_op_queue.g_slot``)
      - setup at SS
-     - +128.1
-   * - ``u_op_queue.input_cmd`` to ``u_cmd_file`` ``wdata_in``
+     - +139.4
+   * - ``ro_ready`` to the store staging's ``we_in``
      - hold at FF
-     - +18.7
+     - +22.7
 
 Because the SRAMs are clocked ahead of their registers (see Clock), the
 paths into them lose the lead in setup and gain it in hold, and the paths
-out of them gain it in setup.
+out of them gain it in setup. The worst read path is not the worst path at
+its register, so the endpoint slacks do not show it, and its figure is the
+SRAM read class of the same layout's path classes (``runs/path_classes.txt``).
 
 The register files are laid out and signed off with the PDK's own
 fakeregfile_128x64 abstract, unchanged. Its 210 signal pins are 24 nm long
@@ -559,9 +663,9 @@ Known limitations
   about 64 cycles. Nothing is lost and nothing deadlocks.
 * The SRAM layouts are missing from the GDS and their timing and power are
   estimates, as above.
-* The block's own Liberty and LEF views are read by no run in this project.
-  They are checked only by the manifest. A chip-level run is the first to use
-  them.
+* The block's own Liberty and LEF views are timed here only in a generated
+  parent with the block's own port constraints (Timing views). A chip-level
+  run is the first to use them with a real parent.
 * The Liberty views are of the functional mode. Shift mode is timed in the
   block's sign-off alone.
 * The tile's Liberty views are timed with a minimum input delay of 30 ps
@@ -569,9 +673,10 @@ Known limitations
   pins only for arrivals at least 30 ps after the tile's mean register clock.
   The block's sign-off reads these views, and the project's flat run across
   both levels, with the tiles' own netlists and parasitics, proves hold
-  across the boundary (+6.7 ps at FF, own checks run). On the final layouts
-  the shortest path into a tile arrives 60.5 ps after that clock at FF
-  (``bc_rows``).
+  across the boundary (+7.2 ps at FF, own checks run). On the final layouts
+  the shortest path into a tile arrives 26.8 ps after that clock at FF
+  (``bc_rows``), 3.2 ps short of the 30 ps, so the tile's own hold check is
+  that much optimistic at that pin.
 
 Runs
 ----
@@ -588,7 +693,7 @@ byte-identical final DEFs and the same sign-off figures.
      - What it is
    * - tile sign-off run
      - The tile's whole sign-off in ``make signoff`` on a clean checkout of
-       commit f33dfa1 with an empty build folder, 24 December 2026, SIGNOFF
+       commit 10d354d with an empty build folder, 24 December 2026, SIGNOFF
        PASS (``runs/mma_tile_signoff.txt``, ``runs/signoff.csv``).
    * - top sign-off run
      - The top's whole sign-off in the same ``make signoff``, reading the
@@ -598,11 +703,15 @@ byte-identical final DEFs and the same sign-off figures.
    * - own checks run
      - The project's own checks in the same ``make signoff``: scan shift
        through all 38 chains, the four-state reset check, flat timing across
-       both levels (+28.4 ps of setup at SS and +6.7 ps of hold at FF in both
-       modes), the summed IR drop (2.89% against 3%) and the load staging
-       guard proof.
+       both levels (+29.0 ps of setup at SS and +7.2 ps of hold at FF in both
+       modes), the summed IR drop (2.86% against 3%), the load staging guard
+       proof and the tile's views check pass. The block's views check could
+       not run there, since ``make signoff`` built no hand-off views, and it
+       now builds them first.
    * - hand-off run
-     - ``make handoff`` on the build of the same clean checkout, after the
+     - ``make handoff`` on the build of the same clean checkout, with the
        release runs of both levels (SIGNOFF PASS at the release bars,
-       ``runs/release.txt``), with the scripts of commit f33dfa1 that
-       ``manifest.txt`` names.
+       ``runs/release.txt``).
+   * - views check run
+     - ``make views-mma_top`` on the hand-off run's views and layouts: FAIL on
+       two ports by 0.1 and 0.2 ps over the tolerance (Timing views).
