@@ -209,6 +209,36 @@ routed.
      - n/a
      - n/a
      - `path_classes`_
+   * - tile clock tree built by script
+     - mma_tile
+     - GDS, four-stage tree with gate copies at the leaves, chains by leaf; twelve variants
+     - +21.1 (global route estimate)
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 2,886
+     - `clock_distribution`_
+   * - top clock distribution built by script
+     - mma_top
+     - GDS, tile risers, registers' leaves with gate copies, delay chain, balance on extracted wires; ten variants
+     - +9.3 to +38.0 (two variants failed, -5.3 and -0.9)
+     - 0
+     - +6.5
+     - none
+     - 0
+     - 5,091 to 5,652
+     - `clock_distribution`_
+   * - clean sign-off, release 1.1
+     - mma_tile, mma_top
+     - ``make signoff`` on a clean checkout of 10d354d, both levels SIGNOFF PASS, own checks pass but the block's views check; release runs
+     - +29.0 and +40.0
+     - 0
+     - +7.6 and +7.2 (FF)
+     - none
+     - 0
+     - 2,849 and 5,270
+     - `clock_distribution`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst
@@ -219,3 +249,4 @@ routed.
 .. _top_memory_clock: top_memory_clock.rst
 .. _flat_timing: flat_timing.rst
 .. _path_classes: path_classes.txt
+.. _clock_distribution: clock_distribution.rst
