@@ -12,35 +12,39 @@ row read mux.
 
 ![Top layout: eight tiles over the south region with its memory row and pins](runs/mma_top_final.png)
 
-**Release 1.0** is the commit that carries this README (tag `v1.0`). Its
-figures come from one `make signoff` on a clean checkout of commit f33dfa1
+**Release 1.1** is the commit that carries this README (tag `v1.1`). Its
+figures come from one `make signoff` on a clean checkout of commit 10d354d
 with an empty build folder, which rebuilt both levels from the RTL to GDS in
-38 minutes at eight threads and gave SIGNOFF PASS at both levels and a pass of
-every own check, and from `signoff run --release` at both levels and
-`make handoff` on the same build, which passed too. No later commit changes
-the RTL, the constraints or the layout scripts. The RTL is frozen at commit
-fa08c47. Excerpts of the reports are in runs/mma_tile_signoff.txt,
-runs/mma_top_signoff.txt, runs/release.txt and runs/signoff.csv.
+36 minutes at eight threads and gave SIGNOFF PASS at both levels and a pass of
+every own check but the block's views check (below), and from
+`signoff run --release` at both levels and `make handoff` on the same build.
+Later commits change only documents, reports and one make dependency. The
+RTL is frozen at commit fa08c47. Excerpts of the reports are in
+runs/mma_tile_signoff.txt, runs/mma_top_signoff.txt, runs/release.txt and
+runs/signoff.csv, and the clock work is recorded in
+runs/clock_distribution.rst. Release 1.0 stays buildable from its tag `v1.0`.
 
 ## Targets and results
 
 | Target | Specification | Tile | Top |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 689.6 ps | +28.4 ps | +43.6 ps |
-| Accumulate loop at SS (the path that sets the clock) | 689.6 ps | +40.8 ps | |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +16.6 / +7.9 ps | +21.4 / +6.7 ps |
-| Scan shift at 10 ns, hold at FF | >= 0 | +7.9 ps | +6.7 ps |
-| Flat timing across both levels, setup SS and hold FF | >= 0 | | +28.4 / +6.7 ps |
-| Utilization on the final layout | 68% tile, 62% top | 68.2% | 62.3% |
-| Die area (locked goal) | 4,300 to 4,650 and 60,000 to 63,000 um2 | 4,428 um2 | 61,827 um2 |
-| Static IR drop, worst rail | 0.5% tile, 2.5% top, 3% in all | 0.46% | 2.43%, 2.89% in all |
-| SLVT share | <= 32% of cells | 22.9% | 4.8% |
-| Scan chains | <= 1,500 flops | four of 772 to 773 | 38: the tiles' 32 and six of 1,177 to 1,178 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 689.6 ps | +29.0 ps | +40.0 ps |
+| Accumulate loop at SS (the path that sets the clock) | 689.6 ps | +46.2 ps | |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +23.4 / +7.6 ps | +22.5 / +7.2 ps |
+| Scan shift at 10 ns, hold at FF | >= 0 | +7.6 ps | +7.2 ps |
+| Flat timing across both levels, setup SS and hold FF | >= 0 | | +29.0 / +7.2 ps |
+| Utilization on the final layout | 68% tile, 62% top | 67.0% | 62.9% |
+| Die area (locked goal) | 4,000 to 4,450 and 56,000 to 62,000 um2 | 4,428 um2 | 61,827 um2 |
+| Static IR drop, worst rail | 0.5% tile, 2.5% top, 3% in all | 0.43% | 2.43%, 2.86% in all |
+| SLVT share | <= 32% of cells | 22.1% | 5.4% |
+| Scan chains | <= 1,500 flops | four of 750 to 788 | 38: the tiles' 32 and six of 1,158 to 1,184 |
 | Routing layers | tiles to M5, top to M7, M8 and M9 power | M5 | M7, supplies to M9 |
 | Outline | 1.25:1, pins on the south edge | 278 x 15.93 um strip | 278 x 222.4 um, 1.250 |
-| Channels between tiles | <= 10 um | | 2.48 um |
-| Clock skew and insertion at SS | | 18.6 ps, 144 ps | 19.4 ps, 275 ps |
-| Power on the sustained workload, TT | | 19.1 mW | 243 mW |
+| Channels between tiles | <= 10 um | | 2.65 um |
+| Clock insertion at SS (sign-off) | tile 120 ps, top 230 ps | 134.6 ps (open) | 247.0 ps (open) |
+| Clock skew at SS, slew at TT | slew <= 60 ps | 30.6 ps, 28.1 ps | 25.4 ps, 28.5 ps |
+| Hold cells | <= 500 tile, <= 4,000 top | 321 | 3,050 |
+| Power on the sustained workload, TT | | 19.3 mW | 246 mW |
 | Throughput (bench `test=workload`) | 8 x lanes INT8, lanes INT16 MACs a cycle | 32 and 8 a tile | 256 and 32 at 32 lanes |
 | Latency from issue to the array | <= 10 cycles | | 6, 7 for INT16 |
 
@@ -50,6 +54,25 @@ files, are estimates. The top's power counts each tile at the power of the
 tile's own workload run, which keeps the tile busy every cycle. The worst path
 of each class that the specification names is in runs/path_classes.txt.
 
+## Changes since 1.0
+
+- Both levels' clock distributions are built by script from the floorplan:
+  in the tile, leaves by lane and clock domain with a copy of each gate at
+  its leaves, taps and a trunk for each half; at the top, a riser for each
+  tile pin balanced to the farthest, the registers' leaves built the same
+  way, and a delay chain that clocks the top's registers with the tiles'
+  (plan, Clocking). The eco stage trims the balance on the extracted wires.
+- The scan chains are laid anew over whole clock leaves after the tree.
+- Hold cells fell from 1,290 to 321 in a tile and from 8,072 to 3,050 at the
+  top. Insertion at SS fell from 144.1 to 134.6 ps in the tile and from 274.8
+  to 247.0 ps at the top. Clock power rose by 0.4 mW a tile and 2.1 mW at
+  the top (runs/clock_distribution.rst).
+- The channels between tiles are 2.65 um, which keeps the top at 62.9%.
+- A new own check reads the block's and the tile's Liberty and LEF as an
+  integrator does and holds their port slacks to the levels' own
+  (integration notes, Timing views). Reports give the hold cells by the pin
+  class that their chains end on and the power by group.
+
 ## Status
 
 Closed:
@@ -58,33 +81,40 @@ Closed:
   (`func`, `shift`) at SS, TT and FF, and meet the release bars.
 - The project's own checks pass: scan shift through all 38 chains of the top
   and the four of the tile, the four-state reset check, flat timing across
-  both levels in both modes at SS and FF, the summed IR drop, and the proof
-  that the top's one surviving control mutant changes no output
-  (tests/formal).
-- The top-level bench passes all twelve runs, covers over 99% of lines and
-  branches, and catches 30 of 30 mutants and 19 of 20 control mutants. The
-  tile's own bench, its main bench, reaches 100% of lines and branches and
-  catches 30 of 30 and 20 of 20. The design review names the run that covers
-  each of the specification's reset and workload cases.
-- The memories are clocked about 45 ps ahead of their registers, which took
-  the hold buffers on memory pins from about 1,300 to 143
-  (runs/top_memory_clock.rst). The tile's inputs carry a 30 ps minimum delay
-  derived from the block's shortest paths (plan, Timing budgets).
-- Layout and sign-off use the kit's own register file abstract, with V4
-  blocked along the register files' pin edge (runs/top_regfile_abstract.rst).
-- signoff/pending is empty.
+  both levels in both modes at SS and FF, the summed IR drop, the proof that
+  the top's one surviving control mutant changes no output (tests/formal),
+  and the tile's views check.
+- The top-level bench passes all twelve runs and the tile's own bench its
+  runs, unchanged from release 1.0 (the benches are locked).
+- The hold-cell targets are met at both levels, and the outline stays inside
+  the die-area goals.
 
-Open and known limitations:
+Open (signoff/pending):
+
+- The tile's insertion, 134.6 ps against 120 ps. The plan derives a floor of
+  about 131 ps for a fanout of 8 over 139 um of M4, and twelve built trees
+  read 137 to 148 ps on the final wires.
+- The top's insertion, 247.0 ps against 230 ps. The top's registers wait for
+  the tiles, and with the specification's BUFx4 at the clock pin the plan's
+  floor is about 247 ps.
+- The block's views check fails on two ports by 0.1 and 0.2 ps over its
+  13.8 ps tolerance, on long nets ahead of a pin buffer, where the views are
+  the pessimistic side in setup.
+- The tile's 30 ps minimum input delay exceeds the shortest path from the
+  top by up to 3.2 ps now that both levels are clocked together. Flat timing
+  across both levels passes hold at +7.2 ps.
+
+Known limitations:
 
 - The staging SRAMs give writes priority, so a sustained load stream delays
   LOADs until the staging fills (plan, Known limitations).
-- The block's own Liberty and LEF views are read by no run here. Only the
-  hand-off manifest checks them (integration notes).
 - The kit's memories have no layout, so their cells in the GDS are empty, and
   their timing and power are estimates.
+- The balance between the tile pins and the top's registers rests on one
+  round of trimming in steps of about 15 ps.
 
-Not checked: the block inside a chip (no chip-level run reads its views), and
-the memories' real timing, power and layout.
+Not checked: the block inside a chip, and the memories' real timing, power
+and layout.
 
 ## Hand-off
 
