@@ -681,10 +681,10 @@ Known limitations
 Runs
 ----
 
-The figures above come from these runs. The layouts of both levels were
-built at commit 27bb213; no later commit up to the release changes a layout
-script, constraint or RTL file, and a clean rebuild at commit f33dfa1 gave
-byte-identical final DEFs and the same sign-off figures.
+The figures above come from these runs, all on one clean build of commit
+10d354d. No later commit up to the release changes a layout script,
+constraint or RTL file, and the build of that commit in the working checkout
+gave byte-identical final DEFs.
 
 .. list-table::
    :header-rows: 1
