@@ -279,8 +279,8 @@ and the plan alone, before the release runs.
        loop's 15 ps of headroom.
      - medium
      - Taps in pipeline order within each lane were built and measured: hold
-       cells fell from 310 to 128, the worst setup stayed at +21.1 ps on
-       global routes, and the insertion rose by 4.8 ps. Setup is signed off
+       cells fell from 310 to 128, the worst setup stayed at +21.1 ps in
+       the flow's final report, and the insertion rose by 4.8 ps. Setup is signed off
        with OCV and CRPR, so the taps stay in order of x.
      - the tile's sign-off run (setup at SS); the clock run record
    * - D5
