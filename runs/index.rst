@@ -212,7 +212,7 @@ routed.
    * - tile clock tree built by script
      - mma_tile
      - GDS, four-stage tree with gate copies at the leaves, chains by leaf; twelve variants
-     - +21.1 (global route estimate)
+     - +21.1 (flow's final report)
      - 0
      - +7.4
      - none
@@ -222,7 +222,7 @@ routed.
    * - top clock distribution built by script
      - mma_top
      - GDS, tile risers, registers' leaves with gate copies, delay chain, balance on extracted wires; ten variants
-     - +9.3 to +38.0 (two variants failed, -5.3 and -0.9)
+     - +9.3 to +38.0 in the flow's final report (two variants failed, -5.3 and -0.9)
      - 0
      - +6.5
      - none
