@@ -12,6 +12,12 @@ proc build_clock_tree {buffers root sink_slew skew {nets {}}} {
     clock_tree_synthesis -buf_list $buffers -root_buf $root -max_sink_slew $sink_slew -max_skew $skew {*}$only
 }
 
+# NET LAYERS
+# Keeps the given nets' wires on a range of layers, such as M4-M5.
+proc route_on_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
+
 # CONGESTION
 # Routes a copy of the placed design without timing and writes the crowded
 # places, the worst first.
