@@ -13,11 +13,19 @@ tile: handoff-mma_tile
 top: handoff-mma_top
 handoff: handoff-mma_tile handoff-mma_top
 
-# Every level from the RTL to GDS and its whole sign-off run, the tile first,
-# since the top's run needs the tile's to have passed, then the project's own
-# checks across both.
-signoff: signoff-mma_tile signoff-mma_top
+# Every level from the RTL to GDS and its whole sign-off runs at both speed
+# grades, the tile first, since the top's run needs the tile's to have
+# passed, then the project's own checks across both.
+signoff: signoff-mma_tile signoff-mma_tile_1550 signoff-mma_top signoff-mma_top_1550
 	$(MAKE) own-checks
+
+# SPEED GRADES
+# Both levels are laid out once, with the constraints of the 1.55 GHz grade
+# (GRADE=1550), and the same layouts are signed off under the configurations
+# of the specification's 1.45 GHz and of the grade. Sign-off runs set GRADE
+# only from their configuration.
+LAYOUT_GRADE := 1550
+GRADES := 1450 1550
 
 # STAGES
 # Each stage writes its database under build/LEVEL/ and runs only when the
@@ -89,7 +97,7 @@ define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_PINS := $$(wildcard $$($(1)_FLOW)/pins.csv)
 $(1)_CONSTRAINTS = $$(wildcard constraints/$(1)/*.sdc) $$(wildcard constraints/common/*.sdc)
-$(1)_ENV = BUILD_DIR=$$($(1)_DIR) MACRO_LEFS="$$($(1)_LEFS)" \
+$(1)_ENV = GRADE=$(LAYOUT_GRADE) BUILD_DIR=$$($(1)_DIR) MACRO_LEFS="$$($(1)_LEFS)" \
     MACRO_LIBS_SLOW="$$($(1)_LIBS_SLOW)" MACRO_LIBS_FAST="$$($(1)_LIBS_FAST)" \
     MACRO_LIBS_TYPICAL="$$($(1)_LIBS_TYPICAL)"
 $(1)_FLOW_IN = $$($(1)_CONSTRAINTS) $(COMMON_FLOW) $$($(1)_FLOW)/settings.tcl $$($(1)_LEFS) $$($(1)_LIBS_SLOW) \
@@ -98,11 +106,11 @@ $(1)_ROUTED := $$(if $$(wildcard $$($(1)_FLOW)/eco.tcl),eco,route)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1) \
     abstract-$(1) handoff-$(1) picture-$(1) picture-place-$(1) check-$(1) check-place-$(1) early-$(1) \
-    signoff-$(1) clean-$(1)
+    signoff-$(1) signoff-$(1)_1550 clean-$(1)
 
 synth-$(1): $$($(1)_VIEWS)
 	$$(call run_stage,$(1),synth,\
-	    env DESIGN_TOP=$(1) DESIGN_FILES="$$(call design_files,$(1))" DESIGN_SDC="$$($(1)_SDC)" \
+	    env GRADE=$(LAYOUT_GRADE) DESIGN_TOP=$(1) DESIGN_FILES="$$(call design_files,$(1))" DESIGN_SDC="$$($(1)_SDC)" \
 	    DESIGN_BLACKBOXES="$$($(1)_BOXES)" MACRO_LIBS="$$($(1)_LIBS_SLOW)" SYNTH_DIR=$$($(1)_DIR) \
 	    SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $$(call SYNTH,$$($(1)_DIR)),\
 	    designs/$(1).json $$(call design_files,$(1)) $$($(1)_CONSTRAINTS) $$($(1)_LIBS_SLOW) \
@@ -177,9 +185,10 @@ handoff-$(1): gds-$(1) abstract-$(1)
 	    cp $$($(1)_DIR)/final.spef $$($(1)_DIR)/handoff/$(1).spef && \
 	    cp $$($(1)_DIR)/$(1).lef $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_DIR)/$(1)_$$(corner).lib) \
 	        $$($(1)_DIR)/handoff/ && \
-	    for mode in $(HANDOFF_MODES); do \
-	        env $$($(1)_ENV) CORNERS="$(HANDOFF_CORNERS)" MODE_SDC=constraints/$(1)/$$$$mode.sdc \
-	            VIEW=$$($(1)_DIR)/handoff/$(1)_$$$$mode.sdc $$(PNR) flow/handoff/constraints.tcl || exit 1; \
+	    for view in $(HANDOFF_VIEWS); do \
+	        mode=$$$${view%%:*}; grade=$$$${view#*:}; grade=$$$${grade%%:*}; name=$$$${view##*:}; \
+	        env $$($(1)_ENV) GRADE=$$$$grade CORNERS="$(HANDOFF_CORNERS)" MODE_SDC=constraints/$(1)/$$$$mode.sdc \
+	            VIEW=$$($(1)_DIR)/handoff/$(1)_$$$$name.sdc $$(PNR) flow/handoff/constraints.tcl || exit 1; \
 	    done && \
 	    for corner in $(HANDOFF_CORNERS); do \
 	        env $$($(1)_ENV) CORNERS=$$$$corner LEVEL_SDC=$$($(1)_SDC) VIEW=$$($(1)_DIR)/handoff/$(1)_clock.txt \
@@ -233,7 +242,12 @@ early-$(1): place-$(1)
 signoff-$(1): gds-$(1)
 	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q "[s]ignoff run signoff/"; then \
 	    echo "another whole sign-off run is going"; exit 1; fi
-	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(THREADS) $(SIGNOFF_ARGS)
+	env -u GRADE signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-$(1)_1550: gds-$(1)
+	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q "[s]ignoff run signoff/"; then \
+	    echo "another whole sign-off run is going"; exit 1; fi
+	env -u GRADE signoff run signoff/$(1)_1550.toml --out $(BUILD)/signoff/$(1)_1550 -j $(THREADS) $(SIGNOFF_ARGS)
 
 clean-$(1):
 	rm -rf $$($(1)_DIR)
@@ -253,7 +267,8 @@ endef
 # Each level's views at every corner and in every mode, with the files in
 # LEVEL_HANDOFF_FILES delivered beside them as they are.
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift
+# Constraint views as mode:grade:name, the functional mode at both grades.
+HANDOFF_VIEWS := func:1450:func func:1550:func_1550 shift:1450:shift
 HANDOFF_SCRIPTS := flow/handoff/constraints.tcl flow/handoff/clock.tcl flow/handoff/manifest.py
 mma_tile_HANDOFF_FILES :=
 mma_top_HANDOFF_FILES := flow/top/pins.csv

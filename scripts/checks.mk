@@ -22,8 +22,15 @@ MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
 SCAN_MODELS := tests/scan/scan_flops.sv sim/ICGx1_ASAP7_75t_R.sv
 TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.sdc
 
-OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing hierarchy-figures formal views-mma_tile \
-    views-mma_top
+OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat-timing-1550 hierarchy-figures \
+    hierarchy-figures-1550 formal views-mma_tile views-mma_tile-1550 views-mma_top views-mma_top-1550
+
+# SPEED GRADES
+# The checks that read the functional constraints run at each grade: with
+# GRADE unset for the specification's 1.45 GHz, and at 1550 on the grade's
+# sign-off runs.
+AT_1450 := env -u GRADE
+AT_1550 := env GRADE=1550
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS) flat-timing-place tile-budgets views
 
@@ -70,9 +77,14 @@ four-state:
 # FLAT TIMING
 # From the netlists and parasitics of the levels' sign-off runs.
 flat-timing:
-	$(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top --block-out $(SIGNOFF_OUT)/mma_tile \
-	    --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) --work $(CHECKS_DIR)/flat \
-	    --jobs $(CHECKS_THREADS)
+	$(AT_1450) $(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top \
+	    --block-out $(SIGNOFF_OUT)/mma_tile --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) \
+	    --work $(CHECKS_DIR)/flat --jobs $(CHECKS_THREADS)
+
+flat-timing-1550:
+	$(AT_1550) $(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top_1550 \
+	    --block-out $(SIGNOFF_OUT)/mma_tile_1550 --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) \
+	    --work $(CHECKS_DIR)/flat_1550 --jobs $(CHECKS_THREADS)
 
 # The tile's shortest external paths at FF, from the levels' sign-off runs,
 # which give its minimum input and output delays (plan, Timing budgets).
@@ -122,29 +134,43 @@ hierarchy-figures:
 	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile/report.json \
 	    mma_top=$(SIGNOFF_OUT)/mma_top/report.json --ir-limit $(IR_DROP_LIMIT)
 
+hierarchy-figures-1550:
+	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile_1550/report.json \
+	    mma_top=$(SIGNOFF_OUT)/mma_top_1550/report.json --ir-limit $(IR_DROP_LIMIT)
+
 # TIMING VIEWS
 # Each level's LEF and Liberty views, timed as the level above reads them,
 # against the level's own timing on the netlist and parasitics that they
 # were written from, at SS and FF. The tile's are the views that the top
 # reads, and the block's those of its hand-off folder. The tolerance is 2% of
-# the functional period (integration notes, Timing views).
+# the functional period at each grade (integration notes, Timing views).
 VIEWS_TOLERANCE := 13.8
+VIEWS_TOLERANCE_1550 := 12.9
 VIEWS_DIR := $(CHECKS_DIR)/views
 mma_tile_CHECKED_VIEWS := $(BUILD)/mma_tile/mma_tile
 mma_tile_CHECKED_LAYOUT := $(BUILD)/mma_tile/final
 mma_top_CHECKED_VIEWS := $(BUILD)/mma_top/handoff/mma_top
 mma_top_CHECKED_LAYOUT := $(BUILD)/mma_top/handoff/mma_top
 
-views: views-mma_tile views-mma_top
-views-mma_tile: abstract-mma_tile
-views-mma_top: handoff-mma_top
+views: views-mma_tile views-mma_top views-mma_tile-1550 views-mma_top-1550
+views-mma_tile views-mma_tile-1550: abstract-mma_tile
+views-mma_top views-mma_top-1550: handoff-mma_top
+
+# $(1) is the level, $(2) the grade's setting of GRADE, $(3) the tolerance
+# and $(4) the work folder.
+define check_views
+	$(2) $(PYTHON) scripts/check_views.py --level $(1) --lef $($(1)_CHECKED_VIEWS).lef \
+	    --views SS=$($(1)_CHECKED_VIEWS)_slow.lib FF=$($(1)_CHECKED_VIEWS)_fast.lib \
+	    --netlist $($(1)_CHECKED_LAYOUT).v --spef $($(1)_CHECKED_LAYOUT).spef --sdc $($(1)_SDC) \
+	    --macro-lefs $($(1)_LEFS) --macro-libs $(addprefix SS=,$($(1)_LIBS_SLOW)) $(addprefix FF=,$($(1)_LIBS_FAST)) \
+	    --tolerance $(3) --timer $(OPENROAD) --work $(4) --jobs $(CHECKS_THREADS)
+endef
 
 views-mma_tile views-mma_top: views-%:
-	$(PYTHON) scripts/check_views.py --level $* --lef $($*_CHECKED_VIEWS).lef \
-	    --views SS=$($*_CHECKED_VIEWS)_slow.lib FF=$($*_CHECKED_VIEWS)_fast.lib \
-	    --netlist $($*_CHECKED_LAYOUT).v --spef $($*_CHECKED_LAYOUT).spef --sdc $($*_SDC) \
-	    --macro-lefs $($*_LEFS) --macro-libs $(addprefix SS=,$($*_LIBS_SLOW)) $(addprefix FF=,$($*_LIBS_FAST)) \
-	    --tolerance $(VIEWS_TOLERANCE) --timer $(OPENROAD) --work $(VIEWS_DIR)/$* --jobs $(CHECKS_THREADS)
+	$(call check_views,$*,$(AT_1450),$(VIEWS_TOLERANCE),$(VIEWS_DIR)/$*)
+
+views-mma_tile-1550 views-mma_top-1550: views-%-1550:
+	$(call check_views,$*,$(AT_1550),$(VIEWS_TOLERANCE_1550),$(VIEWS_DIR)/$*_1550)
 
 # HOLD CELLS AND POWER BY GROUP
 # Reports, not held to a target. The hold buffers of each level's

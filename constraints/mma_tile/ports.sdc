@@ -13,29 +13,42 @@ set_load 30 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# PORT BUDGETS
+# At the 1.55 GHz grade each maximum keeps the share of the period that it
+# has at 1.45 GHz (plan, Timing budgets); the shift mode keeps the 1.45 GHz
+# values, which its 10 ns period does not bind.
+if {![info exists grade_scale]} {
+    set grade_scale 1.0
+}
+set broadcast_max [expr {round(460 * $grade_scale)}]
+set read_max [expr {round(440 * $grade_scale)}]
+set scan_en_max [expr {round(700 * $grade_scale)}]
+set scan_in_max [expr {round(400 * $grade_scale)}]
+set scan_out_max [expr {round(410 * $grade_scale)}]
+
 # BROADCAST INPUTS AND RESET
-# The top takes about 280 ps from its broadcast register to the farthest
-# tile: clock-to-output, the riser buffer, 200 um of M7 and its skew to the
-# tile. The shortest of these paths at FF arrives 44 ps after the tile's
-# mean register clock (rst_n, 52 ps on bc_valid). The minimum delay keeps
-# 14 ps of that for the tree's skew between the levels and for the tile
-# timed alone, and a zero would ask for about 40 ps of hold delay on every
+# The top takes about 210 ps from its broadcast register to the farthest
+# tile: clock-to-output, the riser buffer, 200 um of M7 and vias. The
+# minimum delays are the shortest of those paths at FF on the block's final
+# layout, measured against the tile's mean register clock, less a margin of
+# 5 ps for the tree's skew between the levels, rounded down to 5 ps (plan,
+# Timing budgets). A zero would ask for about 40 ps of hold delay on every
 # input.
 set broadcast [get_ports {bc_* rst_n}]
-set_input_delay {*}$outside -max 460 $broadcast
-set_input_delay {*}$outside -min 30 $broadcast
+set_input_delay {*}$outside -max $broadcast_max $broadcast
+set_input_delay {*}$outside -min 20 $broadcast
 
 # READ OUTPUTS
 set read [get_ports {rd_*}]
-set_output_delay {*}$outside -max 440 $read
+set_output_delay {*}$outside -max $read_max $read
 set_output_delay {*}$outside -min 0 $read
 
 # SCAN
-set_input_delay {*}$outside -max 700 [get_ports scan_en]
+set_input_delay {*}$outside -max $scan_en_max [get_ports scan_en]
 set_input_delay {*}$outside -min 30 [get_ports scan_en]
-set_input_delay {*}$outside -max 400 [get_ports {scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
-set_output_delay {*}$outside -max 410 [get_ports {scan_out*}]
+set_input_delay {*}$outside -max $scan_in_max [get_ports {scan_in*}]
+set_input_delay {*}$outside -min -10 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max $scan_out_max [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 
 # SCAN ENABLE

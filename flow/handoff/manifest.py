@@ -14,7 +14,8 @@ CORNERS = {
     "typical": ("TT", 0.70, 25.0),
     "fast": ("FF", 0.77, 0.0),
 }
-MODES = ("func", "shift")
+# Constraints of each mode, with the functional mode at both speed grades.
+CONSTRAINTS = {"func": "mode func at 1.45 GHz", "func_1550": "mode func at 1.55 GHz", "shift": "mode shift"}
 
 
 class ViewError(Exception):
@@ -165,9 +166,9 @@ def describe(name, level):
     for corner, (label, voltage, temperature) in CORNERS.items():
         if name == f"{level}_{corner}.lib":
             return "timing model (Liberty)", f"{label} {voltage:.2f} V {temperature:g} C"
-    for mode in MODES:
-        if name == f"{level}_{mode}.sdc":
-            return "constraints (SDC)", f"mode {mode}"
+    for view, label in CONSTRAINTS.items():
+        if name == f"{level}_{view}.sdc":
+            return "constraints (SDC)", label
     if name == f"{level}_clock.txt":
         return "clock insertion delay", "SS, TT, FF"
     if name == "pins.csv":
@@ -205,7 +206,7 @@ def main():
 
     required = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.spef", f"{level}_clock.txt"]
     required += [f"{level}_{corner}.lib" for corner in CORNERS]
-    required += [f"{level}_{mode}.sdc" for mode in MODES]
+    required += [f"{level}_{view}.sdc" for view in CONSTRAINTS]
     notes = {}
     try:
         for name in required:
@@ -216,8 +217,10 @@ def main():
         notes["GDS and LEF"] = check_layout(folder, level, args.allow_empty)
         notes["netlist"] = check_netlist(folder, level)
         check_text(folder, f"{level}.spef", rf'^\*DESIGN\s+"?{level}"?\s*$')
-        for mode in MODES:
-            check_text(folder, f"{level}_{mode}.sdc", r"^create_clock ")
+        for view in CONSTRAINTS:
+            check_text(folder, f"{level}_{view}.sdc", r"^create_clock ")
+        check_text(folder, f"{level}_func.sdc", r"^create_clock .*-period 689\.6")
+        check_text(folder, f"{level}_func_1550.sdc", r"^create_clock .*-period 645\.1")
         for label, _, _ in CORNERS.values():
             check_text(folder, f"{level}_clock.txt", rf"^corner \w+ \({label}\)")
     except (ViewError, OSError) as error:
