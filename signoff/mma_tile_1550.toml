@@ -30,13 +30,13 @@ driver = "BUFx8_ASAP7_75t_SL"
 
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.020, 0.430]
+input_ns = [0.030, 0.430]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 30
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.020, 0.430]
+input_ns = [0.030, 0.430]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 30
 

@@ -28,15 +28,17 @@ set scan_out_max [expr {round(410 * $grade_scale)}]
 
 # BROADCAST INPUTS AND RESET
 # The top takes about 210 ps from its broadcast register to the farthest
-# tile: clock-to-output, the riser buffer, 200 um of M7 and vias. The
-# minimum delays are the shortest of those paths at FF on the block's final
-# layout, measured against the tile's mean register clock, less a margin of
-# 5 ps for the tree's skew between the levels, rounded down to 5 ps (plan,
-# Timing budgets). A zero would ask for about 40 ps of hold delay on every
-# input.
+# tile: clock-to-output, the riser buffer, 200 um of M7 and vias. Each pin
+# group's minimum delay is its shortest path at FF on the block's final
+# layout, measured against the tile's mean register clock, less 5 ps for the
+# tree's skew between the levels, rounded down to 5 ps and held to 30 ps
+# (plan, Timing budgets). A zero would ask for about 40 ps of hold delay on
+# every input.
 set broadcast [get_ports {bc_* rst_n}]
 set_input_delay {*}$outside -max $broadcast_max $broadcast
-set_input_delay {*}$outside -min 20 $broadcast
+set_input_delay {*}$outside -min 30 $broadcast
+set_input_delay {*}$outside -min 25 [get_ports {bc_row[*] rst_n}]
+set_input_delay {*}$outside -min 20 [get_ports {bc_rows[*] bc_valid}]
 
 # READ OUTPUTS
 set read [get_ports {rd_*}]
