@@ -12,7 +12,7 @@ read_sdc $tile(sdc)
 swap_scan_flops scan_en
 
 # OUTLINE
-# The height is rounded up to whole rows.
+# The height is rounded up to whole rows, and held to the die area's goal.
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -21,6 +21,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core_width [expr {$block(width) - 2 * $tile(margin_x)}]
 set core_height [expr {$cell_area * $tile(growth) / $tile(utilization) / $core_width}]
 set rows [expr {int(ceil($core_height / $kit(row_height)))}]
+set most_rows [expr {int(floor(($tile(max_die_area) / $block(width) - 2 * $tile(margin_y)) / $kit(row_height)))}]
+if {$rows > $most_rows} {
+    puts "Outline: $rows rows would pass the die area's goal, so the tile keeps $most_rows"
+    set rows $most_rows
+}
 set height [expr {$rows * $kit(row_height) + 2 * $tile(margin_y)}]
 puts [format "Outline: scan netlist %.1f um2, %d rows, die %.3f x %.3f um" $cell_area $rows $block(width) $height]
 initialize_floorplan -site $kit(site) \

@@ -9,6 +9,8 @@ set tile(top) mma_tile
 set tile(sdc) constraints/mma_tile/func.sdc
 set tile(utilization) 0.68
 set tile(growth) 1.13
+# The die area's goal, which sets the most rows (57).
+set tile(max_die_area) 4450
 set tile(margin_x) 0.216
 set tile(margin_y) 0.27
 set tile(tap_distance) 25
