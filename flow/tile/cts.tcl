@@ -67,7 +67,7 @@ create_ndr -name clock_trunk -spacing $tile(clock_rule)
 foreach net $rule_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers $tile(clock_layers) $rule_nets
+route_on_layers $tile(clock_layers) $rule_nets
 detailed_placement
 
 # SCAN CHAINS BY CLOCK BRANCH

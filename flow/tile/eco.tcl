@@ -12,6 +12,10 @@ set_routing_layers -signal $tile(signal_layers) -clock $tile(clock_layers)
 extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
 write_spef $build/eco_before.spef
 read_spef $build/eco_before.spef
+# Port budgets count from the register nearest the mean clock arrival,
+# which is picked as the constraints are read, so they are read again on
+# the extracted wires.
+read_sdc $tile(sdc)
 
 # REPAIR
 # With small margins only the ends that miss on the extracted wires, and
@@ -36,5 +40,6 @@ write_db $build/eco.odb
 extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
 write_spef $build/eco.spef
 read_spef $build/eco.spef
+read_sdc $tile(sdc)
 write_stage_reports $build eco
 write_clock_reports $build eco

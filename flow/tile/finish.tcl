@@ -32,5 +32,6 @@ write_sdc $build/final.sdc
 extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+read_sdc $tile(sdc)
 write_stage_reports $build final
 write_clock_reports $build final

@@ -14,6 +14,9 @@ global_route -congestion_report_file $build/groute_congestion.rpt
 
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
+# The constraints are read again, so that the port budgets' reference
+# register is picked on the routed wires.
+read_sdc $tile(sdc)
 repair_design
 repair_timing -setup -setup_margin $tile(setup_margin)
 repair_timing -hold -hold_margin $tile(hold_margin) -setup_margin $tile(setup_margin)
