@@ -95,6 +95,41 @@ proc centre_under_strap {inst centres} {
     $inst setLocation [expr {$best - $width / 2}] $y
 }
 
+# Upright straps of a supply net on a layer, each as {x y_min y_max} in
+# database units, since straps stop at the memories' halos.
+proc strap_spans {net_name layer} {
+    set spans {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer || [$box getDX] >= [$box getDY]} continue
+            lappend spans [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+    }
+    if {![llength $spans]} {
+        error "Clock tree: no $net_name straps on $layer"
+    }
+    return $spans
+}
+
+# Centres a cell under the nearest strap that spans its row.
+proc centre_on_strap_span {inst spans} {
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x y
+    set top [expr {$y + [[$inst getMaster] getHeight]}]
+    set centre [expr {$x + $width / 2}]
+    set best ""
+    foreach span $spans {
+        lassign $span strap y0 y1
+        if {$y0 > $y || $y1 < $top} continue
+        if {$best eq "" || abs($strap - $centre) < abs($best - $centre)} {
+            set best $strap
+        }
+    }
+    if {$best ne ""} {
+        $inst setLocation [expr {$best - $width / 2}] $y
+    }
+}
+
 # CELLS AND NETS
 proc place_cell {inst x y} {
     $inst setLocation $x $y
@@ -193,6 +228,51 @@ proc build_leaves {clock_net regions leaf_size leaf_buffer leaf_gate} {
         }
     }
     return $leaves
+}
+
+# ENABLE TREES
+# The copies of a gate whose enable comes from an input pin take it over a
+# tree of their own: taps in order of x, each over at most fanout enables,
+# and a root at the taps' centre on the enable's net. The tree is kept as
+# built. Returns the tree's nets.
+proc build_enable_tree {gate_name fanout tap_master root_master} {
+    set block [ord::get_db_block]
+    set enables {}
+    foreach inst [$block getInsts] {
+        if {[string match "${gate_name}_leaf_*" [$inst getName]]} {
+            lappend enables [$inst findITerm ENA]
+        }
+    }
+    if {![llength $enables]} {
+        error "Enable tree: no copies of $gate_name"
+    }
+    set source [[lindex $enables 0] getNet]
+    set root_net [odb::dbNet_create $block ${gate_name}_enable]
+    set nets [list $root_net]
+    set taps {}
+    foreach group [cut_by_x $enables $fanout] {
+        lassign [pins_centre $group] x y
+        set name ${gate_name}_enable_tap_[llength $taps]
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] $name]
+        place_cell $tap $x $y
+        [$tap findITerm A] connect $root_net
+        set net [odb::dbNet_create $block ${gate_name}_enable_[llength $taps]]
+        [$tap findITerm Y] connect $net
+        move_pins $group $net
+        lappend taps [$tap findITerm A]
+        lappend nets $net
+    }
+    lassign [pins_centre $taps] x y
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $root_master] ${gate_name}_enable_root]
+    place_cell $root $x $y
+    [$root findITerm A] connect $source
+    [$root findITerm Y] connect $root_net
+    foreach net $nets {
+        set_dont_touch [get_nets [$net getName]]
+        set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
+    }
+    puts "Enable tree: [llength $enables] copies of $gate_name under [llength $taps] taps"
+    return $nets
 }
 
 # TAPS

@@ -72,6 +72,16 @@ for {set band 0} {$band < $top(clock_leaf_bands)} {incr band} {
 }
 set leaves [build_leaves $clock_net $regions $top(clock_leaf_size) $top(clock_leaf_buffer) $top(clock_leaf_gate)]
 puts "Clock tree: [llength $leaves] leaf drivers"
+
+# ENABLE TREES
+# A gate whose enable comes from an input pin has its copies over the whole
+# width, and the enable arrives late in the cycle. Its own tree of buffers,
+# on the upper layers, reaches every copy in two stages.
+set enable_nets {}
+foreach gate $top(input_gates) {
+    lappend enable_nets {*}[build_enable_tree $gate $top(enable_fanout) $top(enable_tap) $top(enable_root)]
+}
+route_on_layers $top(enable_layers) $enable_nets
 detailed_placement
 
 # The platform prices clock wires at about 51 ohm/um, while the tree is
@@ -151,7 +161,7 @@ foreach iterm $tile_clocks {
     incr index
 }
 
-set_net_routing -layers $top(tile_branch_layers) [concat $spine_nets $riser_nets]
+route_on_layers $top(tile_branch_layers) [concat $spine_nets $riser_nets]
 
 # Each riser stands under a power strap of its own, since eight BUFx24 side by
 # side read more drop than the top may have.
@@ -368,6 +378,30 @@ dict for {iterm entry} $memory_chains {
     }
 }
 
+# CLOCK CELLS UNDER STRAPS
+# Clock buffers and gate copies switch every cycle. In the narrow channels
+# between memories, where only one pair of M5 straps stands, they set the
+# block's worst drop, so each is centred under the nearest VDD strap that
+# spans its row.
+set spans [strap_spans VDD M5]
+set centred 0
+foreach inst [$block_db getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        set output [$inst findITerm GCLK]
+    } elseif {[string match BUF* $master]} {
+        set output [$inst findITerm Y]
+    } else {
+        continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$inst isFixed]} continue
+    centre_on_strap_span $inst $spans
+    incr centred
+}
+puts "Clock tree: $centred clock cells centred under straps"
+detailed_placement
+
 # SCAN CHAINS BY CLOCK BRANCH
 restitch_scan_chains scan_in scan_out $top(scan_bits) [expr {$block(width) / 2}]
 
@@ -380,7 +414,9 @@ estimate_parasitics -placement
 
 # REPAIR
 # Setup at SS, hold at SS and FF. Hold buffers come out of setup slack, so
-# hold repair keeps the setup margin too.
+# hold repair keeps the setup margin too. From here on setup repair may take
+# SLVT again, and the share is limited after each repair.
+set_opt_config -keep_sizing_vt 0
 repair_design
 repair_timing -setup -setup_margin $top(setup_margin)
 repair_timing -hold -hold_margin $top(hold_margin) -setup_margin $top(setup_margin)

@@ -13,6 +13,10 @@ set_routing_layers -signal $top(signal_layers) -clock $top(clock_layers)
 extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
 write_spef $build/eco_before.spef
 read_spef $build/eco_before.spef
+# Port budgets count from the register nearest the mean clock arrival,
+# which is picked as the constraints are read, so they are read again on
+# the extracted wires.
+read_sdc $top(sdc)
 
 # REPAIR
 # With small margins only the ends that miss on the extracted wires, and
@@ -28,65 +32,81 @@ global_route -start_incremental
 # extracted wires a tile pin reached more than half a delay step before the
 # latest one gets delay buffers ahead of its riser, and the registers' delay
 # chain gains or loses buffers until their mean lies the tiles' insertion
-# after the tile pins.
+# after the tile pins. Returns the number of buffers added and removed.
 set block_db [ord::get_db_block]
 set tile_insertion [expr {$top(late_derate) * [tile_clock_insertion [lindex $macro_libs(slow) 0]]}]
-set risers {}
-foreach inst [$block_db getInsts] {
-    if {[string match clock_riser_* [$inst getName]]} {
-        set pin [lindex [lsearch -all -inline -not [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]] 0]
-        dict set risers $inst $pin
-    }
-}
-set arrivals [dict map {inst pin} $risers {clock_arrival $pin max}]
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-set added 0
-dict for {inst arrival} $arrivals {
-    set count [expr {int(floor(($latest - $arrival) / $top(clock_delay_step) + 0.5))}]
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $top(clock_delay_buffer) -load_pins [get_pins [$inst getName]/A] \
-            -buffer_name clock_tile_trim -net_name clock_tile_trim
-        incr added
-    }
-}
-lassign [register_means extracted] late_mean early_mean
-set count [expr {int(floor(($latest + $tile_insertion - $late_mean) / $top(clock_delay_step) + 0.5))}]
 
-# The registers' delay chain starts at the clock pin or a spine buffer, and
-# ends on the pins of the registers' tree, which are the only loads of these
-# nets that are no buffers of this script's.
-set delays {}
-set chain_nets [list [[$block_db findBTerm clk] getNet]]
-foreach inst [$block_db getInsts] {
-    if {[string match clock_register_delay_* [$inst getName]]} {
-        lappend delays [$inst getName]
+proc tile_pin_arrivals {} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_riser_* [$inst getName]]} {
+            set net [[$inst findITerm Y] getNet]
+            set pin [lindex [lsearch -all -inline -not [$net getITerms] [$inst findITerm Y]] 0]
+            dict set arrivals $inst [clock_arrival $pin max]
+        }
     }
-    if {[string match clock_register_delay_* [$inst getName]] || [string match clock_spine_* [$inst getName]]} {
-        lappend chain_nets [[$inst findITerm Y] getNet]
-    }
+    return $arrivals
 }
-set root_pins {}
-foreach net $chain_nets {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [string match clock_* [[$iterm getInst] getName]]} continue
-        lappend root_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+
+proc balance_clock {round trim_tiles} {
+    global top tile_insertion
+    set block_db [ord::get_db_block]
+    set arrivals [tile_pin_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set added 0
+    dict for {inst arrival} $arrivals {
+        if {!$trim_tiles} break
+        set count [expr {int(floor(($latest - $arrival) / $top(eco_trim_step) + 0.5))}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $top(clock_delay_buffer) -load_pins [get_pins [$inst getName]/A] \
+                -buffer_name clock_tile_trim -net_name clock_tile_trim
+            incr added
+        }
     }
-}
-if {![llength $root_pins]} {
-    error "Clock balance: no registers' tree behind the clock pin"
-}
-if {$count > 0} {
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $top(clock_delay_buffer) -load_pins [get_pins $root_pins] \
-            -buffer_name clock_register_delay_eco -net_name clock_register_delay_eco
+    lassign [register_means extracted] late_mean early_mean
+    set offset [expr {$latest + $tile_insertion - $late_mean}]
+    set count [expr {int(floor($offset / $top(eco_delay_step) + 0.5))}]
+
+    # The registers' delay chain starts at the clock pin or a spine buffer,
+    # and ends on the pins of the registers' tree, which are the only loads
+    # of these nets that are no buffers of this script's.
+    set delays {}
+    set chain_nets [list [[$block_db findBTerm clk] getNet]]
+    foreach inst [$block_db getInsts] {
+        if {[string match clock_register_delay_* [$inst getName]]} {
+            lappend delays [$inst getName]
+        }
+        if {[string match clock_register_delay_* [$inst getName]] || [string match clock_spine_* [$inst getName]]} {
+            lappend chain_nets [[$inst findITerm Y] getNet]
+        }
     }
-} elseif {$count < 0} {
-    foreach name [lrange [lsort -dictionary -decreasing $delays] 0 [expr {-$count - 1}]] {
-        remove_buffers $name
+    set root_pins {}
+    foreach net $chain_nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [string match clock_* [[$iterm getInst] getName]]} continue
+            lappend root_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
     }
+    if {![llength $root_pins]} {
+        error "Clock balance: no registers' tree behind the clock pin"
+    }
+    if {$count > 0} {
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $top(clock_delay_buffer) -load_pins [get_pins $root_pins] \
+                -buffer_name clock_register_delay_eco -net_name clock_register_delay_eco
+        }
+    } elseif {$count < 0} {
+        foreach name [lrange [lsort -dictionary -decreasing $delays] 0 [expr {-$count - 1}]] {
+            remove_buffers $name
+        }
+    }
+    set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+    puts [format "Clock balance, round %d: tile pins within %.1f ps, tiles' registers about %.1f ps and the top's %.1f ps at SS (%+.1f ps); %d buffers added on tile branches, %d on the registers' delay" \
+        $round $spread [expr {$latest + $tile_insertion}] $late_mean $offset $added $count]
+    return [expr {$added + abs($count)}]
 }
-puts [format "Clock balance: tiles' registers about %.1f ps and the top's %.1f ps at SS; %d buffers added on tile branches, %d on the registers' delay" \
-    [expr {$latest + $tile_insertion}] $late_mean $added $count]
+
+balance_clock 1 1
 
 # CLOCK EDGES
 # Sign-off allows 60 ps of clock slew at the typical corner, which is about
@@ -105,6 +125,7 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "Clock edges: [llength $upsized] tree buffers upsized"
 
+set_opt_config -keep_sizing_vt 0
 repair_timing -hold -hold_margin $top(eco_hold_margin) -setup_margin $top(eco_setup_margin)
 repair_timing -setup -setup_margin $top(eco_setup_margin) -skip_pin_swap
 limit_flavor_share $top(fast_flavor) $top(main_flavor) $top(final_fast_share) {150 100 60 40 25 10}
@@ -114,6 +135,29 @@ global_route -end_incremental
 
 # ROUTE THE CHANGED NETS
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+
+# SECOND BALANCE ROUND
+# The first round's delay buffers and wires are measured again on extracted
+# wires. Where the registers' mean is still more than half a step off the
+# tiles', their delay chain is set once more, with its repairs. The tile
+# pins keep their trims: a second trim of about 20 ps only moves the latest
+# tile pin, which the registers follow.
+extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+write_spef $build/eco_round.spef
+read_spef $build/eco_round.spef
+read_sdc $top(sdc)
+global_route -start_incremental
+if {[balance_clock 2 0]} {
+    repair_timing -hold -hold_margin $top(eco_hold_margin) -setup_margin $top(eco_setup_margin)
+    repair_timing -setup -setup_margin $top(eco_setup_margin) -skip_pin_swap
+    limit_flavor_share $top(fast_flavor) $top(main_flavor) $top(final_fast_share) {150 100 60 40 25 10}
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+} else {
+    global_route -end_incremental
+}
 check_antennas -report_file $build/eco_antennas.rpt
 
 write_db $build/eco.odb
@@ -122,5 +166,12 @@ write_db $build/eco.odb
 extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
 write_spef $build/eco.spef
 read_spef $build/eco.spef
+read_sdc $top(sdc)
 write_stage_reports $build eco
 write_clock_reports $build eco
+set arrivals [tile_pin_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+lassign [register_means extracted] late_mean early_mean
+puts [format "Clock balance, final: tile pins within %.1f ps, tiles' registers about %.1f ps and the top's %.1f ps at SS (%+.1f ps)" \
+    [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}] [expr {$latest + $tile_insertion}] $late_mean \
+    [expr {$latest + $tile_insertion - $late_mean}]]

@@ -89,14 +89,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $top(m5_width) -spacing $top(m5_spacing) -pitch $top(m5_pitch) \
     -offset $top(m5_offset)
 
-# M6 and M8 run across the south region alone, each pair of M6 halfway
-# between two pairs of M8. The lowest M8 pair lies over the pin strip below
-# the memories. Offsets place the centre of a pair's first strap.
+# M6 and M8 run across the south region alone. The lowest M8 pair lies over
+# the pin strip below the memories. Offsets place the centre of a pair's
+# first strap.
 set south_height [expr {$south - $top(margin)}]
 set m8_pair [expr {2 * $top(m8_width) + $top(m8_spacing)}]
 set m6_pair [expr {2 * $top(m6_width) + $top(m6_spacing)}]
-set m8_count [expr {int(($south_height - $top(m8_offset) - $m8_pair) / $top(south_pitch)) + 1}]
-add_pdn_stripe -grid core -layer M8 -width $top(m8_width) -spacing $top(m8_spacing) -pitch $top(south_pitch) \
+set m8_count [expr {int(($south_height - $top(m8_offset) - $m8_pair) / $top(m8_pitch)) + 1}]
+add_pdn_stripe -grid core -layer M8 -width $top(m8_width) -spacing $top(m8_spacing) -pitch $top(m8_pitch) \
     -offset $top(m8_offset) -number_of_straps $m8_count
 set m6_offset [expr {$top(m8_offset) + ($top(south_pitch) + $top(m8_width) + $top(m8_spacing)) / 2.0 \
     - ($top(m6_width) + $top(m6_spacing)) / 2.0}]

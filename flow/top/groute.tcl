@@ -18,6 +18,10 @@ global_route -congestion_report_file $build/groute_congestion.rpt
 # -353 ps. Hold goes first, since the memories' inputs lose hold on the
 # routed wires and setup repair that ignores them is taken back.
 estimate_parasitics -global_routing
+# The constraints are read again, so that the port budgets' reference
+# register is picked on the routed wires.
+read_sdc $top(sdc)
+set_opt_config -keep_sizing_vt 0
 repair_timing -hold -hold_margin $top(hold_margin) -setup_margin $top(setup_margin)
 repair_timing -setup -setup_margin $top(setup_margin)
 limit_flavor_share $top(fast_flavor) $top(main_flavor) $top(final_fast_share) {150 100 60 40 25 10}

@@ -119,6 +119,11 @@ stitch_scan_chains scan_in scan_out $top(scan_bits) $top(scan_max_length) $top(s
 # broadcast nets get buffer trees.
 estimate_parasitics -placement
 buffer_ports
+
+# A repair that replaced a port's buffer left the new one up to 76 um from
+# its pin, and the block's timing views then priced that wire 14 ps apart
+# from the block's own timing.
+hold_port_buffers
 set_max_fanout $top(max_fanout) [current_design]
 repair_design
 repair_timing -setup
@@ -141,7 +146,7 @@ write_stage_reports $build place
 
 # CONGESTION
 # A global route of a copy tells whether and where the placement crowds.
-check_routability -report_file $build/place_congestion.rpt
+predict_congestion $build/place_congestion.rpt
 
 write_db $build/place.odb
 write_def $build/place.def

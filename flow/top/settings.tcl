@@ -31,7 +31,7 @@ set top(file_pin_blockage) {V4 -0.024 0.1}
 
 # POWER GRID
 # M5 and M7 straps at half the tiles' pitch, so that every logic channel
-# between memories holds a pair. M8 and M6 pairs alternate up the south
+# between memories holds a pair. M8 and M6 pairs run across the south
 # region, and each tile has two M8 pairs. M8 and M9 straps are as wide as the
 # layers allow, and M9 pairs repeat at 6 um, so that each bump's pad covers
 # straps of its own net. With these the estimated drop was 2.25% of VDD,
@@ -40,7 +40,10 @@ set top(file_pin_blockage) {V4 -0.024 0.1}
 set top(m5_width) 0.12
 set top(m5_spacing) 0.072
 set top(m5_pitch) 5.4
-set top(m5_offset) 2.0
+# This offset leaves every logic channel between memories one whole pair of
+# M5 straps; at 2.0 the pairs stood at the channels' edges and each net kept
+# only one strap there, at opposite edges.
+set top(m5_offset) 3.35
 set top(ram_m5_pitch) 5.4
 set top(file_m5_pitch) 2.7
 set top(file_m6_pitch) 2.7
@@ -54,6 +57,11 @@ set top(m7_spacing) 0.072
 set top(m7_pitch) 5.4
 set top(m8_width) 2.0
 set top(m8_spacing) 1.0
+# M8 pairs over the south region stand as close as the layer's spacing
+# allows. The register files lie between two columns of VSS bumps, and
+# their current crosses up to 9 um of M8 to reach them: at a 10.8 um pitch
+# the grade read 2.55% at the register files on VSS.
+set top(m8_pitch) 6.0
 set top(m8_offset) 1.5
 set top(m9_width) 2.0
 set top(m9_spacing) 1.0
@@ -126,6 +134,13 @@ set top(clock_leaf_size) 32
 set top(clock_leaf_bands) 4
 set top(clock_leaf_buffer) BUFx12f_ASAP7_75t_SL
 set top(clock_leaf_gate) ICGx8DC_ASAP7_75t_SL
+# Gates whose enable comes from an input pin: the enable is a port's, 259 ps
+# late at the grade, and each copy needs it about 70 ps ahead of its clock.
+set top(input_gates) {u_op_queue.u_input_gate.u_icg u_load_stage.u_input_gate.u_icg}
+set top(enable_fanout) 6
+set top(enable_tap) BUFx6f_ASAP7_75t_SL
+set top(enable_root) BUFx16f_ASAP7_75t_SL
+set top(enable_layers) M4-M7
 set top(memory_cells) {fakeram7_64x256 fakeregfile_128x64}
 set top(memory_clock_pins) {clk rclk wclk}
 # The memories take their clock this much ahead of the registers' mean at
@@ -158,6 +173,12 @@ set top(groute_least_slack) -100
 set top(eco_setup_margin) 5
 set top(eco_hold_margin) 3
 set top(eco_clock_slew) 75
+# On extracted wires a BUFx12f in the registers' delay chain takes about
+# 15 ps at SS, and one ahead of a riser, which drives the riser's large
+# input, about 20 ps. The registers then land within 7.5 ps of the tiles'
+# and the tile pins within 10 ps of each other.
+set top(eco_delay_step) 15
+set top(eco_trim_step) 20
 set top(clock_sizes) {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # FILL
