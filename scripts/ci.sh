@@ -51,6 +51,12 @@ step tile_function signoff_partial signoff/mma_tile.toml --only lock,design,benc
     --out build/ci/signoff/mma_tile.function -j 4
 step load_guard_proof make formal
 
+# SPEED GRADE
+# The 1.55 GHz configurations sign off the same layouts, so CI checks only
+# that they and their limits match the locked copies.
+step top_grade_lock signoff_partial signoff/mma_top_1550.toml --only lock --out build/ci/signoff/mma_top_1550.lock
+step tile_grade_lock signoff_partial signoff/mma_tile_1550.toml --only lock --out build/ci/signoff/mma_tile_1550.lock
+
 # LAYOUT AT FULL SIZE
 for level in mma_tile mma_top; do
     step ${level}_flow make ci-flow-$level
