@@ -73,6 +73,9 @@ read_spef $run/parasitics/$corner.spef
 # Their write class starts at registers, since ro_ready reaches the store
 # memory's enable and has a class of its own.
 set classes(mma_tile) {
+    {T0 to T1}               {get_cells t0_*}           {get_pins t1_*/D}
+    {T1 operands to T2}      {get_cells t1_*}           {get_pins t2_*/D}
+    {T2 products to T3}      {get_cells t2_*}           {get_pins t3_*/D}
     {accumulate loop (T4)}   {}                         {get_pins u_accumulator.g_row*.row_value*/D}
     {loop, row to row}       {get_cells u_accumulator.g_row*.row_value*} {get_pins u_accumulator.g_row*.row_value*/D}
     {input ports}            {all_inputs -no_clocks}    {}
@@ -86,6 +89,7 @@ set classes(mma_top) {
     {SRAM read}              {get_cells *.u_macro}      {}
     {SRAM write}             {all_registers}            {get_cells *.u_macro}
     {ro_ready enables}       {get_ports ro_ready}       {}
+    {gates on input pins}    {get_ports {op_valid ld_valid}} {get_pins *.u_input_gate.u_icg_leaf_*/ENA}
     {input ports}            {input_ports}              {}
     {output ports}           {}                         {all_outputs}
     {any path}               {}                         {}
@@ -177,7 +181,8 @@ proc line {row widths} {
 
 set definition [expr {[dict exists $inputs build/$level/final.def] ? [string range [dict get $inputs build/$level/final.def] 0 11] : "unknown"}]
 set output [open $::env(REPORT) w]
-puts $output "$level, mode $mode at $corner"
+set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) == 1550 ? "1.55 GHz" : "1.45 GHz"}]
+puts $output "$level, mode $mode at $corner, $grade"
 puts $output ""
 puts $output [format "Sign-off run %s (verdict %s, setup slack %.1f ps), final.def sha256 %s." $run \
     [dict get $report verdict] [expr {[dict get $report figures setup_slack_ns] * 1e3}] $definition]
