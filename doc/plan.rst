@@ -23,6 +23,9 @@ Targets
    * - Functional clock
      - 1.45 GHz, period 689.6 ps; setup at SS 0.63 V 100 C with 5% OCV, hold at
        SS and FF
+   * - Speed grade
+     - 1.55 GHz, period 645.1 ps, on the same layouts, with top inputs at
+       259 ps and outputs at 290 ps
    * - Scan shift
      - 100 MHz, period 10 ns
    * - Uncertainty
@@ -310,11 +313,16 @@ of the south edge.
 
 The tree stage balances the branches and the delay chain on a global route,
 because placement estimates price the long wires up to the tiles about 40
-ps slow. The global route still reads them 15 to 40 ps slow, so the eco stage
-measures the tile pins and the registers' mean again on the extracted wires.
-It adds delay buffers to a branch that is more than half a step early, and
-adds or removes buffers of the registers' chain until the two levels' means
-lie within half a step (about 8 ps).
+ps slow. The global route still reads them 15 to 40 ps slow, so the eco
+stage measures the tile pins and the registers' mean again on the extracted
+wires. A branch that is more than 10 ps early gets a trim buffer (a BUFx12f
+ahead of its riser, about 20 ps), and the registers' chain gains or loses
+BUFx12f of about 15 ps until the registers' mean lies within 7.5 ps of the
+tiles' registers. The changed nets are routed, and a second round measures
+again on the extracted wires and sets the chain once more where it is still
+more than 7.5 ps off. In release 1.1 one round in steps of about 15 ps set
+the balance on estimates of the new buffers' wires, and runs that differed
+only in the channel put the tile pins between 96 and 116 ps.
 
 The memories are clocked ahead of their registers on purpose. Every memory
 input needs 50 ps of hold, which a register's clock-to-output at FF (about 35
@@ -435,36 +443,55 @@ did not list; the final layouts give every pin.
      - Shortest external path at FF, first layouts (ps)
      - Release 1.0 final layouts (ps)
      - Release 1.1 final layouts (ps)
-     - Minimum delay (ps)
+     - Minimum delay to 1.1 (ps)
+     - Minimum delay from 1.2 (ps)
    * - ``rst_n``
      - +43.9 (input arrives after the registers' clock)
      - +76.2
      - +30.2
      - 30
-   * - ``bc_*``
-     - +51.5 (``bc_valid``), +63 to +73 on the operand and size pins
-     - +60.5 (``bc_rows``) to +139.1 (``bc_cg_override``)
-     - +26.8 (``bc_rows``), +27.7 (``bc_valid``) to +65.8
+     - 25
+   * - ``bc_rows``, ``bc_valid``
+     - +51.5 (``bc_valid``)
+     - +60.5 (``bc_rows``)
+     - +26.8 (``bc_rows``), +27.7 (``bc_valid``)
+     - 30
+     - 20
+   * - ``bc_row``
+     - +63 to +73
+     - above +60.5
+     - +32.2
+     - 30
+     - 25
+   * - other ``bc_*``
+     - +63 to +73
+     - up to +139.1 (``bc_cg_override``)
+     - +35.1 (``bc_row_pred``) to +65.8
+     - 30
      - 30
    * - ``scan_en``
      - +67.8
      - +62.7
      - +39.5
      - 30
+     - 30
    * - ``scan_in``
      - +20.6
      - +21.4
      - -0.4
      - 0
+     - -10
    * - ``rd_*``
      - -0.3 (the top's hold requirement at the pin)
      - +3.6
      - +28.7
      - 0
+     - 0
    * - ``scan_out``
      - +25.6
      - +25.2
      - +46.1
+     - 0
      - 0
 
 In release 1.0 the tiles' registers were clocked 20 to 55 ps ahead of the
@@ -472,24 +499,236 @@ top's, which lengthened every path into a tile by that much. Release 1.1
 clocks both levels together, so at FF, where the tiles' insertion is the
 larger share, the top's registers now lead the tiles' by about 10 ps and the
 shortest paths into the tiles fell by 30 to 35 ps. The 30 ps minimum on
-``bc_rows`` and ``bc_valid`` now exceeds the shortest path by up to 3.2 ps,
-and the zero on ``scan_in`` by 0.4 ps, so the tile's own hold check at those
-pins is that much optimistic. The flat run across both levels times the real
-paths and passes hold at +7.2 ps. The minimums stay as they were for this
-release, and the tile's pending list carries the item.
+``bc_rows`` and ``bc_valid`` then exceeded the shortest path by up to
+3.2 ps, and the zero on ``scan_in`` by 0.4 ps, so the tile's own hold check
+at those pins was that much optimistic.
+
+From release 1.2 each input group's minimum is its shortest path on the
+release 1.1 layouts less a margin of 5 ps, rounded down to 5 ps and held to
+the former 30 ps. The margin covers the few picoseconds by which the top's
+tree can move the broadcast registers against the tile pins between
+layouts, which the eco stage's balance holds within half a delay step. The
+outputs keep zero, since their minimum is the top's hold requirement at the
+pin. The release 1.2 layouts are measured again (``make tile-budgets``),
+and the flat run across both levels times every tile pin at FF.
 
 On the release 1.0 layouts each input minimum kept 14 ps of the shortest
 path in hand, for the skew that a new tree at the top can put between the
 broadcast registers and the tile pins and for the few picoseconds by which a
-block's hold reads worse flat than alone. The flat run across both levels checks hold at every tile
-pin. With a minimum of zero, the tile needed about 40 ps of hold delay at FF
+block's hold reads worse flat than alone. The flat run across both levels
+checks hold at every tile pin. With a minimum of zero, the tile needed about 40 ps of hold delay at FF
 on every input, which cost about 115 ps at SS and made an input port the
-tile's worst setup path. The few scan inputs and the outputs keep zero. The external delay at the tile's read outputs
-is 440 ps: the tile has about 230 ps from its read register to its pins, and
+tile's worst setup path. The external delay at the tile's read outputs is
+440 ps at 1.45 GHz: the tile has about 230 ps from its read register to its pins, and
 the top about 440 ps for the wire, the 9:1 row mux, setup and skew ahead of its
 register.
 Scan inputs and outputs carry 400 and 410 ps. ``scan_en`` has two cycles for
 setup (see Scan).
+
+1.55 GHz grade
+--------------
+
+The block has a second speed grade at 1.55 GHz (645.1 ps). There is one set
+of layouts. Both levels are synthesized and laid out with the grade's
+constraints, and the same final layouts are signed off at 1.45 GHz and at
+1.55 GHz. The constraints take the grade from the variable ``GRADE``: 1550
+selects the grade, and without it they are the specification's 1.45 GHz.
+The shift mode, the uncertainty and every other target stay as they are.
+The vector unit runs on the same clock, so the top's port budgets keep
+about their share of the period, 259 ps in and 290 ps out (the grade's
+locked values; the exact shares are 258.2 and 290.0 ps). As at 1.45 GHz,
+every port budget counts from the mean clock arrival at the registers.
+
+The grade takes 44.5 ps from every one-cycle path. On the release 1.1
+layouts that leaves the classes below. The slacks at 645.1 ps are the 1.1
+slacks less 44.5 ps, plus what the smaller port budgets give back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.1 at 689.6 ps
+     - 1.1 netlist at 645.1 ps
+     - How the grade is met
+   * - tile, T1 operands to T2 products
+     - +29.0
+     - -15.5
+     - synthesis and every repair at the grade's period
+   * - accumulate loop (T4)
+     - +46.2
+     - +1.7
+     - as above; the loop keeps its one cycle
+   * - top, ``ro_ready`` enables
+     - +39.6
+     - about +12
+     - SLVT in the repairs after the tree
+   * - top, input ports
+     - +47.3
+     - about +20
+     - as above
+   * - top, output ports
+     - +68.3
+     - about +44
+     - none needed
+   * - enables of the input-driven gates
+     - +49.7 (``op_valid``)
+     - about +22
+     - an enable tree of their own (below)
+
+Loop budget
+~~~~~~~~~~~
+
+The loop's worst path on the release 1.1 tile, from one accumulator row
+register to another, is split below. Each delay is at SS with the 5% late
+derate. Row select and the ``keep`` mask, which zeroes the row for ZERO and
+LOAD, are one stage of AND-OR gates. The lower 32 bits take their carry over
+a chain of AND-OR gates, and the upper half of a 64-bit element selects its
+carry from the lower half's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Delay (ps)
+   * - launch clock later than capture, less reconvergence
+     - two taps of one trunk
+     - 23.1
+   * - clock-to-output
+     - SDFHx1 (RVT)
+     - 90.9
+   * - row select and ``keep``
+     - OA22, OA331, INV
+     - 83.6
+   * - 32-bit carry
+     - AO331 three times, AO21, AOI21
+     - 168.0
+   * - carry split for 64-bit elements
+     - OA22, OA21, OA21
+     - 103.3
+   * - sum
+     - two full adders' carries, MAJ, XNOR
+     - 119.3
+   * - setup
+     - SDFHx2 (RVT)
+     - 34.9
+   * - uncertainty
+     - 
+     - 20.0
+   * - total, with 0.3 ps of pin wires
+     - 
+     - 643.4
+
+The period less the skew, clock-to-output, setup and uncertainty leaves
+645.1 - 23.1 - 90.9 - 34.9 - 20 = 476.2 ps for the loop's logic at the grade,
+453.5 ps before the derate. The 1.1 logic takes 474.5 ps (452 ps before the
+derate), so the 1.1 netlist meets the grade by 1.7 ps, which is no margin.
+Synthesis at 645.1 ps builds the 32-bit carry as a prefix of AOI21 and
+OAI21 gates after two AO331 stages. On the first grade layout the same
+loop's logic took 408.5 ps, 66 ps less, while skew, clock-to-output and
+setup together took 25 ps more (a wider flop and a launch from another
+tap), and the loop met by 43.2 ps. The loop flops stay RVT. An SLVT loop
+flop would give about 25 ps more, but all 1,024 of them would take 5.5
+points of SLVT share, so it is kept only for ends that fail.
+
+T1 to T2 is a 9 x 9 product in one stage, and it closes the same way: its
+partial products and adder tree are mapped for the grade's period. No logic
+moves between stages, and the RTL is unchanged.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+At the grade each of the tile's maximum delays keeps its share of the
+period. The top's paths into and out of the tiles are one-cycle paths with
+more than 100 ps to spare, so the split between the levels keeps its shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile pins
+     - Maximum at 1.45 GHz (ps)
+     - Maximum at 1.55 GHz (ps)
+     - Minimum (ps)
+   * - ``bc_*``, ``rst_n``
+     - 460
+     - 430
+     - 20 to 30 by group (see Timing budgets)
+   * - ``rd_*``
+     - 440
+     - 412
+     - 0
+   * - ``scan_en``
+     - 700
+     - 655
+     - 30
+   * - ``scan_in``
+     - 400
+     - 374
+     - -10
+   * - ``scan_out``
+     - 410
+     - 384
+     - 0
+
+The minimum delays are re-derived from the release 1.1 layouts (see Timing
+budgets) and are the same at both grades, since hold does not depend on the
+period.
+
+Enables of input-driven gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two gates take their enable from an input pin in the same cycle: the
+operand queue's input registers on ``op_valid`` and the load stage's on
+``ld_valid``. Each has a copy at every leaf of its registers, 40 and 15
+copies over the whole width. The ``ro_ready`` enables are register enables,
+a mux at each flop, not gates. The enable arrives 259 ps after the
+registers' mean clock at the grade. A copy's clock arrives about 60 ps ahead
+of that mean on the release 1.1 layout (the top's leaves sit one tree level
+above the registers' mean), the capture clock takes the 5% early derate, and
+ICGx8DC needs about 70 ps of setup at SS with a sharp enable. After
+uncertainty that leaves about 645.1 - 259 - 60 - 70 - 20 = 236 ps for the
+input buffer, the enable logic and the wire to the farthest copy, less about
+12 ps of derate on the clock and data paths.
+
+The input buffer and the logic take about 60 ps (20 and 40 ps on the 1.1
+layout). The copies' enables then get a tree of their own, built with the
+clock's leaves: taps of BUFx6f (SLVT), each over at most six copies in order
+of x, and a BUFx16f (SLVT) root at the taps' centre, routed on M4 to M7 and
+kept as built. Two stages over 140 um take about 70 ps, which leaves about
+90 ps. Left to repair, the same enables ended behind chains of four to six
+buffers (110 to 210 ps). Every gate is kept.
+
+Threshold share
+~~~~~~~~~~~~~~~
+
+The cap is 32% of cells at each level, and the flow holds SLVT to 30% after
+every repair. The tile used 22.1% in release 1.1 and 26.4% on its first
+grade layout, mostly in the product and adder stages. The top used 5.4%,
+because its repairs after placement kept every cell's threshold. At the
+grade the repairs after the tree may take SLVT again, within the same 30%:
+on the first grade layout the top rose to 18% and its worst ends went from
+-54 ps to +7 ps on extracted wires, most of it on the ``ro_ready`` enables
+and the buffers of long nets.
+
+Power grid at the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells' current rises with the clock, by 7% at the grade, while each
+memory stays at 3 mW. The first grade layouts read 0.489% in the tile, at
+its east trunk buffer, and at the top 3.51% on VDD and 2.60% on VSS, so the
+summed drop was about 4.0% against 3%. The top's peak lay in the logic
+channels between memories. A channel is 7.7 um wide, 5.7 um of rows between
+the halos, and the core grid's M5 pairs at a 5.4 um pitch fell on its edges,
+where the halos cut one strap of each pair. Each net kept one strap in the
+channel, VDD at one edge and VSS at the other, and the clock buffers and
+gate copies of the channel stood up to 5.5 um from their VDD strap.
+
+Two changes fix it where it peaks. The core grid's M5 offset moves from 2.0
+to 3.35 um, the one offset at which every channel between memories holds a
+whole pair at least 0.3 um inside its rows. After the tree every clock
+buffer and gate copy is centred under the nearest VDD strap that spans its
+row, as the tile's upper tree levels are. The tile's own drop has about
+2% in hand at the grade, and its trunk buffers already stand under straps.
 
 Floorplan
 ---------
