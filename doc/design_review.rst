@@ -359,3 +359,96 @@ The counts come from the summary lines that each bench run prints.
        bubble fails it. It prints ``FIGURE int8_macs_per_cycle 256.00``,
        ``FIGURE int16_macs_per_cycle 32.00`` and ``FIGURE lanes 32``, the lanes
        read back by STATUS, and every row is compared bit-exact.
+
+Speed grade
+-----------
+
+The plan's derivation of the 1.55 GHz grade (the sections on the grade, the
+tile's minimum delays and the top's clock balance) was read by a reader who
+had no part in it, with the requirements and the plan alone, after the first
+grade layouts and before the release runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The first grade layout read 3.51% on VDD and 2.60% on VSS at the
+       top, and 0.489% in the tile, about 4.0% summed; the same layout
+       fails at 1.45 GHz too, and the fix was not yet measured. The tile's
+       headroom was given as a share, not in points.
+     - serious
+     - The grid was changed where the drop peaks (M5 pairs in every channel
+       between memories, clock cells under straps, M8 pairs at 6.0 um) and
+       measured on both rails at both levels. The plan gives the tile's
+       headroom in points.
+     - the sign-off runs of all four configurations (drop on VDD and VSS);
+       the summed-drop check at both grades
+   * - G2
+     - The loop budget left out the launch-capture skew and used 85 and
+       25 ps where the path has 90.9 and 34.9 ps, so the stated 38 ps of
+       margin was really 1.5 ps, and the gain on the grade layout was not
+       explained.
+     - medium
+     - The budget is derived from the path's own clock-to-output, setup
+       and skew (476.2 ps of logic at the grade), and the grade layout's
+       gain is split into the logic's 66 ps and the 25 ps lost to skew,
+       clock-to-output and setup.
+     - plan, Loop budget; the tile's grade sign-off run (setup at SS)
+   * - G3
+     - An SLVT reserve for all 1,024 loop flops takes 5.5 points of share
+       and would pass the flow's 30% limit from the tile's 26.4%.
+     - medium
+     - The reserve is limited to ends that fail, and none is used; the
+       final share is reported.
+     - the flavor check on the final layouts
+   * - G4
+     - A 5 ps margin on the tile's minimum delays is less than the top's
+       balance tolerance of half a step, and a rebuilt top shortens paths at
+       FF. Values for ``rd_*`` and ``scan_out`` did not follow the rule.
+     - medium
+     - The minimums are set by pin group, held to 30 ps, and the rule is
+       stated for inputs only, the outputs' minimum being the top's hold
+       requirement. The release layouts are measured again, and flat timing
+       across both levels checks hold at every tile pin at both grades.
+     - the tile-budget run and flat timing on the release layouts
+   * - G5
+     - Keeping the tile's port budgets at their share of the period takes
+       15 to 17 ps from the tile's own paths, although the top has more
+       than 200 ps to spare on its broadcast paths; the tile's port slacks
+       are not given.
+     - medium
+     - The split keeps its shape at both grades, and the plan gives the
+       tile's input and output port slacks at the grade with the top's
+       broadcast and row-read slacks.
+     - the path classes of both levels at the grade
+   * - G6
+     - The class table predicted +12 ps on the ``ro_ready`` enables, but
+       the first grade layout read -54 ps there; memory writes, the other
+       tile stages, the tile ports and the broadcast paths are missing.
+     - medium
+     - The table lists every class of both levels with the grade layouts'
+       figures, and the first layout's miss is explained (no SLVT after
+       placement at the top).
+     - the path classes of both levels at the grade
+   * - G7
+     - The enable budget for the input-driven gates leaves out the input
+       buffer, the wire from the pin and OCV, and does not say whether the
+       ``ro_ready`` enables are clock gates.
+     - minor
+     - The budget counts the input buffer and the derate; the ``ro_ready``
+       enables are register enables (a mux at each flop), not gates.
+     - the top's grade sign-off run (clock-gating setup at SS)
+   * - G8
+     - Text: ``GRADE`` mixes a code and a frequency, 259 ps is a rounded
+       share, and the reference of the port budgets is not stated in the
+       grade section.
+     - minor
+     - The plan says that the budgets count from the registers' mean clock
+       arrival and that 259 and 290 ps are the locked values.
+     - plan
