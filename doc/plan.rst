@@ -823,8 +823,13 @@ of 56,000 to 62,000 um2 for the block and 4,000 to 4,450 um2 for the tile
   utilization, so the channel sets the top's rows finely.
 * The clock distribution of release 1.1 took the top's cells from 5,636 to
   about 5,360 um2, mostly hold cells. Runs at channels of 2.60 to 2.77 um
-  ended between 5,257 and 5,370 um2, and the channel is held at 2.65 um (a
-  south region of 73.76 um), where the final layout comes out at 62.7%.
+  ended between 5,257 and 5,370 um2, and release 1.1 held the channel at
+  2.65 um (a south region of 73.76 um), at 62.9%.
+* The grade's layouts took the top's cells to about 5,430 um2 (SLVT swaps
+  keep the area, the port buffers and enable trees add a little), and at
+  2.65 um the top came out at 63.5%. Release 1.2 holds the channel at
+  2.60 um (a south region of 74.16 um), where the grade's layout comes out
+  at 62.3%.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ set top(sdc) constraints/mma_top/func.sdc
 set top(utilization) 0.62
 set top(margin) 0.27
 set top(tile_master) mma_tile
-set top(tile_channel) 2.65
+set top(tile_channel) 2.60
 set top(max_channel) 10.0
 set top(tap_distance) 25
 
