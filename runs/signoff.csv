@@ -35,39 +35,39 @@ mma_top,bench_cycles,2932
 mma_top,bench_int16_macs_per_cycle,32
 mma_top,bench_int8_macs_per_cycle,256
 mma_top,bench_lanes,32
-mma_top,cell_area_um2,5326.66
-mma_top,core_area_um2,20415.7
+mma_top,cell_area_um2,5265.9
+mma_top,core_area_um2,20490.8
 mma_top,die_area_um2,61827.2
 mma_top,die_aspect_ratio,1.25
-mma_top,excepted_endpoints,14930
+mma_top,excepted_endpoints,14906
 mma_top,exceptions,5
-mma_top,hold_slack_ns,0.007151
+mma_top,hold_slack_ns,0.006898
 mma_top,int16_rate_ratio,1
 mma_top,int8_rate_ratio,1
 mma_top,multicycles,3
 mma_top,period_ns,0.6896
-mma_top,power_mw,263.707
-mma_top,setup_slack_ns,0.055625
+mma_top,power_mw,263.345
+mma_top,setup_slack_ns,0.056421
 mma_top,synth_cells,20599
-mma_top,timed_endpoints,46327
-mma_top,wire_length_um,891792
+mma_top,timed_endpoints,46291
+mma_top,wire_length_um,874727
 mma_top_1550,bench_cycles,2932
 mma_top_1550,bench_int16_macs_per_cycle,32
 mma_top_1550,bench_int8_macs_per_cycle,256
 mma_top_1550,bench_lanes,32
-mma_top_1550,cell_area_um2,5326.66
-mma_top_1550,core_area_um2,20415.7
+mma_top_1550,cell_area_um2,5265.9
+mma_top_1550,core_area_um2,20490.8
 mma_top_1550,die_area_um2,61827.2
 mma_top_1550,die_aspect_ratio,1.25
-mma_top_1550,excepted_endpoints,14930
+mma_top_1550,excepted_endpoints,14906
 mma_top_1550,exceptions,5
-mma_top_1550,hold_slack_ns,0.007151
+mma_top_1550,hold_slack_ns,0.006898
 mma_top_1550,int16_rate_ratio,1
 mma_top_1550,int8_rate_ratio,1
 mma_top_1550,multicycles,3
 mma_top_1550,period_ns,0.6451
-mma_top_1550,power_mw,268.28
-mma_top_1550,setup_slack_ns,0.028125
+mma_top_1550,power_mw,267.894
+mma_top_1550,setup_slack_ns,0.028921
 mma_top_1550,synth_cells,20599
-mma_top_1550,timed_endpoints,46327
-mma_top_1550,wire_length_um,891792
+mma_top_1550,timed_endpoints,46291
+mma_top_1550,wire_length_um,874727
