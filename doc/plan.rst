@@ -443,54 +443,63 @@ did not list; the final layouts give every pin.
      - Shortest external path at FF, first layouts (ps)
      - Release 1.0 final layouts (ps)
      - Release 1.1 final layouts (ps)
+     - Release 1.2 final layouts (ps)
      - Minimum delay to 1.1 (ps)
      - Minimum delay from 1.2 (ps)
    * - ``rst_n``
      - +43.9 (input arrives after the registers' clock)
      - +76.2
      - +30.2
+     - +31.9
      - 30
      - 25
    * - ``bc_rows``, ``bc_valid``
      - +51.5 (``bc_valid``)
      - +60.5 (``bc_rows``)
      - +26.8 (``bc_rows``), +27.7 (``bc_valid``)
+     - +31.1 (``bc_rows``), +35.3 (``bc_valid``)
      - 30
      - 20
    * - ``bc_row``
      - +63 to +73
      - above +60.5
      - +32.2
+     - +38.5
      - 30
      - 25
    * - other ``bc_*``
      - +63 to +73
      - up to +139.1 (``bc_cg_override``)
      - +35.1 (``bc_row_pred``) to +65.8
+     - +35.9 (``bc_col``) to +53.9
      - 30
      - 30
    * - ``scan_en``
      - +67.8
      - +62.7
      - +39.5
+     - +32.4
      - 30
      - 30
    * - ``scan_in``
      - +20.6
      - +21.4
      - -0.4
+     - -0.9
      - 0
      - -10
    * - ``rd_*``
      - -0.3 (the top's hold requirement at the pin)
      - +3.6
      - +28.7
+     - +16.9
      - 0
      - 0
    * - ``scan_out``
      - +25.6
      - +25.2
      - +46.1
+     - +53.5
      - 0
      - 0
 
@@ -509,8 +518,11 @@ the former 30 ps. The margin covers the few picoseconds by which the top's
 tree can move the broadcast registers against the tile pins between
 layouts, which the eco stage's balance holds within half a delay step. The
 outputs keep zero, since their minimum is the top's hold requirement at the
-pin. The release 1.2 layouts are measured again (``make tile-budgets``),
-and the flat run across both levels times every tile pin at FF.
+pin. On the release 1.2 layouts (``make tile-budgets``) every input's
+shortest path lies above its minimum, by 6.9 ps on ``rst_n`` and 5.9 ps on
+``bc_col`` but by only 2.4 ps on ``scan_en``, which now falls inside the
+margin. The flat run across both levels, which times every tile pin at FF,
+passes hold at +6.9 ps at both grades.
 
 On the release 1.0 layouts each input minimum kept 14 ps of the shortest
 path in hand, for the skew that a new tree at the top can put between the
@@ -540,8 +552,10 @@ locked values; the exact shares are 258.2 and 290.0 ps). As at 1.45 GHz,
 every port budget counts from the mean clock arrival at the registers.
 
 The grade takes 44.5 ps from every one-cycle path. On the release 1.1
-layouts that leaves the classes below. The slacks at 645.1 ps are the 1.1
-slacks less 44.5 ps, plus what the smaller port budgets give back.
+layouts that leaves the classes below: the 1.1 slacks less 44.5 ps, plus
+what the smaller port budgets give back. The last two columns are the
+release 1.2 layouts at both grades (runs/path_classes.txt), every class
+that the path-class report times.
 
 .. list-table::
    :header-rows: 1
@@ -550,30 +564,90 @@ slacks less 44.5 ps, plus what the smaller port budgets give back.
      - 1.1 at 689.6 ps
      - 1.1 netlist at 645.1 ps
      - How the grade is met
+     - 1.2 at 689.6 ps
+     - 1.2 at 645.1 ps
+   * - tile, T0 to T1
+     - 
+     - 
+     - none needed
+     - +149.2
+     - +104.7
    * - tile, T1 operands to T2 products
      - +29.0
      - -15.5
      - synthesis and every repair at the grade's period
+     - +69.0
+     - +24.5
+   * - tile, T2 products to T3
+     - 
+     - 
+     - as above
+     - +71.8
+     - +27.3
    * - accumulate loop (T4)
      - +46.2
      - +1.7
      - as above; the loop keeps its one cycle
+     - +85.0
+     - +40.5
+   * - tile, input ports
+     - +38.8
+     - about +24 at 430 ps
+     - budget at its share of the period
+     - +41.4
+     - +26.9
+   * - tile, output ports
+     - +50.5
+     - about +34 at 412 ps
+     - as above
+     - +53.6
+     - +37.1
+   * - top, broadcast to any tile
+     - +143.6
+     - about +99
+     - none needed
+     - +181.0
+     - +136.5
+   * - top, row-read mux
+     - +106.2
+     - about +62
+     - none needed
+     - +112.9
+     - +68.4
+   * - top, SRAM read and write
+     - +139.4, +86.8
+     - about +95, +42
+     - none needed
+     - +111.7, +120.7
+     - +67.2, +76.2
    * - top, ``ro_ready`` enables
      - +39.6
      - about +12
      - SLVT in the repairs after the tree
+     - +60.1
+     - +32.6
+   * - top, enables of the gates on input pins
+     - +49.7 (``op_valid``)
+     - about +22
+     - an enable tree of their own (below)
+     - +70.6 (``ld_valid``)
+     - +43.1
    * - top, input ports
      - +47.3
      - about +20
-     - as above
+     - SLVT in the repairs after the tree
+     - +56.5
+     - +29.0
    * - top, output ports
      - +68.3
      - about +44
      - none needed
-   * - enables of the input-driven gates
-     - +49.7 (``op_valid``)
-     - about +22
-     - an enable tree of their own (below)
+     - +58.1
+     - +33.6
+
+The first grade layout missed the ``ro_ready`` class by 54 ps, against the
++12 ps that the table foretold, because the top's repairs after placement
+kept every cell's threshold: its enables ended behind six RVT buffers.
 
 Loop budget
 ~~~~~~~~~~~
@@ -627,7 +701,8 @@ Synthesis at 645.1 ps builds the 32-bit carry as a prefix of AOI21 and
 OAI21 gates after two AO331 stages. On the first grade layout the same
 loop's logic took 408.5 ps, 66 ps less, while skew, clock-to-output and
 setup together took 25 ps more (a wider flop and a launch from another
-tap), and the loop met by 43.2 ps. The loop flops stay RVT. An SLVT loop
+tap), and the loop met by 43.2 ps (40.5 ps on the release layout). The
+loop flops stay RVT. An SLVT loop
 flop would give about 25 ps more, but all 1,024 of them would take 5.5
 points of SLVT share, so it is kept only for ends that fail.
 
@@ -708,7 +783,9 @@ because its repairs after placement kept every cell's threshold. At the
 grade the repairs after the tree may take SLVT again, within the same 30%:
 on the first grade layout the top rose to 18% and its worst ends went from
 -54 ps to +7 ps on extracted wires, most of it on the ``ro_ready`` enables
-and the buffers of long nets.
+and the buffers of long nets. On the release layouts the tile uses 26.2%
+and the top 9.4%, once the enable trees and the held port buffers took the
+longest chains away. No loop flop is SLVT.
 
 Power grid at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -723,12 +800,22 @@ where the halos cut one strap of each pair. Each net kept one strap in the
 channel, VDD at one edge and VSS at the other, and the clock buffers and
 gate copies of the channel stood up to 5.5 um from their VDD strap.
 
-Two changes fix it where it peaks. The core grid's M5 offset moves from 2.0
-to 3.35 um, the one offset at which every channel between memories holds a
-whole pair at least 0.3 um inside its rows. After the tree every clock
+Three changes fix it where it peaks. First, the core grid's M5 offset moves from 2.0
+to 3.35 um, an offset at which every channel between memories holds a
+whole pair at least 0.3 um inside its rows. Second, after the tree every clock
 buffer and gate copy is centred under the nearest VDD strap that spans its
-row, as the tile's upper tree levels are. The tile's own drop has about
-2% in hand at the grade, and its trunk buffers already stand under straps.
+row, as the tile's upper tree levels are. That brought the top to 2.30% on
+VDD, and the register files then set the peak on VSS, 2.55%. They lie
+between two columns of VSS bumps, and their current crosses up to 9 um of
+M8 to reach them, so, third, the M8 pairs over the south region moved from a
+10.8 um pitch to 6.0 um, as close as the layer's spacing allows for 2 um
+straps.
+
+On the release layouts the top's drop is 1.83% on VDD and 1.74% on VSS at
+the grade (1.72% and 1.63% at 1.45 GHz), and the tile's 0.46% (0.43%), so
+the summed drop is 2.29% (2.15%). The tile keeps only 0.04 points of its
+0.5% at the grade; its peak lies under a trunk buffer, which already stands
+under a strap pair.
 
 Floorplan
 ---------
@@ -811,11 +898,12 @@ of 56,000 to 62,000 um2 for the block and 4,000 to 4,450 um2 for the tile
 * The width is held at 278 um, since it sets the lanes' pitch, the pin file and
   the tile's pins, and the aspect ratio then gives 222.4 um of height. The
   block can shrink only with a narrower lane pitch.
-* A tile's final cells (2,849 um2 in sign-off's count) at 68% need 4,190 um2
-  of placeable area, 55.9 rows of 277.6 um. Fifty-seven rows give 67.0%, and
-  fifty-six would give 67.9%. The cells moved by 53 um2 from release 1.0,
-  less than a row (75 um2), so the tile keeps 57 rows and the pin file and
-  stack stay as they are.
+* A tile's final cells of release 1.1 (2,849 um2 in sign-off's count) at
+  68% needed 55.9 rows of 277.6 um, and 57 rows gave 67.0%. At the grade
+  the cells grew to 2,909 um2, which would round up to 58 rows (4,504 um2,
+  over the tile's die area goal). The goal allows 57 rows at most, so the
+  outline is held there, at 68.4% (sign-off's figure; 68.1% of cell area
+  over placeable area), within the 1.8 points that one row is worth.
 * The top's own cells at 62% need about 8,640 um2 of rows beside the macros,
   their halos and the pin strip. What the eight tiles leave of the height goes
   to the south region and the eight channels. A channel 0.01 um wider takes
@@ -840,14 +928,14 @@ of 56,000 to 62,000 um2 for the block and 4,000 to 4,450 um2 for the tile
      - Utilization
      - Target
    * - ``mma_tile``, 278 x 15.93 um
-     - 2,849.0
+     - 2,908.9
      - 4,271.6
-     - 67.0%
+     - 68.1%
      - 68%
    * - ``mma_top``, south region
-     - 5,359.2 standard cells
-     - 8,547 of rows
-     - 62.7%
+     - 5,369.4 standard cells
+     - 8,619 of rows
+     - 62.3%
      - 62%
 
 The first outline had 59-row tiles and 2 um channels, and the top came out at
@@ -855,7 +943,8 @@ The first outline had 59-row tiles and 2 um channels, and the top came out at
 tile's inputs carried about 40 ps of hold delay each. The tile's inputs then
 carried their measured minimum delay (see Timing budgets) and the memories
 were clocked ahead of their registers (see Clocking), and the outline was
-re-solved at 2.48 um channels. Release 1.1 re-solved it again as above.
+re-solved at 2.48 um channels. Releases 1.1 and 1.2 re-solved it again as
+above.
 
 Known limitations
 -----------------
