@@ -4,6 +4,7 @@ list of instances, and holds the sum to the run's total."""
 import argparse
 import json
 import os
+import re
 
 from hold_classes import HOLD_NAME, is_storage, master_of, outputs
 from layout_files import CheckError, Def, Lef, fail, read_limits, read_text
@@ -64,6 +65,17 @@ def read_power(path):
         figures[name] = float(value)
     stated = next((item.get("text", "") for item in power.get("items", []) if item.get("name") == "total"), "")
     return figures, stated
+
+
+def levels_reports(path):
+    """The block runs that the run's levels check read, by block name."""
+    report = json.loads(read_text(path))
+    found = {}
+    for item in report.get("checks", {}).get("levels", {}).get("items", []):
+        match = re.match(r"(\S+/report\.json) says ", item.get("text", ""))
+        if match:
+            found[item.get("name")] = match.group(1)
+    return found
 
 
 def clock_tree(layout, lef, port):
@@ -135,10 +147,18 @@ def main():
         lef = Lef(arguments.lef)
         figures, stated = read_power(arguments.report)
         blocks = {}
+        notes_first = []
+        read_by_run = levels_reports(arguments.report)
         for entry in arguments.block:
             master, separator, path = entry.partition("=")
             if not separator:
                 raise CheckError(f"'{entry}' is not MASTER=PATH")
+            # Sign-off counts each block at the power of the run that its
+            # levels check read, which may be another run than the one given.
+            if master in read_by_run and os.path.normpath(read_by_run[master]) != os.path.normpath(path):
+                notes_first.append(f"The run counts each {master} from {read_by_run[master]}, which its levels "
+                                   f"check read, not from {path}.")
+                path = read_by_run[master]
             blocks[master] = read_power(path)[0]
         allowance = {}
         if arguments.limits:
@@ -170,7 +190,7 @@ def main():
         # TILES AND MEMORIES AS THE RUN ADDS THEM
         # Each tile counts at the total of its own run, and each memory at its
         # Liberty model's power plus the limits file's figure for it.
-        notes = []
+        notes = list(notes_first)
         for master, block in sorted(blocks.items()):
             count = sum(1 for name, _ in layout.components.values() if name == master)
             for index, name in enumerate(("internal_power_mw", "switching_power_mw", "leakage_power_mw", "power_mw")):
