@@ -3,7 +3,8 @@ Figwort-MMA integration notes
 
 Figwort-MMA is the widening integer outer-product accumulator of a core's
 matrix extension, hardened in ASAP7 as one block, ``mma_top``, of
-278 x 222.4 um. It runs on one clock of 1.45 GHz (689.6 ps), talks to the
+278 x 222.4 um. It runs on one clock of 1.45 GHz (689.6 ps), or 1.55 GHz
+(645.1 ps) in its faster grade, on the same layout, talks to the
 core's vector unit over three valid/ready interfaces whose 1,210 signal pins
 all lie on the south edge, and takes its supplies on M9. Inside, eight
 instances of the hardened tile ``mma_tile`` form a stack over a south region
@@ -76,11 +77,11 @@ SRAMs is empty.
      - every corner
      - ``make finish-mma_top``
      - The block's Liberty views are timed on it. Sign-off extracts its own.
-   * - ``mma_top_func.sdc``, ``mma_top_shift.sdc``
-     - ``func``, ``shift``
+   * - ``mma_top_func.sdc``, ``mma_top_func_1550.sdc``, ``mma_top_shift.sdc``
+     - ``func`` at 1.45 and 1.55 GHz, ``shift``
      - ``make handoff-mma_top``
      - Written from ``constraints/mma_top/``, which the block's sign-off
-       reads in each mode.
+       reads in each mode, with ``GRADE`` unset and at 1550.
    * - ``mma_top_clock.txt``
      - SS, TT, FF
      - ``make handoff-mma_top``
@@ -119,8 +120,8 @@ SRAMs is empty.
      - The tile's Liberty views are timed on the SPEF. Flat timing across the
        two levels uses sign-off's own netlist and parasitics of the tile
        instead.
-   * - ``mma_tile_func.sdc``, ``mma_tile_shift.sdc``
-     - ``func``, ``shift``
+   * - ``mma_tile_func.sdc``, ``mma_tile_func_1550.sdc``, ``mma_tile_shift.sdc``
+     - ``func`` at 1.45 and 1.55 GHz, ``shift``
      - ``make handoff-mma_tile``
      - Written from ``constraints/mma_tile/``, which the tile's sign-off
        reads.
@@ -152,11 +153,15 @@ Some points on the views:
   budgets), which the written files give by name, so they need none of the
   scripts that the source constraints call. Their driving cells name no
   library, so they can be read at any corner.
-* The tile's constraints, and so its Liberty views, give ``bc_*``, ``rst_n``
-  and ``scan_en`` a minimum input delay of 30 ps after the mean clock arrival
-  at the tile's registers. The figure comes from the block's shortest paths
-  into the tiles at FF (implementation plan, Timing budgets). The tile's
-  other pins and every port of the block keep minimum delays of zero.
+* The tile's constraints give minimum input delays after the mean clock
+  arrival at the tile's registers: 20 ps on ``bc_rows`` and ``bc_valid``,
+  25 ps on ``bc_row`` and ``rst_n``, 30 ps on the other ``bc_*`` pins and
+  ``scan_en``, and -10 ps on ``scan_in``. They come from the block's
+  shortest paths into the tiles at FF less a margin (implementation plan,
+  Timing budgets). The tile's outputs and every port of the block keep
+  minimum delays of zero.
+* The Liberty views do not depend on the grade. Each grade has its own
+  functional SDC, which differs in the period and in the port budgets.
 
 The manifests record the latest clock-to-output of each Liberty view at the
 first point of its tables, and its minimum period. Both count from the
@@ -169,28 +174,28 @@ view's clock pin.
      - SS 0.63 V 100 C
      - TT 0.70 V 25 C
      - FF 0.77 V 0 C
-   * - ``mma_top``, latest clock-to-output
-     - 498.1 (``scan_out[11]``)
-     - 385.1 (``scan_out[28]``)
-     - 330.0 (``scan_out[28]``)
+   * - ``mma_top``, latest clock-to-output (``scan_out[31]``)
+     - 505.3
+     - 387.2
+     - 324.3
    * - ``mma_top``, minimum period
-     - 630.8
-     - 531.1
-     - 522.6
-   * - ``mma_tile``, latest clock-to-output (``scan_out[0]``)
-     - 286.7
-     - 215.2
-     - 177.0
+     - 591.4
+     - 482.8
+     - 437.8
+   * - ``mma_tile``, latest clock-to-output (``rd_data[234]``)
+     - 273.6
+     - 205.5
+     - 169.3
    * - ``mma_tile``, minimum period
-     - 666.2
-     - 491.0
-     - 401.7
+     - 626.6
+     - 459.3
+     - 371.9
 
 Clock
 -----
 
-``clk`` is the only clock. It runs at 689.6 ps in functional mode and at
-10 ns for scan shift, and the block assumes 20 ps of setup and 8 ps of hold
+``clk`` is the only clock. It runs at 689.6 ps in functional mode, or
+645.1 ps in the 1.55 GHz grade, and at 10 ns for scan shift, and the block assumes 20 ps of setup and 8 ps of hold
 uncertainty on it. The pin loads the parent's driver with about 13 fF.
 
 The block's clock distribution starts at ``clk`` on the south edge. A spine
@@ -199,8 +204,8 @@ south region, and each riser drives the wire up to its tile's clock pin. The
 tiles' own trees add their insertion, and the block's registers wait for it
 behind a chain of delay buffers, so that the registers of both levels are
 clocked together. The tile pins come out within 10 ps of each other, and the
-tiles' registers within about 2 ps of the block's mean at SS and 15 ps at FF
-(table below).
+tiles' registers within about 4 ps of the block's mean at SS and 15 ps at FF
+(table below). The clock distribution is the same at both grades.
 The parent should balance its tree to the mean arrival at the block's
 registers, because the port budgets count from that mean.
 
@@ -220,23 +225,23 @@ SS. Reads out of the SRAMs gain the lead and writes into them lose it.
      - Tile clock pins
      - Tile's registers, mean
    * - SS 0.63 V 100 C
-     - 238.5
-     - 223.3 to 248.3
-     - 170.3 to 193.5
-     - 102.6 to 111.9
-     - about 236
+     - 243.8
+     - 228.1 to 256.8
+     - 174.0 to 200.8
+     - 100.8 to 110.2
+     - about 240
    * - TT 0.70 V 25 C
-     - 187.6
-     - 172.9 to 197.8
-     - 138.8 to 153.3
-     - 87.0 to 94.9
-     - about 196
+     - 192.4
+     - 178.0 to 204.8
+     - 142.4 to 161.4
+     - 86.6 to 95.9
+     - about 200
    * - FF 0.77 V 0 C
-     - 162.2
-     - 147.6 to 172.5
-     - 123.7 to 133.9
-     - 79.8 to 87.5
-     - about 177
+     - 167.0
+     - 152.7 to 179.3
+     - 124.8 to 142.4
+     - 80.6 to 90.0
+     - about 182
 
 The register columns cover the 7,063 registers of the top level, which are
 the ones that face the ports. Each register and each macro clock pin is taken
@@ -244,10 +249,10 @@ midway between its early and late arrival, in one session a corner on the
 final database with propagated clocks. The SRAM column covers the six
 ``clk`` pins of the fakeram7_64x256 macros and the ``rclk`` and ``wclk`` pins
 of the two register files. The last column adds the tiles' own mean from
-their clock pin (129.2, 104.8 and 92.9 ps at SS, TT and FF from the tile's
+their clock pin (134.1, 109.2 and 96.8 ps at SS, TT and FF from the tile's
 ``mma_tile_clock.txt``, with a sharper edge at the pin than the riser gives)
 to the tile pins' mean. Sign-off drives ``clk`` through a BUFx4 cell and
-reads means of 247.0 and 166.6 ps at SS and FF. The difference is that
+reads means of 252.0 and 170.9 ps at SS and FF. The difference is that
 cell's delay and slower edge.
 
 Port budgets
@@ -255,85 +260,97 @@ Port budgets
 
 Every input and output is timed against the external delays below, counted
 from the mean clock arrival at the block's registers. Sign-off takes a BUFx4
-driver on each input and 8 fF on each output. The parent's path from its
-register to an input pin may take up to 276 ps, and from an output pin to its
-register's setup up to 310 ps. The minimum delays are zero, so the block
-meets hold for any arrival at or after the clock edge. Skew between the
-parent's registers and the block's mean comes out of the 20 ps and 8 ps of
-uncertainty. The derivation is in the implementation plan, Timing budgets.
+driver on each input and 8 fF on each output. At 1.45 GHz the parent's path
+from its register to an input pin may take up to 276 ps, and from an output
+pin to its register's setup up to 310 ps. At the 1.55 GHz grade the budgets
+are 259 and 290 ps, the same share of the period. The minimum delays are
+zero, so the block meets hold for any arrival at or after the clock edge, at
+both grades. Skew between the parent's registers and the block's mean comes
+out of the 20 ps and 8 ps of uncertainty. The derivation is in the
+implementation plan, Timing budgets and 1.55 GHz grade.
 
-.. list-table:: Functional mode, worst slack in ps (top sign-off run)
+.. list-table:: Functional mode, worst slack in ps (top sign-off runs at both grades)
    :header-rows: 1
 
    * - Ports
      - Direction
      - External delay, max and min
-     - Setup at SS
+     - Setup at SS, 1.45 GHz
+     - Setup at SS, 1.55 GHz
      - Hold at FF
    * - ``op_valid``
      - in
-     - 276 and 0
-     - +50.2
-     - +33.2
+     - 276 or 259, and 0
+     - +56.4
+     - +28.9
+     - +26.5
    * - ``op_col``, ``op_row``, ``op_col_pred``, ``op_row_pred``, ``op_cmd``
      - in
-     - 276 and 0
-     - +91.0
-     - +9.3
+     - 276 or 259, and 0
+     - +93.1
+     - +65.6
+     - +10.4
    * - ``ld_valid``
      - in
-     - 276 and 0
-     - +47.7
-     - +25.3
+     - 276 or 259, and 0
+     - +70.5
+     - +43.0
+     - +19.6
    * - ``ld_data``, ``ld_row``
      - in
-     - 276 and 0
-     - +91.9
-     - +9.1
+     - 276 or 259, and 0
+     - +109.2
+     - +81.7
+     - +11.5
    * - ``ro_ready``
      - in
-     - 276 and 0
-     - +40.0
-     - +20.8
+     - 276 or 259, and 0
+     - +60.0
+     - +32.5
+     - +17.8
    * - ``rst_n``
      - in
-     - 276 and 0
-     - +47.7 or more
-     - +24.8
+     - 276 or 259, and 0
+     - +145.7
+     - +118.2
+     - +36.9
    * - ``op_ready``, ``ld_ready``
      - out
-     - 310 and 0
-     - +120.9
-     - +74.1
+     - 310 or 290, and 0
+     - +146.5
+     - +122.0
+     - +81.1
    * - ``ro_valid``, ``ro_data``, ``ro_tag``
      - out
-     - 310 and 0
-     - +71.2
-     - +55.8
+     - 310 or 290, and 0
+     - +84.4
+     - +59.9
+     - +59.1
    * - ``scan_en``, ``scan_in``
      - in
-     - 276 and 0, two cycles for setup
-     - +439.3
-     - +18.6
+     - 276 or 259, and 0; two cycles for setup
+     - +502.9
+     - +430.9
+     - +27.3
    * - ``scan_out``
      - out
-     - 310 and 0
-     - +67.8
-     - +67.5
+     - 310 or 290, and 0
+     - +58.2
+     - +33.7
+     - +62.3
 
 Each figure is the worst slack among the endpoints whose worst path starts
-or ends at those ports, from sign-off's endpoint slacks. ``rst_n`` reaches
-its pin register at +182.7 ps, and it also drives the ``op_ready``,
-``ld_ready`` and ``ro_valid`` registers, whose worst setup paths start at
-other ports (+47.7 ps and more).
+or ends at those ports, from sign-off's endpoint slacks.
 
 The operand, load and reset inputs are registered at the pins, and every
 output comes straight from a register. ``ro_ready`` is the exception. It is
 used in the same cycle and drives the enables of the row-out registers and
 the pop of the store staging, about 265 flops, which leaves it about 390 ps
-inside the block after its 276 ps outside. It has the least setup slack of
-all ports, so the parent should drive it from a register near the block's
-south edge. The interface note, Handshakes, gives what it does.
+inside the block after its 276 ps outside at 1.45 GHz, 370 ps at the grade.
+It and ``op_valid``, which reaches the operand queue's clock gates in the
+same cycle, have the least setup slack of all ports, so the parent should
+drive both from registers near the block's south edge. The interface note,
+Handshakes, gives what ``ro_ready`` does.
 
 In shift mode the budgets are 2,000 ps at every port against the 10 ns
 clock.
@@ -348,8 +365,10 @@ from its views therefore moves each budget by the clock arrival, behind the
 late for the maximum delays and early for the minimum ones. Counted from the
 clock edge at ``clk``, the port delays are:
 
-* inputs: a maximum of 276 ps + ``L`` late and a minimum of ``L`` early;
-* outputs: a maximum of 310 ps - ``L`` late and a minimum of -``L`` early.
+* inputs: a maximum of 276 ps (259 ps at the grade) + ``L`` late and a
+  minimum of ``L`` early;
+* outputs: a maximum of 310 ps (290 ps at the grade) - ``L`` late and a
+  minimum of -``L`` early.
 
 .. list-table:: ``L`` of the block, in ps (views check run)
    :header-rows: 1
@@ -358,11 +377,11 @@ clock edge at ``clk``, the port delays are:
      - Late
      - Early
    * - SS 0.63 V 100 C
-     - 268.6
-     - 227.3
+     - 268.3
+     - 228.5
    * - FF 0.77 V 0 C
-     - 179.7
-     - 153.2
+     - 182.6
+     - 154.7
 
 These arrivals are taken with the BUFx4 driver that sign-off puts on
 ``clk``, and they lie above the mean of the Clock table because the driver
@@ -377,19 +396,19 @@ the level's routed netlist with its parasitics, its own constraints and
 propagated clocks, the top with the tile's Liberty views as in its sign-off.
 A second session reads the LEF and the Liberty view into a generated parent
 that holds one instance, with the same constraints and the port delays moved
-as above. Every port's worst setup and hold slack must agree within 13.8 ps,
-2% of the period, and the check also fails on a port that one side lacks or
-times alone. The views cannot carry much better than that. Each port is a
-single capacitance in them, so the parent's driver sees none of the
-resistance of a long net at the pin, and the delays inside are tabulated for
-a clean ramp there. On the ports whose net at the pin is long (15 to 26 fF,
-most of ``scan_in`` bits 8 to 23 and five ``op_row_pred`` bits) this came to
-up to 12.7 ps at SS on the release 1.0 layout. On the release 1.1 layout it
-comes to 14.0 ps on ``op_row_pred[6]`` and 13.9 ps on ``scan_in[8]``, so the
-check fails on those two ports, and the block's pending list carries them.
-Every other port agrees within the tolerance.
+as above. Every port's worst setup and hold slack must agree within 2% of
+the period, 13.8 ps at 1.45 GHz and 12.9 ps at the grade (``make views``
+runs both), and the check also fails on a port that one side lacks or times
+alone. Each port is a single capacitance in the views, so the parent's
+driver sees none of the resistance of a long net at the pin. In release 1.1
+repairs had moved some port buffers up to 76 um from their pins, and the
+views differed by up to 14.0 ps there (``op_row_pred[6]``). From release
+1.2 each port's buffer stands at its pin and the wire between them is kept,
+and every port agrees within 1 ps in setup. The largest difference left is
+in hold at SS on ``ro_ready``, the one input that is not registered at its
+pin, where the view is 8.2 ps pessimistic.
 
-.. list-table:: The views against the level's own timing, worst difference in ps (views check run)
+.. list-table:: The views against the level's own timing, worst difference in ps (views check runs, the same at both grades)
    :header-rows: 1
 
    * - Level
@@ -398,22 +417,18 @@ Every other port agrees within the tolerance.
      - Hold
    * - ``mma_top``
      - SS
-     - -14.0 (``op_row_pred[6]``)
-     - +13.1 (``op_row_pred[6]``)
+     - -0.7 (``ro_data``)
+     - -8.2 (``ro_ready``)
    * - ``mma_top``
      - FF
-     - -8.7 (``scan_in[8]``)
-     - +7.9 (``op_row_pred[6]``)
+     - -0.5 (``ro_data``)
+     - -0.3 (``op_col``)
    * - ``mma_tile``
      - SS and FF
-     - +0.8
-     - -1.1
+     - +0.8 (``rd_data``)
+     - -1.1 (``rd_data``)
 
-A difference is the view's slack less the level's own. On the long nets the
-views are pessimistic in setup and optimistic in hold. At SS the ports that
-differ in hold by more than the 8 ps of hold uncertainty have at least 61 ps
-of hold slack (``op_row_pred[4]``), and at FF ``op_row_pred[6]``, the
-closest, has 56.7 ps.
+A difference is the view's slack less the level's own.
 
 Reset
 -----
@@ -516,46 +531,57 @@ the block's own grid and 0.5% in a tile, because the two drops add. Each
 SRAM is counted with the specification's 3 mW on top of what its typical
 Liberty view gives.
 
-.. list-table:: Static IR drop and power (tile and top sign-off runs)
+.. list-table:: Static IR drop and power (tile and top sign-off runs at both grades)
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 1.45 GHz
+     - 1.55 GHz
      - Limit
    * - Block grid, VDD
-     - 2.42% (17.0 mV)
+     - 1.72% (12.1 mV)
+     - 1.83% (12.8 mV)
      - 2.5%
    * - Block grid, VSS
-     - 2.43% (17.0 mV)
+     - 1.63% (11.4 mV)
+     - 1.74% (12.2 mV)
      - 2.5%
    * - Tile grid, VDD and VSS
-     - 0.43% (3.0 mV) and 0.34% (2.4 mV)
+     - 0.43% (3.0 mV)
+     - 0.46% (3.2 mV)
      - 0.5%
    * - Both levels, the worst rail of each
-     - 2.86% (0.43% + 2.43%)
+     - 2.15%
+     - 2.29%
      - 3%
    * - Power on the workload, TT
-     - 246.5 mW
+     - 263.3 mW
+     - 267.9 mW
      -
    * - of which the eight tiles
-     - 154.5 mW (19.32 mW each)
+     - 171.4 mW (21.43 mW each, see below)
+     - 171.4 mW (21.43 mW each)
      -
    * - of which the eight SRAMs
-     - 65.3 mW (estimate)
+     - 65.2 mW (estimate)
+     - 67.9 mW (estimate)
      -
    * - of which the top level's own cells
      - 26.7 mW
+     - 28.5 mW
      -
 
 The top's power comes from sign-off's run of the bench's sustained same-tile
-workload (``test=workload``), at 0.69 ns and TT, with activity from a run
-without cell delays, so glitch power is left out. Each tile counts with the
-19.32 mW of the tile's own workload run, which keeps the tile busy every
-cycle. The figure is therefore above what the block's workload draws, where
-a tile is idle part of the time. The SRAMs' 65.3 mW are the 41.3 mW that
-their Liberty views give on the run's activity and 3 mW for each of the
-eight. The summed drop is the project's own hierarchy check on the two
-sign-off runs (own checks run).
+workload (``test=workload``) at each grade's period and TT, with activity
+from a run without cell delays, so glitch power is left out. Each tile
+counts with the power of a tile's own workload run, which keeps the tile
+busy every cycle, so the figure is above what the block's workload draws.
+The block's 1.45 GHz run takes the tile run that its levels check finds in
+the sign-off folder, which was the grade's run at 21.43 mW, so its power and
+drop count each tile about 1.4 mW high (the tile's own 1.45 GHz run reads
+20.07 mW). The SRAMs' figures are what their Liberty views give on the run's
+activity and 3 mW for each of the eight. The summed drop is the project's
+own hierarchy check on the sign-off runs of each grade (own checks run).
 
 Placement
 ---------
@@ -577,7 +603,7 @@ them.
 
 Inside, the south region along the pin edge holds the pin registers, the
 SRAM row and the control, and the eight tiles stack above it with
-``u_tile0`` lowest. A channel of 2.65 um lies below each tile, for routing
+``u_tile0`` lowest. A channel of 2.60 um lies below each tile, for routing
 only.
 
 .. list-table:: Floorplan (final layouts)
@@ -592,15 +618,15 @@ only.
      -
      -
    * - south region
-     - 278 x 73.76 um
-     - 62.9% of the rows beside the macros
+     - 278 x 74.16 um
+     - 62.3% of the rows beside the macros
      - 62%
    * - tile, ``mma_tile``, eight
      - 278 x 15.93 um, 57 rows
-     - 67.0%
+     - 68.4%
      - 68%
    * - channel, eight
-     - 2.65 um high
+     - 2.60 um high
      -
      - at most 10 um
 
@@ -668,50 +694,51 @@ Known limitations
   run is the first to use them with a real parent.
 * The Liberty views are of the functional mode. Shift mode is timed in the
   block's sign-off alone.
-* The tile's Liberty views are timed with a minimum input delay of 30 ps
-  behind ``bc_*``, ``rst_n`` and ``scan_en``, so they prove hold at those
-  pins only for arrivals at least 30 ps after the tile's mean register clock.
-  The block's sign-off reads these views, and the project's flat run across
-  both levels, with the tiles' own netlists and parasitics, proves hold
-  across the boundary (+7.2 ps at FF, own checks run). On the final layouts
-  the shortest path into a tile arrives 26.8 ps after that clock at FF
-  (``bc_rows``), 3.2 ps short of the 30 ps, so the tile's own hold check is
-  that much optimistic at that pin.
+* The tile's Liberty views are timed with the minimum input delays given
+  under Instantiation and views, so they prove hold at those pins only for
+  arrivals that late after the tile's mean register clock. The block's
+  sign-off reads these views, and the project's flat run across both levels,
+  with the tiles' own netlists and parasitics, proves hold across the
+  boundary (+6.9 ps at FF at both grades, own checks run). On the final
+  layouts every tile input's shortest path lies above its minimum, by 2.4 ps
+  on ``scan_en`` and at least 5.9 ps elsewhere.
 
 Runs
 ----
 
 The figures above come from these runs, all on one clean build of commit
-10d354d. No later commit up to the release changes a layout script,
-constraint or RTL file, and the build of that commit in the working checkout
-gave byte-identical final DEFs.
+9bd7e0f. No later commit up to the release changes a layout script,
+constraint or RTL file.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - What it is
-   * - tile sign-off run
-     - The tile's whole sign-off in ``make signoff`` on a clean checkout of
-       commit 10d354d with an empty build folder, 24 December 2026, SIGNOFF
-       PASS (``runs/mma_tile_signoff.txt``, ``runs/signoff.csv``).
-   * - top sign-off run
-     - The top's whole sign-off in the same ``make signoff``, reading the
-       tile's views and its passing run, SIGNOFF PASS
-       (``runs/mma_top_signoff.txt``, ``runs/signoff.csv``). Port and SRAM
-       slacks are from its endpoint slacks in functional mode.
+   * - tile sign-off runs
+     - The tile's whole sign-off under ``mma_tile`` and ``mma_tile_1550`` in
+       ``make signoff`` on a clean checkout of commit 9bd7e0f with an empty
+       build folder, 24 December 2026, both SIGNOFF PASS
+       (``runs/mma_tile_signoff.txt``, ``runs/signoff.csv``).
+   * - top sign-off runs
+     - The top's whole sign-off under ``mma_top`` and ``mma_top_1550`` in the
+       same ``make signoff``, each reading the tile's views and its passing
+       run at the same grade, both SIGNOFF PASS
+       (``runs/mma_top_signoff.txt``, ``runs/signoff.csv``). Port slacks are
+       from their endpoint slacks in functional mode.
    * - own checks run
-     - The project's own checks in the same ``make signoff``: scan shift
-       through all 38 chains, the four-state reset check, flat timing across
-       both levels (+29.0 ps of setup at SS and +7.2 ps of hold at FF in both
-       modes), the summed IR drop (2.86% against 3%), the load staging guard
-       proof and the tile's views check pass. The block's views check could
-       not run there, since ``make signoff`` built no hand-off views, and it
-       now builds them first.
+     - The project's own checks in the same ``make signoff``, all passing:
+       scan shift through all 38 chains, the four-state reset check, flat
+       timing across both levels (+56.8 ps of setup at 1.45 GHz and +24.5 ps
+       at the grade at SS, +6.9 ps of hold at FF, in both modes), the summed
+       IR drop (2.15% and 2.29% against 3%), the load staging guard proof, and
+       the views checks of both levels at both grades.
    * - hand-off run
      - ``make handoff`` on the build of the same clean checkout, with the
-       release runs of both levels (SIGNOFF PASS at the release bars,
-       ``runs/release.txt``).
+       release runs of all four configurations (SIGNOFF PASS at the release
+       bars, ``runs/release.txt``).
    * - views check run
-     - ``make views-mma_top`` on the hand-off run's views and layouts: FAIL on
-       two ports by 0.1 and 0.2 ps over the tolerance (Timing views).
+     - The views checks of the own checks run, on the hand-off views.
+   * - tile-budget run
+     - ``make tile-budgets`` on the same sign-off runs (implementation plan,
+       Timing budgets).

@@ -239,6 +239,26 @@ routed.
      - 0
      - 2,849 and 5,270
      - `clock_distribution`_
+   * - first grade layouts
+     - mma_tile, mma_top
+     - GDS with release 1.1's flow and the grade's constraints; the top taken past its global-route stop
+     - tile +27.8 (sign-off, grade); top -102.5 at global route, -54.4 on extracted wires
+     - 0
+     - +7.1 and +7.2 (flow)
+     - none
+     - 0
+     - 2,962 and about 5,400
+     - `speed_grade`_
+   * - grade closure runs g2 to g7
+     - mma_tile, mma_top
+     - GDS: SLVT after the tree, enable trees, port buffers at their pins, SDC read on extracted wires, 57-row tile, grid changes, channels
+     - top -38.3 (g3) to +28.9 (g7, sign-off, grade)
+     - 0
+     - +6.9 to +7.4 (sign-off, FF)
+     - none
+     - 0
+     - 2,922 and 5,430
+     - `speed_grade`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst
@@ -250,3 +270,4 @@ routed.
 .. _flat_timing: flat_timing.rst
 .. _path_classes: path_classes.txt
 .. _clock_distribution: clock_distribution.rst
+.. _speed_grade: speed_grade.rst

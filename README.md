@@ -5,104 +5,119 @@ core's matrix extension. It accumulates outer products of two 256-bit vectors
 into a 1 KB accumulator array held in flops, as INT8 four-way dot products into
 32-bit elements or INT16 four-way dot products into 64-bit elements, signed,
 unsigned or mixed, with row and column predicates. It is built in ASAP7 for
-1.45 GHz as eight instances of one hardened tile (`mma_tile`, 32 multiplier
-lanes each) under a top (`mma_top`) that holds the operand queue, load and
+1.45 GHz, with a 1.55 GHz grade on the same layouts, as eight instances of
+one hardened tile (`mma_tile`, 32 multiplier lanes each) under a top (`mma_top`) that holds the operand queue, load and
 store staging in eight SRAMs, command decode, the broadcast pipeline and the
 row read mux.
 
 ![Top layout: eight tiles over the south region with its memory row and pins](runs/mma_top_final.png)
 
-**Release 1.1** is the commit that carries this README (tag `v1.1`). Its
-figures come from one `make signoff` on a clean checkout of commit 10d354d
-with an empty build folder, which rebuilt both levels from the RTL to GDS in
-36 minutes at eight threads and gave SIGNOFF PASS at both levels and a pass of
-every own check but the block's views check (below), and from
-`signoff run --release` at both levels and `make handoff` on the same build.
-Later commits change only documents, reports and one make dependency. The
-RTL is frozen at commit fa08c47. Excerpts of the reports are in
-runs/mma_tile_signoff.txt, runs/mma_top_signoff.txt, runs/release.txt and
-runs/signoff.csv, and the clock work is recorded in
-runs/clock_distribution.rst. Release 1.0 stays buildable from its tag `v1.0`.
+**Release 1.2** is the commit that carries this README (tag `v1.2`). It adds
+a 1.55 GHz grade (645.1 ps) on the same layouts: both levels are laid out
+with the grade's constraints and signed off under four configurations, the
+specification's `mma_tile` and `mma_top` and the grade's `mma_tile_1550` and
+`mma_top_1550`. Its figures come from one `make signoff` on a clean checkout
+of commit 9bd7e0f with an empty build folder, which rebuilt both levels from
+the RTL to GDS and gave SIGNOFF PASS under all four configurations and a
+pass of every own check at both grades, and from `signoff run --release` on
+each configuration and `make handoff` on the same build. Later commits
+change only documents, reports and the path-class report. The RTL is frozen
+at commit fa08c47. Excerpts of the reports are in runs/mma_tile_signoff.txt,
+runs/mma_top_signoff.txt, runs/release.txt and runs/signoff.csv, and the
+grade's work is recorded in runs/speed_grade.rst. Releases 1.0 and 1.1 stay
+buildable from their tags.
 
 ## Targets and results
 
+Timing is at SS 0.63 V 100 C with 5% OCV and 20 ps setup uncertainty, hold
+at SS and FF with 8 ps. Hold, area, clock and drop figures other than power
+are the same under both grades, since the layouts are.
+
 | Target | Specification | Tile | Top |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 689.6 ps | +29.0 ps | +40.0 ps |
-| Accumulate loop at SS (the path that sets the clock) | 689.6 ps | +46.2 ps | |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +23.4 / +7.6 ps | +22.5 / +7.2 ps |
-| Scan shift at 10 ns, hold at FF | >= 0 | +7.6 ps | +7.2 ps |
-| Flat timing across both levels, setup SS and hold FF | >= 0 | | +29.0 / +7.2 ps |
-| Utilization on the final layout | 68% tile, 62% top | 67.0% | 62.9% |
+| Setup at 1.45 GHz (689.6 ps) | >= 0 | +41.4 ps | +56.4 ps |
+| Setup at the 1.55 GHz grade (645.1 ps) | >= 0 | +24.5 ps | +28.9 ps |
+| Accumulate loop at SS, 1.45 and 1.55 GHz | >= 0 | +85.0 and +40.5 ps | |
+| Hold at SS and FF | >= 0 | +20.6 / +8.1 ps | +21.4 / +6.9 ps |
+| Scan shift at 10 ns, hold at FF | >= 0 | +8.1 ps | +6.9 ps |
+| Flat timing across both levels, setup SS and hold FF | >= 0 | | +56.8 / +6.9 ps, at the grade +24.5 / +6.9 ps |
+| Utilization on the final layout | 68% tile, 62% top | 68.4% | 62.3% of the south region's rows |
 | Die area (locked goal) | 4,000 to 4,450 and 56,000 to 62,000 um2 | 4,428 um2 | 61,827 um2 |
-| Static IR drop, worst rail | 0.5% tile, 2.5% top, 3% in all | 0.43% | 2.43%, 2.86% in all |
-| SLVT share | <= 32% of cells | 22.1% | 5.4% |
-| Scan chains | <= 1,500 flops | four of 750 to 788 | 38: the tiles' 32 and six of 1,158 to 1,184 |
+| Static IR drop, worst rail, 1.45 GHz | 0.5% tile, 2.5% top, 3% in all | 0.43% | 1.72%, 2.15% in all |
+| Static IR drop, worst rail, 1.55 GHz | the same | 0.46% | 1.83%, 2.29% in all |
+| SLVT share | <= 32% of cells | 26.2% | 9.4% |
+| Scan chains | <= 1,500 flops | four of 763 to 781 | 38: the tiles' 32 and six of 1,158 to 1,193 |
 | Routing layers | tiles to M5, top to M7, M8 and M9 power | M5 | M7, supplies to M9 |
 | Outline | 1.25:1, pins on the south edge | 278 x 15.93 um strip | 278 x 222.4 um, 1.250 |
-| Channels between tiles | <= 10 um | | 2.65 um |
-| Clock insertion at SS (sign-off) | tile 120 ps, top 230 ps | 134.6 ps (open) | 247.0 ps (open) |
-| Clock skew at SS, slew at TT | slew <= 60 ps | 30.6 ps, 28.1 ps | 25.4 ps, 28.5 ps |
-| Hold cells | <= 500 tile, <= 4,000 top | 321 | 3,050 |
-| Power on the sustained workload, TT | | 19.3 mW | 246 mW |
+| Channels between tiles | <= 10 um | | 2.60 um |
+| Clock insertion at SS (sign-off) | tile 120 ps, top 230 ps | 138.9 ps (open) | 252.0 ps (open) |
+| Clock skew at SS, slew at TT | slew <= 60 ps | 27.5 ps, 30.8 ps | 29.5 ps, 31.5 ps |
+| Hold cells | <= 500 tile, <= 4,000 top | 289 | 3,186 |
+| Power on the sustained workload, TT, 1.45 and 1.55 GHz | | 20.1 and 21.4 mW | 263.3 and 267.9 mW |
 | Throughput (bench `test=workload`) | 8 x lanes INT8, lanes INT16 MACs a cycle | 32 and 8 a tile | 256 and 32 at 32 lanes |
 | Latency from issue to the array | <= 10 cycles | | 6, 7 for INT16 |
 
 The SRAMs' Liberty is typical only, so the top's figures on SRAM paths, its
-memory power (3 mW a memory) and its IR drop, which peaks at the register
-files, are estimates. The top's power counts each tile at the power of the
-tile's own workload run, which keeps the tile busy every cycle. The worst path
-of each class that the specification names is in runs/path_classes.txt.
+memory power (3 mW a memory) and its IR drop are estimates. The top's power
+counts each tile at the power of a tile's own workload run, which keeps the
+tile busy every cycle. The top's 1.45 GHz run took the tile run that its
+levels check found in the sign-off folder, the grade's (21.4 mW a tile,
+against 20.1 mW at 1.45 GHz), so its power and drop are about 11 mW high. The worst path of each class
+at both grades is in runs/path_classes.txt.
 
-## Changes since 1.0
+## Changes since 1.1
 
-- Both levels' clock distributions are built by script from the floorplan:
-  in the tile, leaves by lane and clock domain with a copy of each gate at
-  its leaves, taps and a trunk for each half; at the top, a riser for each
-  tile pin balanced to the farthest, the registers' leaves built the same
-  way, and a delay chain that clocks the top's registers with the tiles'
-  (plan, Clocking). The eco stage trims the balance on the extracted wires.
-- The scan chains are laid anew over whole clock leaves after the tree.
-- Hold cells fell from 1,290 to 321 in a tile and from 8,072 to 3,050 at the
-  top. Insertion at SS fell from 144.1 to 134.6 ps in the tile and from 274.8
-  to 247.0 ps at the top. Clock power rose by 0.4 mW a tile and 2.1 mW at
-  the top (runs/clock_distribution.rst).
-- The channels between tiles are 2.65 um, which keeps the top at 62.9%.
-- A new own check reads the block's and the tile's Liberty and LEF as an
-  integrator does and holds their port slacks to the levels' own
-  (integration notes, Timing views). Reports give the hold cells by the pin
-  class that their chains end on and the power by group.
+- The 1.55 GHz grade: the constraints take `GRADE` (period, the top's port
+  budgets of 259 and 290 ps, the tile's maxima at their share of the period),
+  both levels are synthesized and laid out at the grade, and `make signoff`
+  runs the four configurations and the own checks at both grades. CI checks
+  the grade's configurations against the lock (plan, 1.55 GHz grade).
+- Setup at the grade closes by synthesis at the grade's period, which
+  rebuilds the tile's loop carry as a prefix, and by SLVT in the top's
+  repairs after the tree. The copies of the gates on `op_valid` and
+  `ld_valid` take their enable over a tree of their own.
+- The top's grid: an M5 pair in every channel between memories, clock cells
+  under straps, M8 pairs at 6.0 um. The top's drop at the grade fell from
+  3.51% on the first grade layout to 1.83%.
+- The block's views check passes: each port's buffer stands at its pin (the
+  worst difference fell from 14.0 to 0.8 ps).
+- The tile's minimum input delays are set by pin group from the block's
+  shortest paths less 5 ps, and the flow reads its constraints again once
+  wires are estimated or extracted, so that its port reference matches
+  sign-off's.
+- The eco stage balances the tile pins and the top's registers in two rounds
+  on extracted wires: the release build lands at +1.5 ps and a run with
+  2.65 um channels at -0.3 ps, within the plan's 7.5 ps.
+- The tile keeps 57 rows under the die area's goal (68.4%), and the channels
+  are 2.60 um, where the top's rows come out at 62.3%.
 
 ## Status
 
 Closed:
 
-- Both levels sign off at the specification's targets, in both modes
+- Both levels sign off under all four configurations, in both modes
   (`func`, `shift`) at SS, TT and FF, and meet the release bars.
-- The project's own checks pass: scan shift through all 38 chains of the top
-  and the four of the tile, the four-state reset check, flat timing across
-  both levels in both modes at SS and FF, the summed IR drop, the proof that
-  the top's one surviving control mutant changes no output (tests/formal),
-  and the tile's views check.
+- The project's own checks pass at both grades where they read the
+  functional constraints: scan shift through all 38 chains of the top and the
+  four of the tile, the four-state reset check, flat timing across both levels
+  in both modes at SS and FF, the summed IR drop, the load-guard proof
+  (tests/formal), and both levels' views checks.
 - The top-level bench passes all twelve runs and the tile's own bench its
-  runs, unchanged from release 1.0 (the benches are locked).
+  runs, unchanged (the benches are locked).
+- Release 1.1's open rows on the block's views and the tile's minimum delays
+  are closed; the tile-pin balance repeats within its half step on two runs,
+  and every record that the release cites names the clean commit it came
+  from.
 - The hold-cell targets are met at both levels, and the outline stays inside
   the die-area goals.
 
 Open (signoff/pending):
 
-- The tile's insertion, 134.6 ps against 120 ps. The plan derives a floor of
-  about 131 ps for a fanout of 8 over 139 um of M4, and twelve built trees
-  read 137 to 148 ps on the final wires.
-- The top's insertion, 247.0 ps against 230 ps. The top's registers wait for
+- The tile's insertion, 138.9 ps against 120 ps. The plan derives a floor of
+  about 131 ps for a fanout of 8 over 139 um of M4.
+- The top's insertion, 252.0 ps against 230 ps. The top's registers wait for
   the tiles, and with the specification's BUFx4 at the clock pin the plan's
   floor is about 247 ps.
-- The block's views check fails on two ports by 0.1 and 0.2 ps over its
-  13.8 ps tolerance, on long nets ahead of a pin buffer, where the views are
-  the pessimistic side in setup.
-- The tile's 30 ps minimum input delay exceeds the shortest path from the
-  top by up to 3.2 ps now that both levels are clocked together. Flat timing
-  across both levels passes hold at +7.2 ps.
 
 Known limitations:
 
@@ -110,8 +125,9 @@ Known limitations:
   LOADs until the staging fills (plan, Known limitations).
 - The kit's memories have no layout, so their cells in the GDS are empty, and
   their timing and power are estimates.
-- The balance between the tile pins and the top's registers rests on one
-  round of trimming in steps of about 15 ps.
+- The tile's drop at the grade, 0.46%, leaves 0.04 points of its 0.5% share.
+- The tile pins spread over 10 ps, since a trim buffer ahead of a riser
+  takes about 20 ps.
 
 Not checked: the block inside a chip, and the memories' real timing, power
 and layout.
@@ -120,7 +136,7 @@ and layout.
 
 `make handoff` builds, under build/LEVEL/handoff/, the GDS (the top's with
 the tiles merged in), the LEF, Liberty at SS, TT and FF, the netlist (the tile
-a separate view), the SPEF, the SDC of each mode, the clock's insertion delay
+a separate view), the SPEF, the SDC of each mode (the functional mode at both grades), the clock's insertion delay
 at each corner, the pin file (flow/top/pins.csv) and a manifest that checks
 them. The views are built, never committed. doc/integration.rst gives what
 integration needs: views, clock, port budgets, reset, scan, power, placement,
@@ -136,7 +152,8 @@ equivalence of each level's last netlist with the RTL. It ends with a line
 `N passed, M failed`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the
-sign-off command at each level and the project's own checks.
+sign-off command under each level's configurations at both grades and the
+project's own checks.
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
