@@ -245,7 +245,7 @@ The top's 1.45 GHz power run counted each tile from the tile run that its
 levels check found in the sign-off folder, the grade's run, so its tile share
 is 8 x 21.43 mW; at the tile's own 1.45 GHz figure it would be about 10.9 mW
 lower. The tile's clock insertion rose by 4.3 ps and the top's by 5.0 ps
-with the grade's larger tile cells; both stay open against their targets of
+on the grade's layouts; both stay open against their targets of
 120 and 230 ps (signoff/pending).
 
 Not done: no layout was signed off whole at the grade before the release
