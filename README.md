@@ -21,7 +21,8 @@ of commit 9bd7e0f with an empty build folder, which rebuilt both levels from
 the RTL to GDS and gave SIGNOFF PASS under all four configurations and a
 pass of every own check at both grades, and from `signoff run --release` on
 each configuration and `make handoff` on the same build. Later commits
-change only documents, reports and the path-class report. The RTL is frozen
+change only documents, records and two report scripts (path classes and
+power groups), none of the flow's inputs. The RTL is frozen
 at commit fa08c47. Excerpts of the reports are in runs/mma_tile_signoff.txt,
 runs/mma_top_signoff.txt, runs/release.txt and runs/signoff.csv, and the
 grade's work is recorded in runs/speed_grade.rst. Releases 1.0 and 1.1 stay
