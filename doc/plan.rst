@@ -754,9 +754,10 @@ Enables of input-driven gates
 
 Two gates take their enable from an input pin in the same cycle: the
 operand queue's input registers on ``op_valid`` and the load stage's on
-``ld_valid``. Each has a copy at every leaf of its registers, 40 and 15
-copies over the whole width. The ``ro_ready`` enables are register enables,
-a mux at each flop, not gates. The enable arrives 259 ps after the
+``ld_valid``. Each has a copy at every leaf of its registers, 41 and 14
+copies on the release layout, over the whole width. The ``ro_ready``
+enables are register enables, a mux at each flop, not gates. The enable
+arrives 259 ps after the
 registers' mean clock at the grade. A copy's clock arrives about 60 ps ahead
 of that mean on the release 1.1 layout (the top's leaves sit one tree level
 above the registers' mean), the capture clock takes the 5% early derate, and
