@@ -47,7 +47,9 @@ set_output_delay {*}$outside -min 0 $read
 
 # SCAN
 set_input_delay {*}$outside -max $scan_en_max [get_ports scan_en]
-set_input_delay {*}$outside -min 30 [get_ports scan_en]
+# Its minimum follows the broadcast rule from its shortest path on the
+# release 1.2 layouts, 32.4 ps, which left it inside the 5 ps margin at 30.
+set_input_delay {*}$outside -min 25 [get_ports scan_en]
 set_input_delay {*}$outside -max $scan_in_max [get_ports {scan_in*}]
 set_input_delay {*}$outside -min -10 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max $scan_out_max [get_ports {scan_out*}]
