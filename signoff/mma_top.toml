@@ -32,6 +32,8 @@ name = "mma_tile"
 lef = "$tile/mma_tile.lef"
 gds = "$tile/final.gds"
 lib = { slow = "$tile/mma_tile_slow.lib", typical = "$tile/mma_tile_typical.lib", fast = "$tile/mma_tile_fast.lib" }
+# The tile's own sign-off at 1.45 GHz.
+report = "build/signoff/mma_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
