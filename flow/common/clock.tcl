@@ -315,6 +315,8 @@ proc register_means {{model placement}} {
     foreach pin [all_registers -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {[[[$iterm getInst] getMaster] getType] ne "CORE"} continue
+        # Spare flops are clocked by a tie until a change uses them.
+        if {[string match spare_* [[$iterm getInst] getName]]} continue
         lappend late [clock_arrival $iterm max]
         lappend early [clock_arrival $iterm min]
     }

@@ -13,11 +13,17 @@ proc write_stage_reports {build stage} {
     set cells 0
     set area 0.0
     set standard_area 0.0
+    set spares 0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isFiller]} continue
         incr cells
         set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $cell_area}]
+        }
         set area [expr {$area + $cell_area}]
         if {![$master isBlock]} {
             set standard_area [expr {$standard_area + $cell_area}]
@@ -37,6 +43,9 @@ proc write_stage_reports {build stage} {
     puts $summary [format "utilization_pct %.1f" [expr {100.0 * $area / $core_area}]]
     puts $summary [format "standard_cell_area_um2 %.1f" [expr {$standard_area / 1e6}]]
     puts $summary [format "row_utilization_pct %.1f" [expr {100.0 * $standard_area / $row_area}]]
+    puts $summary [format "spare_cells %d" $spares]
+    puts $summary [format "spare_area_um2 %.1f" [expr {$spare_area / 1e6}]]
+    puts $summary [format "row_utilization_without_spares_pct %.1f" [expr {100.0 * ($standard_area - $spare_area) / $row_area}]]
     puts $summary [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
     puts $summary [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -2,6 +2,7 @@ source flow/common/read.tcl
 source flow/common/block.tcl
 source flow/common/scan.tcl
 source flow/common/flavors.tcl
+source flow/common/spares.tcl
 source flow/tile/settings.tcl
 
 read_db $build/floorplan.odb
@@ -15,6 +16,20 @@ global_placement -timing_driven -density $tile(density)
 # and end at the scan pins in the middle of the south edge.
 stitch_scan_chains scan_in scan_out $tile(scan_bits) $tile(scan_max_length) $tile(scan_stripe) \
     [expr {$block(width) / 2}]
+
+# SPARE CELLS
+# Two groups in each lane and two in the control group, each in the least
+# filled spot of the middle half of its part of the strip.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [[ord::get_db_block] getCoreArea]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set spare_areas {}
+for {set lane 0} {$lane < $lanes(count)} {incr lane} {
+    lappend spare_areas {*}[spare_areas_along lane$lane [lane_span $block(width) $lane] $tile(spare_groups_per_lane) $core_y0 $core_y1]
+}
+lappend spare_areas {*}[spare_areas_along control [control_span $block(width)] $tile(spare_groups_per_lane) $core_y0 $core_y1]
+insert_spare_groups [spare_sites $spare_areas 0 [spare_keepouts 0]]
 
 # REPAIR
 # Every switching port gets a buffer of its own, and scan_en, reset and the
@@ -36,6 +51,7 @@ repair_timing -setup -skip_vt_swap
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
+hold_spare_groups
 
 # REPORTS
 estimate_parasitics -placement

@@ -42,6 +42,11 @@ set tile(scan_bits) {0 1 2 3}
 set tile(scan_max_length) 1500
 set tile(scan_stripe) 2.0
 
+# SPARE CELLS
+# Two groups a lane and two in the control group, each of 1.8 um2, about 1.1%
+# of the tile's cells (the plan's Spare cells section).
+set tile(spare_groups_per_lane) 2
+
 # THRESHOLD FLAVORS
 # SLVT is capped at 32% of the cells; placement leaves room for the tree
 # and hold repair, and the later stages hold it at the final share.

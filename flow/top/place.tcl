@@ -3,6 +3,7 @@ source flow/common/block.tcl
 source flow/common/scan.tcl
 source flow/common/flavors.tcl
 source flow/common/risers.tcl
+source flow/common/spares.tcl
 source flow/top/settings.tcl
 
 read_db $build/floorplan.odb
@@ -114,6 +115,31 @@ global_placement -timing_driven -density $top(density)
 stitch_scan_chains scan_in scan_out $top(scan_bits) $top(scan_max_length) $top(scan_stripe) \
     [expr {$block(width) / 2}]
 
+# SPARE CELLS
+# The south region below the broadcast band is parted into a grid of areas,
+# and each that holds cells gets a group in the least crowded spot of its
+# middle half, clear of the memories' halos and of the band. The top row's
+# groups stand in the quarter next to the band, for the broadcast and row
+# mux registers in it.
+set core [$block_db getCoreArea]
+set spare_x0 [expr {[$core xMin] / double($dbu)}]
+set spare_y0 [expr {[$core yMin] / double($dbu)}]
+set spare_width [expr {([$core xMax] - [$core xMin]) / double($dbu) / $top(spare_columns)}]
+set spare_height [expr {($band_bottom / double($dbu) - $spare_y0) / $top(spare_rows)}]
+set spare_areas {}
+for {set row 0} {$row < $top(spare_rows)} {incr row} {
+    for {set column 0} {$column < $top(spare_columns)} {incr column} {
+        set x [expr {$spare_x0 + $column * $spare_width}]
+        set y [expr {$spare_y0 + $row * $spare_height}]
+        set area [list r${row}c$column $x $y [expr {$x + $spare_width}] [expr {$y + $spare_height}]]
+        if {$row == $top(spare_rows) - 1} {
+            lappend area [expr {$y + 0.75 * $spare_height}] [expr {$y + $spare_height}]
+        }
+        lappend spare_areas $area
+    }
+}
+insert_spare_groups [spare_sites $spare_areas $top(spare_min_area) [spare_keepouts $top(macro_halo)]]
+
 # REPAIR
 # Every switching port gets a buffer of its own, and scan_en, reset and the
 # broadcast nets get buffer trees.
@@ -138,6 +164,7 @@ repair_timing -setup -skip_vt_swap
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
+hold_spare_groups
 
 # REPORTS
 estimate_parasitics -placement

@@ -10,7 +10,7 @@ set top(sdc) constraints/mma_top/func.sdc
 set top(utilization) 0.62
 set top(margin) 0.27
 set top(tile_master) mma_tile
-set top(tile_channel) 2.60
+set top(tile_channel) 2.55
 set top(max_channel) 10.0
 set top(tap_distance) 25
 
@@ -98,6 +98,13 @@ set top(scan_chains) 6
 set top(scan_bits) {32 33 34 35 36 37}
 set top(scan_max_length) 1500
 set top(scan_stripe) 2.0
+
+# SPARE CELLS
+# A grid of 14 x 4 areas, about 20 x 17 um, over the south region below the
+# broadcast band. An area with under 5 um2 of cells gets no group.
+set top(spare_columns) 14
+set top(spare_rows) 4
+set top(spare_min_area) 5.0
 
 # THRESHOLD FLAVORS
 set top(fast_flavor) _ASAP7_75t_SL
