@@ -173,8 +173,9 @@ abstract-$(1): finish-$(1)
 	    $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_FLOW_IN) $$($(1)_FLOW)/abstract.tcl)
 
 # The hand-off views under build/LEVEL/handoff/: the final GDS, netlist and
-# parasitics, the abstract's LEF and Liberty, and each mode's constraints as
-# sign-off reads them, written out with their reference registers resolved.
+# parasitics, the abstract's LEF and Liberty, each mode's constraints as
+# sign-off reads them, written out with their reference registers resolved,
+# and the list of spare cells for metal-only changes.
 # The clock's insertion delay is measured one corner a session. The manifest
 # lists every file and fails on a view that is missing or inconsistent.
 handoff-$(1): gds-$(1) abstract-$(1)
@@ -195,24 +196,30 @@ handoff-$(1): gds-$(1) abstract-$(1)
 	            $$(PNR) flow/handoff/clock.tcl || exit 1; \
 	    done && \
 	    $$(if $$($(1)_HANDOFF_FILES),cp $$($(1)_HANDOFF_FILES) $$($(1)_DIR)/handoff/ &&) \
+	    $$(PYTHON_EXE) scripts/spare_map.py --def $$($(1)_DIR)/final.def --level $(1) --lefs $(KIT_LEFS) $$($(1)_LEFS) \
+	        --list $$($(1)_DIR)/handoff/$(1)_spares.csv && \
 	    $$(PYTHON_EXE) flow/handoff/manifest.py --level $(1) --folder $$($(1)_DIR)/handoff \
 	        --database $$($(1)_DIR)/final.odb --allow-empty $$($(1)_GDS_EMPTY),\
-	    $$(addprefix $$($(1)_DIR)/,final.odb final.gds final.v final.spef $(1).lef) \
+	    $$(addprefix $$($(1)_DIR)/,final.odb final.def final.gds final.v final.spef $(1).lef) \
 	    $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_DIR)/$(1)_$$(corner).lib) $$($(1)_FLOW_IN) \
 	    $$($(1)_LIBS_TYPICAL) $(HANDOFF_SCRIPTS) $$($(1)_HANDOFF_FILES))
 
 # Pictures of the final and of the placed layout, drawn by OpenROAD's own
 # viewer at PICTURE_SCALE times their width and scaled down, since the
-# viewer leaves out cells of less than about a pixel. The top adds the
-# placement density of its south region.
+# viewer leaves out cells of less than about a pixel. The tile adds its spare
+# cells alone, and the top the placement density and the spare cells of its
+# south region.
 picture-$(1): finish-$(1)
 	$$(call run_stage,$(1),picture,\
-	    rm -f $$($(1)_DIR)/final_full.png $$($(1)_DIR)/final.png && \
+	    rm -f $$($(1)_DIR)/final_full.png $$($(1)_DIR)/final.png $$($(1)_DIR)/final_spares*.png && \
 	    env QT_QPA_PLATFORM=offscreen BUILD_DIR=$$($(1)_DIR) STAGE=final BOXES="$$($(1)_BOXES)" \
 	    SCALE=$(PICTURE_SCALE) WIDTH=$$($(1)_PICTURE_WIDTH) MACRO_LEFS="$$($(1)_LEFS)" \
 	    $(OPENROAD) -no_init -exit flow/pictures/$(1).tcl && \
 	    $$(PYTHON_EXE) flow/pictures/shrink.py --factor $(PICTURE_SCALE) $$($(1)_DIR)/final_full.png \
-	    $$($(1)_DIR)/final.png,\
+	    $$($(1)_DIR)/final.png && \
+	    if [ -f $$($(1)_DIR)/final_spares_full.png ]; then \
+	        $$(PYTHON_EXE) flow/pictures/shrink.py --factor $(PICTURE_SCALE) $$($(1)_DIR)/final_spares_full.png \
+	            $$($(1)_DIR)/final_spares.png; fi,\
 	    $$($(1)_DIR)/final.def flow/common/kit.tcl flow/pictures/$(1).tcl flow/pictures/shrink.py)
 
 picture-place-$(1): place-$(1)
@@ -269,7 +276,8 @@ endef
 HANDOFF_CORNERS := slow typical fast
 # Constraint views as mode:grade:name, the functional mode at both grades.
 HANDOFF_VIEWS := func:1450:func func:1550:func_1550 shift:1450:shift
-HANDOFF_SCRIPTS := flow/handoff/constraints.tcl flow/handoff/clock.tcl flow/handoff/manifest.py
+HANDOFF_SCRIPTS := flow/handoff/constraints.tcl flow/handoff/clock.tcl flow/handoff/manifest.py scripts/spare_map.py \
+    scripts/layout_files.py
 mma_tile_HANDOFF_FILES :=
 mma_top_HANDOFF_FILES := flow/top/pins.csv
 

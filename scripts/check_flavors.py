@@ -20,7 +20,8 @@ def main():
         lef = Lef(arguments.lef)
         counts = dict.fromkeys(FLAVORS.values(), 0)
         total = 0
-        for master, _ in layout.components.values():
+        spare_counts = dict.fromkeys(FLAVORS.values(), 0)
+        for name, (master, _) in layout.components.items():
             if master not in lef.kind:
                 raise CheckError(f"no LEF for {master}")
             if lef.kind[master] != "CORE":
@@ -30,6 +31,8 @@ def main():
                 continue
             counts[flavor] += 1
             total += 1
+            if name.startswith("spare_"):
+                spare_counts[flavor] += 1
         if total == 0:
             raise CheckError("no standard cells")
     except (CheckError, KeyError) as error:
@@ -39,6 +42,11 @@ def main():
     share = counts[arguments.flavor] / total
     if share > arguments.max_share:
         fail(f"{arguments.flavor} is {100 * share:.1f}% of the cells, over {100 * arguments.max_share:.0f}%")
+    spares = sum(spare_counts.values())
+    if spares:
+        own = total - spares
+        own_share = (counts[arguments.flavor] - spare_counts[arguments.flavor]) / own
+        print(f"without {spares} spare cells: {arguments.flavor} {100 * own_share:.1f}% of {own} cells")
     print(f"PASS flavors: {arguments.flavor} {100 * share:.1f}% of {total} cells")
 
 

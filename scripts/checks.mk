@@ -2,9 +2,9 @@
 # What sign-off does not measure, run once both levels have a layout and a
 # whole sign-off run: scan shift through every chain, a four-state run of the
 # RTL, flat timing across the hierarchy, the levels' summed IR drop with
-# their clock figures, and each level's LEF and Liberty views against its own
-# timing. Each check prints one PASS or FAIL line, and fails when it cannot
-# run.
+# their clock figures, each level's LEF and Liberty views against its own
+# timing, and each level's spare cells. Each check prints one PASS or FAIL
+# line, and fails when it cannot run.
 
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_THREADS ?= 4
@@ -23,7 +23,8 @@ SCAN_MODELS := tests/scan/scan_flops.sv sim/ICGx1_ASAP7_75t_R.sv
 TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.sdc
 
 OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat-timing-1550 hierarchy-figures \
-    hierarchy-figures-1550 formal views-mma_tile views-mma_tile-1550 views-mma_top views-mma_top-1550
+    hierarchy-figures-1550 formal views-mma_tile views-mma_tile-1550 views-mma_top views-mma_top-1550 \
+    spares-mma_tile spares-mma_top
 
 # SPEED GRADES
 # The checks that read the functional constraints run at each grade: with
@@ -172,6 +173,20 @@ views-mma_tile views-mma_top: views-%:
 views-mma_tile-1550 views-mma_top-1550: views-%-1550:
 	$(call check_views,$*,$(AT_1550),$(VIEWS_TOLERANCE_1550),$(VIEWS_DIR)/$*_1550)
 
+# SPARE CELLS
+# Every group of the CHECK_STAGE layout against its mix and tie nets, and
+# every logic cell within the distance of a group, in um from centre to
+# centre. The map of the groups is written beside the other checks.
+SPARE_DISTANCE_mma_tile ?= 20
+SPARE_DISTANCE_mma_top ?= 30
+SPARE_GROUPS_mma_tile := 18
+SPARE_GROUPS_mma_top := 30
+
+spares-mma_tile spares-mma_top: spares-%:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/spare_map.py --def $(BUILD)/$*/$(CHECK_STAGE).def --level $* --lefs $(KIT_LEFS) $($*_LEFS) \
+	    --max-distance $(SPARE_DISTANCE_$*) --min-groups $(SPARE_GROUPS_$*) --map $(CHECKS_DIR)/spares_$*.txt
+
 # HOLD CELLS AND POWER BY GROUP
 # Reports, not held to a target. The hold buffers of each level's
 # CHECK_STAGE layout by the class of pin that their chains end on, and the
@@ -216,6 +231,9 @@ views_case = $(PYTHON) scripts/check_views.py --level case_block --lef $(CASES)/
     --views SS=$(CASES)/views/$(2).lib FF=$(CASES)/views/$(3).lib --netlist $(CASES)/views/case_block.v \
     --spef $(CASES)/views/case_block.spef --sdc $(CASES)/views/case_block.sdc --tolerance $(VIEWS_TOLERANCE) \
     --timer $(OPENROAD) --work $(CASES_DIR)/views_$(1)_$(2)_$(3) --jobs 2
+spare_case = $(PYTHON) scripts/spare_map.py --def $(CASES)/$(1).def --level mma_tile --lefs $(KIT_LEFS) \
+    --max-distance 20 --min-groups 2 --list $(CASES_DIR)/spares_$(notdir $(1)).csv \
+    --map $(CASES_DIR)/spares_$(notdir $(1)).txt
 power_case = $(PYTHON) scripts/power_groups.py --instances $(CASES)/power/$(1).tsv --def $(CASES)/layout/hold_chains.def \
     --report $(CASES)/power/$(2).json --lef $(KIT_LEFS) --clock clk --out $(CASES_DIR)/power_$(1)_$(2).txt
 
@@ -252,6 +270,14 @@ test-own-checks:
 	$(call expect_failure,$(call power_case,truncated,report),cannot parse line 10)
 	$(call expect_failure,$(call power_case,instances,other_total),the run's total is 0.116 mW)
 	$(call expect_failure,$(call power_case,missing,report),cannot run)
+	$(call spare_case,spares/good)
+	$(call expect_failure,$(call spare_case,spares/missing_cell),group lane0_0 lacks spare_lane0_0_XOR2x1_0)
+	$(call expect_failure,$(call spare_case,spares/output_connected),output spare_control_0_NAND2x1_1/Y is connected)
+	$(call expect_failure,$(call spare_case,spares/input_other_net),input spare_lane0_0_AOI21x1_0/B is on d)
+	$(call expect_failure,$(call spare_case,spares/flop_clock),spare_control_0_DFFHQNx1_1 is clocked from clk_root)
+	$(call expect_failure,$(call spare_case,spares/far_cell),the worst lane2_xor at 59.54 um)
+	$(call expect_failure,$(call spare_case,layout/hold_chains),no spare groups)
+	$(call expect_failure,$(call spare_case,spares/missing),cannot run)
 	$(call views_case,case_block,case_block_slow,case_block_fast)
 	$(call expect_failure,$(call views_case,case_block,case_block_slow_late,case_block_fast),SS: setup slack of d)
 	$(call expect_failure,$(call views_case,case_block,case_block_slow,case_block_slow),FF: setup slack of q)

@@ -173,6 +173,8 @@ def describe(name, level):
         return "clock insertion delay", "SS, TT, FF"
     if name == "pins.csv":
         return "pin file", "-"
+    if name == f"{level}_spares.csv":
+        return "spare cells (CSV)", "-"
     return "delivered as written", "-"
 
 
@@ -204,7 +206,8 @@ def main():
     args = parser.parse_args()
     level, folder = args.level, args.folder
 
-    required = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.spef", f"{level}_clock.txt"]
+    required = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.spef", f"{level}_clock.txt",
+                f"{level}_spares.csv"]
     required += [f"{level}_{corner}.lib" for corner in CORNERS]
     required += [f"{level}_{view}.sdc" for view in CONSTRAINTS]
     notes = {}
@@ -223,6 +226,7 @@ def main():
         check_text(folder, f"{level}_func_1550.sdc", r"^create_clock .*-period 645\.1")
         for label, _, _ in CORNERS.values():
             check_text(folder, f"{level}_clock.txt", rf"^corner \w+ \({label}\)")
+        check_text(folder, f"{level}_spares.csv", r"^instance,group,master,.*\nspare_\w+,")
     except (ViewError, OSError) as error:
         sys.exit(f"FAIL {level} hand-off: {error}")
 

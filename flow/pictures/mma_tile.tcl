@@ -77,6 +77,27 @@ proc draw {} {
 
     set area [list -2 [expr {-$markers - 38 * $pixel}] [expr {$width + 2}] [expr {$height + 1}]]
     save_image -area $area -width [expr {$::env(WIDTH) * $scale}] $::env(BUILD_DIR)/$::env(STAGE)_full.png
+
+    # SPARE GROUPS
+    # The same view with the spare cells alone, in yellow.
+    gui::clear_highlights -1
+    gui::clear_labels
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        gui::highlight_inst [$inst getName] 1
+        incr count
+    }
+    foreach lane [lsort -integer [array names lanes]] {
+        set x [expr {([tcl::mathfunc::min {*}$lanes($lane)] + [tcl::mathfunc::max {*}$lanes($lane)]) / 2.0 / $unit}]
+        add_label -position [list $x [expr {-$markers - 10 * $pixel}]] -anchor center -size $text -color white "lane $lane"
+    }
+    add_label -position [list 0 [expr {-$markers - 28 * $pixel}]] -anchor "left center" -size $text -color #ffff00 \
+        "spare cells ($count)"
+    add_label -position [list $width [expr {-$markers - 28 * $pixel}]] -anchor "right center" -size $text -color white \
+        [format "%g x %g um" $width $height]
+    save_image -area $area -width [expr {$::env(WIDTH) * $scale}] $::env(BUILD_DIR)/$::env(STAGE)_spares_full.png
 }
 
 gui::show draw false

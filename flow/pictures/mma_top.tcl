@@ -137,6 +137,32 @@ proc draw {} {
     label_memories 16
     save_image -area [list 0 0 $width $south] -width [expr {3 * $::env(WIDTH) / 2}] \
         $::env(BUILD_DIR)/$::env(STAGE)_south_density.png
+
+    # SPARE GROUPS
+    # The south region with the spare cells alone, in yellow, each group
+    # named beside it.
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
+    gui::clear_labels
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^spare_(r\d+c\d+)_} $name -> group]} continue
+        gui::highlight_inst $name 1
+        incr count
+        set box [$inst getBBox]
+        lappend groups_x($group) [expr {[$box xMin] / double($unit)}]
+        lappend groups_y($group) [expr {[$box yMax] / double($unit)}]
+    }
+    foreach group [array names groups_x] {
+        set x [tcl::mathfunc::min {*}$groups_x($group)]
+        set y [tcl::mathfunc::max {*}$groups_y($group)]
+        add_label -position [list $x [expr {$y + 0.5}]] -anchor "bottom left" -size 11 -color white $group
+    }
+    label_memories 16
+    add_label -position [list 1 [expr {$south - 1}]] -anchor "top left" -size 14 -color #ffff00 \
+        "spare cells ($count) in [array size groups_x] groups"
+    save_image -area [list 0 0 $width $south] -width [expr {3 * $::env(WIDTH) / 2}] \
+        $::env(BUILD_DIR)/$::env(STAGE)_south_spares.png
 }
 
 gui::show draw false
