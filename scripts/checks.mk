@@ -182,6 +182,8 @@ SPARE_DISTANCE_mma_top ?= 30
 SPARE_GROUPS_mma_tile := 18
 SPARE_GROUPS_mma_top := 30
 
+spares-mma_tile: finish-mma_tile
+spares-mma_top: finish-mma_top
 spares-mma_tile spares-mma_top: spares-%:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/spare_map.py --def $(BUILD)/$*/$(CHECK_STAGE).def --level $* --lefs $(KIT_LEFS) $($*_LEFS) \
