@@ -143,10 +143,14 @@ is a 4:1 row select, a 32-bit adder for each element and a carry-select mux
 for the upper half of each 64-bit element. Rows are written through clock
 gates, so no hold mux stands between the adder and the flops.
 
-The loop budget is the period less the scan flop's clock-to-output (about
-85 ps at SS), its setup (about 25 ps), the 20 ps uncertainty and 5% OCV on the
-remaining logic: 689.6 - 85 - 25 - 20 = 560 ps, and 560 / 1.05 = 533 ps. The
-first synthesis put about 518 ps of logic in the loop.
+The loop budget is the period less the skew between the launching and the
+capturing row register (about 25 ps between two taps of one trunk), the scan
+flop's clock-to-output (about 85 ps at SS), its setup (about 25 ps), the
+20 ps uncertainty and 5% OCV on the remaining logic:
+689.6 - 25 - 85 - 25 - 20 = 534.6 ps, and 534.6 / 1.05 = 509 ps. The first
+synthesis put about 518 ps of logic in the loop, 9 ps over, and the layout's
+sizing took it under (Loop budget, in 1.55 GHz grade, splits the routed
+path).
 
 INT16 operations run in two phases at 32 lanes, split by product: in phase 0
 every 64-bit element adds its halfword products 0 and 2, in phase 1 products 1
@@ -417,7 +421,7 @@ Timing budgets
    * - tile read register to top row mux register
      - one cycle, the same distance down
    * - accumulate loop
-     - about 533 ps of logic
+     - about 509 ps of logic
 
 The tile's port budgets split those two one-cycle paths between the levels.
 The external delay at the tile's inputs is 460 ps. That covers the broadcast
@@ -845,10 +849,11 @@ south to north it holds the south region of the top and then the tile stack.
   and the floorplan places the pins from it.
 
 The die is 278 x 222.4 um. Each tile is a 278 x 15.93 um strip of 57 rows,
-the channels between the tiles and below the lowest are 2.48 um, and the south
-region is 75.12 um high. The tile's height is the scan netlist's cell area
-(2,546 um2) times a growth of 1.13 over 68%, and the final tile came out at
-68.2%. The width sets the lanes' pitch and the pin file, and stays at 278 um.
+the channels between the tiles and below the lowest are 2.55 um, and the south
+region is 74.56 um high, with the broadcast band of 5.4 um at its top. The
+tile's height is the scan netlist's cell area (2,546 um2) times a growth of
+1.13 over 68%, held to the 57 rows that the die-area goal allows (RTL freeze
+and outline gives each release's channel). The width sets the lanes' pitch and the pin file, and stays at 278 um.
 The row operand slice and its predicate bits enter each tile in their own byte
 lane (byte ``b`` of ``bc_row`` in lane ``b``), which spreads them over the
 width instead of crowding the middle.
@@ -883,6 +888,172 @@ setup and one for hold. The scan-shift simulation asserts that ``scan_en``
 changes at least two cycles before the next capture edge. Each tile has four
 chains of 750 to 788 flops, each on its own top-level ``scan_in`` and
 ``scan_out`` bit. The top's 7,063 flops form six chains of 1,158 to 1,184.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late functional or timing fix can be
+made in the metal layers alone. They are physical cells added by the layout
+scripts, as taps and fill are, and the netlist that synthesis writes has none.
+Every spare is named ``spare_GROUP_CELL_N`` and its tie cells
+``spare_GROUP_tie_N``, and every query of the flow and of the checks that
+must leave them out (the clock balance, the flow check's unclocked
+registers, the flavor share and the utilization without spares) selects them
+by that prefix.
+
+Mix
+~~~
+
+A fix after tape-out is usually a missed term in a condition, an inverted
+enable, a gated or muxed select, a compare bit, a register to retime a
+signal, or delay on a short path. Each group holds the cells below, all LVT
+and of drive 1 or more, since the kit's small xp cells are kept out of the
+design. The kit has no mux cell, so a 2:1 mux is an AO22 with one of the
+group's inverters on its select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Serves
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 0.350
+     - new terms, gating
+   * - INVx1
+     - 2
+     - 0.087
+     - polarity, the mux select
+   * - BUFx2, BUFx4f
+     - 1 each
+     - 0.190
+     - a repeater, or hold delay
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - 0.233
+     - a term added to an existing condition
+   * - XOR2x1
+     - 1
+     - 0.175
+     - a compare or parity bit
+   * - AO22x1
+     - 1
+     - 0.131
+     - a 2:1 mux with an inverter
+   * - DFFHQNx1
+     - 2
+     - 0.583
+     - a retimed or new state bit
+   * - TIELOx1
+     - 2
+     - 0.087
+     - tie-low for the group's inputs
+
+A group is 16 cells and 1.84 um2: 12 gates, 2 flops and 2 tie cells. Every
+input is tied low, the flops' clock pins too, and every output is open. The
+flops have only QN, so a retimed bit of true polarity takes its inversion in
+the gate that reads it (a NAND for an AND), which leaves both inverters for
+the mux select and a polarity fix.
+
+Quantity and groups
+~~~~~~~~~~~~~~~~~~~
+
+We aim at 1 to 2% of each level's cell area. Less would give a region one
+group within reach, about a dozen gates for a fix. More costs utilization
+that neither level has to spare, since the tile is held at 57 rows by its
+die-area goal and the top's rows come out of the channels between the tiles.
+
+* In the tile the groups stand along the strip, two in each lane and two in
+  the control group, 18 in all: 288 cells and 33.1 um2, 1.1% of the tile's
+  cells. They are about 16 um apart. A tile fix is made once in the tile's
+  layout and serves all eight tiles.
+* At the top, the south region below the broadcast band is parted into a
+  grid of 14 x 4 areas of about 19.9 x 17.3 um. Each area with at least
+  5 um2 of placed cells gets a group, which gives 42 groups, 672 cells and
+  77.2 um2, 1.4% of the top's cells. The pin registers, queue and staging
+  have groups among their cells. The grid's top row puts its groups in the
+  quarter next to the band, within about 20 um of the broadcast and row-mux
+  registers in the band, and the issue and status logic lies between groups
+  of the queue and staging.
+* In its area a group stands in a window of 3.24 um by four rows, on the
+  rows, clear of the memories' halos, of the tiles and of the broadcast
+  band, in the middle half of the area (the band's quarter for the top row).
+  Of those windows, the half whose surroundings carry the least wire demand
+  (each net's half-perimeter spread over its bounding box) are kept, and of
+  these the least filled. This keeps groups off the rows where cells crowd,
+  but names no keep-out for the accumulate loop's registers, and on the
+  release layout the loop's worst path ends beside a group (run record
+  Spare cells). The demand is that of the placement before
+  the tree and hold repair, so it cannot foresee the wiring that these add
+  later, which crowds the port strip most; the layouts' global routes are
+  read for it (see the run record). An area between memories may have no
+  clear window, and its cells then reach the groups around it.
+* Every logic cell of the tile has a group within 20 um (Manhattan, centre
+  to centre), and every cell of the top within 30 um. The own checks
+  ``make spares-mma_tile spares-mma_top`` measure this on the final
+  layouts, with each group's cells and tie nets. Worst cases lie at the ends
+  of the strip and at the die's south corners, where a cell has a single
+  group in reach.
+
+The groups are created after the first global placement, once the scan
+chains are stitched and before the first repair, and are dont-touch from then
+on, as are their tie nets, so that no repair sizes, buffers or removes them.
+Once legalized, they are held in place. Later stages place cells again and
+move tie cells towards their loads, and a first build without this drew
+groups by up to 22 um from their sites.
+
+Spare flops
+~~~~~~~~~~~
+
+Spare flops are plain DFFHQNx1. They have no scan input, so the chains, which
+are stitched and laid anew after the tree over scan flops alone, never take
+them. Their clock pins are tied low, so the tree sees no sink there. A change
+that uses one cuts its clock pin from the tie and joins it to the nearest
+leaf net of its domain: in the tile an ungated leaf ``clock_leaf_N_clk`` of
+the lane, or the output net of the lane's leaf copy of the domain's gate
+(``GATE_leaf_N_clk``); at the top the leaf of the same band and lane.
+
+A leaf carries about 20 fF. The flop's clock pin and up to 20 um of M2 and M3
+add about 5 fF, which makes every flop on that leaf about 2 ps later at SS
+and about 1 ps at FF. That takes as much hold from each path into the leaf's
+up to 32 flops and gives it to each path out of them. The tile's hold slack
+at FF was +8.1 ps in release 1.2 and the top's +6.9 ps, so a leaf can take
+it, but the change must be timed again at SS and FF with the leaf's own
+paths. The new flop's data input needs the same hold as any flop on the
+leaf, which the group's buffers give at about 15 ps at SS and about 5 ps at
+FF each.
+
+A used spare flop has no reset and no scan. A state bit that must be
+defined after reset takes one of the group's NOR2 or NAND2 cells on the
+unit's synchronous reset, so each flop used costs a gate too. It stays out
+of the chains, so its own state and the faults of its data input go
+untested by scan, and the scan-shift check of the changed layout must still
+flush every chain.
+
+Reach and cost
+~~~~~~~~~~~~~~
+
+A region can take a fix of the gates and flops within its reach in metal
+only. On the release 1.3 layouts, 85% of the tile's logic cells had two
+or three groups within 20 um, that is 24 to 36 gates and 4 to 6 flops (less
+one gate for each flop that needs a reset), and the other 15%, at the ends
+of the strip and midway between groups, had one: 12 gates and 2 flops. At
+the top, the pin registers have 11 groups, the queue 25 and the staging 6
+among their cells. Every cell of the top had a group within 30 um, and all
+but 1.4% had two to six. The integration notes' spare map gives each group's
+region. A larger fix needs new base layers.
+
+The spares cost leakage only, since none switches: 0.31 uW a tile and
+0.72 uW at the top at TT, under 0.4% of the tile's leakage. In the tile they
+take 0.8 points of the placeable area (33.1 of 4,271.6 um2), within the one
+row of 1.75 points that the tile's outline moves in. At the top they take
+77.2 um2, 0.9 points of the rows, and the channel between the tiles moves
+from 2.60 to 2.55 um, which gives the south region two more rows (74.56 um
+high). The top's rows move in whole rows of about 75 um2, 0.9 points of its
+utilization, so the top's target of 62% holds within one row. Their routing
+is the tie nets inside each group, a few microns each on M1 and M2.
 
 RTL freeze and outline
 ----------------------
@@ -919,6 +1090,15 @@ of 56,000 to 62,000 um2 for the block and 4,000 to 4,450 um2 for the tile
   2.65 um the top came out at 63.5%. Release 1.2 holds the channel at
   2.60 um (a south region of 74.16 um), where the grade's layout comes out
   at 62.3%.
+* Release 1.3 adds spare cells (Spare cells): 33.1 um2 in the tile and
+  77.2 um2 at the top. The tile stays at 57 rows and came out at 69.7%,
+  68.9% without its spares, within the one row that its outline moves in.
+  The top's rows come in whole rows of about 75 um2, 0.9 points, so the
+  channel's 0.01 um steps move its rows only every few steps. At 2.55 um
+  the south region is 74.56 um high, two rows more than at 2.60 um, and the
+  top came out at 61.9%, 61.1% without its spares. Runs at 2.53 and 2.56 um
+  came out at 61.4% and 62.8%, since the hold cells move from run to run by
+  about as much as a row.
 
 .. list-table::
    :header-rows: 1
@@ -929,14 +1109,14 @@ of 56,000 to 62,000 um2 for the block and 4,000 to 4,450 um2 for the tile
      - Utilization
      - Target
    * - ``mma_tile``, 278 x 15.93 um
-     - 2,908.9
+     - 2,964.7, of which 33.1 spares
      - 4,271.6
-     - 68.1%
+     - 69.7%, 68.9% without spares
      - 68%
    * - ``mma_top``, south region
-     - 5,369.4 standard cells
-     - 8,619 of rows
-     - 62.3%
+     - 5,433.6 standard cells, of which 77.2 spares
+     - 8,778 of rows
+     - 61.9%, 61.1% without spares
      - 62%
 
 The first outline had 59-row tiles and 2 um channels, and the top came out at
@@ -944,8 +1124,10 @@ The first outline had 59-row tiles and 2 um channels, and the top came out at
 tile's inputs carried about 40 ps of hold delay each. The tile's inputs then
 carried their measured minimum delay (see Timing budgets) and the memories
 were clocked ahead of their registers (see Clocking), and the outline was
-re-solved at 2.48 um channels. Releases 1.1 and 1.2 re-solved it again as
-above.
+re-solved at 2.48 um channels. Releases 1.1 to 1.3 re-solved it again as
+above. The table gives release 1.3's clean sign-off build; utilization is
+sign-off's figure for the tile and the flow's standard cells over the rows
+for the top.
 
 Known limitations
 -----------------
