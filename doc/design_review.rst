@@ -452,3 +452,111 @@ grade layouts and before the release runs.
      - The plan says that the budgets count from the registers' mean clock
        arrival and that 259 and 290 ps are the locked values.
      - plan
+
+Spare cells
+-----------
+
+The plan's Spare cells section was read by a reader who had no part in it,
+with the requirements and the plan alone, after the first layouts with spares
+and before the release runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - On the 2.60 um channels the spares' 77 um2 take the top from 62.3% to
+       about 63.2% of its rows, and the plan gives no new channel. Its
+       utilization costs (1.1 and 1.5 points) are shares of cell area, not of
+       the rows (0.8 and 0.9 points).
+     - serious
+     - The channel is 2.55 um, which gives the south region two more rows
+       (74.56 um). The plan states the costs as points of the rows and the
+       top's quantum of one row, about 0.9 points.
+     - the release build's utilization at both levels
+   * - H2
+     - The row mux and broadcast registers stand in the band, which gets no
+       group, and a group in the middle half of the top grid row can leave a
+       band cell 33.5 um from any group.
+     - medium
+     - The top row's groups stand in the quarter of their area next to the
+       band.
+     - ``make spares-mma_top`` (broadcast and row mux cells within about
+       20 um)
+   * - H3
+     - The tile has no rule for where a group stands, so one may take the
+       loop's rows, a congested spot or a tree buffer's place under the
+       straps, and groups are not held in place, so later placement can
+       scatter them.
+     - medium
+     - Both levels choose windows by wire demand and then fill, and the
+       groups are held in place once legalized (a first build had moved them
+       by up to 22 um). No keep-out is named for the loop: on the release
+       layout its worst path ends beside a group and lost 7.6 ps, and it
+       still meets by +32.9 ps at the grade. Open as a weakness.
+     - ``make spares-mma_tile``, the tile's drop and insertion at sign-off
+       (0.42%, 137.9 ps), the loop's class in the path classes
+   * - H4
+     - Joining a spare flop to a leaf delays all the leaf's flops by about
+       2 ps, and the plan checks only the new flop. The 15 ps buffer delay is
+       an SS figure, about 5 ps at FF.
+     - medium
+     - The plan gives the shift at both corners, its effect on the leaf's
+       paths, the levels' hold slack and the buffer delay at FF.
+     - plan (no metal-only change has been made)
+   * - H5
+     - "Two groups within reach" fails at the strip's ends and the die's
+       corners, and the top regions' largest change is left to the
+       integration notes.
+     - medium
+     - The plan gives the reach measured on the release 1.3 layouts, by
+       share of cells, and the groups of each top region.
+     - ``make spares-mma_tile spares-mma_top`` and the spare map
+   * - H6
+     - A used spare flop has no reset and no scan, which the reach does not
+       count.
+     - medium
+     - A flop that needs a reset takes a gate of the group, counted in the
+       reach. The flop stays out of the chains, and its cone's faults go
+       untested by scan.
+     - plan
+   * - H7
+     - The gate count (28 to 42) counted the flops as gates, and the group's
+       two inverters cannot serve a mux, a true-polarity retimed bit and a
+       polarity fix at once.
+     - minor
+     - Counts corrected (12 gates and 2 flops a group). The inverters stay at
+       two: a retimed bit's inversion is taken in the gate that reads it.
+     - plan
+   * - H8
+     - The plan's reason for keeping spare flops out of scan is wrong (the
+       chains are laid again after the tree), the queries that must leave
+       spares out are not named, nor is the naming.
+     - minor
+     - DFFHQNx1 has no scan input; the naming and the queries that select
+       spares by it are stated.
+     - the scan check (chains of scan flops alone) and the flow check's bad
+       case without a clock
+   * - H9
+     - Cell fill is used in place of congestion at the top.
+     - minor
+     - Windows are chosen by wire demand first. The demand at placement
+       cannot foresee the tree and hold repair, so the global routes are read
+       for overflow under the groups.
+     - the run record's congestion reading
+   * - H10
+     - The Floorplan section still gave 2.48 um channels and a 75.12 um
+       south region, and the band's height is not stated.
+     - minor
+     - Updated to 2.55 and 74.56 um, with the band of 5.4 um.
+     - plan
+   * - H11
+     - Leakage is given for the tile only.
+     - minor
+     - Both levels' spare leakage at TT is given.
+     - plan
