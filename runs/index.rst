@@ -259,6 +259,36 @@ routed.
      - 0
      - 2,922 and 5,430
      - `speed_grade`_
+   * - clean sign-off, release 1.2
+     - mma_tile, mma_top
+     - ``make signoff`` on a clean checkout of 9bd7e0f, all four configurations SIGNOFF PASS, own checks pass; release runs
+     - +41.4 and +56.4 (1.45 GHz), +24.5 and +28.9 (grade)
+     - 0
+     - +8.1 and +6.9 (FF)
+     - none
+     - 0
+     - 2,909 and 5,266
+     - `speed_grade`_
+   * - spare-cell runs s1 to s7
+     - mma_tile, mma_top
+     - GDS: spare groups, held in place, windows by fill and wire demand, top channels 2.53 to 2.60 um
+     - top -4.9 to +23.5 (flow, grade)
+     - 0
+     - +6.7 to +8.7 (flow)
+     - none
+     - 0
+     - tile 2,959 to 2,978, top 5,421 to 5,481 (flow, with spares)
+     - `spare_cells`_
+   * - clean sign-off, release 1.3
+     - mma_tile, mma_top
+     - ``make signoff`` on a clean checkout of 4c26484, all four configurations SIGNOFF PASS, own checks pass once the spare flop's scan model was added; release runs
+     - +51.0 and +50.4 (1.45 GHz), +27.1 and +22.9 (grade)
+     - 0
+     - +7.0 and +6.7 (FF)
+     - none
+     - 0
+     - 2,965 and 5,330, of which 33 and 77 spares
+     - `spare_cells`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst
@@ -271,3 +301,4 @@ routed.
 .. _path_classes: path_classes.txt
 .. _clock_distribution: clock_distribution.rst
 .. _speed_grade: speed_grade.rst
+.. _spare_cells: spare_cells.rst

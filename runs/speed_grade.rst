@@ -96,11 +96,12 @@ between 96 and 116 ps.
      - Round 1 (measured, then changed)
      - Round 2 (measured, then changed)
      - Final
-   * - release build (channels 2.65 um)
+   * - clean build with channels of 2.65 um, before the channel moved to
+       2.60 um (not the release)
      - -15.6 ps; two tile trims, one register delay buffer removed
      - -0.3 ps; nothing
      - -0.3 ps, tile pins within 11.8 ps
-   * - g7 (channels 2.60 um)
+   * - g7 and the release build (channels 2.60 um)
      - -13.1 ps; two tile trims, one register delay buffer removed
      - +1.5 ps; nothing
      - +1.5 ps, tile pins within 10.0 ps

@@ -11,7 +11,9 @@ cells, was read for the accumulate loop and the cell count.
   cells. The specification's estimate was about 36,000 at 32 lanes, so 32
   lanes stays.
 * The loop from the row-select flop to the row flop held about 518 ps of logic
-  against the 533 ps budget: select copy, a 32-way inverter, the AND-OR
+  against the 533 ps budget of the plan at that time, which left out the
+  skew between row registers (with 25 ps of skew the budget is 509 ps):
+  select copy, a 32-way inverter, the AND-OR
   select, the 32-bit carry network, the carry-select mux.
 * A plain netlist timing check, without layout buffering, put T2 (the lane
   products) at -1.2 ps and the loop at +38.6 ps.
