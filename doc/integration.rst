@@ -86,6 +86,12 @@ SRAMs is empty.
      - SS, TT, FF
      - ``make handoff-mma_top``
      - The insertion delay under Clock.
+   * - ``mma_top_spares.csv``
+     - all
+     - ``make handoff-mma_top``
+     - No run of the project reads it. It is the list of spare cells for a
+       metal-only change (Spare cells), and the manifest checks that it lists
+       spare cells.
    * - ``pins.csv``
      - all
      - committed as ``flow/top/pins.csv``
@@ -129,6 +135,12 @@ SRAMs is empty.
      - SS, TT, FF
      - ``make handoff-mma_tile``
      - The tile's insertion delay from its own clock pin.
+   * - ``mma_tile_spares.csv``
+     - all
+     - ``make handoff-mma_tile``
+     - No run of the project reads it. It is the list of the tile's spare
+       cells for a metal-only change, and the manifest checks that it lists
+       spare cells.
 
 Some points on the views:
 
@@ -155,8 +167,8 @@ Some points on the views:
   library, so they can be read at any corner.
 * The tile's constraints give minimum input delays after the mean clock
   arrival at the tile's registers: 20 ps on ``bc_rows`` and ``bc_valid``,
-  25 ps on ``bc_row`` and ``rst_n``, 30 ps on the other ``bc_*`` pins and
-  ``scan_en``, and -10 ps on ``scan_in``. They come from the block's
+  25 ps on ``bc_row``, ``rst_n`` and ``scan_en``, 30 ps on the other
+  ``bc_*`` pins, and -10 ps on ``scan_in``. They come from the block's
   shortest paths into the tiles at FF less a margin (implementation plan,
   Timing budgets). The tile's outputs and every port of the block keep
   minimum delays of zero.
@@ -174,29 +186,29 @@ view's clock pin.
      - SS 0.63 V 100 C
      - TT 0.70 V 25 C
      - FF 0.77 V 0 C
-   * - ``mma_top``, latest clock-to-output (``scan_out[31]``)
-     - 505.3
-     - 387.2
-     - 324.3
+   * - ``mma_top``, latest clock-to-output
+     - 493.2 (``scan_out[31]``)
+     - 380.6 (``scan_out[31]``)
+     - 323.9 (``scan_out[28]``)
    * - ``mma_top``, minimum period
-     - 591.4
-     - 482.8
-     - 437.8
-   * - ``mma_tile``, latest clock-to-output (``rd_data[234]``)
-     - 273.6
-     - 205.5
-     - 169.3
+     - 598.7
+     - 477.3
+     - 447.1
+   * - ``mma_tile``, latest clock-to-output
+     - 275.3 (``scan_out[3]``)
+     - 205.2 (``scan_out[0]``)
+     - 169.1 (``rd_data[24]``)
    * - ``mma_tile``, minimum period
-     - 626.6
-     - 459.3
-     - 371.9
+     - 623.6
+     - 457.8
+     - 372.0
 
 Clock
 -----
 
 ``clk`` is the only clock. It runs at 689.6 ps in functional mode, or
 645.1 ps in the 1.55 GHz grade, and at 10 ns for scan shift, and the block assumes 20 ps of setup and 8 ps of hold
-uncertainty on it. The pin loads the parent's driver with about 13 fF.
+uncertainty on it. The pin loads the parent's driver with about 3 fF.
 
 The block's clock distribution starts at ``clk`` on the south edge. A spine
 buffer beside the pin drives a riser buffer for each tile at the top of the
@@ -204,7 +216,7 @@ south region, and each riser drives the wire up to its tile's clock pin. The
 tiles' own trees add their insertion, and the block's registers wait for it
 behind a chain of delay buffers, so that the registers of both levels are
 clocked together. The tile pins come out within 10 ps of each other, and the
-tiles' registers within about 4 ps of the block's mean at SS and 15 ps at FF
+tiles' registers within about 7 ps of the block's mean at SS and 11 ps at FF
 (table below). The clock distribution is the same at both grades.
 The parent should balance its tree to the mean arrival at the block's
 registers, because the port budgets count from that mean.
@@ -225,23 +237,23 @@ SS. Reads out of the SRAMs gain the lead and writes into them lose it.
      - Tile clock pins
      - Tile's registers, mean
    * - SS 0.63 V 100 C
-     - 243.8
-     - 228.1 to 256.8
-     - 174.0 to 200.8
-     - 100.8 to 110.2
-     - about 240
+     - 245.9
+     - 230.5 to 256.7
+     - 171.7 to 199.5
+     - 101.2 to 110.4
+     - about 239
    * - TT 0.70 V 25 C
-     - 192.4
-     - 178.0 to 204.8
-     - 142.4 to 161.4
-     - 86.6 to 95.9
-     - about 200
+     - 193.9
+     - 181.9 to 204.2
+     - 140.1 to 159.9
+     - 87.0 to 93.4
+     - about 198
    * - FF 0.77 V 0 C
-     - 167.0
-     - 152.7 to 179.3
-     - 124.8 to 142.4
-     - 80.6 to 90.0
-     - about 182
+     - 168.2
+     - 157.6 to 178.8
+     - 122.8 to 140.8
+     - 81.0 to 85.9
+     - about 179
 
 The register columns cover the 7,063 registers of the top level, which are
 the ones that face the ports. Each register and each macro clock pin is taken
@@ -249,10 +261,10 @@ midway between its early and late arrival, in one session a corner on the
 final database with propagated clocks. The SRAM column covers the six
 ``clk`` pins of the fakeram7_64x256 macros and the ``rclk`` and ``wclk`` pins
 of the two register files. The last column adds the tiles' own mean from
-their clock pin (134.1, 109.2 and 96.8 ps at SS, TT and FF from the tile's
+their clock pin (133.1, 108.2 and 95.8 ps at SS, TT and FF from the tile's
 ``mma_tile_clock.txt``, with a sharper edge at the pin than the riser gives)
 to the tile pins' mean. Sign-off drives ``clk`` through a BUFx4 cell and
-reads means of 252.0 and 170.9 ps at SS and FF. The difference is that
+reads means of 255.9 and 173.5 ps at SS and FF. The difference is that
 cell's delay and slower edge.
 
 Port budgets
@@ -281,63 +293,63 @@ implementation plan, Timing budgets and 1.55 GHz grade.
    * - ``op_valid``
      - in
      - 276 or 259, and 0
-     - +56.4
-     - +28.9
-     - +26.5
+     - +57.6
+     - +30.1
+     - +25.8
    * - ``op_col``, ``op_row``, ``op_col_pred``, ``op_row_pred``, ``op_cmd``
      - in
      - 276 or 259, and 0
-     - +93.1
-     - +65.6
-     - +10.4
+     - +124.2
+     - +96.7
+     - +6.9
    * - ``ld_valid``
      - in
      - 276 or 259, and 0
-     - +70.5
-     - +43.0
-     - +19.6
+     - +53.7
+     - +26.2
+     - +27.0
    * - ``ld_data``, ``ld_row``
      - in
      - 276 or 259, and 0
-     - +109.2
-     - +81.7
-     - +11.5
+     - +125.4
+     - +97.9
+     - +7.8
    * - ``ro_ready``
      - in
      - 276 or 259, and 0
-     - +60.0
-     - +32.5
-     - +17.8
+     - +50.4
+     - +22.9
+     - +23.0
    * - ``rst_n``
      - in
      - 276 or 259, and 0
-     - +145.7
-     - +118.2
-     - +36.9
+     - +57.7
+     - +30.2
+     - +28.1
    * - ``op_ready``, ``ld_ready``
      - out
      - 310 or 290, and 0
-     - +146.5
-     - +122.0
-     - +81.1
+     - +164.2
+     - +139.7
+     - +64.7
    * - ``ro_valid``, ``ro_data``, ``ro_tag``
      - out
      - 310 or 290, and 0
-     - +84.4
-     - +59.9
-     - +59.1
+     - +104.5
+     - +80.0
+     - +51.6
    * - ``scan_en``, ``scan_in``
      - in
      - 276 or 259, and 0; two cycles for setup
-     - +502.9
-     - +430.9
-     - +27.3
+     - +493.0
+     - +421.0
+     - +17.8
    * - ``scan_out``
      - out
      - 310 or 290, and 0
+     - +78.2
+     - +53.8
      - +58.2
-     - +33.7
-     - +62.3
 
 Each figure is the worst slack among the endpoints whose worst path starts
 or ends at those ports, from sign-off's endpoint slacks.
@@ -347,10 +359,11 @@ output comes straight from a register. ``ro_ready`` is the exception. It is
 used in the same cycle and drives the enables of the row-out registers and
 the pop of the store staging, about 265 flops, which leaves it about 390 ps
 inside the block after its 276 ps outside at 1.45 GHz, 370 ps at the grade.
-It and ``op_valid``, which reaches the operand queue's clock gates in the
-same cycle, have the least setup slack of all ports, so the parent should
-drive both from registers near the block's south edge. The interface note,
-Handshakes, gives what ``ro_ready`` does.
+It has the least setup slack of all ports. ``ld_valid``, ``op_valid`` and
+``rst_n``, which reach the ready and valid registers in the same cycle, come
+within about 7 ps of it, so the parent should drive these four from registers
+near the block's south edge. The interface note, Handshakes, gives what
+``ro_ready`` does.
 
 In shift mode the budgets are 2,000 ps at every port against the 10 ns
 clock.
@@ -377,11 +390,11 @@ clock edge at ``clk``, the port delays are:
      - Late
      - Early
    * - SS 0.63 V 100 C
-     - 268.3
-     - 228.5
+     - 271.8
+     - 229.4
    * - FF 0.77 V 0 C
-     - 182.6
-     - 154.7
+     - 183.8
+     - 156.1
 
 These arrivals are taken with the BUFx4 driver that sign-off puts on
 ``clk``, and they lie above the mean of the Clock table because the driver
@@ -406,7 +419,7 @@ views differed by up to 14.0 ps there (``op_row_pred[6]``). From release
 1.2 each port's buffer stands at its pin and the wire between them is kept,
 and every port agrees within 1 ps in setup. The largest difference left is
 in hold at SS on ``ro_ready``, the one input that is not registered at its
-pin, where the view is 8.2 ps pessimistic.
+pin, where the view is 5.7 ps pessimistic.
 
 .. list-table:: The views against the level's own timing, worst difference in ps (views check runs, the same at both grades)
    :header-rows: 1
@@ -418,14 +431,14 @@ pin, where the view is 8.2 ps pessimistic.
    * - ``mma_top``
      - SS
      - -0.7 (``ro_data``)
-     - -8.2 (``ro_ready``)
+     - -5.7 (``ro_ready``)
    * - ``mma_top``
      - FF
-     - -0.5 (``ro_data``)
-     - -0.3 (``op_col``)
+     - -0.4 (``ro_data``)
+     - -2.8 (``ro_ready``)
    * - ``mma_tile``
      - SS and FF
-     - +0.8 (``rd_data``)
+     - +0.8 (``scan_out``)
      - -1.1 (``rd_data``)
 
 A difference is the view's slack less the level's own.
@@ -458,40 +471,40 @@ chains, four for each tile, and bits 32 to 37 are the block's own.
      - ``scan_out`` against ``scan_in``
    * - ``4p`` for tile ``u_tile<p>``
      - tile ``p``
-     - 781
-     - delayed 781 shifts, inverted
+     - 791
+     - delayed 791 shifts, inverted
    * - ``4p+1`` for tile ``u_tile<p>``
      - tile ``p``
-     - 788
-     - delayed 788 shifts, not inverted
+     - 761
+     - delayed 761 shifts, inverted
    * - ``4p+2`` for tile ``u_tile<p>``
      - tile ``p``
-     - 770
-     - delayed 770 shifts, not inverted
+     - 774
+     - delayed 774 shifts, not inverted
    * - ``4p+3`` for tile ``u_tile<p>``
      - tile ``p``
-     - 750
-     - delayed 750 shifts, not inverted
+     - 763
+     - delayed 763 shifts, inverted
    * - 32
      - the block
-     - 1,184
-     - delayed 1,184 shifts, not inverted
+     - 1,192
+     - delayed 1,192 shifts, not inverted
    * - 33
      - the block
      - 1,183
      - delayed 1,183 shifts, inverted
    * - 34
      - the block
-     - 1,179
-     - delayed 1,179 shifts, inverted
+     - 1,164
+     - delayed 1,164 shifts, not inverted
    * - 35
      - the block
-     - 1,182
-     - delayed 1,182 shifts, not inverted
+     - 1,169
+     - delayed 1,169 shifts, inverted
    * - 36
      - the block
-     - 1,177
-     - delayed 1,177 shifts, inverted
+     - 1,197
+     - delayed 1,197 shifts, inverted
    * - 37
      - the block
      - 1,158
@@ -539,49 +552,52 @@ Liberty view gives.
      - 1.55 GHz
      - Limit
    * - Block grid, VDD
-     - 1.72% (12.1 mV)
-     - 1.83% (12.8 mV)
+     - 2.17% (15.2 mV)
+     - 2.31% (16.2 mV)
      - 2.5%
    * - Block grid, VSS
-     - 1.63% (11.4 mV)
-     - 1.74% (12.2 mV)
+     - 2.05% (14.3 mV)
+     - 2.18% (15.3 mV)
      - 2.5%
-   * - Tile grid, VDD and VSS
-     - 0.43% (3.0 mV)
-     - 0.46% (3.2 mV)
+   * - Tile grid, VDD
+     - 0.39% (2.8 mV)
+     - 0.42% (2.9 mV)
+     - 0.5%
+   * - Tile grid, VSS
+     - 0.42% (2.9 mV)
+     - 0.45% (3.1 mV)
      - 0.5%
    * - Both levels, the worst rail of each
-     - 2.15%
-     - 2.29%
+     - 2.59%
+     - 2.76%
      - 3%
    * - Power on the workload, TT
-     - 263.3 mW
-     - 267.9 mW
+     - 254.6 mW
+     - 270.2 mW
      -
    * - of which the eight tiles
-     - 171.4 mW (21.43 mW each, see below)
-     - 171.4 mW (21.43 mW each)
+     - 162.5 mW (20.32 mW each)
+     - 173.6 mW (21.69 mW each)
      -
    * - of which the eight SRAMs
      - 65.2 mW (estimate)
-     - 67.9 mW (estimate)
+     - 68.0 mW (estimate)
      -
    * - of which the top level's own cells
-     - 26.7 mW
-     - 28.5 mW
+     - 26.9 mW
+     - 28.7 mW
      -
 
 The top's power comes from sign-off's run of the bench's sustained same-tile
 workload (``test=workload``) at each grade's period and TT, with activity
 from a run without cell delays, so glitch power is left out. Each tile
-counts with the power of a tile's own workload run, which keeps the tile
-busy every cycle, so the figure is above what the block's workload draws.
-The block's 1.45 GHz run takes the tile run that its levels check finds in
-the sign-off folder, which was the grade's run at 21.43 mW, so its power and
-drop count each tile about 1.4 mW high (the tile's own 1.45 GHz run reads
-20.07 mW). The SRAMs' figures are what their Liberty views give on the run's
-activity and 3 mW for each of the eight. The summed drop is the project's
-own hierarchy check on the sign-off runs of each grade (own checks run).
+counts with the power of the tile's own workload run at the same grade,
+which each top configuration names (20.32 mW at 1.45 GHz and 21.69 mW at
+1.55 GHz). That run keeps the tile busy every cycle, so the figure is above
+what the block's workload draws. The SRAMs' figures are what their Liberty
+views give on the run's activity and 3 mW for each of the eight. The summed
+drop is the project's own hierarchy check on the sign-off runs of each grade
+(own checks run).
 
 Placement
 ---------
@@ -603,7 +619,7 @@ them.
 
 Inside, the south region along the pin edge holds the pin registers, the
 SRAM row and the control, and the eight tiles stack above it with
-``u_tile0`` lowest. A channel of 2.60 um lies below each tile, for routing
+``u_tile0`` lowest. A channel of 2.55 um lies below each tile, for routing
 only.
 
 .. list-table:: Floorplan (final layouts)
@@ -618,15 +634,15 @@ only.
      -
      -
    * - south region
-     - 278 x 74.16 um
-     - 62.3% of the rows beside the macros
+     - 278 x 74.56 um
+     - 61.9% of the rows beside the macros (61.1% without the spare cells)
      - 62%
    * - tile, ``mma_tile``, eight
      - 278 x 15.93 um, 57 rows
-     - 68.4%
+     - 69.7% (68.9% without the spare cells)
      - 68%
    * - channel, eight
-     - 2.60 um high
+     - 2.55 um high
      -
      - at most 10 um
 
@@ -634,14 +650,78 @@ The tile's utilization is that of its sign-off run. The south region's is
 the floorplan check's on the same top layout, standard cells over the rows
 beside the macros and their halos.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only changes. Each group
+has two NAND2x1, two NOR2x1, two INVx1, a BUFx2, a BUFx4f, an AOI21x1, an
+OAI21x1, an XOR2x1, an AO22x1 (a 2:1 mux with one of the inverters) and two
+DFFHQNx1, all LVT, with their inputs on two TIELOx1 cells of the group and
+their outputs open. A spare is named ``spare_GROUP_CELL_N`` and its ties
+``spare_GROUP_tie_N`` with nets ``spare_GROUP_tie_N_lo``. The spare flops'
+clock pins are tied too, so they are on no clock tree and in no scan chain.
+``make handoff`` writes each level's list, ``LEVEL_spares.csv``, with every
+spare's group, cell and place from the final layout, and the plan's Spare
+cells section gives the mix's reasons and the reach.
+
+.. list-table:: Spare map (release 1.3 layouts)
+   :header-rows: 1
+
+   * - Level and region
+     - Groups
+     - Logic cells farthest from a group
+   * - tile, each lane
+     - ``laneL_0``, ``laneL_1`` (L = 0 to 7), about 16 um apart
+     - 18.3 um
+   * - tile, control group
+     - ``control_0``, ``control_1``
+     - 15.7 um
+   * - top, pin registers (port strip)
+     - ``r0c0`` to ``r0c5``, ``r0c9`` to ``r0c13``
+     - 22.7 um
+   * - top, queue
+     - ``r1c0``, ``r1c2``, ``r1c4``, ``r1c10``, ``r1c12``, ``r2c0``,
+       ``r2c2``, ``r2c4``, ``r2c7``, ``r2c10``, ``r2c12``
+     - 23.4 um
+   * - top, staging
+     - ``r0c6`` to ``r0c8``, ``r1c6``, ``r1c7``, ``r2c6``
+     - 23.9 um
+   * - top, broadcast and row mux (band)
+     - ``r3c0`` to ``r3c13``, in the quarter of the grid's top row next to
+       the band
+     - 20.2 um and 19.7 um
+   * - top, issue and status
+     - reached from the staging and queue groups around it
+     - 21.0 um
+
+The top's groups ``rRcC`` stand in row R (0 at the port strip, 3 under the
+band) and column C (0 at the west edge) of a 14 x 4 grid of areas of about
+19.9 x 17.3 um. The areas of rows 1 and 2 in columns 1, 3, 5, 11 and 13 lie
+mostly under the memories and hold under 5 um2 of cells, and those in
+columns 8 and 9, beside the register files, have no window clear of the
+memories' halos, so these 14 areas hold no group. Every logic cell of the tile lies within 20 um of
+a group and every one of the top within 30 um (``make spares-mma_tile
+spares-mma_top``, which prints the map with each group's centre).
+
+A metal-only change starts from the release's final databases, rebuilt from
+its tag (two clean builds give byte-identical DEFs; runs/spare_cells.rst
+gives their hashes). It disconnects the chosen spares' inputs from their tie
+nets, connects them and their outputs to the changed nets, and joins a spare
+flop's clock pin to the nearest leaf net of its domain (a ``clock_leaf_N_clk``
+net, or the output of a leaf copy of the domain's gate). The changed nets are
+routed again on the routed database, with the cells and their places held. A
+change in the tile serves all eight tiles, and the block's views and GDS are
+then rebuilt from the changed tile. Sign-off of such a change should hold the
+base layers frozen against this release.
+
 Memories
 --------
 
 The SRAMs have typical views alone. Their arcs therefore carry 10% of derate
 in place of 5% at every corner, and every figure that rests on them is an
 estimate: the SRAM path slacks, the SRAMs' share of the power and the worst
-IR drop, which lies at the register files on VSS and at the clock buffers
-beside the command register file on VDD.
+IR drop, which lies on both rails at the clock buffers in the channel between
+the store staging SRAM and ``u_row_e``.
 
 .. list-table:: SRAM paths, worst slack in ps, estimates (top sign-off run)
    :header-rows: 1
@@ -649,24 +729,23 @@ beside the command register file on VDD.
    * - Path
      - Check
      - Slack
-   * - ``ro_ready`` to the store staging's ``ce_in``
-     - setup at SS
-     - +60.1
-   * - ``u_op_queue.side_ready`` to the load staging's ``ce_in``
-     - setup at SS
-     - +86.8
-   * - ``u_row_e`` ``rd_out`` to the queue head (``u_op_queue.g_slot``)
-     - setup at SS
-     - +139.4
    * - ``ro_ready`` to the store staging's ``we_in``
+     - setup at SS
+     - +62.6
+   * - ``u_op_queue.head_count`` to ``u_row_w``'s ``addr_in``
+     - setup at SS
+     - +117.9
+   * - ``u_row_w`` ``rd_out`` to the queue head (``u_op_queue.g_slot``)
+     - setup at SS
+     - +156.3
+   * - ``u_op_queue.even_col`` to ``u_col_e``'s ``wd_in``
      - hold at FF
-     - +22.7
+     - +22.1
 
 Because the SRAMs are clocked ahead of their registers (see Clock), the
 paths into them lose the lead in setup and gain it in hold, and the paths
-out of them gain it in setup. The worst read path is not the worst path at
-its register, so the endpoint slacks do not show it, and its figure is the
-SRAM read class of the same layout's path classes (``runs/path_classes.txt``).
+out of them gain it in setup. The read figure is the SRAM read class of the
+same layout's path classes (``runs/path_classes.txt``).
 
 The register files are laid out and signed off with the PDK's own
 fakeregfile_128x64 abstract, unchanged. Its 210 signal pins are 24 nm long
@@ -699,15 +778,15 @@ Known limitations
   arrivals that late after the tile's mean register clock. The block's
   sign-off reads these views, and the project's flat run across both levels,
   with the tiles' own netlists and parasitics, proves hold across the
-  boundary (+6.9 ps at FF at both grades, own checks run). On the final
-  layouts every tile input's shortest path lies above its minimum, by 2.4 ps
-  on ``scan_en`` and at least 5.9 ps elsewhere.
+  boundary (+5.7 ps at FF at both grades, own checks run). On the final
+  layouts every tile input's shortest path lies above its minimum, by at
+  least 6.1 ps (``bc_row_pred[1]`` of ``u_tile1``, tile-budget run).
 
 Runs
 ----
 
 The figures above come from these runs, all on one clean build of commit
-9bd7e0f. No later commit up to the release changes a layout script,
+4c26484. No later commit up to the release changes a layout script,
 constraint or RTL file.
 
 .. list-table::
@@ -717,7 +796,7 @@ constraint or RTL file.
      - What it is
    * - tile sign-off runs
      - The tile's whole sign-off under ``mma_tile`` and ``mma_tile_1550`` in
-       ``make signoff`` on a clean checkout of commit 9bd7e0f with an empty
+       ``make signoff`` on a clean checkout of commit 4c26484 with an empty
        build folder, 24 December 2026, both SIGNOFF PASS
        (``runs/mma_tile_signoff.txt``, ``runs/signoff.csv``).
    * - top sign-off runs
@@ -727,16 +806,22 @@ constraint or RTL file.
        (``runs/mma_top_signoff.txt``, ``runs/signoff.csv``). Port slacks are
        from their endpoint slacks in functional mode.
    * - own checks run
-     - The project's own checks in the same ``make signoff``, all passing:
-       scan shift through all 38 chains, the four-state reset check, flat
-       timing across both levels (+56.8 ps of setup at 1.45 GHz and +24.5 ps
-       at the grade at SS, +6.9 ps of hold at FF, in both modes), the summed
-       IR drop (2.15% and 2.29% against 3%), the load staging guard proof, and
-       the views checks of both levels at both grades.
+     - ``make own-checks`` on the same build from a checkout of commit
+       7642425, all passing: scan shift through all 38 chains, the four-state
+       reset check, flat timing across both levels (+50.0 ps of setup at
+       1.45 GHz and +22.5 ps at the grade at SS, +5.7 ps of hold at FF, over
+       both modes), the summed IR drop (2.59% and 2.76% against 3%), the load
+       staging guard proof, the views checks of both levels at both grades and
+       the spare maps of both levels. The own checks of the clean
+       ``make signoff`` gave the same figures, but its scan shift could not
+       run, since commit 4c26484 has no simulation model of the spare flop
+       (DFFHQNx1). Commit 2642240 adds that model, and 7642425 the sign-off
+       record; neither changes a layout input.
    * - hand-off run
-     - ``make handoff`` on the build of the same clean checkout, with the
-       release runs of all four configurations (SIGNOFF PASS at the release
-       bars, ``runs/release.txt``).
+     - ``make handoff`` on the same build from the checkout of commit
+       7642425, with the release runs of all four configurations from the
+       same checkout, each SIGNOFF PASS at the release bars
+       (``runs/release.txt``).
    * - views check run
      - The views checks of the own checks run, on the hand-off views.
    * - tile-budget run
