@@ -306,9 +306,8 @@ command ahead of it, with these exceptions:
 
 * A LOAD waiting for its row issues two edges after the row's transfer.
 * LOADs whose rows have gone into the load staging SRAM issue at most one
-  every two edges, and while load rows keep arriving one an edge the SRAM
-  takes the writes first, so those LOADs wait until the arrivals pause or the
-  staging is full.
+  every two edges. How long they wait while load rows keep arriving depends
+  on the release (see Load staging).
 * A STORE or STATUS waiting for a store staging slot issues two edges after
   the row-out transfer that frees one.
 * The queue SRAM path can add an edge or two when the queue is not empty.
@@ -324,9 +323,10 @@ Handshakes
 
 ``op_ready`` and ``ld_ready`` are driven from registers. After each edge,
 ``op_ready`` is high exactly when the operand queue holds fewer than 128
-entries, counting the transfers and the issue of that edge. ``ld_ready`` is
-high exactly when the load staging holds fewer than 64 rows not yet taken by a
-LOAD. A STORE or STATUS waits at issue until a slot
+entries, counting the transfers and the issue of that edge. In release 1.3,
+``ld_ready`` is high exactly when the load staging holds fewer than 64 rows
+not yet taken by a LOAD. From release 1.4 it is also low after a read turn
+of the load staging (see Load staging). A STORE or STATUS waits at issue until a slot
 of the 64-row store staging is free, so ``op_ready`` can fall while
 ``ro_ready`` is held low.
 
@@ -334,6 +334,57 @@ of the 64-row store staging is free, so ``op_ready`` can fall while
 their values while ``ro_valid`` is high and ``ro_ready`` is low. ``ro_ready``
 is used in the same cycle, unregistered, so back-to-back rows leave one a
 cycle while it is held high. A row is never shown twice.
+
+Load staging
+------------
+
+Load rows wait in the load staging until their LOADs take them. A row taken
+at an edge spends the next cycle in an input register. At the edge that ends
+that cycle it moves to the head register if no other row is held behind the
+head register and the head register is free, and otherwise it is written
+into the staging SRAM. The head register holds the oldest row, which the next
+LOAD takes at its issue edge. The head register is free in a cycle when it is
+empty or when a LOAD takes its row at the edge that ends the cycle. The SRAM
+has one port. At each edge it writes the row in the input register, or, with
+the input register empty and the head register free, reads the oldest row
+that it holds. A read row reaches the head register at the next edge, and no
+other read starts until it has.
+
+Release 1.3 (the frozen layout) raises ``ld_ready`` by the 64-row rule alone.
+While rows arrive one an edge the input register is never empty, so the SRAM
+never reads, and a LOAD whose row is in the SRAM waits until the arrivals
+pause or the staging holds 64 rows.
+
+From release 1.4, an edge ``E`` is a read turn when, in the cycle that it
+ends, the head register is free, at least one row is in the SRAM, no SRAM
+read is in flight, and the edge before ``E`` was not a read turn.
+``ld_ready`` is low after a read turn. After any other edge it follows the
+64-row rule. From this follows:
+
+* ``ld_ready`` falls below the 64-row rule only after a read turn, so only
+  after a LOAD has taken the head row while rows remain in the SRAM. It never
+  falls for two edges running for this reason. With no LOAD taking rows the
+  head register stays full, and ``ld_ready`` keeps the rule of release 1.3.
+* Once the head register is free with rows in the SRAM, the SRAM read starts
+  within two edges, also under a stream of one row an edge. At the first
+  read turn ``E`` the row taken at ``E`` is written at ``E+1``, no row is
+  taken at ``E+1``, and the read starts at ``E+2``.
+* The read row is in the head register after ``E+3``, so a LOAD whose row is
+  already held issues at most three edges later than the other rules allow
+  (one edge after the last phase of the command ahead, and two edges after
+  its row's transfer). Under a stream, LOADs that each find their row in the
+  SRAM issue one every four edges at the slowest. In release 1.3 that wait
+  had no bound below the 64 rows that fill the staging.
+* Read turns are never adjacent, so while fewer than 64 rows are held and
+  ``ld_valid`` stays high, the port takes a row at least every two edges.
+  With a LOAD waiting for every held row, the staging settles into an
+  alternation of one SRAM write and one read, in which the port takes one
+  row and one LOAD issues every two edges, also when the staging was full
+  before the LOADs began.
+
+Results, their order, the reset rules and the sustained MOPA rate are the
+same in both releases. Only ``ld_ready`` and the issue edges of LOADs
+differ.
 
 Reset
 -----

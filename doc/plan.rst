@@ -1129,12 +1129,109 @@ above. The table gives release 1.3's clean sign-off build; utilization is
 sign-off's figure for the tile and the flow's standard cells over the rows
 for the top.
 
+First functional change (release 1.4)
+-------------------------------------
+
+Release 1.3's load staging gives its SRAM's write priority over a read, so a
+load stream of one row an edge holds off every SRAM read, and a LOAD whose
+row is in the SRAM waits until the stream pauses or the staging holds 64 rows
+(Known limitations). Release 1.4 removes that wait at the top alone, in the
+metal layers of the release 1.3 layout, with the tile untouched. The
+interface note's Load staging section gives the behaviour and its bounds. In
+short, after an edge at which the head register is free, rows wait in the
+SRAM and no read is in flight, ``ld_ready`` falls for one edge, never two
+running, so the input register empties and the SRAM reads within two edges.
+
+Logic
+~~~~~
+
+The change adds one term and one register to ``mma_load_stage``:
+
+.. code-block:: systemverilog
+
+   assign read_turn = head_free & (stored_rows != 7'd0) & !read_landing & !read_turn_last;
+   read_turn_last <= read_turn;
+   ld_ready <= ready_reset_n & reset_n & reset_q & room & !read_turn;
+
+Every input of the term already exists as a net of the routed top:
+``!head_free`` (the inverse of the OR of the issue's pop decision and an
+empty head register, which also feeds the SRAM read), ``stored_rows != 0``
+and ``!read_landing``. ``ld_ready``'s data comes from an OA331 whose C1 input
+ANDs the reset term (``ready_reset_n & reset_n & reset_q``) into the 64-row
+compare, so ``!read_turn`` joins that term there, off the late path from
+``ld_valid`` through the compare. The term fits one spare group, with six
+gates and a flop to spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+   * - NAND2, INV
+     - ``stored_any & !read_landing``
+   * - NAND2
+     - with ``read_turn_last``'s inverse from the flop's QN
+   * - NOR2
+     - ``read_turn``, with ``!head_free``
+   * - INV
+     - ``!read_turn``
+   * - AO22, one pair tied low
+     - the reset term AND ``!read_turn``, into the OA331's C1
+   * - DFFHQN
+     - ``read_turn_last``
+
+``read_turn_last`` has no reset and needs none. The staging's reset clears
+``stored_rows`` while ``ld_ready`` is still held low, so ``read_turn`` is low
+from then on and the register is low one edge later, before ``ld_ready`` may
+rise (``En+4``). The flop is a spare DFFHQN, so it has no scan input and
+stays out of the chains. Its own state and the faults of the gates that feed
+it go untested by scan, and the top's 7,063 scan flops are joined by one
+that is not scanned.
+
+``head_free`` carries the issue's pop decision and is the latest of the
+inputs. Through the read turn's gates it still reaches the AO22 a little
+ahead of the reset term, which comes from the ``rst_n`` pin, so the reset
+path sets the AO22's timing. That path already carried a hold buffer, so it
+had room (run record Release 1.4 change gives the slacks). The group is the
+one with the least wire to the input nets' drivers and to the OA331's C1
+pin, the late pins counting twice.
+
+Frozen base and layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL and the layout scripts of release 1.3 are not changed, so ``make``
+rebuilds its top database byte for byte, and the change's first stage stops
+unless the rebuilt final DEF has release 1.3's SHA-256. The change itself is
+a patch of the RTL and one of the testbench in ``eco/``, which make applies
+to copies under the build folder, and a layout stage on the rebuilt routed
+top:
+
+* The patched RTL is synthesised with the release's script. Its netlist is
+  the change's synthesis netlist for sign-off, and the layout's logic must
+  prove equal to it.
+* The stage finds each input net, the spare group and its cells by query,
+  cuts the used spares' inputs from their tie cells, joins them as the table
+  gives, and moves ``ld_ready``'s data pin to the AO22. The flop's clock pin
+  joins the nearest leaf net of the ungated tree.
+* No cell is added, removed, moved or resized, and fill stays. Every net
+  whose pins changed (the new nets, the input nets, ``ld_ready``'s old data,
+  the clock leaf and the group's tie nets) loses its wires and is routed
+  again on M1 to M4. Every other net's wiring, and every shape on M5 and
+  above, stays as it was.
+* The change is signed off under ``mma_top_eco1`` and ``mma_top_eco1_1550``,
+  which hold the same limits as ``mma_top`` and ``mma_top_1550``, read the
+  tiles' release 1.3 runs and add a frozen table: the 1.3 final DEF as the
+  start, with ports, pins, pin order, outline, placement, base layers, clock
+  tree and every layer from M5 up kept, and the used spares as the only
+  exception.
+
 Known limitations
 -----------------
 
-* Both staging SRAMs give a write priority over a read. A load stream of one
-  row a cycle therefore holds off every SRAM read until the load staging holds
-  64 rows, and LOADs wait meanwhile. Back-to-back STOREs while ``ro_ready`` is
+* Both staging SRAMs give a write priority over a read. Release 1.3's load
+  staging keeps it. A load stream of one row a cycle therefore holds off
+  every SRAM read until the load staging holds 64 rows, and LOADs wait
+  meanwhile. Release 1.4 lifts this for loads (First functional change). Back-to-back STOREs while ``ro_ready`` is
   low now and then fill the store staging the same way, and the output stalls
   for up to about 64 cycles while it fills. Nothing is lost and nothing
   deadlocks, and over a long stream the SRAM path moves one row every two
