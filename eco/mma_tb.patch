@@ -1,0 +1,389 @@
+--- a/tb/mma_tb.sv
++++ b/tb/mma_tb.sv
+@@ -49,6 +49,11 @@
+   localparam int EDGE_LIMIT = 60000;
+   localparam int DRAIN_EDGES = 64;
+   localparam int ERROR_LIMIT = 20;
++  localparam int STREAM_ROWS = 400;          // load_stream rows, half before the pause
++  localparam int STREAM_HEAD_START = 40;     // load_stream edges of rows before the first LOAD
++  localparam int STREAM_PAUSE = 160;         // load_stream LOAD pause, long enough to fill the staging
++  localparam int LOAD_WAIT_LIMIT = 3;
++  localparam logic [31:0] EXPECTED_BLOCK_ID = 32'h4D4D_4131;
+ 
+   // CLOCK
+   real period_ns;
+@@ -114,6 +119,8 @@
+ 
+   string test_name;
+   int seed;
++  string ld_rule;
++  logic read_turns;                          // ld_ready by the release 1.4 rule
+ 
+   int segments;
+   int segment_start [SEGMENT_MAX];
+@@ -247,6 +254,7 @@
+   logic history_ld_ready [HISTORY];
+   int history_accepted [HISTORY];
+   int history_rows_sent [HISTORY];
++  logic history_ld_valid [HISTORY];          // ld_valid at the edge after
+   int history_count;
+   int history_judged;
+   int history_next_accepted;                 // counts after the last edge
+@@ -261,6 +269,21 @@
+   int judged_ro_edges;
+   int timed_rows;
+ 
++  // load staging as the interface note describes it, replayed at judged edges
++  logic staging_known;
++  logic staging_input;
++  logic staging_head;
++  int staging_stored;
++  logic staging_reading;
++  logic staging_turn;
++  int staging_checked;                       // edges judged with the staging replayed
++  int read_turns_seen;
++  int loose_lows;                            // lows judged possible but not decided
++  int previous_judged;
++  logic previous_low_below_rule;
++  int refused_run;
++  int refused_run_max;
++
+   // row taken at E0 of a reset in mid-traffic
+   int e0_expect_ptr;
+   int e0_segment;
+@@ -300,6 +323,14 @@
+     if (!$value$plusargs("seed=%d", seed)) begin
+       seed = 1;
+     end
++    if (!$value$plusargs("ld_rule=%s", ld_rule)) begin
++      ld_rule = "1.4";
++    end
++    if (ld_rule != "1.3" && ld_rule != "1.4") begin
++      $display("BENCH FAIL: +ld_rule=%s, expected 1.3 or 1.4", ld_rule);
++      $finish;
++    end
++    read_turns = ld_rule == "1.4";
+     if (!$value$plusargs("period_ns=%f", shown_period)) begin
+       shown_period = 0.6896;
+     end
+@@ -314,9 +345,13 @@
+     for (int i = 0; i < OPERAND_MAX; i++) operand_mem[i] = '1;
+     folder = "tests/cases/";
+     $readmemh({folder, "operands.hex"}, operand_mem);
+-    $readmemh({folder, test_name, ".cmd.hex"}, cmd_mem);
+-    $readmemh({folder, test_name, ".load.hex"}, load_mem);
+-    $readmemh({folder, test_name, ".expect.hex"}, expect_mem);
++    if (test_name == "load_stream") begin
++      build_load_stream();
++    end else begin
++      $readmemh({folder, test_name, ".cmd.hex"}, cmd_mem);
++      $readmemh({folder, test_name, ".load.hex"}, load_mem);
++      $readmemh({folder, test_name, ".expect.hex"}, expect_mem);
++    end
+ 
+     // segments and throughput windows
+     segments = 0;
+@@ -390,7 +425,8 @@
+       $display("BENCH FAIL: operands.hex is missing");
+       $finish;
+     end
+-    $display("bench: test %s seed %0d, %0d segments, period %0.4f ns", test_name, seed, segments, shown_period);
++    $display("bench: test %s seed %0d, %0d segments, period %0.4f ns, ld_ready by release %s",
++             test_name, seed, segments, shown_period, ld_rule);
+ 
+     // bench state
+     edge_count = 0;
+@@ -419,6 +455,10 @@
+     judged_ld_edges = 0;
+     judged_ro_edges = 0;
+     timed_rows = 0;
++    staging_checked = 0;
++    read_turns_seen = 0;
++    loose_lows = 0;
++    refused_run_max = 0;
+     e0_rows = 0;
+     sampled_reset_before = 1'b1;
+     ro_valid_before = 1'b0;
+@@ -448,6 +488,65 @@
+     begin_segment(0);
+   end
+ 
++  // LOAD STREAM CASE
++  // Rows stream from the first access on, and LOADs start STREAM_HEAD_START edges later, so rows pile
++  // up in the staging SRAM. After half the rows the LOADs pause until the staging is full. A STORE of
++  // the loaded row follows every LOAD: its row checks the data and pins the LOAD's issue edge. The
++  // expected rows follow the reference model, in which LOAD writes its row and STORE reads it back.
++  function automatic logic [63:0] case_entry(logic [15:0] arg, logic [11:0] flags, logic [23:0] command);
++    return {arg, flags, 12'd0, command};
++  endfunction
++
++  function automatic logic [535:0] expect_entry(logic [7:0] tag, logic [255:0] data);
++    return {7'd0, 1'b0, 8'd0, tag, data, {256{1'b1}}};
++  endfunction
++
++  task automatic build_load_stream();
++    int position = 0;
++    int row_out = 0;
++    logic [7:0] tag = 8'd0;
++    logic [255:0] data;
++    logic [4:0] index;
++    logic [11:0] flags;
++    logic [255:0] status_vector;
++
++    cmd_mem[position++] = case_entry(16'd1, 12'(1 << F_SEGMENT), 24'd0);
++    cmd_mem[position++] = case_entry({4'd0, 4'(GAP_NONE), 4'(GAP_NONE), 4'(RO_HIGH)}, 12'(1 << F_MODE), 24'd0);
++
++    // counters start at zero
++    tag++;
++    cmd_mem[position++] = case_entry(16'd0, 12'd0, {OP_STATUS, 5'd0, tag, 8'd0});
++    status_vector = '0;
++    status_vector[32*5 +: 32] = 32'd2;
++    status_vector[32*6 +: 32] = 32'(LANES);
++    status_vector[32*7 +: 32] = EXPECTED_BLOCK_ID;
++    expect_mem[row_out++] = expect_entry(tag, status_vector);
++
++    for (int n = 0; n < STREAM_ROWS; n++) begin
++      data = random256();
++      index = 5'(random32());
++      load_mem[n] = {RELEASE_NOW, 16'd0, 8'd0, 8'd0, 3'd0, index, data};
++      flags = '0;
++      if (n == 0 || n == STREAM_ROWS / 2) flags[F_DELAY] = 1'b1;
++      cmd_mem[position++] = case_entry(n == 0 ? 16'(STREAM_HEAD_START) : 16'(STREAM_PAUSE), flags,
++                                       {OP_LOAD, 21'(random32())});
++      tag++;
++      cmd_mem[position++] = case_entry(16'd0, 12'd0, {OP_STORE, 5'(random32()), tag, 3'(random32()), index});
++      expect_mem[row_out++] = expect_entry(tag, data);
++    end
++
++    tag++;
++    cmd_mem[position++] = case_entry(16'd0, 12'd0, {OP_STATUS, 5'd0, tag, 8'd0});
++    status_vector[32*2 +: 32] = 32'(STREAM_ROWS);
++    status_vector[32*3 +: 32] = 32'(STREAM_ROWS);
++    status_vector[32*4 +: 32] = 32'd1;
++    expect_mem[row_out++] = expect_entry(tag, status_vector);
++
++    cmd_mem[position] = case_entry(16'd0, 12'(1 << F_END), 24'd0);
++    load_mem[STREAM_ROWS] = 312'(1) << 272;
++    expect_mem[row_out] = 536'(1) << 528;
++  endtask
++
+   // REPORTING
+   task automatic fail(string message);
+     errors++;
+@@ -475,6 +574,10 @@
+     history_next_accepted = 0;
+     history_next_rows_sent = 0;
+     row_shown = 0;
++    staging_known = 1'b0;
++    previous_judged = -1;
++    previous_low_below_rule = 1'b0;
++    refused_run = 0;
+     expect_valid = 1'b0;
+     timed_outstanding = 0;
+     op_presenting = 1'b0;
+@@ -732,6 +835,7 @@
+     history_ld_ready[slot] = ld_ready;
+     history_accepted[slot] = history_next_accepted;
+     history_rows_sent[slot] = history_next_rows_sent;
++    history_ld_valid[slot] = ld_valid;
+     history_count++;
+   endtask
+ 
+@@ -763,7 +867,9 @@
+                          at, history_accepted[slot] - maybe, surely, maybe));
+         end
+       end
+-      if (load_surely < LOAD_DEPTH) begin
++      if (read_turns) begin
++        judge_ld_ready(slot, at, load_surely, load_maybe);
++      end else if (load_surely < LOAD_DEPTH) begin
+         judged_ld_edges++;
+         if (history_ld_ready[slot] !== 1'b1) begin
+           fail($sformatf("ld_ready low after edge %0d with %0d of %0d load rows staged",
+@@ -779,6 +885,118 @@
+     end
+   endtask
+ 
++  // LOAD STAGING AND THE READ TURNS
++  function automatic int loads_issued(int at, int count, logic surely);
++    return loads_among(issued_by(at, count, surely));
++  endfunction
++
++  // A read turn needs a LOAD that took the head row, at that edge or up to three edges before, while
++  // a newer row was already past the input register.
++  function automatic logic read_turn_possible(int at, int count);
++    int first = issued_by(at - 4, count, 1'b1);
++    int last = issued_by(at, count, 1'b0);
++    int number;
++    for (int position = first; position < last; position++) begin
++      number = cmd_load_number[position];
++      if (number >= 0 && number + 1 < rows_sent && load_edge[number + 1] <= at - 2) return 1'b1;
++    end
++    return 1'b0;
++  endfunction
++
++  // Where the LOADs issued by this edge and the one before are decided, the staging is stepped through
++  // the edge and ld_ready is judged exactly. Elsewhere a low below the 64-row rule is only checked to
++  // be a single edge at which a read turn is possible. The replay starts again once the staging holds
++  // nothing behind the input register.
++  task automatic judge_ld_ready(int slot, int at, int load_surely, int load_maybe);
++    int count = history_accepted[slot];
++    int sent = history_rows_sent[slot];
++    logic ready = history_ld_ready[slot];
++    logic taken = sent > 0 && load_edge[sent-1] == at;
++    logic decided = loads_issued(at, count, 1'b1) == loads_issued(at, count, 1'b0);
++    logic turn = 1'b0;
++    logic low_below_rule = ready === 1'b0 && load_surely < LOAD_DEPTH;
++    logic refused = history_ld_valid[slot] && ready !== 1'b1;
++    logic expected;
++    int stored_before = staging_stored;
++    string verdict;
++    logic pop;
++    logic head_free;
++    logic read_start;
++    logic to_head;
++
++    if (staging_known && decided && previous_judged == at - 1 &&
++        loads_issued(at - 1, count, 1'b1) == loads_issued(at - 1, count, 1'b0)) begin
++      pop = loads_issued(at, count, 1'b1) != loads_issued(at - 1, count, 1'b1);
++      if (pop && !staging_head) begin
++        fail($sformatf("a LOAD issued at edge %0d before its row reached the head register", at));
++        staging_known = 1'b0;
++      end else begin
++        head_free = !staging_head || pop;
++        turn = head_free && staging_stored > 0 && !staging_reading && !staging_turn;
++        read_start = !staging_input && head_free && staging_stored > 0 && !staging_reading;
++        to_head = staging_input && head_free && staging_stored == 0 && !staging_reading;
++        staging_stored += int'(staging_input && !to_head) - int'(read_start);
++        staging_head = (staging_head && !pop) || staging_reading || to_head;
++        staging_reading = read_start;
++        staging_input = taken;
++        staging_turn = turn;
++        if (int'(staging_input) + int'(staging_head) + staging_stored + int'(staging_reading) != load_surely) begin
++          fail($sformatf("bench error: the staging replay holds %0d load rows after edge %0d, the ports give %0d",
++                         int'(staging_input) + int'(staging_head) + staging_stored + int'(staging_reading),
++                         at, load_surely));
++          staging_known = 1'b0;
++        end
++      end
++    end else if (decided && load_surely == int'(taken)) begin
++      staging_known = 1'b1;
++      staging_input = taken;
++      staging_head = 1'b0;
++      staging_stored = 0;
++      staging_reading = 1'b0;
++      staging_turn = 1'b0;
++    end else begin
++      staging_known = 1'b0;
++    end
++
++    if (staging_known) begin
++      judged_ld_edges++;
++      staging_checked++;
++      if (turn) read_turns_seen++;
++      expected = load_surely < LOAD_DEPTH && !turn;
++      verdict = turn ? "a read turn" : "no read turn";
++      if (ready !== expected) begin
++        fail($sformatf("ld_ready %b after edge %0d, expected %b: %0d of %0d load rows staged, %0d in the SRAM before it, %s",
++                       ready, at, expected, load_surely, LOAD_DEPTH, stored_before, verdict));
++      end
++    end else if (load_maybe >= LOAD_DEPTH) begin
++      judged_ld_edges++;
++      if (ready !== 1'b0) begin
++        fail($sformatf("ld_ready high after edge %0d with %0d load rows staged", at, load_maybe));
++      end
++    end else if (load_surely < LOAD_DEPTH) begin
++      if (!read_turn_possible(at, count)) begin
++        judged_ld_edges++;
++        if (ready !== 1'b1) begin
++          fail($sformatf("ld_ready low after edge %0d with %0d of %0d load rows staged and no read turn possible",
++                         at, load_surely, LOAD_DEPTH));
++        end
++      end else if (low_below_rule) begin
++        loose_lows++;
++        if (previous_low_below_rule && previous_judged == at - 1) begin
++          fail($sformatf("ld_ready low after edges %0d and %0d with fewer than %0d load rows staged",
++                         at - 1, at, LOAD_DEPTH));
++        end
++      end
++    end
++
++    // rows offered and refused while surely fewer than 64 are held
++    if (previous_judged != at - 1) refused_run = 0;
++    refused_run = refused && load_surely < LOAD_DEPTH ? refused_run + 1 : 0;
++    if (refused_run > refused_run_max) refused_run_max = refused_run;
++
++    previous_low_below_rule = low_below_rule;
++    previous_judged = at;
++  endtask
+ 
+   // EVERY EDGE
+   always @(posedge clk) begin
+@@ -1150,6 +1368,53 @@
+     end
+   end
+ 
++  // LOAD STREAM FIGURES
++  // A LOAD's wait is its issue edge less the earliest edge that the other issue rules allow: one edge
++  // after its acceptance and one after the last phase of the command ahead. Counted are the LOADs
++  // whose row was transferred at least two edges before that edge, and whose own issue edge and that
++  // of the command ahead the rows out have pinned.
++  task automatic load_stream_figures();
++    int wait_max = 0;
++    int measured = 0;
++    int due;
++    int number;
++    int stream_edges;
++    real rate;
++
++    for (int position = 0; position < resolved; position++) begin
++      number = cmd_load_number[position];
++      if (number < 0 || cmd_issue_low[position] != cmd_issue_high[position]) continue;
++      if (position > 0 && cmd_issue_low[position-1] != cmd_issue_high[position-1]) continue;
++      due = cmd_accept_edge[position] + 1;
++      if (position > 0 && cmd_issue_low[position-1] + cmd_phases[position-1] > due) begin
++        due = cmd_issue_low[position-1] + cmd_phases[position-1];
++      end
++      if (load_edge[number] + 2 > due) continue;
++      measured++;
++      if (cmd_issue_low[position] - due > wait_max) wait_max = cmd_issue_low[position] - due;
++    end
++    stream_edges = rows_sent > 0 ? load_edge[rows_sent-1] - load_edge[0] + 1 : 0;
++    rate = stream_edges > 0 ? real'(rows_sent) / real'(stream_edges) : 0.0;
++
++    $display("bench: %0d of %0d LOADs waited on a staged row with pinned issue edges, %0d rows in %0d edges",
++             measured, loads_accepted, rows_sent, stream_edges);
++    $display("bench: longest run of rows refused with fewer than %0d held, %0d edges", LOAD_DEPTH, refused_run_max);
++    $display("FIGURE load_wait_max %0d", wait_max);
++    $display("FIGURE load_rows_per_cycle %0.2f", rate);
++    if (read_turns) begin
++      if (measured != loads_accepted) begin
++        fail($sformatf("only %0d of %0d LOADs had a staged row and pinned issue edges", measured, loads_accepted));
++      end
++      if (wait_max > LOAD_WAIT_LIMIT) begin
++        fail($sformatf("a LOAD with its row staged waited %0d edges, more than %0d", wait_max, LOAD_WAIT_LIMIT));
++      end
++      if (refused_run_max > 1) begin
++        fail($sformatf("the load port took no row for %0d edges running with fewer than %0d rows held",
++                       refused_run_max, LOAD_DEPTH));
++      end
++    end
++  endtask
++
+   // RESULTS
+   task automatic finish_run();
+     judge_handshakes(1'b1);
+@@ -1184,6 +1449,13 @@
+     $display("bench: %0d resets, %0d of one edge, with %0d operand and %0d load transfers at En+5",
+              resets_done, one_edge_resets, first_op_transfers, first_load_transfers);
+     $display("bench: %0d LOADs issued later than their row allowed, by %0d edges in all", late_loads, late_load_edges);
++    if (read_turns) begin
++      $display("bench: ld_ready by release 1.4, %0d edges judged on the replayed staging with %0d read turns, %0d lows only possible",
++               staging_checked, read_turns_seen, loose_lows);
++    end
++    if (test_name == "load_stream") begin
++      load_stream_figures();
++    end
+     $display("FIGURE cycles %0d", edge_count);
+     $display("bench: %0d segments, %0d rows checked in the last, %0d edges", segment + 1, rows_received, edge_count);
+     if (errors == 0) begin
