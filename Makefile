@@ -50,6 +50,35 @@ endef
 
 design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
+# The hand-off views of level $(1) from its build folder $(2), with the stamp
+# and log of stage folder $(3), and $(4) more options of its spare list.
+define handoff_views
+	$(call run_stage,$(3),handoff,\
+	    rm -rf $(2)/handoff && mkdir -p $(2)/handoff && \
+	    cp $(2)/final.gds $(2)/handoff/$(1).gds && \
+	    cp $(2)/final.v $(2)/handoff/$(1).v && \
+	    cp $(2)/final.spef $(2)/handoff/$(1).spef && \
+	    cp $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) \
+	        $(2)/handoff/ && \
+	    for view in $(HANDOFF_VIEWS); do \
+	        mode=$${view%%:*}; grade=$${view#*:}; grade=$${grade%%:*}; name=$${view##*:}; \
+	        env $($(1)_ENV) BUILD_DIR=$(2) GRADE=$$grade CORNERS="$(HANDOFF_CORNERS)" MODE_SDC=constraints/$(1)/$$mode.sdc \
+	            VIEW=$(2)/handoff/$(1)_$$name.sdc $(PNR) flow/handoff/constraints.tcl || exit 1; \
+	    done && \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        env $($(1)_ENV) BUILD_DIR=$(2) CORNERS=$$corner LEVEL_SDC=$($(1)_SDC) VIEW=$(2)/handoff/$(1)_clock.txt \
+	            $(PNR) flow/handoff/clock.tcl || exit 1; \
+	    done && \
+	    $(if $($(1)_HANDOFF_FILES),cp $($(1)_HANDOFF_FILES) $(2)/handoff/ &&) \
+	    $(PYTHON_EXE) scripts/spare_map.py --def $(2)/final.def --level $(1) --lefs $(KIT_LEFS) $($(1)_LEFS) \
+	        --list $(2)/handoff/$(1)_spares.csv $(4) && \
+	    $(PYTHON_EXE) flow/handoff/manifest.py --level $(1) --folder $(2)/handoff \
+	        --database $(2)/final.odb --allow-empty $($(1)_GDS_EMPTY),\
+	    $(addprefix $(2)/,final.odb final.def final.gds final.v final.spef $(1).lef) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) $($(1)_FLOW_IN) \
+	    $($(1)_LIBS_TYPICAL) $(HANDOFF_SCRIPTS) $($(1)_HANDOFF_FILES))
+endef
+
 # LEVELS
 # LEVEL_FLOW is the folder of its layout scripts and LEVEL_SDC the
 # constraints of synthesis and layout. LEVEL_BOXES are the modules that
@@ -179,30 +208,7 @@ abstract-$(1): finish-$(1)
 # The clock's insertion delay is measured one corner a session. The manifest
 # lists every file and fails on a view that is missing or inconsistent.
 handoff-$(1): gds-$(1) abstract-$(1)
-	$$(call run_stage,$(1),handoff,\
-	    rm -rf $$($(1)_DIR)/handoff && mkdir -p $$($(1)_DIR)/handoff && \
-	    cp $$($(1)_DIR)/final.gds $$($(1)_DIR)/handoff/$(1).gds && \
-	    cp $$($(1)_DIR)/final.v $$($(1)_DIR)/handoff/$(1).v && \
-	    cp $$($(1)_DIR)/final.spef $$($(1)_DIR)/handoff/$(1).spef && \
-	    cp $$($(1)_DIR)/$(1).lef $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_DIR)/$(1)_$$(corner).lib) \
-	        $$($(1)_DIR)/handoff/ && \
-	    for view in $(HANDOFF_VIEWS); do \
-	        mode=$$$${view%%:*}; grade=$$$${view#*:}; grade=$$$${grade%%:*}; name=$$$${view##*:}; \
-	        env $$($(1)_ENV) GRADE=$$$$grade CORNERS="$(HANDOFF_CORNERS)" MODE_SDC=constraints/$(1)/$$$$mode.sdc \
-	            VIEW=$$($(1)_DIR)/handoff/$(1)_$$$$name.sdc $$(PNR) flow/handoff/constraints.tcl || exit 1; \
-	    done && \
-	    for corner in $(HANDOFF_CORNERS); do \
-	        env $$($(1)_ENV) CORNERS=$$$$corner LEVEL_SDC=$$($(1)_SDC) VIEW=$$($(1)_DIR)/handoff/$(1)_clock.txt \
-	            $$(PNR) flow/handoff/clock.tcl || exit 1; \
-	    done && \
-	    $$(if $$($(1)_HANDOFF_FILES),cp $$($(1)_HANDOFF_FILES) $$($(1)_DIR)/handoff/ &&) \
-	    $$(PYTHON_EXE) scripts/spare_map.py --def $$($(1)_DIR)/final.def --level $(1) --lefs $(KIT_LEFS) $$($(1)_LEFS) \
-	        --list $$($(1)_DIR)/handoff/$(1)_spares.csv && \
-	    $$(PYTHON_EXE) flow/handoff/manifest.py --level $(1) --folder $$($(1)_DIR)/handoff \
-	        --database $$($(1)_DIR)/final.odb --allow-empty $$($(1)_GDS_EMPTY),\
-	    $$(addprefix $$($(1)_DIR)/,final.odb final.def final.gds final.v final.spef $(1).lef) \
-	    $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_DIR)/$(1)_$$(corner).lib) $$($(1)_FLOW_IN) \
-	    $$($(1)_LIBS_TYPICAL) $(HANDOFF_SCRIPTS) $$($(1)_HANDOFF_FILES))
+	$$(call handoff_views,$(1),$$($(1)_DIR),$(1),)
 
 # Pictures of the final and of the placed layout, drawn by OpenROAD's own
 # viewer at PICTURE_SCALE times their width and scaled down, since the
@@ -282,6 +288,82 @@ mma_tile_HANDOFF_FILES :=
 mma_top_HANDOFF_FILES := flow/top/pins.csv
 
 $(foreach level,mma_tile mma_top,$(eval $(call level_rules,$(level))))
+
+# RELEASE 1.4
+# Release 1.3's top with the load staging's read turn, made in metal on its
+# spare cells (plan, First functional change). The base top is rebuilt by
+# the level rules above from the release's unchanged RTL and scripts, and
+# must be release 1.3's final DEF byte for byte. The change's RTL and bench
+# are patches in eco/, applied to copies under ECO1_SRC; its synthesis
+# netlist is the patched RTL's, and its layout is a stage on the base's
+# final database.
+ECO1_DIR := $(BUILD)/mma_top_eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := eco/mma_load_stage.patch eco/mma_tb.patch eco/load_guard.patch
+ECO1_BASE_RECORD := runs/spare_cells.rst
+ECO1_FLOW := $(wildcard flow/eco1/*.tcl) $(mma_top_FLOW_IN) flow/top/settings.tcl
+ECO1_ENV = GRADE=$(LAYOUT_GRADE) BUILD_DIR=$(ECO1_DIR) BASE_DIR=$(mma_top_DIR) MACRO_LEFS="$(mma_top_LEFS)" \
+    MACRO_LIBS_SLOW="$(mma_top_LIBS_SLOW)" MACRO_LIBS_FAST="$(mma_top_LIBS_FAST)" \
+    MACRO_LIBS_TYPICAL="$(mma_top_LIBS_TYPICAL)"
+
+.PHONY: eco1-base eco1-sources synth-mma_top_eco1 change-mma_top_eco1 finish-mma_top_eco1 gds-mma_top_eco1 \
+    abstract-mma_top_eco1 handoff-mma_top_eco1 signoff-mma_top_eco1 signoff-mma_top_eco1_1550
+
+eco1-base: gds-mma_top
+	$(PYTHON) scripts/check_base_hash.py --def $(mma_top_DIR)/final.def --level mma_top --record $(ECO1_BASE_RECORD)
+
+eco1-sources:
+	$(call run_stage,mma_top_eco1,sources,\
+	    rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)/tb $(ECO1_SRC)/tests && cp -r rtl sim $(ECO1_SRC)/ && \
+	    cp tb/mma_tb.sv $(ECO1_SRC)/tb/ && cp -r tests/formal $(ECO1_SRC)/tests/ && \
+	    for patch in $(ECO1_PATCHES); do patch -p1 -d $(ECO1_SRC) < $$patch || exit 1; done,\
+	    $(ECO1_PATCHES) $(wildcard rtl/*.sv sim/*.sv tests/formal/*) tb/mma_tb.sv)
+
+synth-mma_top_eco1: eco1-sources $(mma_top_VIEWS)
+	$(call run_stage,mma_top_eco1,synth,\
+	    env GRADE=$(LAYOUT_GRADE) DESIGN_TOP=mma_top DESIGN_FILES="$(call design_files,mma_top_eco1)" \
+	    DESIGN_SDC="$(mma_top_SDC)" DESIGN_BLACKBOXES="$(mma_top_BOXES)" MACRO_LIBS="$(mma_top_LIBS_SLOW)" \
+	    SYNTH_DIR=$(ECO1_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	    $(call SYNTH,$(ECO1_DIR)),\
+	    designs/mma_top_eco1.json eco/mma_load_stage.patch $(wildcard rtl/*.sv) $(mma_top_CONSTRAINTS) $(mma_top_LIBS_SLOW) \
+	    tools/synth.tcl flow/common/kit.tcl)
+
+# The change on the base's final database, then the check that no cell
+# moved and that only the nets that it names, and nothing from M5 up,
+# changed.
+change-mma_top_eco1: eco1-base
+	$(call run_stage,mma_top_eco1,change,\
+	    env $(ECO1_ENV) $(PNR) flow/eco1/change.tcl && \
+	    $(PYTHON) scripts/check_eco_wiring.py --start $(mma_top_DIR)/final.def --changed $(ECO1_DIR)/change.def \
+	        --record $(ECO1_DIR)/change.txt --report $(ECO1_DIR)/change_nets.txt,\
+	    $(mma_top_DIR)/final.odb $(mma_top_DIR)/final.def $(ECO1_FLOW) scripts/check_eco_wiring.py)
+
+finish-mma_top_eco1: change-mma_top_eco1
+	$(call run_stage,mma_top_eco1,finish,\
+	    env $(ECO1_ENV) $(PNR) flow/eco1/finish.tcl,\
+	    $(ECO1_DIR)/change.odb $(ECO1_FLOW))
+
+gds-mma_top_eco1: finish-mma_top_eco1 $(mma_top_GDS_VIEWS)
+	$(call run_stage,mma_top_eco1,gds,\
+	    $(PYTHON_EXE) flow/common/gds.py --def $(ECO1_DIR)/final.def --layers $(KIT_LAYERS) \
+	    --lef $(KIT_TECH_LEF) $(KIT_LEFS) $(mma_top_LEFS) --gds $(KIT_GDS) $(mma_top_GDS) \
+	    --allow-empty $(mma_top_GDS_EMPTY) --out $(ECO1_DIR)/final.gds,\
+	    $(ECO1_DIR)/final.def flow/common/gds.py $(mma_top_LEFS) $(mma_top_GDS))
+
+abstract-mma_top_eco1: finish-mma_top_eco1
+	$(call run_stage,mma_top_eco1,abstract,\
+	    for corner in slow fast typical; do \
+	        env $(ECO1_ENV) CORNERS=$$corner $(PNR) flow/top/abstract.tcl || exit 1; \
+	    done,\
+	    $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.spef $(ECO1_FLOW) flow/top/abstract.tcl)
+
+handoff-mma_top_eco1: gds-mma_top_eco1 abstract-mma_top_eco1
+	$(call handoff_views,mma_top,$(ECO1_DIR),mma_top_eco1,--used $(ECO1_DIR)/change.txt)
+
+signoff-mma_top_eco1 signoff-mma_top_eco1_1550: signoff-%: gds-mma_top_eco1 synth-mma_top_eco1
+	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q "[s]ignoff run signoff/"; then \
+	    echo "another whole sign-off run is going"; exit 1; fi
+	env -u GRADE signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(THREADS) $(SIGNOFF_ARGS)
 
 # WORST PATHS BY CLASS
 # Each level's path classes at SS in mode func, timed from the netlist and

@@ -40,7 +40,7 @@ UNITS = [
 ]
 OTHER = "other"
 
-LIST_COLUMNS = ["instance", "group", "master", "x_um", "y_um", "centre_x_um", "centre_y_um", "orientation"]
+LIST_COLUMNS = ["instance", "group", "master", "x_um", "y_um", "centre_x_um", "centre_y_um", "orientation", "state"]
 
 
 def natural(name):
@@ -76,9 +76,10 @@ def check_counts(path, layout):
 
 # SPARE GROUPS
 class Spares:
-    def __init__(self, layout, lef, level):
+    def __init__(self, layout, lef, level, used=()):
         self.layout = layout
         self.lef = lef
+        self.used = set(used)
         self.members = {}
         self.faults = []
         foreign = {}
@@ -138,6 +139,14 @@ class Spares:
         for name, master in sorted(self.members[group].items()):
             if master not in self.lef.pins:
                 raise CheckError(f"no LEF pins for {master}")
+            # A spare that a change has used must have left its ties.
+            if name in self.used:
+                pins = self.lef.pins[master]
+                if all(self.net_of.get((name, pin)) in ties for pin, direction in pins.items()
+                       if direction == "INPUT") or not any(self.net_of.get((name, pin)) for pin, direction
+                                                           in pins.items() if direction == "OUTPUT"):
+                    self.faults.append(f"spare {name} is named as used but is still tied or drives nothing")
+                continue
             for pin, direction in sorted(self.lef.pins[master].items()):
                 net = self.net_of.get((name, pin))
                 if direction == "OUTPUT":
@@ -232,7 +241,7 @@ def write_list(path, layout, lef, spares):
                 bounds = box(lef, master, place)
                 x, y = centre(bounds)
                 writer.writerow([name, group, master, f"{bounds[0]:.3f}", f"{bounds[1]:.3f}", f"{x:.3f}",
-                                 f"{y:.3f}", place[2]])
+                                 f"{y:.3f}", place[2], "used" if name in spares.used else "free"])
 
 
 def table(header, rows):
@@ -284,8 +293,9 @@ def spare_map(arguments, lef, spares, cells, regions):
     for group in groups:
         others = [distance(spares.centres[group], spares.centres[other]) for other in groups if other != group]
         x, y = spares.centres[group]
+        used = sum(1 for name in spares.members[group] if name in spares.used)
         rows.append([group, f"{x:.2f}", f"{y:.2f}", group_region[group], served[group],
-                     f"{min(others):.2f}" if others else "-"])
+                     f"{min(others):.2f}" if others else "-", used])
     if regions.level == "mma_tile":
         served_by = ["its region is the lane or control group that its centre lies in."]
     else:
@@ -295,7 +305,7 @@ def spare_map(arguments, lef, spares, cells, regions):
              "Distances are Manhattan, from cell centre to group centre. A group serves the logic cells",
              f"within {limit:g} um of its centre, and " + served_by[0]] + served_by[1:] + [""]
     lines += table(["group", "centre x (um)", "centre y (um)", "region", f"cells within {limit:g} um",
-                    "nearest group (um)"], rows)
+                    "nearest group (um)", "used spares"], rows)
 
     summary = []
     for region in regions.names:
@@ -327,6 +337,7 @@ def main():
     parser.add_argument("--min-groups", type=int, default=1)
     parser.add_argument("--list", help="CSV of every spare instance")
     parser.add_argument("--map", help="table of the groups and the regions that they serve")
+    parser.add_argument("--used", help="a change's record, whose 'spare NAME' lines name the spares it used")
     arguments = parser.parse_args()
     if arguments.map and arguments.max_distance is None:
         parser.error("--map needs --max-distance")
@@ -338,7 +349,15 @@ def main():
         layout = Def(arguments.def_file)
         check_counts(arguments.def_file, layout)
         lef = Lef(arguments.lefs)
-        spares = Spares(layout, lef, arguments.level)
+        used = []
+        if arguments.used:
+            used = [line.split()[1] for line in open(arguments.used) if line.startswith("spare ")]
+            if not used:
+                raise CheckError(f"{arguments.used} names no used spare")
+        spares = Spares(layout, lef, arguments.level, used)
+        unknown = sorted(set(used) - {name for members in spares.members.values() for name in members})
+        if unknown:
+            raise CheckError(f"used spares not in the layout: {' '.join(unknown)}")
         faults = spares.check()
         cells, unplaced = logic_cells(layout, lef)
         regions = Regions(arguments.level, layout, arguments.block)
@@ -379,7 +398,7 @@ def main():
         print(f"FAIL {fault}")
     if faults:
         raise SystemExit(1)
-    print(f"PASS spare cells of {arguments.level}: {len(spares.names)} groups")
+    print(f"PASS spare cells of {arguments.level}: {len(spares.names)} groups, {len(spares.used)} spares used")
 
 
 if __name__ == "__main__":
