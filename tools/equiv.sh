@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # Proves the last netlist of a level's layout flow equal to its RTL.
 # Usage: tools/equiv.sh LEVEL DATABASE
-# The environment gives DESIGN_FILES and DESIGN_BLACKBOXES, as for synthesis.
+# The environment gives DESIGN_FILES and DESIGN_BLACKBOXES, as for synthesis,
+# and EQUIV_TOP the top module where it is not the level's name.
 set -euo pipefail
 
 level=$1
 database=$2
+top=${EQUIV_TOP:-$level}
 root=$(pwd)
 threads=${THREADS:-4}
 
@@ -70,7 +72,7 @@ files=()
 for file in $DESIGN_FILES; do
     files+=("$source_root/$file")
 done
-gatesyn ref --top "$level" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
+gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
     --findings "$work/in/reference.findings" -o "$work/in/reference.v" "${files[@]}" \
     > "$work/reference.log" 2>&1
 
@@ -80,8 +82,8 @@ cd "$work"
     echo "input_paths:"
     echo "  - ['in/reference.v', 'in/reference.v.boxes']"
     echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
-    echo "verilog_design1_top: '$level'"
-    echo "verilog_design2_top: '$level'"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
     echo "liberty_files: [$(IFS=,; echo "${libraries[*]}")]"
     echo "mode: replace"
     echo "golden_x: free"
