@@ -357,9 +357,13 @@ pause or the staging holds 64 rows.
 
 From release 1.4, an edge ``E`` is a read turn when, in the cycle that it
 ends, the head register is free, at least one row is in the SRAM, no SRAM
-read is in flight, and the edge before ``E`` was not a read turn.
-``ld_ready`` is low after a read turn. After any other edge it follows the
-64-row rule. From this follows:
+read is in flight, the edge before ``E`` was not a read turn, and
+``ld_ready`` is high or the input register is empty. ``ld_ready`` is low
+after a read turn. After any other edge it follows the 64-row rule. The
+last condition leaves out the one case in which a turn gains nothing: with
+``ld_ready`` low and a row in the input register, that row is written at
+``E`` and no row follows it, so the input register is empty for the next
+edge anyway. From this follows:
 
 * ``ld_ready`` falls below the 64-row rule only after a read turn, so only
   after a LOAD has taken the head row while rows remain in the SRAM. It never
@@ -368,7 +372,10 @@ read is in flight, and the edge before ``E`` was not a read turn.
 * Once the head register is free with rows in the SRAM, the SRAM read starts
   within two edges, also under a stream of one row an edge. At the first
   read turn ``E`` the row taken at ``E`` is written at ``E+1``, no row is
-  taken at ``E+1``, and the read starts at ``E+2``.
+  taken at ``E+1``, and the read starts at ``E+2``. ``E+2`` is itself a read
+  turn, since the head register is still free and the read is not yet in
+  flight, so under a stream ``ld_ready`` is low after ``E`` and ``E+2`` and
+  high after ``E+1``.
 * The read row is in the head register after ``E+3``, so a LOAD whose row is
   already held issues at most three edges later than the other rules allow
   (one edge after the last phase of the command ahead, and two edges after
@@ -386,6 +393,13 @@ Results, their order, the reset rules and the sustained MOPA rate are the
 same in both releases. Only ``ld_ready`` and the issue edges of LOADs
 differ.
 
+The rows counted here are those in the SRAM alone, not the rows held in the
+staging. A LOAD's issue edge shows at the ports only through its effects, a
+STORE of the loaded row for example, so a testbench replays the staging by
+these rules where it can pin every LOAD's issue edge, and elsewhere checks
+that a low below the 64-row rule lasts one edge and follows an edge at
+which a LOAD may have taken the head row while a newer row was held.
+
 Reset
 -----
 
@@ -397,7 +411,10 @@ low and ``En`` the last.
   delivered. ``op_ready``, ``ld_ready`` and ``ro_valid`` are low after ``E0``.
 * Every control register of the block is reset at the edges ``E3`` to
   ``En+3``. The reset passes through three register stages, the same number on
-  every branch.
+  every branch. From release 1.4 the one exception is the load staging's
+  record of the last read turn, which has no reset. It is low from the edge
+  after the staging's count of SRAM rows clears, which is within the reset,
+  so ``ld_ready`` rises as before.
 * ``op_ready`` and ``ld_ready`` rise after ``En+4``. The first transfer can
   therefore happen at ``En+5``.
 * The minimum reset length is one edge: ``rst_n`` low at a single rising edge

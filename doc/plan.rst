@@ -1149,30 +1149,43 @@ The change adds one term and one register to ``mma_load_stage``:
 
 .. code-block:: systemverilog
 
-   assign read_turn = head_free & (stored_rows != 7'd0) & !read_landing & !read_turn_last;
+   assign read_turn = head_free & (stored_rows != 7'd0) & !read_landing & !read_turn_last
+                    & (ld_ready | !input_valid);
    read_turn_last <= read_turn;
    ld_ready <= ready_reset_n & reset_n & reset_q & room & !read_turn;
 
+``stored_rows`` counts the rows in the SRAM alone. The last factor keeps a
+full staging from settling at one row in three edges. With ``ld_ready`` low
+and a row in the input register the turn gains nothing, and taking it there
+delays the read that would balance the next write. A cycle model of these
+rules, with a LOAD waiting for every row from any of the stream's first 140
+edges on, settles at one row and one LOAD every two edges or faster with the
+factor. Without it, LOADs that began as the 64th row was taken stayed at one
+in three edges (design review, row L1).
+
 Every input of the term already exists as a net of the routed top:
 ``!head_free`` (the inverse of the OR of the issue's pop decision and an
-empty head register, which also feeds the SRAM read), ``stored_rows != 0``
-and ``!read_landing``. ``ld_ready``'s data comes from an OA331 whose C1 input
-ANDs the reset term (``ready_reset_n & reset_n & reset_q``) into the 64-row
-compare, so ``!read_turn`` joins that term there, off the late path from
-``ld_valid`` through the compare. The term fits one spare group, with six
-gates and a flop to spare:
+empty head register, which also feeds the SRAM read), ``stored_rows != 0``,
+``!read_landing``, ``ld_ready``'s QN and ``input_valid``. ``ld_ready``'s data
+comes from an OA331 whose C1 input ANDs the reset term
+(``ready_reset_n & reset_n & reset_q``) into the 64-row compare, so
+``!read_turn`` joins that term there, off the late path from ``ld_valid``
+through the compare. The term fits one spare group, with seven gates and a
+flop to spare:
 
 .. list-table::
    :header-rows: 1
 
    * - Spare
      - Function
-   * - NAND2, INV
-     - ``stored_any & !read_landing``
+   * - NAND2
+     - ``!(stored_any & !read_landing)``
+   * - NOR2
+     - with ``!head_free``
    * - NAND2
      - with ``read_turn_last``'s inverse from the flop's QN
-   * - NOR2
-     - ``read_turn``, with ``!head_free``
+   * - AOI21
+     - ``read_turn``, with ``!ld_ready & input_valid`` on its AND pair
    * - INV
      - ``!read_turn``
    * - AO22, one pair tied low
@@ -1211,27 +1224,30 @@ top:
   prove equal to it.
 * The stage finds each input net, the spare group and its cells by query,
   cuts the used spares' inputs from their tie cells, joins them as the table
-  gives, and moves ``ld_ready``'s data pin to the AO22. The flop's clock pin
-  joins the nearest leaf net of the ungated tree.
-* No cell is added, removed, moved or resized, and fill stays. Every net
-  whose pins changed (the new nets, the input nets, ``ld_ready``'s old data,
-  the clock leaf and the group's tie nets) loses its wires and is routed
-  again on M1 to M4. Every other net's wiring, and every shape on M5 and
-  above, stays as it was.
+  gives, and moves the OA331's C1 pin from the reset term to the AO22. The
+  flop's clock pin joins the nearest leaf net of the ungated tree.
+* No cell is added, removed, moved or resized, and fill stays. The new nets
+  are routed on M2 to M4. Nets that lost a pin (the reset term and the
+  group's tie nets) lose their wires and are routed again there. Nets that
+  only gained a pin (the input nets and the clock leaf) keep their wires and
+  gain a branch. Every other net's wiring, and every shape on M5 and above,
+  stays as it was, which the stage checks net by net against the start.
 * The change is signed off under ``mma_top_eco1`` and ``mma_top_eco1_1550``,
   which hold the same limits as ``mma_top`` and ``mma_top_1550``, read the
   tiles' release 1.3 runs and add a frozen table: the 1.3 final DEF as the
   start, with ports, pins, pin order, outline, placement, base layers, clock
   tree and every layer from M5 up kept, and the used spares as the only
-  exception.
+  exception. Their own target is the longest wait of a LOAD whose row is
+  held, at most three edges beyond the other issue rules, measured by the
+  testbench's load stream run.
 
 Known limitations
 -----------------
 
-* Both staging SRAMs give a write priority over a read. Release 1.3's load
-  staging keeps it. A load stream of one row a cycle therefore holds off
-  every SRAM read until the load staging holds 64 rows, and LOADs wait
-  meanwhile. Release 1.4 lifts this for loads (First functional change). Back-to-back STOREs while ``ro_ready`` is
+* Both staging SRAMs give a write priority over a read. In release 1.3 a
+  load stream of one row a cycle therefore holds off every SRAM read until
+  the load staging holds 64 rows, and LOADs wait meanwhile. Release 1.4
+  lifts this for loads (First functional change). Back-to-back STOREs while ``ro_ready`` is
   low now and then fill the store staging the same way, and the output stalls
   for up to about 64 cycles while it fills. Nothing is lost and nothing
   deadlocks, and over a long stream the SRAM path moves one row every two
