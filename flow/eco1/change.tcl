@@ -108,8 +108,15 @@ set free_cells [lmap inst [loads_of $head_inverse AO32* B1] {
 set head_free [pin_net [only_one "head-free AO32" $free_cells] Y]
 set head_busy [pin_net [only_one "inverter of head free" [loads_of $head_free INV* A]] Y]
 
+# ld_ready's inverse on its flop's QN, and input_valid from the inverter of
+# its flop's QN.
+set ready_inverse [pin_net $ready_flop QN]
+set input_inverse [pin_net [find_inst "$stage.input_valid\$_SDFF_PP0_"] QN]
+set input_valid [pin_net [only_one "inverter of input_valid" [loads_of $input_inverse INV* A]] Y]
+
 puts "ECO inputs: reset term [$reset_term getName] of [$data_gate getName], stored_any [$stored_any getName],\
-    not read_landing [$landing_inverse getName], not head_free [$head_busy getName]"
+    not read_landing [$landing_inverse getName], not head_free [$head_busy getName],\
+    not ld_ready [$ready_inverse getName], input_valid [$input_valid getName]"
 
 # SPARE GROUP
 # The group with the least wire, by Manhattan distance from its centre, to
@@ -125,7 +132,9 @@ set targets [list \
     [list [$reset_term getFirstOutput] 1] \
     [list [$data_gate findITerm C1] $eco1(late_weight)] \
     [list [$stored_any getFirstOutput] 1] \
-    [list [$landing_inverse getFirstOutput] 1]]
+    [list [$landing_inverse getFirstOutput] 1] \
+    [list [$ready_inverse getFirstOutput] 1] \
+    [list [$input_valid getFirstOutput] 1]]
 
 array set group_cells {}
 foreach inst [$block getInsts] {
@@ -196,9 +205,9 @@ proc take {kind} {
 }
 set used {}
 set landing_nand [take NAND2]
-set landing_and [take INV]
+set free_nor [take NOR2]
 set last_nand [take NAND2]
-set turn_nor [take NOR2]
+set turn_gate [take AOI21]
 set turn_inverter [take INV]
 set ready_gate [take AO22]
 set last_flop [take DFFHQN]
@@ -255,30 +264,34 @@ proc new_net {name} {
     return $net
 }
 
-set landing_and_n [new_net eco1_rows_waiting_n]
-set landing_and_p [new_net eco1_rows_waiting]
+set waiting_n [new_net eco1_rows_waiting_n]
+set waiting_free [new_net eco1_rows_waiting_head_free]
 set last_n [new_net eco1_read_turn_open_n]
 set turn [new_net eco1_read_turn]
 set turn_n [new_net eco1_read_turn_n]
 set ready_enable [new_net eco1_ld_ready_enable]
 set last_q [new_net eco1_read_turn_last_n]
 
-# rows waiting and not landing
+# rows waiting in the SRAM and none landing
 join_pin $landing_nand A $stored_any
 join_pin $landing_nand B $landing_inverse
-join_pin $landing_nand Y $landing_and_n
-join_pin $landing_and A $landing_and_n
-join_pin $landing_and Y $landing_and_p
+join_pin $landing_nand Y $waiting_n
+
+# and the head register free
+join_pin $free_nor A $waiting_n
+join_pin $free_nor B $head_busy
+join_pin $free_nor Y $waiting_free
 
 # and no read turn at the last edge
-join_pin $last_nand A $landing_and_p
+join_pin $last_nand A $waiting_free
 join_pin $last_nand B $last_q
 join_pin $last_nand Y $last_n
 
-# and the head register free
-join_pin $turn_nor A $head_busy
-join_pin $turn_nor B $last_n
-join_pin $turn_nor Y $turn
+# and ld_ready high or the input register empty
+join_pin $turn_gate A1 $ready_inverse
+join_pin $turn_gate A2 $input_valid
+join_pin $turn_gate B $last_n
+join_pin $turn_gate Y $turn
 join_pin $turn_inverter A $turn
 join_pin $turn_inverter Y $turn_n
 
@@ -311,8 +324,8 @@ foreach net $rerouted {
         odb::dbWire_destroy $wire
     }
 }
-set new_nets [list $landing_and_n $landing_and_p $last_n $turn $turn_n $ready_enable $last_q]
-set_net_routing -layers $eco1(layers) [concat $rerouted $new_nets]
+set new_nets [list $waiting_n $waiting_free $last_n $turn $turn_n $ready_enable $last_q]
+route_on_layers $eco1(layers) [concat $rerouted $new_nets]
 global_route -end_incremental
 detailed_route -output_drc $build/change_drc.rpt -verbose 1
 check_antennas -report_file $build/change_antennas.rpt
@@ -327,7 +340,7 @@ puts $record "leaf [$leaf getName]"
 foreach net [concat $rerouted $new_nets] {
     puts $record "rerouted [$net getName]"
 }
-foreach net [list $stored_any $landing_inverse $head_busy $leaf] {
+foreach net [list $stored_any $landing_inverse $head_busy $ready_inverse $input_valid $leaf] {
     puts $record "branched [$net getName]"
 }
 close $record

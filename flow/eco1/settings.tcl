@@ -2,7 +2,7 @@
 
 # SPARES
 # Cells that the read turn takes from one group, by kind.
-set eco1(cells) {NAND2 2 INV 2 NOR2 1 AO22 1 DFFHQN 1}
+set eco1(cells) {NAND2 2 NOR2 1 AOI21 1 INV 1 AO22 1 DFFHQN 1}
 # Weight of the pins on the late path through head_free in the choice of
 # the group.
 set eco1(late_weight) 2
