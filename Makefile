@@ -11,12 +11,14 @@ KIT_LEFS := $(foreach flavor,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_
 all: handoff-mma_top
 tile: handoff-mma_tile
 top: handoff-mma_top
-handoff: handoff-mma_tile handoff-mma_top
+handoff: handoff-mma_tile handoff-mma_top_eco1
 
 # Every level from the RTL to GDS and its whole sign-off runs at both speed
 # grades, the tile first, since the top's run needs the tile's to have
-# passed, then the project's own checks across both.
-signoff: signoff-mma_tile signoff-mma_tile_1550 signoff-mma_top signoff-mma_top_1550
+# passed, then release 1.4's changed top, and the project's own checks
+# across them all.
+signoff: signoff-mma_tile signoff-mma_tile_1550 signoff-mma_top signoff-mma_top_1550 signoff-mma_top_eco1 \
+    signoff-mma_top_eco1_1550
 	$(MAKE) own-checks
 
 # SPEED GRADES
@@ -309,7 +311,7 @@ ECO1_ENV = GRADE=$(LAYOUT_GRADE) BUILD_DIR=$(ECO1_DIR) BASE_DIR=$(mma_top_DIR) M
 .PHONY: eco1-base eco1-sources synth-mma_top_eco1 change-mma_top_eco1 finish-mma_top_eco1 gds-mma_top_eco1 \
     abstract-mma_top_eco1 handoff-mma_top_eco1 signoff-mma_top_eco1 signoff-mma_top_eco1_1550
 
-eco1-base: gds-mma_top
+eco1-base: finish-mma_top
 	$(PYTHON) scripts/check_base_hash.py --def $(mma_top_DIR)/final.def --level mma_top --record $(ECO1_BASE_RECORD)
 
 eco1-sources:
@@ -415,6 +417,20 @@ test-checks:
 	! $(PYTHON) scripts/check_flavors.py --def tests/cases/layout/fast_flavor_only.def --lef $(KIT_LEFS)
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/layout/missing.def --lef $(KIT_LEFS) \
 	    --settings flow/tile/settings.tcl
+	$(PYTHON) scripts/check_base_hash.py --def tests/cases/eco/start.def --level case_top \
+	    --record tests/cases/eco/start_hash.rst
+	! $(PYTHON) scripts/check_base_hash.py --def tests/cases/eco/start.def --level case_top \
+	    --record tests/cases/eco/wrong_hash.rst
+	! $(PYTHON) scripts/check_base_hash.py --def tests/cases/eco/missing.def --level case_top \
+	    --record tests/cases/eco/start_hash.rst
+	$(PYTHON) scripts/check_eco_wiring.py --start tests/cases/eco/start.def --changed tests/cases/eco/rerouted_n1.def \
+	    --record tests/cases/eco/record_n1.txt
+	! $(PYTHON) scripts/check_eco_wiring.py --start tests/cases/eco/start.def --changed tests/cases/eco/held_layer.def \
+	    --record tests/cases/eco/record_n2.txt
+	! $(PYTHON) scripts/check_eco_wiring.py --start tests/cases/eco/start.def --changed tests/cases/eco/rerouted_n1.def \
+	    --record tests/cases/eco/record_n2.txt
+	! $(PYTHON) scripts/check_eco_wiring.py --start tests/cases/eco/start.def --changed tests/cases/eco/moved_cell.def \
+	    --record tests/cases/eco/record_n1.txt
 	@echo "every check failed on its bad input"
 
 include scripts/ci.mk

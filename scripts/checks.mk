@@ -24,7 +24,13 @@ TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.s
 
 OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat-timing-1550 hierarchy-figures \
     hierarchy-figures-1550 formal views-mma_tile views-mma_tile-1550 views-mma_top views-mma_top-1550 \
-    spares-mma_tile spares-mma_top
+    spares-mma_tile spares-mma_top $(ECO1_CHECKS)
+
+# The same on release 1.4's changed top, at both grades.
+ECO1_CHECKS := scan-shift-mma_top_eco1 four-state-eco1 flat-timing-eco1 flat-timing-eco1-1550 \
+    hierarchy-figures-eco1 hierarchy-figures-eco1-1550 formal-eco1 views-mma_top_eco1 views-mma_top_eco1-1550 \
+    spares-mma_top_eco1
+mma_top_eco1_LEFS = $(mma_top_LEFS)
 
 # SPEED GRADES
 # The checks that read the functional constraints run at each grade: with
@@ -65,6 +71,16 @@ scan-shift-mma_top:
 	    --block-record $(BUILD)/mma_tile/cts.log --blocks 8 --models $(SCAN_MODELS) $(MEMORY_MODELS) \
 	    --work $(CHECKS_DIR)/mma_top/scan --threads $(CHECKS_THREADS) --simulator $(SCAN_SIMULATOR)
 
+# The changed top keeps the base's chains, so the base's stitching record
+# gives their lengths.
+scan-shift-mma_top_eco1:
+	$(call layout_netlist,mma_tile)
+	$(call layout_netlist,mma_top_eco1)
+	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/mma_top_eco1/$(CHECK_STAGE).v \
+	    $(CHECKS_DIR)/mma_tile/$(CHECK_STAGE).v --top mma_top --record $(BUILD)/mma_top/cts.log \
+	    --block-record $(BUILD)/mma_tile/cts.log --blocks 8 --models $(SCAN_MODELS) $(MEMORY_MODELS) \
+	    --work $(CHECKS_DIR)/mma_top_eco1/scan --threads $(CHECKS_THREADS) --simulator $(SCAN_SIMULATOR)
+
 # FOUR-STATE RESET
 # The simulator's four-state command comes from SIM_FOUR_STATE in the tool
 # layer, given the bench's top module and its list of sources.
@@ -74,6 +90,9 @@ four_state = $(PYTHON) scripts/check_four_state.py --models $(MEMORY_MODELS) sim
 
 four-state:
 	$(call four_state,$(FOUR_STATE_DIR))
+
+four-state-eco1: eco1-sources
+	$(call four_state,$(FOUR_STATE_DIR)_eco1) --design designs/mma_top_eco1.json
 
 # FLAT TIMING
 # From the netlists and parasitics of the levels' sign-off runs.
@@ -86,6 +105,16 @@ flat-timing-1550:
 	$(AT_1550) $(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top_1550 \
 	    --block-out $(SIGNOFF_OUT)/mma_tile_1550 --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) \
 	    --work $(CHECKS_DIR)/flat_1550 --jobs $(CHECKS_THREADS)
+
+flat-timing-eco1:
+	$(AT_1450) $(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top_eco1 \
+	    --block-out $(SIGNOFF_OUT)/mma_tile --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) \
+	    --work $(CHECKS_DIR)/flat_eco1 --jobs $(CHECKS_THREADS)
+
+flat-timing-eco1-1550:
+	$(AT_1550) $(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top_eco1_1550 \
+	    --block-out $(SIGNOFF_OUT)/mma_tile_1550 --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) \
+	    --work $(CHECKS_DIR)/flat_eco1_1550 --jobs $(CHECKS_THREADS)
 
 # The tile's shortest external paths at FF, from the levels' sign-off runs,
 # which give its minimum input and output delays (plan, Timing budgets).
@@ -130,6 +159,11 @@ flat-timing-place:
 formal:
 	FORMAL_DIR=$(CHECKS_DIR)/formal FORMAL_JOBS=$(CHECKS_THREADS) tests/formal/run.sh
 
+# The same proof on the patched copy, whose miter also holds the read turn's
+# register equal.
+formal-eco1: eco1-sources
+	FORMAL_DIR=$(CHECKS_DIR)/formal_eco1 FORMAL_JOBS=$(CHECKS_THREADS) $(ECO1_SRC)/tests/formal/run.sh
+
 # IR DROP AND CLOCKS
 hierarchy-figures:
 	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile/report.json \
@@ -138,6 +172,14 @@ hierarchy-figures:
 hierarchy-figures-1550:
 	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile_1550/report.json \
 	    mma_top=$(SIGNOFF_OUT)/mma_top_1550/report.json --ir-limit $(IR_DROP_LIMIT)
+
+hierarchy-figures-eco1:
+	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile/report.json \
+	    mma_top=$(SIGNOFF_OUT)/mma_top_eco1/report.json --ir-limit $(IR_DROP_LIMIT)
+
+hierarchy-figures-eco1-1550:
+	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile_1550/report.json \
+	    mma_top=$(SIGNOFF_OUT)/mma_top_eco1_1550/report.json --ir-limit $(IR_DROP_LIMIT)
 
 # TIMING VIEWS
 # Each level's LEF and Liberty views, timed as the level above reads them,
@@ -153,14 +195,21 @@ mma_tile_CHECKED_LAYOUT := $(BUILD)/mma_tile/final
 mma_top_CHECKED_VIEWS := $(BUILD)/mma_top/handoff/mma_top
 mma_top_CHECKED_LAYOUT := $(BUILD)/mma_top/handoff/mma_top
 
+mma_top_eco1_CHECKED_VIEWS := $(ECO1_DIR)/handoff/mma_top
+mma_top_eco1_CHECKED_LAYOUT := $(ECO1_DIR)/handoff/mma_top
+mma_top_eco1_SDC = $(mma_top_SDC)
+mma_top_eco1_LIBS_SLOW = $(mma_top_LIBS_SLOW)
+mma_top_eco1_LIBS_FAST = $(mma_top_LIBS_FAST)
+
 views: views-mma_tile views-mma_top views-mma_tile-1550 views-mma_top-1550
 views-mma_tile views-mma_tile-1550: abstract-mma_tile
 views-mma_top views-mma_top-1550: handoff-mma_top
+views-mma_top_eco1 views-mma_top_eco1-1550: handoff-mma_top_eco1
 
-# $(1) is the level, $(2) the grade's setting of GRADE, $(3) the tolerance
-# and $(4) the work folder.
+# $(1) is the level, $(2) the grade's setting of GRADE, $(3) the tolerance,
+# $(4) the work folder and $(5) the views' cell where it is not the level.
 define check_views
-	$(2) $(PYTHON) scripts/check_views.py --level $(1) --lef $($(1)_CHECKED_VIEWS).lef \
+	$(2) $(PYTHON) scripts/check_views.py --level $(or $(5),$(1)) --lef $($(1)_CHECKED_VIEWS).lef \
 	    --views SS=$($(1)_CHECKED_VIEWS)_slow.lib FF=$($(1)_CHECKED_VIEWS)_fast.lib \
 	    --netlist $($(1)_CHECKED_LAYOUT).v --spef $($(1)_CHECKED_LAYOUT).spef --sdc $($(1)_SDC) \
 	    --macro-lefs $($(1)_LEFS) --macro-libs $(addprefix SS=,$($(1)_LIBS_SLOW)) $(addprefix FF=,$($(1)_LIBS_FAST)) \
@@ -172,6 +221,12 @@ views-mma_tile views-mma_top: views-%:
 
 views-mma_tile-1550 views-mma_top-1550: views-%-1550:
 	$(call check_views,$*,$(AT_1550),$(VIEWS_TOLERANCE_1550),$(VIEWS_DIR)/$*_1550)
+
+views-mma_top_eco1:
+	$(call check_views,mma_top_eco1,$(AT_1450),$(VIEWS_TOLERANCE),$(VIEWS_DIR)/mma_top_eco1,mma_top)
+
+views-mma_top_eco1-1550:
+	$(call check_views,mma_top_eco1,$(AT_1550),$(VIEWS_TOLERANCE_1550),$(VIEWS_DIR)/mma_top_eco1_1550,mma_top)
 
 # SPARE CELLS
 # Every group of the CHECK_STAGE layout against its mix and tie nets, and
@@ -188,6 +243,13 @@ spares-mma_tile spares-mma_top: spares-%:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/spare_map.py --def $(BUILD)/$*/$(CHECK_STAGE).def --level $* --lefs $(KIT_LEFS) $($*_LEFS) \
 	    --max-distance $(SPARE_DISTANCE_$*) --min-groups $(SPARE_GROUPS_$*) --map $(CHECKS_DIR)/spares_$*.txt
+
+# The changed top, with the spares that the change used marked.
+spares-mma_top_eco1: finish-mma_top_eco1
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/spare_map.py --def $(ECO1_DIR)/$(CHECK_STAGE).def --level mma_top --lefs $(KIT_LEFS) \
+	    $(mma_top_LEFS) --max-distance $(SPARE_DISTANCE_mma_top) --min-groups $(SPARE_GROUPS_mma_top) \
+	    --used $(ECO1_DIR)/change.txt --map $(CHECKS_DIR)/spares_mma_top_eco1.txt
 
 # HOLD CELLS AND POWER BY GROUP
 # Reports, not held to a target. The hold buffers of each level's
@@ -280,6 +342,7 @@ test-own-checks:
 	$(call expect_failure,$(call spare_case,spares/far_cell),the worst lane2_xor at 59.54 um)
 	$(call expect_failure,$(call spare_case,layout/hold_chains),no spare groups)
 	$(call expect_failure,$(call spare_case,spares/missing),cannot run)
+	$(call expect_failure,$(call spare_case,spares/good) --used $(CASES)/spares/used_but_tied.txt,spare_lane0_0_NAND2x1_0 is named as used but is still tied)
 	$(call views_case,case_block,case_block_slow,case_block_fast)
 	$(call expect_failure,$(call views_case,case_block,case_block_slow_late,case_block_fast),SS: setup slack of d)
 	$(call expect_failure,$(call views_case,case_block,case_block_slow,case_block_slow),FF: setup slack of q)

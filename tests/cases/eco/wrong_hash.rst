@@ -1,9 +1,4 @@
-A base to change from
----------------------
+Base of the case
+----------------
 
-Two builds from clean checkouts of 4c26484 at eight threads, one under
-``make signoff`` and one by ``make gds-mma_top abstract-mma_top``, gave
-byte-identical final DEFs (SHA-256):
-
-* ``mma_tile``: ``d3a324f0d0cb9ea08a86954efd89bafbd7d7801574c844e534444a3e526bdba6``
-* ``mma_top``: ``7f1c93bd71d7c803a578768495815306139eb8410c979b066d7f4d6678c3ee68``
+* ``case_top``: ``fddd7a233c833b3d64d8617fc8e45f47447f0eed3e2223751fc00597a4997de0``
