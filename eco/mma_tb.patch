@@ -1,6 +1,14 @@
 --- a/tb/mma_tb.sv
 +++ b/tb/mma_tb.sv
-@@ -49,6 +49,11 @@
+@@ -41,6 +41,7 @@
+   localparam int OPEN_EDGE = 1 << 30;        // issue edge not bounded above
+   localparam int HISTORY = 1024;             // edges of handshakes waiting for their verdict
+   localparam int RESET_TO_READY = 4;         // ready rises after En+4
++  localparam int RESET_MIN_EDGES = 1;        // minimum reset length, between the two tests of a run
+   localparam int HOLD_EDGES = 48;            // RO_HOLD releases ro_ready after this long without a transfer
+   localparam int AIM_EDGES = 200;
+   localparam int IDLE_EDGES = 16;
+@@ -49,6 +50,11 @@
    localparam int EDGE_LIMIT = 60000;
    localparam int DRAIN_EDGES = 64;
    localparam int ERROR_LIMIT = 20;
@@ -12,16 +20,26 @@
  
    // CLOCK
    real period_ns;
-@@ -114,6 +119,8 @@
+@@ -113,7 +119,10 @@
+   logic [575:0] operand_mem [OPERAND_MAX];
  
    string test_name;
++  string then_name;                          // test run after a reset, empty for none
    int seed;
 +  string ld_rule;
 +  logic read_turns;                          // ld_ready by the release 1.4 rule
  
    int segments;
    int segment_start [SEGMENT_MAX];
-@@ -247,6 +254,7 @@
+@@ -185,6 +194,7 @@
+   // BENCH STATE
+   int edge_count;
+   int errors;
++  int test_first_error;                      // errors before the current test
+   int segment;
+   int cmd_ptr;
+   int load_ptr;
+@@ -247,6 +257,7 @@
    logic history_ld_ready [HISTORY];
    int history_accepted [HISTORY];
    int history_rows_sent [HISTORY];
@@ -29,7 +47,7 @@
    int history_count;
    int history_judged;
    int history_next_accepted;                 // counts after the last edge
-@@ -261,6 +269,21 @@
+@@ -261,6 +272,22 @@
    int judged_ro_edges;
    int timed_rows;
  
@@ -40,6 +58,7 @@
 +  int staging_stored;
 +  logic staging_reading;
 +  logic staging_turn;
++  logic staging_ready;                       // ld_ready the replay gave after the edge before
 +  int staging_checked;                       // edges judged with the staging replayed
 +  int read_turns_seen;
 +  int loose_lows;                            // lows judged possible but not decided
@@ -51,7 +70,29 @@
    // row taken at E0 of a reset in mid-traffic
    int e0_expect_ptr;
    int e0_segment;
-@@ -300,6 +323,14 @@
+@@ -284,25 +311,100 @@
+   logic [VEC_BITS-1:0] ro_data_before;
+   logic [TAG_BITS-1:0] ro_tag_before;
+ 
+-  // LOAD AND SCAN THE CASE FILES
++  // RUN START
+   initial begin
+-    string folder;
+-    int found_end;
+-    int open_window;
+-    int owner;
++    logic then_given;
+     real shown_period;
+-    logic [11:0] flags;
+-    logic [23:0] command;
+ 
+     if (!$value$plusargs("test=%s", test_name)) begin
+       test_name = "mix_compute";
+     end
++    then_given = $value$plusargs("then=%s", then_name);
++    if (!then_given) begin
++      then_name = "";
++    end
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -66,10 +107,84 @@
      if (!$value$plusargs("period_ns=%f", shown_period)) begin
        shown_period = 0.6896;
      end
-@@ -314,9 +345,13 @@
-     for (int i = 0; i < OPERAND_MAX; i++) operand_mem[i] = '1;
++    if (!case_exists(test_name)) begin
++      $display("BENCH FAIL: +test=%s names no test", test_name);
++      $finish;
++    end
++    if (then_given && (!case_exists(then_name) || then_name == test_name)) begin
++      $display("BENCH FAIL: +then=%s names no test, or the same test as +test", then_name);
++      $finish;
++    end
++    $display("bench: period %0.4f ns, ld_ready by release %s", shown_period, ld_rule);
++
++    for (int i = 0; i < OPERAND_MAX; i++) operand_mem[i] = '1;
++    $readmemh("tests/cases/operands.hex", operand_mem);
++    if (operand_mem[0] == '1) begin
++      $display("BENCH FAIL: operands.hex is missing");
++      $finish;
++    end
++
++    edge_count = 0;
++    errors = 0;
++    sampled_reset_before = 1'b1;
++    ro_valid_before = 1'b0;
++    ro_ready_before = 1'b0;
++    ro_data_before = '0;
++    ro_tag_before = '0;
++    load_case();
++    clear_test_state();
++
++    // power-up reset with every valid high
++    rst_n = 1'b0;
++    power_up = 1'b1;
++    in_reset = 1'b1;
++    reset_e0 = 1;
++    op_valid = 1'b1;
++    op_cmd = '0;
++    op_col = '0;
++    op_row = '0;
++    op_col_pred = '0;
++    op_row_pred = '0;
++    ld_valid = 1'b1;
++    ld_data = '0;
++    ld_row = '0;
++    ro_ready = 1'b0;
++    scan_en = 1'b0;
++    scan_in = '0;
++    reset_en = int'(cmd_arg(0));
++    begin_segment(0);
++  end
++
++  // CASE FILES
++  function automatic logic case_exists(string name);
++    int file;
++    if (name == "load_stream") return 1'b1;
++    if (name == "") return 1'b0;
++    file = $fopen({"tests/cases/", name, ".cmd.hex"}, "r");
++    if (file == 0) return 1'b0;
++    $fclose(file);
++    return 1'b1;
++  endfunction
++
++  // Every test draws from the seed afresh, so a test run second sees the data it sees alone.
++  task automatic load_case();
++    string folder;
++    int found_end;
++    int open_window;
++    int owner;
++    logic [11:0] flags;
++    logic [23:0] command;
++
+     random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed) * 64'h0000_0100_0000_01B3;
+     for (int i = 0; i < 8; i++) begin
+       void'(random32());
+@@ -311,12 +413,14 @@
+     for (int i = 0; i < CMD_MAX; i++) cmd_mem[i] = '0;
+     for (int i = 0; i < LOAD_MAX; i++) load_mem[i] = '0;
+     for (int i = 0; i < EXPECT_MAX; i++) expect_mem[i] = '0;
+-    for (int i = 0; i < OPERAND_MAX; i++) operand_mem[i] = '1;
      folder = "tests/cases/";
-     $readmemh({folder, "operands.hex"}, operand_mem);
+-    $readmemh({folder, "operands.hex"}, operand_mem);
 -    $readmemh({folder, test_name, ".cmd.hex"}, cmd_mem);
 -    $readmemh({folder, test_name, ".load.hex"}, load_mem);
 -    $readmemh({folder, test_name, ".expect.hex"}, expect_mem);
@@ -83,17 +198,40 @@
  
      // segments and throughput windows
      segments = 0;
-@@ -390,7 +425,8 @@
-       $display("BENCH FAIL: operands.hex is missing");
+@@ -386,24 +490,21 @@
+       $display("BENCH FAIL: %s.expect.hex is missing or has no end entry", test_name);
        $finish;
      end
+-    if (operand_mem[0] == '1) begin
+-      $display("BENCH FAIL: operands.hex is missing");
+-      $finish;
+-    end
 -    $display("bench: test %s seed %0d, %0d segments, period %0.4f ns", test_name, seed, segments, shown_period);
-+    $display("bench: test %s seed %0d, %0d segments, period %0.4f ns, ld_ready by release %s",
-+             test_name, seed, segments, shown_period, ld_rule);
++    $display("bench: test %s seed %0d, %0d segments", test_name, seed, segments);
++  endtask
  
-     // bench state
-     edge_count = 0;
-@@ -419,6 +455,10 @@
+-    // bench state
+-    edge_count = 0;
+-    errors = 0;
++  // STATE OF ONE TEST
++  task automatic clear_test_state();
++    test_first_error = errors;
+     timed_outstanding = 0;
+     ro_policy = RO_HIGH;
+     op_gap_policy = GAP_NONE;
+     load_gap_policy = GAP_NONE;
+     ro_run_left = 0;
+     ro_run_level = 1'b1;
+-    last_accept_edge = 0;
+-    last_progress_edge = 0;
+-    last_row_edge = -10;
++    last_accept_edge = edge_count;
++    last_progress_edge = edge_count;
++    last_row_edge = edge_count - 10;
+     lanes_seen = -1;
+     done = 1'b0;
+     done_edge = 0;
+@@ -419,34 +520,72 @@
      judged_ld_edges = 0;
      judged_ro_edges = 0;
      timed_rows = 0;
@@ -102,12 +240,34 @@
 +    loose_lows = 0;
 +    refused_run_max = 0;
      e0_rows = 0;
-     sampled_reset_before = 1'b1;
-     ro_valid_before = 1'b0;
-@@ -448,6 +488,65 @@
-     begin_segment(0);
-   end
+-    sampled_reset_before = 1'b1;
+-    ro_valid_before = 1'b0;
+-    ro_ready_before = 1'b0;
+-    ro_data_before = '0;
+-    ro_tag_before = '0;
+     for (int i = 0; i < 4; i++) window_edge[i] = -1;
++  endtask
  
+-    // power-up reset with every valid high
+-    rst_n = 1'b0;
+-    power_up = 1'b1;
+-    in_reset = 1'b1;
+-    reset_e0 = 1;
+-    op_valid = 1'b1;
+-    op_cmd = '0;
+-    op_col = '0;
+-    op_row = '0;
+-    op_col_pred = '0;
+-    op_row_pred = '0;
+-    ld_valid = 1'b1;
+-    ld_data = '0;
+-    ld_row = '0;
+-    ro_ready = 1'b0;
+-    scan_en = 1'b0;
+-    scan_in = '0;
+-    reset_en = int'(cmd_arg(0));
+-    begin_segment(0);
+-  end
 +  // LOAD STREAM CASE
 +  // Rows stream from the first access on, and LOADs start STREAM_HEAD_START edges later, so rows pile
 +  // up in the staging SRAM. After half the rows the LOADs pause until the staging is full. A STORE of
@@ -166,11 +326,10 @@
 +    load_mem[STREAM_ROWS] = 312'(1) << 272;
 +    expect_mem[row_out] = 536'(1) << 528;
 +  endtask
-+
+ 
    // REPORTING
    task automatic fail(string message);
-     errors++;
-@@ -475,6 +574,10 @@
+@@ -475,6 +614,10 @@
      history_next_accepted = 0;
      history_next_rows_sent = 0;
      row_shown = 0;
@@ -181,7 +340,7 @@
      expect_valid = 1'b0;
      timed_outstanding = 0;
      op_presenting = 1'b0;
-@@ -732,6 +835,7 @@
+@@ -732,6 +875,7 @@
      history_ld_ready[slot] = ld_ready;
      history_accepted[slot] = history_next_accepted;
      history_rows_sent[slot] = history_next_rows_sent;
@@ -189,7 +348,7 @@
      history_count++;
    endtask
  
-@@ -763,7 +867,9 @@
+@@ -763,7 +907,9 @@
                           at, history_accepted[slot] - maybe, surely, maybe));
          end
        end
@@ -200,7 +359,7 @@
          judged_ld_edges++;
          if (history_ld_ready[slot] !== 1'b1) begin
            fail($sformatf("ld_ready low after edge %0d with %0d of %0d load rows staged",
-@@ -779,6 +885,118 @@
+@@ -779,6 +925,121 @@
      end
    endtask
  
@@ -251,7 +410,8 @@
 +        staging_known = 1'b0;
 +      end else begin
 +        head_free = !staging_head || pop;
-+        turn = head_free && staging_stored > 0 && !staging_reading && !staging_turn;
++        turn = head_free && staging_stored > 0 && !staging_reading && !staging_turn &&
++               (staging_ready || !staging_input);
 +        read_start = !staging_input && head_free && staging_stored > 0 && !staging_reading;
 +        to_head = staging_input && head_free && staging_stored == 0 && !staging_reading;
 +        staging_stored += int'(staging_input && !to_head) - int'(read_start);
@@ -273,6 +433,7 @@
 +      staging_stored = 0;
 +      staging_reading = 1'b0;
 +      staging_turn = 1'b0;
++      staging_ready = 1'b1;
 +    end else begin
 +      staging_known = 1'b0;
 +    end
@@ -282,6 +443,7 @@
 +      staging_checked++;
 +      if (turn) read_turns_seen++;
 +      expected = load_surely < LOAD_DEPTH && !turn;
++      staging_ready = expected;
 +      verdict = turn ? "a read turn" : "no read turn";
 +      if (ready !== expected) begin
 +        fail($sformatf("ld_ready %b after edge %0d, expected %b: %0d of %0d load rows staged, %0d in the SRAM before it, %s",
@@ -319,7 +481,17 @@
  
    // EVERY EDGE
    always @(posedge clk) begin
-@@ -1150,6 +1368,53 @@
+@@ -1146,12 +1407,64 @@
+     end
+ 
+     if (done && edge_count >= done_edge + DRAIN_EDGES) begin
+-      finish_run();
++      finish_test();
++      if (then_name != "") begin
++        start_next_test();
++      end else begin
++        finish_run();
++      end
      end
    end
  
@@ -371,12 +543,16 @@
 +  endtask
 +
    // RESULTS
-   task automatic finish_run();
+-  task automatic finish_run();
++  task automatic finish_test();
      judge_handshakes(1'b1);
-@@ -1184,6 +1449,13 @@
+     if (op_ready !== 1'b1) begin
+       fail("op_ready low with the queue drained");
+@@ -1184,8 +1497,39 @@
      $display("bench: %0d resets, %0d of one edge, with %0d operand and %0d load transfers at En+5",
               resets_done, one_edge_resets, first_op_transfers, first_load_transfers);
      $display("bench: %0d LOADs issued later than their row allowed, by %0d edges in all", late_loads, late_load_edges);
+-    $display("FIGURE cycles %0d", edge_count);
 +    if (read_turns) begin
 +      $display("bench: ld_ready by release 1.4, %0d edges judged on the replayed staging with %0d read turns, %0d lows only possible",
 +               staging_checked, read_turns_seen, loose_lows);
@@ -384,6 +560,32 @@
 +    if (test_name == "load_stream") begin
 +      load_stream_figures();
 +    end
-     $display("FIGURE cycles %0d", edge_count);
      $display("bench: %0d segments, %0d rows checked in the last, %0d edges", segment + 1, rows_received, edge_count);
++    $display("bench: test %s ended with %0d errors", test_name, errors - test_first_error);
++  endtask
++
++  // SECOND TEST OF THE RUN
++  // The block is idle and drained here. A reset of the minimum length starts the next test, with every
++  // valid held high and ro_ready high, so that a transfer accepted in reset or a row taken at E0 fails.
++  task automatic start_next_test();
++    e0_expect_ptr = 0;
++    e0_segment = 0;
++    e0_outstanding = 0;
++    test_name = then_name;
++    then_name = "";
++    load_case();
++    clear_test_state();
++    ro_ready <= 1'b1;
++    start_reset(RESET_MIN_EDGES);
++    begin_segment(0);
++    drive_op_junk(1'b1);
++    op_cmd <= {1'(random32()) ? OP_STORE : OP_STATUS, 21'(random32())};
++    drive_load_junk(1'b1);
++  endtask
++
++  task automatic finish_run();
++    // the whole run's edges, both tests and the reset between them where there are two
++    $display("FIGURE cycles %0d", edge_count);
      if (errors == 0) begin
+       $display("BENCH PASS");
+     end else begin
