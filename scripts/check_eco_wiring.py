@@ -38,7 +38,11 @@ def wire_statements(body):
         index = 1
         while index < len(tokens):
             token = tokens[index]
-            if token == "(":
+            if token == "RECT" and index + 1 < len(tokens) and tokens[index + 1] == "(":
+                close = tokens.index(")", index + 1)
+                items.append("RECT[" + ",".join(tokens[index + 2:close]) + "]")
+                index = close + 1
+            elif token == "(":
                 close = tokens.index(")", index)
                 values = tokens[index + 1:close]
                 x = last[0] if values[0] == "*" else values[0]
@@ -67,6 +71,13 @@ def nets(text):
                 shapes.add((layer, wire))
         wiring[name] = (pins, shapes)
     return wiring
+
+
+def wire_length(wire):
+    """Length in DEF units of a wire statement's segments."""
+    points = [tuple(int(value) for value in point.split(",")[:2])
+              for point in re.findall(r"\((-?\d+,-?\d+(?:,-?\d+)?)\)", wire)]
+    return sum(abs(x2 - x1) + abs(y2 - y1) for (x1, y1), (x2, y2) in zip(points, points[1:]))
 
 
 def layer_of(layer, wire):
@@ -106,7 +117,10 @@ def main():
 
     start_nets = nets(start_text)
     changed_nets = nets(changed_text)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", changed_text)
+    units = int(units.group(1)) if units else 1000
     held = re.compile(rf"^[MV](\d+)$")
+    lengths = {}
     problems = []
     rows = []
     for name in sorted(set(start_nets) | set(changed_nets)):
@@ -121,6 +135,9 @@ def main():
             layers |= layer_of(layer, wire)
         high = sorted(layer for layer in layers
                       if held.match(layer) and int(held.match(layer).group(1)) >= args.held_from)
+        for sign, wires in ((-1, removed), (1, added)):
+            for layer, wire in wires:
+                lengths.setdefault(layer, [0, 0])[sign > 0] += wire_length(wire)
         rows.append((name, len(removed), len(added), " ".join(sorted(layers))))
         if name not in declared:
             problems.append(f"net {name} changed but the change does not name it")
@@ -128,6 +145,11 @@ def main():
             problems.append(f"net {name} changed wiring on held layers {' '.join(high)}")
     table = [f"{'net':40s} {'removed':>8s} {'added':>6s}  layers"]
     table += [f"{name:40s} {removed:8d} {added:6d}  {layers}" for name, removed, added, layers in rows]
+    masks = sorted({layer for row in rows for layer in row[3].split()}, key=lambda name: (name[1:], name[0]))
+    table += ["", f"{'layer':8s} {'removed (um)':>13s} {'added (um)':>11s}"]
+    table += [f"{layer:8s} {lengths[layer][0] / units:13.2f} {lengths[layer][1] / units:11.2f}"
+              for layer in sorted(lengths) if any(lengths[layer])]
+    table += ["", f"layers changed: {' '.join(masks)}"]
     if args.report:
         with open(args.report, "w") as out:
             out.write("\n".join(table) + "\n")
