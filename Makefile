@@ -309,7 +309,7 @@ ECO1_ENV = GRADE=$(LAYOUT_GRADE) BUILD_DIR=$(ECO1_DIR) BASE_DIR=$(mma_top_DIR) M
     MACRO_LIBS_TYPICAL="$(mma_top_LIBS_TYPICAL)"
 
 .PHONY: eco1-base eco1-sources synth-mma_top_eco1 change-mma_top_eco1 finish-mma_top_eco1 gds-mma_top_eco1 \
-    abstract-mma_top_eco1 handoff-mma_top_eco1 signoff-mma_top_eco1 signoff-mma_top_eco1_1550
+    abstract-mma_top_eco1 handoff-mma_top_eco1 picture-mma_top_eco1 signoff-mma_top_eco1 signoff-mma_top_eco1_1550
 
 eco1-base: finish-mma_top
 	$(PYTHON) scripts/check_base_hash.py --def $(mma_top_DIR)/final.def --level mma_top --record $(ECO1_BASE_RECORD)
@@ -358,6 +358,15 @@ abstract-mma_top_eco1: finish-mma_top_eco1
 	        env $(ECO1_ENV) CORNERS=$$corner $(PNR) flow/top/abstract.tcl || exit 1; \
 	    done,\
 	    $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.spef $(ECO1_FLOW) flow/top/abstract.tcl)
+
+# The change's region, with the used spares and the changed nets drawn over
+# the layout up to M4.
+picture-mma_top_eco1: finish-mma_top_eco1
+	$(call run_stage,mma_top_eco1,picture,\
+	    rm -f $(ECO1_DIR)/change.png && \
+	    env QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO1_DIR) WIDTH=$(mma_top_PICTURE_WIDTH) MACRO_LEFS="$(mma_top_LEFS)" \
+	    $(OPENROAD) -no_init -exit flow/pictures/mma_top_eco1.tcl,\
+	    $(ECO1_DIR)/final.def $(ECO1_DIR)/change.txt flow/common/kit.tcl flow/pictures/mma_top_eco1.tcl)
 
 handoff-mma_top_eco1: gds-mma_top_eco1 abstract-mma_top_eco1
 	$(call handoff_views,mma_top,$(ECO1_DIR),mma_top_eco1,--used $(ECO1_DIR)/change.txt)
