@@ -8,19 +8,23 @@
    localparam int HOLD_EDGES = 48;            // RO_HOLD releases ro_ready after this long without a transfer
    localparam int AIM_EDGES = 200;
    localparam int IDLE_EDGES = 16;
-@@ -49,6 +50,11 @@
+@@ -49,6 +50,15 @@
    localparam int EDGE_LIMIT = 60000;
    localparam int DRAIN_EDGES = 64;
    localparam int ERROR_LIMIT = 20;
 +  localparam int STREAM_ROWS = 400;          // load_stream rows, half before the pause
-+  localparam int STREAM_HEAD_START = 40;     // load_stream edges of rows before the first LOAD
++  localparam int STREAM_FILL = LOAD_DEPTH - 2; // edges from the first access to the first LOAD's offer
++  localparam int STREAM_GAP_LOAD = 100;      // load_stream LOAD held back one edge by a NOP
++  localparam int STREAM_SETTLE = 20;         // LOADs of a load_stream phase before its rates are judged
 +  localparam int STREAM_PAUSE = 160;         // load_stream LOAD pause, long enough to fill the staging
++  localparam int STREAM_REFILL = 300;        // load_stream row held until its LOAD is accepted
++  localparam int STREAM_REFILL_DELAY = 16;   // and this many edges more, so the staging drains
 +  localparam int LOAD_WAIT_LIMIT = 3;
 +  localparam logic [31:0] EXPECTED_BLOCK_ID = 32'h4D4D_4131;
  
    // CLOCK
    real period_ns;
-@@ -113,7 +119,10 @@
+@@ -113,7 +123,10 @@
    logic [575:0] operand_mem [OPERAND_MAX];
  
    string test_name;
@@ -31,7 +35,7 @@
  
    int segments;
    int segment_start [SEGMENT_MAX];
-@@ -185,6 +194,7 @@
+@@ -185,6 +198,7 @@
    // BENCH STATE
    int edge_count;
    int errors;
@@ -39,7 +43,15 @@
    int segment;
    int cmd_ptr;
    int load_ptr;
-@@ -247,6 +257,7 @@
+@@ -221,6 +235,7 @@
+   int rows_accepted;
+   int rows_received;
+   int rows_sent;                             // load rows transferred since reset
++  int load_offer_edges;                      // edges with a load row offered since reset
+   int row_accept_edge [EXPECT_MAX];
+   int row_accept_index [EXPECT_MAX];
+   logic [11:0] row_flags [EXPECT_MAX];
+@@ -247,6 +262,7 @@
    logic history_ld_ready [HISTORY];
    int history_accepted [HISTORY];
    int history_rows_sent [HISTORY];
@@ -47,7 +59,7 @@
    int history_count;
    int history_judged;
    int history_next_accepted;                 // counts after the last edge
-@@ -261,6 +272,22 @@
+@@ -261,6 +277,22 @@
    int judged_ro_edges;
    int timed_rows;
  
@@ -70,7 +82,7 @@
    // row taken at E0 of a reset in mid-traffic
    int e0_expect_ptr;
    int e0_segment;
-@@ -284,25 +311,100 @@
+@@ -284,25 +316,100 @@
    logic [VEC_BITS-1:0] ro_data_before;
    logic [TAG_BITS-1:0] ro_tag_before;
  
@@ -178,7 +190,7 @@
      random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed) * 64'h0000_0100_0000_01B3;
      for (int i = 0; i < 8; i++) begin
        void'(random32());
-@@ -311,12 +413,14 @@
+@@ -311,12 +418,14 @@
      for (int i = 0; i < CMD_MAX; i++) cmd_mem[i] = '0;
      for (int i = 0; i < LOAD_MAX; i++) load_mem[i] = '0;
      for (int i = 0; i < EXPECT_MAX; i++) expect_mem[i] = '0;
@@ -198,7 +210,7 @@
  
      // segments and throughput windows
      segments = 0;
-@@ -386,24 +490,21 @@
+@@ -386,24 +495,21 @@
        $display("BENCH FAIL: %s.expect.hex is missing or has no end entry", test_name);
        $finish;
      end
@@ -231,7 +243,7 @@
      lanes_seen = -1;
      done = 1'b0;
      done_edge = 0;
-@@ -419,34 +520,72 @@
+@@ -419,34 +525,87 @@
      judged_ld_edges = 0;
      judged_ro_edges = 0;
      timed_rows = 0;
@@ -269,10 +281,15 @@
 -    begin_segment(0);
 -  end
 +  // LOAD STREAM CASE
-+  // Rows stream from the first access on, and LOADs start STREAM_HEAD_START edges later, so rows pile
-+  // up in the staging SRAM. After half the rows the LOADs pause until the staging is full. A STORE of
-+  // the loaded row follows every LOAD: its row checks the data and pins the LOAD's issue edge. The
-+  // expected rows follow the reference model, in which LOAD writes its row and STORE reads it back.
++  // Rows stream from the first access on, one an edge, behind a STATUS accepted at that access. The
++  // first LOAD is offered STREAM_FILL edges after it, so the queue is empty when it is accepted at
++  // the edge that takes the 64th row, and it issues at the next edge with that row still in the
++  // input register. With the staging full and LOADs running, a NOP holds LOAD STREAM_GAP_LOAD back
++  // by one edge. After half the rows the LOADs pause until the staging is full. Row STREAM_REFILL
++  // and those after it wait until the staging has drained, and then stream one an edge while their
++  // LOADs wait for rows in the SRAM, which release 1.3 holds back until 64 rows are staged. A STORE of the loaded
++  // row follows every LOAD: its row checks the data and pins the LOAD's issue edge. The expected rows
++  // follow the reference model, in which LOAD writes its row and STORE reads it back.
 +  function automatic logic [63:0] case_entry(logic [15:0] arg, logic [11:0] flags, logic [23:0] command);
 +    return {arg, flags, 12'd0, command};
 +  endfunction
@@ -283,6 +300,7 @@
 +
 +  task automatic build_load_stream();
 +    int position = 0;
++    int refill_position = 0;
 +    int row_out = 0;
 +    logic [7:0] tag = 8'd0;
 +    logic [255:0] data;
@@ -305,10 +323,19 @@
 +    for (int n = 0; n < STREAM_ROWS; n++) begin
 +      data = random256();
 +      index = 5'(random32());
-+      load_mem[n] = {RELEASE_NOW, 16'd0, 8'd0, 8'd0, 3'd0, index, data};
 +      flags = '0;
 +      if (n == 0 || n == STREAM_ROWS / 2) flags[F_DELAY] = 1'b1;
-+      cmd_mem[position++] = case_entry(n == 0 ? 16'(STREAM_HEAD_START) : 16'(STREAM_PAUSE), flags,
++      if (n == STREAM_GAP_LOAD) begin
++        cmd_mem[position++] = case_entry(16'd0, 12'd0, {OP_NOP, 21'(random32())});
++      end
++      if (n == STREAM_REFILL) refill_position = position;
++      if (n < STREAM_REFILL) begin
++        load_mem[n] = {RELEASE_NOW, 16'd0, 8'd0, 8'd0, 3'd0, index, data};
++      end else begin
++        load_mem[n] = {16'(refill_position), n == STREAM_REFILL ? 16'(STREAM_REFILL_DELAY) : 16'd0, 8'd0, 8'd0, 3'd0,
++                       index, data};
++      end
++      cmd_mem[position++] = case_entry(n == 0 ? 16'(STREAM_FILL) : 16'(STREAM_PAUSE), flags,
 +                                       {OP_LOAD, 21'(random32())});
 +      tag++;
 +      cmd_mem[position++] = case_entry(16'd0, 12'd0, {OP_STORE, 5'(random32()), tag, 3'(random32()), index});
@@ -329,7 +356,15 @@
  
    // REPORTING
    task automatic fail(string message);
-@@ -475,6 +614,10 @@
+@@ -468,6 +627,7 @@
+     rows_accepted = 0;
+     rows_received = 0;
+     rows_sent = 0;
++    load_offer_edges = 0;
+     loads_accepted = 0;
+     resolved = 0;
+     history_count = 0;
+@@ -475,6 +635,10 @@
      history_next_accepted = 0;
      history_next_rows_sent = 0;
      row_shown = 0;
@@ -340,7 +375,7 @@
      expect_valid = 1'b0;
      timed_outstanding = 0;
      op_presenting = 1'b0;
-@@ -732,6 +875,7 @@
+@@ -732,6 +896,7 @@
      history_ld_ready[slot] = ld_ready;
      history_accepted[slot] = history_next_accepted;
      history_rows_sent[slot] = history_next_rows_sent;
@@ -348,7 +383,7 @@
      history_count++;
    endtask
  
-@@ -763,7 +907,9 @@
+@@ -763,7 +928,9 @@
                           at, history_accepted[slot] - maybe, surely, maybe));
          end
        end
@@ -359,7 +394,7 @@
          judged_ld_edges++;
          if (history_ld_ready[slot] !== 1'b1) begin
            fail($sformatf("ld_ready low after edge %0d with %0d of %0d load rows staged",
-@@ -779,6 +925,121 @@
+@@ -779,6 +946,121 @@
      end
    endtask
  
@@ -481,7 +516,15 @@
  
    // EVERY EDGE
    always @(posedge clk) begin
-@@ -1146,12 +1407,64 @@
+@@ -974,6 +1256,7 @@
+     end
+ 
+     // LOAD TRANSFER
++    if (load_presenting && !in_reset) load_offer_edges++;
+     if (load_transfer && !in_reset) begin
+       if (!load_presenting) begin
+         fail("a load transfer that the bench did not offer");
+@@ -1146,12 +1429,170 @@
      end
  
      if (done && edge_count >= done_edge + DRAIN_EDGES) begin
@@ -495,23 +538,129 @@
      end
    end
  
++  // LOAD STREAM PHASES
++  function automatic int load_issue_edge(int number);
++    for (int position = 0; position < resolved; position++) begin
++      if (cmd_load_number[position] == number) begin
++        return cmd_issue_low[position] == cmd_issue_high[position] ? cmd_issue_low[position] : -1;
++      end
++    end
++    return -1;
++  endfunction
++
++  function automatic int rows_taken_by(int at);
++    int count = 0;
++    while (count < rows_sent && load_edge[count] <= at) count++;
++    return count;
++  endfunction
++
++  // Settled, the port takes a row and a LOAD issues at least every two edges, between the issue
++  // edges of LOADs first and last. Under release 1.3 the runs are only reported.
++  task automatic check_stream_phase(string phase, int first, int last);
++    int start = load_issue_edge(first);
++    int stop = load_issue_edge(last);
++    int previous;
++    int issue;
++    int load_idle_max = 0;
++    int load_idle_at = start;
++    int row_idle_max = 0;
++    int row_idle_at = start;
++
++    if (start < 0 || stop < 0 || last >= loads_accepted) begin
++      fail($sformatf("%s: the issue edges of LOADs %0d and %0d are not pinned, so its rates can't be judged",
++                     phase, first, last));
++      return;
++    end
++    if (rows_sent == 0 || load_edge[rows_sent-1] <= stop) begin
++      fail($sformatf("bench error: %s: the load stream ended by edge %0d, inside the phase", phase, stop));
++      return;
++    end
++
++    previous = start;
++    for (int number = first + 1; number <= last; number++) begin
++      issue = load_issue_edge(number);
++      if (issue < 0) begin
++        fail($sformatf("%s: the issue edge of LOAD %0d is not pinned, so its rates can't be judged", phase, number));
++        return;
++      end
++      if (issue - previous - 1 > load_idle_max) begin
++        load_idle_max = issue - previous - 1;
++        load_idle_at = previous;
++      end
++      previous = issue;
++    end
++
++    previous = start - 1;
++    for (int row = rows_taken_by(start - 1); row < rows_sent && load_edge[row] <= stop; row++) begin
++      if (load_edge[row] - previous - 1 > row_idle_max) begin
++        row_idle_max = load_edge[row] - previous - 1;
++        row_idle_at = previous;
++      end
++      previous = load_edge[row];
++    end
++    if (stop - previous > row_idle_max) begin
++      row_idle_max = stop - previous;
++      row_idle_at = previous;
++    end
++
++    $display("bench: %s, LOADs %0d to %0d at edges %0d to %0d, at most %0d edges running without a LOAD and %0d without a row",
++             phase, first, last, start, stop, load_idle_max, row_idle_max);
++    if (read_turns && load_idle_max > 1) begin
++      fail($sformatf("%s: no LOAD issued for %0d edges running after edge %0d", phase, load_idle_max, load_idle_at));
++    end
++    if (read_turns && row_idle_max > 1) begin
++      fail($sformatf("%s: the load port took no row for %0d edges running after edge %0d", phase, row_idle_max, row_idle_at));
++    end
++  endtask
++
++  // The first LOAD must issue at the edge after the 64th row's transfer, and the LOADs around the NOP
++  // two and then three edges apart, or the phases miss the case they are built for.
++  task automatic load_stream_phases();
++    int first_issue = load_issue_edge(0);
++    int full_edge = rows_sent >= LOAD_DEPTH ? load_edge[LOAD_DEPTH-1] : -1;
++    int before_gap = load_issue_edge(STREAM_GAP_LOAD - 2);
++    int last_before = load_issue_edge(STREAM_GAP_LOAD - 1);
++    int after_gap = load_issue_edge(STREAM_GAP_LOAD);
++
++    $display("bench: phase 1, the 64th row taken at edge %0d and the first LOAD issued at edge %0d",
++             full_edge, first_issue);
++    if (first_issue < 0 || first_issue != full_edge + 1) begin
++      fail($sformatf("bench error: phase 1: the first LOAD issued at edge %0d, not the edge after the 64th row (edge %0d)",
++                     first_issue, full_edge));
++    end
++    check_stream_phase("phase 1", STREAM_SETTLE, STREAM_GAP_LOAD - 1);
++
++    $display("bench: phase 2, LOADs %0d to %0d issued at edges %0d, %0d and %0d, with %0d rows held after the NOP",
++             STREAM_GAP_LOAD - 2, STREAM_GAP_LOAD, before_gap, last_before, after_gap,
++             rows_taken_by(last_before + 2) - STREAM_GAP_LOAD);
++    if (read_turns && (last_before - before_gap != 2 || after_gap - last_before != 3)) begin
++      fail($sformatf("bench error: phase 2: LOADs %0d to %0d issued at edges %0d, %0d and %0d, not two and then three edges apart",
++                     STREAM_GAP_LOAD - 2, STREAM_GAP_LOAD, before_gap, last_before, after_gap));
++    end
++    check_stream_phase("phase 2", STREAM_GAP_LOAD + STREAM_SETTLE, STREAM_ROWS / 2 - 1);
++  endtask
++
 +  // LOAD STREAM FIGURES
 +  // A LOAD's wait is its issue edge less the earliest edge that the other issue rules allow: one edge
 +  // after its acceptance and one after the last phase of the command ahead. Counted are the LOADs
 +  // whose row was transferred at least two edges before that edge, and whose own issue edge and that
-+  // of the command ahead the rows out have pinned.
++  // of the command ahead the rows out have pinned. Every LOAD must be pinned, and only the one at
++  // STREAM_REFILL waits for its row.
++  // The row rate divides the rows taken by the edges at which a row was offered (ld_valid high), so the
++  // pause before the held-back rows is left out and both releases are measured on the same offers.
 +  task automatic load_stream_figures();
 +    int wait_max = 0;
 +    int measured = 0;
++    int pinned = 0;
 +    int due;
 +    int number;
-+    int stream_edges;
 +    real rate;
 +
 +    for (int position = 0; position < resolved; position++) begin
 +      number = cmd_load_number[position];
 +      if (number < 0 || cmd_issue_low[position] != cmd_issue_high[position]) continue;
 +      if (position > 0 && cmd_issue_low[position-1] != cmd_issue_high[position-1]) continue;
++      pinned++;
 +      due = cmd_accept_edge[position] + 1;
 +      if (position > 0 && cmd_issue_low[position-1] + cmd_phases[position-1] > due) begin
 +        due = cmd_issue_low[position-1] + cmd_phases[position-1];
@@ -520,17 +669,17 @@
 +      measured++;
 +      if (cmd_issue_low[position] - due > wait_max) wait_max = cmd_issue_low[position] - due;
 +    end
-+    stream_edges = rows_sent > 0 ? load_edge[rows_sent-1] - load_edge[0] + 1 : 0;
-+    rate = stream_edges > 0 ? real'(rows_sent) / real'(stream_edges) : 0.0;
++    rate = load_offer_edges > 0 ? real'(rows_sent) / real'(load_offer_edges) : 0.0;
 +
-+    $display("bench: %0d of %0d LOADs waited on a staged row with pinned issue edges, %0d rows in %0d edges",
-+             measured, loads_accepted, rows_sent, stream_edges);
++    $display("bench: %0d of %0d LOADs waited on a staged row with pinned issue edges, %0d rows in %0d offered edges",
++             measured, loads_accepted, rows_sent, load_offer_edges);
 +    $display("bench: longest run of rows refused with fewer than %0d held, %0d edges", LOAD_DEPTH, refused_run_max);
 +    $display("FIGURE load_wait_max %0d", wait_max);
 +    $display("FIGURE load_rows_per_cycle %0.2f", rate);
++    load_stream_phases();
 +    if (read_turns) begin
-+      if (measured != loads_accepted) begin
-+        fail($sformatf("only %0d of %0d LOADs had a staged row and pinned issue edges", measured, loads_accepted));
++      if (pinned != loads_accepted) begin
++        fail($sformatf("only %0d of %0d LOADs had pinned issue edges", pinned, loads_accepted));
 +      end
 +      if (wait_max > LOAD_WAIT_LIMIT) begin
 +        fail($sformatf("a LOAD with its row staged waited %0d edges, more than %0d", wait_max, LOAD_WAIT_LIMIT));
@@ -548,7 +697,7 @@
      judge_handshakes(1'b1);
      if (op_ready !== 1'b1) begin
        fail("op_ready low with the queue drained");
-@@ -1184,8 +1497,39 @@
+@@ -1184,8 +1625,39 @@
      $display("bench: %0d resets, %0d of one edge, with %0d operand and %0d load transfers at En+5",
               resets_done, one_edge_resets, first_op_transfers, first_load_transfers);
      $display("bench: %0d LOADs issued later than their row allowed, by %0d edges in all", late_loads, late_load_edges);
