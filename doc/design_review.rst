@@ -560,3 +560,87 @@ and before the release runs.
      - minor
      - Both levels' spare leakage at TT is given.
      - plan
+
+Release 1.4 load staging change
+-------------------------------
+
+The interface note's Load staging section and the plan's First functional
+change were read by a reader who had no part in them, with the requirements
+and the plan alone, before the change was laid out. The reader also ran the
+note's rules in a cycle model of their own, 3,000 random runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The 64th row is taken at ``F`` and a LOAD takes the head row at
+       ``F+1`` while that row is still in the input register. ``F+1`` is a
+       turn, the SRAM writes, ``F+2`` reads, and at ``F+3`` a row is taken
+       and the staging is full again with a row in the input register. The
+       staging repeats this every three edges, one row and one LOAD in three,
+       against the note's settled two. A single edge without a LOAD in a
+       full stream enters the same cycle (479 of the 3,000 runs).
+     - serious
+     - A read turn also needs ``ld_ready`` high or the input register empty,
+       where a turn gains nothing. One AOI21 of the same group takes it.
+     - ``load_stream`` run of the release 1.4 bench, with LOADs that begin
+       the edge after the staging fills and a one-edge LOAD gap at full
+   * - L2
+     - The layout bullet moved ``ld_ready``'s data pin to the AO22, which
+       drops the 64-row compare. Row 65 would overwrite an unread row.
+     - serious
+     - The stage moves the OA331's C1 pin from the reset term to the AO22.
+       The bullet says so.
+     - sign-off's equiv and rtl checks of the change, and the bench
+   * - L3
+     - A read turn depends on a LOAD's issue edge, which no port shows and
+       which the queue path leaves open by an edge or two, so ``ld_ready``
+       cannot be predicted after every edge from the ports.
+     - medium
+     - The note says how a bench judges it. It replays the staging where
+       every LOAD's issue edge is pinned (by a STORE of the loaded row), and
+       elsewhere checks that a low below the 64-row rule lasts one edge and
+       follows a possible LOAD.
+     - release 1.4 bench, every run
+   * - L4
+     - Rerouting the clock leaf and the input nets whole would change the
+       tree's wiring, move ``head_free``'s path to the SRAM read, and lose
+       any shape that they have on M5 to M7 (``head_free`` has some).
+     - medium
+     - Nets that only gain a pin keep their wires and gain a branch. Only
+       the new nets and those that lost a pin are routed anew, on M2 to M4.
+     - the change stage's wiring check and sign-off's frozen table
+   * - L5
+     - The change's sign-off has no targets of its own.
+     - minor
+     - Its configurations carry a goal on ``load_wait_max`` of at most three
+       edges.
+     - sign-off's goals check of ``mma_top_eco1`` and ``mma_top_eco1_1550``
+   * - L6
+     - Known limitations still said that the note does not allow
+       ``ld_ready`` to fall for single edges.
+     - minor
+     - The bullet is limited to release 1.3's load staging and the store
+       staging.
+     - plan
+   * - L7
+     - ``read_turn_last`` has no reset and no scan, against the note's reset
+       rule and the full-scan target, and the checks select spares by name,
+       so nothing reports it.
+     - minor
+     - The note names the register as the reset rule's exception and shows
+       that ``ld_ready`` still rises after ``En+4``. The unscanned flop is
+       listed as an open item.
+     - bench's reset runs on the patched RTL, and the README's open items
+   * - L8
+     - The plan did not say that ``stored_rows`` counts the rows in the
+       SRAM, and the note's example left out the second turn at ``E+2``.
+     - minor
+     - Both are stated.
+     - the bench's replay, which counts turns on every run

@@ -455,6 +455,27 @@ readies rise after ``En+4``, and the first transfer can happen at
 ``En+5``. The accumulator array keeps no reset value. The interface note,
 Reset, gives the whole rule.
 
+Load port from release 1.4
+--------------------------
+
+Release 1.4 is release 1.3's top with one change in metal, and the same
+tile. Only the load port's ``ld_ready`` and the issue edges of LOADs differ
+(interface note, Load staging). In release 1.3, ``ld_ready`` falls only
+when 64 rows are held. From release 1.4 it also falls for single edges,
+never two running, after a LOAD has taken the head row while other rows
+wait in the staging SRAM. The vector unit must therefore take a row only
+at an edge where it sees ``ld_ready`` high, as the handshake always
+required, and must not count on ``ld_ready`` staying high below 64 rows.
+In return, a LOAD whose row is held issues at most three edges late under
+a stream of rows, where release 1.3 made it wait until the stream paused or
+the staging filled. A build from tag v1.3 keeps release 1.3's rule.
+
+The change adds one register without reset or scan
+(``u_load_stage.read_turn_last``, on the spare flop
+``spare_r2c6_DFFHQNx1_0``). It is low from the edge after the staging's
+count of SRAM rows clears, within the reset, so the reset rules hold as
+before, and it stays out of the scan chains (Scan).
+
 Scan
 ----
 
@@ -515,7 +536,10 @@ inverse of its selected input, so every link of a chain inverts. A chain of
 odd length therefore delivers its input inverted. The 38 chains hold 31,775
 flops. The project's scan-shift simulation shifts through every chain of the
 final netlists with these lengths and polarities, and passes (own checks
-run).
+run). Release 1.4 keeps these chains and adds one flop outside them, its
+read-turn register, so 31,775 of the block's 31,776 flops are scanned. The
+register's own state and the faults of the four gates that feed it are not
+reached by scan.
 
 Shift runs at 100 MHz (10 ns) with ``scan_en`` high, and ``scan_en`` must be
 low in functional mode. It reaches every flop and clock gate of both levels
@@ -702,6 +726,12 @@ columns 8 and 9, beside the register files, have no window clear of the
 memories' halos, so these 14 areas hold no group. Every logic cell of the tile lies within 20 um of
 a group and every one of the top within 30 um (``make spares-mma_tile
 spares-mma_top``, which prints the map with each group's centre).
+
+Release 1.4 uses seven cells of the top's group ``r2c6`` in the staging:
+both NAND2, one NOR2, the AOI21, one INV, the AO22 and one DFFHQN. That
+group keeps a NOR2, an INV, the BUFx2, the BUFx4f, the OAI21, the XOR2 and
+a DFFHQN. Every other group of both levels is whole. The release's
+``mma_top_spares.csv`` marks each spare ``used`` or ``free``.
 
 A metal-only change starts from the release's final databases, rebuilt from
 its tag (two clean builds give byte-identical DEFs; runs/spare_cells.rst

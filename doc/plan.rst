@@ -1247,11 +1247,9 @@ Known limitations
 * Both staging SRAMs give a write priority over a read. In release 1.3 a
   load stream of one row a cycle therefore holds off every SRAM read until
   the load staging holds 64 rows, and LOADs wait meanwhile. Release 1.4
-  lifts this for loads (First functional change). Back-to-back STOREs while ``ro_ready`` is
-  low now and then fill the store staging the same way, and the output stalls
-  for up to about 64 cycles while it fills. Nothing is lost and nothing
-  deadlocks, and over a long stream the SRAM path moves one row every two
-  cycles. Alternating reads and writes would need ``ld_ready`` to fall for
-  single edges while rows are still free, which the interface note does not
-  allow, and for stores it would need issue to pace STOREs while the SRAM holds
-  rows.
+  lifts this for loads with its read turns (First functional change).
+  Back-to-back STOREs while ``ro_ready`` is low now and then fill the store
+  staging the same way, and the output stalls for up to about 64 cycles
+  while it fills. Nothing is lost and nothing deadlocks, and over a long
+  stream the SRAM path moves one row every two cycles. Alternating reads and
+  writes there would need issue to pace STOREs while the SRAM holds rows.
