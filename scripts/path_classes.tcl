@@ -179,7 +179,14 @@ proc line {row widths} {
     string trimright [join $cells "  "]
 }
 
-set definition [expr {[dict exists $inputs build/$level/final.def] ? [string range [dict get $inputs build/$level/final.def] 0 11] : "unknown"}]
+# The layout's DEF is the one in the run's own build folder, which is named
+# after its configuration; a change's run also lists its start.
+set definition unknown
+foreach key [list build/$level/final.def build/[regsub {_1550$} [dict get $report name] {}]/final.def] {
+    if {[dict exists $inputs $key]} {
+        set definition [string range [dict get $inputs $key] 0 11]
+    }
+}
 set output [open $::env(REPORT) w]
 set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) == 1550 ? "1.55 GHz" : "1.45 GHz"}]
 puts $output "$level, mode $mode at $corner, $grade"
