@@ -29,7 +29,7 @@ OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat
 # The same on release 1.4's changed top, at both grades.
 ECO1_CHECKS := scan-shift-mma_top_eco1 four-state-eco1 flat-timing-eco1 flat-timing-eco1-1550 \
     hierarchy-figures-eco1 hierarchy-figures-eco1-1550 formal-eco1 views-mma_top_eco1 views-mma_top_eco1-1550 \
-    spares-mma_top_eco1
+    spares-mma_top_eco1 load-stream-before
 mma_top_eco1_LEFS = $(mma_top_LEFS)
 
 # SPEED GRADES
@@ -80,6 +80,23 @@ scan-shift-mma_top_eco1:
 	    $(CHECKS_DIR)/mma_tile/$(CHECK_STAGE).v --top mma_top --record $(BUILD)/mma_top/cts.log \
 	    --block-record $(BUILD)/mma_tile/cts.log --blocks 8 --models $(SCAN_MODELS) $(MEMORY_MODELS) \
 	    --work $(CHECKS_DIR)/mma_top_eco1/scan --threads $(CHECKS_THREADS) --simulator $(SCAN_SIMULATOR)
+
+# LOAD WAIT BEFORE THE CHANGE
+# The release 1.4 bench's load stream on release 1.3's RTL, judged by
+# release 1.3's ld_ready rule, gives the change's before figures. The run
+# must pass, and its FIGURE lines are printed.
+BEFORE_DIR := $(CHECKS_DIR)/load_stream_before
+load-stream-before: eco1-sources
+	@mkdir -p $(BEFORE_DIR)
+	verilator --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --timescale 1ns/1ps --top-module mma_tb \
+	    -Mdir $(BEFORE_DIR)/obj $(call design_files,mma_top) $(MEMORY_MODELS) sim/ICGx1_ASAP7_75t_R.sv \
+	    $(ECO1_SRC)/tb/mma_tb.sv > $(BEFORE_DIR)/build.log 2>&1 || { tail -n 20 $(BEFORE_DIR)/build.log; exit 1; }
+	$(BEFORE_DIR)/obj/Vmma_tb +test=load_stream +ld_rule=1.3 +period_ns=0.6896 > $(BEFORE_DIR)/run.log 2>&1; \
+	last=$$(grep -v '^- ' $(BEFORE_DIR)/run.log | tail -n 1); \
+	grep '^FIGURE' $(BEFORE_DIR)/run.log; \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BEFORE_DIR)/run.log; then \
+	    echo "PASS load stream on release 1.3's RTL under its own rule"; \
+	else echo "FAIL load stream on release 1.3's RTL: $$last"; exit 1; fi
 
 # FOUR-STATE RESET
 # The simulator's four-state command comes from SIM_FOUR_STATE in the tool
