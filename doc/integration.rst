@@ -281,7 +281,14 @@ both grades. Skew between the parent's registers and the block's mean comes
 out of the 20 ps and 8 ps of uncertainty. The derivation is in the
 implementation plan, Timing budgets and 1.55 GHz grade.
 
-.. list-table:: Functional mode, worst slack in ps (top sign-off runs at both grades)
+The table gives release 1.3's top. On release 1.4's the reference register
+that sign-off picks for the ports is another, whose clock arrives about
+1.5 ps earlier at FF, so each input port's hold at FF is 1.3 to 1.9 ps
+lower (``op_row[178]`` +5.4 ps worst), and its setup at SS moves by under
+1 ps. The ``ld_ready`` output, whose register's QN now also feeds the read
+turn, keeps 158.4 ps of setup at 1.45 GHz, 5.9 ps less.
+
+.. list-table:: Functional mode, worst slack in ps (release 1.3's top sign-off runs at both grades)
    :header-rows: 1
 
    * - Ports
@@ -816,8 +823,10 @@ Runs
 ----
 
 The figures above come from these runs, all on one clean build of commit
-4c26484. No later commit up to the release changes a layout script,
-constraint or RTL file.
+2f20dbf. The tile's figures and release 1.3's top are those of
+release 1.3 byte for byte, since its RTL and layout scripts are unchanged
+and the rebuilt final DEFs have its hashes. Figures of release 1.4's top
+are marked so where they differ from release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -826,32 +835,29 @@ constraint or RTL file.
      - What it is
    * - tile sign-off runs
      - The tile's whole sign-off under ``mma_tile`` and ``mma_tile_1550`` in
-       ``make signoff`` on a clean checkout of commit 4c26484 with an empty
-       build folder, 24 December 2026, both SIGNOFF PASS
+       ``make signoff`` on a clean checkout of commit 2f20dbf with an
+       empty build folder, 25 December 2026, both SIGNOFF PASS
        (``runs/mma_tile_signoff.txt``, ``runs/signoff.csv``).
    * - top sign-off runs
-     - The top's whole sign-off under ``mma_top`` and ``mma_top_1550`` in the
-       same ``make signoff``, each reading the tile's views and its passing
-       run at the same grade, both SIGNOFF PASS
-       (``runs/mma_top_signoff.txt``, ``runs/signoff.csv``). Port slacks are
-       from their endpoint slacks in functional mode.
+     - The whole sign-off of release 1.3's top under ``mma_top`` and
+       ``mma_top_1550``, and of release 1.4's under ``mma_top_eco1`` and
+       ``mma_top_eco1_1550``, in the same ``make signoff``, each reading the
+       tile's views and its passing run at the same grade, all SIGNOFF PASS
+       (``runs/mma_top_signoff.txt``, ``runs/mma_top_eco1_signoff.txt``,
+       ``runs/signoff.csv``). Port slacks are from their endpoint slacks in
+       functional mode.
    * - own checks run
      - ``make own-checks`` on the same build from a checkout of commit
-       7642425, all passing: scan shift through all 38 chains, the four-state
-       reset check, flat timing across both levels (+50.0 ps of setup at
-       1.45 GHz and +22.5 ps at the grade at SS, +5.7 ps of hold at FF, over
-       both modes), the summed IR drop (2.59% and 2.76% against 3%), the load
-       staging guard proof, the views checks of both levels at both grades and
-       the spare maps of both levels. The own checks of the clean
-       ``make signoff`` gave the same figures, but its scan shift could not
-       run, since commit 4c26484 has no simulation model of the spare flop
-       (DFFHQNx1). Commit 2642240 adds that model, and 7642425 the sign-off
-       record; neither changes a layout input.
+       9abb24c, all passing, on both tops: scan shift through all 38
+       chains, the four-state reset check, flat timing across both levels,
+       the summed IR drop, the load staging guard proof, the views checks of
+       both levels at both grades and the spare maps (runs/eco1.rst).
    * - hand-off run
      - ``make handoff`` on the same build from the checkout of commit
-       7642425, with the release runs of all four configurations from the
-       same checkout, each SIGNOFF PASS at the release bars
-       (``runs/release.txt``).
+       9abb24c, with the release runs of all six configurations from
+       the same checkout, each SIGNOFF PASS at the release bars
+       (``runs/release.txt``). It writes release 1.4's top and release 1.3's
+       tile.
    * - views check run
      - The views checks of the own checks run, on the hand-off views.
    * - tile-budget run

@@ -289,6 +289,26 @@ routed.
      - 0
      - 2,965 and 5,330, of which 33 and 77 spares
      - `spare_cells`_
+   * - change runs e1 to e3, release 1.4
+     - mma_top
+     - metal-only change on release 1.3's routed top: the read turn on spare group r2c6
+     - -26.6, -8.3 and +20.3 (flow, grade)
+     - -26.6, -8.3 and 0
+     - +6.7 (flow)
+     - none
+     - 0
+     - 5,330 (no cell added, removed, moved or resized)
+     - `eco1`_
+   * - clean sign-off, release 1.4
+     - mma_tile, mma_top
+     - ``make signoff`` on a clean checkout of 2f20dbf, all six configurations SIGNOFF PASS; release runs
+     - tile +51.0 and +27.1; release 1.3 top +50.4 and +22.9; release 1.4 top +50.2 and +22.7 (1.45 GHz and grade)
+     - 0
+     - +7.0, +6.7 and +5.4 (FF)
+     - none
+     - 0
+     - 2,965 and 5,330, of which 33 and 77 spares
+     - `eco1`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst
@@ -302,3 +322,4 @@ routed.
 .. _clock_distribution: clock_distribution.rst
 .. _speed_grade: speed_grade.rst
 .. _spare_cells: spare_cells.rst
+.. _eco1: eco1.rst
