@@ -22,14 +22,14 @@ MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
 SCAN_MODELS := tests/scan/scan_flops.sv sim/ICGx1_ASAP7_75t_R.sv
 TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.sdc
 
-OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat-timing-1550 hierarchy-figures \
-    hierarchy-figures-1550 formal views-mma_tile views-mma_tile-1550 views-mma_top views-mma_top-1550 \
-    spares-mma_tile spares-mma_top $(ECO1_CHECKS)
-
-# The same on release 1.4's changed top, at both grades.
+# The checks on release 1.4's changed top, at both grades, come after
+# those on release 1.3's.
 ECO1_CHECKS := scan-shift-mma_top_eco1 four-state-eco1 flat-timing-eco1 flat-timing-eco1-1550 \
     hierarchy-figures-eco1 hierarchy-figures-eco1-1550 formal-eco1 views-mma_top_eco1 views-mma_top_eco1-1550 \
     spares-mma_top_eco1 load-stream-before
+OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat-timing-1550 hierarchy-figures \
+    hierarchy-figures-1550 formal views-mma_tile views-mma_tile-1550 views-mma_top views-mma_top-1550 \
+    spares-mma_tile spares-mma_top $(ECO1_CHECKS)
 mma_top_eco1_LEFS = $(mma_top_LEFS)
 
 # SPEED GRADES
