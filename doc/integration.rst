@@ -847,11 +847,14 @@ are marked so where they differ from release 1.3's.
        ``runs/signoff.csv``). Port slacks are from their endpoint slacks in
        functional mode.
    * - own checks run
-     - ``make own-checks`` on the same build from a checkout of commit
-       9abb24c, all passing, on both tops: scan shift through all 38
-       chains, the four-state reset check, flat timing across both levels,
-       the summed IR drop, the load staging guard proof, the views checks of
-       both levels at both grades and the spare maps (runs/eco1.rst).
+     - The own checks of the same ``make signoff`` on release 1.3's top, and
+       those of release 1.4's top on the same build from a clean checkout of
+       commit 571cea6, all passing: scan shift through all 38 chains, the
+       four-state reset check, flat timing across both levels (release 1.4:
+       +50.4 ps of setup at 1.45 GHz and +22.9 ps at the grade, +5.7 ps of
+       hold at FF), the summed IR drop (2.59% and 2.76% against 3%), the load
+       staging guard proof, the views checks at both grades and the spare
+       maps (runs/eco1.rst).
    * - hand-off run
      - ``make handoff`` on the same build from the checkout of commit
        9abb24c, with the release runs of all six configurations from

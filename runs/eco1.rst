@@ -150,6 +150,12 @@ and FF. The worst path of each class is in runs/path_classes.txt.
    * - hold at FF
      - +6.7 ps (``u_status.token_register``)
      - +5.4 ps (``op_row[178]``)
+   * - flat timing across both levels, setup SS at 1.45 and 1.55 GHz, hold FF
+     - +50.0, +22.5, +5.7 ps
+     - +50.4, +22.9, +5.7 ps
+   * - summed drop of both levels, 1.45 and 1.55 GHz
+     - 2.59% and 2.76%
+     - 2.59% and 2.76%
    * - power at TT, 1.45 and 1.55 GHz
      - 254.645 and 270.235 mW
      - 254.648 and 270.237 mW
@@ -168,6 +174,55 @@ and FF. The worst path of each class is in runs/path_classes.txt.
    * - wire
      - 881,186 um
      - 881,253 um
+
+.. list-table:: Worst setup slack by path class at SS, ps (runs/path_classes.txt)
+   :header-rows: 1
+
+   * - Class
+     - 1.3, 1.45 GHz
+     - 1.4, 1.45 GHz
+     - 1.3, 1.55 GHz
+     - 1.4, 1.55 GHz
+   * - broadcast to any tile
+     - +159.4
+     - +159.4
+     - +114.9
+     - +114.9
+   * - row-read mux
+     - +149.6
+     - +149.6
+     - +105.1
+     - +105.1
+   * - SRAM read
+     - +156.3
+     - +156.3
+     - +111.8
+     - +111.8
+   * - SRAM write
+     - +117.9
+     - +117.8
+     - +73.4
+     - +73.3
+   * - ``ro_ready`` enables
+     - +50.8
+     - +50.8
+     - +23.3
+     - +23.3
+   * - gates on input pins
+     - +58.0
+     - +57.9
+     - +30.5
+     - +30.4
+   * - input ports (``ld_valid`` to ``ld_ready``)
+     - +54.1
+     - +54.0
+     - +26.6
+     - +26.5
+   * - output ports
+     - +77.8
+     - +77.9
+     - +53.3
+     - +53.4
 
 In release 1.3 one control mutant survived, the 64-row compare stuck at 1,
 which sign-off's own proof did not settle and the load-guard proof shows

@@ -12,52 +12,64 @@ row read mux.
 
 ![Top layout: eight tiles over the south region with its memory row and pins](runs/mma_top_final.png)
 
-**Release 1.3** is the commit that carries this README (tag `v1.3`). It adds
-groups of spare cells at both levels for metal-only changes (18 in the tile,
-42 at the top), keeps the 1.55 GHz grade on the same layouts, and signs off
-both levels under the four configurations, the specification's `mma_tile`
-and `mma_top` and the grade's `mma_tile_1550` and `mma_top_1550`. Its
-figures come from one `make signoff` on a clean checkout of commit 4c26484
-with an empty build folder, which rebuilt both levels from the RTL to GDS
-and gave SIGNOFF PASS under all four configurations, and from the own checks,
-`signoff run --release` on each configuration and `make handoff` on the same
-build from a clean checkout of commit 7642425. Commits after 4c26484 change
-no layout script, constraint or RTL file: they add the spare flop's model to
-the scan-shift simulation (whose first run could not start without it),
-records and documents. The RTL is frozen at commit
-fa08c47. Excerpts of the reports are in runs/mma_tile_signoff.txt,
-runs/mma_top_signoff.txt, runs/release.txt and runs/signoff.csv, and the
-release's work is recorded in runs/spare_cells.rst. Releases 1.0 to 1.2 stay
-buildable from their tags.
+**Release 1.4** is the commit that carries this README (tag `v1.4`). It is
+release 1.3's top with one functional change made in metal on its spare
+cells, and release 1.3's tile. LOADs no longer wait behind a load stream:
+while the load staging's head register is free and rows wait in its SRAM,
+`ld_ready` falls for one edge so that the SRAM can read (interface note,
+Load staging). The RTL and layout scripts of release 1.3 are unchanged, so
+`make` rebuilds its top byte for byte; the change is a patch of the RTL and
+of the bench in eco/ and a layout stage on the rebuilt top, signed off under
+`mma_top_eco1` and `mma_top_eco1_1550` with a frozen table (runs/eco1.rst;
+runs/mma_top_eco1_change.png shows the used spares and the changed nets).
+Its figures come from one `make signoff` on a clean checkout of commit
+2f20dbf with an empty build folder, which rebuilt both levels from the RTL
+to GDS, checked the base's hash, made the change, and gave SIGNOFF PASS
+under all six configurations and the own checks of release 1.3's top. The
+own checks of the changed top ran on the same build from a clean checkout
+of commit 571cea6, since 2f20dbf's own-check list left them out, and
+`signoff run --release` on each configuration and `make handoff` on the
+same build from a clean checkout of commit 9abb24c. Commits after 2f20dbf
+change no layout script, constraint, RTL, patch or bench: they add records,
+the own-check list, the before-figure check, the path classes of the change
+and documents. Excerpts of the reports are in
+runs/mma_tile_signoff.txt, runs/mma_top_signoff.txt,
+runs/mma_top_eco1_signoff.txt, runs/release.txt and runs/signoff.csv.
+Releases 1.0 to 1.3 stay buildable from their tags, and a build from tag
+`v1.3` keeps release 1.3's `ld_ready` rule.
 
 ## Targets and results
 
 Timing is at SS 0.63 V 100 C with 5% OCV and 20 ps setup uncertainty, hold
-at SS and FF with 8 ps. Hold, area, clock and drop figures other than power
-are the same under both grades, since the layouts are. Figures that count
-cells or area are given with the spare cells and, in brackets, without them.
+at SS and FF with 8 ps. The top's column is release 1.4's changed top, signed
+off under `mma_top_eco1` at 1.45 GHz and `mma_top_eco1_1550` at the grade;
+the tile is release 1.3's. Hold, area, clock and drop figures other than
+power are the same under both grades, since the layouts are. Figures that
+count cells or area are given with the spare cells and, in brackets, without
+them.
 
 | Target | Specification | Tile | Top |
 |---|---|---|---|
-| Setup at 1.45 GHz (689.6 ps) | >= 0 | +51.0 ps | +50.4 ps |
-| Setup at the 1.55 GHz grade (645.1 ps) | >= 0 | +27.1 ps | +22.9 ps |
+| Setup at 1.45 GHz (689.6 ps) | >= 0 | +51.0 ps | +50.2 ps |
+| Setup at the 1.55 GHz grade (645.1 ps) | >= 0 | +27.1 ps | +22.7 ps |
 | Accumulate loop at SS, 1.45 and 1.55 GHz | >= 0 | +77.4 and +32.9 ps | |
-| Hold at SS and FF | >= 0 | +19.0 / +7.0 ps | +21.4 / +6.7 ps |
-| Scan shift at 10 ns, hold at FF | >= 0 | +7.0 ps | +6.7 ps |
-| Flat timing across both levels, setup SS and hold FF | >= 0 | | +50.0 / +5.7 ps, at the grade +22.5 / +5.7 ps |
+| Hold at SS and FF | >= 0 | +19.0 / +7.0 ps | +21.4 / +5.4 ps |
+| Scan shift at 10 ns, hold at FF | >= 0 | +7.0 ps | +5.4 ps |
+| Flat timing across both levels, setup SS and hold FF | >= 0 | | +50.4 / +5.7 ps, at the grade +22.9 / +5.7 ps |
+| LOAD wait under a load stream (bench `load_stream`, the change's goal) | <= 3 edges | | 2 edges (63 on release 1.3's RTL) |
 | Utilization on the final layout | 68% tile, 62% top | 69.7% (68.9%) | 61.9% (61.1%) of the south region's rows |
 | Cell area (sign-off) | | 2,964.7 um2 (2,931.6) | 5,329.7 um2 (5,252.5) |
-| Synthesized cells against the planned 72,000 and 50,000, and placed cells | at most 1.5 times the plan | 15,992; placed 18,680 (18,392) | 20,860; placed 30,921 (30,249) |
-| Spare cells | 1 to 2% of cell area | 18 groups, 288 cells, 33.1 um2 (1.1%) | 42 groups, 672 cells, 77.2 um2 (1.4%) |
+| Synthesized cells against the planned 72,000 and 50,000, and placed cells | at most 1.5 times the plan | 15,992; placed 18,680 (18,392) | 20,839 (patched RTL); placed 30,921 (30,249) |
+| Spare cells | 1 to 2% of cell area | 18 groups, 288 cells, 33.1 um2 (1.1%) | 42 groups, 672 cells, 77.2 um2 (1.4%), 7 used |
 | Die area (locked goal) | 4,000 to 4,450 and 56,000 to 62,000 um2 | 4,428 um2 | 61,827 um2 |
 | Static IR drop, worst rail, 1.45 GHz | 0.5% tile, 2.5% top, 3% in all | 0.42% | 2.17%, 2.59% in all |
 | Static IR drop, worst rail, 1.55 GHz | the same | 0.45% | 2.31%, 2.76% in all |
 | SLVT share | <= 32% of cells | 26.1% (26.4%) | 12.3% (12.5%) |
-| Scan chains | <= 1,500 flops | four of 761 to 791 | 38: the tiles' 32 and six of 1,158 to 1,197 |
+| Scan | full scan, chains <= 1,500 flops | four chains of 761 to 791 | 38 chains: the tiles' 32 and six of 1,158 to 1,197; one flop outside them (open) |
 | Routing layers | tiles to M5, top to M7, M8 and M9 power | M5 | M7, supplies to M9 |
 | Outline | 1.25:1, pins on the south edge | 278 x 15.93 um strip | 278 x 222.4 um, 1.250 |
 | Channels between tiles | <= 10 um | | 2.55 um |
-| Clock insertion at SS (sign-off) | tile 120 ps, top 230 ps | 137.9 ps (open) | 255.9 ps (open, 3.9 ps over release 1.2) |
+| Clock insertion at SS (sign-off) | tile 120 ps, top 230 ps | 137.9 ps (open) | 255.9 ps (open) |
 | Clock skew at SS, slew at TT | slew <= 60 ps | 28.0 ps, 29.1 ps | 24.1 ps, 29.3 ps |
 | Hold cells | <= 500 tile, <= 4,000 top | 302 | 2,625 |
 | Power on the sustained workload, TT, 1.45 and 1.55 GHz | | 20.3 and 21.7 mW | 254.6 and 270.2 mW |
@@ -68,89 +80,102 @@ The SRAMs' Liberty is typical only, so the top's figures on SRAM paths, its
 memory power (3 mW a memory) and its IR drop are estimates. The top's power
 counts each tile at the power of the tile's own workload run at the same
 grade, which keeps the tile busy every cycle. The worst path of each class at
-both grades is in runs/path_classes.txt, and the spare map in
-doc/integration.rst.
+both grades, for release 1.3's top and the changed one, is in
+runs/path_classes.txt, and the spare map in doc/integration.rst. Release
+1.3's top, which `make` still builds and signs off under `mma_top` and
+`mma_top_1550`, has +50.4 and +22.9 ps of setup and +6.7 ps of hold at FF.
 
-## Changes since 1.2
+## Changes since 1.3
 
-- Spare cells: groups of two NAND2, two NOR2, two inverters, two buffers,
-  AOI21, OAI21, XOR2, AO22 (a mux with an inverter) and two flops, with two
-  tie cells, created after global placement and held in place, inputs tied
-  and outputs open (plan, Spare cells). Every logic cell has a group within
-  20 um in the tile and 30 um at the top (`make spares-mma_tile
-  spares-mma_top`), and `make handoff` lists every spare with its place.
-- The top's channel is 2.55 um, two rows more for the south region, so that
-  the top stays at 62% with its spares.
-- The 1.45 GHz top reads the tile's own 1.45 GHz run for its levels check and
-  power; release 1.2's counted each tile at the grade's run, about 11 mW
-  high in all.
-- `scan_en` into the tile has a minimum input delay of 25 ps, 5 ps under its
-  shortest path on the release 1.2 layouts as the pin-group rule asks.
-- Two builds from clean checkouts at eight threads give byte-identical final
-  DEFs at both levels (runs/spare_cells.rst gives the hashes).
+- LOADs no longer wait behind a load stream. After an edge at which the load
+  staging's head register is free, rows wait in its SRAM, no read is in
+  flight, the edge before was not such a turn, and `ld_ready` is high or the
+  input register empty, `ld_ready` is low for one edge, so that the SRAM
+  reads within two edges (interface note, Load staging). A LOAD whose row is
+  held issues at most three edges later than the other rules allow. The
+  vector unit must not count on `ld_ready` staying high below 64 rows
+  (integration notes, Load port from release 1.4).
+- The change is made in metal on release 1.3's top: seven spare cells of
+  group r2c6, 16 nets changed, on M1 to M4 and V1 to V3 alone; no cell added,
+  removed, moved or resized (runs/eco1.rst). The tile is release 1.3's.
+- The change's RTL and bench are patches in eco/, applied by make to copies
+  under the build folder; `make eco1-base` checks that the rebuilt release
+  1.3 top has its recorded SHA-256 before the change is made.
+- The bench's release 1.4 rule judges `ld_ready` on a replay of the staging,
+  and its new `load_stream` case measures the wait (2 edges; 63 on release
+  1.3's RTL under its own rule).
+- The bump feed points of the top's configurations stand in a file of their
+  own, which all four top configurations include.
 
 ## Status
 
 Closed:
 
-- Both levels sign off under all four configurations, in both modes
-  (`func`, `shift`) at SS, TT and FF, and meet the release bars.
-- The project's own checks pass at both grades where they read the
-  functional constraints: scan shift through all 38 chains of the top and the
-  four of the tile, the four-state reset check, flat timing across both levels
-  in both modes at SS and FF, the summed IR drop, the load-guard proof
-  (tests/formal), both levels' views checks and both levels' spare checks.
-- The top-level bench passes all twelve runs and the tile's own bench its
-  runs, unchanged (the benches are locked).
-- Release 1.2's rows: the 1.45 GHz top reads its own tile run, `scan_en`
-  clears its minimum by 12.4 ps and every tile input by at least 6.1 ps, and the speed-grade
-  record and the plan's loop estimate are corrected.
-- The hold-cell targets are met at both levels, and the outline stays inside
-  the die-area goals.
+- Both levels sign off under all six configurations, in both modes
+  (`func`, `shift`) at SS, TT and FF, and meet the release bars: the tile
+  under `mma_tile` and `mma_tile_1550`, release 1.3's top under `mma_top` and
+  `mma_top_1550`, and release 1.4's under `mma_top_eco1` and
+  `mma_top_eco1_1550`, whose frozen tables pass (cells_added 0,
+  cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 16) and whose
+  goal holds the LOAD wait at 2 edges of at most 3.
+- The project's own checks pass at both grades on both tops: scan shift
+  through all 38 chains, the four-state reset check, flat timing across both
+  levels in both modes at SS and FF, the summed IR drop, the load-guard proof
+  (also on the patched copy), the views checks and the spare checks, which
+  mark the used spares.
+- The top-level bench passes all twelve runs on release 1.3's RTL (locked)
+  and its release 1.4 patch all twelve on the patched RTL, with the
+  workload's rates unchanged; the tile's own bench passes its runs.
+- A reader with only the requirements and the plan found eight faults in the
+  change's specification, all fixed (doc/design_review.rst, rows L1 to L8).
 
 Open (signoff/pending):
 
 - The tile's insertion, 137.9 ps against 120 ps. The plan derives a floor of
   about 131 ps for a fanout of 8 over 139 um of M4.
 - The top's insertion, 255.9 ps against 230 ps, and 3.9 ps over release 1.2's
-  252.0 ps, which this release was to keep. The top's registers wait for the
-  tiles, and with the specification's BUFx4 at the clock pin the plan's floor
-  is about 247 ps. The balance of the top's registers against the tiles' moves
-  in steps of about 15 ps and lands anywhere within half a step: this build
-  put the top's registers 1.3 ps after the tiles', where release 1.2's put
-  them 1.5 ps before.
+  252.0 ps. The top's registers wait for the tiles, and with the
+  specification's BUFx4 at the clock pin the plan's floor is about 247 ps.
+- Full scan: release 1.4's read-turn register is a spare flop without a scan
+  input, so 31,775 of the block's 31,776 flops are scanned. Its state and the
+  faults of the four gates that feed it are not reached by scan.
 
 Known limitations:
 
-- The staging SRAMs give writes priority, so a sustained load stream delays
-  LOADs until the staging fills (plan, Known limitations).
+- The store staging still gives its SRAM's writes priority, so back-to-back
+  STOREs while `ro_ready` is low can fill it (plan, Known limitations).
+- With rows streaming while LOADs wait on the SRAM, each read turn costs the
+  load port one edge: the bench's load stream takes 0.45 rows an offered
+  edge against release 1.3's 0.46, while its LOADs wait 2 edges at most
+  instead of 63.
+- The input ports' hold at FF fell by 1.3 to 1.9 ps with the change, because
+  the new register moved sign-off's port reference register (+5.4 ps worst).
 - The kit's memories have no layout, so their cells in the GDS are empty, and
   their timing and power are estimates.
-- The top's drop rose from 1.72% to 2.17% (2.31% at the grade, 0.19 points
-  under its share), at a tree buffer and a memory clock buffer that stand
-  one above the other beside the store memory.
 - The tile's utilization, 69.7%, lies 1.7 points over its 68% target, inside
   the 1.75 points that one row is worth but with 0.05 points to spare.
 - Ten of the top's 42 groups, four of them in the port strip, stand on
   global-route cells that overflow by one to three tracks
-  (runs/spare_cells.rst); the wire demand that picks their place is read
-  before the tree and hold repair.
-- The accumulate loop lost 7.6 ps against release 1.2 (+77.4 and +32.9 ps),
-  and its worst path ends 1.8 um from a spare group: the window rule names no
-  keep-out for the loop's registers.
-- The tile pins spread over 10 ps, since a trim buffer ahead of a riser
-  takes about 20 ps.
+  (runs/spare_cells.rst).
+- The accumulate loop's worst path ends 1.8 um from a spare group: the
+  window rule names no keep-out for the loop's registers.
+- The top's SLVT share rose from 9.4% in release 1.2 to 12.3% in 1.3 mostly
+  because the tile's new views gave the top a slower netlist, and scatters
+  by about 1.5 points with small input changes (runs/eco1.rst).
 
-Not checked: the block inside a chip, the memories' real timing, power and
-layout, and a metal-only change on the spare cells (none has been made).
+Not checked: the block inside a chip, and the memories' real timing, power
+and layout.
 
 ## Hand-off
 
-`make handoff` builds, under build/LEVEL/handoff/, the GDS (the top's with
-the tiles merged in), the LEF, Liberty at SS, TT and FF, the netlist (the tile
-a separate view), the SPEF, the SDC of each mode (the functional mode at both grades), the clock's insertion delay
-at each corner, the list of spare cells with their places, the pin file
-(flow/top/pins.csv) and a manifest that checks them. The views are built, never committed. doc/integration.rst gives what
+`make handoff` builds release 1.4's top under build/mma_top_eco1/handoff/
+and release 1.3's tile under build/mma_tile/handoff/: the GDS (the top's
+with the tiles merged in), the LEF, Liberty at SS, TT and FF, the netlist
+(the tile a separate view), the SPEF, the SDC of each mode (the functional
+mode at both grades), the clock's insertion delay at each corner, the list of
+spare cells with their places (the top's marks the seven used ones), the pin
+file (flow/top/pins.csv) and a manifest that checks them. `make handoff-mma_top`
+still builds release 1.3's top. The views are built, never committed. doc/integration.rst gives what
 integration needs: views, clock, port budgets, reset, scan, power, placement,
 memories, spare cells and limitations.
 
@@ -160,12 +185,17 @@ The test command is `make ci`. It runs the model's self-test, the checks'
 bad inputs, both benches with coverage and mutants, the load-guard proof, the
 layout at full size at both levels through detailed routing and finish, the
 early sign-off of each placed level, the floorplan and scan checks, and the
-equivalence of each level's last netlist with the RTL. It ends with a line
-`N passed, M failed`.
+equivalence of each level's last netlist with the RTL. For release 1.4's
+change it runs the lock, design and bench checks under `mma_top_eco1`, the
+change's layout stage on the rebuilt release 1.3 top (which checks its hash
+and that no other net's wiring moved) and the equivalence of the changed
+netlist with the patched RTL. It ends with a line `N passed, M failed`, in
+about 27 minutes.
 
-`make signoff` rebuilds every level from a clean checkout to GDS and runs the
-sign-off command under each level's configurations at both grades and the
-project's own checks.
+`make signoff` rebuilds every level from a clean checkout to GDS, makes the
+change, and runs the sign-off command under all six configurations and the
+project's own checks. The change's mutants, coverage, frozen table and
+load-guard proof on the patched copy run there, not in CI.
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
@@ -181,9 +211,10 @@ with Yosys and z3, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `sim/` | simulation models of the SRAMs and the clock-gate cell |
 | `model/` | the Python reference model and its case generator |
 | `tb/` | the self-checking top-level testbench |
+| `eco/` | release 1.4's patches of the RTL, the bench and the load-guard proof |
 | `tests/` | the tile's bench, generated cases, the load-guard proof and the checks' bad inputs |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the layout scripts by level and stage, the pin file, pictures and hand-off |
+| `flow/` | the layout scripts by level and stage, release 1.4's change (flow/eco1), the pin file, pictures and hand-off |
 | `scripts/` | the project's own checks, reports and the CI driver |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | the plan, the interface note, the design review and the integration notes |
