@@ -190,7 +190,7 @@ change it runs the lock, design and bench checks under `mma_top_eco1`, the
 change's layout stage on the rebuilt release 1.3 top (which checks its hash
 and that no other net's wiring moved) and the equivalence of the changed
 netlist with the patched RTL. It ends with a line `N passed, M failed`, in
-about 27 minutes.
+about 25 minutes (26 steps on a clean clone of f7768ec).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, makes the
 change, and runs the sign-off command under all six configurations and the
