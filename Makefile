@@ -11,14 +11,12 @@ KIT_LEFS := $(foreach flavor,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_
 all: handoff-mma_top
 tile: handoff-mma_tile
 top: handoff-mma_top
-handoff: handoff-mma_tile handoff-mma_top_eco1
+handoff: handoff-mma_tile handoff-mma_top
 
 # Every level from the RTL to GDS and its whole sign-off runs at both speed
 # grades, the tile first, since the top's run needs the tile's to have
-# passed, then release 1.4's changed top, and the project's own checks
-# across them all.
-signoff: signoff-mma_tile signoff-mma_tile_1550 signoff-mma_top signoff-mma_top_1550 signoff-mma_top_eco1 \
-    signoff-mma_top_eco1_1550
+# passed, and the project's own checks across them all.
+signoff: signoff-mma_tile signoff-mma_tile_1550 signoff-mma_top signoff-mma_top_1550
 	$(MAKE) own-checks
 
 # SPEED GRADES
@@ -291,91 +289,6 @@ mma_top_HANDOFF_FILES := flow/top/pins.csv
 
 $(foreach level,mma_tile mma_top,$(eval $(call level_rules,$(level))))
 
-# RELEASE 1.4
-# Release 1.3's top with the load staging's read turn, made in metal on its
-# spare cells (plan, First functional change). The base top is rebuilt by
-# the level rules above from the release's unchanged RTL and scripts, and
-# must be release 1.3's final DEF byte for byte. The change's RTL and bench
-# are patches in eco/, applied to copies under ECO1_SRC; its synthesis
-# netlist is the patched RTL's, and its layout is a stage on the base's
-# final database.
-ECO1_DIR := $(BUILD)/mma_top_eco1
-ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/mma_load_stage.patch eco/mma_tb.patch eco/load_guard.patch
-ECO1_BASE_RECORD := runs/spare_cells.rst
-ECO1_FLOW := $(wildcard flow/eco1/*.tcl) $(mma_top_FLOW_IN) flow/top/settings.tcl
-ECO1_ENV = GRADE=$(LAYOUT_GRADE) BUILD_DIR=$(ECO1_DIR) BASE_DIR=$(mma_top_DIR) MACRO_LEFS="$(mma_top_LEFS)" \
-    MACRO_LIBS_SLOW="$(mma_top_LIBS_SLOW)" MACRO_LIBS_FAST="$(mma_top_LIBS_FAST)" \
-    MACRO_LIBS_TYPICAL="$(mma_top_LIBS_TYPICAL)"
-
-.PHONY: eco1-base eco1-sources synth-mma_top_eco1 change-mma_top_eco1 finish-mma_top_eco1 gds-mma_top_eco1 \
-    abstract-mma_top_eco1 handoff-mma_top_eco1 picture-mma_top_eco1 signoff-mma_top_eco1 signoff-mma_top_eco1_1550
-
-eco1-base: finish-mma_top
-	$(PYTHON) scripts/check_base_hash.py --def $(mma_top_DIR)/final.def --level mma_top --record $(ECO1_BASE_RECORD)
-
-eco1-sources:
-	$(call run_stage,mma_top_eco1,sources,\
-	    rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)/tb $(ECO1_SRC)/tests && cp -r rtl sim $(ECO1_SRC)/ && \
-	    cp tb/mma_tb.sv $(ECO1_SRC)/tb/ && cp -r tests/formal $(ECO1_SRC)/tests/ && \
-	    for patch in $(ECO1_PATCHES); do patch -p1 -d $(ECO1_SRC) < $$patch || exit 1; done,\
-	    $(ECO1_PATCHES) $(wildcard rtl/*.sv sim/*.sv tests/formal/*) tb/mma_tb.sv)
-
-synth-mma_top_eco1: eco1-sources $(mma_top_VIEWS)
-	$(call run_stage,mma_top_eco1,synth,\
-	    env GRADE=$(LAYOUT_GRADE) DESIGN_TOP=mma_top DESIGN_FILES="$(call design_files,mma_top_eco1)" \
-	    DESIGN_SDC="$(mma_top_SDC)" DESIGN_BLACKBOXES="$(mma_top_BOXES)" MACRO_LIBS="$(mma_top_LIBS_SLOW)" \
-	    SYNTH_DIR=$(ECO1_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
-	    $(call SYNTH,$(ECO1_DIR)),\
-	    designs/mma_top_eco1.json eco/mma_load_stage.patch $(wildcard rtl/*.sv) $(mma_top_CONSTRAINTS) $(mma_top_LIBS_SLOW) \
-	    tools/synth.tcl flow/common/kit.tcl)
-
-# The change on the base's final database, then the check that no cell
-# moved and that only the nets that it names, and nothing from M5 up,
-# changed.
-change-mma_top_eco1: eco1-base
-	$(call run_stage,mma_top_eco1,change,\
-	    env $(ECO1_ENV) $(PNR) flow/eco1/change.tcl && \
-	    $(PYTHON) scripts/check_eco_wiring.py --start $(mma_top_DIR)/final.def --changed $(ECO1_DIR)/change.def \
-	        --record $(ECO1_DIR)/change.txt --report $(ECO1_DIR)/change_nets.txt,\
-	    $(mma_top_DIR)/final.odb $(mma_top_DIR)/final.def $(ECO1_FLOW) scripts/check_eco_wiring.py)
-
-finish-mma_top_eco1: change-mma_top_eco1
-	$(call run_stage,mma_top_eco1,finish,\
-	    env $(ECO1_ENV) $(PNR) flow/eco1/finish.tcl,\
-	    $(ECO1_DIR)/change.odb $(ECO1_FLOW))
-
-gds-mma_top_eco1: finish-mma_top_eco1 $(mma_top_GDS_VIEWS)
-	$(call run_stage,mma_top_eco1,gds,\
-	    $(PYTHON_EXE) flow/common/gds.py --def $(ECO1_DIR)/final.def --layers $(KIT_LAYERS) \
-	    --lef $(KIT_TECH_LEF) $(KIT_LEFS) $(mma_top_LEFS) --gds $(KIT_GDS) $(mma_top_GDS) \
-	    --allow-empty $(mma_top_GDS_EMPTY) --out $(ECO1_DIR)/final.gds,\
-	    $(ECO1_DIR)/final.def flow/common/gds.py $(mma_top_LEFS) $(mma_top_GDS))
-
-abstract-mma_top_eco1: finish-mma_top_eco1
-	$(call run_stage,mma_top_eco1,abstract,\
-	    for corner in slow fast typical; do \
-	        env $(ECO1_ENV) CORNERS=$$corner $(PNR) flow/top/abstract.tcl || exit 1; \
-	    done,\
-	    $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.spef $(ECO1_FLOW) flow/top/abstract.tcl)
-
-# The change's region, with the used spares and the changed nets drawn over
-# the layout up to M4.
-picture-mma_top_eco1: finish-mma_top_eco1
-	$(call run_stage,mma_top_eco1,picture,\
-	    rm -f $(ECO1_DIR)/change.png && \
-	    env QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO1_DIR) WIDTH=$(mma_top_PICTURE_WIDTH) MACRO_LEFS="$(mma_top_LEFS)" \
-	    $(OPENROAD) -no_init -exit flow/pictures/mma_top_eco1.tcl,\
-	    $(ECO1_DIR)/final.def $(ECO1_DIR)/change.txt flow/common/kit.tcl flow/pictures/mma_top_eco1.tcl)
-
-handoff-mma_top_eco1: gds-mma_top_eco1 abstract-mma_top_eco1
-	$(call handoff_views,mma_top,$(ECO1_DIR),mma_top_eco1,--used $(ECO1_DIR)/change.txt)
-
-signoff-mma_top_eco1 signoff-mma_top_eco1_1550: signoff-%: gds-mma_top_eco1 synth-mma_top_eco1
-	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q "[s]ignoff run signoff/"; then \
-	    echo "another whole sign-off run is going"; exit 1; fi
-	env -u GRADE signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(THREADS) $(SIGNOFF_ARGS)
-
 # WORST PATHS BY CLASS
 # Each level's path classes at SS in mode func, timed from the netlist and
 # parasitics of its sign-off run in SIGNOFF_OUT, the top with the tile's
@@ -403,14 +316,12 @@ path-classes:
 	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),,env -u GRADE)
 	$(call path_classes,mma_tile,$(mma_tile_LIBS_SLOW),_1550,env GRADE=1550)
 	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),_1550,env GRADE=1550)
-	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),,env -u GRADE,mma_top_eco1)
-	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),_1550,env GRADE=1550,mma_top_eco1)
 	@{ echo "Worst setup path of each class at SS (0.63 V, 100 C) with 5% OCV and propagated clocks,"; \
 	  echo "timed from each level's sign-off run with its netlist, parasitics, libraries and"; \
 	  echo "constraints, at checkout $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with local changes'). Cells are those on the"; \
 	  echo "data path between the launching and the capturing element, and buffers counts the"; \
 	  echo "buffers and inverters among them."; \
-	  for report in mma_tile mma_top mma_tile_1550 mma_top_1550 mma_top_eco1 mma_top_eco1_1550; do \
+	  for report in mma_tile mma_top mma_tile_1550 mma_top_1550; do \
 	      echo; cat $(PATH_CLASSES_DIR)/$$report.txt; done; } \
 	  > $(PATH_CLASSES_DIR)/path_classes.txt
 	@cat $(PATH_CLASSES_DIR)/path_classes.txt

@@ -54,7 +54,7 @@
       "+test=override",
       "+test=reset +seed=3",
       "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=latency",
+      "+test=latency +then=load_stream",
       "+test=workload",
       "+test=fill"
     ]

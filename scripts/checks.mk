@@ -22,15 +22,9 @@ MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
 SCAN_MODELS := tests/scan/scan_flops.sv sim/ICGx1_ASAP7_75t_R.sv
 TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.sdc
 
-# The checks on release 1.4's changed top, at both grades, come after
-# those on release 1.3's.
-ECO1_CHECKS := scan-shift-mma_top_eco1 four-state-eco1 flat-timing-eco1 flat-timing-eco1-1550 \
-    hierarchy-figures-eco1 hierarchy-figures-eco1-1550 formal-eco1 views-mma_top_eco1 views-mma_top_eco1-1550 \
-    spares-mma_top_eco1 load-stream-before
 OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat-timing-1550 hierarchy-figures \
     hierarchy-figures-1550 formal views-mma_tile views-mma_tile-1550 views-mma_top views-mma_top-1550 \
-    spares-mma_tile spares-mma_top $(ECO1_CHECKS)
-mma_top_eco1_LEFS = $(mma_top_LEFS)
+    spares-mma_tile spares-mma_top
 
 # SPEED GRADES
 # The checks that read the functional constraints run at each grade: with
@@ -71,33 +65,6 @@ scan-shift-mma_top:
 	    --block-record $(BUILD)/mma_tile/cts.log --blocks 8 --models $(SCAN_MODELS) $(MEMORY_MODELS) \
 	    --work $(CHECKS_DIR)/mma_top/scan --threads $(CHECKS_THREADS) --simulator $(SCAN_SIMULATOR)
 
-# The changed top keeps the base's chains, so the base's stitching record
-# gives their lengths.
-scan-shift-mma_top_eco1:
-	$(call layout_netlist,mma_tile)
-	$(call layout_netlist,mma_top_eco1)
-	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/mma_top_eco1/$(CHECK_STAGE).v \
-	    $(CHECKS_DIR)/mma_tile/$(CHECK_STAGE).v --top mma_top --record $(BUILD)/mma_top/cts.log \
-	    --block-record $(BUILD)/mma_tile/cts.log --blocks 8 --models $(SCAN_MODELS) $(MEMORY_MODELS) \
-	    --work $(CHECKS_DIR)/mma_top_eco1/scan --threads $(CHECKS_THREADS) --simulator $(SCAN_SIMULATOR)
-
-# LOAD WAIT BEFORE THE CHANGE
-# The release 1.4 bench's load stream on release 1.3's RTL, judged by
-# release 1.3's ld_ready rule, gives the change's before figures. The run
-# must pass, and its FIGURE lines are printed.
-BEFORE_DIR := $(CHECKS_DIR)/load_stream_before
-load-stream-before: eco1-sources
-	@mkdir -p $(BEFORE_DIR)
-	verilator --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --timescale 1ns/1ps --top-module mma_tb \
-	    -Mdir $(BEFORE_DIR)/obj $(call design_files,mma_top) $(MEMORY_MODELS) sim/ICGx1_ASAP7_75t_R.sv \
-	    $(ECO1_SRC)/tb/mma_tb.sv > $(BEFORE_DIR)/build.log 2>&1 || { tail -n 20 $(BEFORE_DIR)/build.log; exit 1; }
-	$(BEFORE_DIR)/obj/Vmma_tb +test=load_stream +ld_rule=1.3 +period_ns=0.6896 > $(BEFORE_DIR)/run.log 2>&1; \
-	last=$$(grep -v '^- ' $(BEFORE_DIR)/run.log | tail -n 1); \
-	grep '^FIGURE' $(BEFORE_DIR)/run.log; \
-	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BEFORE_DIR)/run.log; then \
-	    echo "PASS load stream on release 1.3's RTL under its own rule"; \
-	else echo "FAIL load stream on release 1.3's RTL: $$last"; exit 1; fi
-
 # FOUR-STATE RESET
 # The simulator's four-state command comes from SIM_FOUR_STATE in the tool
 # layer, given the bench's top module and its list of sources.
@@ -107,9 +74,6 @@ four_state = $(PYTHON) scripts/check_four_state.py --models $(MEMORY_MODELS) sim
 
 four-state:
 	$(call four_state,$(FOUR_STATE_DIR))
-
-four-state-eco1: eco1-sources
-	$(call four_state,$(FOUR_STATE_DIR)_eco1) --design designs/mma_top_eco1.json
 
 # FLAT TIMING
 # From the netlists and parasitics of the levels' sign-off runs.
@@ -122,16 +86,6 @@ flat-timing-1550:
 	$(AT_1550) $(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top_1550 \
 	    --block-out $(SIGNOFF_OUT)/mma_tile_1550 --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) \
 	    --work $(CHECKS_DIR)/flat_1550 --jobs $(CHECKS_THREADS)
-
-flat-timing-eco1:
-	$(AT_1450) $(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top_eco1 \
-	    --block-out $(SIGNOFF_OUT)/mma_tile --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) \
-	    --work $(CHECKS_DIR)/flat_eco1 --jobs $(CHECKS_THREADS)
-
-flat-timing-eco1-1550:
-	$(AT_1550) $(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top_eco1_1550 \
-	    --block-out $(SIGNOFF_OUT)/mma_tile_1550 --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) \
-	    --work $(CHECKS_DIR)/flat_eco1_1550 --jobs $(CHECKS_THREADS)
 
 # The tile's shortest external paths at FF, from the levels' sign-off runs,
 # which give its minimum input and output delays (plan, Timing budgets).
@@ -176,11 +130,6 @@ flat-timing-place:
 formal:
 	FORMAL_DIR=$(CHECKS_DIR)/formal FORMAL_JOBS=$(CHECKS_THREADS) tests/formal/run.sh
 
-# The same proof on the patched copy, whose miter also holds the read turn's
-# register equal.
-formal-eco1: eco1-sources
-	FORMAL_DIR=$(CHECKS_DIR)/formal_eco1 FORMAL_JOBS=$(CHECKS_THREADS) $(ECO1_SRC)/tests/formal/run.sh
-
 # IR DROP AND CLOCKS
 hierarchy-figures:
 	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile/report.json \
@@ -189,14 +138,6 @@ hierarchy-figures:
 hierarchy-figures-1550:
 	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile_1550/report.json \
 	    mma_top=$(SIGNOFF_OUT)/mma_top_1550/report.json --ir-limit $(IR_DROP_LIMIT)
-
-hierarchy-figures-eco1:
-	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile/report.json \
-	    mma_top=$(SIGNOFF_OUT)/mma_top_eco1/report.json --ir-limit $(IR_DROP_LIMIT)
-
-hierarchy-figures-eco1-1550:
-	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile_1550/report.json \
-	    mma_top=$(SIGNOFF_OUT)/mma_top_eco1_1550/report.json --ir-limit $(IR_DROP_LIMIT)
 
 # TIMING VIEWS
 # Each level's LEF and Liberty views, timed as the level above reads them,
@@ -212,16 +153,9 @@ mma_tile_CHECKED_LAYOUT := $(BUILD)/mma_tile/final
 mma_top_CHECKED_VIEWS := $(BUILD)/mma_top/handoff/mma_top
 mma_top_CHECKED_LAYOUT := $(BUILD)/mma_top/handoff/mma_top
 
-mma_top_eco1_CHECKED_VIEWS := $(ECO1_DIR)/handoff/mma_top
-mma_top_eco1_CHECKED_LAYOUT := $(ECO1_DIR)/handoff/mma_top
-mma_top_eco1_SDC = $(mma_top_SDC)
-mma_top_eco1_LIBS_SLOW = $(mma_top_LIBS_SLOW)
-mma_top_eco1_LIBS_FAST = $(mma_top_LIBS_FAST)
-
 views: views-mma_tile views-mma_top views-mma_tile-1550 views-mma_top-1550
 views-mma_tile views-mma_tile-1550: abstract-mma_tile
 views-mma_top views-mma_top-1550: handoff-mma_top
-views-mma_top_eco1 views-mma_top_eco1-1550: handoff-mma_top_eco1
 
 # $(1) is the level, $(2) the grade's setting of GRADE, $(3) the tolerance,
 # $(4) the work folder and $(5) the views' cell where it is not the level.
@@ -239,12 +173,6 @@ views-mma_tile views-mma_top: views-%:
 views-mma_tile-1550 views-mma_top-1550: views-%-1550:
 	$(call check_views,$*,$(AT_1550),$(VIEWS_TOLERANCE_1550),$(VIEWS_DIR)/$*_1550)
 
-views-mma_top_eco1:
-	$(call check_views,mma_top_eco1,$(AT_1450),$(VIEWS_TOLERANCE),$(VIEWS_DIR)/mma_top_eco1,mma_top)
-
-views-mma_top_eco1-1550:
-	$(call check_views,mma_top_eco1,$(AT_1550),$(VIEWS_TOLERANCE_1550),$(VIEWS_DIR)/mma_top_eco1_1550,mma_top)
-
 # SPARE CELLS
 # Every group of the CHECK_STAGE layout against its mix and tie nets, and
 # every logic cell within the distance of a group, in um from centre to
@@ -260,13 +188,6 @@ spares-mma_tile spares-mma_top: spares-%:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/spare_map.py --def $(BUILD)/$*/$(CHECK_STAGE).def --level $* --lefs $(KIT_LEFS) $($*_LEFS) \
 	    --max-distance $(SPARE_DISTANCE_$*) --min-groups $(SPARE_GROUPS_$*) --map $(CHECKS_DIR)/spares_$*.txt
-
-# The changed top, with the spares that the change used marked.
-spares-mma_top_eco1: finish-mma_top_eco1
-	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/spare_map.py --def $(ECO1_DIR)/$(CHECK_STAGE).def --level mma_top --lefs $(KIT_LEFS) \
-	    $(mma_top_LEFS) --max-distance $(SPARE_DISTANCE_mma_top) --min-groups $(SPARE_GROUPS_mma_top) \
-	    --used $(ECO1_DIR)/change.txt --map $(CHECKS_DIR)/spares_mma_top_eco1.txt
 
 # HOLD CELLS AND POWER BY GROUP
 # Reports, not held to a target. The hold buffers of each level's

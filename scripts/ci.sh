@@ -51,15 +51,6 @@ step tile_function signoff_partial signoff/mma_tile.toml --only lock,design,benc
     --out build/ci/signoff/mma_tile.function -j 4
 step load_guard_proof make formal
 
-# RELEASE 1.4
-# The change's patched copies and its function under its own configuration.
-# Its mutants, coverage and load-guard proof run under make signoff, which
-# keeps CI near its 30 minutes.
-step eco1_sources make eco1-sources
-step eco1_function signoff_partial signoff/mma_top_eco1.toml --only lock,design,bench \
-    --out build/ci/signoff/mma_top_eco1.function -j 4
-step eco1_grade_lock signoff_partial signoff/mma_top_eco1_1550.toml --only lock --out build/ci/signoff/mma_top_eco1_1550.lock
-
 # SPEED GRADE
 # The 1.55 GHz configurations sign off the same layouts, so CI checks only
 # that they and their limits match the locked copies.
@@ -75,12 +66,6 @@ for level in mma_tile mma_top; do
     step ${level}_equiv make equiv-$level
 done
 
-# The change's layout stage on the rebuilt release 1.3 top, whose final DEF
-# must have the recorded hash and whose other nets' wiring must stay, and
-# its netlist against the patched RTL. Its frozen table is judged under
-# make signoff.
-step eco1_layout make finish-mma_top_eco1
-step eco1_equiv make equiv-mma_top_eco1
 step equiv_bad_input make test-equiv
 step flow_report_bad_inputs make test-flow-report
 

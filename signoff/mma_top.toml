@@ -41,3 +41,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into six chains on the layout database"
 
+
+# The longest wait of a LOAD whose row is held, in edges beyond the other
+# issue rules (interface note, Load staging).
+[[goal]]
+figure = "bench_load_wait_max"
+max = 3

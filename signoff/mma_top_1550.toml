@@ -47,3 +47,9 @@ reason = "scan flops are swapped in and stitched into six chains on the layout d
 
 [power]
 workload = "test=workload +period_ns=0.6451"
+
+# The longest wait of a LOAD whose row is held, in edges beyond the other
+# issue rules (interface note, Load staging).
+[[goal]]
+figure = "bench_load_wait_max"
+max = 3

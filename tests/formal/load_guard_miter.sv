@@ -116,6 +116,7 @@ module load_guard_miter
                      & (u_reference.head_row == u_mutant.head_row)
                      & (u_reference.held == u_mutant.held)
                      & (u_reference.ld_ready == u_mutant.ld_ready)
+                     & (u_reference.read_turn_last == u_mutant.read_turn_last)
                      & (!u_reference.read_landing
                         || u_reference.sram_read_data == u_mutant.sram_read_data);
 
