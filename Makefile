@@ -71,7 +71,7 @@ define handoff_views
 	    done && \
 	    $(if $($(1)_HANDOFF_FILES),cp $($(1)_HANDOFF_FILES) $(2)/handoff/ &&) \
 	    $(PYTHON_EXE) scripts/spare_map.py --def $(2)/final.def --level $(1) --lefs $(KIT_LEFS) $($(1)_LEFS) \
-	        --list $(2)/handoff/$(1)_spares.csv $(4) && \
+	        --settings $($(1)_FLOW)/settings.tcl --list $(2)/handoff/$(1)_spares.csv $(4) && \
 	    $(PYTHON_EXE) flow/handoff/manifest.py --level $(1) --folder $(2)/handoff \
 	        --database $(2)/final.odb --allow-empty $($(1)_GDS_EMPTY),\
 	    $(addprefix $(2)/,final.odb final.def final.gds final.v final.spef $(1).lef) \
@@ -283,7 +283,7 @@ HANDOFF_CORNERS := slow typical fast
 # Constraint views as mode:grade:name, the functional mode at both grades.
 HANDOFF_VIEWS := func:1450:func func:1550:func_1550 shift:1450:shift
 HANDOFF_SCRIPTS := flow/handoff/constraints.tcl flow/handoff/clock.tcl flow/handoff/manifest.py scripts/spare_map.py \
-    scripts/layout_files.py
+    scripts/check_scan.py scripts/layout_files.py
 mma_tile_HANDOFF_FILES :=
 mma_top_HANDOFF_FILES := flow/top/pins.csv
 
@@ -337,6 +337,12 @@ test-checks:
 	    --settings flow/tile/settings.tcl --pins tests/cases/layout/swapped_pins.csv
 	! $(PYTHON) scripts/check_scan.py --def tests/cases/layout/flop_off_chain.def --lef $(KIT_LEFS) \
 	    --settings flow/tile/settings.tcl
+	! $(PYTHON) scripts/check_scan.py --def tests/cases/layout/plain_flop_off_chain.def --lef $(KIT_LEFS) \
+	    --settings flow/tile/settings.tcl
+	! $(PYTHON) scripts/check_scan.py --def tests/cases/layout/spare_flop_off_chain.def --lef $(KIT_LEFS) \
+	    --settings flow/tile/settings.tcl
+	$(PYTHON) scripts/check_scan.py --def tests/cases/spares/good.def --lef $(KIT_LEFS) \
+	    --settings tests/cases/spares/settings.tcl
 	! $(PYTHON) scripts/check_layers.py --def tests/cases/layout/wire_above_top.def \
 	    --settings flow/tile/settings.tcl --limits signoff/mma_tile.limits.toml
 	! $(PYTHON) scripts/check_flavors.py --def tests/cases/layout/fast_flavor_only.def --lef $(KIT_LEFS)
@@ -356,6 +362,16 @@ test-checks:
 	    --record tests/cases/eco/record_n2.txt
 	! $(PYTHON) scripts/check_eco_wiring.py --start tests/cases/eco/start.def --changed tests/cases/eco/moved_cell.def \
 	    --record tests/cases/eco/record_n1.txt
+	$(PYTHON) scripts/check_spare_overflow.py --def tests/cases/overflow/strip.def --lef $(KIT_LEFS) \
+	    --level mma_top --reach 30 --congestion tests/cases/overflow/good.rpt
+	$(PYTHON) scripts/check_spare_overflow.py --def tests/cases/overflow/strip.def --lef $(KIT_LEFS) \
+	    --level mma_top --reach 30 --congestion tests/cases/overflow/empty.rpt
+	! $(PYTHON) scripts/check_spare_overflow.py --def tests/cases/overflow/strip.def --lef $(KIT_LEFS) \
+	    --level mma_top --reach 30 --congestion tests/cases/overflow/shared.rpt
+	! $(PYTHON) scripts/check_spare_overflow.py --def tests/cases/overflow/strip.def --lef $(KIT_LEFS) \
+	    --level mma_top --reach 30 --congestion tests/cases/overflow/garbled.rpt
+	! $(PYTHON) scripts/check_spare_overflow.py --def tests/cases/overflow/strip.def --lef $(KIT_LEFS) \
+	    --level mma_top --reach 30 --congestion tests/cases/overflow/missing.rpt
 	@echo "every check failed on its bad input"
 
 include scripts/ci.mk

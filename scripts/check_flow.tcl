@@ -77,23 +77,6 @@ if {$routed} {
 }
 
 with_output_to_variable setup_output {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
-
-# Spare flops are clocked by a tie cell until a metal-only change uses them,
-# so their clock pins alone are taken out of the unclocked list.
-set kept {}
-set spare_clocks 0
-foreach line [split $setup_output "\n"] {
-    if {[regexp {^\s+spare_\S+/CLK$} $line]} {
-        incr spare_clocks
-        continue
-    }
-    lappend kept $line
-}
-set setup_output [join $kept "\n"]
-if {[regexp {There are (\d+) unclocked register/latch pins\.} $setup_output -> unclocked] && $unclocked == $spare_clocks} {
-    regsub -line {^.*There are \d+ unclocked register/latch pins\.\s*$} $setup_output {} setup_output
-}
-puts "$level: $spare_clocks spare flop clock pins left out of the unclocked list"
 set unconstrained [regexp -all -line {^\s*\S} $setup_output]
 if {$unconstrained > 0} {
     fail "$level: check_setup reports $unconstrained lines, in $build/check_flow_setup.txt"

@@ -1,18 +1,56 @@
 """Traces the scan chains of a layout from each scan input to its scan
-output, through the buffers that repair put in, and holds them to the
-number of chains and the longest chain allowed."""
+output, through the buffers that repair put in, holds them to the number of
+chains and the longest chain allowed, and fails on any flop that no chain
+holds."""
 
 import argparse
+import re
 
-from layout_files import CheckError, Def, Lef, fail, read_settings
+from layout_files import CheckError, Def, Lef, fail, read_settings, read_text
 
 SCAN_INPUT, SCAN_OUTPUT = "SI", "QN"
+CLOCK_GATE = "ICG"
+SPARE = "spare_"
 
 
-def trace(layout, lef, start_net, end_pin):
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def clock_pins(paths):
+    """The pins that the LEF files mark as clock pins, by cell."""
+    found = {}
+    for path in paths:
+        text = read_text(path)
+        for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1\s*$", text, re.S | re.M):
+            pins = re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", macro.group(2), re.S | re.M)
+            found[macro.group(1)] = {pin.group(1) for pin in pins if re.search(r"\bUSE CLOCK\b", pin.group(2))}
+    return found
+
+
+def find_flops(layout, lef, clocks):
+    """Every standard cell with a clock pin that is not a clock gate, by
+    instance name."""
+    flops = {}
+    for name, (master, _) in layout.components.items():
+        if master not in lef.kind:
+            raise CheckError(f"no LEF for {master} of {name}")
+        if lef.kind[master].startswith("CORE") and clocks.get(master) and not master.startswith(CLOCK_GATE):
+            flops[name] = master
+    return flops
+
+
+def chain_bits(settings):
+    """The scan port bits of a level's own chains."""
+    chains = int(settings["scan_chains"])
+    return [int(bit) for bit in settings.get("scan_bits", "").strip("{}").split()] or list(range(chains))
+
+
+def trace(layout, lef, start_net, end_pin, net_of=None):
     """The flops of one chain, in order, from the net of its scan input."""
     sinks = layout.nets
-    net_of = {terminal: net for net, terminals in layout.nets.items() for terminal in terminals}
+    if net_of is None:
+        net_of = {terminal: net for net, terminals in layout.nets.items() for terminal in terminals}
     chain = []
     net = start_net
     seen = set()
@@ -56,6 +94,18 @@ def trace(layout, lef, start_net, end_pin):
             raise CheckError(f"scan flop {flop} drives nothing")
 
 
+def trace_chains(layout, lef, bits, in_port="scan_in", out_port="scan_out"):
+    """Each chain's flops in order from its scan input, by port bit."""
+    net_of = {terminal: net for net, terminals in layout.nets.items() for terminal in terminals}
+    chains = {}
+    for bit in bits:
+        start = f"{in_port}[{bit}]"
+        if ("PIN", start) not in net_of:
+            raise CheckError(f"port {start} is on no net")
+        chains[bit] = trace(layout, lef, net_of[("PIN", start)], f"{out_port}[{bit}]", net_of)
+    return chains
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -67,40 +117,42 @@ def main():
     try:
         layout = Def(arguments.def_file)
         lef = Lef(arguments.lef)
+        flops = find_flops(layout, lef, clock_pins(arguments.lef))
         settings = read_settings(arguments.settings)
         chains = int(settings["scan_chains"])
-        bits = [int(bit) for bit in settings.get("scan_bits", "").strip("{}").split()] or list(range(chains))
+        bits = chain_bits(settings)
         longest = int(settings["scan_max_length"])
-        port_net = {}
-        for net, terminals in layout.nets.items():
-            for inst, pin in terminals:
-                if inst == "PIN":
-                    port_net[pin] = net
-        flops = {name for name, (master, _) in layout.components.items()
-                 if SCAN_INPUT in lef.pins.get(master, {})}
         problems = []
+        if len(bits) != chains:
+            problems.append(f"{len(bits)} scan bits are set for {chains} chains")
+        traced = trace_chains(layout, lef, bits, arguments.in_port, arguments.out_port)
         covered = set()
-        for index in bits:
-            start = f"{arguments.in_port}[{index}]"
-            if start not in port_net:
-                raise CheckError(f"port {start} is on no net")
-            chain = trace(layout, lef, port_net[start], f"{arguments.out_port}[{index}]")
-            print(f"chain {index}: {len(chain)} flops")
+        for bit, chain in traced.items():
+            print(f"chain {bit}: {len(chain)} flops")
             if len(chain) > longest:
-                problems.append(f"chain {index} holds {len(chain)} flops, over {longest}")
+                problems.append(f"chain {bit} holds {len(chain)} flops, over {longest}")
             if not chain:
-                problems.append(f"chain {index} is empty")
+                problems.append(f"chain {bit} is empty")
             covered.update(chain)
-        missing = flops - covered
-        if missing:
-            problems.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+        # Plain flops can never be on a chain, so they are named apart.
+        missing = sorted(set(flops) - covered, key=natural)
+        plain = [name for name in missing if SCAN_INPUT not in lef.pins[flops[name]]]
+        for kind, names in (("flops without a scan input", plain),
+                            ("scan flops", [name for name in missing if name not in plain])):
+            if names:
+                spares = sum(1 for name in names if name.startswith(SPARE))
+                problems.append(f"{len(names)} {kind} are on no chain ({spares} of them spare), "
+                                f"such as {names[0]} ({flops[names[0]]})")
     except (CheckError, KeyError, ValueError) as error:
         fail(f"scan check cannot run: {error}")
     for problem in problems:
         print(f"FAIL {problem}")
     if problems:
         raise SystemExit(1)
-    print(f"PASS scan: {len(covered)} flops in {chains} chains")
+    spares = sum(1 for name in covered if name.startswith(SPARE))
+    length = max(len(chain) for chain in traced.values())
+    print(f"PASS scan: {len(covered)} of {len(flops)} flops in {len(traced)} chains ({spares} spare flops), "
+          f"longest {length}")
 
 
 if __name__ == "__main__":

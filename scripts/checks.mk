@@ -24,7 +24,7 @@ TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.s
 
 OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat-timing-1550 hierarchy-figures \
     hierarchy-figures-1550 formal views-mma_tile views-mma_tile-1550 views-mma_top views-mma_top-1550 \
-    spares-mma_tile spares-mma_top
+    spares-mma_tile spares-mma_top spare-overflow-mma_top
 
 # SPEED GRADES
 # The checks that read the functional constraints run at each grade: with
@@ -187,7 +187,15 @@ spares-mma_top: finish-mma_top
 spares-mma_tile spares-mma_top: spares-%:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/spare_map.py --def $(BUILD)/$*/$(CHECK_STAGE).def --level $* --lefs $(KIT_LEFS) $($*_LEFS) \
-	    --max-distance $(SPARE_DISTANCE_$*) --min-groups $(SPARE_GROUPS_$*) --map $(CHECKS_DIR)/spares_$*.txt
+	    --settings $($*_FLOW)/settings.tcl --max-distance $(SPARE_DISTANCE_$*) --min-groups $(SPARE_GROUPS_$*) \
+	    --map $(CHECKS_DIR)/spares_$*.txt
+
+# A top group may stand on a cell that the global route overflows only as
+# some pin register's one group within reach. The layout is the global
+# route's, whose congestion report it is.
+spare-overflow-mma_top: groute-mma_top
+	$(PYTHON) scripts/check_spare_overflow.py --def $(BUILD)/mma_top/groute.def --lef $(KIT_LEFS) $(mma_top_LEFS) \
+	    --level mma_top --reach $(SPARE_DISTANCE_mma_top) --congestion $(BUILD)/mma_top/groute_congestion.rpt
 
 # HOLD CELLS AND POWER BY GROUP
 # Reports, not held to a target. The hold buffers of each level's
@@ -234,8 +242,8 @@ views_case = $(PYTHON) scripts/check_views.py --level case_block --lef $(CASES)/
     --spef $(CASES)/views/case_block.spef --sdc $(CASES)/views/case_block.sdc --tolerance $(VIEWS_TOLERANCE) \
     --timer $(OPENROAD) --work $(CASES_DIR)/views_$(1)_$(2)_$(3) --jobs 2
 spare_case = $(PYTHON) scripts/spare_map.py --def $(CASES)/$(1).def --level mma_tile --lefs $(KIT_LEFS) \
-    --max-distance 20 --min-groups 2 --list $(CASES_DIR)/spares_$(notdir $(1)).csv \
-    --map $(CASES_DIR)/spares_$(notdir $(1)).txt
+    --settings $(CASES)/spares/settings.tcl --max-distance 20 --min-groups 2 \
+    --list $(CASES_DIR)/spares_$(notdir $(1)).csv --map $(CASES_DIR)/spares_$(notdir $(1)).txt
 power_case = $(PYTHON) scripts/power_groups.py --instances $(CASES)/power/$(1).tsv --def $(CASES)/layout/hold_chains.def \
     --report $(CASES)/power/$(2).json --lef $(KIT_LEFS) --clock clk --out $(CASES_DIR)/power_$(1)_$(2).txt
 
@@ -276,8 +284,11 @@ test-own-checks:
 	$(call expect_failure,$(call spare_case,spares/missing_cell),group lane0_0 lacks spare_lane0_0_XOR2x1_0)
 	$(call expect_failure,$(call spare_case,spares/output_connected),output spare_control_0_NAND2x1_1/Y is connected)
 	$(call expect_failure,$(call spare_case,spares/input_other_net),input spare_lane0_0_AOI21x1_0/B is on d)
-	$(call expect_failure,$(call spare_case,spares/flop_clock),spare_control_0_DFFHQNx1_1 is clocked from clk_root)
-	$(call expect_failure,$(call spare_case,spares/far_cell),the worst lane2_xor at 59.54 um)
+	$(call expect_failure,$(call spare_case,spares/flop_clock),spare_control_0_SDFHx1_1 is clocked from spare_control_0_tie_0_lo)
+	$(call expect_failure,$(call spare_case,spares/flop_gated_clock),spare_control_0_SDFHx1_1 is clocked from clk_gated$(comma) behind clock gate)
+	$(call expect_failure,$(call spare_case,spares/flop_enable_tied),spare_control_0_SDFHx1_0 has its scan enable on spare_control_0_tie_1_lo)
+	$(call expect_failure,$(call spare_case,spares/flop_off_chain),spare_lane0_0_SDFHx1_1 is on no scan chain)
+	$(call expect_failure,$(call spare_case,spares/far_cell),the worst lane2_xor at 59.46 um)
 	$(call expect_failure,$(call spare_case,layout/hold_chains),no spare groups)
 	$(call expect_failure,$(call spare_case,spares/missing),cannot run)
 	$(call expect_failure,$(call spare_case,spares/good) --used $(CASES)/spares/used_but_tied.txt,spare_lane0_0_NAND2x1_0 is named as used but is still tied)

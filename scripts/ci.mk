@@ -39,9 +39,8 @@ flow-report-mma_tile flow-report-mma_top: flow-report-%:
 	@tail -n 1 $(BUILD)/$*/check_flow.log
 
 # A constraint that names a missing port, constraints that leave the ports
-# free, and constraints without the clock, under which the spare flops are
-# not the only unclocked registers, must each fail the flow check on the
-# finished tile.
+# free, and constraints without the clock, which leave every register
+# unclocked, must each fail the flow check on the finished tile.
 test-flow-report: finish-mma_tile
 	for sdc in tests/cases/flow/unmatched.sdc tests/cases/flow/unconstrained.sdc tests/cases/flow/unclocked.sdc; do \
 	    LEVEL=mma_tile STAGE=final BUILD_DIR=$(BUILD)/mma_tile MACRO_LEFS= MACRO_LIBS_SLOW= MACRO_LIBS_FAST= \

@@ -1,5 +1,6 @@
 """Lists the spare cells of a layout, holds each group to its mix and tie
-cells, and maps the groups against the logic cells that they serve."""
+cells and each spare flop to its clock, scan enable and chain, and maps the
+groups against the logic cells that they serve."""
 
 import argparse
 import csv
@@ -8,17 +9,22 @@ import math
 import os
 import re
 
-from layout_files import CheckError, Def, Lef, fail, lane_span, read_block, read_text
+from check_scan import CLOCK_GATE, SCAN_INPUT, SCAN_OUTPUT, chain_bits, clock_pins, natural, trace_chains
+from layout_files import CheckError, Def, Lef, fail, lane_span, read_block, read_settings, read_text
 
 # GROUP CONTENTS
+# The mix of gates and flops in a group is the level's spare_mix setting.
 FLAVOR = "_ASAP7_75t_L"
-MIX = {"NAND2x1": 2, "NOR2x1": 2, "INVx1": 2, "BUFx2": 1, "BUFx4f": 1, "AOI21x1": 1, "OAI21x1": 1,
-       "XOR2x1": 1, "AO22x1": 1, "DFFHQNx1": 2}
 TIE_CELL = "TIELOx1"
 TIE_OUTPUT = "L"
 TIES = 2
-CLOCK_PIN = "CLK"
-SPARE_NAME = re.compile(r"spare_(\w+?)_(" + "|".join(list(MIX) + ["tie"]) + r")_(\d+)")
+SPARE_NAME = re.compile(r"spare_(\w+?)_([A-Z]\w*?|tie)_(\d+)")
+
+# SPARE FLOP PINS
+CLOCK_PIN, DATA_PIN, ENABLE_PIN = "CLK", "D", "SE"
+CLOCK_PORT, ENABLE_PORT, SCAN_OUT_PORT = "clk", "scan_en", "scan_out"
+BUFFERS = ("BUF", "HB", "INV")
+INVERTER = "INV"
 
 GROUP_NAMES = {
     "mma_tile": re.compile(r"lane[0-7]_[01]|control_[01]"),
@@ -40,11 +46,17 @@ UNITS = [
 ]
 OTHER = "other"
 
-LIST_COLUMNS = ["instance", "group", "master", "x_um", "y_um", "centre_x_um", "centre_y_um", "orientation", "state"]
+LIST_COLUMNS = ["instance", "group", "master", "x_um", "y_um", "centre_x_um", "centre_y_um", "orientation", "state",
+                "chain", "position"]
 
 
-def natural(name):
-    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+def read_mix(settings):
+    if "spare_mix" not in settings:
+        raise CheckError("the settings have no spare_mix")
+    words = settings["spare_mix"].strip("{}").split()
+    if not words or len(words) % 2:
+        raise CheckError(f"spare_mix is not a list of cells and counts: {settings['spare_mix']}")
+    return {cell: int(count) for cell, count in zip(words[::2], words[1::2])}
 
 
 def box(lef, master, place):
@@ -76,9 +88,10 @@ def check_counts(path, layout):
 
 # SPARE GROUPS
 class Spares:
-    def __init__(self, layout, lef, level, used=()):
+    def __init__(self, layout, lef, level, mix, clocks, used=()):
         self.layout = layout
         self.lef = lef
+        self.mix = mix
         self.used = set(used)
         self.members = {}
         self.faults = []
@@ -105,6 +118,16 @@ class Spares:
             self.faults.append(f"{count} spares are in group {group}, which is not a group of {level}")
         self.names = sorted(self.members, key=natural)
         self.net_of = {terminal: net for net, terminals in layout.nets.items() for terminal in terminals}
+        self.drivers = {}
+        for net, terminals in layout.nets.items():
+            for inst, pin in terminals:
+                if inst != "PIN" and lef.pins.get(layout.components[inst][0], {}).get(pin) == "OUTPUT":
+                    self.drivers[net] = inst
+        self.flops = {name for members in self.members.values() for name, master in members.items()
+                      if clocks.get(master)}
+        self.chains = {}
+        self.places = {}
+        self.enables = {}
         self.centres = {}
         for group in self.names:
             boxes = [box(lef, master, layout.components[name][1]) for name, master in self.members[group].items()]
@@ -113,7 +136,7 @@ class Spares:
 
     def check_mix(self, group):
         expected = {f"spare_{group}_tie_{n}" for n in range(TIES)}
-        for cell, count in MIX.items():
+        for cell, count in self.mix.items():
             expected |= {f"spare_{group}_{cell}_{n}" for n in range(count)}
         found = set(self.members[group])
         for name in sorted(expected - found, key=natural):
@@ -134,11 +157,130 @@ class Spares:
                 nets.add(net)
         return nets
 
+    def buffer_outputs(self, inst, pin):
+        """The nets that a buffer or inverter drives from its input PIN, with
+        whether it inverts."""
+        master = self.layout.components[inst][0]
+        pins = self.lef.pins.get(master, {})
+        if not master.startswith(BUFFERS) or pins.get(pin) != "INPUT":
+            return []
+        outputs = [self.net_of.get((inst, name)) for name, kind in pins.items() if kind == "OUTPUT"]
+        return [(net, master.startswith(INVERTER)) for net in outputs if net]
+
+    def enable_nets(self):
+        """The nets that carry the scan enable from its port through buffers
+        and inverters, each with whether it is inverted there."""
+        start = self.net_of.get(("PIN", ENABLE_PORT))
+        if start is None:
+            raise CheckError(f"port {ENABLE_PORT} is on no net")
+        inverted = {start: False}
+        frontier = [start]
+        while frontier:
+            net = frontier.pop()
+            for inst, pin in self.layout.nets[net]:
+                if inst == "PIN":
+                    continue
+                for target, inverts in self.buffer_outputs(inst, pin):
+                    if target not in inverted:
+                        inverted[target] = inverted[net] != inverts
+                        frontier.append(target)
+        return inverted
+
+    def clock_fault(self, name):
+        """Why a spare flop's clock is not on the ungated register tree of the
+        clock port, if it is not."""
+        net = self.net_of.get((name, CLOCK_PIN))
+        if net is None:
+            return f"spare flop {name} has no clock"
+        current = net
+        inverted = False
+        seen = {net}
+        while ("PIN", CLOCK_PORT) not in self.layout.nets[current]:
+            inst = self.drivers.get(current)
+            if inst is None:
+                return f"spare flop {name} is clocked from {net}, which no cell or port {CLOCK_PORT} drives"
+            master = self.layout.components[inst][0]
+            if master.startswith("TIE"):
+                return f"spare flop {name} is clocked from {net}, a net of tie cell {inst}"
+            if master.startswith(CLOCK_GATE):
+                return f"spare flop {name} is clocked from {net}, behind clock gate {inst}"
+            inputs = [pin for pin, kind in self.lef.pins[master].items() if kind == "INPUT"]
+            if not master.startswith(BUFFERS) or len(inputs) != 1:
+                return f"spare flop {name} is clocked from {net}, behind {inst} ({master}), not a buffer"
+            inverted = inverted != master.startswith(INVERTER)
+            current = self.net_of.get((inst, inputs[0]))
+            if current is None or current in seen:
+                return f"spare flop {name} is clocked from {net}, which does not lead back to port {CLOCK_PORT}"
+            seen.add(current)
+        if inverted:
+            return f"spare flop {name} is clocked from {net} through an odd number of inverters"
+        return None
+
+    def loads_off_chain(self, name):
+        """The pins that a flop's scan output reaches, through buffers, other
+        than scan inputs and scan output ports."""
+        start = self.net_of.get((name, SCAN_OUTPUT))
+        found = []
+        frontier = [start] if start else []
+        seen = set(frontier)
+        while frontier:
+            net = frontier.pop()
+            for inst, pin in self.layout.nets[net]:
+                if inst == name or pin == SCAN_INPUT or (inst == "PIN" and pin.startswith(f"{SCAN_OUT_PORT}[")):
+                    continue
+                if inst != "PIN" and self.lef.pins.get(self.layout.components[inst][0], {}).get(pin) == "OUTPUT":
+                    continue
+                targets = [] if inst == "PIN" else self.buffer_outputs(inst, pin)
+                if not targets:
+                    found.append(f"{inst}/{pin}")
+                for target, _ in targets:
+                    if target not in seen:
+                        seen.add(target)
+                        frontier.append(target)
+        return found
+
+    def check_flop(self, name, master, group, ties):
+        pins = self.lef.pins[master]
+        fault = self.clock_fault(name)
+        if fault:
+            self.faults.append(fault)
+        if ENABLE_PIN not in pins or SCAN_INPUT not in pins:
+            self.faults.append(f"spare flop {name} is a {master}, which has no scan input")
+        else:
+            enable = self.net_of.get((name, ENABLE_PIN))
+            if enable not in self.enables:
+                self.faults.append(f"spare flop {name} has its scan enable on {enable or 'no net'}, "
+                                   f"not on port {ENABLE_PORT} or a buffer of it")
+            elif self.enables[enable]:
+                self.faults.append(f"spare flop {name} has its scan enable on {enable}, "
+                                   f"an inverted copy of port {ENABLE_PORT}")
+            if name not in self.places:
+                self.faults.append(f"spare flop {name} is on no scan chain")
+        loads = self.loads_off_chain(name)
+        # A change may take a spare flop's data and output, never its clock,
+        # scan enable or place in the chain.
+        if name in self.used:
+            if self.net_of.get((name, DATA_PIN)) in ties or not loads:
+                self.faults.append(f"spare {name} is named as used but is still tied or drives nothing")
+            return
+        for pin, direction in sorted(pins.items()):
+            if direction != "INPUT" or pin in (CLOCK_PIN, ENABLE_PIN, SCAN_INPUT):
+                continue
+            net = self.net_of.get((name, pin))
+            if net not in ties:
+                self.faults.append(f"spare input {name}/{pin} is on {net or 'no net'}, "
+                                   f"not a tie net of group {group}")
+        if loads:
+            self.faults.append(f"spare output {name}/{SCAN_OUTPUT} reaches {loads[0]}, off its chain")
+
     def check_pins(self, group):
         ties = self.tie_nets(group)
         for name, master in sorted(self.members[group].items()):
             if master not in self.lef.pins:
                 raise CheckError(f"no LEF pins for {master}")
+            if name in self.flops:
+                self.check_flop(name, master, group, ties)
+                continue
             # A spare that a change has used must have left its ties.
             if name in self.used:
                 pins = self.lef.pins[master]
@@ -153,19 +295,22 @@ class Spares:
                     if net and not (name.startswith(f"spare_{group}_tie_") and pin == TIE_OUTPUT):
                         self.faults.append(f"spare output {name}/{pin} is connected to {net}")
                 elif direction == "INPUT" and net not in ties:
-                    if pin == CLOCK_PIN:
-                        self.faults.append(f"spare flop {name} is clocked from {net or 'no net'}, "
-                                           f"not a tie net of group {group}")
-                    else:
-                        self.faults.append(f"spare input {name}/{pin} is on {net or 'no net'}, "
-                                           f"not a tie net of group {group}")
+                    self.faults.append(f"spare input {name}/{pin} is on {net or 'no net'}, "
+                                       f"not a tie net of group {group}")
         members = set(self.members[group])
         for net in sorted(ties):
             for inst, pin in self.layout.nets[net]:
                 if inst not in members:
                     self.faults.append(f"tie net {net} reaches {inst}/{pin}, outside group {group}")
 
-    def check(self):
+    def check(self, chains):
+        """Holds every group to its mix and ties, and its flops to CHAINS,
+        each a list of flops in order by port bit."""
+        self.chains = chains
+        self.places = {flop: (bit, position) for bit, chain in chains.items()
+                       for position, flop in enumerate(chain, 1)}
+        if self.flops:
+            self.enables = self.enable_nets()
         for group in self.names:
             self.check_mix(group)
             self.check_pins(group)
@@ -240,8 +385,9 @@ def write_list(path, layout, lef, spares):
                 master, place = layout.components[name]
                 bounds = box(lef, master, place)
                 x, y = centre(bounds)
+                chain, position = spares.places.get(name, ("", ""))
                 writer.writerow([name, group, master, f"{bounds[0]:.3f}", f"{bounds[1]:.3f}", f"{x:.3f}",
-                                 f"{y:.3f}", place[2], "used" if name in spares.used else "free"])
+                                 f"{y:.3f}", place[2], "used" if name in spares.used else "free", chain, position])
 
 
 def table(header, rows):
@@ -324,6 +470,16 @@ def spare_map(arguments, lef, spares, cells, regions):
               "region to the nearest group.", ""]
     lines += table(["region", "groups", "spare cells", "spare area (um2)", "logic cells", "worst (um)",
                     "99th percentile (um)"], summary)
+
+    flops = []
+    for group in groups:
+        for name in sorted(spares.flops & set(spares.members[group]), key=natural):
+            chain, position = spares.places.get(name, ("-", "-"))
+            length = len(spares.chains[chain]) if chain in spares.chains else "-"
+            flops.append([name, group, chain, position, length, "used" if name in spares.used else "free"])
+    if flops:
+        lines += ["", "Spare flops by scan chain (port bit) and position, 1 being the first flop after scan_in.", ""]
+        lines += table(["flop", "group", "chain", "position", "chain length", "state"], flops)
     return lines, nearest
 
 
@@ -332,6 +488,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--level", choices=sorted(GROUP_NAMES), required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--settings", required=True, help="the level's flow settings, with its spare mix and chains")
     parser.add_argument("--block", default="flow/common/block.tcl")
     parser.add_argument("--max-distance", type=float, help="um from every logic cell to the nearest group")
     parser.add_argument("--min-groups", type=int, default=1)
@@ -349,16 +506,20 @@ def main():
         layout = Def(arguments.def_file)
         check_counts(arguments.def_file, layout)
         lef = Lef(arguments.lefs)
+        settings = read_settings(arguments.settings)
+        mix = read_mix(settings)
         used = []
         if arguments.used:
             used = [line.split()[1] for line in open(arguments.used) if line.startswith("spare ")]
             if not used:
                 raise CheckError(f"{arguments.used} names no used spare")
-        spares = Spares(layout, lef, arguments.level, used)
+        spares = Spares(layout, lef, arguments.level, mix, clock_pins(arguments.lefs), used)
         unknown = sorted(set(used) - {name for members in spares.members.values() for name in members})
         if unknown:
             raise CheckError(f"used spares not in the layout: {' '.join(unknown)}")
-        faults = spares.check()
+        # Chains are traced only where there are spare flops to find on them.
+        chains = trace_chains(layout, lef, chain_bits(settings)) if spares.flops else {}
+        faults = spares.check(chains)
         cells, unplaced = logic_cells(layout, lef)
         regions = Regions(arguments.level, layout, arguments.block)
         if arguments.list and spares.names:
@@ -367,8 +528,8 @@ def main():
         fail(f"spare cells cannot run: {error}")
 
     count = sum(len(members) for members in spares.members.values())
-    print(f"{len(spares.names)} spare groups, {count} spare and tie cells, {len(cells)} logic cells "
-          f"in {arguments.def_file}")
+    print(f"{len(spares.names)} spare groups, {count} spare and tie cells ({len(spares.flops)} flops), "
+          f"{len(cells)} logic cells in {arguments.def_file}")
     if not spares.names:
         faults.append(f"no spare groups in {arguments.def_file}")
     elif len(spares.names) < arguments.min_groups:
@@ -398,7 +559,9 @@ def main():
         print(f"FAIL {fault}")
     if faults:
         raise SystemExit(1)
-    print(f"PASS spare cells of {arguments.level}: {len(spares.names)} groups, {len(spares.used)} spares used")
+    bits = " ".join(str(bit) for bit in sorted({spares.places[name][0] for name in spares.flops}))
+    print(f"PASS spare cells of {arguments.level}: {len(spares.names)} groups, {len(spares.flops)} spare flops "
+          f"on chains {bits or '-'}, {len(spares.used)} spares used")
 
 
 if __name__ == "__main__":

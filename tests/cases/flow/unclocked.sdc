@@ -1,3 +1,3 @@
-# Bad input for the flow check: no clock, so the tile's own registers are
-# unclocked as well as its spare flops.
+# Bad input for the flow check: no clock, so every register of the tile is
+# unclocked.
 set_max_fanout 24 [current_design]
