@@ -111,23 +111,51 @@ proc strap_spans {net_name layer} {
     return $spans
 }
 
-# Centres a cell under the nearest strap that spans its row.
-proc centre_on_strap_span {inst spans} {
-    set width [[$inst getMaster] getWidth]
-    lassign [$inst getLocation] x y
-    set top [expr {$y + [[$inst getMaster] getHeight]}]
-    set centre [expr {$x + $width / 2}]
-    set best ""
-    foreach span $spans {
-        lassign $span strap y0 y1
-        if {$y0 > $y || $y1 < $top} continue
-        if {$best eq "" || abs($strap - $centre) < abs($best - $centre)} {
-            set best $strap
+# Centres each clock cell under the nearest strap that spans its row, where
+# the cell then stays clear of the keep-out boxes {x0 y0 x1 y1} (database
+# units) and of the clock cells already centred under that strap in its own
+# and the two neighbouring rows, which share its rails. A cell with no such
+# strap within REACH stays where it is. Returns the number centred.
+proc centre_clock_cells {insts spans keepouts row_height reach} {
+    set taken {}
+    set centred 0
+    foreach inst $insts {
+        set width [[$inst getMaster] getWidth]
+        lassign [$inst getLocation] x y
+        set top [expr {$y + [[$inst getMaster] getHeight]}]
+        set row [expr {int(round(double($y) / $row_height))}]
+        set centre [expr {$x + $width / 2}]
+        set best ""
+        foreach span $spans {
+            lassign $span strap y0 y1
+            if {$y0 > $y || $y1 < $top} continue
+            if {abs($strap - $centre) > $reach} continue
+            if {$best ne "" && abs($strap - $centre) >= abs($best - $centre)} continue
+            set x0 [expr {$strap - $width / 2}]
+            set x1 [expr {$x0 + $width}]
+            set clear 1
+            foreach box $keepouts {
+                lassign $box bx0 by0 bx1 by1
+                if {$x0 < $bx1 && $bx0 < $x1 && $y < $by1 && $by0 < $top} {
+                    set clear 0
+                    break
+                }
+            }
+            foreach neighbour [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+                if {[dict exists $taken [list $strap $neighbour]]} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                set best $strap
+            }
         }
-    }
-    if {$best ne ""} {
+        if {$best eq ""} continue
         $inst setLocation [expr {$best - $width / 2}] $y
+        dict set taken [list $best $row] 1
+        incr centred
     }
+    return $centred
 }
 
 # CELLS AND NETS
@@ -315,8 +343,6 @@ proc register_means {{model placement}} {
     foreach pin [all_registers -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {[[[$iterm getInst] getMaster] getType] ne "CORE"} continue
-        # Spare flops are clocked by a tie until a change uses them.
-        if {[string match spare_* [[$iterm getInst] getName]]} continue
         lappend late [clock_arrival $iterm max]
         lappend early [clock_arrival $iterm min]
     }

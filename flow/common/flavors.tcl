@@ -16,6 +16,19 @@ proc flavor_counts {suffix} {
     return [list $count $total]
 }
 
+# The tree's buffers and gate copies keep their flavor, which the tree's
+# balance counts on.
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc limit_flavor_share {from to share margins} {
     foreach margin $margins {
         lassign [flavor_counts $from] count total
@@ -24,7 +37,7 @@ proc limit_flavor_share {from to share margins} {
         set candidates {}
         foreach inst [[ord::get_db_block] getInsts] {
             set name [[$inst getMaster] getName]
-            if {![string match *$from $name] || [$inst isDoNotTouch]} continue
+            if {![string match *$from $name] || [$inst isDoNotTouch] || [drives_clock $inst]} continue
             set twin [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
             if {$twin eq "NULL"} continue
             set slack 1e30
@@ -32,7 +45,7 @@ proc limit_flavor_share {from to share margins} {
                 if {![$iterm isOutputSignal]} continue
                 set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
                 if {$pin eq ""} continue
-                set slack [expr {min($slack, [sta::time_sta_ui [get_property $pin slack_max]])}]
+                set slack [expr {min($slack, [get_property $pin slack_max])}]
             }
             if {$slack > $margin} {
                 lappend candidates [list $slack $inst $twin]

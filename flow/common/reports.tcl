@@ -49,6 +49,11 @@ proc write_stage_reports {build stage} {
     puts $summary [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
     puts $summary [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    set loop [get_pins -quiet u_accumulator.g_row*.row_value*/D]
+    if {[llength $loop]} {
+        set worst [lindex [find_timing_paths -path_delay max -to $loop -group_path_count 1] 0]
+        puts $summary [format "loop_setup_wns_ps %.1f" [sta::time_sta_ui [$worst slack]]]
+    }
     close $summary
     puts [read [open ${prefix}_summary.txt]]
 }

@@ -1,12 +1,15 @@
 # Spare cells for metal-only changes, in groups placed after global
-# placement. Each group has the same mix of gates and flops, with every input
-# on one of its own tie-low cells and every output open. A spare is named
-# spare_GROUP_CELL_N, its tie cells spare_GROUP_tie_N, and each is kept from
-# removal, resizing and buffering by every later repair. The flops' clock
-# pins are tied too, so that they are neither clock tree sinks nor in scan.
+# placement. Each group has the level's mix of gates and flops. A gate has
+# every input on one of the group's own tie-low cells and its outputs open. A
+# flop is a scan flop with only its data tied: its clock is on the ungated
+# register clock, its scan enable on scan_en, and its scan input and output
+# are left to the scan stage, which stitches it into a chain. A spare is
+# named spare_GROUP_CELL_N, its tie cells spare_GROUP_tie_N, and each is kept
+# from removal, resizing and buffering by every later repair, the flops only
+# once their chains are laid, since the tree and the scan stage reconnect
+# them.
 
 set spares(flavor) _ASAP7_75t_L
-set spares(mix) {NAND2x1 2 NOR2x1 2 INVx1 2 BUFx2 1 BUFx4f 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 AO22x1 1 DFFHQNx1 2}
 set spares(tie) {TIELOx1 L}
 set spares(ties) 2
 # A group is laid out over four rows of this width, so that the legalizer
@@ -16,6 +19,23 @@ set spares(group_width) 3.24
 
 proc is_spare {inst} {
     string match spare_* [$inst getName]
+}
+
+proc is_spare_flop {inst} {
+    global kit
+    expr {[is_spare $inst] && [[$inst getMaster] findMTerm [lindex $kit(scan_pins) 1]] ne "NULL"}
+}
+
+# Spare flops are kept from repair only between the stages that reconnect
+# them.
+proc keep_spare_flops {keep} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_spare_flop $inst]} continue
+        $inst setDoNotTouch $keep
+        incr count
+    }
+    puts "Spares: $count flops [expr {$keep ? {kept from repair} : {released for the tree and the chains}}]"
 }
 
 # Placed standard cell area by window of WIDTH x HEIGHT um, keyed by the
@@ -104,6 +124,37 @@ proc spare_keepouts {halo} {
     return $boxes
 }
 
+# Boxes in um around the cells of the near-critical paths into PINS: the
+# paths within WINDOW ps of the worst, up to COUNT of them, each cell with
+# MARGIN um around it.
+proc path_keepouts {pins window count margin} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set ends [find_timing_paths -path_delay max -to $pins -group_path_count $count -endpoint_path_count 1]
+    if {![llength $ends]} {
+        error "Spares: no path into the keep-out's pins"
+    }
+    set worst [sta::time_sta_ui [[lindex $ends 0] slack]]
+    set insts {}
+    set paths 0
+    foreach end $ends {
+        if {[sta::time_sta_ui [$end slack]] > $worst + $window} break
+        incr paths
+        foreach pin [[$end path] pins] {
+            if {[$pin is_top_level_port]} continue
+            dict set insts [get_full_name [$pin instance]] 1
+        }
+    }
+    set boxes {}
+    foreach name [dict keys $insts] {
+        set box [[[ord::get_db_block] findInst $name] getBBox]
+        lappend boxes [list [expr {[$box xMin] / double($dbu) - $margin}] [expr {[$box yMin] / double($dbu) - $margin}] \
+            [expr {[$box xMax] / double($dbu) + $margin}] [expr {[$box yMax] / double($dbu) + $margin}]]
+    }
+    puts [format "Spares: %d paths within %.0f ps of the worst (%.1f ps) keep groups %.1f um off %d cells" \
+        $paths $window $worst $margin [dict size $insts]]
+    return $boxes
+}
+
 proc boxes_overlap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -133,8 +184,9 @@ proc spare_areas_along {name span count y0 y1} {
 # {name x0 y0 x1 y1 y_min y_max} in place of its middle half. An area between
 # memories may have no clear window, and its cells then rely on the groups
 # around it. Returns {name x y} for each group, x and y its window's lower
-# left corner.
-proc spare_sites {areas min_area keepouts} {
+# left corner. With STRICT, an area without a group, or whose group leaves
+# the middle half or given range, stops the build.
+proc spare_sites {areas min_area keepouts {strict 0}} {
     global spares kit
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -163,6 +215,9 @@ proc spare_sites {areas min_area keepouts} {
             }
         }
         if {$total < $min_area} {
+            if {$strict} {
+                error [format "Spares: area %s holds %.1f um2 of cells and gets no group" $name $total]
+            }
             puts [format "Spares: area %s holds %.1f um2 of cells, no group" $name $total]
             continue
         }
@@ -171,6 +226,9 @@ proc spare_sites {areas min_area keepouts} {
         set best {}
         foreach part {4.0 1e9} {
             if {$best ne ""} break
+            if {$part > 4.0 && $strict} {
+                error "Spares: area $name has no clear window in its middle half"
+            }
             set candidates {}
             set i0 [expr {int(ceil(($x0 + ($x1 - $x0) / $part - $core_x) / $step_x))}]
             set i1 [expr {int(floor(($x1 - ($x1 - $x0) / $part - $width - $core_x) / $step_x))}]
@@ -225,6 +283,9 @@ proc spare_sites {areas min_area keepouts} {
             }
         }
         if {$best eq ""} {
+            if {$strict} {
+                error "Spares: area $name has no clear window"
+            }
             puts [format "Spares: area %s holds %.1f um2 of cells but no clear window, no group" $name $total]
             continue
         }
@@ -234,9 +295,10 @@ proc spare_sites {areas min_area keepouts} {
 }
 
 # GROUPS
-# Creates one group at each site, its cells side by side along the rows of
-# its window, and ties their inputs.
-proc insert_spare_groups {sites} {
+# Creates one group of MIX at each site, its cells side by side along the
+# rows of its window, and ties the gates' inputs and the flops' data. The
+# flops take CLOCK_NET and the net of port SCAN_ENABLE.
+proc insert_spare_groups {sites mix clock_net scan_enable} {
     global spares kit
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -245,6 +307,8 @@ proc insert_spare_groups {sites} {
     set row_height [expr {round($kit(row_height) * $dbu)}]
     set core [$block getCoreArea]
     lassign $spares(tie) tie_cell tie_pin
+    lassign $kit(scan_pins) enable_pin scan_input_pin
+    set enable_net [[$block findBTerm $scan_enable] getNet]
     set count 0
     set area 0.0
     foreach site $sites {
@@ -259,7 +323,7 @@ proc insert_spare_groups {sites} {
         for {set n 0} {$n < $spares(ties)} {incr n} {
             lappend cells [list ${group}_tie_$n $tie_cell]
         }
-        foreach {cell number} $spares(mix) {
+        foreach {cell number} $mix {
             for {set n 0} {$n < $number} {incr n} {
                 lappend cells [list ${group}_${cell}_$n $cell]
             }
@@ -291,6 +355,12 @@ proc insert_spare_groups {sites} {
                 lappend ties $net
                 continue
             }
+            if {[$master findMTerm $scan_input_pin] ne "NULL"} {
+                [$inst findITerm CLK] connect $clock_net
+                [$inst findITerm $enable_pin] connect $enable_net
+                lappend inputs [$inst findITerm D]
+                continue
+            }
             foreach mterm [$master getMTerms] {
                 if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
                 lappend inputs [$inst findITerm [$mterm getName]]
@@ -306,11 +376,92 @@ proc insert_spare_groups {sites} {
             $net setDoNotTouch 1
         }
         foreach inst $created {
-            $inst setDoNotTouch 1
+            if {![is_spare_flop $inst]} {
+                $inst setDoNotTouch 1
+            }
         }
     }
     global_connect
     puts [format "Spares: %d groups, %d cells, %.1f um2" [llength $sites] $count $area]
+}
+
+# ROOM
+# Groups whose cells lie wholly below Y_MAX um get placement blockages of
+# HALO_X um beside them and HALO_Y um above and below, so that the repairs'
+# buffers stay off their edges and leave wiring room over them.
+proc hold_spare_room {y_max halo_x halo_y} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+            set box [$inst getBBox]
+            lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_\w+?_tie_0$} [$inst getName]]} continue
+        set group [string range [$inst getName] 0 end-6]
+        set x0 1e18; set y0 1e18; set x1 -1e18; set y1 -1e18
+        foreach member [$block getInsts] {
+            if {![string match ${group}_* [$member getName]]} continue
+            set box [$member getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        if {$y1 > round($y_max * $dbu)} continue
+        set hx [expr {round($halo_x * $dbu)}]
+        set hy [expr {round($halo_y * $dbu)}]
+        foreach box [list \
+            [list [expr {$x0 - $hx}] [expr {$y0 - $hy}] $x0 [expr {$y1 + $hy}]] \
+            [list $x1 [expr {$y0 - $hy}] [expr {$x1 + $hx}] [expr {$y1 + $hy}]] \
+            [list $x0 [expr {$y0 - $hy}] $x1 $y0] \
+            [list $x0 $y1 $x1 [expr {$y1 + $hy}]]] {
+            lassign $box bx0 by0 bx1 by1
+            set bx0 [expr {max($bx0, [$core xMin])}]
+            set by0 [expr {max($by0, [$core yMin])}]
+            set bx1 [expr {min($bx1, [$core xMax])}]
+            set by1 [expr {min($by1, [$core yMax])}]
+            foreach piece [clear_of_fixed [list $bx0 $by0 $bx1 $by1] $fixed] {
+                odb::dbBlockage_create $block {*}$piece
+            }
+        }
+        lappend boxes $group
+    }
+    puts "Spares: room held around [llength $boxes] groups: [join $boxes { }]"
+}
+
+# Parts of a box in database units, cut in x around the fixed cells (taps,
+# other groups) that stand in it.
+proc clear_of_fixed {box fixed} {
+    set pieces [list $box]
+    foreach cell $fixed {
+        lassign $cell cx0 cy0 cx1 cy1
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1
+            if {$cx1 <= $x0 || $cx0 >= $x1 || $cy1 <= $y0 || $cy0 >= $y1} {
+                lappend kept $piece
+                continue
+            }
+            if {$cx0 > $x0} {
+                lappend kept [list $x0 $y0 $cx0 $y1]
+            }
+            if {$cx1 < $x1} {
+                lappend kept [list $cx1 $y0 $x1 $y1]
+            }
+        }
+        set pieces $kept
+    }
+    lmap piece $pieces {
+        lassign $piece x0 y0 x1 y1
+        if {$x1 <= $x0 || $y1 <= $y0} continue
+        set piece
+    }
 }
 
 # Once legalized, the groups are held where they stand: later stages place
@@ -325,3 +476,54 @@ proc hold_spare_groups {} {
     }
     puts "Spares: $held cells held in place"
 }
+
+# REACH
+# Every placed logic cell must lie within LIMIT um of a group's centre, in x
+# plus y from centre to centre, or the build stops.
+proc check_spare_reach {limit} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\w+?)_tie_0$} [$inst getName]]} continue
+        lappend groups [string range [$inst getName] 0 end-6]
+    }
+    set centres {}
+    foreach group $groups {
+        set x0 1e18; set y0 1e18; set x1 -1e18; set y1 -1e18
+        foreach inst [$block getInsts] {
+            if {![string match ${group}_* [$inst getName]]} continue
+            set box [$inst getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        lappend centres [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    }
+    set farthest 0.0
+    set far_cell ""
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [is_spare $inst] || [$master isFiller]} continue
+        if {[string match TAPCELL* [$master getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set nearest 1e18
+        foreach centre $centres {
+            lassign $centre cx cy
+            set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set far_cell [$inst getName]
+        }
+    }
+    puts [format "Spares: %d groups, farthest logic cell %.1f um from a group (%s), limit %.0f um" \
+        [llength $centres] $farthest $far_cell $limit]
+    if {$farthest > $limit} {
+        error [format "Spares: %s is %.1f um from the nearest group, over %.0f um" $far_cell $farthest $limit]
+    }
+}
+

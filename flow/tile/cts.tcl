@@ -4,6 +4,7 @@ source flow/common/flavors.tcl
 source flow/common/reports.tcl
 source flow/common/scan.tcl
 source flow/common/clock.tcl
+source flow/common/spares.tcl
 source flow/tile/settings.tcl
 
 read_db $build/place.odb
@@ -28,6 +29,7 @@ for {set lane 0} {$lane < $lanes(count)} {incr lane} {
     lappend regions [lane_span $block(width) $lane]
 }
 lappend regions [control_span $block(width)]
+keep_spare_flops 0
 set leaves [build_leaves $clock_net $regions $tile(clock_leaf_size) $tile(clock_leaf_buffer) $tile(clock_leaf_gate)]
 
 set root [new_buffer $tile(clock_root) clock_root $clock_net $pin_x [$core yMin]]
@@ -72,6 +74,7 @@ detailed_placement
 
 # SCAN CHAINS BY CLOCK BRANCH
 restitch_scan_chains scan_in scan_out $tile(scan_bits) [expr {$pin_x / double($dbu)}]
+keep_spare_flops 1
 
 # Port budgets count from the mean clock arrival at the registers, which
 # the tree has just set, so the constraints are read again.

@@ -11,17 +11,12 @@ read_sdc $tile(sdc)
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $tile(density)
 
-# SCAN CHAINS
-# Stitched by location once cells have their rough places. The chains start
-# and end at the scan pins in the middle of the south edge.
-stitch_scan_chains scan_in scan_out $tile(scan_bits) $tile(scan_max_length) $tile(scan_stripe) \
-    [expr {$block(width) / 2}]
-
 # SPARE CELLS
 # Two groups in each lane and two in the control group, each in the least
 # filled spot of the middle half of its part of the strip.
+set block_db [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set core [[ord::get_db_block] getCoreArea]
+set core [$block_db getCoreArea]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set spare_areas {}
@@ -29,7 +24,22 @@ for {set lane 0} {$lane < $lanes(count)} {incr lane} {
     lappend spare_areas {*}[spare_areas_along lane$lane [lane_span $block(width) $lane] $tile(spare_groups_per_lane) $core_y0 $core_y1]
 }
 lappend spare_areas {*}[spare_areas_along control [control_span $block(width)] $tile(spare_groups_per_lane) $core_y0 $core_y1]
-insert_spare_groups [spare_sites $spare_areas 0 [spare_keepouts 0]]
+
+# The near-critical paths of the accumulate loop keep the groups off their
+# cells, since a group among them stretches the loop's wires.
+estimate_parasitics -placement
+set loop_keepouts [path_keepouts [get_pins u_accumulator.g_row*.row_value*/D] $tile(loop_keepout_window) \
+    $tile(loop_keepout_paths) $tile(loop_keepout_margin)]
+set sites [spare_sites $spare_areas 0 [concat [spare_keepouts 0] $loop_keepouts] 1]
+insert_spare_groups $sites $tile(spare_mix) [[$block_db findBTerm clk] getNet] scan_en
+
+# SCAN CHAINS
+# Stitched by location once cells have their rough places, spare flops
+# included. The chains start and end at the scan pins in the middle of the
+# south edge.
+stitch_scan_chains scan_in scan_out $tile(scan_bits) $tile(scan_max_length) $tile(scan_stripe) \
+    [expr {$block(width) / 2}]
+keep_spare_flops 1
 
 # REPAIR
 # Every switching port gets a buffer of its own, and scan_en, reset and the
@@ -52,6 +62,7 @@ repair_timing -setup -skip_vt_swap
 detailed_placement
 check_placement -verbose
 hold_spare_groups
+check_spare_reach $tile(spare_reach)
 
 # REPORTS
 estimate_parasitics -placement

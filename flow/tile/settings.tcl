@@ -46,6 +46,13 @@ set tile(scan_stripe) 2.0
 # Two groups a lane and two in the control group, each of 1.8 um2, about 1.1%
 # of the tile's cells (the plan's Spare cells section).
 set tile(spare_groups_per_lane) 2
+set tile(spare_reach) 20
+# Groups keep 1 um off every cell of the loop paths within 60 ps of the
+# loop's worst at placement, about 400 paths and 700 cells.
+set tile(loop_keepout_window) 60
+set tile(loop_keepout_paths) 600
+set tile(loop_keepout_margin) 1.0
+set tile(spare_mix) {NAND2x1 2 NOR2x1 2 INVx1 1 BUFx2 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 AO22x1 1 SDFHx1 2}
 
 # THRESHOLD FLAVORS
 # SLVT is capped at 32% of the cells; placement leaves room for the tree

@@ -4,6 +4,7 @@ source flow/common/reports.tcl
 source flow/common/block.tcl
 source flow/common/scan.tcl
 source flow/common/clock.tcl
+source flow/common/spares.tcl
 source flow/top/settings.tcl
 
 read_db $build/place.odb
@@ -70,6 +71,7 @@ for {set band 0} {$band < $top(clock_leaf_bands)} {incr band} {
         lappend regions [list {*}$span $y0 $y1]
     }
 }
+keep_spare_flops 0
 set leaves [build_leaves $clock_net $regions $top(clock_leaf_size) $top(clock_leaf_buffer) $top(clock_leaf_gate)]
 puts "Clock tree: [llength $leaves] leaf drivers"
 
@@ -292,7 +294,7 @@ proc choose_tap {iterm source correction {tried {}}} {
 # memory's earlier chain.
 set chain_count 0
 proc build_chain {iterm tap chain} {
-    global block_db top dbu chain_count
+    global block_db top dbu chain_count kit tap_of
     foreach inst $chain {
         set output [$inst findITerm Y]
         set net [$output getNet]
@@ -309,6 +311,17 @@ proc build_chain {iterm tap chain} {
     lassign $tap estimate net tap_x tap_y time distance
     lassign [lrange [$iterm getAvgXY] 1 2] x y
     set count [segments $distance]
+    # Chains that start at one tap stand two rows apart, so that their first
+    # buffers share no rail.
+    dict set tap_of $iterm $net
+    set sharing 0
+    dict for {other other_net} $tap_of {
+        if {$other eq $iterm} break
+        if {$other_net eq $net} {
+            incr sharing
+        }
+    }
+    set tap_y [expr {$tap_y + 2 * $sharing * round($kit(row_height) * $dbu)}]
     set master [[ord::get_db] findMaster $top(memory_clock_buffer)]
     set chain {}
     for {set index 0} {$index < $count} {incr index} {
@@ -329,6 +342,7 @@ proc build_chain {iterm tap chain} {
 }
 
 set memory_chains {}
+set tap_of {}
 foreach {iterm source} $memory_clocks {
     set tap [choose_tap $iterm $source 0]
     dict set memory_chains $iterm [list [build_chain $iterm $tap {}] $source $tap 0 {}]
@@ -382,9 +396,22 @@ dict for {iterm entry} $memory_chains {
 # Clock buffers and gate copies switch every cycle. In the narrow channels
 # between memories, where only one pair of M5 straps stands, they set the
 # block's worst drop, so each is centred under the nearest VDD strap that
-# spans its row.
+# spans its row. The memories' own straps stand over the macros, and a cell
+# centred there was legalized to the row's end at the macro's edge, the
+# worst place for drop, so straps whose cell would reach a macro or its halo
+# are passed over. Two clock cells never share a strap in neighbouring rows,
+# which share a rail, and a cell moves at most a strap pitch, since a cell
+# sent further drew its leaf's wires and its neighbours with it.
 set spans [strap_spans VDD M5]
-set centred 0
+set keepouts {}
+set halo [expr {round($top(macro_halo) * $dbu)}]
+foreach inst [$block_db getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set clock_cells {}
 foreach inst [$block_db getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
@@ -396,14 +423,16 @@ foreach inst [$block_db getInsts] {
     }
     set net [$output getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$inst isFixed]} continue
-    centre_on_strap_span $inst $spans
-    incr centred
+    lappend clock_cells $inst
 }
-puts "Clock tree: $centred clock cells centred under straps"
+set centred [centre_clock_cells $clock_cells $spans $keepouts [expr {round($kit(row_height) * $dbu)}] \
+    [expr {round($top(clock_strap_reach) * $dbu)}]]
+puts "Clock tree: $centred of [llength $clock_cells] clock cells centred under straps"
 detailed_placement
 
 # SCAN CHAINS BY CLOCK BRANCH
 restitch_scan_chains scan_in scan_out $top(scan_bits) [expr {$block(width) / 2}]
+keep_spare_flops 1
 
 # Port budgets count from the mean clock arrival at the registers, which
 # the tree has just set, so the constraints are read again.

@@ -31,8 +31,9 @@ global_route -start_incremental
 # which read the long wires up to the tiles 15 to 40 ps slow. On the
 # extracted wires a tile pin reached more than half a delay step before the
 # latest one gets delay buffers ahead of its riser, and the registers' delay
-# chain gains or loses buffers until their mean lies the tiles' insertion
-# after the tile pins. Returns the number of buffers added and removed.
+# chain gains or loses buffers until their mean lies at least the lead and
+# less than a step more ahead of the tiles' registers. The fine trim after
+# routing takes the rest. Returns the number of buffers added and removed.
 set block_db [ord::get_db_block]
 set tile_insertion [expr {$top(late_derate) * [tile_clock_insertion [lindex $macro_libs(slow) 0]]}]
 
@@ -65,7 +66,7 @@ proc balance_clock {round trim_tiles} {
     }
     lassign [register_means extracted] late_mean early_mean
     set offset [expr {$latest + $tile_insertion - $late_mean}]
-    set count [expr {int(floor($offset / $top(eco_delay_step) + 0.5))}]
+    set count [expr {int(floor(($offset - $top(eco_register_lead)) / $top(eco_delay_step)))}]
 
     # The registers' delay chain starts at the clock pin or a spine buffer,
     # and ends on the pins of the registers' tree, which are the only loads
@@ -159,6 +160,77 @@ if {[balance_clock 2 0]} {
     global_route -end_incremental
 }
 check_antennas -report_file $build/eco_antennas.rpt
+
+# FINE CLOCK TRIM
+# A delay buffer is about 15 ps, so the registers' mean can still be a step
+# ahead of the tiles' registers. Their delay buffers go to slower flavors of
+# the same footprint, one flavor at a time along the chain, which changes no
+# placement or wire, and the setting that brings the registers nearest the
+# lead ahead of the tiles, and not behind them, is kept.
+extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+write_spef $build/eco_trim.spef
+read_spef $build/eco_trim.spef
+read_sdc $top(sdc)
+set delays [lsort -dictionary [lmap inst [$block_db getInsts] {
+    if {![string match clock_register_delay_* [$inst getName]]} continue
+    set inst
+}]]
+
+# Where the balance left no delay buffer, the buffers at the root of the
+# registers' tree take the trim, since they too are passed by every register
+# and by no tile pin.
+if {![llength $delays]} {
+    set chain_nets [list [[$block_db findBTerm clk] getNet]]
+    foreach inst [$block_db getInsts] {
+        if {[string match clock_spine_* [$inst getName]]} {
+            lappend chain_nets [[$inst findITerm Y] getNet]
+        }
+    }
+    foreach net $chain_nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [string match clock_* [$inst getName]]} continue
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend delays $inst
+            }
+        }
+    }
+    set delays [lsort -unique $delays]
+}
+set best_level 0
+set best_error 1e30
+set flavors $top(eco_trim_flavors)
+set steps [expr {[llength $flavors] - 1}]
+for {set level 0} {$level <= $steps * [llength $delays]} {incr level} {
+    set index 0
+    foreach inst $delays {
+        set flavor [lindex $flavors [expr {max(0, min($steps, $level - $index * $steps))}]]
+        set master [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] $flavor]
+        if {$master ne [[$inst getMaster] getName]} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        incr index
+    }
+    set arrivals [tile_pin_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    lassign [register_means extracted] late_mean early_mean
+    set lead [expr {$latest + $tile_insertion - $late_mean}]
+    puts [format "Clock trim, level %d: the top's registers %.1f ps ahead of the tiles' at SS" $level $lead]
+    # A setting that puts the registers behind the tiles is taken only when
+    # every setting does.
+    set error [expr {$lead >= 0 ? abs($lead - $top(eco_register_lead)) : 1e6 - $lead}]
+    if {$error < $best_error} {
+        set best_error $error
+        set best_level $level
+    }
+}
+set index 0
+foreach inst $delays {
+    set flavor [lindex $flavors [expr {max(0, min($steps, $best_level - $index * $steps))}]]
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] $flavor]]
+    incr index
+}
+puts "Clock trim: level $best_level kept on [join [lmap inst $delays {$inst getName}] {, }]"
 
 write_db $build/eco.odb
 

@@ -16,7 +16,11 @@ read_sdc $top(sdc)
 
 # FILL
 # Decap cells fill the larger gaps and filler cells the rest, so that every
-# row is filled and the wells stay continuous. Taps stay where they are.
+# row is filled and the wells stay continuous. Taps stay where they are. The
+# room held around spare groups is filled too.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement $top(fill_cells)
 global_connect
 check_placement -verbose

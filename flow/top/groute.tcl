@@ -1,6 +1,7 @@
 source flow/common/read.tcl
 source flow/common/flavors.tcl
 source flow/common/reports.tcl
+source flow/common/spares.tcl
 source flow/top/settings.tcl
 
 read_db $build/cts.odb
@@ -32,12 +33,17 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt
 
+# Repairs since placement moved cells, so the groups' reach is measured
+# again.
+check_spare_reach $top(spare_reach)
+
 # REPORTS
 estimate_parasitics -global_routing
 write_stage_reports $build groute
 write_clock_reports $build groute
 
 write_db $build/groute.odb
+write_def $build/groute.def
 
 # JUDGEMENT
 # global_route stops on overflow. The detailed route follows only where

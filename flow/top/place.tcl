@@ -109,12 +109,6 @@ puts "Lane regions: $grouped cells"
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $top(density)
 
-# SCAN CHAINS
-# Stitched by location once cells have their rough places. The chains start
-# and end at the scan pins in the middle of the south edge.
-stitch_scan_chains scan_in scan_out $top(scan_bits) $top(scan_max_length) $top(scan_stripe) \
-    [expr {$block(width) / 2}]
-
 # SPARE CELLS
 # The south region below the broadcast band is parted into a grid of areas,
 # and each that holds cells gets a group in the least crowded spot of its
@@ -138,7 +132,20 @@ for {set row 0} {$row < $top(spare_rows)} {incr row} {
         lappend spare_areas $area
     }
 }
-insert_spare_groups [spare_sites $spare_areas $top(spare_min_area) [spare_keepouts $top(macro_halo)]]
+insert_spare_groups [spare_sites $spare_areas $top(spare_min_area) [spare_keepouts $top(macro_halo)]] \
+    $top(spare_mix) [[$block_db findBTerm clk] getNet] scan_en
+
+# The port strip's groups stand among the pin registers, where port and hold
+# buffers crowd, so room is held around them.
+hold_spare_room [expr {$top(margin) + $top(port_strip)}] $top(spare_room_x) $top(spare_room_y)
+
+# SCAN CHAINS
+# Stitched by location once cells have their rough places, spare flops
+# included. The chains start and end at the scan pins in the middle of the
+# south edge.
+stitch_scan_chains scan_in scan_out $top(scan_bits) $top(scan_max_length) $top(scan_stripe) \
+    [expr {$block(width) / 2}]
+keep_spare_flops 1
 
 # REPAIR
 # Every switching port gets a buffer of its own, and scan_en, reset and the
@@ -165,6 +172,7 @@ repair_timing -setup -skip_vt_swap
 detailed_placement
 check_placement -verbose
 hold_spare_groups
+check_spare_reach $top(spare_reach)
 
 # REPORTS
 estimate_parasitics -placement

@@ -105,11 +105,18 @@ set top(scan_stripe) 2.0
 set top(spare_columns) 14
 set top(spare_rows) 4
 set top(spare_min_area) 5.0
+set top(spare_reach) 30
+# Room beside and above a port strip group, a BUFx4 and a row.
+set top(spare_room_x) 1.08
+set top(spare_room_y) 0.27
+set top(spare_mix) {NAND2x1 2 NOR2x1 2 INVx1 2 BUFx2 1 BUFx4f 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 AO22x1 1 SDFHx1 2}
 
 # THRESHOLD FLAVORS
+# SLVT is capped where the cap binds: 6% at placement and 10% once the tree
+# is in (plan, Threshold flavors of the top).
 set top(fast_flavor) _ASAP7_75t_SL
 set top(main_flavor) _ASAP7_75t_L
-set top(fast_share) 0.28
+set top(fast_share) 0.06
 
 # CLOCK TREE
 # One tree for the block's registers, the memories and the eight tile clock
@@ -148,6 +155,8 @@ set top(enable_fanout) 6
 set top(enable_tap) BUFx6f_ASAP7_75t_SL
 set top(enable_root) BUFx16f_ASAP7_75t_SL
 set top(enable_layers) M4-M7
+# A clock cell moves at most this far to stand under a strap.
+set top(clock_strap_reach) 5.4
 set top(memory_cells) {fakeram7_64x256 fakeregfile_128x64}
 set top(memory_clock_pins) {clk rclk wclk}
 # The memories take their clock this much ahead of the registers' mean at
@@ -156,7 +165,10 @@ set top(memory_clock_pins) {clk rclk wclk}
 set top(memory_clock_lead) 45
 set top(memory_clock_tolerance) 10
 set top(memory_clock_rounds) 8
-set top(memory_clock_buffer) BUFx12f_ASAP7_75t_SL
+# A memory's clock pin is a light load, and its branch buffers stood side by
+# side at the store memory's edge, where three BUFx12f set the top's worst
+# drop, so the branch takes BUFx6f.
+set top(memory_clock_buffer) BUFx6f_ASAP7_75t_SL
 set top(memory_clock_buffer_delay) 25
 set top(memory_clock_segment) 50
 set top(memory_clock_buffer_gap) 1.5
@@ -165,7 +177,7 @@ set top(memory_clock_buffer_gap) 1.5
 # The memories need 50 ps of hold on every input at both corners.
 set top(hold_margin) 6
 set top(setup_margin) 10
-set top(final_fast_share) 0.30
+set top(final_fast_share) 0.10
 
 # ROUTING
 # The detailed route follows where global routes leave a few ends that miss
@@ -185,6 +197,10 @@ set top(eco_clock_slew) 75
 # input, about 20 ps. The registers then land within 7.5 ps of the tiles'
 # and the tile pins within 10 ps of each other.
 set top(eco_delay_step) 15
+# The trim moves the registers' delay buffers from SLVT to LVT and RVT, a
+# few ps a flavor, to land them 2 ps ahead of the tiles' registers.
+set top(eco_register_lead) 2
+set top(eco_trim_flavors) {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
 set top(eco_trim_step) 20
 set top(clock_sizes) {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
