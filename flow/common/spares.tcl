@@ -6,8 +6,8 @@
 # are left to the scan stage, which stitches it into a chain. A spare is
 # named spare_GROUP_CELL_N, its tie cells spare_GROUP_tie_N, and each is kept
 # from removal, resizing and buffering by every later repair, the flops only
-# once their chains are laid, since the tree and the scan stage reconnect
-# them.
+# once their chains are laid and the ports buffered, since the tree, the scan
+# stage and the port buffers reconnect them.
 
 set spares(flavor) _ASAP7_75t_L
 set spares(tie) {TIELOx1 L}

@@ -39,7 +39,6 @@ insert_spare_groups $sites $tile(spare_mix) [[$block_db findBTerm clk] getNet] s
 # south edge.
 stitch_scan_chains scan_in scan_out $tile(scan_bits) $tile(scan_max_length) $tile(scan_stripe) \
     [expr {$block(width) / 2}]
-keep_spare_flops 1
 
 # REPAIR
 # Every switching port gets a buffer of its own, and scan_en, reset and the
@@ -47,6 +46,10 @@ keep_spare_flops 1
 estimate_parasitics -placement
 keep_port_buffers
 buffer_ports
+
+# The spare flops' scan enables moved to the port's buffer with every other
+# load, and only then are the flops kept from repair.
+keep_spare_flops 1
 set_max_fanout $tile(max_fanout) [current_design]
 repair_design
 repair_timing -setup

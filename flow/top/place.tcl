@@ -145,13 +145,16 @@ hold_spare_room [expr {$top(margin) + $top(port_strip)}] $top(spare_room_x) $top
 # south edge.
 stitch_scan_chains scan_in scan_out $top(scan_bits) $top(scan_max_length) $top(scan_stripe) \
     [expr {$block(width) / 2}]
-keep_spare_flops 1
 
 # REPAIR
 # Every switching port gets a buffer of its own, and scan_en, reset and the
 # broadcast nets get buffer trees.
 estimate_parasitics -placement
 buffer_ports
+
+# The spare flops' scan enables moved to the port's buffer with every other
+# load, and only then are the flops kept from repair.
+keep_spare_flops 1
 
 # A repair that replaced a port's buffer left the new one up to 76 um from
 # its pin, and the block's timing views then priced that wire 14 ps apart
