@@ -565,7 +565,7 @@ Release 1.4 load staging change
 -------------------------------
 
 The interface note's Load staging section and the plan's First functional
-change were read by a reader who had no part in them, with the requirements
+change (since renamed Load staging read turn) were read by a reader who had no part in them, with the requirements
 and the plan alone, before the change was laid out. The reader also ran the
 note's rules in a cycle model of their own, 3,000 random runs.
 
@@ -644,3 +644,150 @@ note's rules in a cycle model of their own, 3,000 random runs.
      - minor
      - Both are stated.
      - the bench's replay, which counts turns on every run
+
+Release 2.0 new base
+--------------------
+
+The plan's sections on the new base were reviewed twice by readers who had
+no part in them, each with the requirements and the plan alone. The first
+read the plan before the layout work, and its rows are N1 to N5. The second
+read the changed sections once they were written (Load staging read turn,
+Spare cells with its subsections, Threshold share, and the balance in Top
+clock distribution), and its rows are M1 to M10. The second reader saw a
+step that was dropped before the release build (moving groups off
+overflowing cells after the global route), which rows M1 and M2 concern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The top's overflow rule cannot be applied when the groups are
+       placed. Groups are sited after the first global placement, and
+       overflow appears only after the tree, the hold repair and the global
+       route. A literal rule empties the port strip and leaves the pin
+       registers about 47 um from a group.
+     - serious
+     - The port strip's groups get placement room held around them. A group
+       may stand on an overflowing cell only as some pin register's one
+       group within 30 um, and the reach checks stop the build.
+     - the count of groups on overflowing cells (own check
+       ``spare-overflow-mma_top``) and the reach figures in the run record
+   * - N2
+     - Dont-touch spares cannot be clocked or stitched, since the tree and
+       the scan stage must reconnect a spare flop's clock and scan input.
+     - medium
+     - Spare flops are created with their clock, scan enable and a free scan
+       input, only their data tied, and are dont-touch only once the chains
+       are laid.
+     - the scan-shift simulation through every chain, and the scan check's
+       count of spare flops
+   * - N3
+     - Most tile flops are on gated leaves, and an ungated spare flop for
+       such a bit needs a hold mux that takes a group's gates.
+     - medium
+     - A later change may move a spare flop's clock pin to a gated leaf of
+       the same lane, as an exception of its frozen table.
+     - the integration notes' rules for taking a spare flop
+   * - N4
+     - The loop keep-out can break the tile's 20 um reach: groups are about
+       15 um apart with under 2 um of margin, and a group pushed off its
+       window leaves a cell about 22 um away.
+     - medium
+     - Only near-critical loop paths are kept out, and the build stops when
+       an area gets no window in its middle half or no group.
+     - the reach check at placement, the tile's spare check and the loop's
+       slack in the run record
+   * - N5
+     - The plan's die-area ranges disagreed with the locked goals, and the
+       tile has about 22 um2 left for wider scan spare flops.
+     - minor
+     - The plan gives the locked ranges, and the tile's spare mix is fitted
+       to its rows with the outline unchanged.
+     - sign-off's ``die_area_um2`` goals and the tile's utilization
+   * - M1
+     - The move of groups off overflowing cells after the global route had
+       no legal place in a port strip that overflows along most of its
+       length, and a longer move would push cells that were just repaired.
+     - serious
+     - The move was dropped (it was tried and left the count at 7). Groups
+       keep their placement room, and the global route's layout is held to
+       the overflow rule by an own check.
+     - ``spare-overflow-mma_top``
+   * - M2
+     - The move did not hold reach: a group serving the die's corner alone
+       could move out of a pin register's 30 um.
+     - medium
+     - Dropped with the move. The reach is checked after the global route's
+       repairs and stops the build.
+     - the reach check in the global route stage
+   * - M3
+     - The tile's window rule alone does not guarantee the 20 um reach: with
+       groups at the outer corners of their middle halves a cell can lie
+       21 um from both neighbours, and the tile's areas were not defined.
+     - medium
+     - The areas are defined (two a lane span, two in control, the tile's
+       full height). The reach is measured once the groups are legalized and
+       stops the build beyond 20 um.
+     - the reach check at placement and ``spares-mma_tile``
+   * - M4
+     - The loop keep-out is applied once, when the groups are sited, and
+       later repairs can still put loop cells beside a group; whether its
+       1 um is edge to edge was not said.
+     - medium
+     - The plan says edge to edge and that later repairs are not held off.
+     - the loop's slack on the final layout in the run record
+   * - M5
+     - The branch trim can leave tile pins 17 to 28 ps apart if the global
+       route's error on a branch is 40 ps, and the second round never trims
+       branches again.
+     - medium
+     - None in this release; the branch trim is release 1.3's. The
+       extracted tile pins are measured in each build.
+     - the tile pins' spread in the eco stage's balance report and flat
+       hold timing
+   * - M6
+     - A spare flop moved to a gated leaf for a bit that needs a reset gets
+       no clock edge during reset, since the T1 to T3 gates stay closed while
+       reset holds the valids low.
+     - medium
+     - The plan allows the gated leaf only for a bit that needs no reset. A
+       bit with both needs keeps its ungated leaf and takes a hold mux and a
+       reset gate (four gates).
+     - the integration notes' rules for taking a spare flop
+   * - M7
+     - The threshold cap's protected classes were unclear as to grade, the
+       cap would send clock cells (which have no setup slack) to LVT first,
+       and a sentence on loop flops contradicted the loop budget.
+     - medium
+     - The margins are cited as release 1.4's at the grade, cells that
+       drive clock nets are never swapped, and the sentence is gone.
+     - the SLVT share and clock figures in the run record
+   * - M8
+     - The top's utilization is not re-solved: wider spare flops and the
+       read turn leave it about 62%, inside the scatter of earlier runs.
+     - medium
+     - No channel change. The utilization is reported against the 62%
+       target with and without spares.
+     - the run record's utilization rows
+   * - M9
+     - The fine trim's choice of the setting nearest 2 ps ahead could put
+       the registers behind the tiles, the case cited against release 1.3.
+     - minor
+     - The trim keeps the setting nearest 2 ps ahead that is not behind the
+       tiles, unless every setting is.
+     - the eco stage's trim report
+   * - M10
+     - Figures of the spare map were off: ten gates a tile group give 20 to
+       30 gates in reach of two or three groups, not 22 to 33, and the top's
+       spares are 1.5% of its cells, not 1.6%.
+     - minor
+     - The figures are corrected, and the spare map's counts come from the
+       layout.
+     - ``spares-mma_tile`` and ``spares-mma_top`` maps
+

@@ -306,8 +306,8 @@ command ahead of it, with these exceptions:
 
 * A LOAD waiting for its row issues two edges after the row's transfer.
 * LOADs whose rows have gone into the load staging SRAM issue at most one
-  every two edges. How long they wait while load rows keep arriving depends
-  on the release (see Load staging).
+  every two edges. Load staging gives the bound on their wait while load
+  rows keep arriving.
 * A STORE or STATUS waiting for a store staging slot issues two edges after
   the row-out transfer that frees one.
 * The queue SRAM path can add an edge or two when the queue is not empty.
@@ -323,10 +323,10 @@ Handshakes
 
 ``op_ready`` and ``ld_ready`` are driven from registers. After each edge,
 ``op_ready`` is high exactly when the operand queue holds fewer than 128
-entries, counting the transfers and the issue of that edge. In release 1.3,
-``ld_ready`` is high exactly when the load staging holds fewer than 64 rows
-not yet taken by a LOAD. From release 1.4 it is also low after a read turn
-of the load staging (see Load staging). A STORE or STATUS waits at issue until a slot
+entries, counting the transfers and the issue of that edge. ``ld_ready`` is
+high exactly when the load staging holds fewer than 64 rows not yet taken by
+a LOAD (the 64-row rule), except after a read turn of the load staging, when
+it is low (see Load staging). A STORE or STATUS waits at issue until a slot
 of the 64-row store staging is free, so ``op_ready`` can fall while
 ``ro_ready`` is held low.
 
@@ -350,12 +350,11 @@ the input register empty and the head register free, reads the oldest row
 that it holds. A read row reaches the head register at the next edge, and no
 other read starts until it has.
 
-Release 1.3 (the frozen layout) raises ``ld_ready`` by the 64-row rule alone.
-While rows arrive one an edge the input register is never empty, so the SRAM
-never reads, and a LOAD whose row is in the SRAM waits until the arrivals
-pause or the staging holds 64 rows.
-
-From release 1.4, an edge ``E`` is a read turn when, in the cycle that it
+A write has the SRAM ahead of a read, and while rows arrive one an edge the
+input register is never empty. Under the 64-row rule alone the SRAM would
+then read only when the arrivals pause or the staging is full. The staging
+therefore lowers ``ld_ready`` for single edges, the read turns, so that the
+input register drains. An edge ``E`` is a read turn when, in the cycle that it
 ends, the head register is free, at least one row is in the SRAM, no SRAM
 read is in flight, the edge before ``E`` was not a read turn, and
 ``ld_ready`` is high or the input register is empty. ``ld_ready`` is low
@@ -368,7 +367,7 @@ edge anyway. From this follows:
 * ``ld_ready`` falls below the 64-row rule only after a read turn, so only
   after a LOAD has taken the head row while rows remain in the SRAM. It never
   falls for two edges running for this reason. With no LOAD taking rows the
-  head register stays full, and ``ld_ready`` keeps the rule of release 1.3.
+  head register stays full, and ``ld_ready`` follows the 64-row rule alone.
 * Once the head register is free with rows in the SRAM, the SRAM read starts
   within two edges, also under a stream of one row an edge. At the first
   read turn ``E`` the row taken at ``E`` is written at ``E+1``, no row is
@@ -380,8 +379,7 @@ edge anyway. From this follows:
   already held issues at most three edges later than the other rules allow
   (one edge after the last phase of the command ahead, and two edges after
   its row's transfer). Under a stream, LOADs that each find their row in the
-  SRAM issue one every four edges at the slowest. In release 1.3 that wait
-  had no bound below the 64 rows that fill the staging.
+  SRAM issue one every four edges at the slowest.
 * Read turns are never adjacent, so while fewer than 64 rows are held and
   ``ld_valid`` stays high, the port takes a row at least every two edges.
   With a LOAD waiting for every held row, the staging settles into an
@@ -389,9 +387,9 @@ edge anyway. From this follows:
   row and one LOAD issues every two edges, also when the staging was full
   before the LOADs began.
 
-Results, their order, the reset rules and the sustained MOPA rate are the
-same in both releases. Only ``ld_ready`` and the issue edges of LOADs
-differ.
+Releases 1.3 and earlier differ only in having no read turn, so a LOAD whose
+row was in the SRAM waited there until the load stream paused or the staging
+held 64 rows.
 
 The rows counted here are those in the SRAM alone, not the rows held in the
 staging. A LOAD's issue edge shows at the ports only through its effects, a
@@ -411,10 +409,10 @@ low and ``En`` the last.
   delivered. ``op_ready``, ``ld_ready`` and ``ro_valid`` are low after ``E0``.
 * Every control register of the block is reset at the edges ``E3`` to
   ``En+3``. The reset passes through three register stages, the same number on
-  every branch. From release 1.4 the one exception is the load staging's
-  record of the last read turn, which has no reset. It is low from the edge
+  every branch. The one exception is the load staging's record of the last
+  read turn (``read_turn_last``), which has no reset. It is low from the edge
   after the staging's count of SRAM rows clears, which is within the reset,
-  so ``ld_ready`` rises as before.
+  so it never delays the rise of ``ld_ready``.
 * ``op_ready`` and ``ld_ready`` rise after ``En+4``. The first transfer can
   therefore happen at ``En+5``.
 * The minimum reset length is one edge: ``rst_n`` low at a single rising edge

@@ -321,10 +321,17 @@ ps slow. The global route still reads them 15 to 40 ps slow, so the eco
 stage measures the tile pins and the registers' mean again on the extracted
 wires. A branch that is more than 10 ps early gets a trim buffer (a BUFx12f
 ahead of its riser, about 20 ps), and the registers' chain gains or loses
-BUFx12f of about 15 ps until the registers' mean lies within 7.5 ps of the
-tiles' registers. The changed nets are routed, and a second round measures
-again on the extracted wires and sets the chain once more where it is still
-more than 7.5 ps off. In release 1.1 one round in steps of about 15 ps set
+BUFx12f of about 15 ps until the registers' mean lies between 2 and 17 ps
+ahead of the tiles' registers. The changed nets are routed, and a second
+round measures again on the extracted wires and sets the chain once more
+where it is still outside that range. A fine trim then moves the chain's
+buffers from SLVT to LVT and RVT, one flavor at a time along the chain, and
+keeps the setting that lands the registers nearest 2 ps ahead of the tiles'
+without putting them behind.
+A flavor step is 4 to 7 ps, and a swap between flavors of one footprint
+moves no cell and no wire. Release 1.3's balance, in steps of 15 ps and to
+the nearest step, left its registers 1.3 ps after the tiles', where release
+1.2's had been 1.5 ps ahead, and the top's insertion 3.9 ps longer. In release 1.1 one round in steps of about 15 ps set
 the balance on estimates of the new buffers' wires, and runs that differed
 only in the channel put the tile pins between 96 and 116 ps.
 
@@ -781,16 +788,34 @@ buffers (110 to 210 ps). Every gate is kept.
 Threshold share
 ~~~~~~~~~~~~~~~
 
-The cap is 32% of cells at each level, and the flow holds SLVT to 30% after
-every repair. The tile used 22.1% in release 1.1 and 26.4% on its first
-grade layout, mostly in the product and adder stages. The top used 5.4%,
-because its repairs after placement kept every cell's threshold. At the
-grade the repairs after the tree may take SLVT again, within the same 30%:
-on the first grade layout the top rose to 18% and its worst ends went from
--54 ps to +7 ps on extracted wires, most of it on the ``ro_ready`` enables
-and the buffers of long nets. On the release layouts the tile uses 26.2%
-and the top 9.4%, once the enable trees and the held port buffers took the
-longest chains away. No loop flop is SLVT.
+The specification caps SLVT at 32% of cells at each level. The tile holds it
+at 28% at placement and 30% after every later repair, and uses 26 to 28%,
+mostly in the product and adder stages.
+
+The top's caps used to be the tile's, and with them no cap bound: the top's
+repairs took SLVT freely and left it between 9.4% and 12.5% from build to
+build. Its caps are now set from the path classes' margins at the grade, so
+that they bind. Five classes have under 100 ps of setup margin at SS at the
+grade on release 1.4's top (``ro_ready`` enables, input ports, gates on
+input pins, output ports and SRAM writes, 23 to 73 ps), and the others have
+over 100 ps there (SRAM reads, the row-read mux and the broadcast, 105 to
+134 ps). On a
+trial layout the SLVT cells on paths with under 100 ps of slack were 1,535,
+and the tree's buffers and gate copies, which are SLVT by choice, 485: 2,020
+cells, 6.4% of 31,602. That is the floor of a cap. Two trial builds with
+the cap at 8% came out at 62.1% and 64.5% of the rows, the second with
+about 2,600 more slew and rebuffering cells than release 1.4's top, since
+the LVT cells that the cap puts back drive long wires with slower edges. A
+trial at 10% came out at 61.5%. The final cap is therefore 10%, under the 12.3% that release
+1.4's top took with no binding cap, and the placement cap 6%, under the 6.6%
+that release 1.4's placement took free, since the tree adds its 485 SLVT
+cells after it. Both bind. The cap sends the
+cells with the most slack back to LVT first and, with 150, 100, 60, 40, 25
+and 10 ps as its steps, reaches cells with under 100 ps of slack only when
+those with more are spent. Cells that drive a clock net are never swapped:
+they have no setup slack of their own to rank, and a first build that let
+the cap take them moved 314 of the tree's 481 buffers and gate copies to
+LVT, which the tree's balance had not counted on.
 
 Power grid at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -896,10 +921,9 @@ Both levels carry spare cells, so that a late functional or timing fix can be
 made in the metal layers alone. They are physical cells added by the layout
 scripts, as taps and fill are, and the netlist that synthesis writes has none.
 Every spare is named ``spare_GROUP_CELL_N`` and its tie cells
-``spare_GROUP_tie_N``, and every query of the flow and of the checks that
-must leave them out (the clock balance, the flow check's unclocked
-registers, the flavor share and the utilization without spares) selects them
-by that prefix.
+``spare_GROUP_tie_N``, and the queries that must tell them apart (the flavor
+share, the utilization without spares and the scan check's count of spare
+flops) select them by that prefix.
 
 Mix
 ~~~
@@ -908,54 +932,112 @@ A fix after tape-out is usually a missed term in a condition, an inverted
 enable, a gated or muxed select, a compare bit, a register to retime a
 signal, or delay on a short path. Each group holds the cells below, all LVT
 and of drive 1 or more, since the kit's small xp cells are kept out of the
-design. The kit has no mux cell, so a 2:1 mux is an AO22 with one of the
-group's inverters on its select.
+design. The kit has no mux cell, so a 2:1 mux is an AO22 with an inverter on
+its select.
 
 .. list-table::
    :header-rows: 1
 
    * - Cell
-     - Count
-     - Area (um2)
+     - Top group
+     - Tile group
+     - Area each (um2)
      - Serves
    * - NAND2x1, NOR2x1
      - 2 each
-     - 0.350
-     - new terms, gating
+     - 2 each
+     - 0.087
+     - new terms, gating, an inverter with both inputs joined
    * - INVx1
      - 2
-     - 0.087
+     - 1
+     - 0.044
      - polarity, the mux select
-   * - BUFx2, BUFx4f
-     - 1 each
-     - 0.190
+   * - BUFx2
+     - 1
+     - 1
+     - 0.073
      - a repeater, or hold delay
+   * - BUFx4f
+     - 1
+     - none
+     - 0.117
+     - a stronger repeater
    * - AOI21x1, OAI21x1
      - 1 each
-     - 0.233
+     - 1 each
+     - 0.117
      - a term added to an existing condition
    * - XOR2x1
+     - 1
      - 1
      - 0.175
      - a compare or parity bit
    * - AO22x1
      - 1
+     - 1
      - 0.131
      - a 2:1 mux with an inverter
-   * - DFFHQNx1
+   * - SDFHx1
      - 2
-     - 0.583
-     - a retimed or new state bit
+     - 2
+     - 0.365
+     - a retimed or new state bit, in a scan chain
    * - TIELOx1
      - 2
-     - 0.087
-     - tie-low for the group's inputs
+     - 2
+     - 0.044
+     - tie-low for the gates' inputs and the flops' data
 
-A group is 16 cells and 1.84 um2: 12 gates, 2 flops and 2 tie cells. Every
-input is tied low, the flops' clock pins too, and every output is open. The
-flops have only QN, so a retimed bit of true polarity takes its inversion in
-the gate that reads it (a NAND for an AND), which leaves both inverters for
-the mux select and a polarity fix.
+A top group is 16 cells and 1.98 um2, a tile group 14 cells and 1.82 um2.
+Every gate input is tied low and every gate output is open. The flops have
+only QN, so a retimed bit of true polarity takes its inversion in the gate
+that reads it (a NAND for an AND).
+
+Release 1.3's flops were DFFHQNx1 (1.08 um wide), outside the chains. Scan
+flops are 1.35 um wide, 0.073 um2 more each, and the tile's 36 of them would
+take 2.6 um2 that its 57 rows do not have to spare (see Reach and cost). The
+tile's groups therefore give up the BUFx4f and one inverter (0.161 um2 a
+group), the cells that a tile fix needs least. A repeater in the tile runs
+less than 20 um, which a BUFx2 drives, and a NAND2 or NOR2 with its inputs
+joined inverts. The tile group comes out 0.015 um2 smaller than release
+1.3's and the top group 0.15 um2 larger.
+
+Spare flops
+~~~~~~~~~~~
+
+Every spare flop is a scan flop. It is created with its clock pin on the
+ungated register clock, its scan enable on ``scan_en`` and only its data tied
+low, and its scan input and output are left free. The scan stage stitches it
+into a chain like any flop, and the tree takes it as a sink of an ungated
+leaf of its lane (at the top, of its band and lane), so it is balanced with
+the registers around it. Spare flops are dont-touch only between the steps
+that reconnect them: the port buffers take their scan enables off the
+``scan_en`` port, the tree moves their clock pins to a leaf and the scan
+stage lays the chains anew, all of which dont-touch refuses. The flag is set
+once the ports are buffered, cleared for the tree and the chains, and set
+again once the chains are laid. A first build that set it before the port
+buffers left spare scan enables on the ``scan_en`` port itself, which
+sign-off's port-buffer check failed.
+
+A change that takes a spare flop uses its data input and its output alone.
+Its clock, scan enable and scan input stay, so the chains still flush and
+full scan holds after the change. Its output keeps driving the next scan
+input of its chain and gains the new loads. The integration notes' spare list
+gives each spare flop's chain and position.
+
+Most of the tile's flops are on gated leaves. A new bit that must load only
+with a gate's enable would need a hold mux on an ungated flop, which takes
+the AO22 and an inverter of its group. Such a change may instead move the
+flop's clock pin to a gated leaf of the same lane, which costs no gate. It is
+then an exception of the change's frozen table, since it changes the tree.
+The T1 to T3 gates stay closed while reset holds the valids low, so this
+serves only a bit that needs no reset. A bit that needs both a reset and a
+gate's enable stays on its ungated leaf and takes a hold mux (the AO22, an
+inverter and a NOR2) and a reset gate, four of the tile group's ten gates.
+
+A used spare flop has no reset. A state bit that must be defined after reset
+takes one of the group's NOR2 or NAND2 cells on the unit's synchronous reset.
 
 Quantity and groups
 ~~~~~~~~~~~~~~~~~~~
@@ -966,13 +1048,15 @@ that neither level has to spare, since the tile is held at 57 rows by its
 die-area goal and the top's rows come out of the channels between the tiles.
 
 * In the tile the groups stand along the strip, two in each lane and two in
-  the control group, 18 in all: 288 cells and 33.1 um2, 1.1% of the tile's
-  cells. They are about 16 um apart. A tile fix is made once in the tile's
+  the control group, 18 in all: 252 cells and 32.8 um2, 1.1% of the tile's
+  cells. Each lane's span is parted into two areas of the tile's full
+  height, about 15.4 um wide, and the control group's span into two more.
+  The groups are about 16 um apart. A tile fix is made once in the tile's
   layout and serves all eight tiles.
 * At the top, the south region below the broadcast band is parted into a
   grid of 14 x 4 areas of about 19.9 x 17.3 um. Each area with at least
   5 um2 of placed cells gets a group, which gives 42 groups, 672 cells and
-  77.2 um2, 1.4% of the top's cells. The pin registers, queue and staging
+  83.3 um2, 1.5% of the top's cells. The pin registers, queue and staging
   have groups among their cells. The grid's top row puts its groups in the
   quarter next to the band, within about 20 um of the broadcast and row-mux
   registers in the band, and the issue and status logic lies between groups
@@ -982,78 +1066,85 @@ die-area goal and the top's rows come out of the channels between the tiles.
   band, in the middle half of the area (the band's quarter for the top row).
   Of those windows, the half whose surroundings carry the least wire demand
   (each net's half-perimeter spread over its bounding box) are kept, and of
-  these the least filled. This keeps groups off the rows where cells crowd,
-  but names no keep-out for the accumulate loop's registers, and on the
-  release layout the loop's worst path ends beside a group (run record
-  Spare cells). The demand is that of the placement before
-  the tree and hold repair, so it cannot foresee the wiring that these add
-  later, which crowds the port strip most; the layouts' global routes are
-  read for it (see the run record). An area between memories may have no
-  clear window, and its cells then reach the groups around it.
+  these the least filled.
 * Every logic cell of the tile has a group within 20 um (Manhattan, centre
-  to centre), and every cell of the top within 30 um. The own checks
-  ``make spares-mma_tile spares-mma_top`` measure this on the final
-  layouts, with each group's cells and tie nets. Worst cases lie at the ends
-  of the strip and at the die's south corners, where a cell has a single
-  group in reach.
+  to centre), and every cell of the top within 30 um. Placement measures
+  this once the groups are legalized and stops the build beyond it. The own
+  checks ``make spares-mma_tile spares-mma_top`` measure it again on the
+  final layouts, with each group's cells, tie nets and flops.
 
-The groups are created after the first global placement, once the scan
-chains are stitched and before the first repair, and are dont-touch from then
-on, as are their tie nets, so that no repair sizes, buffers or removes them.
+The groups are created after the first global placement, before the scan
+chains are stitched and before the first repair. Their gates and tie nets are
+dont-touch from then on, so that no repair sizes, buffers or removes them.
 Once legalized, they are held in place. Later stages place cells again and
 move tie cells towards their loads, and a first build without this drew
 groups by up to 22 um from their sites.
 
-Spare flops
-~~~~~~~~~~~
+Loop keep-out
+~~~~~~~~~~~~~
 
-Spare flops are plain DFFHQNx1. They have no scan input, so the chains, which
-are stitched and laid anew after the tree over scan flops alone, never take
-them. Their clock pins are tied low, so the tree sees no sink there. A change
-that uses one cuts its clock pin from the tie and joins it to the nearest
-leaf net of its domain: in the tile an ungated leaf ``clock_leaf_N_clk`` of
-the lane, or the output net of the lane's leaf copy of the domain's gate
-(``GATE_leaf_N_clk``); at the top the leaf of the same band and lane.
+On release 1.3's tile the accumulate loop met by 7.6 ps less than in release
+1.2, and its worst path ended 1.8 um from a group. A group among the loop's
+cells stretches the loop's wires round it, so in the tile a group's window
+keeps 1 um, edge to edge, off every cell of the loop paths that lie within
+60 ps of the loop's worst at placement (about 400 paths and 700 cells of the
+loop's 1,024 registers and their adders). The keep-out is applied when the
+groups are sited; later repairs may still place loop cells beside a group,
+which the loop's slack on the final layout shows. Only near-critical paths
+are kept out, because
+the groups are about 16 um apart and the 20 um reach leaves under 2 um for
+moving one: keeping out every loop cell would leave no window in most areas.
+A tile area whose middle half then has no clear window, or that gets no
+group, stops the build rather than taking a window elsewhere, and the reach
+check after legalization stops it too. A wider keep-out (paths within 40 ps,
+3 um) left an area without a window and stopped the build.
 
-A leaf carries about 20 fF. The flop's clock pin and up to 20 um of M2 and M3
-add about 5 fF, which makes every flop on that leaf about 2 ps later at SS
-and about 1 ps at FF. That takes as much hold from each path into the leaf's
-up to 32 flops and gives it to each path out of them. The tile's hold slack
-at FF was +8.1 ps in release 1.2 and the top's +6.9 ps, so a leaf can take
-it, but the change must be timed again at SS and FF with the leaf's own
-paths. The new flop's data input needs the same hold as any flop on the
-leaf, which the group's buffers give at about 15 ps at SS and about 5 ps at
-FF each.
+Groups on overflowing route cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A used spare flop has no reset and no scan. A state bit that must be
-defined after reset takes one of the group's NOR2 or NAND2 cells on the
-unit's synchronous reset, so each flop used costs a gate too. It stays out
-of the chains, so its own state and the faults of its data input go
-untested by scan, and the scan-shift check of the changed layout must still
-flush every chain.
+At the top the wiring crowds the port strip below the memories, where the
+pin registers, the port buffers and their hold cells stand. Its global-route
+cells overflow by a track or two once the tree, the hold repair and the
+global route are in, and on release 1.3's layout ten groups stood on such
+cells. That overflow is unknown when the groups are sited, so the port
+strip's groups get room held around them at placement: placement blockages
+of 1.08 um on either side and a row above and below, which keep the port and
+hold buffers off their edges. The room is given back to fill in the finish
+stage.
+
+A group may stand on an overflowing cell only as some pin register's one
+group within 30 um. The own check ``make spare-overflow-mma_top`` holds the
+global route's layout to this rule on its congestion report, and counts the
+groups on overflowing cells. The reach checks at placement and after the
+global route's repairs stop the build.
+
+We also tried moving each group that stood on an overflowing cell, once the
+global route was in, to the nearest clear place within 15 um, and routing its
+neighbourhood again. The moved groups met new overflow where their
+neighbours' wires went round them. One round took the count from 7 to 6,
+and a second round moved seven groups again and left 7, so the move was
+dropped.
 
 Reach and cost
 ~~~~~~~~~~~~~~
 
 A region can take a fix of the gates and flops within its reach in metal
-only. On the release 1.3 layouts, 85% of the tile's logic cells had two
-or three groups within 20 um, that is 24 to 36 gates and 4 to 6 flops (less
-one gate for each flop that needs a reset), and the other 15%, at the ends
-of the strip and midway between groups, had one: 12 gates and 2 flops. At
-the top, the pin registers have 11 groups, the queue 25 and the staging 6
-among their cells. Every cell of the top had a group within 30 um, and all
-but 1.4% had two to six. The integration notes' spare map gives each group's
-region. A larger fix needs new base layers.
+only. In the tile most logic cells have two or three groups within 20 um,
+that is 20 to 30 gates and 4 to 6 flops (less one gate for each flop that
+needs a reset), and cells at the ends of the strip and in the top and bottom
+rows near a group's own x have one. The integration notes' spare map gives
+each group's region and each level's figures, counted on the layout. A
+larger fix needs new base layers.
 
-The spares cost leakage only, since none switches: 0.31 uW a tile and
-0.72 uW at the top at TT, under 0.4% of the tile's leakage. In the tile they
-take 0.8 points of the placeable area (33.1 of 4,271.6 um2), within the one
-row of 1.75 points that the tile's outline moves in. At the top they take
-77.2 um2, 0.9 points of the rows, and the channel between the tiles moves
-from 2.60 to 2.55 um, which gives the south region two more rows (74.56 um
-high). The top's rows move in whole rows of about 75 um2, 0.9 points of its
-utilization, so the top's target of 62% holds within one row. Their routing
-is the tie nets inside each group, a few microns each on M1 and M2.
+The spares cost leakage only, since none switches but the flops' clocks. The
+spare flops are clocked sinks of the tree, 36 in a tile and 84 at the top,
+about 1.2% of each level's flops. In the tile the groups take 0.8 points of
+the placeable area (32.8 of 4,271.6 um2). The tile's outline moves in rows
+of 1.75 points, so its utilization is held within one row of 68%, and the
+mix above keeps the spares' area at release 1.3's. At the top they take
+83.3 um2, 0.9 points of the rows. Their routing is the tie nets inside each
+group, a few microns each on M1 and M2, and the flops' clock, scan and
+enable wires.
 
 RTL freeze and outline
 ----------------------
@@ -1129,23 +1220,20 @@ above. The table gives release 1.3's clean sign-off build; utilization is
 sign-off's figure for the tile and the flow's standard cells over the rows
 for the top.
 
-First functional change (release 1.4)
--------------------------------------
+Load staging read turn
+----------------------
 
-Release 1.3's load staging gives its SRAM's write priority over a read, so a
-load stream of one row an edge holds off every SRAM read, and a LOAD whose
-row is in the SRAM waits until the stream pauses or the staging holds 64 rows
-(Known limitations). Release 1.4 removes that wait at the top alone, in the
-metal layers of the release 1.3 layout, with the tile untouched. The
-interface note's Load staging section gives the behaviour and its bounds. In
-short, after an edge at which the head register is free, rows wait in the
-SRAM and no read is in flight, ``ld_ready`` falls for one edge, never two
-running, so the input register empties and the SRAM reads within two edges.
+The load staging's SRAM gives a write priority over a read. A load stream of
+one row an edge keeps the staging's input register full, so if ``ld_ready``
+fell only with 64 rows held, the SRAM would not read until the stream paused
+or the staging filled, and a LOAD whose row is in the SRAM would wait as
+long. The staging therefore takes read turns. After an edge at which the
+head register is free, rows wait in the SRAM and no read is in flight,
+``ld_ready`` falls for one edge, never two running, so the input register
+empties and the SRAM reads within two edges. The interface note's Load
+staging section gives the rule and its bounds.
 
-Logic
-~~~~~
-
-The change adds one term and one register to ``mma_load_stage``:
+The rule is one term and one register in ``mma_load_stage``:
 
 .. code-block:: systemverilog
 
@@ -1154,102 +1242,36 @@ The change adds one term and one register to ``mma_load_stage``:
    read_turn_last <= read_turn;
    ld_ready <= ready_reset_n & reset_n & reset_q & room & !read_turn;
 
-``stored_rows`` counts the rows in the SRAM alone. The last factor keeps a
-full staging from settling at one row in three edges. With ``ld_ready`` low
-and a row in the input register the turn gains nothing, and taking it there
-delays the read that would balance the next write. A cycle model of these
-rules, with a LOAD waiting for every row from any of the stream's first 140
-edges on, settles at one row and one LOAD every two edges or faster with the
+``stored_rows`` counts the rows in the SRAM alone, and ``read_turn_last``
+keeps two turns from following each other. The last factor keeps a full
+staging from settling at one row in three edges. With ``ld_ready`` low and a
+row in the input register the turn gains nothing, and taking it there delays
+the read that would balance the next write. A cycle model of these rules,
+with a LOAD waiting for every row from any of the stream's first 140 edges
+on, settles at one row and one LOAD every two edges or faster with the
 factor. Without it, LOADs that began as the 64th row was taken stayed at one
 in three edges (design review, row L1).
-
-Every input of the term already exists as a net of the routed top:
-``!head_free`` (the inverse of the OR of the issue's pop decision and an
-empty head register, which also feeds the SRAM read), ``stored_rows != 0``,
-``!read_landing``, ``ld_ready``'s QN and ``input_valid``. ``ld_ready``'s data
-comes from an OA331 whose C1 input ANDs the reset term
-(``ready_reset_n & reset_n & reset_q``) into the 64-row compare, so
-``!read_turn`` joins that term there, off the late path from ``ld_valid``
-through the compare. The term fits one spare group, with seven gates and a
-flop to spare:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Function
-   * - NAND2
-     - ``!(stored_any & !read_landing)``
-   * - NOR2
-     - with ``!head_free``
-   * - NAND2
-     - with ``read_turn_last``'s inverse from the flop's QN
-   * - AOI21
-     - ``read_turn``, with ``!ld_ready & input_valid`` on its AND pair
-   * - INV
-     - ``!read_turn``
-   * - AO22, one pair tied low
-     - the reset term AND ``!read_turn``, into the OA331's C1
-   * - DFFHQN
-     - ``read_turn_last``
 
 ``read_turn_last`` has no reset and needs none. The staging's reset clears
 ``stored_rows`` while ``ld_ready`` is still held low, so ``read_turn`` is low
 from then on and the register is low one edge later, before ``ld_ready`` may
-rise (``En+4``). The flop is a spare DFFHQN, so it has no scan input and
-stays out of the chains. Its own state and the faults of the gates that feed
-it go untested by scan, and the top's 7,063 scan flops are joined by one
-that is not scanned.
+rise (``En+4``). It is a plain flop of the RTL, so it becomes a scan flop
+and joins the chains like the staging's other registers.
 
-``head_free`` carries the issue's pop decision and is the latest of the
-inputs. Through the read turn's gates it still reaches the AO22 a little
-ahead of the reset term, which comes from the ``rst_n`` pin, so the reset
-path sets the AO22's timing. That path already carried a hold buffer, so it
-had room (run record Release 1.4 change gives the slacks). The group is the
-one with the least wire to the input nets' drivers and to the OA331's C1
-pin, the late pins counting twice.
-
-Frozen base and layout
-~~~~~~~~~~~~~~~~~~~~~~
-
-The RTL and the layout scripts of release 1.3 are not changed, so ``make``
-rebuilds its top database byte for byte, and the change's first stage stops
-unless the rebuilt final DEF has release 1.3's SHA-256. The change itself is
-a patch of the RTL and one of the testbench in ``eco/``, which make applies
-to copies under the build folder, and a layout stage on the rebuilt routed
-top:
-
-* The patched RTL is synthesised with the release's script. Its netlist is
-  the change's synthesis netlist for sign-off, and the layout's logic must
-  prove equal to it.
-* The stage finds each input net, the spare group and its cells by query,
-  cuts the used spares' inputs from their tie cells, joins them as the table
-  gives, and moves the OA331's C1 pin from the reset term to the AO22. The
-  flop's clock pin joins the nearest leaf net of the ungated tree.
-* No cell is added, removed, moved or resized, and fill stays. The new nets
-  are routed on M2 to M4. Nets that lost a pin (the reset term and the
-  group's tie nets) lose their wires and are routed again there. Nets that
-  only gained a pin (the input nets and the clock leaf) keep their wires and
-  gain a branch. Every other net's wiring, and every shape on M5 and above,
-  stays as it was, which the stage checks net by net against the start.
-* The change is signed off under ``mma_top_eco1`` and ``mma_top_eco1_1550``,
-  which hold the same limits as ``mma_top`` and ``mma_top_1550``, read the
-  tiles' release 1.3 runs and add a frozen table: the 1.3 final DEF as the
-  start, with ports, pins, pin order, outline, placement, base layers, clock
-  tree and every layer from M5 up kept, and the used spares as the only
-  exception. Their own target is the longest wait of a LOAD whose row is
-  held, at most three edges beyond the other issue rules, measured by the
-  testbench's load stream run.
+Release 1.4 made this change in metal only, on seven spare cells of
+release 1.3's routed top (the group ``r2c6`` beside the staging). Release 2.0
+carries the term and its register in the RTL, as release 1.4's patch wrote
+them. Release 1.4, with its patches, its change stage and its sign-off
+configurations, is built from tag ``v1.4``.
 
 Known limitations
 -----------------
 
-* Both staging SRAMs give a write priority over a read. In release 1.3 a
-  load stream of one row a cycle therefore holds off every SRAM read until
-  the load staging holds 64 rows, and LOADs wait meanwhile. Release 1.4
-  lifts this for loads with its read turns (First functional change).
-  Back-to-back STOREs while ``ro_ready`` is low now and then fill the store
-  staging the same way, and the output stalls for up to about 64 cycles
-  while it fills. Nothing is lost and nothing deadlocks, and over a long
-  stream the SRAM path moves one row every two cycles. Alternating reads and
-  writes there would need issue to pace STOREs while the SRAM holds rows.
+* Both staging SRAMs give a write priority over a read. The load staging
+  makes room for its reads with read turns (Load staging read turn), and the
+  store staging has none. Back-to-back STOREs while ``ro_ready`` is low
+  therefore now and then fill the store staging, and the output stalls for
+  up to about 64 cycles while it fills. Nothing is lost and nothing
+  deadlocks, and over a long stream the SRAM path moves one row every two
+  cycles. Alternating reads and writes there would need issue to pace STOREs
+  while the SRAM holds rows.
