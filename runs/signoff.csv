@@ -2,75 +2,79 @@ name,figure,value
 mma_tile,bench_cycles,2584
 mma_tile,bench_tile_int16_macs_per_cycle,8
 mma_tile,bench_tile_int8_macs_per_cycle,32
-mma_tile,cell_area_um2,2964.73
+mma_tile,cell_area_um2,2953.41
 mma_tile,core_area_um2,4271.65
 mma_tile,die_area_um2,4428.54
-mma_tile,excepted_endpoints,6390
+mma_tile,excepted_endpoints,6464
 mma_tile,exceptions,3
-mma_tile,hold_slack_ns,0.006987
+mma_tile,hold_slack_ns,0.007553
 mma_tile,multicycles,3
 mma_tile,period_ns,0.6896
-mma_tile,power_mw,20.3155
-mma_tile,setup_slack_ns,0.050965
+mma_tile,power_mw,19.9661
+mma_tile,setup_slack_ns,0.047403
 mma_tile,synth_cells,15992
-mma_tile,timed_endpoints,16285
-mma_tile,wire_length_um,102913
+mma_tile,timed_endpoints,16396
+mma_tile,wire_length_um,98435.4
 mma_tile_1550,bench_cycles,2584
 mma_tile_1550,bench_tile_int16_macs_per_cycle,8
 mma_tile_1550,bench_tile_int8_macs_per_cycle,32
-mma_tile_1550,cell_area_um2,2964.73
+mma_tile_1550,cell_area_um2,2953.41
 mma_tile_1550,core_area_um2,4271.65
 mma_tile_1550,die_area_um2,4428.54
-mma_tile_1550,excepted_endpoints,6390
+mma_tile_1550,excepted_endpoints,6464
 mma_tile_1550,exceptions,3
-mma_tile_1550,hold_slack_ns,0.006987
+mma_tile_1550,hold_slack_ns,0.007553
 mma_tile_1550,multicycles,3
 mma_tile_1550,period_ns,0.6451
-mma_tile_1550,power_mw,21.6938
-mma_tile_1550,setup_slack_ns,0.027112
+mma_tile_1550,power_mw,21.3208
+mma_tile_1550,setup_slack_ns,0.023303
 mma_tile_1550,synth_cells,15992
-mma_tile_1550,timed_endpoints,16285
-mma_tile_1550,wire_length_um,102913
+mma_tile_1550,timed_endpoints,16396
+mma_tile_1550,wire_length_um,98435.4
 mma_top,bench_cycles,2932
 mma_top,bench_int16_macs_per_cycle,32
 mma_top,bench_int8_macs_per_cycle,256
 mma_top,bench_lanes,32
-mma_top,cell_area_um2,5329.69
+mma_top,bench_load_rows_per_cycle,0.45
+mma_top,bench_load_wait_max,2
+mma_top,cell_area_um2,5358.82
 mma_top,core_area_um2,20640.9
 mma_top,die_area_um2,61827.2
 mma_top,die_aspect_ratio,1.25
-mma_top,excepted_endpoints,14904
+mma_top,excepted_endpoints,15098
 mma_top,exceptions,5
-mma_top,hold_slack_ns,0.006733
+mma_top,hold_slack_ns,0.006998
 mma_top,int16_rate_ratio,1
 mma_top,int8_rate_ratio,1
 mma_top,multicycles,3
 mma_top,period_ns,0.6896
-mma_top,power_mw,254.645
-mma_top,setup_slack_ns,0.050406
-mma_top,synth_cells,20860
-mma_top,timed_endpoints,46288
-mma_top,wire_length_um,881186
+mma_top,power_mw,252.225
+mma_top,setup_slack_ns,0.065445
+mma_top,synth_cells,20766
+mma_top,timed_endpoints,46581
+mma_top,wire_length_um,879445
 mma_top_1550,bench_cycles,2932
 mma_top_1550,bench_int16_macs_per_cycle,32
 mma_top_1550,bench_int8_macs_per_cycle,256
 mma_top_1550,bench_lanes,32
-mma_top_1550,cell_area_um2,5329.69
+mma_top_1550,bench_load_rows_per_cycle,0.45
+mma_top_1550,bench_load_wait_max,2
+mma_top_1550,cell_area_um2,5358.82
 mma_top_1550,core_area_um2,20640.9
 mma_top_1550,die_area_um2,61827.2
 mma_top_1550,die_aspect_ratio,1.25
-mma_top_1550,excepted_endpoints,14904
+mma_top_1550,excepted_endpoints,15098
 mma_top_1550,exceptions,5
-mma_top_1550,hold_slack_ns,0.006733
+mma_top_1550,hold_slack_ns,0.006998
 mma_top_1550,int16_rate_ratio,1
 mma_top_1550,int8_rate_ratio,1
 mma_top_1550,multicycles,3
 mma_top_1550,period_ns,0.6451
-mma_top_1550,power_mw,270.235
-mma_top_1550,setup_slack_ns,0.022906
-mma_top_1550,synth_cells,20860
-mma_top_1550,timed_endpoints,46288
-mma_top_1550,wire_length_um,881186
+mma_top_1550,power_mw,267.652
+mma_top_1550,setup_slack_ns,0.039034
+mma_top_1550,synth_cells,20766
+mma_top_1550,timed_endpoints,46581
+mma_top_1550,wire_length_um,879445
 mma_top_eco1,bench_cycles,2932
 mma_top_eco1,bench_int16_macs_per_cycle,32
 mma_top_eco1,bench_int8_macs_per_cycle,256
