@@ -75,47 +75,3 @@ mma_top_1550,setup_slack_ns,0.039034
 mma_top_1550,synth_cells,20766
 mma_top_1550,timed_endpoints,46581
 mma_top_1550,wire_length_um,879445
-mma_top_eco1,bench_cycles,2932
-mma_top_eco1,bench_int16_macs_per_cycle,32
-mma_top_eco1,bench_int8_macs_per_cycle,256
-mma_top_eco1,bench_lanes,32
-mma_top_eco1,bench_load_rows_per_cycle,0.45
-mma_top_eco1,bench_load_wait_max,2
-mma_top_eco1,cell_area_um2,5329.69
-mma_top_eco1,core_area_um2,20640.9
-mma_top_eco1,die_area_um2,61827.2
-mma_top_eco1,die_aspect_ratio,1.25
-mma_top_eco1,excepted_endpoints,14904
-mma_top_eco1,exceptions,5
-mma_top_eco1,hold_slack_ns,0.005373
-mma_top_eco1,int16_rate_ratio,1
-mma_top_eco1,int8_rate_ratio,1
-mma_top_eco1,multicycles,3
-mma_top_eco1,period_ns,0.6896
-mma_top_eco1,power_mw,254.648
-mma_top_eco1,setup_slack_ns,0.050234
-mma_top_eco1,synth_cells,20839
-mma_top_eco1,timed_endpoints,46290
-mma_top_eco1,wire_length_um,881253
-mma_top_eco1_1550,bench_cycles,2932
-mma_top_eco1_1550,bench_int16_macs_per_cycle,32
-mma_top_eco1_1550,bench_int8_macs_per_cycle,256
-mma_top_eco1_1550,bench_lanes,32
-mma_top_eco1_1550,bench_load_rows_per_cycle,0.45
-mma_top_eco1_1550,bench_load_wait_max,2
-mma_top_eco1_1550,cell_area_um2,5329.69
-mma_top_eco1_1550,core_area_um2,20640.9
-mma_top_eco1_1550,die_area_um2,61827.2
-mma_top_eco1_1550,die_aspect_ratio,1.25
-mma_top_eco1_1550,excepted_endpoints,14904
-mma_top_eco1_1550,exceptions,5
-mma_top_eco1_1550,hold_slack_ns,0.005373
-mma_top_eco1_1550,int16_rate_ratio,1
-mma_top_eco1_1550,int8_rate_ratio,1
-mma_top_eco1_1550,multicycles,3
-mma_top_eco1_1550,period_ns,0.6451
-mma_top_eco1_1550,power_mw,270.237
-mma_top_eco1_1550,setup_slack_ns,0.022734
-mma_top_eco1_1550,synth_cells,20839
-mma_top_eco1_1550,timed_endpoints,46290
-mma_top_eco1_1550,wire_length_um,881253
