@@ -785,7 +785,7 @@ overflowing cells after the global route), which rows M1 and M2 concern.
    * - M10
      - Figures of the spare map were off: ten gates a tile group give 20 to
        30 gates in reach of two or three groups, not 22 to 33, and the top's
-       spares are 1.5% of its cells, not 1.6%.
+       share was called a share of cells where it is one of cell area.
      - minor
      - The figures are corrected, and the spare map's counts come from the
        layout.

@@ -380,6 +380,11 @@ spine buffer about 10 ps late and about 30 ps slow.
 With an ideal edge at the pin the floor is about 235 ps. The target of 230 ps
 lies below the floor as the specification drives the pin.
 
+This estimate is about 12 ps high against release 2.0's layout, whose
+sign-off reads 235.0 ps with the specification's BUFx4 at the pin (the
+tile's insertion there is 133.8 ps). We have not split the difference by
+stage. The target of 230 ps is still missed.
+
 Scan order by clock branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1056,7 +1061,7 @@ die-area goal and the top's rows come out of the channels between the tiles.
 * At the top, the south region below the broadcast band is parted into a
   grid of 14 x 4 areas of about 19.9 x 17.3 um. Each area with at least
   5 um2 of placed cells gets a group, which gives 42 groups, 672 cells and
-  83.3 um2, 1.5% of the top's cells. The pin registers, queue and staging
+  83.3 um2, 1.6% of the top's cell area. The pin registers, queue and staging
   have groups among their cells. The grid's top row puts its groups in the
   quarter next to the band, within about 20 um of the broadcast and row-mux
   registers in the band, and the issue and status logic lies between groups

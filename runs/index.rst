@@ -310,6 +310,37 @@ routed.
      - 2,965 and 5,330, of which 33 and 77 spares
      - `eco1`_
 
+   * - tile runs t1 to t7, release 2.0
+     - mma_tile
+     - scan spare flops; loop keep-outs of 20 to 60 ps and 1 to 3 um (t3 stopped: an area without a window)
+     - +28.1 to +33.6 on the loop (flow, grade)
+     - 0
+     - +7.7 (flow)
+     - 1 group on an overflowing cell
+     - 0
+     - 2,919 to 2,975 (flow, rows 68.3% to 69.6%)
+     - `base_2_0`_
+   * - top runs r1 to r13, release 2.0
+     - mma_top
+     - SLVT caps, port strip room, group moves (dropped), clock cells under straps, memory clock buffers
+     - -199 (r4, stopped at global route) to +20.2 (flow, grade); sign-off +28.1 (r12)
+     - 0 on kept runs
+     - +3.9 to +8.1 (flow)
+     - 6 to 12 groups on overflowing cells
+     - 0
+     - 5,390 to 5,920 (flow, rows 61.5% to 67.5%)
+     - `base_2_0`_
+   * - clean sign-off, release 2.0
+     - mma_tile, mma_top
+     - ``make signoff`` on a clean checkout of d0096ff, all four configurations SIGNOFF PASS; release runs
+     - tile +47.4 and +23.3; top +65.4 and +39.0 (1.45 GHz and grade)
+     - 0
+     - +7.6 and +7.0 (FF)
+     - 12 top groups on overflowing cells (open)
+     - 0
+     - 2,953 and 5,359, of which 33 and 83 spares
+     - `base_2_0`_
+
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst
@@ -323,3 +354,4 @@ routed.
 .. _speed_grade: speed_grade.rst
 .. _spare_cells: spare_cells.rst
 .. _eco1: eco1.rst
+.. _base_2_0: base_2_0.rst
