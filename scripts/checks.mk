@@ -49,8 +49,9 @@ define layout_netlist
 endef
 
 # SCAN SHIFT
-# Chain lengths are those that placement recorded when it stitched the
-# chains. At the top, the tiles' chains take the low scan bits, four a tile.
+# Chain lengths, spare flops included, are those that the tree stage
+# recorded when it laid the chains anew. At the top, the tiles' chains take
+# the low scan bits, four a tile.
 scan-shift-mma_tile:
 	$(call layout_netlist,mma_tile)
 	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/mma_tile/$(CHECK_STAGE).v --top mma_tile \
