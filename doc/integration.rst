@@ -187,45 +187,47 @@ view's clock pin.
      - TT 0.70 V 25 C
      - FF 0.77 V 0 C
    * - ``mma_top``, latest clock-to-output
-     - 493.2 (``scan_out[31]``)
-     - 380.6 (``scan_out[31]``)
-     - 323.9 (``scan_out[28]``)
+     - 477.6 (``scan_out[28]``)
+     - 369.4 (``scan_out[28]``)
+     - 311.6 (``scan_out[28]``)
    * - ``mma_top``, minimum period
-     - 598.7
-     - 477.3
-     - 447.1
+     - 608.3
+     - 514.7
+     - 474.8
    * - ``mma_tile``, latest clock-to-output
-     - 275.3 (``scan_out[3]``)
-     - 205.2 (``scan_out[0]``)
-     - 169.1 (``rd_data[24]``)
+     - 266.2 (``scan_out[3]``)
+     - 197.1 (``scan_out[3]``)
+     - 162.1 (``rd_data[255]``)
    * - ``mma_tile``, minimum period
-     - 623.6
-     - 457.8
-     - 372.0
+     - 626.1
+     - 456.8
+     - 373.7
 
 Clock
 -----
 
 ``clk`` is the only clock. It runs at 689.6 ps in functional mode, or
-645.1 ps in the 1.55 GHz grade, and at 10 ns for scan shift, and the block assumes 20 ps of setup and 8 ps of hold
-uncertainty on it. The pin loads the parent's driver with about 3 fF.
+645.1 ps in the 1.55 GHz grade, and at 10 ns for scan shift, and the block
+assumes 20 ps of setup and 8 ps of hold uncertainty on it. The pin loads the
+parent's driver with about 3 fF.
 
 The block's clock distribution starts at ``clk`` on the south edge. A spine
 buffer beside the pin drives a riser buffer for each tile at the top of the
 south region, and each riser drives the wire up to its tile's clock pin. The
 tiles' own trees add their insertion, and the block's registers wait for it
 behind a chain of delay buffers, so that the registers of both levels are
-clocked together. The tile pins come out within 10 ps of each other, and the
-tiles' registers within about 7 ps of the block's mean at SS and 11 ps at FF
-(table below). The clock distribution is the same at both grades.
+clocked together. The tile pins come out within 11 ps of each other, and the
+tiles' registers within about 1 ps of the block's mean at SS and about 15 ps
+after it at FF (table below). The clock distribution is the same at both
+grades.
 The parent should balance its tree to the mean arrival at the block's
 registers, because the port budgets count from that mean.
 
 The SRAMs are not balanced with the registers. Every SRAM input needs 50 ps
 of hold, which a register's clock-to-output at FF and a short wire do not
 give, so each SRAM clock pin has a buffer chain of its own from an early
-point of the tree and is clocked about 45 ps ahead of the registers' mean at
-SS. Reads out of the SRAMs gain the lead and writes into them lose it.
+point of the tree and is clocked 44 to 66 ps ahead of the registers' mean
+at SS. Reads out of the SRAMs gain the lead and writes into them lose it.
 
 .. list-table:: Insertion delay from ``clk`` with an ideal edge at the pin, in ps (hand-off run)
    :header-rows: 1
@@ -237,35 +239,36 @@ SS. Reads out of the SRAMs gain the lead and writes into them lose it.
      - Tile clock pins
      - Tile's registers, mean
    * - SS 0.63 V 100 C
-     - 245.9
-     - 230.5 to 256.7
-     - 171.7 to 199.5
-     - 101.2 to 110.4
-     - about 239
+     - 226.3
+     - 210.8 to 236.3
+     - 160.6 to 182.0
+     - 93.7 to 102.0
+     - about 226
    * - TT 0.70 V 25 C
-     - 193.9
-     - 181.9 to 204.2
-     - 140.1 to 159.9
-     - 87.0 to 93.4
-     - about 198
+     - 179.4
+     - 166.5 to 188.0
+     - 129.8 to 144.0
+     - 80.1 to 90.2
+     - about 188
    * - FF 0.77 V 0 C
-     - 168.2
-     - 157.6 to 178.8
-     - 122.8 to 140.8
-     - 81.0 to 85.9
-     - about 179
+     - 155.8
+     - 144.0 to 164.1
+     - 114.8 to 125.7
+     - 74.4 to 85.2
+     - about 171
 
-The register columns cover the 7,063 registers of the top level, which are
-the ones that face the ports. Each register and each macro clock pin is taken
-midway between its early and late arrival, in one session a corner on the
-final database with propagated clocks. The SRAM column covers the six
-``clk`` pins of the fakeram7_64x256 macros and the ``rclk`` and ``wclk`` pins
-of the two register files. The last column adds the tiles' own mean from
-their clock pin (133.1, 108.2 and 95.8 ps at SS, TT and FF from the tile's
-``mma_tile_clock.txt``, with a sharper edge at the pin than the riser gives)
-to the tile pins' mean. Sign-off drives ``clk`` through a BUFx4 cell and
-reads means of 255.9 and 173.5 ps at SS and FF. The difference is that
-cell's delay and slower edge.
+The register columns cover the 7,148 registers of the top level (its 84
+spare flops among them), which are the ones that face the ports. Each
+register and each macro clock pin is taken midway between its early and late
+arrival, in one session a corner on the final database with propagated
+clocks. The SRAM column covers the six ``clk`` pins of the fakeram7_64x256
+macros and the ``rclk`` and ``wclk`` pins of the two register files. The last
+column adds the tiles' own mean from their clock pin (128.4, 104.1 and
+92.1 ps at SS, TT and FF from the tile's ``mma_tile_clock.txt``, with a
+sharper edge at the pin than the riser gives) to the tile pins' mean (97.7,
+84.3 and 78.7 ps, taken the same way). Sign-off drives ``clk`` through a
+BUFx4 cell and reads means of 235.0 and 160.2 ps at SS and FF. The
+difference is that cell's delay and slower edge.
 
 Port budgets
 ------------
@@ -281,14 +284,9 @@ both grades. Skew between the parent's registers and the block's mean comes
 out of the 20 ps and 8 ps of uncertainty. The derivation is in the
 implementation plan, Timing budgets and 1.55 GHz grade.
 
-The table gives release 1.3's top. On release 1.4's the reference register
-that sign-off picks for the ports is another, whose clock arrives about
-1.5 ps earlier at FF, so each input port's hold at FF is 1.3 to 1.9 ps
-lower (``op_row[178]`` +5.4 ps worst), and its setup at SS moves by under
-1 ps. The ``ld_ready`` output, whose register's QN now also feeds the read
-turn, keeps 158.4 ps of setup at 1.45 GHz, 5.9 ps less.
+The table gives release 2.0's top at both grades.
 
-.. list-table:: Functional mode, worst slack in ps (release 1.3's top sign-off runs at both grades)
+.. list-table:: Functional mode, worst slack in ps (top sign-off runs at both grades)
    :header-rows: 1
 
    * - Ports
@@ -300,63 +298,63 @@ turn, keeps 158.4 ps of setup at 1.45 GHz, 5.9 ps less.
    * - ``op_valid``
      - in
      - 276 or 259, and 0
-     - +57.6
-     - +30.1
-     - +25.8
+     - +73.3
+     - +45.8
+     - +46.2
    * - ``op_col``, ``op_row``, ``op_col_pred``, ``op_row_pred``, ``op_cmd``
      - in
      - 276 or 259, and 0
-     - +124.2
-     - +96.7
-     - +6.9
+     - +106.3
+     - +78.8
+     - +7.6
    * - ``ld_valid``
      - in
      - 276 or 259, and 0
-     - +53.7
-     - +26.2
-     - +27.0
+     - +87.6
+     - +60.1
+     - +31.6
    * - ``ld_data``, ``ld_row``
      - in
      - 276 or 259, and 0
-     - +125.4
-     - +97.9
-     - +7.8
+     - +126.8
+     - +99.3
+     - +7.0
    * - ``ro_ready``
      - in
      - 276 or 259, and 0
-     - +50.4
-     - +22.9
-     - +23.0
+     - +66.5
+     - +39.0
+     - +21.3
    * - ``rst_n``
      - in
      - 276 or 259, and 0
-     - +57.7
+     - +164.6
+     - +137.1
      - +30.2
-     - +28.1
    * - ``op_ready``, ``ld_ready``
      - out
      - 310 or 290, and 0
-     - +164.2
-     - +139.7
-     - +64.7
+     - +100.6
+     - +76.1
+     - +94.9
    * - ``ro_valid``, ``ro_data``, ``ro_tag``
      - out
      - 310 or 290, and 0
-     - +104.5
-     - +80.0
-     - +51.6
+     - +109.9
+     - +85.4
+     - +60.0
    * - ``scan_en``, ``scan_in``
      - in
      - 276 or 259, and 0; two cycles for setup
-     - +493.0
-     - +421.0
-     - +17.8
+     - +419.6
+     - +347.6
+     - +23.7
    * - ``scan_out``
      - out
      - 310 or 290, and 0
-     - +78.2
-     - +53.8
-     - +58.2
+     - +65.4
+     - +40.9
+     - +80.1
 
 Each figure is the worst slack among the endpoints whose worst path starts
 or ends at those ports, from sign-off's endpoint slacks.
@@ -366,10 +364,16 @@ output comes straight from a register. ``ro_ready`` is the exception. It is
 used in the same cycle and drives the enables of the row-out registers and
 the pop of the store staging, about 265 flops, which leaves it about 390 ps
 inside the block after its 276 ps outside at 1.45 GHz, 370 ps at the grade.
-It has the least setup slack of all ports. ``ld_valid``, ``op_valid`` and
-``rst_n``, which reach the ready and valid registers in the same cycle, come
-within about 7 ps of it, so the parent should drive these four from registers
-near the block's south edge. The interface note, Handshakes, gives what
+It has the least setup slack of the functional ports. ``op_valid`` and
+``ld_valid``, which reach the ready registers or the input clock gates in
+the same cycle, come within about 7 and 21 ps of it, so the parent should
+drive these three from registers near the block's south edge. ``rst_n``
+reaches the ready and valid registers in the same cycle too, with about
+60 ps more than ``ro_ready`` (views check run). Those paths end at registers
+whose worst path starts at another input, so the table shows only its pin
+register. The functional-mode path from the last tile chain to
+``scan_out[31]`` has 1.1 ps less than ``ro_ready`` at 1.45 GHz, but it
+carries no functional data. The interface note, Handshakes, gives what
 ``ro_ready`` does.
 
 In shift mode the budgets are 2,000 ps at every port against the 10 ns
@@ -397,11 +401,11 @@ clock edge at ``clk``, the port delays are:
      - Late
      - Early
    * - SS 0.63 V 100 C
-     - 271.8
-     - 229.4
+     - 250.8
+     - 210.9
    * - FF 0.77 V 0 C
-     - 183.8
-     - 156.1
+     - 170.2
+     - 144.8
 
 These arrivals are taken with the BUFx4 driver that sign-off puts on
 ``clk``, and they lie above the mean of the Clock table because the driver
@@ -423,10 +427,11 @@ alone. Each port is a single capacitance in the views, so the parent's
 driver sees none of the resistance of a long net at the pin. In release 1.1
 repairs had moved some port buffers up to 76 um from their pins, and the
 views differed by up to 14.0 ps there (``op_row_pred[6]``). From release
-1.2 each port's buffer stands at its pin and the wire between them is kept,
-and every port agrees within 1 ps in setup. The largest difference left is
-in hold at SS on ``ro_ready``, the one input that is not registered at its
-pin, where the view is 5.7 ps pessimistic.
+1.2 each port's buffer stands at its pin and the wire between them is kept.
+Every port agrees within 1.5 ps in setup but ``rst_n`` at FF, where the
+view is 4.8 ps pessimistic on over 200 ps of setup slack. In hold the
+largest difference is at SS on ``ro_ready``, the one input that is not
+registered at its pin, where the view is 3.9 ps pessimistic.
 
 .. list-table:: The views against the level's own timing, worst difference in ps (views check runs, the same at both grades)
    :header-rows: 1
@@ -437,15 +442,15 @@ pin, where the view is 5.7 ps pessimistic.
      - Hold
    * - ``mma_top``
      - SS
-     - -0.7 (``ro_data``)
-     - -5.7 (``ro_ready``)
+     - -1.5 (``ro_ready``)
+     - -3.9 (``ro_ready``)
    * - ``mma_top``
      - FF
-     - -0.4 (``ro_data``)
-     - -2.8 (``ro_ready``)
+     - -4.8 (``rst_n``)
+     - -0.3 (``ro_data``)
    * - ``mma_tile``
      - SS and FF
-     - +0.8 (``scan_out``)
+     - +0.8 (``rd_data``)
      - -1.1 (``rd_data``)
 
 A difference is the view's slack less the level's own.
@@ -462,26 +467,26 @@ readies rise after ``En+4``, and the first transfer can happen at
 ``En+5``. The accumulator array keeps no reset value. The interface note,
 Reset, gives the whole rule.
 
-Load port from release 1.4
---------------------------
+Load port
+---------
 
-Release 1.4 is release 1.3's top with one change in metal, and the same
-tile. Only the load port's ``ld_ready`` and the issue edges of LOADs differ
-(interface note, Load staging). In release 1.3, ``ld_ready`` falls only
-when 64 rows are held. From release 1.4 it also falls for single edges,
-never two running, after a LOAD has taken the head row while other rows
-wait in the staging SRAM. The vector unit must therefore take a row only
-at an edge where it sees ``ld_ready`` high, as the handshake always
-required, and must not count on ``ld_ready`` staying high below 64 rows.
-In return, a LOAD whose row is held issues at most three edges late under
-a stream of rows, where release 1.3 made it wait until the stream paused or
-the staging filled. A build from tag v1.3 keeps release 1.3's rule.
+The vector unit takes a load row only at an edge where it sees ``ld_ready``
+high, as the handshake requires. ``ld_ready`` falls when 64 rows are held,
+and also for single edges (read turns), never two running, after a LOAD has
+taken the head row while other rows wait in the staging SRAM (interface
+note, Load staging). The vector unit must therefore not count on ``ld_ready`` staying
+high below 64 rows. In return, a LOAD whose row is held issues at most three
+edges late under a stream of rows.
 
-The change adds one register without reset or scan
-(``u_load_stage.read_turn_last``, on the spare flop
-``spare_r2c6_DFFHQNx1_0``). It is low from the edge after the staging's
-count of SRAM rows clears, within the reset, so the reset rules hold as
-before, and it stays out of the scan chains (Scan).
+Release 2.0 has release 1.4's function on new layouts of both levels.
+Release 1.4 added the read turn to release 1.3's top as one change in metal.
+Builds from tag v1.3 and earlier have no read turn, so there ``ld_ready``
+falls only when 64 rows are held and a LOAD waits until the stream pauses or
+the staging fills.
+
+The read turn's register ``u_load_stage.read_turn_last`` has no reset. It is
+low from the edge after the staging's count of SRAM rows clears, within the
+reset, so the reset rules hold as stated under Reset.
 
 Scan
 ----
@@ -499,54 +504,53 @@ chains, four for each tile, and bits 32 to 37 are the block's own.
      - ``scan_out`` against ``scan_in``
    * - ``4p`` for tile ``u_tile<p>``
      - tile ``p``
-     - 791
-     - delayed 791 shifts, inverted
+     - 782
+     - delayed 782 shifts, not inverted
    * - ``4p+1`` for tile ``u_tile<p>``
      - tile ``p``
-     - 761
-     - delayed 761 shifts, inverted
+     - 788
+     - delayed 788 shifts, not inverted
    * - ``4p+2`` for tile ``u_tile<p>``
      - tile ``p``
-     - 774
-     - delayed 774 shifts, not inverted
+     - 782
+     - delayed 782 shifts, not inverted
    * - ``4p+3`` for tile ``u_tile<p>``
      - tile ``p``
-     - 763
-     - delayed 763 shifts, inverted
+     - 773
+     - delayed 773 shifts, inverted
    * - 32
      - the block
-     - 1,192
-     - delayed 1,192 shifts, not inverted
+     - 1,193
+     - delayed 1,193 shifts, inverted
    * - 33
      - the block
-     - 1,183
-     - delayed 1,183 shifts, inverted
+     - 1,203
+     - delayed 1,203 shifts, inverted
    * - 34
      - the block
-     - 1,164
-     - delayed 1,164 shifts, not inverted
+     - 1,184
+     - delayed 1,184 shifts, not inverted
    * - 35
      - the block
-     - 1,169
-     - delayed 1,169 shifts, inverted
+     - 1,187
+     - delayed 1,187 shifts, inverted
    * - 36
      - the block
-     - 1,197
-     - delayed 1,197 shifts, inverted
+     - 1,209
+     - delayed 1,209 shifts, inverted
    * - 37
      - the block
-     - 1,158
-     - delayed 1,158 shifts, not inverted
+     - 1,172
+     - delayed 1,172 shifts, not inverted
 
 The scan flop of the PDK (SDFH) has only an inverted output and stores the
 inverse of its selected input, so every link of a chain inverts. A chain of
-odd length therefore delivers its input inverted. The 38 chains hold 31,775
-flops. The project's scan-shift simulation shifts through every chain of the
-final netlists with these lengths and polarities, and passes (own checks
-run). Release 1.4 keeps these chains and adds one flop outside them, its
-read-turn register, so 31,775 of the block's 31,776 flops are scanned. The
-register's own state and the faults of the four gates that feed it are not
-reached by scan.
+odd length therefore delivers its input inverted. The 38 chains hold all
+32,148 flops of the block, of which 372 are spare flops (36 in each tile and
+84 in the block's own chains). Every flop is in a chain. The project's
+scan-shift simulation shifts through every chain of the final netlists with
+these lengths and polarities (own checks run), and the scan check on both
+layouts counts every flop against the chains and fails on any outside them.
 
 Shift runs at 100 MHz (10 ns) with ``scan_en`` high, and ``scan_en`` must be
 low in functional mode. It reaches every flop and clock gate of both levels
@@ -583,47 +587,47 @@ Liberty view gives.
      - 1.55 GHz
      - Limit
    * - Block grid, VDD
+     - 2.03% (14.2 mV)
      - 2.17% (15.2 mV)
-     - 2.31% (16.2 mV)
      - 2.5%
    * - Block grid, VSS
-     - 2.05% (14.3 mV)
-     - 2.18% (15.3 mV)
+     - 1.80% (12.6 mV)
+     - 1.91% (13.4 mV)
      - 2.5%
    * - Tile grid, VDD
+     - 0.36% (2.5 mV)
+     - 0.39% (2.7 mV)
+     - 0.5%
+   * - Tile grid, VSS
      - 0.39% (2.8 mV)
      - 0.42% (2.9 mV)
      - 0.5%
-   * - Tile grid, VSS
-     - 0.42% (2.9 mV)
-     - 0.45% (3.1 mV)
-     - 0.5%
    * - Both levels, the worst rail of each
+     - 2.43%
      - 2.59%
-     - 2.76%
      - 3%
    * - Power on the workload, TT
-     - 254.6 mW
-     - 270.2 mW
+     - 252.2 mW
+     - 267.7 mW
      -
    * - of which the eight tiles
-     - 162.5 mW (20.32 mW each)
-     - 173.6 mW (21.69 mW each)
+     - 159.7 mW (19.97 mW each)
+     - 170.6 mW (21.32 mW each)
      -
    * - of which the eight SRAMs
      - 65.2 mW (estimate)
-     - 68.0 mW (estimate)
+     - 67.9 mW (estimate)
      -
    * - of which the top level's own cells
-     - 26.9 mW
-     - 28.7 mW
+     - 27.3 mW
+     - 29.2 mW
      -
 
 The top's power comes from sign-off's run of the bench's sustained same-tile
 workload (``test=workload``) at each grade's period and TT, with activity
 from a run without cell delays, so glitch power is left out. Each tile
 counts with the power of the tile's own workload run at the same grade,
-which each top configuration names (20.32 mW at 1.45 GHz and 21.69 mW at
+which each top configuration names (19.97 mW at 1.45 GHz and 21.32 mW at
 1.55 GHz). That run keeps the tile busy every cycle, so the figure is above
 what the block's workload draws. The SRAMs' figures are what their Liberty
 views give on the run's activity and 3 mW for each of the eight. The summed
@@ -666,11 +670,11 @@ only.
      -
    * - south region
      - 278 x 74.56 um
-     - 61.9% of the rows beside the macros (61.1% without the spare cells)
+     - 62.3% of the rows beside the macros (61.3% without the spare cells)
      - 62%
    * - tile, ``mma_tile``, eight
      - 278 x 15.93 um, 57 rows
-     - 69.7% (68.9% without the spare cells)
+     - 69.4% (68.7% without the spare cells)
      - 68%
    * - channel, eight
      - 2.55 um high
@@ -684,18 +688,23 @@ beside the macros and their halos.
 Spare cells
 -----------
 
-Both levels carry groups of spare cells for metal-only changes. Each group
-has two NAND2x1, two NOR2x1, two INVx1, a BUFx2, a BUFx4f, an AOI21x1, an
-OAI21x1, an XOR2x1, an AO22x1 (a 2:1 mux with one of the inverters) and two
-DFFHQNx1, all LVT, with their inputs on two TIELOx1 cells of the group and
-their outputs open. A spare is named ``spare_GROUP_CELL_N`` and its ties
-``spare_GROUP_tie_N`` with nets ``spare_GROUP_tie_N_lo``. The spare flops'
-clock pins are tied too, so they are on no clock tree and in no scan chain.
+Both levels carry groups of spare cells for metal-only changes, all LVT. A
+top group has two NAND2x1, two NOR2x1, two INVx1, a BUFx2, a BUFx4f, an
+AOI21x1, an OAI21x1, an XOR2x1, an AO22x1 (a 2:1 mux with one of the
+inverters) and two SDFHx1 scan flops. A tile group has the same but one
+INVx1 and no BUFx4f. Each group has two TIELOx1 cells. A spare is named
+``spare_GROUP_CELL_N`` and its ties ``spare_GROUP_tie_N`` with nets
+``spare_GROUP_tie_N_lo``. Every gate input is on a tie net and every gate
+output is open. A spare flop has only its data on a tie net. Its clock is on
+an ungated leaf of the register tree, its scan enable on ``scan_en``'s tree
+and its scan input and output in a chain, like any flop of the level.
 ``make handoff`` writes each level's list, ``LEVEL_spares.csv``, with every
-spare's group, cell and place from the final layout, and the plan's Spare
-cells section gives the mix's reasons and the reach.
+spare's group, cell and place from the final layout, and each spare flop's
+scan chain (the ``scan_in`` bit) and position in it, counted from
+``scan_in``. The plan's Spare cells section gives the mix's reasons and the
+reach.
 
-.. list-table:: Spare map (release 1.3 layouts)
+.. list-table:: Spare map (release 2.0 layouts, ``make spares-mma_tile spares-mma_top``)
    :header-rows: 1
 
    * - Level and region
@@ -703,53 +712,73 @@ cells section gives the mix's reasons and the reach.
      - Logic cells farthest from a group
    * - tile, each lane
      - ``laneL_0``, ``laneL_1`` (L = 0 to 7), about 16 um apart
-     - 18.3 um
+     - 16.3 to 18.9 um
    * - tile, control group
      - ``control_0``, ``control_1``
-     - 15.7 um
+     - 15.3 um
    * - top, pin registers (port strip)
      - ``r0c0`` to ``r0c5``, ``r0c9`` to ``r0c13``
-     - 22.7 um
+     - 25.1 um
    * - top, queue
      - ``r1c0``, ``r1c2``, ``r1c4``, ``r1c10``, ``r1c12``, ``r2c0``,
-       ``r2c2``, ``r2c4``, ``r2c7``, ``r2c10``, ``r2c12``
-     - 23.4 um
+       ``r2c2``, ``r2c4``, ``r2c7``, ``r2c10``, ``r2c12``, and ``r3c0`` to
+       ``r3c13`` in the quarter of the grid's top row next to the band
+     - 25.5 um
    * - top, staging
      - ``r0c6`` to ``r0c8``, ``r1c6``, ``r1c7``, ``r2c6``
-     - 23.9 um
+     - 25.0 um
    * - top, broadcast and row mux (band)
-     - ``r3c0`` to ``r3c13``, in the quarter of the grid's top row next to
-       the band
-     - 20.2 um and 19.7 um
+     - reached from the top row's groups
+     - 18.7 um and 19.4 um
    * - top, issue and status
      - reached from the staging and queue groups around it
-     - 21.0 um
+     - 18.6 um
+   * - top, all other logic (buffers, tree and repair cells)
+     - 
+     - 26.2 um
 
 The top's groups ``rRcC`` stand in row R (0 at the port strip, 3 under the
 band) and column C (0 at the west edge) of a 14 x 4 grid of areas of about
 19.9 x 17.3 um. The areas of rows 1 and 2 in columns 1, 3, 5, 11 and 13 lie
 mostly under the memories and hold under 5 um2 of cells, and those in
 columns 8 and 9, beside the register files, have no window clear of the
-memories' halos, so these 14 areas hold no group. Every logic cell of the tile lies within 20 um of
-a group and every one of the top within 30 um (``make spares-mma_tile
-spares-mma_top``, which prints the map with each group's centre).
+memories' halos, so these 14 areas hold no group. Every logic cell of the
+tile lies within 20 um of a group (18.9 um at worst) and every one of the
+top within 30 um (26.2 um). The spare map of each level, printed by its
+check, also lists each spare flop's chain, position and the chain's length.
 
-Release 1.4 uses seven cells of the top's group ``r2c6`` in the staging:
-both NAND2, one NOR2, the AOI21, one INV, the AO22 and one DFFHQN. That
-group keeps a NOR2, an INV, the BUFx2, the BUFx4f, the OAI21, the XOR2 and
-a DFFHQN. Every other group of both levels is whole. The release's
-``mma_top_spares.csv`` marks each spare ``used`` or ``free``.
+On the global route of release 2.0's top, 12 of the 42 groups stand on
+cells that overflow by one or two tracks. Two of them (``r2c7``, ``r3c8``)
+are some pin register's only group within 30 um, and ten (``r0c2``,
+``r0c3``, ``r0c5``, ``r0c7``, ``r0c8``, ``r1c4``, ``r1c10``, ``r2c6``,
+``r3c4``, ``r3c5``) are not, so the own check ``spare-overflow-mma_top``
+fails. This is listed under Known limitations.
 
 A metal-only change starts from the release's final databases, rebuilt from
-its tag (two clean builds give byte-identical DEFs; runs/spare_cells.rst
-gives their hashes). It disconnects the chosen spares' inputs from their tie
-nets, connects them and their outputs to the changed nets, and joins a spare
-flop's clock pin to the nearest leaf net of its domain (a ``clock_leaf_N_clk``
-net, or the output of a leaf copy of the domain's gate). The changed nets are
-routed again on the routed database, with the cells and their places held. A
-change in the tile serves all eight tiles, and the block's views and GDS are
-then rebuilt from the changed tile. Sign-off of such a change should hold the
-base layers frozen against this release.
+its commit. Two clean builds give byte-identical final DEFs, whose hashes
+are in the run record of the new base. The change follows these rules.
+
+* A gate is taken by moving its inputs from the tie nets to the changed nets
+  and connecting its output. The other gates of its group stay tied.
+* A spare flop is taken by its data input and its output alone. Its clock,
+  scan enable and scan input stay connected, so every chain still flushes
+  and the level keeps full scan. Its output keeps driving the next scan input
+  of its chain (or the chain's ``scan_out``) and gains the new loads. The
+  scan-shift check of the changed layout must still pass with the chain
+  lengths of the base.
+* Where the new bit loads only with a clock gate's enable, the change may
+  move the flop's clock pin from its ungated leaf to a gated leaf of the
+  same lane (``GATE_leaf_N_clk`` in the tile), as an exception of its frozen
+  table. The T1 to T3 gates are closed while reset holds the valids low, so
+  this serves only a bit that needs no reset. A bit that needs both keeps
+  its ungated leaf and takes a hold mux and a reset gate of its group.
+* A used spare flop has no reset. A bit that must be defined after reset
+  takes one of the group's NOR2 or NAND2 cells on the unit's synchronous
+  reset.
+* The changed nets are routed again on the routed database, with every cell
+  and its place held. A change in the tile serves all eight tiles, and the
+  block's views and GDS are then rebuilt from the changed tile. Sign-off of
+  such a change holds the base layers frozen against this release.
 
 Memories
 --------
@@ -757,8 +786,10 @@ Memories
 The SRAMs have typical views alone. Their arcs therefore carry 10% of derate
 in place of 5% at every corner, and every figure that rests on them is an
 estimate: the SRAM path slacks, the SRAMs' share of the power and the worst
-IR drop, which lies on both rails at the clock buffers in the channel between
-the store staging SRAM and ``u_row_e``.
+IR drop. That drop lies at clock tree buffers beside the memories, on VDD at
+``clkbuf_leaf_9_clk`` in the channel between ``u_row_w`` and the load
+staging SRAM, and on VSS at ``clkbuf_leaf_25_clk`` between the two register
+files.
 
 .. list-table:: SRAM paths, worst slack in ps, estimates (top sign-off run)
    :header-rows: 1
@@ -766,23 +797,27 @@ the store staging SRAM and ``u_row_e``.
    * - Path
      - Check
      - Slack
-   * - ``ro_ready`` to the store staging's ``we_in``
+   * - ``ro_ready`` to the store staging's ``ce_in``
      - setup at SS
-     - +62.6
-   * - ``u_op_queue.head_count`` to ``u_row_w``'s ``addr_in``
+     - +77.3
+   * - ``u_op_queue.read_landing`` to ``u_row_w``'s ``ce_in``
      - setup at SS
-     - +117.9
+     - +133.3
    * - ``u_row_w`` ``rd_out`` to the queue head (``u_op_queue.g_slot``)
      - setup at SS
-     - +156.3
-   * - ``u_op_queue.even_col`` to ``u_col_e``'s ``wd_in``
+     - +103.8
+   * - ``ro_ready`` to the store staging's ``we_in``
      - hold at FF
-     - +22.1
+     - +26.2
+   * - ``u_op_queue.odd_col`` to ``u_col_w``'s ``wd_in``
+     - hold at FF
+     - +26.3
 
 Because the SRAMs are clocked ahead of their registers (see Clock), the
 paths into them lose the lead in setup and gain it in hold, and the paths
-out of them gain it in setup. The read figure is the SRAM read class of the
-same layout's path classes (``runs/path_classes.txt``).
+out of them gain it in setup. The second and third figures are the SRAM
+write and read classes of the same layout's path classes (path-class run),
+and the others come from sign-off's endpoint slacks.
 
 The register files are laid out and signed off with the PDK's own
 fakeregfile_128x64 abstract, unchanged. Its 210 signal pins are 24 nm long
@@ -798,11 +833,11 @@ file put in its place should keep its supply clear of its pin ends.
 Known limitations
 -----------------
 
-* Both staging SRAMs give a write priority over a read. A load stream of one
-  row a cycle holds off every SRAM read until the load staging holds 64 rows,
-  and LOADs wait meanwhile. Back-to-back STOREs while ``ro_ready`` is low can
-  fill the store staging the same way, and the output then stalls for up to
-  about 64 cycles. Nothing is lost and nothing deadlocks.
+* Both staging SRAMs give a write priority over a read. The load staging's
+  read turns keep a load stream from holding off its reads (Load port), but
+  the store staging has no such turn. Back-to-back STOREs while ``ro_ready``
+  is low can therefore fill the store staging, and the output then stalls
+  for up to about 64 cycles. Nothing is lost and nothing deadlocks.
 * The SRAM layouts are missing from the GDS and their timing and power are
   estimates, as above.
 * The block's own Liberty and LEF views are timed here only in a generated
@@ -815,18 +850,23 @@ Known limitations
   arrivals that late after the tile's mean register clock. The block's
   sign-off reads these views, and the project's flat run across both levels,
   with the tiles' own netlists and parasitics, proves hold across the
-  boundary (+5.7 ps at FF at both grades, own checks run). On the final
+  boundary (+7.3 ps at FF at both grades, own checks run). On the final
   layouts every tile input's shortest path lies above its minimum, by at
-  least 6.1 ps (``bc_row_pred[1]`` of ``u_tile1``, tile-budget run).
+  least 3.4 ps (``rst_n`` of ``u_tile0``, tile-budget run). That is inside
+  the 5 ps margin that the minimums keep for skew between the levels, and
+  the flat run times that pin too.
+* Ten of the top's 42 spare groups stand on global-route cells that
+  overflow by one or two tracks without being any pin register's only group
+  in reach (Spare cells). The detailed route is clean, and a change that
+  takes one of their cells may find the wiring around it crowded.
 
 Runs
 ----
 
 The figures above come from these runs, all on one clean build of commit
-2f20dbf. The tile's figures and release 1.3's top are those of
-release 1.3 byte for byte, since its RTL and layout scripts are unchanged
-and the rebuilt final DEFs have its hashes. Figures of release 1.4's top
-are marked so where they differ from release 1.3's.
+d0096ff. A second clean build gave byte-identical final DEFs at both levels
+(run record of the new base), and the later commits up to b50d0a6 changed
+only documents, records and layout pictures.
 
 .. list-table::
    :header-rows: 1
@@ -835,34 +875,39 @@ are marked so where they differ from release 1.3's.
      - What it is
    * - tile sign-off runs
      - The tile's whole sign-off under ``mma_tile`` and ``mma_tile_1550`` in
-       ``make signoff`` on a clean checkout of commit 2f20dbf with an
-       empty build folder, 25 December 2026, both SIGNOFF PASS
+       ``make signoff`` on a clean checkout of commit d0096ff with an empty
+       build folder, 25 December 2026, both SIGNOFF PASS
        (``runs/mma_tile_signoff.txt``, ``runs/signoff.csv``).
    * - top sign-off runs
-     - The whole sign-off of release 1.3's top under ``mma_top`` and
-       ``mma_top_1550``, and of release 1.4's under ``mma_top_eco1`` and
-       ``mma_top_eco1_1550``, in the same ``make signoff``, each reading the
-       tile's views and its passing run at the same grade, all SIGNOFF PASS
-       (``runs/mma_top_signoff.txt``, ``runs/mma_top_eco1_signoff.txt``,
-       ``runs/signoff.csv``). Port slacks are from their endpoint slacks in
-       functional mode.
+     - The block's whole sign-off under ``mma_top`` and ``mma_top_1550`` in
+       the same ``make signoff``, each reading the tile's views and its
+       passing run at the same grade, both SIGNOFF PASS
+       (``runs/mma_top_signoff.txt``, ``runs/signoff.csv``). Port and SRAM
+       slacks are from their endpoint slacks in functional mode.
    * - own checks run
-     - The own checks of the same ``make signoff`` on release 1.3's top, and
-       those of release 1.4's top on the same build from a clean checkout of
-       commit 571cea6, all passing: scan shift through all 38 chains, the
-       four-state reset check, flat timing across both levels (release 1.4:
-       +50.4 ps of setup at 1.45 GHz and +22.9 ps at the grade, +5.7 ps of
-       hold at FF), the summed IR drop (2.59% and 2.76% against 3%), the load
-       staging guard proof, the views checks at both grades and the spare
-       maps (runs/eco1.rst).
+     - The own checks of the same ``make signoff``. All pass but one: scan
+       shift through all 38 chains, the four-state reset check, flat timing
+       across both levels (+58.0 ps of setup at 1.45 GHz and +23.3 ps at the
+       grade, +7.3 ps of hold at FF), the summed IR drop (2.43% and 2.59%
+       against 3%), the load staging guard proof, the views checks at both
+       grades and the spare maps. ``spare-overflow-mma_top`` fails, with 12
+       of the top's 42 groups on overflowing cells and 10 of them not a pin
+       register's only group (Spare cells), so ``make signoff`` ends in that
+       failure (``runs/base_2_0.rst``).
    * - hand-off run
-     - ``make handoff`` on the same build from the checkout of commit
-       9abb24c, with the release runs of all six configurations from
-       the same checkout, each SIGNOFF PASS at the release bars
-       (``runs/release.txt``). It writes release 1.4's top and release 1.3's
-       tile.
+     - ``make handoff`` on the same build from a clean checkout of commit
+       b50d0a6, which wrote the tile's views. The block's views were up to
+       date, since the views check of the own checks run had written them
+       from the same final database, so their manifest names commit d0096ff
+       with local changes (the figures file that ``make signoff`` writes).
+       The release runs of all four configurations come from the same
+       checkout, each SIGNOFF PASS at the release bars with the figures of
+       the sign-off runs (``runs/release.txt``).
    * - views check run
      - The views checks of the own checks run, on the hand-off views.
    * - tile-budget run
      - ``make tile-budgets`` on the same sign-off runs (implementation plan,
        Timing budgets).
+   * - path-class run
+     - ``make path-classes`` on the same sign-off runs
+       (``runs/path_classes.txt``).

@@ -12,67 +12,59 @@ row read mux.
 
 ![Top layout: eight tiles over the south region with its memory row and pins](runs/mma_top_final.png)
 
-**Release 1.4** is the commit that carries this README (tag `v1.4`). It is
-release 1.3's top with one functional change made in metal on its spare
-cells, and release 1.3's tile. LOADs no longer wait behind a load stream:
-while the load staging's head register is free and rows wait in its SRAM,
-`ld_ready` falls for one edge so that the SRAM can read (interface note,
-Load staging). The RTL and layout scripts of release 1.3 are unchanged, so
-`make` rebuilds its top byte for byte; the change is a patch of the RTL and
-of the bench in eco/ and a layout stage on the rebuilt top, signed off under
-`mma_top_eco1` and `mma_top_eco1_1550` with a frozen table (runs/eco1.rst;
-runs/mma_top_eco1_change.png shows the used spares and the changed nets).
-Its figures come from one `make signoff` on a clean checkout of commit
-2f20dbf with an empty build folder, which rebuilt both levels from the RTL
-to GDS, checked the base's hash, made the change, and gave SIGNOFF PASS
-under all six configurations and the own checks of release 1.3's top. The
-own checks of the changed top ran on the same build from a clean checkout
-of commit 571cea6, since 2f20dbf's own-check list left them out, and
-`signoff run --release` on each configuration and `make handoff` on the
-same build from a clean checkout of commit 9abb24c. Commits after 2f20dbf
-change no layout script, constraint, RTL, patch or bench: they add records,
-the own-check list, the before-figure check, the path classes of the change
-and documents. Excerpts of the reports are in
-runs/mma_tile_signoff.txt, runs/mma_top_signoff.txt,
-runs/mma_top_eco1_signoff.txt, runs/release.txt and runs/signoff.csv.
-Releases 1.0 to 1.3 stay buildable from their tags, and a build from tag
-`v1.3` keeps release 1.3's `ld_ready` rule.
+**Release 2.0** is the commit that carries this README (tag `v2.0`). It
+lays both levels out anew with release 1.4's function in the RTL: LOADs do
+not wait behind a load stream, since the load staging takes read turns
+(interface note, Load staging). Every flop of both levels is in a scan
+chain, the spare flops included, which are scan flops that a later
+metal-only change can take without leaving the chains. Five findings of
+release 1.3's base layers were worked at their causes (runs/base_2_0.rst).
+The figures come from one `make signoff` on a clean checkout of commit
+d0096ff with an empty build folder, which rebuilt both levels from the RTL
+to GDS, gave SIGNOFF PASS under all four configurations and ran the own
+checks. `signoff run --release` on each configuration and `make handoff`
+ran on the same build from a clean checkout of commit b50d0a6. Commits
+after d0096ff change no layout script, constraint, RTL or bench: they add
+documents, records, pictures and a comment. A second clean build of d0096ff
+gave byte-identical final DEFs at both levels. Excerpts of the reports are
+in runs/mma_tile_signoff.txt, runs/mma_top_signoff.txt, runs/release.txt
+and runs/signoff.csv. Release 1.4 and earlier stay buildable from their
+tags (`v1.0` to `v1.4`); release 1.4's metal-only change, with its patches
+and its `mma_top_eco1` configurations, lives only there.
 
 ## Targets and results
 
 Timing is at SS 0.63 V 100 C with 5% OCV and 20 ps setup uncertainty, hold
-at SS and FF with 8 ps. The top's column is release 1.4's changed top, signed
-off under `mma_top_eco1` at 1.45 GHz and `mma_top_eco1_1550` at the grade;
-the tile is release 1.3's. Hold, area, clock and drop figures other than
-power are the same under both grades, since the layouts are. Figures that
-count cells or area are given with the spare cells and, in brackets, without
-them.
+at SS and FF with 8 ps. The tile is signed off under `mma_tile` (1.45 GHz)
+and `mma_tile_1550` (the grade), the top under `mma_top` and `mma_top_1550`,
+on the same layouts. Figures that count cells or area are given with the
+spare cells and, in brackets, without them.
 
 | Target | Specification | Tile | Top |
 |---|---|---|---|
-| Setup at 1.45 GHz (689.6 ps) | >= 0 | +51.0 ps | +50.2 ps |
-| Setup at the 1.55 GHz grade (645.1 ps) | >= 0 | +27.1 ps | +22.7 ps |
-| Accumulate loop at SS, 1.45 and 1.55 GHz | >= 0 | +77.4 and +32.9 ps | |
-| Hold at SS and FF | >= 0 | +19.0 / +7.0 ps | +21.4 / +5.4 ps |
-| Scan shift at 10 ns, hold at FF | >= 0 | +7.0 ps | +5.4 ps |
-| Flat timing across both levels, setup SS and hold FF | >= 0 | | +50.4 / +5.7 ps, at the grade +22.9 / +5.7 ps |
-| LOAD wait under a load stream (bench `load_stream`, the change's goal) | <= 3 edges | | 2 edges (63 on release 1.3's RTL) |
-| Utilization on the final layout | 68% tile, 62% top | 69.7% (68.9%) | 61.9% (61.1%) of the south region's rows |
-| Cell area (sign-off) | | 2,964.7 um2 (2,931.6) | 5,329.7 um2 (5,252.5) |
-| Synthesized cells against the planned 72,000 and 50,000, and placed cells | at most 1.5 times the plan | 15,992; placed 18,680 (18,392) | 20,839 (patched RTL); placed 30,921 (30,249) |
-| Spare cells | 1 to 2% of cell area | 18 groups, 288 cells, 33.1 um2 (1.1%) | 42 groups, 672 cells, 77.2 um2 (1.4%), 7 used |
+| Setup at 1.45 GHz (689.6 ps) | >= 0 | +47.4 ps | +65.4 ps |
+| Setup at the 1.55 GHz grade (645.1 ps) | >= 0 | +23.3 ps | +39.0 ps |
+| Accumulate loop at SS, 1.45 and 1.55 GHz | >= 0 | +81.4 and +36.9 ps | |
+| Hold at SS and FF | >= 0 | +22.6 / +7.6 ps | +22.0 / +7.0 ps |
+| Scan shift at 10 ns, hold at FF | >= 0 | +7.6 ps | +7.0 ps |
+| Flat timing across both levels, setup SS and hold FF | >= 0 | | +58.0 / +7.3 ps, at the grade +23.3 / +7.3 ps |
+| LOAD wait under a load stream (bench `load_stream`) | <= 3 edges | | 2 edges |
+| Utilization on the final layout | 68% tile, 62% top | 69.4% (68.7%) | 62.3% (61.3%) of the south region's rows |
+| Cell area (sign-off) | | 2,953.4 um2 (2,920.6) | 5,358.8 um2 (5,275.5) |
+| Synthesized cells against the planned 72,000 and 50,000, and placed cells | at most 1.5 times the plan | 15,992; placed 18,707 (18,455) | 20,766; placed 31,890 (31,218) |
+| Spare cells | 1 to 2% of cell area | 18 groups, 252 cells, 32.8 um2 (1.1%) | 42 groups, 672 cells, 83.3 um2 (1.6%) |
 | Die area (locked goal) | 4,000 to 4,450 and 56,000 to 62,000 um2 | 4,428 um2 | 61,827 um2 |
-| Static IR drop, worst rail, 1.45 GHz | 0.5% tile, 2.5% top, 3% in all | 0.42% | 2.17%, 2.59% in all |
-| Static IR drop, worst rail, 1.55 GHz | the same | 0.45% | 2.31%, 2.76% in all |
-| SLVT share | <= 32% of cells | 26.1% (26.4%) | 12.3% (12.5%) |
-| Scan | full scan, chains <= 1,500 flops | four chains of 761 to 791 | 38 chains: the tiles' 32 and six of 1,158 to 1,197; one flop outside them (open) |
+| Static IR drop, worst rail, 1.45 GHz | 0.5% tile, 2.5% top, 3% in all | 0.39% | 2.03%, 2.43% in all |
+| Static IR drop, worst rail, 1.55 GHz | the same | 0.42% | 2.17%, 2.59% in all |
+| SLVT share | <= 32% of cells | 25.3% (25.6%) | 10.0% (10.2%) |
+| Scan | full scan, chains <= 1,500 flops | four chains of 773 to 788 | 38 chains: the tiles' 32 and six of 1,172 to 1,209; all 32,148 flops, 372 of them spare |
 | Routing layers | tiles to M5, top to M7, M8 and M9 power | M5 | M7, supplies to M9 |
 | Outline | 1.25:1, pins on the south edge | 278 x 15.93 um strip | 278 x 222.4 um, 1.250 |
 | Channels between tiles | <= 10 um | | 2.55 um |
-| Clock insertion at SS (sign-off) | tile 120 ps, top 230 ps | 137.9 ps (open) | 255.9 ps (open) |
-| Clock skew at SS, slew at TT | slew <= 60 ps | 28.0 ps, 29.1 ps | 24.1 ps, 29.3 ps |
-| Hold cells | <= 500 tile, <= 4,000 top | 302 | 2,625 |
-| Power on the sustained workload, TT, 1.45 and 1.55 GHz | | 20.3 and 21.7 mW | 254.6 and 270.2 mW |
+| Clock insertion at SS (sign-off) | tile 120 ps, top 230 ps | 133.8 ps (open) | 235.0 ps (open) |
+| Clock skew at SS, slew at TT | slew <= 60 ps | 27.8 ps, 26.4 ps | 26.6 ps, 29.4 ps |
+| Hold cells | <= 500 tile, <= 4,000 top | 207 | 3,021 |
+| Power on the sustained workload, TT, 1.45 and 1.55 GHz | | 20.0 and 21.3 mW | 252.2 and 267.7 mW |
 | Throughput (bench `test=workload`) | 8 x lanes INT8, lanes INT16 MACs a cycle | 32 and 8 a tile | 256 and 32 at 32 lanes |
 | Latency from issue to the array | <= 10 cycles | | 6, 7 for INT16 |
 
@@ -80,65 +72,73 @@ The SRAMs' Liberty is typical only, so the top's figures on SRAM paths, its
 memory power (3 mW a memory) and its IR drop are estimates. The top's power
 counts each tile at the power of the tile's own workload run at the same
 grade, which keeps the tile busy every cycle. The worst path of each class at
-both grades, for release 1.3's top and the changed one, is in
-runs/path_classes.txt, and the spare map in doc/integration.rst. Release
-1.3's top, which `make` still builds and signs off under `mma_top` and
-`mma_top_1550`, has +50.4 and +22.9 ps of setup and +6.7 ps of hold at FF.
+both grades is in runs/path_classes.txt, and the spare map in
+doc/integration.rst.
 
-## Changes since 1.3
+## Changes since 1.4
 
-- LOADs no longer wait behind a load stream. After an edge at which the load
-  staging's head register is free, rows wait in its SRAM, no read is in
-  flight, the edge before was not such a turn, and `ld_ready` is high or the
-  input register empty, `ld_ready` is low for one edge, so that the SRAM
-  reads within two edges (interface note, Load staging). A LOAD whose row is
-  held issues at most three edges later than the other rules allow. The
-  vector unit must not count on `ld_ready` staying high below 64 rows
-  (integration notes, Load port from release 1.4).
-- The change is made in metal on release 1.3's top: seven spare cells of
-  group r2c6, 16 nets changed, on M1 to M4 and V1 to V3 alone; no cell added,
-  removed, moved or resized (runs/eco1.rst). The tile is release 1.3's.
-- The change's RTL and bench are patches in eco/, applied by make to copies
-  under the build folder; `make eco1-base` checks that the rebuilt release
-  1.3 top has its recorded SHA-256 before the change is made.
-- The bench's release 1.4 rule judges `ld_ready` on a replay of the staging,
-  and its new `load_stream` case measures the wait (2 edges; 63 on release
-  1.3's RTL under its own rule).
-- The bump feed points of the top's configurations stand in a file of their
-  own, which all four top configurations include.
+- The load staging's read turn is in the RTL, byte for byte as release 1.4's
+  patch wrote it, and the patched bench is the bench. Both are locked. The
+  top's configurations carry the goal of at most three edges of LOAD wait
+  (2 measured). eco/, flow/eco1 and the `mma_top_eco1` configurations are
+  retired. The read-turn register is now a scan flop in a chain.
+- Spare flops are SDFHx1 scan flops: clocked from the ungated register tree,
+  scan enable on `scan_en`, only the data tied, stitched into the chains and
+  dont-touch once the chains are laid. The spare list gives each flop's
+  chain and position, and the integration notes give the rules for taking
+  one. The tile's groups drop a BUFx4f and an inverter to fit the wider
+  flops in its rows.
+- The scan check counts every flop, spare flops apart, and fails on any
+  outside a chain. The spare check holds spare flops to their clock, scan
+  enable, chain and tie.
+- The tile's groups keep 1 um off the near-critical loop paths, and a group
+  that leaves its window, an area without a group or a cell out of reach
+  stops the build.
+- The top's port strip groups get placement room, and an own check holds
+  the groups on overflowing global-route cells to the plan's rule.
+- The top's SLVT caps bind (6% at placement, 10% after), clock cells are
+  never swapped by the cap, and the cap's slack thresholds are read in ps.
+- The register balance keeps the top's registers ahead of the tiles', and a
+  fine trim moves its delay buffers between flavors of one footprint.
+- Clock cells stand only under straps clear of the memories, never two on a
+  strap in neighbouring rows; memory clock buffers are BUFx6f, and chains
+  from one tap stand two rows apart.
 
 ## Status
 
 Closed:
 
-- Both levels sign off under all six configurations, in both modes
-  (`func`, `shift`) at SS, TT and FF, and meet the release bars: the tile
-  under `mma_tile` and `mma_tile_1550`, release 1.3's top under `mma_top` and
-  `mma_top_1550`, and release 1.4's under `mma_top_eco1` and
-  `mma_top_eco1_1550`, whose frozen tables pass (cells_added 0,
-  cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 16) and whose
-  goal holds the LOAD wait at 2 edges of at most 3.
-- The project's own checks pass at both grades on both tops: scan shift
-  through all 38 chains, the four-state reset check, flat timing across both
-  levels in both modes at SS and FF, the summed IR drop, the load-guard proof
-  (also on the patched copy), the views checks and the spare checks, which
-  mark the used spares.
-- The top-level bench passes all twelve runs on release 1.3's RTL (locked)
-  and its release 1.4 patch all twelve on the patched RTL, with the
-  workload's rates unchanged; the tile's own bench passes its runs.
-- A reader with only the requirements and the plan found eight faults in the
-  change's specification, all fixed (doc/design_review.rst, rows L1 to L8).
+- Both levels sign off under all four configurations, in both modes
+  (`func`, `shift`) at SS, TT and FF, and meet the release bars
+  (runs/release.txt).
+- Full scan at both levels: 3,125 of 3,125 flops in each tile and 32,148 of
+  32,148 in the block, with the scan-shift simulation through all 38 chains.
+- The project's own checks pass at both grades but one (below): scan shift,
+  the four-state reset check, flat timing across both levels, the summed IR
+  drop, the load-guard proof, the views checks and the spare checks.
+- The top-level bench passes all twelve runs on the locked RTL, with
+  mutants and coverage; the tile's own bench passes its runs.
+- Findings of release 1.3's base layers (runs/base_2_0.rst): the loop
+  regains 4.0 ps (+81.4 and +36.9 ps; release 1.2 +85.0 and +40.5 ps, and
+  the rest is not the groups'); the drop peak of two stacked BUFx12f is
+  gone (2.31% to 2.17% at the grade); the top's insertion is 235.0 ps, under release 1.2's
+  252.0 ps; the top's SLVT caps bind (12.3% to 10.0%, leakage 1.130 to
+  1.116 mW); the tile's outline and die area are unchanged.
+- Two readers with only the requirements and the plan reviewed the new
+  base's plan; rows N1 to N5 and M1 to M10 of doc/design_review.rst give the
+  fixes and what covers each.
 
 Open (signoff/pending):
 
-- The tile's insertion, 137.9 ps against 120 ps. The plan derives a floor of
+- The tile's insertion, 133.8 ps against 120 ps. The plan derives a floor of
   about 131 ps for a fanout of 8 over 139 um of M4.
-- The top's insertion, 255.9 ps against 230 ps, and 3.9 ps over release 1.2's
-  252.0 ps. The top's registers wait for the tiles, and with the
-  specification's BUFx4 at the clock pin the plan's floor is about 247 ps.
-- Full scan: release 1.4's read-turn register is a spare flop without a scan
-  input, so 31,775 of the block's 31,776 flops are scanned. Its state and the
-  faults of the four gates that feed it are not reached by scan.
+- The top's insertion, 235.0 ps against 230 ps.
+- The own check `spare-overflow-mma_top` fails: 12 of the top's 42 spare
+  groups stand on global-route cells that overflow by one or two tracks,
+  ten of them not a pin register's only group within 30 um (release 1.3 and
+  1.4: ten). Room around the port strip's groups and moving groups after
+  the global route were tried (runs/base_2_0.rst); the count moves with
+  each layout. The detailed route is clean.
 
 Known limitations:
 
@@ -146,38 +146,41 @@ Known limitations:
   STOREs while `ro_ready` is low can fill it (plan, Known limitations).
 - With rows streaming while LOADs wait on the SRAM, each read turn costs the
   load port one edge: the bench's load stream takes 0.45 rows an offered
-  edge against release 1.3's 0.46, while its LOADs wait 2 edges at most
-  instead of 63.
-- The input ports' hold at FF fell by 1.3 to 1.9 ps with the change, because
-  the new register moved sign-off's port reference register (+5.4 ps worst).
+  edge, while its LOADs wait 2 edges at most.
 - The kit's memories have no layout, so their cells in the GDS are empty, and
   their timing and power are estimates.
-- The tile's utilization, 69.7%, lies 1.7 points over its 68% target, inside
-  the 1.75 points that one row is worth but with 0.05 points to spare.
-- Ten of the top's 42 groups, four of them in the port strip, stand on
-  global-route cells that overflow by one to three tracks
-  (runs/spare_cells.rst).
-- The accumulate loop's worst path ends 1.8 um from a spare group: the
-  window rule names no keep-out for the loop's registers.
-- The top's SLVT share rose from 9.4% in release 1.2 to 12.3% in 1.3 mostly
-  because the tile's new views gave the top a slower netlist, and scatters
-  by about 1.5 points with small input changes (runs/eco1.rst).
+- The tile's utilization, 69.4%, lies 1.4 points over its 68% target, inside
+  the 1.75 points that one row is worth.
+- The shortest path into a tile's `rst_n` (of `u_tile0`) lies 3.4 ps above
+  the tile's 25 ps minimum input delay, inside the 5 ps margin that the plan
+  keeps between the levels; flat hold across both levels passes at +7.3 ps
+  (integration notes, Known limitations).
+- The block's hand-off views were written by the own checks' views run on
+  the release build, so their manifest names commit d0096ff with local
+  changes (the figures file that `make signoff --record` writes).
+- The top's port-buffer views differ from its own timing by up to 4.8 ps
+  (`rst_n`, hold at FF), within the 13.8 ps tolerance; release 1.4's worst
+  was 0.8 ps in setup.
+- The top's worst drop is now a single tree buffer at a row's end beside
+  the load memory; a strap along the memories' edges would be the next fix.
+- The top's layout scatters from run to run: trial builds of one flow read
+  61.5% to 64.5% of the rows and 6 to 12 groups on overflowing cells.
 
 Not checked: the block inside a chip, and the memories' real timing, power
 and layout.
 
 ## Hand-off
 
-`make handoff` builds release 1.4's top under build/mma_top_eco1/handoff/
-and release 1.3's tile under build/mma_tile/handoff/: the GDS (the top's
-with the tiles merged in), the LEF, Liberty at SS, TT and FF, the netlist
-(the tile a separate view), the SPEF, the SDC of each mode (the functional
-mode at both grades), the clock's insertion delay at each corner, the list of
-spare cells with their places (the top's marks the seven used ones), the pin
-file (flow/top/pins.csv) and a manifest that checks them. `make handoff-mma_top`
-still builds release 1.3's top. The views are built, never committed. doc/integration.rst gives what
-integration needs: views, clock, port budgets, reset, scan, power, placement,
-memories, spare cells and limitations.
+`make handoff` builds release 2.0's tile under build/mma_tile/handoff/ and
+its top under build/mma_top/handoff/: the GDS (the top's with the tiles
+merged in), the LEF, Liberty at SS, TT and FF, the netlist (the tile a
+separate view), the SPEF, the SDC of each mode (the functional mode at both
+grades), the clock's insertion delay at each corner, the list of spare cells
+with their places and each spare flop's chain and position, the pin file
+(flow/top/pins.csv) and a manifest that checks them. The views are built,
+never committed. doc/integration.rst gives what integration needs: views,
+clock, port budgets, reset, scan, power, placement, memories, spare cells
+and limitations.
 
 ## Building and testing
 
@@ -185,17 +188,13 @@ The test command is `make ci`. It runs the model's self-test, the checks'
 bad inputs, both benches with coverage and mutants, the load-guard proof, the
 layout at full size at both levels through detailed routing and finish, the
 early sign-off of each placed level, the floorplan and scan checks, and the
-equivalence of each level's last netlist with the RTL. For release 1.4's
-change it runs the lock, design and bench checks under `mma_top_eco1`, the
-change's layout stage on the rebuilt release 1.3 top (which checks its hash
-and that no other net's wiring moved) and the equivalence of the changed
-netlist with the patched RTL. It ends with a line `N passed, M failed`, in
-about 25 minutes (26 steps on a clean clone of f7768ec).
+equivalence of each level's last netlist with the RTL. It ends with a line
+`N passed, M failed`: 21 passed, 0 failed on a clean clone of d0096ff, in
+about 21 minutes of steps at six threads beside the release build.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, makes the
-change, and runs the sign-off command under all six configurations and the
-project's own checks. The change's mutants, coverage, frozen table and
-load-guard proof on the patched copy run there, not in CI.
+`make signoff` rebuilds every level from a clean checkout to GDS and runs the
+sign-off command under all four configurations and the project's own
+checks.
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
@@ -211,10 +210,9 @@ with Yosys and z3, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `sim/` | simulation models of the SRAMs and the clock-gate cell |
 | `model/` | the Python reference model and its case generator |
 | `tb/` | the self-checking top-level testbench |
-| `eco/` | release 1.4's patches of the RTL, the bench and the load-guard proof |
 | `tests/` | the tile's bench, generated cases, the load-guard proof and the checks' bad inputs |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the layout scripts by level and stage, release 1.4's change (flow/eco1), the pin file, pictures and hand-off |
+| `flow/` | the layout scripts by level and stage, the pin file, pictures and hand-off |
 | `scripts/` | the project's own checks, reports and the CI driver |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | the plan, the interface note, the design review and the integration notes |
