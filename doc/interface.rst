@@ -310,6 +310,8 @@ command ahead of it, with these exceptions:
   rows keep arriving.
 * A STORE or STATUS waiting for a store staging slot issues two edges after
   the row-out transfer that frees one.
+* While the store staging holds rows, a STORE or STATUS issues only at an
+  edge of one parity, so it can wait one edge more (see Store staging).
 * The queue SRAM path can add an edge or two when the queue is not empty.
 
 A STORE or STATUS row can first be taken at the eighth edge after its issue
@@ -397,6 +399,138 @@ STORE of the loaded row for example, so a testbench replays the staging by
 these rules where it can pin every LOAD's issue edge, and elsewhere checks
 that a low below the 64-row rule lasts one edge and follows an edge at
 which a LOAD may have taken the head row while a newer row was held.
+
+Store staging
+-------------
+
+A STORE's or STATUS's row reaches the store staging in the cycle that ends at
+the seventh edge after its issue edge, and nothing can hold it on the way. At
+that edge a row that finds the staging empty and the row-out registers free
+(``ro_valid`` low, or ``ro_ready`` high) goes straight to the row-out
+registers, so it can first be taken at the eighth edge. Any other row is
+written into the staging SRAM. The SRAM has one port, and a write has it ahead
+of a read, so a held row is read only at an edge at which no row arrives, no
+read is landing and the row-out registers are free, and it reaches them at the
+next edge. The staging holds rows while its SRAM holds at least one row or a
+read is landing.
+
+While the staging holds rows, STOREs and STATUSes issue only at edges of one
+parity. The parity comes from a register that toggles at every edge and is
+held low through a reset. With the staging empty they issue one an edge, as
+before, and their rows pass straight through one an edge. Rows issued under
+this rule reach the staging at edges of one parity, so every edge between two
+of them can start a read, and held rows leave one every two edges while
+``ro_ready`` is high, whatever commands come between the STOREs. Results,
+order, tags and every other rule are unchanged.
+
+Rows issued before the staging held a row are not paced, so the wait on the
+row-out port has two bounds. We count the edges at which ``ro_valid`` is low,
+``ro_ready`` is high and the staging holds rows. A testbench that instead
+counts a row as held from the edge after its arrival edge (issue edge plus
+seven) until its transfer gets the same runs, since while ``ro_valid`` is low
+those rows are exactly the rows in the SRAM and the one landing.
+
+* At most 9 edges at the onset. Let ``X`` be the edge at which the SRAM takes
+  its first row. The row-out registers were full with ``ro_ready`` low at
+  ``X``, so ``ro_valid`` is low from ``X+2`` at the earliest. Rows issued at
+  ``X-6`` to ``X`` arrive at ``X+1`` to ``X+7``. Issue first sees the held
+  row at ``X+1``, and if the parity allows that edge its row arrives at
+  ``X+8``. The read starts at ``X+9`` and its row is loaded at ``X+10``, so
+  ``ro_valid`` is low at ``X+2`` to ``X+10``, which is the latency of seven
+  plus two.
+* At most 2 edges once only paced rows arrive. When ``ro_valid`` falls at
+  edge ``t``, no row was loaded at ``t-1``. If no row arrived at ``t-1``, a
+  read started there and its row is loaded at ``t``. Otherwise the read
+  starts at ``t`` and its row is loaded at ``t+1``.
+
+Both bounds are reached. We checked them with a cycle model of issue, the row
+mux delay, the staging and the row-out registers (``model/store_pacing.py``),
+which searches every reachable state under any ``ro_ready`` sequence and any
+mix of commands and empty queue heads, and runs 2,000 random cases with row
+order checks. The search found 9 and 2 edges with the pacing, and the cases
+and random runs reach 64 edges without it. A one-off comparison with
+simulation of the patched and unpatched RTL, driven by the RTL's own queue
+head, matched the model edge for edge in the cases and 300 random runs; its
+harness is not kept, and the bench's ``store_stream`` run is the check that
+stays. The table comes from
+``python3 model/store_pacing.py --explore``. Each case starts with the staging
+empty and with either value of the toggle, and gives the worse. The rows-out
+rate counts rows taken per edge at which the staging holds rows and
+``ro_ready`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Wait max, no pacing
+     - Wait max, pacing
+     - Rows out an edge, no pacing
+     - Rows out an edge, pacing
+   * - STOREs, ``ro_ready`` low for one edge
+     - 64
+     - 9
+     - 0.42
+     - 0.49
+   * - STOREs, single-edge drops at several points
+     - 20
+     - 9
+     - 0.40
+     - 0.49
+   * - STOREs, ``ro_ready`` low for 20 edges
+     - 45
+     - 2
+     - 0.44
+     - 0.50
+   * - STOREs, ``ro_ready`` low for 100 edges
+     - 1
+     - 2
+     - 0.50
+     - 0.50
+   * - STOREs, ``ro_ready`` toggling every edge
+     - 1
+     - 2
+     - 0.75
+     - 0.51
+   * - STORE and INT8 MOPA alternating, drops and spans
+     - 2
+     - 2
+     - 0.50
+     - 0.49
+   * - STORE and INT16 MOPA alternating, drops and spans
+     - 2
+     - 2
+     - 0.35
+     - 0.46
+   * - STORE and ZERO alternating, drops and spans
+     - 2
+     - 2
+     - 0.50
+     - 0.49
+   * - STORE and two NOPs, drops and spans
+     - 2
+     - 2
+     - 0.35
+     - 0.46
+   * - STORE and STATUS alternating, drops and spans
+     - 20
+     - 9
+     - 0.44
+     - 0.49
+   * - STOREs one an edge, ``ro_ready`` high
+     - 0
+     - 0
+     - none held
+     - none held
+
+The pacing costs rate where ``ro_ready`` is high only every other edge. In
+one of the two alignments of the toggle with ``ro_ready``, the arriving rows
+take the edges at which the row-out registers are free, and a long STORE
+stream leaves at two rows every seven edges, against one every two without
+the pacing.
+
+Releases 2.0 and earlier have no pacing. There, a stream of back-to-back
+STOREs writes the SRAM at every edge once a row is held, so ``ro_valid`` can
+stay low with ``ro_ready`` high for up to about 64 edges while rows are held.
 
 Reset
 -----
