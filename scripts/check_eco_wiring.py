@@ -105,7 +105,7 @@ def main():
         fail(str(error))
 
     spares = {line.split()[1] for line in record if line.startswith("spare ")}
-    declared = {line.split()[1] for line in record if line.startswith(("rerouted ", "branched "))}
+    declared = {line.split()[1] for line in record if line.startswith(("rerouted ", "branched ", "trimmed "))}
     if not spares or not declared:
         fail("the record names no spare or no net")
 
