@@ -1,6 +1,6 @@
 # Release 2.1's store pacing on release 2.0's final top, in metal only: the
-# pacing term is made of one spare group's gates, its register is the
-# group's spare scan flop, and only the nets whose pins change are routed.
+# pacing term is made of spare gates, its registers are spare scan flops,
+# and only the nets whose pins change are routed.
 source flow/common/read.tcl
 source flow/top/settings.tcl
 source flow/eco2/settings.tcl
@@ -106,7 +106,7 @@ puts "ECO inputs: slot_free [$slot_free getName] with [llength $slot_loads] issu
 
 # SPARE GROUPS
 # The held flag is made in the group nearest the store staging, and the
-# slot term and the parity register in the group nearest issue. Each group
+# slot term and both registers in the group nearest issue. Each group
 # is the one with the least wire, by Manhattan distance from its centre, to
 # its pins. Pins on the issue path count twice.
 proc pin_xy {iterm} {
@@ -203,16 +203,19 @@ if {$store_group eq $issue_group} {
 } else {
     set held_nand [take store_free NAND2]
 }
-set used_inverter [take issue_free INV]
-set slot_gate [take issue_free AOI21]
+set slot_gate [take issue_free AO22]
 set parity_inverter [take issue_free INV]
 set parity_nor [take issue_free NOR2]
 set parity_flop [take issue_free SDFH]
+set held_flop [take issue_free SDFH]
 
-# The spare flop keeps its clock, scan enable and chain. Its QN becomes the
-# inverse of the parity.
+# The spare flops keep their clocks, scan enables and chains. Their QN nets
+# become the inverses of the parity and of the registered flag.
 set parity_inverse [pin_net $parity_flop QN]
-puts "ECO register: [$parity_flop getName] on [[pin_net $parity_flop CLK] getName], chain net [$parity_inverse getName]"
+set held_inverse [pin_net $held_flop QN]
+foreach flop [list $parity_flop $held_flop] {
+    puts "ECO register: [$flop getName] on [[pin_net $flop CLK] getName], chain net [[pin_net $flop QN] getName]"
+}
 
 # WIRES
 # A net that lost pins keeps its wires but for the branches that only led
@@ -393,6 +396,7 @@ foreach net $tie_nets {
     $net setDoNotTouch 0
 }
 $parity_inverse setDoNotTouch 0
+$held_inverse setDoNotTouch 0
 
 proc join_pin {inst pin net} {
     set iterm [$inst findITerm $pin]
@@ -409,22 +413,21 @@ proc new_net {name} {
 }
 
 set held [new_net eco2_store_held]
-set slots_full [new_net eco2_slots_full]
 set paced_slot_free [new_net eco2_paced_slot_free]
 set parity [new_net eco2_store_parity]
 set parity_next [new_net eco2_store_parity_next]
 
-# rows in the SRAM or a read landing
+# rows in the SRAM or a read landing, registered beside issue
 join_pin $held_nand A $stored_none
 join_pin $held_nand B $landing_inverse
 join_pin $held_nand Y $held
+join_pin $held_flop D $held
 
-# slot free, and the staging empty or the parity high
-join_pin $used_inverter A $slot_free
-join_pin $used_inverter Y $slots_full
-join_pin $slot_gate A1 $held
-join_pin $slot_gate A2 $parity_inverse
-join_pin $slot_gate B $slots_full
+# slot free, and no rows held at the last edge or the parity high
+join_pin $slot_gate A1 $slot_free
+join_pin $slot_gate A2 $held_inverse
+join_pin $slot_gate B1 $slot_free
+join_pin $slot_gate B2 $parity
 join_pin $slot_gate Y $paced_slot_free
 foreach iterm $slot_loads {
     set inst [$iterm getInst]
@@ -446,6 +449,7 @@ foreach net $tie_nets {
     $net setDoNotTouch 1
 }
 $parity_inverse setDoNotTouch 1
+$held_inverse setDoNotTouch 1
 
 # ROUTING
 # The used spares' tie nets lie within their group, below M5, and are
@@ -454,8 +458,8 @@ set trimmed [list $slot_free]
 foreach net $tie_nets {
     odb::dbWire_destroy [$net getWire]
 }
-set new_nets [concat [list $held $slots_full $paced_slot_free $parity $parity_next] $tie_nets]
-set branched [list $stored_none $landing_inverse $reset_inverse $parity_inverse]
+set new_nets [concat [list $held $paced_slot_free $parity $parity_next] $tie_nets]
+set branched [list $stored_none $landing_inverse $reset_inverse $parity_inverse $held_inverse]
 route_on_layers $eco2(layers) [concat $new_nets $branched]
 global_route -end_incremental
 
@@ -562,7 +566,9 @@ if {$store_group ne $issue_group} {
 foreach inst $used {
     puts $record "spare [$inst getName] [[$inst getMaster] getName]"
 }
-puts $record "register [$parity_flop getName] clock [[pin_net $parity_flop CLK] getName]"
+foreach flop [list $parity_flop $held_flop] {
+    puts $record "register [$flop getName] clock [[pin_net $flop CLK] getName]"
+}
 foreach iterm $slot_loads {
     puts $record "moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$slot_free getName] -> [$paced_slot_free getName]"
 }

@@ -3,7 +3,7 @@
 # SPARES
 # Cells that the store pacing takes, by kind, from the group nearest issue
 # and from the one nearest the store staging.
-set eco2(issue_cells) {AOI21 1 INV 2 NOR2 1 SDFH 1}
+set eco2(issue_cells) {AO22 1 INV 1 NOR2 1 SDFH 2}
 set eco2(store_cells) {NAND2 1}
 # Weight of the pins on the issue path through slot_free in the choice of
 # the group.
