@@ -791,3 +791,165 @@ overflowing cells after the global route), which rows M1 and M2 concern.
        layout.
      - ``spares-mma_tile`` and ``spares-mma_top`` maps
 
+Release 2.1 store pacing change
+-------------------------------
+
+The plan's Second functional change was read by a reader who had no part
+in it, with the requirements, the plan and release 2.0's RTL. Its rows are
+P1 to P3. Once the interface note's Store staging section was written, a
+second reader had only the requirements and an excerpt of the note (the
+sections Throughput and latency and Store staging), to judge whether a
+testbench and a reference model could be built from them alone. Its rows
+are R1 to R8. The excerpt was cut at the neighbouring headings, so the
+Handshakes and Reset sections were missing, which R5 and R6 partly concern.
+The Fix column of those rows says how the full note answers them.
+
+The bench's ``store_stream`` run measured ``store_wait_max`` as 8 edges on
+the patched RTL and 64 on release 2.0's (``store-stream-before``), with
+``store_rows_per_cycle`` 0.48 and 0.43. That was before the trigger to issue
+was registered, and the run has not been repeated since. Its known limits
+are named in the rows that they touch. The run does not require the pacing.
+Release 2.0's RTL passes every functional check of it, and only the goal
+``bench_store_wait_max`` (at most 10 edges) fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - STOREs one an edge into an empty staging with ``ro_ready`` high, and
+       ``ro_ready`` low for one cycle, so one row goes into the SRAM. The
+       rows already issued arrive back to back and leave no cycle for a
+       read, so ``ro_valid`` stays low with ``ro_ready`` high for 8 to 9
+       edges. Nothing at issue can stop rows issued before the row was
+       held, so the plan's three edges cannot hold at the onset.
+     - serious
+     - Two bounds, from the edge ``X`` at which the SRAM of an empty
+       staging takes a row: runs that start before ``X+10`` end by
+       ``X+11`` (10 edges at most, with the trigger registered), and later
+       runs last at most 2 edges. The goal is at most 10 edges, against 64
+       before the change.
+     - ``store_stream`` with single-edge drops of ``ro_ready`` and its goal
+       ``bench_store_wait_max``, and the model's search. Few ``ro_valid``
+       edges are predicted exactly in ``store_stream``, so the bench counts
+       with the earliest issue edges, and its stream reached 8, not the
+       bound.
+   * - P2
+     - STORE alternating with INT16 MOPA puts rows three edges apart. With
+       a row held, each arrival blocks a read and the landing blocks the
+       next cycle, so held rows leave one every three edges and the SRAM
+       never drains. Spacing STOREs two edges apart does not help.
+     - serious
+     - While rows are held, STOREs and STATUSes issue only at edges allowed
+       by a register that toggles every edge. It is a spare scan flop with
+       no reset pin, so its data term holds it low through reset.
+     - ``store_stream``'s mixed spacing (MOPAs of both sizes, ZEROs, NOPs
+       and STATUSes) and its STORE and INT16 MOPA stretch, the model's
+       cases and search, and ``four-state-eco2``, which passed on the
+       patched RTL with the registered trigger. The command pattern of
+       ``store_stream`` is fixed, and the bench allows a STORE one edge late
+       within 3 edges of a held row, so it does not check the toggle's
+       phase.
+   * - P3
+     - With one row held, ``stored_rows`` is zero in the cycle its read
+       lands, which is the cycle that must still hold the next STORE back.
+     - minor
+     - The pacing trigger is the staging's not-empty term, which counts a
+       landing read as a held row. It reaches issue through a register.
+     - the model's one-held-row case and search, whose held row includes
+       the landing read, and ``store_stream``'s one-held-row stretch
+   * - R1
+     - The bound could not be checked at the ports: the issue edge, the
+       arrival and the staging's rows are internal, a run was not defined,
+       and the held row's start could be read as issue plus 7 or plus 8.
+       "Later runs at most 2 edges" alone is false, since paced and
+       unpaced arrivals mixing near ``X+7`` give 3.
+     - serious
+     - The note defines a wait edge, a held row (every cycle after the
+       arrival edge until the transfer, outside the row-out registers) and
+       a wait run (consecutive wait edges), says how a testbench counts
+       with the earliest issue edge, and states the bounds from ``X``. A
+       run from ``X+8`` or ``X+9`` can last 4 or 3 edges.
+     - the model, which compares the port-level and internal held rows and
+       checks both bounds from ``X`` in its cases, random runs and search.
+       The bench checks only the longest run against the goal. The 2-edge
+       bound from ``X+10`` is not covered at the bench.
+   * - R2
+     - The rate cost was given only for ``ro_ready`` toggling. An edge
+       with ``ro_ready`` low and ``ro_valid`` high costs two edges when a
+       paced row arrives next, so one low edge in 6 gives 1/3 against 1/2,
+       and one in 16 gives 7/16. Random drops favour the pacing.
+     - serious
+     - The note states the cost as a rule, with steady rates for both
+       phases of the toggle against no pacing.
+     - the model's steady rates and periodic cases. Not covered at the
+       bench: the periodic ``ro_ready`` patterns are not in
+       ``store_stream``, whose rate is one figure over the whole run.
+   * - R3
+     - The toggling row of the table could not be reproduced. The model
+       set ``ro_ready`` high once its pattern ended, so the wait of 2 and
+       the rates came from the drain, and the rates depended on the window.
+     - minor
+     - The model holds each pattern until every row has left, the note
+       states the window and the metric, and the table is regenerated. The
+       toggling wait is 1 with and without the pacing.
+     - the model's cases, printed by ``--explore``
+   * - R4
+     - The toggle's phase was not defined (which value allows issue, in
+       which cycle, after reset), nor its clock. The requirements' "stores
+       and moves" had no move command.
+     - minor
+     - The note says that an edge can issue a paced STORE when the toggle
+       is high in the cycle it ends, that it is low after ``E3`` to
+       ``En+3`` and high after ``En+4``, and that it is on the ungated
+       clock of issue with no enable. A move is a STORE.
+     - ``four-state-eco2`` for the value after reset, and the model, which
+       uses the same rule. The phase after reset is not checked by the
+       bench.
+   * - R5
+     - The 64-slot limit was not defined: what holds a slot, when it is
+       taken and freed.
+     - minor
+     - The full note's Handshakes and Throughput sections said that a
+       STORE or STATUS waits at issue for a slot and issues two edges after
+       the transfer that frees one. Handshakes now also says that a slot is
+       held from the issue edge to the edge after the row is taken.
+     - the bench's slot rule (a STORE or STATUS accepted while its slot is
+       held has its issue edge open above), and the model's slot counter
+       and its 100-edge low, which fills all 64 slots
+   * - R6
+     - No reset rule for the pacing, and in the excerpt none at all.
+     - minor
+     - The full note's Reset section gives ``E0``, the reset edges and the
+       ready rise. The Store staging section now says that a reset empties
+       the staging, frees every slot, drops every row but one taken at
+       ``E0``, and restarts the toggle at a fixed edge.
+     - the bench's reset runs in mid-traffic and ``four-state-eco2``. Not
+       covered: ``store_stream`` has no reset in mid-stream, so no run
+       resets while rows are held and paced.
+   * - R7
+     - Throughput said that STORE and STATUS issue in one cycle and that
+       ``op_ready`` stays high, which the pacing breaks. Commands behind a
+       paced STORE wait too: STORE, MOPA, MOPA takes 4 edges instead of 3,
+       and a wait run can be 2 where release 2.0 waits 1.
+     - minor
+     - Throughput limits ``op_ready`` staying high to an empty store
+       staging and says that commands behind a paced STORE wait. The note
+       gives the issue cost as a rule (a group of odd length loses one
+       edge), with the 2-edge wait case.
+     - the model's MOPA rates while rows are held. Not covered at the
+       bench, which allows a paced STORE to issue one edge late but does
+       not measure the MOPA rate.
+   * - R8
+     - The note held the model's verification story and a one-off
+       comparison harness that was not kept, and stated a rule twice.
+     - minor
+     - The note says only what the model checks and how to run it, the
+       harness claim is gone, and the held rows' rate is stated once, in
+       Store staging.
+     - not applicable

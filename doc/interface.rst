@@ -280,7 +280,7 @@ back into the same tile with no bubble. That is ``8 * LANES`` INT8 and
 ``LANES`` INT16 multiply-accumulates a cycle. ZERO, LOAD, STORE, STATUS, CFG
 and NOP issue in one cycle each. The operand queue accepts one entry a cycle
 while it has room, so ``op_ready`` stays high under a sustained stream of
-single-cycle commands.
+single-cycle commands while the store staging holds no rows.
 
 Latency is counted in rising edges from the edge ``E0`` at which a command is
 accepted, with the queue empty and nothing else in flight.
@@ -311,14 +311,15 @@ command ahead of it, with these exceptions:
 * A STORE or STATUS waiting for a store staging slot issues two edges after
   the row-out transfer that frees one.
 * While the store staging holds rows, a STORE or STATUS issues only at an
-  edge of one parity, so it can wait one edge more (see Store staging).
+  edge that the pacing toggle allows, so it and the commands behind it can
+  wait one edge more (see Store staging).
 * The queue SRAM path can add an edge or two when the queue is not empty.
 
 A STORE or STATUS row can first be taken at the eighth edge after its issue
 edge, or later if rows ahead of it are still waiting on the row-out
 interface. Rows that find the store staging empty leave one a cycle while
-``ro_ready`` is high. Rows that have waited in the store staging SRAM leave one
-every two cycles.
+``ro_ready`` is high, and rows that wait in it leave as Store staging
+describes.
 
 Handshakes
 ----------
@@ -328,8 +329,9 @@ Handshakes
 entries, counting the transfers and the issue of that edge. ``ld_ready`` is
 high exactly when the load staging holds fewer than 64 rows not yet taken by
 a LOAD (the 64-row rule), except after a read turn of the load staging, when
-it is low (see Load staging). A STORE or STATUS waits at issue until a slot
-of the 64-row store staging is free, so ``op_ready`` can fall while
+it is low (see Load staging). A STORE or STATUS holds one of the 64 slots
+of the store staging from its issue edge to the edge after its row is taken.
+It waits at issue while all 64 are held, so ``op_ready`` can fall while
 ``ro_ready`` is held low.
 
 ``ro_valid``, ``ro_data`` and ``ro_tag`` are driven from registers and hold
@@ -403,60 +405,174 @@ which a LOAD may have taken the head row while a newer row was held.
 Store staging
 -------------
 
-A STORE's or STATUS's row reaches the store staging in the cycle that ends at
-the seventh edge after its issue edge, and nothing can hold it on the way. At
-that edge a row that finds the staging empty and the row-out registers free
-(``ro_valid`` low, or ``ro_ready`` high) goes straight to the row-out
-registers, so it can first be taken at the eighth edge. Any other row is
-written into the staging SRAM. The SRAM has one port, and a write has it ahead
-of a read, so a held row is read only at an edge at which no row arrives, no
-read is landing and the row-out registers are free, and it reaches them at the
-next edge. The staging holds rows while its SRAM holds at least one row or a
-read is landing.
+Rows of STOREs and STATUSes leave the block through the store staging. A move
+of a ZA row to the vector unit is a STORE, since no other command sends a ZA
+row out. Every STORE or STATUS holds a slot from its issue edge (see
+Handshakes), so the staging never holds more than 64 rows.
 
-While the staging holds rows, STOREs and STATUSes issue only at edges of one
-parity. The parity comes from a register that toggles at every edge and is
-held low through a reset. With the staging empty they issue one an edge, as
-before, and their rows pass straight through one an edge. Rows issued under
-this rule reach the staging at edges of one parity, so every edge between two
-of them can start a read, and held rows leave one every two edges while
-``ro_ready`` is high, whatever commands come between the STOREs. Results,
-order, tags and every other rule are unchanged.
+A row reaches the staging at its arrival edge, seven edges after its issue
+edge, and nothing can hold it on the way. A row that arrives with the staging
+empty and the row-out registers free (``ro_valid`` low, or ``ro_ready`` high)
+is loaded into the row-out registers, so it can first be taken at the eighth
+edge after issue. Any other row is written into the staging SRAM. The SRAM has
+one port, and a write has it ahead of a read. A read starts at an edge at
+which the SRAM holds a row, no row arrives, no read is landing and the row-out
+registers are free, and its row is loaded into the row-out registers at the
+next edge. The staging holds rows while its SRAM holds a row or a read is
+landing.
 
-Rows issued before the staging held a row are not paced, so the wait on the
-row-out port has two bounds. We count the edges at which ``ro_valid`` is low,
-``ro_ready`` is high and the staging holds rows. A testbench that instead
-counts a row as held from the edge after its arrival edge (issue edge plus
-seven) until its transfer gets the same runs, since while ``ro_valid`` is low
-those rows are exactly the rows in the SRAM and the one landing.
+Pacing
+~~~~~~
 
-* At most 9 edges at the onset. Let ``X`` be the edge at which the SRAM takes
-  its first row. The row-out registers were full with ``ro_ready`` low at
-  ``X``, so ``ro_valid`` is low from ``X+2`` at the earliest. Rows issued at
-  ``X-6`` to ``X`` arrive at ``X+1`` to ``X+7``. Issue first sees the held
-  row at ``X+1``, and if the parity allows that edge its row arrives at
-  ``X+8``. The read starts at ``X+9`` and its row is loaded at ``X+10``, so
-  ``ro_valid`` is low at ``X+2`` to ``X+10``, which is the latency of seven
-  plus two.
-* At most 2 edges once only paced rows arrive. When ``ro_valid`` falls at
-  edge ``t``, no row was loaded at ``t-1``. If no row arrived at ``t-1``, a
-  read started there and its row is loaded at ``t``. Otherwise the read
-  starts at ``t`` and its row is loaded at ``t+1``.
+An edge can issue a STORE or STATUS only when the pacing toggle is high in
+the cycle that the edge ends, or the staging held no rows in the cycle before
+that one. Issue sees the staging a cycle late because the flag reaches it
+through a register. The toggle is a register on the ungated clock of issue,
+with no enable, and it inverts at every edge of ``clk``. A reset holds it low
+after the edges ``E3`` to ``En+3`` (see Reset) and it is high after
+``En+4``, so while rows are held STOREs and STATUSes can issue at ``En+5``,
+``En+7`` and every second edge after. After scan shift its value is the one
+shifted in until the next reset, and either value gives the bounds below.
 
-Both bounds are reached. We checked them with a cycle model of issue, the row
-mux delay, the staging and the row-out registers (``model/store_pacing.py``),
-which searches every reachable state under any ``ro_ready`` sequence and any
-mix of commands and empty queue heads, and runs 2,000 random cases with row
-order checks. The search found 9 and 2 edges with the pacing, and the cases
-and random runs reach 64 edges without it. A one-off comparison with
-simulation of the patched and unpatched RTL, driven by the RTL's own queue
-head, matched the model edge for edge in the cases and 300 random runs; its
-harness is not kept, and the bench's ``store_stream`` run is the check that
-stays. The table comes from
-``python3 model/store_pacing.py --explore``. Each case starts with the staging
-empty and with either value of the toggle, and gives the worse. The rows-out
-rate counts rows taken per edge at which the staging holds rows and
-``ro_ready`` is high.
+With the staging empty, STOREs and STATUSes issue one an edge as in release
+2.0, and their rows pass straight through one an edge. Rows issued under the
+rule arrive at edges of one parity, so every edge between two of them can
+start a read, and held rows leave one every two edges while ``ro_ready`` is
+high, whatever commands come between the STOREs. Results, order, tags and
+every other rule are unchanged.
+
+A reset empties the staging, frees every slot and drops every row issued,
+held or shown, except a row taken at ``E0``. The flag's register has no reset
+pin and is low after ``E4``, one edge after the staging is emptied, so pacing
+starts again only when a row is held after the reset.
+
+Waits on the row-out port
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An edge is a wait when, in the cycle that it ends, ``ro_valid`` is low,
+``ro_ready`` is high and a row is held. A row is held in every cycle after
+its arrival edge until it is taken, except while it is in the row-out
+registers. With ``ro_valid`` low these are exactly the rows in the
+SRAM and the one landing from a read. A wait run is a series of consecutive
+edges that are all waits. The testbench's ``store_stream`` run reports the
+longest as ``FIGURE store_wait_max``, which sign-off reads as
+``bench_store_wait_max``.
+
+The issue edge is not seen at the ports. It is at least one edge after the
+command is accepted, an edge or two later when the entry passes through the
+queue SRAM, and later again under the rules of Throughput and latency. A row
+that goes straight to the row-out registers shows its issue edge exactly,
+since ``ro_valid`` is high after its arrival edge. A testbench that cannot
+pin an issue edge counts with the earliest that these rules allow. That can only
+add waits, so the figure it measures is never below the true one.
+
+Let ``X`` be an edge at which a row is written into the SRAM of an empty
+staging, which is the arrival edge of a row that finds no row held and
+``ro_valid`` high with ``ro_ready`` low. Each wait run belongs to the last
+``X`` before it, and with the pacing:
+
+* every wait run that starts before ``X+10`` ends by ``X+11``, so no run is
+  longer than 10 edges (``X+2`` to ``X+11``);
+* every wait run that starts at ``X+10`` or later lasts at most 2 edges.
+
+A run that starts at ``X+8`` or ``X+9`` can still last 4 or 3 edges, so the
+2-edge bound holds only from ``X+10``.
+
+The first bound comes from rows issued before issue saw a held row, which
+are not paced. The row-out registers are full with ``ro_ready`` low at ``X``,
+so the first wait can come at ``X+2``. Rows issued at ``X-6`` to ``X+1``
+arrive at ``X+1`` to ``X+8``, and each of them blocks a read. Issue first
+sees the held row in the cycle that ends at ``X+2``, and if the toggle allows
+that edge, its row arrives at ``X+9``. The read starts at ``X+10`` and its
+row is loaded at ``X+11``. The bound is thus the seven edges of the row path,
+one for the flag's register and two for the read.
+
+For the second, take a run that starts at edge ``t`` after ``X+9``. At
+``t-1`` the row-out registers were free, no read was landing, and only rows
+issued under the pacing arrive. If no row arrived at ``t-1``, a read started
+there and its row is loaded at ``t``. Otherwise no row arrives at ``t``, the
+read starts at ``t`` and its row is loaded at ``t+1``.
+
+Cost of the pacing
+~~~~~~~~~~~~~~~~~~
+
+The pacing slows issue while rows are held. A STORE or STATUS that reaches
+the head at an edge that the toggle forbids waits one edge, and every command
+behind it waits too. A repeating group of commands that takes an odd number
+of edges loses one edge a group, so STORE, INT8 MOPA, INT8 MOPA takes four
+edges instead of three (MOPAs at 1/2 an edge instead of 2/3), and so does
+STORE, INT16 MOPA at 32 lanes (MOPAs at 1/4 instead of 1/3). A group of even
+length, such as STORE and INT8 MOPA, loses nothing, and a STATUS in a MOPA
+stream costs at most one edge.
+
+The pacing also changes the row-out rate while rows are held. Held rows leave
+at edges of one parity. An edge with ``ro_ready`` low and ``ro_valid`` high
+delays the row shown by one edge, and when a paced row arrives at the next
+edge the next read is delayed as well, so the edge costs two. An edge with
+``ro_ready`` low and ``ro_valid`` low costs nothing. Under a periodic
+``ro_ready`` pattern of even period the cost therefore depends on how the
+pattern falls against the toggle. Without the pacing, a long STORE stream
+with rows held fills the 64 slots and runs at the rate that freed slots
+allow. Rows out an edge in a long STORE stream with rows held at every edge,
+for the two phases of the toggle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ro_ready``
+     - Pacing
+     - No pacing
+   * - toggling every edge
+     - 2/7 or 1/2
+     - 1/2
+   * - low one edge in 6
+     - 1/3 or 1/2
+     - 1/2
+   * - low one edge in 16
+     - 7/16 or 1/2
+     - 1/2
+   * - low one edge in 7
+     - 3/7
+     - 0.37
+   * - low at 10% of edges, at random
+     - 0.46
+     - 0.405
+
+Held rows leave only at every second edge, so a wait run of 2 edges can occur
+where release 2.0, running on its slots, waits 1 (``ro_ready`` low for 100
+edges in the table below).
+
+Releases 2.0 and earlier have no pacing. There, a stream of back-to-back
+STOREs writes the SRAM at every edge once a row is held, so ``ro_valid`` can
+stay low with ``ro_ready`` high for up to about 64 edges while rows are held.
+
+Cycle model
+~~~~~~~~~~~
+
+``model/store_pacing.py`` models issue, the row mux delay, the staging and
+the row-out registers, with and without the pacing, from these rules. It
+checks that no row is lost, shown twice or reordered, that the port-level
+and the internal definitions of a held row give the same waits, and that both
+bounds hold, in the cases of the table and 2,000 random runs. With
+``--explore`` it also searches every reachable state under any ``ro_ready``
+sequence, any mix of commands and empty queue heads. The search finds a
+longest run of 10 edges, onset runs ending at ``X+11`` and later runs of 2
+edges, so every bound is reached. It exits non-zero on a failure, and
+``--bound-without-pacing`` holds the rule of release 2.0 to the bounds, which
+fails.
+
+The table below and the rates of the section above come from
+``python3 model/store_pacing.py --explore``. The steady row-out rates are
+taken over edges 2,000 to 6,000 of an endless STORE stream, and the MOPA
+rates over 96 edges of a repeating mix that starts with 60 rows held. Each
+case of the table starts with the staging empty, runs its ``ro_ready``
+pattern from the first edge until every row has left, and is run with either
+value of the toggle. Two figures are given where
+the values differ, and one where they agree. Rows out counts rows taken at
+edges with ``ro_ready`` high and a row held, over those edges, as
+``FIGURE store_rows_per_cycle`` does. The periodic and random patterns
+follow a low of 20 edges, and the command mixes run with single-edge drops at
+eleven points and lows of 6 and 20 edges.
 
 .. list-table::
    :header-rows: 1
@@ -464,16 +580,16 @@ rate counts rows taken per edge at which the staging holds rows and
    * - Case
      - Wait max, no pacing
      - Wait max, pacing
-     - Rows out an edge, no pacing
-     - Rows out an edge, pacing
+     - Rows out, no pacing
+     - Rows out, pacing
    * - STOREs, ``ro_ready`` low for one edge
      - 64
-     - 9
+     - 10
      - 0.42
      - 0.49
    * - STOREs, single-edge drops at several points
      - 20
-     - 9
+     - 10
      - 0.40
      - 0.49
    * - STOREs, ``ro_ready`` low for 20 edges
@@ -488,32 +604,37 @@ rate counts rows taken per edge at which the staging holds rows and
      - 0.50
    * - STOREs, ``ro_ready`` toggling every edge
      - 1
+     - 1
+     - 0.86
+     - 0.62 or 0.98
+   * - STOREs, ``ro_ready`` low one edge in 6
+     - 5
+     - 5
+     - 0.59
+     - 0.41 or 0.60
+   * - STOREs, ``ro_ready`` low one edge in 16
+     - 15
+     - 10
+     - 0.52
+     - 0.47 or 0.53
+   * - STOREs, ``ro_ready`` low at 10% of edges
+     - 14
      - 2
-     - 0.75
-     - 0.51
-   * - STORE and INT8 MOPA alternating, drops and spans
+     - 0.44
+     - 0.50
+   * - STORE alternating with INT8 MOPA, ZERO or an empty head
      - 2
      - 2
      - 0.50
      - 0.49
-   * - STORE and INT16 MOPA alternating, drops and spans
+   * - STORE with INT16 MOPA, two INT8 MOPAs or two NOPs
      - 2
      - 2
      - 0.35
-     - 0.46
-   * - STORE and ZERO alternating, drops and spans
-     - 2
-     - 2
-     - 0.50
-     - 0.49
-   * - STORE and two NOPs, drops and spans
-     - 2
-     - 2
-     - 0.35
-     - 0.46
-   * - STORE and STATUS alternating, drops and spans
+     - 0.46 or 0.48
+   * - STORE and STATUS alternating
      - 20
-     - 9
+     - 10
      - 0.44
      - 0.49
    * - STOREs one an edge, ``ro_ready`` high
@@ -521,16 +642,6 @@ rate counts rows taken per edge at which the staging holds rows and
      - 0
      - none held
      - none held
-
-The pacing costs rate where ``ro_ready`` is high only every other edge. In
-one of the two alignments of the toggle with ``ro_ready``, the arriving rows
-take the edges at which the row-out registers are free, and a long STORE
-stream leaves at two rows every seven edges, against one every two without
-the pacing.
-
-Releases 2.0 and earlier have no pacing. There, a stream of back-to-back
-STOREs writes the SRAM at every edge once a row is held, so ``ro_valid`` can
-stay low with ``ro_ready`` high for up to about 64 edges while rows are held.
 
 Reset
 -----
@@ -543,10 +654,12 @@ low and ``En`` the last.
   delivered. ``op_ready``, ``ld_ready`` and ``ro_valid`` are low after ``E0``.
 * Every control register of the block is reset at the edges ``E3`` to
   ``En+3``. The reset passes through three register stages, the same number on
-  every branch. The one exception is the load staging's record of the last
-  read turn (``read_turn_last``), which has no reset. It is low from the edge
-  after the staging's count of SRAM rows clears, which is within the reset,
-  so it never delays the rise of ``ld_ready``.
+  every branch. Three registers have no reset pin and take defined values
+  from their data inputs within the reset. The load staging's record of the
+  last read turn (``read_turn_last``) is low from the edge after the
+  staging's count of SRAM rows clears, so it never delays the rise of
+  ``ld_ready``. Issue's copy of the store staging's held flag and the store
+  pacing toggle follow the rules of Store staging.
 * ``op_ready`` and ``ld_ready`` rise after ``En+4``. The first transfer can
   therefore happen at ``En+5``.
 * The minimum reset length is one edge: ``rst_n`` low at a single rising edge

@@ -10,21 +10,20 @@ PHASES = {"mopa8": 32 // LANES, "mopa16": 64 // LANES}
 ROW_COMMANDS = ("store", "status")
 ARRIVAL = 7          # issue edge to the edge at which the store staging takes the row
 DEPTH = 64           # store staging slots
-ONSET_BOUND = 9      # wait bound while rows issued before the pacing arrive
-PACED_BOUND = 2      # wait bound once only rows issued under the pacing arrive
+WAIT_BOUND = 10      # longest wait run
+ONSET_END = 11       # a wait run starting before X + PACED_START ends by X + ONSET_END
+PACED_START = 10
+PACED_BOUND = 2      # longest wait run starting at X + PACED_START or later
 GOAL = 10            # bench_store_wait_max
 
-# A pipe entry is 0 for no row, PACED for a row issued while the staging held
-# rows, and UNPACED for one issued while it was empty.
-PACED = 1
-UNPACED = 2
+# X is the edge at which a row is written into the SRAM of an empty staging.
 
-State = namedtuple("State", "pipe stored landing ro_valid slots done_q mopa_left parity")
-Edge = namedtuple("Edge", "held wait arrival to_output to_sram read done pop issue_row")
+State = namedtuple("State", "pipe stored landing ro_valid slots done_q mopa_left parity held_q")
+Edge = namedtuple("Edge", "held wait arrival to_output to_sram first_write read done pop issue_row")
 
 
 def initial_state(parity):
-    return State((0,) * ARRIVAL, 0, False, False, 0, False, 0, bool(parity))
+    return State((False,) * ARRIVAL, 0, False, False, 0, False, 0, bool(parity), False)
 
 
 def step(state, head, ro_ready, pacing):
@@ -38,14 +37,15 @@ def step(state, head, ro_ready, pacing):
     done = state.ro_valid and ro_ready
 
     # ISSUE
+    # The trigger reaches issue through a register, so issue sees the
+    # staging as it was a cycle earlier.
     is_row = head in ROW_COMMANDS
-    slot_free = state.slots < DEPTH and (not pacing or not held or state.parity)
+    slot_free = state.slots < DEPTH and (not pacing or not state.held_q or state.parity)
     pop = head is not None and state.mopa_left == 0 and (not is_row or slot_free)
     issue_row = pop and is_row
-    kind = (PACED if held else UNPACED) if issue_row else 0
 
     new = State(
-        pipe=(kind,) + state.pipe[:-1],
+        pipe=(issue_row,) + state.pipe[:-1],
         stored=state.stored + to_sram - read,
         landing=read,
         ro_valid=to_output or state.landing or (state.ro_valid and not ro_ready),
@@ -53,18 +53,22 @@ def step(state, head, ro_ready, pacing):
         done_q=done,
         mopa_left=PHASES.get(head, 1) - 1 if pop else max(state.mopa_left - 1, 0),
         parity=not state.parity,
+        held_q=held,
     )
     wait = not state.ro_valid and ro_ready and held
-    return new, Edge(held, wait, arrival, to_output, to_sram, read, done, pop, issue_row)
+    first_write = to_sram and not held
+    return new, Edge(held, wait, arrival, to_output, to_sram, first_write, read, done, pop, issue_row)
 
 
 # CYCLE MODEL WITH ROWS
+# The ro_ready pattern holds from the first edge until every row has left, and
+# every figure covers that whole window.
 
 class Run:
-    def __init__(self, commands, ready, ready_edges, pacing, parity=0):
+    def __init__(self, commands, ready, min_edges, pacing, parity=0):
         self.queue = deque(commands)
         self.ready = ready
-        self.ready_edges = ready_edges
+        self.min_edges = min_edges
         self.pacing = pacing
         self.state = initial_state(parity)
         self.edge = 0
@@ -72,11 +76,14 @@ class Run:
         self.sram = deque()
         self.landing_tag = None
         self.output_tag = None
-        self.issued = []           # (issue edge, kind), indexed by tag
+        self.issued = []           # issue edge, indexed by tag
+        self.arrived = 0
         self.taken = []
         self.waits = []
         self.wide_waits = []
+        self.first_writes = []
         self.held_edges = 0
+        self.held_ready_edges = 0
         self.held_taken = 0
         self.errors = []
 
@@ -87,22 +94,27 @@ class Run:
     def advance(self):
         state = self.state
         head = self.queue[0] if self.queue else None
-        ro_ready = bool(self.ready(self.edge)) if self.edge < self.ready_edges else True
+        ro_ready = bool(self.ready(self.edge))
         new, edge = step(state, None if head == "gap" else head, ro_ready, self.pacing)
 
-        # Rows held as a black-box testbench sees them: issued, arrival edge
+        # Rows held as a testbench at the ports sees them: issued, arrival edge
         # passed and not yet transferred.
-        arrived = sum(1 for issue, _ in self.issued if issue + ARRIVAL < self.edge)
-        wide_held = arrived - len(self.taken)
+        while self.arrived < len(self.issued) and self.issued[self.arrived] + ARRIVAL < self.edge:
+            self.arrived += 1
+        wide_held = self.arrived - len(self.taken)
         self.wide_waits.append(not state.ro_valid and ro_ready and wide_held > 0)
         self.waits.append(edge.wait)
-        if edge.held and ro_ready:
+        if edge.first_write:
+            self.first_writes.append(self.edge)
+        if edge.held:
             self.held_edges += 1
-            self.held_taken += edge.done
+            if ro_ready:
+                self.held_ready_edges += 1
+                self.held_taken += edge.done
 
         # ROWS
         arriving = self.pipe_tags.pop()
-        if (arriving is not None) != bool(edge.arrival):
+        if (arriving is not None) != edge.arrival:
             self.errors.append(f"edge {self.edge}: row pipe out of step")
         if state.ro_valid and not ro_ready and self.output_tag is None:
             self.errors.append(f"edge {self.edge}: ro_valid without a row")
@@ -122,7 +134,7 @@ class Run:
             self.queue.popleft()
         if edge.issue_row:
             self.pipe_tags.appendleft(len(self.issued))
-            self.issued.append((self.edge, new.pipe[0]))
+            self.issued.append(self.edge)
         else:
             self.pipe_tags.appendleft(None)
 
@@ -134,8 +146,8 @@ class Run:
         self.state = new
         self.edge += 1
 
-    def simulate(self, limit=20000):
-        while self.edge < self.ready_edges or not self.drained():
+    def simulate(self, limit=40000):
+        while self.edge < self.min_edges or not self.drained():
             if self.edge >= limit:
                 self.errors.append(f"not drained after {limit} edges")
                 break
@@ -148,32 +160,40 @@ class Run:
 
     # RESULTS
     def wait_max(self):
-        return max(runs(self.waits), default=0)
+        return max((length for _, length in runs(self.waits)), default=0)
+
+    def runs_from_x(self):
+        # Each wait run with its start and last edge counted from the X before it
+        found = []
+        for start, length in runs(self.waits):
+            first = max(x for x in self.first_writes if x < start)
+            found.append((start - first, start + length - 1 - first, length))
+        return found
+
+    def onset_end(self):
+        return max((end for start, end, _ in self.runs_from_x() if start < PACED_START), default=0)
 
     def paced_wait_max(self):
-        # A run during which, or at the edge before which, a row issued with
-        # the staging empty arrives belongs to the onset.
-        unpaced = [issue + ARRIVAL for issue, kind in self.issued if kind == UNPACED]
-        paced = [length for start, length in runs(self.waits, starts=True)
-                 if not any(start - 1 <= arrival < start + length for arrival in unpaced)]
-        return max(paced, default=0)
+        return max((length for start, _, length in self.runs_from_x() if start >= PACED_START), default=0)
 
     def held_rate(self):
+        return self.held_taken / self.held_ready_edges if self.held_ready_edges else None
+
+    def held_edge_rate(self):
         return self.held_taken / self.held_edges if self.held_edges else None
 
     def issue_rate(self):
-        edges = [issue for issue, _ in self.issued]
-        return len(edges) / (edges[-1] - edges[0] + 1) if edges else None
+        return len(self.issued) / (self.issued[-1] - self.issued[0] + 1) if self.issued else None
 
 
-def runs(flags, starts=False):
+def runs(flags):
     found = []
     start = None
     for edge, flag in enumerate(list(flags) + [False]):
         if flag and start is None:
             start = edge
         elif not flag and start is not None:
-            found.append((start, edge - start) if starts else edge - start)
+            found.append((start, edge - start))
             start = None
     return found
 
@@ -181,36 +201,43 @@ def runs(flags, starts=False):
 # EXHAUSTIVE SEARCH
 # Every reachable state of the timing model under any ro_ready sequence and
 # any command sequence, with the queue head empty at any edge. The state
-# carries the length of the current wait run, whether it is an onset run, and
-# whether the row arriving at the last edge was unpaced.
+# carries the length of the current wait run, whether it started before
+# X + PACED_START, and the edges since X, counted up to SINCE_CAP.
 
 HEADS = (None, "store", "nop", "mopa16")
+SINCE_CAP = ONSET_END + 2
 
 
-def explore(pacing, depth_cap=400):
-    start = (initial_state(0), None, 0, False, False)
+def explore(pacing, run_cap=400):
+    start = (initial_state(0), None, 0, False, SINCE_CAP)
     seen = {start: None}
     frontier = [start]
-    best = {"onset": (0, None), "paced": (0, None)}
+    best = {"wait": (0, None), "onset end": (0, None), "paced": (0, None)}
+
+    def record(kind, value, node):
+        if value > best[kind][0]:
+            best[kind] = (value, node)
+
     while frontier:
         following = []
         for node in frontier:
-            state, head, run, onset, last_unpaced = node
+            state, head, run, early, since = node
             for ro_ready in (False, True):
                 new, edge = step(state, head, ro_ready, pacing)
-                unpaced_now = edge.arrival == UNPACED
                 if edge.wait:
-                    onset_next = (onset or unpaced_now) if run else (last_unpaced or unpaced_now)
-                    run_next = min(run + 1, depth_cap)
+                    early_next = since < PACED_START if run == 0 else early
+                    run_next = min(run + 1, run_cap)
+                    record("wait", run_next, node)
+                    if early_next:
+                        record("onset end", since, node)
+                    else:
+                        record("paced", run_next, node)
                 else:
-                    run_next, onset_next = 0, False
-                    if run:
-                        kind = "onset" if onset else "paced"
-                        if run > best[kind][0]:
-                            best[kind] = (run, node)
+                    run_next, early_next = 0, False
+                since_next = 1 if edge.first_write else min(since + 1, SINCE_CAP)
                 heads = HEADS if head is None or edge.pop else (head,)
                 for next_head in heads:
-                    child = (new, next_head, run_next, onset_next, unpaced_now)
+                    child = (new, next_head, run_next, early_next, since_next)
                     if child not in seen:
                         seen[child] = (node, ro_ready)
                         following.append(child)
@@ -242,11 +269,23 @@ def low_span(first, length):
     return lambda edge: not first <= edge < first + length
 
 
+def low_every(period, first):
+    # a long span at first holds rows, then one low edge a period
+    return lambda edge: not first <= edge < first + 20 and edge % period != period - 1
+
+
+def low_random(share, seed):
+    generator = random.Random(seed)
+    pattern = [generator.random() >= share for _ in range(8000)]
+    return lambda edge: edge < 40 or edge >= 60 and (edge >= len(pattern) or pattern[edge])
+
+
 DROPS = low_at(40, 57, 58, 75, 96, 97, 98, 118, 141, 163, 180)
 
 
 def mixed_ready(edge):
     return DROPS(edge) and not 130 <= edge < 136 and not 200 <= edge < 220
+
 
 CASES = [
     ("one held row", repeat(["store"], 200), low_at(40)),
@@ -255,8 +294,11 @@ CASES = [
     ("low 100 edges", repeat(["store"], 300), low_span(40, 100)),
     ("low from the start", repeat(["store"], 200), low_span(0, 100)),
     ("ready toggling", repeat(["store"], 200), lambda edge: edge % 2),
-    ("ready toggling, long", repeat(["store"], 2000), lambda edge: edge % 2),
+    ("low 1 in 6", repeat(["store"], 1000), low_every(6, 40)),
+    ("low 1 in 16", repeat(["store"], 1000), low_every(16, 40)),
+    ("low 10% random", repeat(["store"], 1000), low_random(0.1, 5)),
     ("STORE, INT8 MOPA", repeat(["store", "mopa8"]), mixed_ready),
+    ("STORE, 2 INT8 MOPA", repeat(["store", "mopa8", "mopa8"]), mixed_ready),
     ("STORE, INT16 MOPA", repeat(["store", "mopa16"]), mixed_ready),
     ("STORE, ZERO", repeat(["store", "zero"]), mixed_ready),
     ("STORE, NOP, NOP", repeat(["store", "nop", "nop"]), mixed_ready),
@@ -266,24 +308,64 @@ CASES = [
 ]
 
 
-class Worst:
-    # Both values of the toggle at a start without reset, the worse kept
+class Both:
+    # Both values of the toggle at a start without reset
     def __init__(self, commands, ready, pacing):
-        edges = max(400, 2 * len(commands))
-        self.results = [Run(commands, ready, edges, pacing, parity).simulate() for parity in (0, 1)]
+        self.results = [Run(commands, ready, 400, pacing, parity).simulate() for parity in (0, 1)]
         self.errors = [error for result in self.results for error in result.errors]
 
-    def wait_max(self):
-        return max(result.wait_max() for result in self.results)
+    def worst(self, figure):
+        return max(getattr(result, figure)() for result in self.results)
 
-    def paced_wait_max(self):
-        return max(result.paced_wait_max() for result in self.results)
+    def rates(self, figure="held_rate"):
+        values = [getattr(result, figure)() for result in self.results]
+        return None if None in values else (min(values), max(values))
 
-    def held_rate(self):
-        return min((result.held_rate() for result in self.results), key=lambda value: value or 0)
 
-    def issue_rate(self):
-        return min(result.issue_rate() for result in self.results)
+# STEADY RATES
+# Rows out an edge from edge 2,000 to 6,000 of an endless STORE stream, in
+# which rows are held at every edge.
+
+STEADY = [
+    ("ready toggling", lambda edge: edge % 2),
+    ("low 1 in 6", lambda edge: edge % 6 != 5),
+    ("low 1 in 16", lambda edge: edge % 16 != 15),
+    ("low 1 in 7", lambda edge: edge % 7 != 6),
+    ("low 10% random", low_random(0.1, 5)),
+]
+
+
+def steady_rate(ready, pacing, parity, first=2000, last=6000):
+    run = Run(repeat(["store"], last), ready, 0, pacing, parity)
+    while run.edge < last:
+        if run.edge == first:
+            taken, held = len(run.taken), run.held_edges
+        run.advance()
+    if run.held_edges - held != last - first:
+        run.errors.append("no row held at some edges of the window")
+    return (len(run.taken) - taken) / (last - first), run.errors
+
+
+# ISSUE WHILE HELD
+# MOPAs issued an edge over edges 20 to 116 of a repeating mix, started
+# with 60 rows in the SRAM and ro_ready high, so rows are held throughout.
+
+ISSUE_MIXES = [["store", "mopa8"], ["store", "mopa8", "mopa8"], ["store", "mopa16"],
+               ["mopa8"] * 5 + ["status"]]
+
+
+def issue_while_held(mix, pacing, parity, first=20, last=116):
+    state = initial_state(parity)._replace(stored=60, slots=60)
+    commands = mix * last
+    issued = 0
+    for edge in range(last):
+        state, result = step(state, commands[0], True, pacing)
+        if not result.held:
+            return None
+        if result.pop:
+            issued += first <= edge and commands[0] not in ROW_COMMANDS
+            commands = commands[1:]
+    return issued / (last - first)
 
 
 def random_case(generator, edges=300):
@@ -293,11 +375,24 @@ def random_case(generator, edges=300):
     commands = [generator.choice(mix) for _ in range(edges)]
     low = generator.choice([0.05, 0.2, 0.5, 0.8])
     pattern = [generator.random() >= low for _ in range(edges)]
-    return commands, lambda edge: pattern[edge], edges
+    return commands, lambda edge: edge >= edges or pattern[edge], edges
+
+
+def bounds_failures(name, result):
+    failures = []
+    if result.wait_max() > WAIT_BOUND:
+        failures.append(f"{name}: wait {result.wait_max()} over {WAIT_BOUND}")
+    if result.onset_end() > ONSET_END:
+        failures.append(f"{name}: a wait run starting before X+{PACED_START} ends at X+{result.onset_end()}")
+    if result.paced_wait_max() > PACED_BOUND:
+        failures.append(f"{name}: a wait run starting at X+{PACED_START} or later lasts"
+                        f" {result.paced_wait_max()} edges")
+    return failures
 
 
 def rate(value):
-    return "-" if value is None else f"{value:.2f}"
+    return "-" if value is None else f"{value[0]:.2f}" if value[1] - value[0] < 0.005 \
+        else f"{value[0]:.2f}/{value[1]:.2f}"
 
 
 def main():
@@ -307,48 +402,69 @@ def main():
     parser.add_argument("--explore", action="store_true", help="also search every reachable state")
     parser.add_argument("--bound-without-pacing", action="store_true",
                         help="hold the variant without pacing to the bounds too, which must fail")
-    parser.add_argument("--trace", action="store_true", help="print the worst path of the search")
+    parser.add_argument("--trace", action="store_true", help="print the worst paths of the search")
     args = parser.parse_args()
 
     failures = []
     variants = [("without", False), ("with", True)]
 
     # CASES
-    row = "{:22} {:>8} {:>8} {:>8} {:>8} {:>8} {:>8} {:>8}"
-    print("wait: longest run of edges with ro_valid low, ro_ready high and rows held")
-    print("paced: the same, leaving out runs with rows from before the pacing arriving")
-    print("out: rows out an edge while rows are held and ro_ready is high")
-    print("issue: STOREs and STATUSes issued an edge")
-    print("- without pacing, + with pacing")
-    print(row.format("case", "wait -", "wait +", "paced +", "out -", "out +", "issue -", "issue +"))
+    row = "{:20} {:>6} {:>6} {:>6} {:>6} {:>10} {:>10} {:>10} {:>10}"
+    print("wait: longest run of edges with ro_valid low, ro_ready high and a row held")
+    print(f"end: last edge, after X, of a wait run starting before X+{PACED_START}")
+    print(f"late: longest wait run starting at X+{PACED_START} or later")
+    print("out: rows out an edge with ro_ready high and a row held")
+    print("held: rows out an edge with a row held")
+    print("issue: STOREs and STATUSes issued an edge, first to last")
+    print("- without pacing, + with pacing; two rates are the two values of the toggle at the start")
+    print(row.format("case", "wait -", "wait +", "end +", "late +", "out -", "out +", "held +", "issue +"))
     for name, commands, ready in CASES:
-        result = {label: Worst(commands, ready, pacing) for label, pacing in variants}
+        result = {label: Both(commands, ready, pacing) for label, pacing in variants}
         without, paced = result["without"], result["with"]
-        print(row.format(name, without.wait_max(), paced.wait_max(), paced.paced_wait_max(),
-                         rate(without.held_rate()), rate(paced.held_rate()),
-                         rate(without.issue_rate()), rate(paced.issue_rate())))
+        print(row.format(name, without.worst("wait_max"), paced.worst("wait_max"), paced.worst("onset_end"),
+                         paced.worst("paced_wait_max"), rate(without.rates()), rate(paced.rates()),
+                         rate(paced.rates("held_edge_rate")), rate(paced.rates("issue_rate"))))
         for label, pacing in variants:
             failures += [f"{name}, {label} pacing: {error}" for error in result[label].errors]
             if pacing or args.bound_without_pacing:
-                if result[label].wait_max() > ONSET_BOUND:
-                    failures.append(f"{name}, {label} pacing: wait {result[label].wait_max()} over {ONSET_BOUND}")
-                if result[label].paced_wait_max() > PACED_BOUND:
-                    failures.append(f"{name}, {label} pacing: paced wait {result[label].paced_wait_max()}"
-                                    f" over {PACED_BOUND}")
+                for run in result[label].results:
+                    failures += bounds_failures(f"{name}, {label} pacing", run)
+
+    print("steady rows out an edge, the two values of the toggle at the start")
+    for name, ready in STEADY:
+        figures = []
+        for label, pacing in variants:
+            found = [steady_rate(ready, pacing, parity) for parity in (0, 1)]
+            figures.append("/".join(f"{value:.3f}" for value, _ in found))
+            failures += [f"steady {name}, {label} pacing: {error}" for _, errors in found for error in errors]
+        print(f"  {name:18} without pacing {figures[0]}, with pacing {figures[1]}")
+
+    print("MOPAs issued an edge while rows are held, the two values of the toggle at the start")
+    for mix in ISSUE_MIXES:
+        figures = []
+        for label, pacing in variants:
+            found = [issue_while_held(mix, pacing, parity) for parity in (0, 1)]
+            if None in found:
+                failures.append(f"issue while held, {', '.join(mix)}: the staging emptied")
+                found = [value or 0 for value in found]
+            figures.append("/".join(f"{value:.3f}" for value in found))
+        print(f"  {', '.join(mix):40} without pacing {figures[0]}, with pacing {figures[1]}")
 
     # RANDOM RUNS
     for label, pacing in variants:
         generator = random.Random(args.seed)
-        worst = paced = 0
+        worst = end = paced = 0
         for _ in range(args.random):
             commands, ready, edges = random_case(generator)
             result = Run(commands, ready, edges, pacing, generator.randrange(2)).simulate()
             worst = max(worst, result.wait_max())
+            end = max(end, result.onset_end())
             paced = max(paced, result.paced_wait_max())
             failures += [f"random, {label} pacing: {error}" for error in result.errors]
-        print(f"random runs {label} pacing: {args.random}, wait max {worst}, paced wait max {paced}")
-        if (pacing or args.bound_without_pacing) and (worst > ONSET_BOUND or paced > PACED_BOUND):
-            failures.append(f"random, {label} pacing: wait {worst}, paced {paced}")
+            if pacing or args.bound_without_pacing:
+                failures += bounds_failures(f"random, {label} pacing", result)
+        print(f"random runs {label} pacing: {args.random}, wait max {worst}, onset runs end by X+{end},"
+              f" later runs {paced}")
 
     # EXHAUSTIVE SEARCH
     if args.explore:
@@ -356,19 +472,22 @@ def main():
             if not pacing and not args.bound_without_pacing:
                 continue
             states, best, seen = explore(pacing)
-            print(f"search {label} pacing: {states} states, wait max {best['onset'][0]} at the onset,"
-                  f" {best['paced'][0]} after it")
-            if best["onset"][0] != ONSET_BOUND or best["paced"][0] != PACED_BOUND:
-                failures.append(f"search, {label} pacing: onset {best['onset'][0]}, paced {best['paced'][0]},"
-                                f" expected {ONSET_BOUND} and {PACED_BOUND}")
+            end = best["onset end"][0]
+            print(f"search {label} pacing: {states} states, wait max {best['wait'][0]}, onset runs end by"
+                  f" X+{end}{' or later' if end == SINCE_CAP else ''}, later runs {best['paced'][0]}")
+            found = (best["wait"][0], best["onset end"][0], best["paced"][0])
+            if found != (WAIT_BOUND, ONSET_END, PACED_BOUND):
+                failures.append(f"search, {label} pacing: wait {found[0]}, end X+{found[1]}, later {found[2]},"
+                                f" expected {WAIT_BOUND}, X+{ONSET_END} and {PACED_BOUND}")
             if args.trace:
-                for kind in ("onset", "paced"):
+                for kind in best:
                     print(f"worst {kind} path:")
                     for state, ro_ready in witness(seen, best[kind][1])[-24:]:
-                        print(f"  ro_ready {int(ro_ready)} {state[0]} head {state[1]} run {state[2]}")
+                        print(f"  ro_ready {int(ro_ready)} {state[0]} head {state[1]} run {state[2]}"
+                              f" since X {state[4]}")
 
-    if ONSET_BOUND > GOAL:
-        failures.append(f"onset bound {ONSET_BOUND} over the goal {GOAL}")
+    if WAIT_BOUND > GOAL:
+        failures.append(f"wait bound {WAIT_BOUND} over the goal {GOAL}")
     for failure in failures[:40]:
         print("FAIL", failure)
     print("FAIL" if failures else "PASS")
