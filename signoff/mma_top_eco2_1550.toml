@@ -53,9 +53,9 @@ workload = "test=workload +period_ns=0.6451"
 start = "build/mma_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["spare_r1c7_NAND2x1_0", "spare_r3c7_INVx1_0", "spare_r3c7_INVx1_1", "spare_r3c7_AOI21x1_0",
-    "spare_r3c7_NOR2x1_0", "spare_r3c7_SDFHx1_0"]
-reason = "the pacing term takes a NAND2 of group r1c7 by the store staging and four gates and the scan flop of group r3c7 by issue, whose inputs leave their tie cells; the flop keeps its clock leaf, scan enable and chain, and only its data input moves"
+except = ["spare_r1c7_NAND2x1_0", "spare_r3c7_AO22x1_0", "spare_r3c7_INVx1_0", "spare_r3c7_NOR2x1_0",
+    "spare_r3c7_SDFHx1_0", "spare_r3c7_SDFHx1_1"]
+reason = "the pacing takes a NAND2 of group r1c7 by the store staging, and an AO22, an INV, a NOR2 and both scan flops of group r3c7 by issue, whose inputs leave their tie cells; the flops keep their clock leaf, scan enable and chain, and only their data inputs move"
 
 # The longest wait of a LOAD whose row is held, in edges beyond the other
 # issue rules (interface note, Load staging).
