@@ -384,16 +384,17 @@ signoff-mma_top_eco2 signoff-mma_top_eco2_1550: signoff-%: gds-mma_top_eco2 synt
 # run read, where the build's own have changed since.
 PATH_CLASSES_DIR := $(BUILD)/path_classes
 PATH_CLASS_LIBS ?= $(mma_top_LIBS_SLOW)
+PATH_CLASS_LIBS_FAST ?= $(mma_top_LIBS_FAST)
 
 # $(1) is the level, $(2) its macros' Liberty, $(3) the grade's suffix of
 # the sign-off run and report, $(4) the grade's setting of GRADE, and $(5)
 # the sign-off configuration where it is not the level's.
 define path_classes
-	$(4) LEVEL=$(1) SIGNOFF_RUN=$(SIGNOFF_OUT)/$(or $(5),$(1))$(3) CORNER=SS MODE=func MACRO_LIBS="$(2)" \
-	    REPORT=$(PATH_CLASSES_DIR)/$(or $(5),$(1))$(3).txt $(TIMER) -no_splash -no_init -threads $(CHECKS_THREADS) \
-	    -exit scripts/path_classes.tcl > $(PATH_CLASSES_DIR)/$(or $(5),$(1))$(3).log 2>&1 || \
-	    { grep "PATH CLASSES ERROR" $(PATH_CLASSES_DIR)/$(or $(5),$(1))$(3).log || \
-	      tail -n 20 $(PATH_CLASSES_DIR)/$(or $(5),$(1))$(3).log; exit 1; }
+	$(4) LEVEL=$(1) SIGNOFF_RUN=$(SIGNOFF_OUT)/$(or $(5),$(1))$(3) CORNER=SS MODE=func MACRO_LIBS="$(2)" $(6) \
+	    REPORT=$(PATH_CLASSES_DIR)/$(or $(5),$(1))$(3)$(7).txt $(TIMER) -no_splash -no_init -threads $(CHECKS_THREADS) \
+	    -exit scripts/path_classes.tcl > $(PATH_CLASSES_DIR)/$(or $(5),$(1))$(3)$(7).log 2>&1 || \
+	    { grep "PATH CLASSES ERROR" $(PATH_CLASSES_DIR)/$(or $(5),$(1))$(3)$(7).log || \
+	      tail -n 20 $(PATH_CLASSES_DIR)/$(or $(5),$(1))$(3)$(7).log; exit 1; }
 endef
 
 .PHONY: path-classes
@@ -404,12 +405,16 @@ path-classes:
 	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),,env -u GRADE)
 	$(call path_classes,mma_tile,$(mma_tile_LIBS_SLOW),_1550,env GRADE=1550)
 	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),_1550,env GRADE=1550)
+	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),,env -u GRADE,mma_top_eco2)
+	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),_1550,env GRADE=1550,mma_top_eco2)
+	$(call path_classes,mma_top,$(PATH_CLASS_LIBS_FAST),,env -u GRADE,mma_top_eco2,CORNER=FF DELAY=min,_hold)
 	@{ echo "Worst setup path of each class at SS (0.63 V, 100 C) with 5% OCV and propagated clocks,"; \
 	  echo "timed from each level's sign-off run with its netlist, parasitics, libraries and"; \
 	  echo "constraints, at checkout $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with local changes'). Cells are those on the"; \
 	  echo "data path between the launching and the capturing element, and buffers counts the"; \
-	  echo "buffers and inverters among them."; \
-	  for report in mma_tile mma_top mma_tile_1550 mma_top_1550; do \
+	  echo "buffers and inverters among them. The changed top's last table gives the worst hold"; \
+	  echo "path of each class at FF (0.77 V, 0 C) instead."; \
+	  for report in mma_tile mma_top mma_tile_1550 mma_top_1550 mma_top_eco2 mma_top_eco2_1550 mma_top_eco2_hold; do \
 	      echo; cat $(PATH_CLASSES_DIR)/$$report.txt; done; } \
 	  > $(PATH_CLASSES_DIR)/path_classes.txt
 	@cat $(PATH_CLASSES_DIR)/path_classes.txt

@@ -6,6 +6,8 @@ set level $::env(LEVEL)
 set run $::env(SIGNOFF_RUN)
 set corner $::env(CORNER)
 set mode $::env(MODE)
+# max for setup, min for hold
+set delay [expr {[info exists ::env(DELAY)] ? $::env(DELAY) : "max"}]
 set sdc constraints/$level/$mode.sdc
 
 proc fail {message} {
@@ -95,6 +97,13 @@ set classes(mma_top) {
     {any path}               {}                         {}
 }
 
+# A metal-only change names its new nets eco<N>_*, and its paths are those
+# through them.
+if {$level eq "mma_top" && [llength [get_nets -quiet eco*_*]]} {
+    lappend classes(mma_top) {metal-only change} {} {}
+    set through({metal-only change}) {get_nets eco*_*}
+}
+
 # Inputs registered at the pins, without ro_ready and the clock.
 proc input_ports {} {
     set ports {}
@@ -137,7 +146,8 @@ proc depth {end} {
 set rows {}
 foreach {name from to} $classes($level) {
     set options {}
-    foreach {option command} [list -from $from -to $to] {
+    set through_command [expr {[info exists through($name)] ? $through($name) : ""}]
+    foreach {option command} [list -from $from -through $through_command -to $to] {
         if {$command eq ""} continue
         set objects [eval $command]
         if {![llength $objects]} {
@@ -146,7 +156,7 @@ foreach {name from to} $classes($level) {
         lappend options $option $objects
     }
     set worst {}
-    foreach end [find_timing_paths -path_delay max {*}$options -group_path_count 1 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay $delay {*}$options -group_path_count 1 -endpoint_path_count 1] {
         if {[$end is_unconstrained]} continue
         if {$worst eq "" || [$end slack] < [$worst slack]} {
             set worst $end
@@ -189,7 +199,7 @@ foreach key [list build/$level/final.def build/[regsub {_1550$} [dict get $repor
 }
 set output [open $::env(REPORT) w]
 set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) == 1550 ? "1.55 GHz" : "1.45 GHz"}]
-puts $output "$level, mode $mode at $corner, $grade"
+puts $output "$level, mode $mode at $corner, $grade[expr {$delay eq "min" ? ", hold" : ""}]"
 puts $output ""
 puts $output [format "Sign-off run %s (verdict %s, setup slack %.1f ps), final.def sha256 %s." $run \
     [dict get $report verdict] [expr {[dict get $report figures setup_slack_ns] * 1e3}] $definition]
