@@ -1,33 +1,37 @@
 --- a/tb/mma_tb.sv
 +++ b/tb/mma_tb.sv
-@@ -32,6 +32,7 @@
+@@ -32,6 +32,9 @@
    localparam int RO_STALLS = 2;
    localparam int RO_MOSTLY = 3;
    localparam int RO_HOLD = 4;
 +  localparam int RO_TOGGLE = 5;
++  localparam int RO_ONE_IN_6 = 6;
++  localparam int RO_ONE_IN_16 = 7;
    localparam int GAP_NONE = 0;
    localparam int GAP_SHORT = 1;
    localparam int GAP_LONG = 2;
-@@ -58,6 +59,9 @@
+@@ -58,6 +61,9 @@
    localparam int STREAM_REFILL = 300;        // load_stream row held until its LOAD is accepted
    localparam int STREAM_REFILL_DELAY = 16;   // and this many edges more, so the staging drains
    localparam int LOAD_WAIT_LIMIT = 3;
 +  localparam int ARRIVAL_EDGE = ISSUE_TO_ROW - 1; // issue edge to the edge that puts the row in the store staging
-+  localparam int PACE_LOOKBACK = 3;          // edges before an issue at which a held row may pace it
++  localparam int PACE_LAG = 2;               // a row held after edge e-2 may hold back an issue at edge e
 +  localparam int OPERAND_COUNT = 2048;       // operands.hex entries the store_stream MOPAs draw from
    localparam logic [31:0] EXPECTED_BLOCK_ID = 32'h4D4D_4131;
  
    // CLOCK
-@@ -211,6 +215,8 @@
+@@ -211,6 +217,10 @@
    int load_gap_left;
    int ro_run_left;
    logic ro_run_level;
++  int ro_shift;                              // edge offset of the periodic ro_ready lows
 +  int ro_low_left;                           // edges of ro_ready still held low by the case
++  logic ro_forced_low;
 +  int ro_low_span [CMD_MAX];                 // ro_ready low for this many edges after the command's transfer
  
    logic in_reset;
    logic power_up;
-@@ -250,6 +256,8 @@
+@@ -250,6 +260,8 @@
    int cmd_loads_before [CMD_MAX];
    int cmd_issue_low [CMD_MAX];
    int cmd_issue_high [CMD_MAX];
@@ -36,7 +40,7 @@
    int load_edge [LOAD_MAX];                  // transfer edge of each load row since reset
    int row_edge [EXPECT_MAX];                 // transfer edge of each row out since reset
    int loads_accepted;
-@@ -293,6 +301,19 @@
+@@ -293,6 +305,21 @@
    int refused_run;
    int refused_run_max;
  
@@ -52,11 +56,13 @@
 +  int held_ready_edges;
 +  int held_rows_out;
 +  int held_issues;
++  int periodic_edges [4];                    // edges with a row held, by pattern and offset
++  int periodic_rows [4];
 +
    // row taken at E0 of a reset in mid-traffic
    int e0_expect_ptr;
    int e0_segment;
-@@ -366,6 +387,7 @@
+@@ -366,6 +393,7 @@
      ro_ready_before = 1'b0;
      ro_data_before = '0;
      ro_tag_before = '0;
@@ -64,7 +70,7 @@
      load_case();
      clear_test_state();
  
-@@ -393,7 +415,7 @@
+@@ -393,7 +421,7 @@
    // CASE FILES
    function automatic logic case_exists(string name);
      int file;
@@ -73,7 +79,7 @@
      if (name == "") return 1'b0;
      file = $fopen({"tests/cases/", name, ".cmd.hex"}, "r");
      if (file == 0) return 1'b0;
-@@ -418,9 +440,12 @@
+@@ -418,9 +446,12 @@
      for (int i = 0; i < CMD_MAX; i++) cmd_mem[i] = '0;
      for (int i = 0; i < LOAD_MAX; i++) load_mem[i] = '0;
      for (int i = 0; i < EXPECT_MAX; i++) expect_mem[i] = '0;
@@ -86,7 +92,7 @@
      end else begin
        $readmemh({folder, test_name, ".cmd.hex"}, cmd_mem);
        $readmemh({folder, test_name, ".load.hex"}, load_mem);
-@@ -507,6 +532,15 @@
+@@ -507,6 +538,21 @@
      load_gap_policy = GAP_NONE;
      ro_run_left = 0;
      ro_run_level = 1'b1;
@@ -99,10 +105,16 @@
 +    held_ready_edges = 0;
 +    held_rows_out = 0;
 +    held_issues = 0;
++    ro_shift = 0;
++    ro_forced_low = 1'b0;
++    for (int i = 0; i < 4; i++) begin
++      periodic_edges[i] = 0;
++      periodic_rows[i] = 0;
++    end
      last_accept_edge = edge_count;
      last_progress_edge = edge_count;
      last_row_edge = edge_count - 10;
-@@ -607,6 +641,137 @@
+@@ -607,6 +653,145 @@
      expect_mem[row_out] = 536'(1) << 528;
    endtask
  
@@ -112,7 +124,9 @@
 +  // edge, long enough for release 2.0 to fill all 64 slots behind it. Then come single-edge drops,
 +  // two of them adjacent, lows of 20 and 100 edges, ro_ready toggling at every edge, row commands
 +  // spaced by MOPAs, ZEROs, NOPs and STATUSes, STOREs alternating with INT16 MOPAs (rows three edges
-+  // apart), and last 40 STOREs one an edge into an empty staging, which must leave one an edge.
++  // apart), and last 40 STOREs one an edge into an empty staging, which must leave one an edge. After
++  // the toggling, ro_ready is low for 20 edges and then one edge in every 6, and again with one in
++  // every 16, each pattern once on even and once on odd edges.
 +  int build_position;
 +  int build_rows;
 +  logic [7:0] build_tag;
@@ -125,8 +139,8 @@
 +    build_position++;
 +  endtask
 +
-+  task automatic add_mode(int policy);
-+    cmd_mem[build_position++] = case_entry({4'd0, 4'(GAP_NONE), 4'(GAP_NONE), 4'(policy)}, 12'(1 << F_MODE), 24'd0);
++  task automatic add_mode(int policy, int shift = 0);
++    cmd_mem[build_position++] = case_entry({4'(shift), 4'(GAP_NONE), 4'(GAP_NONE), 4'(policy)}, 12'(1 << F_MODE), 24'd0);
 +  endtask
 +
 +  task automatic add_store(int low_span, logic [11:0] flags);
@@ -212,6 +226,12 @@
 +    // ro_ready toggling
 +    add_mode(RO_TOGGLE);
 +    for (int n = 0; n < 80; n++) add_store(0, '0);
++
++    // periodic ro_ready lows at both offsets against the pacing toggle
++    for (int pattern = 0; pattern < 4; pattern++) begin
++      add_mode(pattern < 2 ? RO_ONE_IN_6 : RO_ONE_IN_16, pattern % 2);
++      for (int n = 0; n < 120; n++) add_store(n == 0 ? 20 : 0, '0);
++    end
 +    add_mode(RO_HIGH);
 +
 +    // row commands spaced by other commands
@@ -240,7 +260,7 @@
    // REPORTING
    task automatic fail(string message);
      errors++;
-@@ -647,6 +812,7 @@
+@@ -647,6 +832,7 @@
      prompt_edge = -1;
      op_gap_left = 0;
      load_gap_left = 0;
@@ -248,10 +268,11 @@
      cut_armed = 1'b0;
      cut_delay = -1;
      cut_aim_row = 1'b0;
-@@ -710,8 +876,13 @@
+@@ -710,8 +896,16 @@
    endfunction
  
    function automatic logic draw_ro_ready();
++    ro_forced_low = ro_low_left > 0;
 +    if (ro_low_left > 0) begin
 +      ro_low_left--;
 +      return 1'b0;
@@ -259,23 +280,25 @@
      case (ro_policy)
        RO_HIGH: return 1'b1;
 +      RO_TOGGLE: return !ro_ready;
++      RO_ONE_IN_6: return (edge_count + ro_shift) % 6 != 0;
++      RO_ONE_IN_16: return (edge_count + ro_shift) % 16 != 0;
        RO_RANDOM: return 1'(random32());
        RO_MOSTLY: return random_below(10) != 0;
        RO_HOLD: begin
-@@ -740,8 +911,22 @@
+@@ -740,8 +934,22 @@
    // ahead. A LOAD issues no earlier than the edge after its row arrives, and how much later the load
    // staging lets it go is not part of the contract, so its issue edge is open above. A STORE or STATUS
    // whose slot was still held when it was accepted issues no earlier than the edge after the row 64
 -  // places ahead leaves on row out, and is open above too. Every other issue edge follows exactly from
 -  // the one ahead. A row first shown pins its own issue edge and, through the rules, those around it.
-+  // places ahead leaves on row out, and is open above too. A STORE or STATUS that the store staging
-+  // may hold rows around may issue one edge later, to the pacing parity. Every other issue edge follows
-+  // exactly from the one ahead. A row first shown pins its own issue edge and, through the rules, those
-+  // around it.
++  // places ahead leaves on row out, and is open above too. A STORE or STATUS paced by the store
++  // staging issues one edge later. Every other issue edge follows exactly from the one ahead. A row
++  // first shown pins its own issue edge and, through the rules, those around it.
 +  //
-+  // The trigger's timing and the parity are not given at the ports, so any held row in the three
-+  // edges before the issue allows the extra edge, and it is allowed, not required. Release 2.0, which
-+  // has no pacing, passes the same checks.
++  // The pacing flag is registered, so a STORE or STATUS that the rules above put at edge e may issue
++  // at e+1 only when a row may have been held after edge e-2, in the cycle before the one that e ends.
++  // The toggle is not seen at the ports, so the extra edge is allowed there, not required, and release
++  // 2.0, which has no pacing, passes the same checks.
 +  function automatic logic staging_may_hold(int first, int last);
 +    if (last > held_edge || held_edge - first >= HISTORY) return 1'b1;
 +    for (int at = first; at <= last; at++) begin
@@ -287,27 +310,27 @@
    function automatic int wait_floor(int position);
      int floor = 0;
      if (cmd_load_number[position] >= 0) begin
-@@ -776,6 +961,11 @@
+@@ -776,6 +984,11 @@
      if (floor > low) low = floor;
      if (floor > high) high = floor;
      if (wait_open(position)) high = OPEN_EDGE;
 +    cmd_paced[position] = 1'b0;
-+    if (cmd_row_number[position] >= 0 && high < OPEN_EDGE && staging_may_hold(low - PACE_LOOKBACK, high - 1)) begin
++    if (cmd_row_number[position] >= 0 && high < OPEN_EDGE && staging_may_hold(low - PACE_LAG, high - PACE_LAG)) begin
 +      cmd_paced[position] = 1'b1;
 +      high++;
 +    end
      // bounds narrowed earlier stay narrowed
      if (position < resolved) begin
        if (cmd_issue_low[position] > low) low = cmd_issue_low[position];
-@@ -785,6 +975,21 @@
+@@ -785,6 +998,21 @@
      cmd_issue_high[position] = high;
    endtask
  
-+  // Once the edges before its latest issue are recorded, a STORE or STATUS that no held row can
-+  // have paced loses its extra edge, and the commands behind it follow.
++  // Once the edges that could pace it are recorded, a STORE or STATUS that no held row can have paced
++  // loses its extra edge, and the commands behind it follow.
 +  task automatic settle_pacing();
 +    while (settle_ptr < resolved) begin
-+      if (cmd_issue_high[settle_ptr] >= OPEN_EDGE || cmd_issue_high[settle_ptr] > held_edge + 1) break;
++      if (cmd_issue_high[settle_ptr] >= OPEN_EDGE || cmd_issue_high[settle_ptr] - 1 - PACE_LAG > held_edge) break;
 +      if (cmd_paced[settle_ptr]) begin
 +        bound_issue(settle_ptr);
 +        if (!cmd_paced[settle_ptr]) begin
@@ -321,16 +344,29 @@
    task automatic resolve_issues();
      while (resolved < accepted) begin
        if (cmd_load_number[resolved] >= rows_sent) break;
-@@ -835,7 +1040,7 @@
+@@ -811,6 +1039,12 @@
+     return low;
+   endfunction
+ 
++  // a STORE or STATUS at an edge that the pacing may have put there instead of the edge before
++  function automatic logic maybe_paced(int position);
++    int unpaced = cmd_issue_low[position] - 1;
++    return cmd_row_number[position] >= 0 && staging_may_hold(unpaced - PACE_LAG, unpaced - PACE_LAG);
++  endfunction
++
+   // a row first shown at an edge gives its STORE or STATUS issue edge, unless a row ahead held it back
+   task automatic row_first_shown(int row, int shown);
+     int position = row_accept_index[row];
+@@ -835,7 +1069,7 @@
      // was set by the command ahead
      for (int k = position; k > 0; k--) begin
        exact = cmd_issue_low[k] == cmd_issue_high[k] && cmd_issue_low[k] > cmd_accept_edge[k] + 1 &&
 -              !wait_open(k) && cmd_issue_low[k] > wait_floor(k);
-+              !wait_open(k) && !cmd_paced[k] && cmd_issue_low[k] > wait_floor(k);
++              !wait_open(k) && !maybe_paced(k) && cmd_issue_low[k] > wait_floor(k);
        if (exact && cmd_issue_low[k-1] != cmd_issue_low[k] - cmd_phases[k-1]) begin
          cmd_issue_low[k-1] = cmd_issue_low[k] - cmd_phases[k-1];
          cmd_issue_high[k-1] = cmd_issue_low[k-1];
-@@ -1062,6 +1267,61 @@
+@@ -1062,6 +1296,67 @@
      previous_judged = at;
    endtask
  
@@ -366,11 +402,17 @@
 +    logic held = held_most[at % HISTORY] > 0;
 +    logic surely_held = held_least[at % HISTORY] > 0;
 +    int position;
++    int pattern;
 +
 +    store_wait_run = waiting && held ? store_wait_run + 1 : 0;
 +    store_wait_sure_run = waiting && surely_held ? store_wait_sure_run + 1 : 0;
 +    if (store_wait_run > store_wait_max) store_wait_max = store_wait_run;
 +    if (store_wait_sure_run > store_wait_sure_max) store_wait_sure_max = store_wait_sure_run;
++    if (held && !ro_forced_low && (ro_policy == RO_ONE_IN_6 || ro_policy == RO_ONE_IN_16)) begin
++      pattern = 2 * int'(ro_policy == RO_ONE_IN_16) + ro_shift % 2;
++      periodic_edges[pattern]++;
++      if (ro_valid === 1'b1 && ro_ready === 1'b1) periodic_rows[pattern]++;
++    end
 +    if (held) begin
 +      held_edges++;
 +      if (ro_ready === 1'b1) begin
@@ -392,7 +434,7 @@
    // EVERY EDGE
    always @(posedge clk) begin
      logic op_transfer;
-@@ -1083,6 +1343,9 @@
+@@ -1083,6 +1378,9 @@
      load_transfer = rst_n && ld_valid && ld_ready;
      ro_transfer = rst_n && ro_valid && ro_ready;
  
@@ -402,7 +444,7 @@
      // RESET WINDOW
      if (edge_count > reset_e0 && edge_count <= reset_en + RESET_TO_READY + 1) begin
        if (edge_count <= reset_en + RESET_TO_READY) begin
-@@ -1249,6 +1512,7 @@
+@@ -1249,6 +1547,7 @@
          end
          accepted++;
          cmd_ptr = op_position + 1;
@@ -410,7 +452,7 @@
        end
        op_presenting = 1'b0;
        last_accept_edge = edge_count;
-@@ -1271,6 +1535,7 @@
+@@ -1271,6 +1570,7 @@
  
      if (!in_reset) begin
        resolve_issues();
@@ -418,7 +460,15 @@
        predict_row_valid();
        history_next_accepted = accepted;
        history_next_rows_sent = rows_sent;
-@@ -1591,6 +1856,30 @@
+@@ -1355,6 +1655,7 @@
+         while (has_flag(cmd_ptr, F_MODE)) begin
+           arg = cmd_arg(cmd_ptr);
+           ro_policy = int'(arg[3:0]);
++          ro_shift = int'(arg[15:12]);
+           op_gap_policy = int'(arg[7:4]);
+           load_gap_policy = int'(arg[11:8]);
+           cmd_ptr++;
+@@ -1591,6 +1892,38 @@
      end
    endtask
  
@@ -435,6 +485,14 @@
 +    $display("bench: %0d STOREs and STATUSes issued while rows were held, %0.2f a cycle by their earliest issue edges",
 +             held_issues, issue_rate);
 +    $display("bench: longest wait with a row held at the latest issue edges, %0d edges", store_wait_sure_max);
++    for (int pattern = 0; pattern < 4; pattern++) begin
++      $display("bench: ro_ready low one edge in %0d at offset %0d, %0d rows out in %0d edges with a row held, %0.3f an edge",
++               pattern < 2 ? 6 : 16, pattern % 2, periodic_rows[pattern], periodic_edges[pattern],
++               periodic_edges[pattern] > 0 ? real'(periodic_rows[pattern]) / real'(periodic_edges[pattern]) : 0.0);
++      if (periodic_edges[pattern] == 0) begin
++        fail("bench error: a periodic ro_ready pattern of store_stream held no row");
++      end
++    end
 +    $display("FIGURE store_wait_max %0d", store_wait_max);
 +    $display("FIGURE store_rows_per_cycle %0.2f", rate);
 +    if (held_edges == 0) begin
@@ -449,7 +507,7 @@
    // RESULTS
    task automatic finish_test();
      judge_handshakes(1'b1);
-@@ -1632,6 +1921,9 @@
+@@ -1632,6 +1965,9 @@
      if (test_name == "load_stream") begin
        load_stream_figures();
      end
