@@ -49,13 +49,13 @@ reason = "scan flops are swapped in and stitched into six chains on the layout d
 workload = "test=workload +period_ns=0.6451"
 
 # The change starts from release 2.0's final top, rebuilt byte for byte.
+# The used spares change none of the kept items, and sign-off fails an
+# exception that matches no change, so none is listed.
 [frozen]
 start = "build/mma_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["spare_r1c7_NAND2x1_0", "spare_r3c7_AO22x1_0", "spare_r3c7_INVx1_0", "spare_r3c7_NOR2x1_0",
-    "spare_r3c7_SDFHx1_0", "spare_r3c7_SDFHx1_1"]
-reason = "the pacing takes a NAND2 of group r1c7 by the store staging, and an AO22, an INV, a NOR2 and both scan flops of group r3c7 by issue, whose inputs leave their tie cells; the flops keep their clock leaf, scan enable and chain, and only their data inputs move"
+reason = "the pacing takes a NAND2 of group r1c7 by the store staging, and an AO22, an INV, a NOR2 and both scan flops of group r3c7 by issue; only their inputs move, so they keep their places, clock leaf, scan enable and chain, and no kept item needs an exception"
 
 # The longest wait of a LOAD whose row is held, in edges beyond the other
 # issue rules (interface note, Load staging).
