@@ -90,24 +90,26 @@ scan-shift-mma_top_eco2:
 # Release 2.1's bench on release 2.0's RTL gives the change's before
 # figures. Its rows must all check out, and its wait must fail the goal of
 # the changed top's configurations, which shows that the measure can fail.
-BEFORE_DIR := $(CHECKS_DIR)/store_stream_before
+BEFORE_DIR ?= $(CHECKS_DIR)/store_stream_before
 STORE_WAIT_GOAL := 10
+# The patched RTL (mma_top_eco2) is the bad input on which the check fails.
+BEFORE_DESIGN ?= mma_top
 store-stream-before: eco2-sources
 	@mkdir -p $(BEFORE_DIR)
 	verilator --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --timescale 1ns/1ps --top-module mma_tb \
-	    -Mdir $(BEFORE_DIR)/obj $(call design_files,mma_top) $(MEMORY_MODELS) sim/ICGx1_ASAP7_75t_R.sv \
+	    -Mdir $(BEFORE_DIR)/obj $(call design_files,$(BEFORE_DESIGN)) $(MEMORY_MODELS) sim/ICGx1_ASAP7_75t_R.sv \
 	    $(ECO2_SRC)/tb/mma_tb.sv > $(BEFORE_DIR)/build.log 2>&1 || { tail -n 20 $(BEFORE_DIR)/build.log; exit 1; }
 	$(BEFORE_DIR)/obj/Vmma_tb +test=store_stream +period_ns=0.6896 > $(BEFORE_DIR)/run.log 2>&1; \
 	last=$$(grep -v '^- ' $(BEFORE_DIR)/run.log | tail -n 1); \
 	wait=$$(sed -n 's/^FIGURE store_wait_max \([0-9][0-9]*\)$$/\1/p' $(BEFORE_DIR)/run.log); \
 	grep '^FIGURE' $(BEFORE_DIR)/run.log; \
 	if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BEFORE_DIR)/run.log; then \
-	    echo "FAIL store stream on release 2.0's RTL: $$last"; exit 1; \
+	    echo "FAIL store stream on the RTL of designs/$(BEFORE_DESIGN).json: $$last"; exit 1; \
 	elif [ -z "$$wait" ]; then \
-	    echo "FAIL store stream on release 2.0's RTL printed no store_wait_max"; exit 1; \
+	    echo "FAIL store stream on the RTL of designs/$(BEFORE_DESIGN).json printed no store_wait_max"; exit 1; \
 	elif [ "$$wait" -le $(STORE_WAIT_GOAL) ]; then \
-	    echo "FAIL store stream on release 2.0's RTL waits $$wait edges, within the goal of $(STORE_WAIT_GOAL)"; exit 1; \
-	else echo "PASS store stream on release 2.0's RTL: every row checks out, and the wait of $$wait edges fails the goal of $(STORE_WAIT_GOAL)"; fi
+	    echo "FAIL store stream on the RTL of designs/$(BEFORE_DESIGN).json waits $$wait edges, within the goal of $(STORE_WAIT_GOAL)"; exit 1; \
+	else echo "PASS store stream on the RTL of designs/$(BEFORE_DESIGN).json: every row checks out, and the wait of $$wait edges fails the goal of $(STORE_WAIT_GOAL)"; fi
 
 # FOUR-STATE RESET
 # The simulator's four-state command comes from SIM_FOUR_STATE in the tool
