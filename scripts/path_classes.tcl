@@ -101,7 +101,7 @@ set classes(mma_top) {
 # through them.
 if {$level eq "mma_top" && [llength [get_nets -quiet eco*_*]]} {
     lappend classes(mma_top) {metal-only change} {} {}
-    set through({metal-only change}) {get_nets eco*_*}
+    set "through(metal-only change)" {get_nets eco*_*}
 }
 
 # Inputs registered at the pins, without ro_ready and the clock.
