@@ -20,14 +20,18 @@ Instantiation and views
 -----------------------
 
 The block is one hard macro, cell ``mma_top``, with no parameters. It is
-built with 32 multiplier lanes a tile. For RTL simulation of the chip, the
-sources are those listed in ``designs/mma_top.json``, with the memory models
-in ``sim/``.
+built with 32 multiplier lanes a tile. The block of release 2.1 is release
+2.0's with the store pacing made in the top's metal (Row-out port), and its
+tile is release 2.0's. For RTL simulation of the chip, the sources are those
+listed in ``designs/mma_top_eco2.json``, which ``make eco2-sources`` writes
+into ``build/mma_top_eco2/src/`` as release 2.0's RTL with the change's
+patch applied, with the memory models in ``sim/``. ``designs/mma_top.json``
+lists release 2.0's RTL, which has no pacing.
 
 ``make handoff`` builds the views of both levels from their final databases,
-the block's into ``build/mma_top/handoff/`` and the tile's into
-``build/mma_tile/handoff/``. The views are build products and are never
-committed. Each folder holds a ``manifest.txt`` that lists every file with
+the block's (release 2.1) into ``build/mma_top_eco2/handoff/`` and the
+tile's (release 2.0) into ``build/mma_tile/handoff/``. The views are build
+products and are never committed. Each folder holds a ``manifest.txt`` that lists every file with
 its size and SHA-256, names the database and the commit that the views come
 from, and records the checks below. The build fails when a view is missing,
 when a Liberty view's conditions are not those of its corner, when an output
@@ -35,7 +39,7 @@ arc or the minimum period is not faster at each faster corner, when the GDS
 and the LEF disagree on the outline, or when a cell of the GDS other than the
 SRAMs is empty.
 
-.. list-table:: Block views, in ``build/mma_top/handoff/``
+.. list-table:: Block views, in ``build/mma_top_eco2/handoff/``
    :header-rows: 1
    :widths: 22 16 20 42
 
@@ -45,53 +49,54 @@ SRAMs is empty.
      - Read or checked by
    * - ``mma_top.gds``
      - all
-     - ``make gds-mma_top``
+     - ``make gds-mma_top_eco2``
      - The block's sign-off reads the same GDS (DRC, the GDS against the
        database, the LVS trace). It holds the tile's layout merged in.
    * - ``mma_top.lef``
      - all
-     - ``make abstract-mma_top``
+     - ``make abstract-mma_top_eco2``
      - The views check builds its parent from the pins (Timing views). The
        manifest holds its size to the GDS.
    * - ``mma_top_slow.lib``
      - SS, 0.63 V, 100 C
-     - ``make abstract-mma_top``
+     - ``make abstract-mma_top_eco2``
      - The views check times it against the block's own timing (Timing
        views). The manifest checks its conditions and its clock-to-output
        against the other corners.
    * - ``mma_top_typical.lib``
      - TT, 0.70 V, 25 C
-     - ``make abstract-mma_top``
+     - ``make abstract-mma_top_eco2``
      - The manifest, as for SS.
    * - ``mma_top_fast.lib``
      - FF, 0.77 V, 0 C
-     - ``make abstract-mma_top``
+     - ``make abstract-mma_top_eco2``
      - As for SS.
    * - ``mma_top.v``
      - all
-     - ``make finish-mma_top``
-     - CI's equivalence run proves a netlist written from the same database
-       equal to the RTL. Sign-off proves its own netlist of the final DEF
-       equal to the synthesized one.
+     - ``make finish-mma_top_eco2``
+     - ``make equiv-mma_top_eco2`` proves a netlist written from the same
+       database equal to the patched RTL. Sign-off proves its own netlist of
+       the final DEF equal to the synthesized one.
    * - ``mma_top.spef``
      - every corner
-     - ``make finish-mma_top``
+     - ``make finish-mma_top_eco2``
      - The block's Liberty views are timed on it. Sign-off extracts its own.
    * - ``mma_top_func.sdc``, ``mma_top_func_1550.sdc``, ``mma_top_shift.sdc``
      - ``func`` at 1.45 and 1.55 GHz, ``shift``
-     - ``make handoff-mma_top``
+     - ``make handoff-mma_top_eco2``
      - Written from ``constraints/mma_top/``, which the block's sign-off
        reads in each mode, with ``GRADE`` unset and at 1550.
    * - ``mma_top_clock.txt``
      - SS, TT, FF
-     - ``make handoff-mma_top``
+     - ``make handoff-mma_top_eco2``
      - The insertion delay under Clock.
    * - ``mma_top_spares.csv``
      - all
-     - ``make handoff-mma_top``
+     - ``make handoff-mma_top_eco2``
      - No run of the project reads it. It is the list of spare cells for a
-       metal-only change (Spare cells), and the manifest checks that it lists
-       spare cells.
+       metal-only change (Spare cells), with the spares that release 2.1
+       uses marked ``used``, and the manifest checks that it lists spare
+       cells.
    * - ``pins.csv``
      - all
      - committed as ``flow/top/pins.csv``
@@ -488,6 +493,61 @@ The read turn's register ``u_load_stage.read_turn_last`` has no reset. It is
 low from the edge after the staging's count of SRAM rows clears, within the
 reset, so the reset rules hold as stated under Reset.
 
+Row-out port
+------------
+
+Rows of STOREs and STATUSes leave in command order, each with its tag, and
+a row is never shown twice. ``ro_ready`` is used in the same cycle, so while
+it stays high and the store staging is empty, rows leave one an edge, and a
+row can first be taken at the eighth edge after its command's issue. A row
+that finds ``ro_valid`` high and ``ro_ready`` low, or rows already held,
+goes into the store staging, and while the staging holds rows the block paces the issue
+of STOREs and STATUSes to every second edge (interface note, Store
+staging). The vector unit sees this as follows.
+
+* After the staging first takes a row, ``ro_valid`` can stay low with
+  ``ro_ready`` high and rows held for at most 10 edges, while the rows
+  issued before the pacing began arrive. From the tenth edge after the
+  staging first took the row, such a wait lasts at most 2 edges.
+* Held rows leave one every two edges while ``ro_ready`` stays high.
+* A low of ``ro_ready`` while a row is shown can cost two edges, since the
+  next held row can only follow on the next edge of the pacing's parity.
+  Lows on a fixed even period therefore cost rate by how they fall against
+  the pacing, as the table gives. Random lows cost less than in release
+  2.0 (0.46 against 0.405 a row an edge at 10% of edges).
+* While rows are held, STOREs and STATUSes issue at most one every two
+  edges, and commands behind a waiting STORE wait with it. A repeating
+  group of odd length loses one edge: STORE, INT8 MOPA, INT8 MOPA takes
+  four edges instead of three, and so does STORE, INT16 MOPA. Groups of
+  even length and streams without STOREs lose nothing.
+* ``op_ready`` stays high under a stream of single-cycle commands only while
+  the store staging holds no rows. With STOREs paced, the operand queue can
+  fill and ``op_ready`` fall.
+
+.. list-table:: Rows out an edge with rows held in a long STORE stream (interface note, Cost of the pacing)
+   :header-rows: 1
+
+   * - ``ro_ready``
+     - Release 2.1, by the pacing's phase
+     - Release 2.0
+   * - low one edge in 6
+     - 1/3 or 1/2
+     - 1/2
+   * - low one edge in 16
+     - 7/16 or 1/2
+     - 1/2
+   * - toggling every edge
+     - 2/7 or 1/2
+     - 1/2
+
+The pacing's two registers have no reset pin and take defined values within
+the reset, so the rules under Reset hold as stated.
+
+Releases 2.0 and earlier have no pacing. There, once a row is held, a stream
+of back-to-back STOREs writes the staging SRAM at every edge and it never
+reads, so ``ro_valid`` can stay low with ``ro_ready`` high for up to about
+64 edges while rows are held.
+
 Scan
 ----
 
@@ -547,7 +607,9 @@ The scan flop of the PDK (SDFH) has only an inverted output and stores the
 inverse of its selected input, so every link of a chain inverts. A chain of
 odd length therefore delivers its input inverted. The 38 chains hold all
 32,148 flops of the block, of which 372 are spare flops (36 in each tile and
-84 in the block's own chains). Every flop is in a chain. The project's
+84 in the block's own chains). Every flop is in a chain. Release 2.1 uses two
+of the block's spare flops as the store pacing's registers, in chain 35,
+and changes no chain's order or length. The project's
 scan-shift simulation shifts through every chain of the final netlists with
 these lengths and polarities (own checks run), and the scan check on both
 layouts counts every flop against the chains and fails on any outside them.
@@ -747,6 +809,45 @@ tile lies within 20 um of a group (18.9 um at worst) and every one of the
 top within 30 um (26.2 um). The spare map of each level, printed by its
 check, also lists each spare flop's chain, position and the chain's length.
 
+Release 2.1 uses six spares of the top, in two groups, for the store
+pacing (implementation plan, Store pacing in metal). Every other spare of
+both levels is free. The hand-off list of the top marks the six ``used`` in
+its state column, and the spare map counts them under its used spares (one
+in ``r1c7``, five in ``r3c7``). The two flops keep their clock leaf, scan
+enable and place in their chain.
+
+.. list-table:: Spares used by release 2.1
+   :header-rows: 1
+
+   * - Spare
+     - Group
+     - Function
+     - Chain (``scan_in`` bit), position
+   * - ``spare_r1c7_NAND2x1_0``
+     - ``r1c7``, staging
+     - the store staging holds rows
+     - 
+   * - ``spare_r3c7_SDFHx1_1``
+     - ``r3c7``, queue
+     - register of that flag beside issue
+     - 35, 118
+   * - ``spare_r3c7_AO22x1_0``
+     - ``r3c7``, queue
+     - slot free, paced
+     - 
+   * - ``spare_r3c7_INVx1_0``
+     - ``r3c7``, queue
+     - pacing toggle, from the flop's QN
+     - 
+   * - ``spare_r3c7_NOR2x1_0``
+     - ``r3c7``, queue
+     - the toggle's next value, low in reset
+     - 
+   * - ``spare_r3c7_SDFHx1_0``
+     - ``r3c7``, queue
+     - pacing toggle register
+     - 35, 125
+
 On the global route of release 2.0's top, 12 of the 42 groups stand on
 cells that overflow by one or two tracks. Two of them (``r2c7``, ``r3c8``)
 are some pin register's only group within 30 um, and ten (``r0c2``,
@@ -756,7 +857,9 @@ fails. This is listed under Known limitations.
 
 A metal-only change starts from the release's final databases, rebuilt from
 its commit. Two clean builds give byte-identical final DEFs, whose hashes
-are in the run record of the new base. The change follows these rules.
+are in the run record of the new base, and release 2.1's changed top
+records its own in its run record. Neither of release 2.1's groups stands
+on an overflowing cell. The change follows these rules.
 
 * A gate is taken by moving its inputs from the tie nets to the changed nets
   and connecting its output. The other gates of its group stay tied.
@@ -834,10 +937,13 @@ Known limitations
 -----------------
 
 * Both staging SRAMs give a write priority over a read. The load staging's
-  read turns keep a load stream from holding off its reads (Load port), but
-  the store staging has no such turn. Back-to-back STOREs while ``ro_ready``
-  is low can therefore fill the store staging, and the output then stalls
-  for up to about 64 cycles. Nothing is lost and nothing deadlocks.
+  read turns and the store staging's paced issue keep a stream from
+  holding off their reads (Load port, Row-out port), but the pacing costs
+  rate while store rows are held: STOREs and STATUSes issue at most one
+  every two edges, a repeating command group of odd length loses one edge,
+  and ``ro_ready`` lows on a fixed even period can take the rows-out rate
+  to 1/3 a row an edge (one low in 6). The wait with rows held is at most
+  10 edges at the start of a stream and 2 edges later.
 * The SRAM layouts are missing from the GDS and their timing and power are
   estimates, as above.
 * The block's own Liberty and LEF views are timed here only in a generated
@@ -863,7 +969,10 @@ Known limitations
 Runs
 ----
 
-The figures above come from these runs, all on one clean build of commit
+The block of release 2.1 differs from release 2.0's only in the top's
+metal. The Row-out port section follows the interface note, and the spares
+of release 2.1 come from the change's run record. Every other figure above
+comes from release 2.0's runs below, all on one clean build of commit
 d0096ff. A second clean build gave byte-identical final DEFs at both levels
 (run record of the new base), and the later commits up to b50d0a6 changed
 only documents, records and layout pictures.

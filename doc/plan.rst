@@ -1269,14 +1269,148 @@ carries the term and its register in the RTL, as release 1.4's patch wrote
 them. Release 1.4, with its patches, its change stage and its sign-off
 configurations, is built from tag ``v1.4``.
 
+Store pacing in metal
+---------------------
+
+The store staging's SRAM also gives a write priority over a read, and no
+STORE's row can be held on its way, since it reaches the staging a fixed
+seven edges after issue. Once a row waits in the SRAM, a stream of
+back-to-back STOREs writes the SRAM at every edge and it never reads, so
+``ro_valid`` stays low with ``ro_ready`` high until the stream pauses or all
+64 slots are held. Release 2.1 paces issue instead. While the staging holds
+rows, STOREs and STATUSes issue only at edges of one parity, so their rows
+arrive every other edge and every edge between two arrivals can start a
+read. The interface note's Store staging section gives the rule, the bounds
+on the wait and the costs.
+
+The rule is two registers and one term in ``mma_issue``, with the staging's
+not-empty term brought out of ``mma_store_stage``:
+
+.. code-block:: systemverilog
+
+   store_held_q <= store_held;
+   store_parity <= reset_q & !store_parity;
+   assign slot_free = (slots_used < 7'(STORE_DEPTH)) & (!store_held_q | store_parity);
+
+* ``store_held`` is high while the SRAM holds a row or a read is landing.
+  ``stored_rows`` alone reads zero in the cycle that the last held row
+  lands, and that cycle must still hold a STORE back.
+* A toggle is needed, not a spacing. A rule that only keeps STOREs two
+  edges apart lets them come three apart, as STORE alternating with an
+  INT16 MOPA does, and held rows then leave one every three edges. The
+  toggle puts every paced arrival on one parity whatever commands lie
+  between.
+* The flag is registered beside issue. The staging stands about 50 um
+  below issue, and taken straight into ``slot_free`` the flag's path runs
+  from ``stored_rows`` through the all-zero AND, the 50 um wire and issue's
+  logic to the queue's head count. On release 2.0's layout that path misses
+  the grade by about 130 ps.
+* The register costs one edge at the onset. The longest wait is the seven
+  edges from issue to arrival, one edge for the flag's register and two for
+  the read, so 10 edges, which is the goal ``bench_store_wait_max``. Once
+  the pacing holds, a wait lasts at most 2 edges.
+* Neither register has a reset pin, since both are spare scan flops. The
+  toggle's data is low while issue's ``reset_q`` is low, so it is low after
+  ``E3`` to ``En+3`` and toggles from ``En+4``. The staging empties at the
+  reset edges, so the flag is low one edge later, before a STORE can issue.
+
+The RTL in ``rtl/`` stays release 2.0's and locked. The rule is the patch
+``eco/store_pacing.patch``, which make applies to a copy for synthesis, the
+bench and the equivalence run, and the layout is a stage on release 2.0's
+rebuilt final top (``flow/eco2/``). A top rebuilt from ``rtl/`` alone has no
+pacing.
+
+Mapping onto spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change takes six spares of two groups. The held term's inputs lie at the
+staging and the slot term's loads in issue, so the NAND2 is taken in the
+group by the staging, and one wire carries the flag up to its register in
+the group by issue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Spare
+     - Function
+   * - ``r1c7``, staging, at (143.2, 19.7) um
+     - ``NAND2x1_0``
+     - ``store_held`` = !(``stored_rows`` == 0 & !``read_landing``)
+   * - ``r3c7``, queue, at (145.9, 68.2) um
+     - ``SDFHx1_1``
+     - ``store_held_q``, D on ``store_held``, QN read
+   * - 
+     - ``AO22x1_0``
+     - paced ``slot_free`` = ``slot_free`` & !``store_held_q`` |
+       ``slot_free`` & ``store_parity``, with A1 and B1 both on ``slot_free``
+   * - 
+     - ``INVx1_0``
+     - ``store_parity``, from the toggle's QN
+   * - 
+     - ``NOR2x1_0``
+     - the toggle's next value, !(``store_parity`` | !``reset_q``), on
+       issue's ``reset_q`` QN
+   * - 
+     - ``SDFHx1_0``
+     - ``store_parity``
+
+With 64 slots a slot is free exactly when bit 6 of ``slots_used`` is low,
+so ``slot_free`` is that flop's QN. Its three loads in issue's logic move to
+the AO22's output, and the counter's own XNOR and the next scan input of
+the chain stay on it. Both flops keep their places on ``clock_leaf_74_clk``,
+the ungated leaf of issue's registers, their scan enables and their places
+in chain 35 (positions 125 and 118). Only their data inputs move, so every
+chain keeps its order and length and the block keeps full scan.
+
+Neither group stands on a global-route cell of release 2.0 that overflows
+(Groups on overflowing route cells). After the change ``r1c7`` keeps all its
+spares but one NAND2, and ``r3c7`` keeps two NAND2, a NOR2, an INV, the
+AOI21, OAI21, XOR2, BUFx2 and BUFx4f, but no AO22 and no flop.
+
+Routing the change
+~~~~~~~~~~~~~~~~~~
+
+Every cell and its place stay, and so do the metal and via layers from M5
+up. Only the nets whose pins change are routed, on M2 to M4.
+
+* ``slot_free`` keeps its wires, its M5 hop included, less the shapes that
+  led only to the moved pins. The incremental global route drops the wires
+  of every net whose pins changed, so the kept wires are put back after it,
+  and the router only adds the branch to the AO22.
+* The nets that gain a pin (``stored_rows`` == 0, !``read_landing``,
+  !``reset_q`` and both flops' QN) keep their wires and gain branches on M2
+  to M4. The four new nets and the two groups' tie nets are routed anew on
+  M2 to M4.
+* The detailed router moves the routed wires of other nets to make way for
+  new ones, on the held layers too. While the new wires are routed, every
+  routed net with wire within 10 um of the change's cells (about 8,200 nets)
+  is held as special wiring, which the router leaves alone, and gets its
+  wires back afterwards. Clock nets keep a non-default rule and are only
+  compared. The stage stops if any of these nets has moved.
+
+The masks that change are M1 to M4 and V1 to V3. Sign-off's frozen table
+holds the ports, pins, pin order, outline, placement, base layers, clock
+tree and the layers from M5 to M9 against release 2.0's final DEF, with no
+exception. The used spares keep their places, masters, clock leaf, scan
+enable and chain, so they change no kept item, and sign-off fails an
+exception that matches no change.
+
 Known limitations
 -----------------
 
 * Both staging SRAMs give a write priority over a read. The load staging
-  makes room for its reads with read turns (Load staging read turn), and the
-  store staging has none. Back-to-back STOREs while ``ro_ready`` is low
-  therefore now and then fill the store staging, and the output stalls for
-  up to about 64 cycles while it fills. Nothing is lost and nothing
-  deadlocks, and over a long stream the SRAM path moves one row every two
-  cycles. Alternating reads and writes there would need issue to pace STOREs
-  while the SRAM holds rows.
+  makes room for its reads with read turns (Load staging read turn), and
+  the store staging with paced issue (Store pacing in metal). With rows
+  held, a STORE stream leaves ``ro_valid`` low with ``ro_ready`` high for at
+  most 10 edges, against about 64 in release 2.0, and held rows leave one
+  every two edges.
+* The pacing has its costs while store rows are held. STOREs and STATUSes
+  issue at most one every two edges, and a repeating group of commands of
+  odd length loses one edge (STORE, INT8 MOPA, INT8 MOPA takes four edges
+  instead of three). A low of ``ro_ready`` while a row is shown can cost two
+  edges, so lows on a fixed even period cost rate by how they fall against
+  the toggle: one low in 6 edges gives 1/3 or 1/2 a row an edge, where
+  release 2.0 gives 1/2.
+* The pacing exists only in release 2.1's changed top. The locked RTL is
+  release 2.0's, and a top rebuilt from it alone has none.

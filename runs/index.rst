@@ -341,6 +341,67 @@ routed.
      - 2,953 and 5,359, of which 33 and 83 spares
      - `base_2_0`_
 
+   * - change run r1, release 2.1
+     - mma_top
+     - metal-only change on release 2.0's routed top: ``slot_free`` routed anew; wiring check failed (M5 hop lost, new M5 to M7 wire, a neighbour moved on M5)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,359 (no cell added, removed, moved or resized)
+     - `eco2`_
+   * - change run r2, release 2.1
+     - mma_top
+     - changed nets held to M2 to M4, ``slot_free`` trimmed; ``slot_free`` still routed anew, since the global route dropped its kept wires
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,359
+     - `eco2`_
+   * - change run r3, release 2.1
+     - mma_top
+     - kept wires put back after the global route; a neighbour still moved, then none with the nets near the change held as special wiring: 14 nets changed, wiring check passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 5,359
+     - `eco2`_
+   * - change run r4, release 2.1
+     - mma_top
+     - timing of the change; the held flag registered in a spare flop beside issue
+     - -129.0, then +19.9 (flow, grade)
+     - n/a, then 0
+     - n/a
+     - n/a
+     - 0
+     - 5,359
+     - `eco2`_
+   * - change run r5, release 2.1
+     - mma_top
+     - whole sign-off of ``mma_top_eco2``: 25 checks pass; bench, coverage, mutants, gatesim, frozen and record fail
+     - +64.3 (sign-off, 1.45 GHz)
+     - 0
+     - +7.0 (FF)
+     - 12 groups of release 2.0 on overflowing cells, neither of the change's
+     - 0
+     - 5,359
+     - `eco2`_
+   * - change run r6, release 2.1
+     - mma_top
+     - sign-off's lock, design, bench, coverage, mutants, gatesim and frozen checks of ``mma_top_eco2``, all pass
+     - n/a (not rerun)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,359
+     - `eco2`_
+
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst
@@ -355,3 +416,4 @@ routed.
 .. _spare_cells: spare_cells.rst
 .. _eco1: eco1.rst
 .. _base_2_0: base_2_0.rst
+.. _eco2: eco2.rst
