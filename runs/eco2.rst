@@ -7,8 +7,9 @@ top alone (plan, Store pacing in metal). While the store staging holds
 rows, STOREs and STATUSes issue only at edges of one parity. The change is a
 held flag, its register beside issue, a toggle and one term on the slot
 check, made of six spare cells of two groups. Runs r1 to r6 ran on a
-development build whose final DEFs are release 2.0's. The timing tables
-come from the release build.
+development build whose final DEFs are release 2.0's. The timing tables and
+the checks come from the release build, one clean ``make signoff`` at commit
+2d372cc, whose changed DEF is r6's byte for byte.
 
 Base
 ----
@@ -223,7 +224,7 @@ shortest is the toggle's own loop through the inverter and the NOR2.
      - +64.3 ps
    * - setup at 1.55 GHz
      - +39.0 ps
-     - +39.0 ps
+     - +39.8 ps
    * - hold at SS and FF
      - +22.0 and +7.0 ps
      - +22.0 and +7.0 ps
@@ -237,9 +238,14 @@ shortest is the toggle's own loop through the inverter and the NOR2.
      - 31,890, 5,358.8 um2
      - 31,890, 5,358.8 um2
 
-The worst setup path of both releases is the last tile chain to
-``scan_out[31]`` at 1.45 GHz and ``ro_ready`` into the row-out registers at
-the grade, neither of which the change touches.
+At 1.45 GHz the worst setup path of both releases is the last tile chain
+to ``scan_out[31]``. At the grade it is ``ro_ready`` into the row-out
+registers in release 2.0 and the same tile chain in release 2.1. Neither
+path goes through the change. Their required times count from the register
+clock arrival that the port budgets take (integration notes, Port budgets),
+and its reference register moved from ``u_load_stage.head_data[60]`` to
+``u_store_stage.tag[52][2]`` with 1.2 ps less latency at 1.45 GHz, since the
+clock nets' neighbours changed, which gives the 1.1 ps of setup lost there.
 
 Scan
 ----
@@ -251,7 +257,8 @@ chain as well as its new load. The scan check of the changed layout counts
 used, with chains of 1,172 to 1,209 flops, the lengths of release 2.0. The
 scan-shift simulation shifts through all 38 chains of the changed netlist::
 
-    SCAN PASS: 38 chains, 773 to 1209 flops, two loads of 3692 cycles
+    PASS scan: 7148 of 7148 flops in 6 chains (84 spare flops), longest 1209
+    PASS scan shift mma_top: 38 chains of 773 to 1209 flops shift both loads with the expected length and polarity, and scan_en leads every edge by two periods
 
 Function
 --------
@@ -317,7 +324,21 @@ Checks
    * - scan shift (``make scan-shift-mma_top_eco2``)
      - pass, 38 chains
    * - store stream before the change (``make store-stream-before``)
-     - pass, wait 64 edges on release 2.0's RTL
+     - pass, wait 64 edges on release 2.0's RTL; fails on the patched RTL
+       (``BEFORE_DESIGN=mma_top_eco2``), wait 10 within the goal
+   * - flat timing across both levels (``make flat-timing-eco2
+       flat-timing-eco2-1550``)
+     - pass, setup +57.0 and hold +7.3 ps at 1.45 GHz (release 2.0 +58.0
+       and +7.3), setup +23.3 and hold +7.3 ps at the grade
+   * - summed static drop (``make hierarchy-figures-eco2
+       hierarchy-figures-eco2-1550``)
+     - pass, 2.43% and 2.59% of 3.0%, as release 2.0
+   * - views of the changed top against its own timing (``make
+       views-mma_top_eco2 views-mma_top_eco2-1550``)
+     - pass, worst difference -4.8 ps in setup and -4.1 ps in hold, within
+       13.8 and 12.9 ps
+   * - spare map with the used cells marked (``make spares-mma_top_eco2``)
+     - pass, 42 groups, 84 spare flops on chains 32 to 37, 6 spares used
    * - sign-off of r6's checks, ``mma_top_eco2``
      - lock, design, bench, coverage (lines 99.5%, branches 99.3%), mutants
        (100%), gatesim and frozen pass

@@ -401,6 +401,16 @@ routed.
      - n/a
      - 5,359
      - `eco2`_
+   * - release build of release 2.1
+     - mma_top
+     - clean ``make signoff`` at 2d372cc, all six configurations SIGNOFF PASS; the change's DEF as in r6 and in CI
+     - +64.3 (1.45 GHz), +39.8 (grade)
+     - 0
+     - +7.0 (FF)
+     - 12 groups of release 2.0 on overflowing cells, neither of the change's
+     - 0
+     - 5,359
+     - `eco2`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst
