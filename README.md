@@ -52,11 +52,12 @@ given with the spare cells and, in brackets, without them.
 | Hold at SS and FF | >= 0 | +22.6 / +7.6 ps | +22.0 / +7.0 ps |
 | Scan shift at 10 ns, hold at FF | >= 0 | +7.6 ps | +7.0 ps |
 | Flat timing across both levels, setup SS and hold FF | >= 0 | | +57.0 / +7.3 ps (2.0 +58.0 / +7.3), at the grade +23.3 / +7.3 ps |
+| The change's paths: setup at SS, 1.45 and 1.55 GHz, hold at FF | >= 0 | | +102.7 and +58.2 ps, +37.6 ps |
 | LOAD wait under a load stream (bench `load_stream`) | <= 3 edges | | 2 edges |
 | Row-out wait with rows held (bench `store_stream`) | <= 10 edges | | 10 edges (2.0: 64) |
 | Utilization on the final layout | 68% tile, 62% top | 69.4% (68.7%) | 62.3% (61.3%) of the south region's rows |
 | Cell area (sign-off) | | 2,953.4 um2 (2,920.6) | 5,358.8 um2 (5,275.5) |
-| Synthesized cells against the planned 72,000 and 50,000, and placed cells | at most 1.5 times the plan | 15,992; placed 18,707 (18,455) | 20,766; placed 31,890 (31,218) |
+| Synthesized cells against the planned 72,000 and 50,000, and placed cells | at most 1.5 times the plan | 15,992; placed 18,707 (18,455) | 20,658 from the patched RTL (2.0 20,766); placed 31,890 (31,218) |
 | Spare cells | 1 to 2% of cell area | 18 groups, 252 cells, 32.8 um2 (1.1%) | 42 groups, 672 cells, 83.3 um2 (1.6%), 6 of them used |
 | Die area (locked goal) | 4,000 to 4,450 and 56,000 to 62,000 um2 | 4,428 um2 | 61,827 um2 |
 | Static IR drop, worst rail, 1.45 GHz | 0.5% tile, 2.5% top, 3% in all | 0.39% | 2.03%, 2.43% in all |
