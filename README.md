@@ -180,6 +180,11 @@ Known limitations:
   keeps between the levels; flat hold across both levels passes.
 - The top's worst drop is a single tree buffer at a row's end beside the
   load memory; a strap along the memories' edges would be the next fix.
+- `make signoff SIGNOFF_ARGS=--record` changes runs/signoff.csv before its
+  own checks build the hand-off views, so views built there name their
+  commit "with local changes". The stage's stamp does not hold the commit, so the release
+  views were removed and written anew by `make handoff` on the clean
+  checkout 2aed762.
 
 Not checked: the block inside a chip, and the memories' real timing, power
 and layout.
