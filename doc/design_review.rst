@@ -804,11 +804,12 @@ are R1 to R8. The excerpt was cut at the neighbouring headings, so the
 Handshakes and Reset sections were missing, which R5 and R6 partly concern.
 The Fix column of those rows says how the full note answers them.
 
-The bench's ``store_stream`` run measured ``store_wait_max`` as 8 edges on
-the patched RTL and 64 on release 2.0's (``store-stream-before``), with
-``store_rows_per_cycle`` 0.48 and 0.43. That was before the trigger to issue
-was registered, and the run has not been repeated since. Its known limits
-are named in the rows that they touch. The run does not require the pacing.
+With the trigger registered, the bench's ``store_stream`` run measures
+``store_wait_max`` as 10 edges on the patched RTL and 64 on release 2.0's
+(``store-stream-before``), with ``store_rows_per_cycle`` 0.48 and 0.47, in
+the release build's sign-off runs and own checks. Before the trigger was
+registered it measured 8 edges on the patched RTL. Its known limits are
+named in the rows that they touch. The run does not require the pacing.
 Release 2.0's RTL passes every functional check of it, and only the goal
 ``bench_store_wait_max`` (at most 10 edges) fails it.
 
@@ -837,7 +838,7 @@ Release 2.0's RTL passes every functional check of it, and only the goal
      - ``store_stream`` with single-edge drops of ``ro_ready`` and its goal
        ``bench_store_wait_max``, and the model's search. Few ``ro_valid``
        edges are predicted exactly in ``store_stream``, so the bench counts
-       with the earliest issue edges, and its stream reached 8, not the
+       with the earliest issue edges. Its stream reaches 10 edges, the
        bound.
    * - P2
      - STORE alternating with INT16 MOPA puts rows three edges apart. With
@@ -853,8 +854,8 @@ Release 2.0's RTL passes every functional check of it, and only the goal
        cases and search, and ``four-state-eco2``, which passed on the
        patched RTL with the registered trigger. The command pattern of
        ``store_stream`` is fixed, and the bench allows a STORE one edge late
-       within 3 edges of a held row, so it does not check the toggle's
-       phase.
+       where a row may have been held two edges before its issue, so it
+       does not check the toggle's phase.
    * - P3
      - With one row held, ``stored_rows`` is zero in the cycle its read
        lands, which is the cycle that must still hold the next STORE back.
