@@ -213,9 +213,10 @@ both levels through detailed routing and finish, the early sign-off of each
 placed level, the floorplan and scan checks, the change's layout stage on the
 rebuilt release 2.0 top with its wiring and scan checks, and the equivalence
 of each level's last netlist, the changed top's too, with its RTL. It ends
-with a line `N passed, M failed`: 27 passed, 0 failed on a clean clone of
-2d372cc, in about 22 minutes of steps beside the release build, with final
-DEFs byte-identical to the release build's.
+with a line `N passed, M failed`: 27 passed, 0 failed on clean clones of
+2d372cc (about 22 minutes of steps beside the release build) and of 58e69b4
+(about 20 minutes alone), with final DEFs byte-identical to the release
+build's.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, lays
 release 2.1's change on the top, and runs the sign-off command under all six
