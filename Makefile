@@ -11,14 +11,12 @@ KIT_LEFS := $(foreach flavor,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_
 all: handoff-mma_top
 tile: handoff-mma_tile
 top: handoff-mma_top
-handoff: handoff-mma_tile handoff-mma_top_eco2
+handoff: handoff-mma_tile handoff-mma_top
 
 # Every level from the RTL to GDS and its whole sign-off runs at both speed
 # grades, the tile first, since the top's run needs the tile's to have
-# passed, then release 2.1's changed top, and the project's own checks
-# across them all.
-signoff: signoff-mma_tile signoff-mma_tile_1550 signoff-mma_top signoff-mma_top_1550 signoff-mma_top_eco2 \
-    signoff-mma_top_eco2_1550
+# passed, and the project's own checks across them.
+signoff: signoff-mma_tile signoff-mma_tile_1550 signoff-mma_top signoff-mma_top_1550
 	$(MAKE) own-checks
 
 # SPEED GRADES
@@ -54,9 +52,11 @@ design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 
 # The hand-off views of level $(1) from its build folder $(2), with the stamp
 # and log of stage folder $(3), and $(4) more options of its spare list.
+HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo -changed)
+
 define handoff_views
 	$(call run_stage,$(3),handoff,\
-	    rm -rf $(2)/handoff && mkdir -p $(2)/handoff && \
+	    echo "views of commit $(HANDOFF_COMMIT)" && rm -rf $(2)/handoff && mkdir -p $(2)/handoff && \
 	    cp $(2)/final.gds $(2)/handoff/$(1).gds && \
 	    cp $(2)/final.v $(2)/handoff/$(1).v && \
 	    cp $(2)/final.spef $(2)/handoff/$(1).spef && \
@@ -291,91 +291,14 @@ mma_top_HANDOFF_FILES := flow/top/pins.csv
 
 $(foreach level,mma_tile mma_top,$(eval $(call level_rules,$(level))))
 
-# RELEASE 2.1
-# Release 2.0's top with the store pacing, made in metal on its spare cells
-# (plan, Second functional change, in metal only). The base top is rebuilt
-# by the level rules above from the release's unchanged RTL and scripts, and
-# must be release 2.0's final DEF byte for byte. The change's RTL and bench
-# are patches in eco/, applied to copies under ECO2_SRC; its synthesis
-# netlist is the patched RTL's, and its layout is a stage on the base's
-# final database.
-ECO2_DIR := $(BUILD)/mma_top_eco2
-ECO2_SRC := $(ECO2_DIR)/src
-ECO2_PATCHES := eco/store_pacing.patch eco/mma_tb.patch
-ECO2_BASE_RECORD := runs/base_2_0.rst
-ECO2_FLOW := $(wildcard flow/eco2/*.tcl) $(mma_top_FLOW_IN) flow/top/settings.tcl
-ECO2_ENV = GRADE=$(LAYOUT_GRADE) BUILD_DIR=$(ECO2_DIR) BASE_DIR=$(mma_top_DIR) MACRO_LEFS="$(mma_top_LEFS)" \
-    MACRO_LIBS_SLOW="$(mma_top_LIBS_SLOW)" MACRO_LIBS_FAST="$(mma_top_LIBS_FAST)" \
-    MACRO_LIBS_TYPICAL="$(mma_top_LIBS_TYPICAL)"
+# RELEASE 2.0'S TILE
+# The tile is release 2.0's, and its final DEF must be that release's byte
+# for byte.
+BASE_RECORD := runs/base_2_0.rst
 
-.PHONY: eco2-base eco2-sources synth-mma_top_eco2 change-mma_top_eco2 finish-mma_top_eco2 gds-mma_top_eco2 \
-    abstract-mma_top_eco2 handoff-mma_top_eco2 picture-mma_top_eco2 signoff-mma_top_eco2 signoff-mma_top_eco2_1550
-
-eco2-base: finish-mma_top
-	$(PYTHON) scripts/check_base_hash.py --def $(mma_top_DIR)/final.def --level mma_top --record $(ECO2_BASE_RECORD)
-
-eco2-sources:
-	$(call run_stage,mma_top_eco2,sources,\
-	    rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)/tb $(ECO2_SRC)/tests && cp -r rtl sim $(ECO2_SRC)/ && \
-	    cp tb/mma_tb.sv $(ECO2_SRC)/tb/ && cp -r tests/formal $(ECO2_SRC)/tests/ && \
-	    for patch in $(ECO2_PATCHES); do patch -p1 -d $(ECO2_SRC) < $$patch || exit 1; done,\
-	    $(ECO2_PATCHES) $(wildcard rtl/*.sv sim/*.sv tests/formal/*) tb/mma_tb.sv)
-
-synth-mma_top_eco2: eco2-sources $(mma_top_VIEWS)
-	$(call run_stage,mma_top_eco2,synth,\
-	    env GRADE=$(LAYOUT_GRADE) DESIGN_TOP=mma_top DESIGN_FILES="$(call design_files,mma_top_eco2)" \
-	    DESIGN_SDC="$(mma_top_SDC)" DESIGN_BLACKBOXES="$(mma_top_BOXES)" MACRO_LIBS="$(mma_top_LIBS_SLOW)" \
-	    SYNTH_DIR=$(ECO2_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
-	    $(call SYNTH,$(ECO2_DIR)),\
-	    designs/mma_top_eco2.json eco/store_pacing.patch $(wildcard rtl/*.sv) $(mma_top_CONSTRAINTS) \
-	    $(mma_top_LIBS_SLOW) tools/synth.tcl flow/common/kit.tcl)
-
-# The change on the base's final database, then the check that no cell
-# moved and that only the nets that it names, and nothing from M5 up,
-# changed.
-change-mma_top_eco2: eco2-base
-	$(call run_stage,mma_top_eco2,change,\
-	    env $(ECO2_ENV) $(PNR) flow/eco2/change.tcl && \
-	    $(PYTHON) scripts/check_eco_wiring.py --start $(mma_top_DIR)/final.def --changed $(ECO2_DIR)/change.def \
-	        --record $(ECO2_DIR)/change.txt --report $(ECO2_DIR)/change_nets.txt,\
-	    $(mma_top_DIR)/final.odb $(mma_top_DIR)/final.def $(ECO2_FLOW) scripts/check_eco_wiring.py)
-
-finish-mma_top_eco2: change-mma_top_eco2
-	$(call run_stage,mma_top_eco2,finish,\
-	    env $(ECO2_ENV) $(PNR) flow/eco2/finish.tcl,\
-	    $(ECO2_DIR)/change.odb $(ECO2_FLOW))
-
-gds-mma_top_eco2: finish-mma_top_eco2 $(mma_top_GDS_VIEWS)
-	$(call run_stage,mma_top_eco2,gds,\
-	    $(PYTHON_EXE) flow/common/gds.py --def $(ECO2_DIR)/final.def --layers $(KIT_LAYERS) \
-	    --lef $(KIT_TECH_LEF) $(KIT_LEFS) $(mma_top_LEFS) --gds $(KIT_GDS) $(mma_top_GDS) \
-	    --allow-empty $(mma_top_GDS_EMPTY) --out $(ECO2_DIR)/final.gds,\
-	    $(ECO2_DIR)/final.def flow/common/gds.py $(mma_top_LEFS) $(mma_top_GDS))
-
-# Each corner's timing view in a run of its own.
-abstract-mma_top_eco2: finish-mma_top_eco2
-	$(call run_stage,mma_top_eco2,abstract,\
-	    for corner in slow fast typical; do \
-	        env $(ECO2_ENV) CORNERS=$$corner $(PNR) flow/top/abstract.tcl || exit 1; \
-	    done,\
-	    $(ECO2_DIR)/final.odb $(ECO2_DIR)/final.spef $(ECO2_FLOW) flow/top/abstract.tcl)
-
-# The change's region, with the used spares and the changed nets drawn over
-# the layout up to M4.
-picture-mma_top_eco2: finish-mma_top_eco2
-	$(call run_stage,mma_top_eco2,picture,\
-	    rm -f $(ECO2_DIR)/change.png && \
-	    env QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO2_DIR) WIDTH=$(mma_top_PICTURE_WIDTH) MACRO_LEFS="$(mma_top_LEFS)" \
-	    $(OPENROAD) -no_init -exit flow/pictures/mma_top_eco2.tcl,\
-	    $(ECO2_DIR)/final.def $(ECO2_DIR)/change.txt flow/common/kit.tcl flow/pictures/mma_top_eco2.tcl)
-
-handoff-mma_top_eco2: gds-mma_top_eco2 abstract-mma_top_eco2
-	$(call handoff_views,mma_top,$(ECO2_DIR),mma_top_eco2,--used $(ECO2_DIR)/change.txt)
-
-signoff-mma_top_eco2 signoff-mma_top_eco2_1550: signoff-%: gds-mma_top_eco2 synth-mma_top_eco2
-	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q "[s]ignoff run signoff/"; then \
-	    echo "another whole sign-off run is going"; exit 1; fi
-	env -u GRADE signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(THREADS) $(SIGNOFF_ARGS)
+.PHONY: tile-base
+tile-base: finish-mma_tile
+	$(PYTHON) scripts/check_base_hash.py --def $(mma_tile_DIR)/final.def --level mma_tile --record $(BASE_RECORD)
 
 # WORST PATHS BY CLASS
 # Each level's path classes at SS in mode func, timed from the netlist and
@@ -405,16 +328,14 @@ path-classes:
 	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),,env -u GRADE)
 	$(call path_classes,mma_tile,$(mma_tile_LIBS_SLOW),_1550,env GRADE=1550)
 	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),_1550,env GRADE=1550)
-	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),,env -u GRADE,mma_top_eco2)
-	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),_1550,env GRADE=1550,mma_top_eco2)
-	$(call path_classes,mma_top,$(PATH_CLASS_LIBS_FAST),,env -u GRADE,mma_top_eco2,CORNER=FF DELAY=min,_hold)
+	$(call path_classes,mma_top,$(PATH_CLASS_LIBS_FAST),,env -u GRADE,,CORNER=FF DELAY=min,_hold)
 	@{ echo "Worst setup path of each class at SS (0.63 V, 100 C) with 5% OCV and propagated clocks,"; \
 	  echo "timed from each level's sign-off run with its netlist, parasitics, libraries and"; \
 	  echo "constraints, at checkout $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with local changes'). Cells are those on the"; \
 	  echo "data path between the launching and the capturing element, and buffers counts the"; \
-	  echo "buffers and inverters among them. The changed top's last table gives the worst hold"; \
-	  echo "path of each class at FF (0.77 V, 0 C) instead."; \
-	  for report in mma_tile mma_top mma_tile_1550 mma_top_1550 mma_top_eco2 mma_top_eco2_1550 mma_top_eco2_hold; do \
+	  echo "buffers and inverters among them. The top's last table gives the worst hold path"; \
+	  echo "of each class at FF (0.77 V, 0 C) instead."; \
+	  for report in mma_tile mma_top mma_tile_1550 mma_top_1550 mma_top_hold; do \
 	      echo; cat $(PATH_CLASSES_DIR)/$$report.txt; done; } \
 	  > $(PATH_CLASSES_DIR)/path_classes.txt
 	@cat $(PATH_CLASSES_DIR)/path_classes.txt
@@ -447,14 +368,6 @@ test-checks:
 	    --record tests/cases/eco/wrong_hash.rst
 	! $(PYTHON) scripts/check_base_hash.py --def tests/cases/eco/missing.def --level case_top \
 	    --record tests/cases/eco/start_hash.rst
-	$(PYTHON) scripts/check_eco_wiring.py --start tests/cases/eco/start.def --changed tests/cases/eco/rerouted_n1.def \
-	    --record tests/cases/eco/record_n1.txt
-	! $(PYTHON) scripts/check_eco_wiring.py --start tests/cases/eco/start.def --changed tests/cases/eco/held_layer.def \
-	    --record tests/cases/eco/record_n2.txt
-	! $(PYTHON) scripts/check_eco_wiring.py --start tests/cases/eco/start.def --changed tests/cases/eco/rerouted_n1.def \
-	    --record tests/cases/eco/record_n2.txt
-	! $(PYTHON) scripts/check_eco_wiring.py --start tests/cases/eco/start.def --changed tests/cases/eco/moved_cell.def \
-	    --record tests/cases/eco/record_n1.txt
 	$(PYTHON) scripts/check_spare_overflow.py --def tests/cases/overflow/strip.def --lef $(KIT_LEFS) \
 	    --level mma_top --reach 30 --congestion tests/cases/overflow/good.rpt
 	$(PYTHON) scripts/check_spare_overflow.py --def tests/cases/overflow/strip.def --lef $(KIT_LEFS) \
@@ -469,3 +382,4 @@ test-checks:
 
 include scripts/ci.mk
 include scripts/checks.mk
+include scripts/power.mk

@@ -50,7 +50,7 @@
       "+test=arith",
       "+test=order",
       "+test=stall",
-      "+test=burst",
+      "+test=burst +then=store_stream",
       "+test=override",
       "+test=reset +seed=3",
       "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",

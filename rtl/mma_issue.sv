@@ -19,6 +19,7 @@ module mma_issue
 
   // ROW OUT
   input  logic                row_out_done,
+  input  logic                store_held,
 
   // BROADCAST DATA
   output logic                broadcast_load,
@@ -64,8 +65,22 @@ module mma_issue
   logic [6:0] slots_used;
   logic       slot_free;
   logic       row_out_done_q;
+  logic       store_held_q;
+  logic       store_parity;
 
-  assign slot_free = slots_used < 7'(STORE_DEPTH);
+  // STORE PACING
+  // While the store staging held rows at the last edge, STOREs and STATUSes
+  // issue only at edges where store_parity is high, so their rows reach the
+  // staging every other cycle and a read fits between them. The flag is
+  // registered because the staging is far from issue. Neither register has
+  // a reset pin: the flag follows the staging's reset, and the parity's data
+  // term holds it low through reset.
+  always_ff @(posedge clk) begin
+    store_held_q <= store_held;
+    store_parity <= reset_q & !store_parity;
+  end
+
+  assign slot_free = (slots_used < 7'(STORE_DEPTH)) & (!store_held_q | store_parity);
 
   // ISSUE
   logic busy;

@@ -16,7 +16,8 @@ module mma_store_stage
   input  logic                ro_ready,
   output logic [VEC_BITS-1:0] ro_data,
   output logic [TAG_BITS-1:0] ro_tag,
-  output logic                ro_done
+  output logic                ro_done,
+  output logic                rows_held
 );
 
   logic reset_q;
@@ -44,6 +45,7 @@ module mma_store_stage
   logic       output_load;
 
   assign staging_empty = (stored_rows == 7'd0) & !read_landing;
+  assign rows_held = !staging_empty;
   assign read_waiting = (stored_rows != 7'd0) & !read_landing & !row_valid;
 
   assign ro_done = ro_valid & ro_ready;

@@ -115,6 +115,7 @@ module mma_top
 
   // ISSUE
   logic             ro_done;
+  logic             store_held;
   logic             broadcast_load;
   logic             broadcast_take_load;
   logic [TILES-1:0] bc_valid;
@@ -137,6 +138,7 @@ module mma_top
     .load_row            (load_row),
     .load_pop            (load_pop),
     .row_out_done        (ro_done),
+    .store_held          (store_held),
     .broadcast_load      (broadcast_load),
     .broadcast_take_load (broadcast_take_load),
     .bc_valid            (bc_valid),
@@ -424,7 +426,8 @@ module mma_top
     .ro_ready      (ro_ready),
     .ro_data       (ro_data),
     .ro_tag        (ro_tag),
-    .ro_done       (ro_done)
+    .ro_done       (ro_done),
+    .rows_held     (store_held)
   );
 
 endmodule

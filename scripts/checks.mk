@@ -22,15 +22,9 @@ MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
 SCAN_MODELS := tests/scan/scan_flops.sv sim/ICGx1_ASAP7_75t_R.sv
 TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.sdc
 
-# The checks on release 2.1's changed top, at both grades, come after
-# those on release 2.0's.
-ECO2_CHECKS := scan-mma_top_eco2 scan-shift-mma_top_eco2 four-state-eco2 flat-timing-eco2 flat-timing-eco2-1550 \
-    hierarchy-figures-eco2 hierarchy-figures-eco2-1550 views-mma_top_eco2 views-mma_top_eco2-1550 \
-    spares-mma_top_eco2 store-stream-before
 OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat-timing-1550 hierarchy-figures \
     hierarchy-figures-1550 formal views-mma_tile views-mma_tile-1550 views-mma_top views-mma_top-1550 \
-    spares-mma_tile spares-mma_top spare-overflow-mma_top $(ECO2_CHECKS)
-mma_top_eco2_LEFS = $(mma_top_LEFS)
+    spares-mma_tile spares-mma_top spare-overflow-mma_top
 
 # SPEED GRADES
 # The checks that read the functional constraints run at each grade: with
@@ -72,45 +66,6 @@ scan-shift-mma_top:
 	    --block-record $(BUILD)/mma_tile/cts.log --blocks 8 --models $(SCAN_MODELS) $(MEMORY_MODELS) \
 	    --work $(CHECKS_DIR)/mma_top/scan --threads $(CHECKS_THREADS) --simulator $(SCAN_SIMULATOR)
 
-# The changed top keeps the base's chains, so the base's stitching record
-# gives their lengths. Every flop of the changed layout must be on a chain.
-scan-mma_top_eco2: finish-mma_top_eco2
-	$(PYTHON) scripts/check_scan.py --def $(ECO2_DIR)/$(CHECK_STAGE).def --lef $(KIT_LEFS) $(mma_top_LEFS) \
-	    --settings $(mma_top_FLOW)/settings.tcl
-
-scan-shift-mma_top_eco2:
-	$(call layout_netlist,mma_tile)
-	$(call layout_netlist,mma_top_eco2)
-	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/mma_top_eco2/$(CHECK_STAGE).v \
-	    $(CHECKS_DIR)/mma_tile/$(CHECK_STAGE).v --top mma_top --record $(BUILD)/mma_top/cts.log \
-	    --block-record $(BUILD)/mma_tile/cts.log --blocks 8 --models $(SCAN_MODELS) $(MEMORY_MODELS) \
-	    --work $(CHECKS_DIR)/mma_top_eco2/scan --threads $(CHECKS_THREADS) --simulator $(SCAN_SIMULATOR)
-
-# STORE WAIT BEFORE THE CHANGE
-# Release 2.1's bench on release 2.0's RTL gives the change's before
-# figures. Its rows must all check out, and its wait must fail the goal of
-# the changed top's configurations, which shows that the measure can fail.
-BEFORE_DIR ?= $(CHECKS_DIR)/store_stream_before
-STORE_WAIT_GOAL := 10
-# The patched RTL (mma_top_eco2) is the bad input on which the check fails.
-BEFORE_DESIGN ?= mma_top
-store-stream-before: eco2-sources
-	@mkdir -p $(BEFORE_DIR)
-	verilator --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --timescale 1ns/1ps --top-module mma_tb \
-	    -Mdir $(BEFORE_DIR)/obj $(call design_files,$(BEFORE_DESIGN)) $(MEMORY_MODELS) sim/ICGx1_ASAP7_75t_R.sv \
-	    $(ECO2_SRC)/tb/mma_tb.sv > $(BEFORE_DIR)/build.log 2>&1 || { tail -n 20 $(BEFORE_DIR)/build.log; exit 1; }
-	$(BEFORE_DIR)/obj/Vmma_tb +test=store_stream +period_ns=0.6896 > $(BEFORE_DIR)/run.log 2>&1; \
-	last=$$(grep -v '^- ' $(BEFORE_DIR)/run.log | tail -n 1); \
-	wait=$$(sed -n 's/^FIGURE store_wait_max \([0-9][0-9]*\)$$/\1/p' $(BEFORE_DIR)/run.log); \
-	grep '^FIGURE' $(BEFORE_DIR)/run.log; \
-	if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BEFORE_DIR)/run.log; then \
-	    echo "FAIL store stream on the RTL of designs/$(BEFORE_DESIGN).json: $$last"; exit 1; \
-	elif [ -z "$$wait" ]; then \
-	    echo "FAIL store stream on the RTL of designs/$(BEFORE_DESIGN).json printed no store_wait_max"; exit 1; \
-	elif [ "$$wait" -le $(STORE_WAIT_GOAL) ]; then \
-	    echo "FAIL store stream on the RTL of designs/$(BEFORE_DESIGN).json waits $$wait edges, within the goal of $(STORE_WAIT_GOAL)"; exit 1; \
-	else echo "PASS store stream on the RTL of designs/$(BEFORE_DESIGN).json: every row checks out, and the wait of $$wait edges fails the goal of $(STORE_WAIT_GOAL)"; fi
-
 # FOUR-STATE RESET
 # The simulator's four-state command comes from SIM_FOUR_STATE in the tool
 # layer, given the bench's top module and its list of sources.
@@ -120,9 +75,6 @@ four_state = $(PYTHON) scripts/check_four_state.py --models $(MEMORY_MODELS) sim
 
 four-state:
 	$(call four_state,$(FOUR_STATE_DIR))
-
-four-state-eco2: eco2-sources
-	$(call four_state,$(FOUR_STATE_DIR)_eco2) --design designs/mma_top_eco2.json
 
 # FLAT TIMING
 # From the netlists and parasitics of the levels' sign-off runs.
@@ -135,16 +87,6 @@ flat-timing-1550:
 	$(AT_1550) $(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top_1550 \
 	    --block-out $(SIGNOFF_OUT)/mma_tile_1550 --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) \
 	    --work $(CHECKS_DIR)/flat_1550 --jobs $(CHECKS_THREADS)
-
-flat-timing-eco2:
-	$(AT_1450) $(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top_eco2 \
-	    --block-out $(SIGNOFF_OUT)/mma_tile --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) \
-	    --work $(CHECKS_DIR)/flat_eco2 --jobs $(CHECKS_THREADS)
-
-flat-timing-eco2-1550:
-	$(AT_1550) $(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top_eco2_1550 \
-	    --block-out $(SIGNOFF_OUT)/mma_tile_1550 --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) \
-	    --work $(CHECKS_DIR)/flat_eco2_1550 --jobs $(CHECKS_THREADS)
 
 # The tile's shortest external paths at FF, from the levels' sign-off runs,
 # which give its minimum input and output delays (plan, Timing budgets).
@@ -198,14 +140,6 @@ hierarchy-figures-1550:
 	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile_1550/report.json \
 	    mma_top=$(SIGNOFF_OUT)/mma_top_1550/report.json --ir-limit $(IR_DROP_LIMIT)
 
-hierarchy-figures-eco2:
-	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile/report.json \
-	    mma_top=$(SIGNOFF_OUT)/mma_top_eco2/report.json --ir-limit $(IR_DROP_LIMIT)
-
-hierarchy-figures-eco2-1550:
-	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile_1550/report.json \
-	    mma_top=$(SIGNOFF_OUT)/mma_top_eco2_1550/report.json --ir-limit $(IR_DROP_LIMIT)
-
 # TIMING VIEWS
 # Each level's LEF and Liberty views, timed as the level above reads them,
 # against the level's own timing on the netlist and parasitics that they
@@ -220,16 +154,9 @@ mma_tile_CHECKED_LAYOUT := $(BUILD)/mma_tile/final
 mma_top_CHECKED_VIEWS := $(BUILD)/mma_top/handoff/mma_top
 mma_top_CHECKED_LAYOUT := $(BUILD)/mma_top/handoff/mma_top
 
-mma_top_eco2_CHECKED_VIEWS := $(ECO2_DIR)/handoff/mma_top
-mma_top_eco2_CHECKED_LAYOUT := $(ECO2_DIR)/handoff/mma_top
-mma_top_eco2_SDC = $(mma_top_SDC)
-mma_top_eco2_LIBS_SLOW = $(mma_top_LIBS_SLOW)
-mma_top_eco2_LIBS_FAST = $(mma_top_LIBS_FAST)
-
 views: views-mma_tile views-mma_top views-mma_tile-1550 views-mma_top-1550
 views-mma_tile views-mma_tile-1550: abstract-mma_tile
 views-mma_top views-mma_top-1550: handoff-mma_top
-views-mma_top_eco2 views-mma_top_eco2-1550: handoff-mma_top_eco2
 
 # $(1) is the level, $(2) the grade's setting of GRADE, $(3) the tolerance,
 # $(4) the work folder and $(5) the views' cell where it is not the level.
@@ -247,12 +174,6 @@ views-mma_tile views-mma_top: views-%:
 views-mma_tile-1550 views-mma_top-1550: views-%-1550:
 	$(call check_views,$*,$(AT_1550),$(VIEWS_TOLERANCE_1550),$(VIEWS_DIR)/$*_1550)
 
-views-mma_top_eco2:
-	$(call check_views,mma_top_eco2,$(AT_1450),$(VIEWS_TOLERANCE),$(VIEWS_DIR)/mma_top_eco2,mma_top)
-
-views-mma_top_eco2-1550:
-	$(call check_views,mma_top_eco2,$(AT_1550),$(VIEWS_TOLERANCE_1550),$(VIEWS_DIR)/mma_top_eco2_1550,mma_top)
-
 # SPARE CELLS
 # Every group of the CHECK_STAGE layout against its mix and tie nets, and
 # every logic cell within the distance of a group, in um from centre to
@@ -269,13 +190,6 @@ spares-mma_tile spares-mma_top: spares-%:
 	$(PYTHON) scripts/spare_map.py --def $(BUILD)/$*/$(CHECK_STAGE).def --level $* --lefs $(KIT_LEFS) $($*_LEFS) \
 	    --settings $($*_FLOW)/settings.tcl --max-distance $(SPARE_DISTANCE_$*) --min-groups $(SPARE_GROUPS_$*) \
 	    --map $(CHECKS_DIR)/spares_$*.txt
-
-# The changed top, with the spares that the change used marked.
-spares-mma_top_eco2: finish-mma_top_eco2
-	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/spare_map.py --def $(ECO2_DIR)/$(CHECK_STAGE).def --level mma_top --lefs $(KIT_LEFS) \
-	    $(mma_top_LEFS) --settings $(mma_top_FLOW)/settings.tcl --max-distance $(SPARE_DISTANCE_mma_top) \
-	    --min-groups $(SPARE_GROUPS_mma_top) --used $(ECO2_DIR)/change.txt --map $(CHECKS_DIR)/spares_mma_top_eco2.txt
 
 # A top group may stand on a cell that the global route overflows only as
 # some pin register's one group within reach. The layout is the global

@@ -11,7 +11,7 @@ mma_top_CI_ROUTED ?= 1
 EQUIV_SCRIPT ?= tools/equiv.sh
 OPENROAD ?= openroad
 
-.PHONY: ci ci-flow-mma_tile ci-flow-mma_top test-equiv equiv-mma_tile equiv-mma_top equiv-mma_top_eco2 flow-report-mma_tile \
+.PHONY: ci ci-flow-mma_tile ci-flow-mma_top test-equiv equiv-mma_tile equiv-mma_top flow-report-mma_tile \
     flow-report-mma_top test-flow-report
 ci:
 	bash scripts/ci.sh
@@ -23,12 +23,6 @@ equiv-mma_tile equiv-mma_top: equiv-%:
 	DESIGN_FILES="$(call design_files,$*)" DESIGN_BLACKBOXES="$($*_BOXES)" \
 	    MACRO_LIBS="$($*_LIBS_SLOW)" THREADS=$(THREADS) \
 	    bash $(EQUIV_SCRIPT) $* $(BUILD)/$*/$($*_CI_DATABASE).odb
-
-# Release 2.1's changed top against the patched RTL.
-equiv-mma_top_eco2: eco2-sources
-	DESIGN_FILES="$(call design_files,mma_top_eco2)" DESIGN_BLACKBOXES="$(mma_top_BOXES)" \
-	    MACRO_LIBS="$(mma_top_LIBS_SLOW)" THREADS=$(THREADS) EQUIV_TOP=mma_top \
-	    bash $(EQUIV_SCRIPT) mma_top_eco2 $(ECO2_DIR)/final.odb
 
 # The accumulate adder with the size ignored in its carry select must be
 # found unequal; any other end of the run fails this test.

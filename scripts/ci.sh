@@ -51,15 +51,6 @@ step tile_function signoff_partial signoff/mma_tile.toml --only lock,design,benc
     --out build/ci/signoff/mma_tile.function -j 4
 step load_guard_proof make formal
 
-# RELEASE 2.1
-# The change's patched copies and its function under its own configuration.
-# Its mutants and coverage run under make signoff, which keeps CI within its
-# 30 minutes.
-step eco2_sources make eco2-sources
-step eco2_function signoff_partial signoff/mma_top_eco2.toml --only lock,design,bench \
-    --out build/ci/signoff/mma_top_eco2.function -j 4
-step eco2_grade_lock signoff_partial signoff/mma_top_eco2_1550.toml --only lock --out build/ci/signoff/mma_top_eco2_1550.lock
-
 # SPEED GRADE
 # The 1.55 GHz configurations sign off the same layouts, so CI checks only
 # that they and their limits match the locked copies.
@@ -75,13 +66,9 @@ for level in mma_tile mma_top; do
     step ${level}_equiv make equiv-$level
 done
 
-# The change's layout stage on the rebuilt release 2.0 top, whose final DEF
-# must have the recorded hash and whose other nets' wiring must stay, its
-# scan chains, and its netlist against the patched RTL. Its frozen table is
-# judged under make signoff.
-step eco2_layout make finish-mma_top_eco2
-step eco2_scan make scan-mma_top_eco2
-step eco2_equiv make equiv-mma_top_eco2
+# The tile must be release 2.0's final DEF byte for byte.
+step tile_base make tile-base
+
 step equiv_bad_input make test-equiv
 step flow_report_bad_inputs make test-flow-report
 

@@ -1,3 +1,0 @@
-group case
-spare u2 INVx1_ASAP7_75t_R
-rerouted n2
