@@ -84,10 +84,21 @@ module mma_load_stage
   assign read_now = read_waiting & head_free;
 
   // STAGING SRAM
+  // A read waits on the LOAD's pop from issue in the same cycle, too late
+  // for the gate. The gate opens instead whenever a row arrives or rows
+  // wait, which holds every access.
+  logic                sram_clk;
   logic [VEC_BITS-1:0] sram_read_data;
 
+  mma_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (input_valid | read_waiting | cg_override),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
   mma_sram_64x256 u_load_sram (
-    .clk        (clk),
+    .clk        (sram_clk),
     .enable     (sram_write | read_now),
     .write      (sram_write),
     .address    (input_valid ? write_pointer : read_pointer),

@@ -201,8 +201,23 @@ module mma_op_queue
   assign sram_enable = read_now | pair_write;
   assign sram_address = pair_write ? write_word : read_word;
 
+  // Each macro has a clock gate of its own beside it, on the access term,
+  // which comes from registers.
+  logic [3:0] sram_clk;
+
+  generate
+    for (genvar m = 0; m < 4; m++) begin : g_sram_clock
+      mma_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (sram_enable | cg_override),
+        .test_enable (scan_en),
+        .gated_clk   (sram_clk[m])
+      );
+    end
+  endgenerate
+
   mma_sram_64x256 u_col_w (
-    .clk        (clk),
+    .clk        (sram_clk[0]),
     .enable     (sram_enable),
     .write      (pair_write),
     .address    (sram_address),
@@ -211,7 +226,7 @@ module mma_op_queue
   );
 
   mma_sram_64x256 u_col_e (
-    .clk        (clk),
+    .clk        (sram_clk[1]),
     .enable     (sram_enable),
     .write      (pair_write),
     .address    (sram_address),
@@ -220,7 +235,7 @@ module mma_op_queue
   );
 
   mma_sram_64x256 u_row_w (
-    .clk        (clk),
+    .clk        (sram_clk[2]),
     .enable     (sram_enable),
     .write      (pair_write),
     .address    (sram_address),
@@ -229,7 +244,7 @@ module mma_op_queue
   );
 
   mma_sram_64x256 u_row_e (
-    .clk        (clk),
+    .clk        (sram_clk[3]),
     .enable     (sram_enable),
     .write      (pair_write),
     .address    (sram_address),
@@ -252,13 +267,48 @@ module mma_op_queue
   assign file_read = read_now | read_landing;
   assign file_read_address = read_now ? {read_word, 1'b0} : {landing_word, 1'b1};
 
+  // Write and read clocks of both files, gated apart.
+  logic pred_write_clk;
+  logic pred_read_clk;
+  logic cmd_write_clk;
+  logic cmd_read_clk;
+
+  mma_clock_gate u_pred_write_gate (
+    .clk         (clk),
+    .enable      (input_to_store | cg_override),
+    .test_enable (scan_en),
+    .gated_clk   (pred_write_clk)
+  );
+
+  mma_clock_gate u_pred_read_gate (
+    .clk         (clk),
+    .enable      (file_read | cg_override),
+    .test_enable (scan_en),
+    .gated_clk   (pred_read_clk)
+  );
+
+  mma_clock_gate u_cmd_write_gate (
+    .clk         (clk),
+    .enable      (input_to_store | cg_override),
+    .test_enable (scan_en),
+    .gated_clk   (cmd_write_clk)
+  );
+
+  mma_clock_gate u_cmd_read_gate (
+    .clk         (clk),
+    .enable      (file_read | cg_override),
+    .test_enable (scan_en),
+    .gated_clk   (cmd_read_clk)
+  );
+
   mma_rf_128x64 #(
     .WIDTH (SIDE_PRED_BITS)
   ) u_pred_file (
-    .clk           (clk),
+    .write_clk     (pred_write_clk),
     .write_enable  (input_to_store),
     .write_address ({file_word, file_half}),
     .write_data    (input_pred),
+    .read_clk      (pred_read_clk),
     .read_enable   (file_read),
     .read_address  (file_read_address),
     .read_data     (file_pred)
@@ -267,10 +317,11 @@ module mma_op_queue
   mma_rf_128x64 #(
     .WIDTH (CMD_BITS)
   ) u_cmd_file (
-    .clk           (clk),
+    .write_clk     (cmd_write_clk),
     .write_enable  (input_to_store),
     .write_address ({file_word, file_half}),
     .write_data    (input_cmd),
+    .read_clk      (cmd_read_clk),
     .read_enable   (file_read),
     .read_address  (file_read_address),
     .read_data     (file_cmd)

@@ -2,10 +2,11 @@
 module mma_rf_128x64 #(
   parameter int WIDTH = 64
 ) (
-  input  logic             clk,
+  input  logic             write_clk,
   input  logic             write_enable,
   input  logic [6:0]       write_address,
   input  logic [WIDTH-1:0] write_data,
+  input  logic             read_clk,
   input  logic             read_enable,
   input  logic [6:0]       read_address,
   output logic [WIDTH-1:0] read_data
@@ -29,12 +30,12 @@ module mma_rf_128x64 #(
   endgenerate
 
   fakeregfile_128x64 u_macro (
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (macro_write_data),
     .wmask_in  (macro_write_mask),
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (macro_read_data)

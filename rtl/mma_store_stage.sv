@@ -5,6 +5,8 @@ module mma_store_stage
   input  logic                clk,
   input  logic                reset_n,
   input  logic                ready_reset_n,
+  input  logic                scan_en,
+  input  logic                cg_override,
 
   // ROW FROM THE ROW MUX
   input  logic                row_valid,
@@ -56,10 +58,21 @@ module mma_store_stage
   assign output_load = row_to_output | read_landing;
 
   // STAGING SRAM
+  // A read waits on ro_ready from the pin in the same cycle, too late for
+  // the gate. The gate opens instead whenever a row arrives or rows wait
+  // with no read landing, which holds every access.
+  logic                sram_clk;
   logic [VEC_BITS-1:0] sram_read_data;
 
+  mma_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (row_valid | read_waiting | cg_override),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
   mma_sram_64x256 u_store_sram (
-    .clk        (clk),
+    .clk        (sram_clk),
     .enable     (row_to_sram | read_now),
     .write      (row_to_sram),
     .address    (row_valid ? write_pointer : read_pointer),

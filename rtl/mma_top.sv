@@ -196,12 +196,41 @@ module mma_top
     .cg_override    (cg_override)
   );
 
+  // TILE CLOCK GATE
+  // One gate stops the eight tiles' clocks while nothing is in their
+  // pipelines. Its enable is the bc_valid registers themselves, so it passes
+  // the edge at which a tile takes a broadcast, and the drain count holds it
+  // open for the five edges after, by which a STORE's row has left the tile
+  // and rd_valid has fallen. Through reset and for five edges after, it
+  // stays open, so that every tile takes the reset and its release.
+  localparam int TILE_DRAIN = 5;
+
+  logic [2:0] tile_drain;
+  logic       tile_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_copy[UNIT_ISSUE]) begin
+      tile_drain <= 3'(TILE_DRAIN);
+    end else if (|bc_valid) begin
+      tile_drain <= 3'(TILE_DRAIN);
+    end else if (tile_drain != 3'd0) begin
+      tile_drain <= tile_drain - 3'd1;
+    end
+  end
+
+  mma_clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      ((|bc_valid) | (tile_drain != 3'd0) | cg_override),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk)
+  );
+
   // TILES
   logic [TILES-1:0]    rd_valid;
   logic [VEC_BITS-1:0] rd_data [TILES];
 
   mma_tile u_tile0 (
-    .clk            (clk),
+    .clk            (tile_clk),
     .rst_n          (reset_copy[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
@@ -224,7 +253,7 @@ module mma_top
   );
 
   mma_tile u_tile1 (
-    .clk            (clk),
+    .clk            (tile_clk),
     .rst_n          (reset_copy[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
@@ -247,7 +276,7 @@ module mma_top
   );
 
   mma_tile u_tile2 (
-    .clk            (clk),
+    .clk            (tile_clk),
     .rst_n          (reset_copy[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
@@ -270,7 +299,7 @@ module mma_top
   );
 
   mma_tile u_tile3 (
-    .clk            (clk),
+    .clk            (tile_clk),
     .rst_n          (reset_copy[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
@@ -293,7 +322,7 @@ module mma_top
   );
 
   mma_tile u_tile4 (
-    .clk            (clk),
+    .clk            (tile_clk),
     .rst_n          (reset_copy[4]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[19:16]),
@@ -316,7 +345,7 @@ module mma_top
   );
 
   mma_tile u_tile5 (
-    .clk            (clk),
+    .clk            (tile_clk),
     .rst_n          (reset_copy[5]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[23:20]),
@@ -339,7 +368,7 @@ module mma_top
   );
 
   mma_tile u_tile6 (
-    .clk            (clk),
+    .clk            (tile_clk),
     .rst_n          (reset_copy[6]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[27:24]),
@@ -362,7 +391,7 @@ module mma_top
   );
 
   mma_tile u_tile7 (
-    .clk            (clk),
+    .clk            (tile_clk),
     .rst_n          (reset_copy[7]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[31:28]),
@@ -419,6 +448,8 @@ module mma_top
     .clk           (clk),
     .reset_n       (reset_copy[UNIT_STORE]),
     .ready_reset_n (ready_reset_n),
+    .scan_en       (scan_en),
+    .cg_override   (cg_override),
     .row_valid     (row_valid),
     .row_data      (row_data),
     .row_tag       (row_tag),

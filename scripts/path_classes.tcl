@@ -92,16 +92,13 @@ set classes(mma_top) {
     {SRAM write}             {all_registers}            {get_cells *.u_macro}
     {ro_ready enables}       {get_ports ro_ready}       {}
     {gates on input pins}    {get_ports {op_valid ld_valid}} {get_pins *.u_input_gate.u_icg_leaf_*/ENA}
+    {memory clock gates}     {}                         {get_pins {u_op_queue.g_sram_clock*.u_gate.u_icg/ENA
+                                                         u_op_queue.u_*_write_gate.u_icg/ENA
+                                                         u_op_queue.u_*_read_gate.u_icg/ENA
+                                                         *.u_sram_gate.u_icg/ENA}}
     {input ports}            {input_ports}              {}
     {output ports}           {}                         {all_outputs}
     {any path}               {}                         {}
-}
-
-# A metal-only change names its new nets eco<N>_*, and its paths are those
-# through them.
-if {$level eq "mma_top" && [llength [get_nets -quiet eco*_*]]} {
-    lappend classes(mma_top) {metal-only change} {} {}
-    set "through(metal-only change)" {get_nets eco*_*}
 }
 
 # Inputs registered at the pins, without ro_ready and the clock.

@@ -47,3 +47,15 @@ reason = "scan flops are swapped in and stitched into six chains on the layout d
 [[goal]]
 figure = "bench_load_wait_max"
 max = 3
+
+# The longest wait with ro_valid low and ro_ready high while the store
+# staging holds a row, in edges (interface note, Store staging).
+[[goal]]
+figure = "bench_store_wait_max"
+max = 10
+
+# Power on the sustained workload at 1.45 GHz, with the memories' clocks
+# gated (plan, Power recovery on a new top).
+[[goal]]
+figure = "power_mw"
+max = 240

@@ -53,3 +53,15 @@ workload = "test=workload +period_ns=0.6451"
 [[goal]]
 figure = "bench_load_wait_max"
 max = 3
+
+# The longest wait with ro_valid low and ro_ready high while the store
+# staging holds a row, in edges (interface note, Store staging).
+[[goal]]
+figure = "bench_store_wait_max"
+max = 10
+
+# Power on the sustained workload at the 1.55 GHz grade, with the
+# memories' clocks gated (plan, Power recovery on a new top).
+[[goal]]
+figure = "power_mw"
+max = 255
