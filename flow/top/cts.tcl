@@ -12,40 +12,84 @@ read_sdc $top(sdc)
 set block_db [ord::get_db_block]
 
 # MEMORY CLOCK PINS
-# The net that a clock net is buffered from, through buffers alone.
+# The net that a clock net is buffered or gated from, through buffers and
+# clock gates alone.
 proc clock_source {net} {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} break
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                set net [$iterm getNet]
-            }
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            break
         }
     }
     return $net
 }
 
+# Every memory clock pin has a gate of its own. The gate is sized for the
+# macro's pin and set beside it, outside the halo, and its clock pin is
+# taken off the tree, so that the memory's branch ends at the gate.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set gate_master [[ord::get_db] findMaster $top(memory_gate_cell)]
 set memory_clocks {}
+set memory_gates {}
 foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] ni $top(memory_cells)} continue
+    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni $top(memory_clock_pins) || [$iterm getNet] eq "NULL"} continue
-        lappend memory_clocks $iterm [[clock_source [$iterm getNet]] getName]
-        $iterm disconnect
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "Clock tree: [$inst getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
+        }
+        set gate [$driver getInst]
+        if {[llength [[$iterm getNet] getITerms]] != 2} {
+            error "Clock tree: the gate of [$inst getName]/[[$iterm getMTerm] getName] drives other pins"
+        }
+        set source [[clock_source [$iterm getNet]] getName]
+        $gate swapMaster $gate_master
+        lassign [$iterm getAvgXY] found x y
+        set gap [expr {round(($top(macro_halo) + $top(memory_gate_gap)) * $dbu)}]
+        if {$x < ([$box xMin] + [$box xMax]) / 2} {
+            set gate_x [expr {[$box xMin] - $gap - [$gate_master getWidth]}]
+        } else {
+            set gate_x [expr {[$box xMax] + $gap}]
+        }
+        place_cell $gate $gate_x [expr {$y - [$gate_master getHeight] / 2}]
+        set gate_clock [$gate findITerm CLK]
+        $gate_clock disconnect
+        lappend memory_clocks $iterm $gate_clock $source
+        lappend memory_gates $gate
     }
 }
-puts "Clock tree: [expr {[llength $memory_clocks] / 2}] memory clock pins taken off"
+puts "Clock tree: [expr {[llength $memory_clocks] / 3}] memory clock gates taken off"
 
 # TILE CLOCK PINS
-# Taken off too, and fed from the clock pin by branches of their own.
+# The tiles' clock pins hang on one gate, which becomes the spine of their
+# branches below. The pins and the gate's clock pin are taken off the tree.
 set tile_clocks {}
+set tile_gate ""
 foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] ne $top(tile_master)} continue
     set iterm [$inst findITerm clk]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "Clock tree: [$inst getName]/clk is not behind a clock gate"
+    }
+    if {$tile_gate eq ""} {
+        set tile_gate [$driver getInst]
+    } elseif {[$driver getInst] ne $tile_gate} {
+        error "Clock tree: the tiles' clock pins hang on more than one gate"
+    }
     lappend tile_clocks $iterm
     $iterm disconnect
 }
+$tile_gate swapMaster [[ord::get_db] findMaster $top(tile_gate_cell)]
+[$tile_gate findITerm CLK] disconnect
+[[$tile_gate findITerm GCLK] getNet] setSigType CLOCK
 
 # REGISTERS' TREE
 # Every gate's registers are spread over the width of the south region, so
@@ -140,21 +184,22 @@ foreach iterm $tile_clocks {
 set branch_y [expr {round($south_top - $top(tile_branch_gap) * $dbu)}]
 set root_pins [lsearch -all -inline -not -exact [$port_net getITerms] NULL]
 
-# Branches: spine buffers at the clock pin, each for a group of tiles, and
-# for each tile its delay buffers and a riser buffer that drives the wire up
-# to the tile pin.
+# Branches: the tile gate at the clock pin as the spine, and for each tile
+# its delay buffers and a riser buffer that drives the wire up to the tile
+# pin. The registers' delay starts at a spine buffer of their own beside it.
 set tile_clocks [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $tile_clocks]
-set group_size [expr {int(ceil(double([llength $tile_clocks]) / $top(tile_spines)))}]
+place_cell $tile_gate $pin_x $pin_y
+[$tile_gate findITerm CLK] connect $port_net
+set spine_net [[$tile_gate findITerm GCLK] getNet]
+set spine_nets [list $spine_net]
+set register_spine [new_buffer $top(tile_riser_buffer) clock_spine_registers $port_net \
+    [expr {round($pin_x - 2 * $dbu)}] $pin_y]
+set register_spine_net [[$register_spine findITerm Y] getNet]
+move_pins $root_pins $register_spine_net
 set branches {}
 set riser_nets {}
-set spine_nets {}
 set index 0
 foreach iterm $tile_clocks {
-    if {$index % $group_size == 0} {
-        set spine [new_buffer $top(tile_riser_buffer) clock_spine_[expr {$index / $group_size}] $port_net $pin_x $pin_y]
-        set spine_net [[$spine findITerm Y] getNet]
-        lappend spine_nets $spine_net
-    }
     set x [expr {round($pin_x + ($index - 3.5) * $top(tile_branch_pitch) * $dbu)}]
     set riser [new_buffer $top(tile_riser_buffer) clock_riser_$index $spine_net $x $branch_y]
     $iterm connect [[$riser findITerm Y] getNet]
@@ -163,7 +208,7 @@ foreach iterm $tile_clocks {
     incr index
 }
 
-route_on_layers $top(tile_branch_layers) [concat $spine_nets $riser_nets]
+route_on_layers $top(tile_branch_layers) [concat $spine_nets $riser_nets [list $register_spine_net]]
 
 # Each riser stands under a power strap of its own, since eight BUFx24 side by
 # side read more drop than the top may have.
@@ -219,7 +264,7 @@ for {set round 0} {$round < $top(clock_balance_rounds)} {incr round} {
     set short [expr {$tile_pin_time + $tile_insertion - $late_mean}]
     set more [expr {$delay_count + int(floor($short / $top(clock_delay_step) + 0.5))}]
     if {$more == $delay_count || $more < 0} break
-    set delay_chain [rebuild_chain clock_register_delay $delay_chain [lindex $spine_nets 0] $root_pins $more \
+    set delay_chain [rebuild_chain clock_register_delay $delay_chain $register_spine_net $root_pins $more \
         [expr {round($pin_x + 2 * $dbu)}] $pin_y]
     set delay_count $more
 }
@@ -342,10 +387,12 @@ proc build_chain {iterm tap chain} {
 }
 
 set memory_chains {}
+set gate_clock_of {}
 set tap_of {}
-foreach {iterm source} $memory_clocks {
-    set tap [choose_tap $iterm $source 0]
-    dict set memory_chains $iterm [list [build_chain $iterm $tap {}] $source $tap 0 {}]
+foreach {iterm gate_clock source} $memory_clocks {
+    dict set gate_clock_of $iterm $gate_clock
+    set tap [choose_tap $gate_clock $source 0]
+    dict set memory_chains $iterm [list [build_chain $gate_clock $tap {}] $source $tap 0 {}]
 }
 
 # A memory that misses the target tries taps it has not tried, and ends on
@@ -367,10 +414,10 @@ for {set round 0} {$round <= $top(memory_clock_rounds)} {incr round} {
             set next [lindex [lsort -real -index 0 [dict values $tried]] 0 1]
         } else {
             set correction [expr {$correction + $arrival - [lindex $tap 0]}]
-            set next [choose_tap $iterm $source $correction [dict keys $tried]]
+            set next [choose_tap [dict get $gate_clock_of $iterm] $source $correction [dict keys $tried]]
         }
         if {[lrange $next 1 3] ne [lrange $tap 1 3]} {
-            set chain [build_chain $iterm $next $chain]
+            set chain [build_chain [dict get $gate_clock_of $iterm] $next $chain]
             incr moved
         }
         dict set memory_chains $iterm [list $chain $source $next $correction $tried]
@@ -384,7 +431,7 @@ dict for {iterm entry} $memory_chains {
     lassign $tap estimate net tap_x tap_y time distance
     set late_lead [expr {$late_mean - [clock_arrival $iterm max]}]
     set early_lead [expr {$early_mean - [clock_arrival $iterm min]}]
-    puts [format "Clock tree: %s/%s from %s, %.1f um away over %d buffers, %.1f ps ahead at SS and %.1f ps at FF" \
+    puts [format "Clock tree: %s/%s from %s, %.1f um away over %d buffers and its gate, %.1f ps ahead at SS and %.1f ps at FF" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $distance [llength $chain] \
         $late_lead $early_lead]
     if {$late_lead < $top(memory_clock_lead) - 2 * $top(memory_clock_tolerance)} {
@@ -422,7 +469,7 @@ foreach inst [$block_db getInsts] {
         continue
     }
     set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$inst isFixed]} continue
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$inst isFixed] || $inst in $memory_gates} continue
     lappend clock_cells $inst
 }
 set centred [centre_clock_cells $clock_cells $spans $keepouts [expr {round($kit(row_height) * $dbu)}] \

@@ -141,7 +141,8 @@ set top(late_derate) 1.05
 set top(tile_branch_gap) 1.0
 set top(tile_branch_pitch) 5.4
 set top(tile_riser_buffer) BUFx24_ASAP7_75t_SL
-set top(tile_spines) 1
+# The tiles' clock gate stands in the spine's place, at the leaf gates' size.
+set top(tile_gate_cell) ICGx8DC_ASAP7_75t_SL
 set top(tile_branch_layers) M6-M7
 # Leaves of the registers' tree as in the tile, in four bands of height.
 set top(clock_leaf_size) 32
@@ -172,6 +173,11 @@ set top(memory_clock_buffer) BUFx6f_ASAP7_75t_SL
 set top(memory_clock_buffer_delay) 25
 set top(memory_clock_segment) 50
 set top(memory_clock_buffer_gap) 1.5
+# Each memory clock pin has its own gate. An ICGx1 would take about 186 ps
+# into the 25 fF pin at SS, with a slew beyond the pin's limit, so the gate
+# is the leaf gate's size and stands just outside the macro's halo.
+set top(memory_gate_cell) ICGx8DC_ASAP7_75t_SL
+set top(memory_gate_gap) 0.5
 
 # TIMING REPAIR
 # The memories need 50 ps of hold on every input at both corners.
