@@ -25,6 +25,10 @@ EQUIV = eqcheck
 # lists its sources. The simulator runs in four states unless told otherwise.
 SIM_FOUR_STATE = $(SIM) sim -f $(2) --top $(1)
 
+# The idle-power bench on the final netlists, compiled with Verilator's
+# options by the simulator.
+IDLE_SIMULATOR = $(SIM) verilate
+
 # VERSIONS
 # Part of every stage's stamp, so that a new tool reruns the flow.
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version)
