@@ -24,7 +24,7 @@ TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.s
 
 OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat-timing-1550 hierarchy-figures \
     hierarchy-figures-1550 formal views-mma_tile views-mma_tile-1550 views-mma_top views-mma_top-1550 \
-    spares-mma_tile spares-mma_top spare-overflow-mma_top
+    spares-mma_tile spares-mma_top spare-overflow-mma_top idle-power-mma_top test-idle-power
 
 # SPEED GRADES
 # The checks that read the functional constraints run at each grade: with
