@@ -201,15 +201,16 @@ module mma_top
   // pipelines. Its enable is the bc_valid registers themselves, so it passes
   // the edge at which a tile takes a broadcast, and the drain count holds it
   // open for the five edges after, by which a STORE's row has left the tile
-  // and rd_valid has fallen. Through reset and for five edges after, it
-  // stays open, so that every tile takes the reset and its release.
+  // and rd_valid has fallen. The count is loaded from the reset pin's first
+  // stage, so that even a one-edge reset reaches every tile's reset register
+  // and its release follows.
   localparam int TILE_DRAIN = 5;
 
   logic [2:0] tile_drain;
   logic       tile_clk;
 
   always_ff @(posedge clk) begin
-    if (!reset_copy[UNIT_ISSUE]) begin
+    if (!ready_reset_n) begin
       tile_drain <= 3'(TILE_DRAIN);
     end else if (|bc_valid) begin
       tile_drain <= 3'(TILE_DRAIN);
