@@ -70,7 +70,8 @@ proc balance_clock {round trim_tiles} {
 
     # The registers' delay chain starts at the clock pin or a spine buffer,
     # and ends on the pins of the registers' tree, which are the only loads
-    # of these nets that are no buffers of this script's.
+    # of these nets that are no buffers of this script's, no memory branch
+    # and not the tiles' gate.
     set delays {}
     set chain_nets [list [[$block_db findBTerm clk] getNet]]
     foreach inst [$block_db getInsts] {
@@ -84,8 +85,10 @@ proc balance_clock {round trim_tiles} {
     set root_pins {}
     foreach net $chain_nets {
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [string match clock_* [[$iterm getInst] getName]]} continue
-            lappend root_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [string match clock_* [$inst getName]] \
+                || [string match memory_clock_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} continue
+            lappend root_pins [$inst getName]/[[$iterm getMTerm] getName]
         }
     }
     if {![llength $root_pins]} {
@@ -189,7 +192,8 @@ if {![llength $delays]} {
     foreach net $chain_nets {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [string match clock_* [$inst getName]]} continue
+            if {![$iterm isInputSignal] || [string match clock_* [$inst getName]] \
+                || [string match memory_clock_* [$inst getName]]} continue
             if {[string match BUF* [[$inst getMaster] getName]]} {
                 lappend delays $inst
             }
