@@ -163,6 +163,44 @@ proc draw {} {
         "spare cells ($count) in [array size groups_x] groups"
     save_image -area [list 0 0 $width $south] -width [expr {3 * $::env(WIDTH) / 2}] \
         $::env(BUILD_DIR)/$::env(STAGE)_south_spares.png
+
+    # CLOCK GATES
+    # The memories' gates, each beside its macro's clock pin, in yellow, and
+    # the tiles' gate at the clock pin, in green.
+    gui::clear_highlights -1
+    gui::clear_labels
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set box [$inst getBBox]
+        set x [expr {[$box xMax] / double($unit) + 0.5}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} continue
+            if {[string match clock_riser_* [[$iterm getInst] getName]] \
+                || [string match clock_tile_* [[$iterm getInst] getName]]} {
+                gui::highlight_inst [$inst getName] 0
+                add_label -position [list $x [expr {$y + 1}]] -anchor "bottom left" -size 14 -color #00ff00 "tiles' gate"
+            } elseif {[$master isBlock] && [$master getName] ni $::env(BOXES)} {
+                gui::highlight_inst [$inst getName] 1
+                set pin [[$iterm getMTerm] getName]
+                add_label -position [list $x $y] -anchor [expr {$pin eq "rclk" ? "top left" : "bottom left"}] \
+                    -size 11 -color #ffff00 $pin
+            } else {
+                continue
+            }
+            incr gates
+            break
+        }
+    }
+    label_memories 16
+    add_label -position [list 1 [expr {$south - 1}]] -anchor "top left" -size 14 -color #ffff00 \
+        "memory clock gates and the tiles' gate ($gates)"
+    save_image -area [list 0 0 $width $south] -width [expr {3 * $::env(WIDTH) / 2}] \
+        $::env(BUILD_DIR)/$::env(STAGE)_south_gates.png
 }
 
 gui::show draw false
