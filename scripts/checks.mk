@@ -23,7 +23,7 @@ SCAN_MODELS := tests/scan/scan_flops.sv sim/ICGx1_ASAP7_75t_R.sv
 TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.sdc
 
 OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat-timing-1550 hierarchy-figures \
-    hierarchy-figures-1550 formal views-mma_tile views-mma_tile-1550 views-mma_top views-mma_top-1550 \
+    hierarchy-figures-1550 formal gate-proof views-mma_tile views-mma_tile-1550 views-mma_top views-mma_top-1550 \
     spares-mma_tile spares-mma_top spare-overflow-mma_top idle-power-mma_top test-idle-power
 
 # SPEED GRADES
@@ -130,6 +130,12 @@ flat-timing-place:
 # output, with its bad inputs, which must fail.
 formal:
 	FORMAL_DIR=$(CHECKS_DIR)/formal FORMAL_JOBS=$(CHECKS_THREADS) tests/formal/run.sh
+
+# MEMORY AND TILE CLOCK GATES
+# Proofs that each memory gate and the tiles' gate pass every edge that their
+# memory or tiles need, with their bad inputs, which must fail.
+gate-proof:
+	GATE_PROOF_DIR=$(CHECKS_DIR)/gate_proof GATE_PROOF_JOBS=$(CHECKS_THREADS) tests/formal/gate_proof.sh
 
 # IR DROP AND CLOCKS
 hierarchy-figures:
