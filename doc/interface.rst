@@ -250,7 +250,8 @@ CFG
      - none
      - ignored
 
-The clock-gate override holds the clock gates of the pipeline stages open. It
+The clock-gate override holds the clock gates of the pipeline stages open,
+and with them the memories' clock gates and the tiles' clock gate. It
 changes power alone, never a result. The gates that write the array, the
 queue head and the staging registers are not affected by it.
 

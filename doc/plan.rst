@@ -205,8 +205,10 @@ behind ``mma_clock_gate``, with their test enable on ``scan_en``. Tiles gate
 each accumulator row and the T1, T2, T3 and read registers. The T0 registers
 load every cycle, because a gate enable from the ``bc_valid`` pin needs about
 70 ps more than a flop input and missed the tile's input budget. The top gates
-its queue head buffer and staging registers. The CFG clock-gate override opens
-only the pipeline-stage gates, never those that act as write enables.
+its queue head buffer and staging registers, every memory clock, and the
+tiles' clock as a whole (Power recovery). The CFG clock-gate override opens
+the pipeline-stage gates, the memory gates and the tiles' gate, never those
+that act as write enables.
 
 The flow's constraints leave ``scan_en`` free, so that shift paths behind the
 gates get hold repair. Only the sign-off ``shift`` mode holds it at 1.
@@ -299,8 +301,9 @@ Top clock distribution
 The top's distribution has three parts, all from the clock pin in the middle
 of the south edge.
 
-* A spine buffer (BUFx24) at the pin drives a riser buffer (BUFx24) for each
-  tile at the north edge of the south region, 73 um up. The channels between
+* The tiles' clock gate (ICGx8DC, Tile clock gate) stands at the pin in the
+  spine buffer's place and drives a riser buffer (BUFx24) for each tile at
+  the north edge of the south region, 73 um up. The channels between
   tiles hold no rows, so each riser drives the whole M7 wire up to its tile's
   clock pin, up to 131.4 um for ``u_tile7``. Branch nets keep to M6 and M7.
   A nearer tile gets delay buffers (BUFx12f, about 15 ps each) ahead of its
@@ -310,7 +313,8 @@ of the south edge.
   domain, each gated cluster on its own ICGx8DC copy of its gate. The top's
   15 gates each drive 90 to 602 flops spread over the whole width, as in the
   tile. The tree builder builds the levels above the leaf drivers.
-* A chain of delay buffers from the spine buffer feeds the registers' tree,
+* A chain of delay buffers from a spine buffer of its own feeds the
+  registers' tree,
   so that the registers' mean at SS lies the tile's own insertion after the
   tile pins. The tile's insertion is read from its view, midway between the
   early and late clock tree paths at a 20 ps edge, and taken late.
@@ -1269,15 +1273,15 @@ carries the term and its register in the RTL, as release 1.4's patch wrote
 them. Release 1.4, with its patches, its change stage and its sign-off
 configurations, is built from tag ``v1.4``.
 
-Store pacing in metal
----------------------
+Store pacing
+------------
 
 The store staging's SRAM also gives a write priority over a read, and no
 STORE's row can be held on its way, since it reaches the staging a fixed
 seven edges after issue. Once a row waits in the SRAM, a stream of
 back-to-back STOREs writes the SRAM at every edge and it never reads, so
 ``ro_valid`` stays low with ``ro_ready`` high until the stream pauses or all
-64 slots are held. Release 2.1 paces issue instead. While the staging holds
+64 slots are held. Issue is paced instead. While the staging holds
 rows, STOREs and STATUSes issue only at edges of one parity, so their rows
 arrive every other edge and every edge between two arrivals can start a
 read. The interface note's Store staging section gives the rule, the bounds
@@ -1309,99 +1313,146 @@ not-empty term brought out of ``mma_store_stage``:
   edges from issue to arrival, one edge for the flag's register and two for
   the read, so 10 edges, which is the goal ``bench_store_wait_max``. Once
   the pacing holds, a wait lasts at most 2 edges.
-* Neither register has a reset pin, since both are spare scan flops. The
-  toggle's data is low while issue's ``reset_q`` is low, so it is low after
+* Neither register has a reset pin, as in release 2.1, where both were
+  spare scan flops. The toggle's data is low while issue's ``reset_q`` is low, so it is low after
   ``E3`` to ``En+3`` and toggles from ``En+4``. The staging empties at the
   reset edges, so the flag is low one edge later, before a STORE can issue.
 
-The RTL in ``rtl/`` stays release 2.0's and locked. The rule is the patch
-``eco/store_pacing.patch``, which make applies to a copy for synthesis, the
-bench and the equivalence run, and the layout is a stage on release 2.0's
-rebuilt final top (``flow/eco2/``). A top rebuilt from ``rtl/`` alone has no
-pacing.
+Release 2.1 made the pacing in metal on release 2.0's spare cells. Release
+3.0 has it in the RTL, as that change's patch wrote it (runs/eco2.rst keeps
+the metal change's record).
 
-Mapping onto spare cells
-~~~~~~~~~~~~~~~~~~~~~~~~
+Power recovery
+--------------
 
-The change takes six spares of two groups. The held term's inputs lie at the
-staging and the slot term's loads in issue, so the NAND2 is taken in the
-group by the staging, and one wire carries the flag up to its register in
-the group by issue.
+On release 2.1's sustained workload the block draws 252.2 mW at TT and
+1.45 GHz, of which the eight tiles are 159.8 mW and the memories about 65
+mW. The memories' Liberty charges 1.345 pJ for every edge at every macro
+clock pin, enabled or not, and no memory clock was gated, so the six
+single-port clocks and the register files' four clocks drew about 39 mW on
+every cycle, busy or idle. Sign-off adds 3 mW to each memory in every power
+figure (24 mW in all), whatever the activity. Release 3.0 gates every
+memory clock and the tiles' clock, and measures idle power. The tile's
+layout is release 2.0's. runs/power.rst gives the breakdowns before and
+after.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Every memory clock passes through a gate of its own, behind
+``mma_clock_gate``. The gate is a clock enable and nothing more, since the
+macro's own enable still decides whether an access happens. A gate held
+open therefore changes power and never a result.
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Spare
-     - Function
-   * - ``r1c7``, staging, at (143.2, 19.7) um
-     - ``NAND2x1_0``
-     - ``store_held`` = !(``stored_rows`` == 0 & !``read_landing``)
-   * - ``r3c7``, queue, at (145.9, 68.2) um
-     - ``SDFHx1_1``
-     - ``store_held_q``, D on ``store_held``, QN read
-   * - 
-     - ``AO22x1_0``
-     - paced ``slot_free`` = ``slot_free`` & !``store_held_q`` |
-       ``slot_free`` & ``store_parity``, with A1 and B1 both on ``slot_free``
-   * - 
-     - ``INVx1_0``
-     - ``store_parity``, from the toggle's QN
-   * - 
-     - ``NOR2x1_0``
-     - the toggle's next value, !(``store_parity`` | !``reset_q``), on
-       issue's ``reset_q`` QN
-   * - 
-     - ``SDFHx1_0``
-     - ``store_parity``
+   * - Memory clock
+     - Gate
+     - Enable
+   * - ``col_w``, ``col_e``, ``row_w``, ``row_e``
+     - ``u_op_queue.g_sram_clock[0..3].u_gate``
+     - ``read_now | pair_write``, the macros' own enable
+   * - predicate and command files, write
+     - ``u_op_queue.u_pred_write_gate``, ``u_cmd_write_gate``
+     - ``input_to_store``, the files' write enable
+   * - predicate and command files, read
+     - ``u_op_queue.u_pred_read_gate``, ``u_cmd_read_gate``
+     - ``read_now | read_landing``, the files' read enable
+   * - load staging
+     - ``u_load_stage.u_sram_gate``
+     - ``input_valid | read_waiting``
+   * - store staging
+     - ``u_store_stage.u_sram_gate``
+     - ``row_valid | read_waiting``
 
-With 64 slots a slot is free exactly when bit 6 of ``slots_used`` is low,
-so ``slot_free`` is that flop's QN. Its three loads in issue's logic move to
-the AO22's output, and the counter's own XNOR and the next scan input of
-the chain stay on it. Both flops keep their places on ``clock_leaf_74_clk``,
-the ungated leaf of issue's registers, their scan enables and their places
-in chain 35 (positions 125 and 118). Only their data inputs move, so every
-chain keeps its order and length and the block keeps full scan.
+Each enable is also high while the CFG clock-gate override is set, and
+every gate opens with ``scan_en``.
 
-Neither group stands on a global-route cell of release 2.0 that overflows
-(Groups on overflowing route cells). After the change ``r1c7`` keeps all its
-spares but one NAND2, and ``r3c7`` keeps two NAND2, a NOR2, an INV, the
-AOI21, OAI21, XOR2, BUFx2 and BUFx4f, but no AO22 and no flop.
+* The queue's access terms come from registers, so its gates take the
+  access term itself. It is computed in the cycle before the edge that it
+  passes, from registers of the edge before, as the macro's enable is.
+* The staging macros' access depends in the same cycle on ``ro_ready``
+  (through the row-out register's free term) and on issue's pop, and a gate
+  enabled by it missed its setup at the grade by an estimated 6 to 11 ps.
+  Their gates take a superset from registers instead: a row arriving
+  (``input_valid``, ``row_valid``) or rows waiting with no read landing
+  (``read_waiting``). Every write needs a row arriving and every read needs
+  ``read_waiting``. These terms are true on few edges of the workload, so
+  most of the staging clocks' saving stands.
+* In shift, ``scan_en`` opens every gate, and the macros see every edge.
+  Their enables then follow the shifted state, so a shift can write the
+  memories, whose contents are undefined after scan as before.
+* Through reset the enables' registers are cleared at ``E3`` and the
+  override falls with CTRL, so the gates close. The memories keep their
+  contents, which no rule reads after reset. A closed gate leaves the
+  macro's read data as they were, where an ungated macro model shows
+  unknown data after an edge without a read. The design takes read data
+  only at the edge after a read.
 
-Routing the change
-~~~~~~~~~~~~~~~~~~
+The gate stands beside its macro, just outside the halo on the clock pin's
+side, at the end of the macro's branch of the tree. It is an ICGx8DC, since
+an ICGx1 takes about 186 ps into the 25 fF pin at SS with a 371 ps slew,
+beyond the pin's 227 ps limit. The memories' clock lead of about 45 ps
+ahead of the registers' mean keeps the macros' 50 ps of hold off about
+1,700 inputs, so it is kept with the gate included: the tree stage takes
+the gate's clock pin off the register tree, builds the memory's branch to
+it, follows the clock through gates to find the branch's source, and
+measures the lead at the macro pin. At the tree stage the leads came out
+at 38 to 57 ps at SS and 28 to 45 ps at FF. Every enable is timed against
+its own gate's clock pin, which the clock reaches the lead and the gate's
+delay ahead of the registers.
 
-Every cell and its place stay, and so do the metal and via layers from M5
-up. Only the nets whose pins change are routed, on M2 to M4.
+Tile clock gate
+~~~~~~~~~~~~~~~
 
-* ``slot_free`` keeps its wires, its M5 hop included, less the shapes that
-  led only to the moved pins. The incremental global route drops the wires
-  of every net whose pins changed, so the kept wires are put back after it,
-  and the router only adds the branch to the AO22.
-* The nets that gain a pin (``stored_rows`` == 0, !``read_landing``,
-  !``reset_q`` and both flops' QN) keep their wires and gain branches on M2
-  to M4. The four new nets and the two groups' tie nets are routed anew on
-  M2 to M4.
-* The detailed router moves the routed wires of other nets to make way for
-  new ones, on the held layers too. While the new wires are routed, every
-  routed net with wire within 10 um of the change's cells (about 8,200 nets)
-  is held as special wiring, which the router leaves alone, and gets its
-  wires back afterwards. Clock nets keep a non-default rule and are only
-  compared. The stage stops if any of these nets has moved.
+With the memories gated, the largest idle draw is the tiles' trees up to
+their gate copies and their ungated registers, the T0 pin registers among
+them. One gate (``u_tile_gate``) stops all eight tiles' clocks while no
+command in flight needs them. A gate for each tile would save nothing more
+on the workload, where all eight are busy, or at idle.
 
-The masks that change are M1 to M4 and V1 to V3. Sign-off's frozen table
-holds the ports, pins, pin order, outline, placement, base layers, clock
-tree and the layers from M5 to M9 against release 2.0's final DEF, with no
-exception. The used spares keep their places, masters, clock leaf, scan
-enable and chain, so they change no kept item, and sign-off fails an
-exception that matches no change.
+* Enable: ``|bc_valid | (tile_drain != 0) | cg_override``. The
+  ``bc_valid`` registers are those that drive the tiles' ``bc_valid`` pins,
+  so the gate passes the edge ``E`` at which a tile takes a broadcast, row
+  read or ZERO.
+* ``tile_drain`` is set to 5 at every edge with a ``bc_valid`` and counts
+  down to zero. It holds the gate open for ``E+1`` to ``E+5``: the T1, T2
+  and T3 registers, the accumulate and read at ``E+4``, and ``rd_valid``
+  falling at ``E+5``. The count is exact, since with 4 a row-read leaves
+  ``rd_valid`` high and the bench fails.
+* Reset: the count is set to 5 while the reset pin or its first stage is
+  low, so the gate passes ``E1`` to ``En+6``. Each tile's reset register
+  takes its copy low from ``E2`` and high at ``En+3``, as with a free
+  clock, even for a one-edge reset.
+* ``scan_en`` opens the gate in shift, so the tiles' chains shift as
+  before. The CFG override opens it.
+
+The gate takes the spine buffer's place at the clock pin and drives the
+eight risers, so the tile branches keep their shape. The registers' delay
+chain, which hung on the spine, starts at a spine buffer of its own beside
+it. The enable is timed against the gate's clock pin, which the clock
+reaches about 13 ps after the pin, against about 300 ps for the
+``bc_valid`` registers, so it has the period less about 290 ps. The
+insertion and hold figures are in runs/power.rst.
+
+Idle power
+~~~~~~~~~~
+
+Idle power is measured by ``make idle-power`` from a simulation of the
+final netlists of both levels: after reset and a short workload, with no
+command or row in flight and none offered for at least 1,000 edges, each
+level at its own activity, at TT at both grades. The target is on the
+figures without the 24 mW allowance: idle less 24 mW at most 10% of the
+sustained workload's figure less 24 mW at the same grade. Both figures are
+given with and without the allowance.
 
 Known limitations
 -----------------
 
 * Both staging SRAMs give a write priority over a read. The load staging
   makes room for its reads with read turns (Load staging read turn), and
-  the store staging with paced issue (Store pacing in metal). With rows
+  the store staging with paced issue (Store pacing). With rows
   held, a STORE stream leaves ``ro_valid`` low with ``ro_ready`` high for at
   most 10 edges, against about 64 in release 2.0, and held rows leave one
   every two edges.
@@ -1412,5 +1463,7 @@ Known limitations
   edges, so lows on a fixed even period cost rate by how they fall against
   the toggle: one low in 6 edges gives 1/3 or 1/2 a row an edge, where
   release 2.0 gives 1/2.
-* The pacing exists only in release 2.1's changed top. The locked RTL is
-  release 2.0's, and a top rebuilt from it alone has none.
+* The memory gates' and the tiles' gate's enables are exact or supersets
+  of the need, so they cost no rate. The staging gates open on every edge
+  with a row arriving or rows waiting, also where the row-out port or issue
+  then holds the read back.

@@ -50,6 +50,7 @@ step top_function signoff_partial signoff/mma_top.toml --only lock,design,bench,
 step tile_function signoff_partial signoff/mma_tile.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff/mma_tile.function -j 4
 step load_guard_proof make formal
+step clock_gate_proof make gate-proof
 
 # SPEED GRADE
 # The 1.55 GHz configurations sign off the same layouts, so CI checks only
