@@ -55,7 +55,8 @@ $(IDLE_MEASURES): idle-power-measure-%:
 	    --top-def $(TOP_BUILD)/final.def --tile-def $(TILE_BUILD)/final.def \
 	    --lef $(KIT_LEFS) $(TILE_BUILD)/mma_tile.lef $(foreach memory,$(MEMORIES),$(PLATFORM)/lef/$(memory).lef) \
 	    --macro-libs $(MEMORY_LIBS) --limits $(POWER_LIMITS_$*) \
-	    --top-sustained $(dir $(SUSTAINED_REPORT_$*))power/instances.tsv --tile-sustained $(SUSTAINED_TILE_$*) \
+	    --top-sustained $(dir $(SUSTAINED_REPORT_$*))power/instances.tsv \
+	    --top-sustained-activity $(dir $(SUSTAINED_REPORT_$*))activity/activity.tcl --tile-sustained $(SUSTAINED_TILE_$*) \
 	    --out $(POWER_DIR)
 
 $(IDLE_CHECKS): idle-power-check-%:

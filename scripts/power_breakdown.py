@@ -99,6 +99,27 @@ def read_macro_pins(path):
     return found
 
 
+def read_sustained_activity(path):
+    """Transitions a second at each macro pin of a sign-off run's activity
+    file, whose lines read set "::so::activity(INSTANCE.PIN)" {RATE DUTY}."""
+    found = {}
+    pattern = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+    for line in read_text(path).splitlines():
+        if not line.startswith('set "::so::activity('):
+            continue
+        match = pattern.match(line)
+        if not match:
+            raise CheckError(f"cannot parse '{line}' in {path}")
+        inst, _, pin = match.group(1).replace("\\", "").rpartition(".")
+        try:
+            found[f"{inst}/{pin}"] = float(match.group(2))
+        except ValueError:
+            raise CheckError(f"cannot parse '{line}' in {path}")
+    if not found:
+        raise CheckError(f"{path} holds no activity")
+    return found
+
+
 def group_sums(listed, layout, lef, blocks, clock, macro_pins, energy):
     """mW by group as [cells, internal, switching, leakage], leaving out the
     blocks, which count at their own level."""
@@ -177,6 +198,10 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--limits", required=True, help="limits whose power.macro_mw sign-off adds to each memory")
     parser.add_argument("--top-sustained", help="the top's sign-off table of instances")
+    parser.add_argument("--top-sustained-activity",
+                        help="the top's sign-off activity file, for the memory clock pins under the workload; "
+                             "without it they are taken from the idle run, which holds only where no memory "
+                             "clock is gated")
     parser.add_argument("--tile-sustained", help="the tile's sign-off table of instances")
     parser.add_argument("--out", required=True, help="folder of the breakdown and its figures")
     arguments = parser.parse_args()
@@ -214,8 +239,10 @@ def main():
 
         sustained = {}
         if arguments.top_sustained:
+            sustained_pins = (read_sustained_activity(arguments.top_sustained_activity)
+                              if arguments.top_sustained_activity else macro_pins)
             sustained["top"] = group_sums(read_instances(arguments.top_sustained), top_layout, lef, blocks, top_clock,
-                                          macro_pins, energy)
+                                          sustained_pins, energy)
         if arguments.tile_sustained:
             sustained["tile"] = group_sums(read_instances(arguments.tile_sustained), tile_layout, lef, set(),
                                            tile_clock, {}, energy)
@@ -236,7 +263,9 @@ def main():
     lines += ["",
               "Memory clock pins are their transitions a second times the Liberty's mean energy of a rise and a",
               "fall, and memory other pins the rest of each macro's power. Both rest on the memories' abstract",
-              "Liberty. The sustained memory clock pins are those of the idle run, since no memory clock is gated.",
+              ("Liberty. The sustained memory clock pins are those of the sign-off run's activity file."
+               if arguments.top_sustained_activity else
+               "Liberty. The sustained memory clock pins are those of the idle run, since no memory clock is gated."),
               "",
               f"Idle at {arguments.grade}: top level {top_mw:.3f} mW, tiles {sum(tile_mw):.3f} mW, "
               f"total {idle_mw:.3f} mW without the memory allowance and {idle_mw + allowance:.3f} mW with its "
