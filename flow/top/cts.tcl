@@ -184,18 +184,19 @@ foreach iterm $tile_clocks {
 set branch_y [expr {round($south_top - $top(tile_branch_gap) * $dbu)}]
 set root_pins [lsearch -all -inline -not -exact [$port_net getITerms] NULL]
 
-# Branches: the tile gate at the clock pin as the spine, and for each tile
-# its delay buffers and a riser buffer that drives the wire up to the tile
-# pin. The registers' delay starts at a spine buffer of their own beside it.
+# Branches: a spine buffer at the clock pin drives the wire up to the tile
+# gate, which stands below the risers' row in the middle and drives them.
+# For each tile, its delay buffers and a riser buffer drive the wire up to
+# the tile pin. The registers' delay starts at the spine buffer. With the
+# gate at the pin instead, its output had the whole spine wire to drive,
+# and the tile pins came about 25 ps later than behind a spine buffer.
 set tile_clocks [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $tile_clocks]
-place_cell $tile_gate $pin_x $pin_y
-[$tile_gate findITerm CLK] connect $port_net
+set spine [new_buffer $top(tile_riser_buffer) clock_spine_0 $port_net $pin_x $pin_y]
+set register_spine_net [[$spine findITerm Y] getNet]
+place_cell $tile_gate $pin_x [expr {round($branch_y - $top(tile_gate_drop) * $dbu)}]
+[$tile_gate findITerm CLK] connect $register_spine_net
 set spine_net [[$tile_gate findITerm GCLK] getNet]
-set spine_nets [list $spine_net]
-set register_spine [new_buffer $top(tile_riser_buffer) clock_spine_registers $port_net \
-    [expr {round($pin_x - 2 * $dbu)}] $pin_y]
-set register_spine_net [[$register_spine findITerm Y] getNet]
-move_pins $root_pins $register_spine_net
+set spine_nets [list $register_spine_net $spine_net]
 set branches {}
 set riser_nets {}
 set index 0
@@ -208,7 +209,7 @@ foreach iterm $tile_clocks {
     incr index
 }
 
-route_on_layers $top(tile_branch_layers) [concat $spine_nets $riser_nets [list $register_spine_net]]
+route_on_layers $top(tile_branch_layers) [concat $spine_nets $riser_nets]
 
 # Each riser stands under a power strap of its own, since eight BUFx24 side by
 # side read more drop than the top may have.

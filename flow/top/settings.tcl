@@ -141,8 +141,10 @@ set top(late_derate) 1.05
 set top(tile_branch_gap) 1.0
 set top(tile_branch_pitch) 5.4
 set top(tile_riser_buffer) BUFx24_ASAP7_75t_SL
-# The tiles' clock gate stands in the spine's place, at the leaf gates' size.
+# The tiles' clock gate, at the leaf gates' size, stands this far below the
+# risers, clear of their delay buffers.
 set top(tile_gate_cell) ICGx8DC_ASAP7_75t_SL
+set top(tile_gate_drop) 4.0
 set top(tile_branch_layers) M6-M7
 # Leaves of the registers' tree as in the tile, in four bands of height.
 set top(clock_leaf_size) 32
