@@ -37,89 +37,45 @@ mma_top,bench_int8_macs_per_cycle,256
 mma_top,bench_lanes,32
 mma_top,bench_load_rows_per_cycle,0.45
 mma_top,bench_load_wait_max,2
-mma_top,cell_area_um2,5358.82
+mma_top,bench_store_rows_per_cycle,0.48
+mma_top,bench_store_wait_max,10
+mma_top,cell_area_um2,5397.38
 mma_top,core_area_um2,20640.9
 mma_top,die_area_um2,61827.2
 mma_top,die_aspect_ratio,1.25
-mma_top,excepted_endpoints,15098
+mma_top,excepted_endpoints,15124
 mma_top,exceptions,5
-mma_top,hold_slack_ns,0.006998
+mma_top,hold_slack_ns,0.007815
 mma_top,int16_rate_ratio,1
 mma_top,int8_rate_ratio,1
 mma_top,multicycles,3
 mma_top,period_ns,0.6896
-mma_top,power_mw,252.225
-mma_top,setup_slack_ns,0.065445
-mma_top,synth_cells,20766
-mma_top,timed_endpoints,46581
-mma_top,wire_length_um,879445
+mma_top,power_mw,221.594
+mma_top,setup_slack_ns,0.037602
+mma_top,synth_cells,20684
+mma_top,timed_endpoints,46630
+mma_top,wire_length_um,892804
 mma_top_1550,bench_cycles,2932
 mma_top_1550,bench_int16_macs_per_cycle,32
 mma_top_1550,bench_int8_macs_per_cycle,256
 mma_top_1550,bench_lanes,32
 mma_top_1550,bench_load_rows_per_cycle,0.45
 mma_top_1550,bench_load_wait_max,2
-mma_top_1550,cell_area_um2,5358.82
+mma_top_1550,bench_store_rows_per_cycle,0.48
+mma_top_1550,bench_store_wait_max,10
+mma_top_1550,cell_area_um2,5397.38
 mma_top_1550,core_area_um2,20640.9
 mma_top_1550,die_area_um2,61827.2
 mma_top_1550,die_aspect_ratio,1.25
-mma_top_1550,excepted_endpoints,15098
+mma_top_1550,excepted_endpoints,15124
 mma_top_1550,exceptions,5
-mma_top_1550,hold_slack_ns,0.006998
+mma_top_1550,hold_slack_ns,0.007815
 mma_top_1550,int16_rate_ratio,1
 mma_top_1550,int8_rate_ratio,1
 mma_top_1550,multicycles,3
 mma_top_1550,period_ns,0.6451
-mma_top_1550,power_mw,267.652
-mma_top_1550,setup_slack_ns,0.039034
-mma_top_1550,synth_cells,20766
-mma_top_1550,timed_endpoints,46581
-mma_top_1550,wire_length_um,879445
-mma_top_eco2,bench_cycles,2932
-mma_top_eco2,bench_int16_macs_per_cycle,32
-mma_top_eco2,bench_int8_macs_per_cycle,256
-mma_top_eco2,bench_lanes,32
-mma_top_eco2,bench_load_rows_per_cycle,0.45
-mma_top_eco2,bench_load_wait_max,2
-mma_top_eco2,bench_store_rows_per_cycle,0.48
-mma_top_eco2,bench_store_wait_max,10
-mma_top_eco2,cell_area_um2,5358.82
-mma_top_eco2,core_area_um2,20640.9
-mma_top_eco2,die_area_um2,61827.2
-mma_top_eco2,die_aspect_ratio,1.25
-mma_top_eco2,excepted_endpoints,15098
-mma_top_eco2,exceptions,5
-mma_top_eco2,hold_slack_ns,0.006998
-mma_top_eco2,int16_rate_ratio,1
-mma_top_eco2,int8_rate_ratio,1
-mma_top_eco2,multicycles,3
-mma_top_eco2,period_ns,0.6896
-mma_top_eco2,power_mw,252.23
-mma_top_eco2,setup_slack_ns,0.064279
-mma_top_eco2,synth_cells,20658
-mma_top_eco2,timed_endpoints,46585
-mma_top_eco2,wire_length_um,879552
-mma_top_eco2_1550,bench_cycles,2932
-mma_top_eco2_1550,bench_int16_macs_per_cycle,32
-mma_top_eco2_1550,bench_int8_macs_per_cycle,256
-mma_top_eco2_1550,bench_lanes,32
-mma_top_eco2_1550,bench_load_rows_per_cycle,0.45
-mma_top_eco2_1550,bench_load_wait_max,2
-mma_top_eco2_1550,bench_store_rows_per_cycle,0.48
-mma_top_eco2_1550,bench_store_wait_max,10
-mma_top_eco2_1550,cell_area_um2,5358.82
-mma_top_eco2_1550,core_area_um2,20640.9
-mma_top_eco2_1550,die_area_um2,61827.2
-mma_top_eco2_1550,die_aspect_ratio,1.25
-mma_top_eco2_1550,excepted_endpoints,15098
-mma_top_eco2_1550,exceptions,5
-mma_top_eco2_1550,hold_slack_ns,0.006998
-mma_top_eco2_1550,int16_rate_ratio,1
-mma_top_eco2_1550,int8_rate_ratio,1
-mma_top_eco2_1550,multicycles,3
-mma_top_eco2_1550,period_ns,0.6451
-mma_top_eco2_1550,power_mw,267.658
-mma_top_eco2_1550,setup_slack_ns,0.039779
-mma_top_eco2_1550,synth_cells,20658
-mma_top_eco2_1550,timed_endpoints,46585
-mma_top_eco2_1550,wire_length_um,879552
+mma_top_1550,power_mw,234.935
+mma_top_1550,setup_slack_ns,0.010102
+mma_top_1550,synth_cells,20684
+mma_top_1550,timed_endpoints,46630
+mma_top_1550,wire_length_um,892804
