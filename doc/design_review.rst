@@ -794,6 +794,10 @@ overflowing cells after the global route), which rows M1 and M2 concern.
 Release 2.1 store pacing change
 -------------------------------
 
+The checks that this section names with ``eco2`` ran on release 2.1's
+changed top and retired with it. Release 3.0 has the pacing in its RTL, and
+its bench and ``four-state`` cover it there.
+
 The plan's Second functional change was read by a reader who had no part
 in it, with the requirements, the plan and release 2.0's RTL. Its rows are
 P1 to P3. Once the interface note's Store staging section was written, a
@@ -954,3 +958,116 @@ Release 2.0's RTL passes every functional check of it, and only the goal
        harness claim is gone, and the held rows' rate is stated once, in
        Store staging.
      - not applicable
+
+Release 3.0 power recovery
+--------------------------
+
+The plan's section Power recovery on a new top was reviewed before its RTL
+was written, with rows Q1 to Q5. Once the plan's Power recovery section was
+written, one more reader had only the requirements and that section. Its
+rows are S1 to S5. S2, S4 and S5 are not faults of the design as built,
+which the rows show with the figure or rule that answers them. S1 was
+partly borne out and moved the tiles' gate, and S3 was a figure left out
+of the section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The idle target was below the memories' fixed allowance. Sign-off
+       adds 3 mW to each memory in every power figure (24 mW), so idle
+       power could not fall under 10% of the sustained figure with it.
+     - serious
+     - The target is on both figures less the 24 mW, and both are given
+       with and without it.
+     - ``idle-power-mma_top`` at both grades (own check of ``make
+       signoff``), which failed on release 2.1's netlists (runs/power.rst)
+   * - Q2
+     - The staging macros' access depends on ``ro_ready`` from the pin in
+       the same cycle, and the load staging's on issue's pop, so a gate
+       enabled by the access missed its setup at the grade by an estimated
+       6 to 11 ps.
+     - serious
+     - Each staging gate takes a registered superset of its access: a row
+       arriving, or rows waiting with no read landing.
+     - the memory gates' enable slack at both grades in runs/power.rst
+       (path class memory clock gates), ``gate-proof`` (every access has
+       its gate open), and the bench
+   * - Q3
+     - An ICGx1 cannot drive a 25 fF macro clock pin (about 186 ps and a
+       371 ps slew at SS, over the pin's 227 ps limit), and a gate ahead of
+       the memory branch would undo the memories' clock lead and put the
+       50 ps macro hold back on about 1,700 inputs.
+     - serious
+     - The gate is an ICGx8DC beside the macro at the end of its branch,
+       the tree stage follows the clock through it and measures the lead
+       at the macro pin with the gate included.
+     - sign-off's electrical check (slew at the macro pins) and hold at FF,
+       the leads at SS and FF in the tree stage's log and the hold-cell
+       count (runs/power.rst)
+   * - Q4
+     - The CFG override also opens the top's load-input and row-mux gates,
+       so it cannot give the before figures.
+     - minor
+     - The before figures are release 2.1's, measured on its netlists.
+     - runs/power_2_1.rst
+   * - Q5
+     - A gate on the tiles' clocks adds about 30 ps to the top's insertion
+       unless it takes the place of a buffer.
+     - minor
+     - The tiles' gate takes the spine buffer's place.
+     - the insertion in runs/power.rst and sign-off's clock figures
+   * - S1
+     - The tiles' gate stood in the spine buffer's place and drove the
+       spine itself. The reader estimated about 1 mm of riser wire and a
+       370 ps slew, and insertion later by up to 100 ps.
+     - serious
+     - The wire and slew estimate did not hold (the risers stand side by
+       side 73 um above the pin, and every slew met Liberty's limits), but
+       the gate did drive the whole spine wire, and the tile pins and the
+       top's registers came about 25 ps later (sign-off's mean at SS 260.2
+       ps against 235.0). The spine buffer is back at the pin, and the
+       gate stands below the risers and drives only their short net.
+     - sign-off's electrical and clocks checks, and the insertion in
+       runs/power.rst (250.3 ps at SS with the gate below the risers)
+   * - S2
+     - Memory hold at FF with 5% OCV: a register wired straight to a macro
+       with about 20 ps of clock-to-output misses the 50 ps hold by 20 to
+       28 ps, so the lead alone does not keep hold cells off the inputs.
+     - serious (as reported)
+     - None needed in the design. The lead reduces the hold cells on the
+       memory inputs, and hold repair adds the rest. The plan states the
+       lead at SS and FF.
+     - sign-off hold at FF, and the hold cells in chains that end at a
+       memory pin (runs/power.rst)
+   * - S3
+     - The section left out the figure by which each memory gate's clock
+       leads the registers, so no gate had a stated enable budget.
+     - minor
+     - The figure is in the plan, and each gate's enable slack at both
+       grades is in runs/power.rst.
+     - path class memory clock gates
+   * - S4
+     - ``read_waiting`` is low on the edge after a read, so either reads
+       come at most one every two edges or a read at that edge finds the
+       gate closed.
+     - minor (as reported)
+     - None needed. A staging reads only with no read landing, so its
+       reads are at most one every two edges already, as the interface
+       note's Load staging and Store staging sections give.
+     - ``gate-proof`` (every access has its gate open) and the bench's
+       ``load_stream`` and ``store_stream`` runs
+   * - S5
+     - A LOAD into an idle block might reach the tile on another valid
+       than ``bc_valid`` and be dropped by the closed gate.
+     - minor (as reported)
+     - None needed. A LOAD reaches the tiles as a broadcast with
+       ``bc_valid``, as MOPA, ZERO and STORE do.
+     - ``gate-proof`` (tile gate), the bench's ``latency``, ``fill`` and
+       ``workload`` runs

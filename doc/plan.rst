@@ -301,9 +301,9 @@ Top clock distribution
 The top's distribution has three parts, all from the clock pin in the middle
 of the south edge.
 
-* The tiles' clock gate (ICGx8DC, Tile clock gate) stands at the pin in the
-  spine buffer's place and drives a riser buffer (BUFx24) for each tile at
-  the north edge of the south region, 73 um up. The channels between
+* A spine buffer (BUFx24) at the pin drives the tiles' clock gate (ICGx8DC,
+  Tile clock gate) at the north edge of the south region, 73 um up, which
+  drives a riser buffer (BUFx24) for each tile beside it. The channels between
   tiles hold no rows, so each riser drives the whole M7 wire up to its tile's
   clock pin, up to 131.4 um for ``u_tile7``. Branch nets keep to M6 and M7.
   A nearer tile gets delay buffers (BUFx12f, about 15 ps each) ahead of its
@@ -313,8 +313,8 @@ of the south edge.
   domain, each gated cluster on its own ICGx8DC copy of its gate. The top's
   15 gates each drive 90 to 602 flops spread over the whole width, as in the
   tile. The tree builder builds the levels above the leaf drivers.
-* A chain of delay buffers from a spine buffer of its own feeds the
-  registers' tree,
+* A chain of delay buffers from the spine buffer feeds the registers'
+  tree,
   so that the registers' mean at SS lies the tile's own insertion after the
   tile pins. The tile's insertion is read from its view, midway between the
   early and late clock tree paths at a 20 ps edge, and taken late.
@@ -1428,13 +1428,17 @@ on the workload, where all eight are busy, or at idle.
 * ``scan_en`` opens the gate in shift, so the tiles' chains shift as
   before. The CFG override opens it.
 
-The gate takes the spine buffer's place at the clock pin and drives the
-eight risers, so the tile branches keep their shape. The registers' delay
-chain, which hung on the spine, starts at a spine buffer of its own beside
-it. The enable is timed against the gate's clock pin, which the clock
-reaches about 13 ps after the pin, against about 300 ps for the
-``bc_valid`` registers, so it has the period less about 290 ps. The
-insertion and hold figures are in runs/power.rst.
+The gate stands in the middle of the risers' row, 4 um below it, behind
+the spine buffer at the pin, and drives only the short net to the eight
+risers, so the tile branches keep their shape and the registers' delay
+chain still starts at the spine buffer. A first layout put the gate in the
+spine buffer's place at the pin, where it drove the whole spine wire
+itself, and the tile pins and with them the top's registers came about 25
+ps later. Below the risers the gate still adds its own delay to every tile
+branch. The enable is timed against the gate's clock pin, which the clock
+reaches about 45 ps after the pin, against about 290 ps for the
+``bc_valid`` registers. The insertion and hold figures are in
+runs/power.rst.
 
 Idle power
 ~~~~~~~~~~
