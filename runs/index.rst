@@ -411,6 +411,36 @@ routed.
      - 0
      - 5,359
      - `eco2`_
+   * - idle power of release 2.1
+     - both
+     - ``make idle-power-mma_top`` on release 2.1's release build; idle 69.3 mW against 22.8 mW without the memories' allowance, FAIL as expected
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `power_2_1`_
+   * - new top, tiles' gate at the clock pin
+     - mma_top
+     - development sign-off at 1.45 GHz, PASS but record; insertion 260.2 ps, 221.6 mW
+     - +35.5
+     - 0
+     - +6.4 (FF)
+     - n/a
+     - 0
+     - 5,344
+     - `power`_
+   * - release build of release 3.0
+     - mma_top
+     - clean ``make signoff`` at 8ff3fe1, all four configurations SIGNOFF PASS; tiles' gate below the risers, insertion 250.3 ps, 221.6 / 234.9 mW, idle 10.5 / 11.1 mW
+     - +37.6 (1.45 GHz), +10.1 (grade)
+     - 0
+     - +7.8 (FF)
+     - 11 spare groups on overflowing cells
+     - 0
+     - 5,397
+     - `power`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst
@@ -427,3 +457,5 @@ routed.
 .. _eco1: eco1.rst
 .. _base_2_0: base_2_0.rst
 .. _eco2: eco2.rst
+.. _power_2_1: power_2_1.rst
+.. _power: power.rst
