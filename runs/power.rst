@@ -230,7 +230,38 @@ and 7 hold cells stand on chains that end at a memory pin (release 2.1:
 Gating paths
 ------------
 
-@GATING@
+The path classes (runs/path_classes.txt) time every memory gate's enable
+and the tiles' gate's enable against the gate's own clock pin, from the
+release build's sign-off runs, at SS with 5% OCV and at FF for hold.
+
+.. list-table:: Worst enable path of each kind of gate
+   :header-rows: 1
+
+   * - Gate
+     - Setup at SS, 1.45 GHz
+     - Setup at SS, 1.55 GHz
+     - Hold at FF
+     - Worst path
+   * - memory gates
+     - +95.0 ps
+     - +50.5 ps
+     - +133.5 ps
+     - setup: ``u_op_queue.head_count[1]`` to the first queue SRAM gate
+       (9 cells); hold: ``u_load_stage.read_landing`` to the load staging
+       gate
+   * - tiles' gate
+     - +101.7 ps
+     - +57.2 ps
+     - +245.2 ps
+     - setup: ``u_issue.bc_valid[1]`` to ``u_tile_gate`` (5 cells); hold:
+       ``tile_drain[0]``
+
+The memory gates' clock pins lead the registers by the memory lead and the
+gate's delay, so their enables have less of the period than the macros'
+own enables; the staging gates, whose access terms would have waited on
+``ro_ready`` and issue's pop, take registered supersets and are not the
+worst. Sign-off times the same checks (slack, gating included) and passes
+them at every corner.
 
 What failed
 -----------

@@ -96,6 +96,7 @@ set classes(mma_top) {
                                                          u_op_queue.u_*_write_gate.u_icg/ENA
                                                          u_op_queue.u_*_read_gate.u_icg/ENA
                                                          *.u_sram_gate.u_icg/ENA}}
+    {tiles' clock gate}      {}                         {get_pins u_tile_gate.u_icg/ENA}
     {input ports}            {input_ports}              {}
     {output ports}           {}                         {all_outputs}
     {any path}               {}                         {}
