@@ -162,6 +162,15 @@ if {$routed && ![file exists $spef]} {
         foreach corner {slow fast} {
             read_spef -corner $corner $spef
         }
+        # Port budgets count from the register nearest the mean clock
+        # arrival, which is picked as the constraints are read. Read before
+        # the parasitics, the top's pick lay 45 ps before the mean at FF and
+        # gave a false input hold miss, so they are read again here, as the
+        # flow and sign-off read them.
+        foreach sdc $::env(SDC_FILE) {
+            read_sdc $sdc
+        }
+        set_propagated_clock [all_clocks]
     }
     foreach {kind direction} {setup max hold min} {
         set slack [sta::time_sta_ui [sta::worst_slack_cmd $direction]]
