@@ -20,26 +20,28 @@ Instantiation and views
 -----------------------
 
 The block is one hard macro, cell ``mma_top``, with no parameters. It is
-built with 32 multiplier lanes a tile. The block of release 2.1 is release
-2.0's with the store pacing made in the top's metal (Row-out port), and its
-tile is release 2.0's. For RTL simulation of the chip, the sources are those
-listed in ``designs/mma_top_eco2.json``, which ``make eco2-sources`` writes
-into ``build/mma_top_eco2/src/`` as release 2.0's RTL with the change's
-patch applied, with the memory models in ``sim/``. ``designs/mma_top.json``
-lists release 2.0's RTL, which has no pacing.
+built with 32 multiplier lanes a tile. Release 3.0 is a new top, built from
+its RTL on release 2.0's floorplan and methods, with clock gates on the
+memories and on the tiles (Clock gates). Its tile is release 2.0's, byte for
+byte, and ``make tile-base`` holds the tile's final DEF to that release's
+hash. Release 2.1 made the store pacing in metal, and release 3.0 has it in
+the RTL. For RTL simulation of the chip, the sources are those listed in
+``designs/mma_top.json``, with the memory models in ``sim/``.
 
 ``make handoff`` builds the views of both levels from their final databases,
-the block's (release 2.1) into ``build/mma_top_eco2/handoff/`` and the
-tile's (release 2.0) into ``build/mma_tile/handoff/``. The views are build
-products and are never committed. Each folder holds a ``manifest.txt`` that lists every file with
-its size and SHA-256, names the database and the commit that the views come
-from, and records the checks below. The build fails when a view is missing,
-when a Liberty view's conditions are not those of its corner, when an output
-arc or the minimum period is not faster at each faster corner, when the GDS
-and the LEF disagree on the outline, or when a cell of the GDS other than the
-SRAMs is empty.
+the block's into ``build/mma_top/handoff/`` (``make handoff-mma_top``) and
+the tile's into ``build/mma_tile/handoff/``. The views are build products
+and are never committed. Each folder holds a ``manifest.txt`` that lists
+every file with its size and SHA-256, names the database and the commit that
+the views come from, and records the checks below. The hand-off stage's
+stamp holds the commit, so the views are written again at every new commit
+and name it. The build fails when a view is missing, when a Liberty view's
+conditions are not those of its corner, when an output arc or the minimum
+period is not faster at each faster corner, when the GDS and the LEF
+disagree on the outline, or when a cell of the GDS other than the SRAMs is
+empty.
 
-.. list-table:: Block views, in ``build/mma_top_eco2/handoff/``
+.. list-table:: Block views, in ``build/mma_top/handoff/``
    :header-rows: 1
    :widths: 22 16 20 42
 
@@ -49,54 +51,53 @@ SRAMs is empty.
      - Read or checked by
    * - ``mma_top.gds``
      - all
-     - ``make gds-mma_top_eco2``
+     - ``make gds-mma_top``
      - The block's sign-off reads the same GDS (DRC, the GDS against the
        database, the LVS trace). It holds the tile's layout merged in.
    * - ``mma_top.lef``
      - all
-     - ``make abstract-mma_top_eco2``
+     - ``make abstract-mma_top``
      - The views check builds its parent from the pins (Timing views). The
        manifest holds its size to the GDS.
    * - ``mma_top_slow.lib``
      - SS, 0.63 V, 100 C
-     - ``make abstract-mma_top_eco2``
+     - ``make abstract-mma_top``
      - The views check times it against the block's own timing (Timing
        views). The manifest checks its conditions and its clock-to-output
        against the other corners.
    * - ``mma_top_typical.lib``
      - TT, 0.70 V, 25 C
-     - ``make abstract-mma_top_eco2``
+     - ``make abstract-mma_top``
      - The manifest, as for SS.
    * - ``mma_top_fast.lib``
      - FF, 0.77 V, 0 C
-     - ``make abstract-mma_top_eco2``
+     - ``make abstract-mma_top``
      - As for SS.
    * - ``mma_top.v``
      - all
-     - ``make finish-mma_top_eco2``
-     - ``make equiv-mma_top_eco2`` proves a netlist written from the same
-       database equal to the patched RTL. Sign-off proves its own netlist of
-       the final DEF equal to the synthesized one.
+     - ``make finish-mma_top``
+     - ``make equiv-mma_top`` proves the same final database equal to the
+       RTL. Sign-off proves its own netlist of the final DEF equal to the
+       synthesized one.
    * - ``mma_top.spef``
      - every corner
-     - ``make finish-mma_top_eco2``
+     - ``make finish-mma_top``
      - The block's Liberty views are timed on it. Sign-off extracts its own.
    * - ``mma_top_func.sdc``, ``mma_top_func_1550.sdc``, ``mma_top_shift.sdc``
      - ``func`` at 1.45 and 1.55 GHz, ``shift``
-     - ``make handoff-mma_top_eco2``
+     - ``make handoff-mma_top``
      - Written from ``constraints/mma_top/``, which the block's sign-off
        reads in each mode, with ``GRADE`` unset and at 1550.
    * - ``mma_top_clock.txt``
      - SS, TT, FF
-     - ``make handoff-mma_top_eco2``
+     - ``make handoff-mma_top``
      - The insertion delay under Clock.
    * - ``mma_top_spares.csv``
      - all
-     - ``make handoff-mma_top_eco2``
+     - ``make handoff-mma_top``
      - No run of the project reads it. It is the list of spare cells for a
-       metal-only change (Spare cells), with the spares that release 2.1
-       uses marked ``used``, and the manifest checks that it lists spare
-       cells.
+       metal-only change (Spare cells), and the manifest checks that it
+       lists spare cells.
    * - ``pins.csv``
      - all
      - committed as ``flow/top/pins.csv``
@@ -184,7 +185,7 @@ The manifests record the latest clock-to-output of each Liberty view at the
 first point of its tables, and its minimum period. Both count from the
 view's clock pin.
 
-.. list-table:: Liberty views, in ps (hand-off run)
+.. list-table:: Liberty views, in ps (block: the release build's hand-off views; tile: release 2.0's hand-off run)
    :header-rows: 1
 
    * - View
@@ -192,13 +193,13 @@ view's clock pin.
      - TT 0.70 V 25 C
      - FF 0.77 V 0 C
    * - ``mma_top``, latest clock-to-output
-     - 477.6 (``scan_out[28]``)
-     - 369.4 (``scan_out[28]``)
-     - 311.6 (``scan_out[28]``)
+     - 492.1 (``scan_out[30]``)
+     - 372.8 (``scan_out[30]``)
+     - 308.6 (``scan_out[28]``)
    * - ``mma_top``, minimum period
-     - 608.3
-     - 514.7
-     - 474.8
+     - 612.3
+     - 482.7
+     - 442.0
    * - ``mma_tile``, latest clock-to-output
      - 266.2 (``scan_out[3]``)
      - 197.1 (``scan_out[3]``)
@@ -213,28 +214,32 @@ Clock
 
 ``clk`` is the only clock. It runs at 689.6 ps in functional mode, or
 645.1 ps in the 1.55 GHz grade, and at 10 ns for scan shift, and the block
-assumes 20 ps of setup and 8 ps of hold uncertainty on it. The pin loads the
-parent's driver with about 3 fF.
+assumes 20 ps of setup and 8 ps of hold uncertainty on it. The pin drives
+one spine buffer, which loads the parent's driver with 2.3 to 2.9 fF at TT
+(the release build's typical Liberty view).
 
 The block's clock distribution starts at ``clk`` on the south edge. A spine
-buffer beside the pin drives a riser buffer for each tile at the top of the
-south region, and each riser drives the wire up to its tile's clock pin. The
-tiles' own trees add their insertion, and the block's registers wait for it
-behind a chain of delay buffers, so that the registers of both levels are
-clocked together. The tile pins come out within 11 ps of each other, and the
-tiles' registers within about 1 ps of the block's mean at SS and about 15 ps
-after it at FF (table below). The clock distribution is the same at both
-grades.
-The parent should balance its tree to the mean arrival at the block's
-registers, because the port budgets count from that mean.
+buffer (BUFx24) at the pin drives the wire up to the tiles' clock gate
+(Clock gates), which stands in the middle of the south region's north edge,
+4 um below the row of riser buffers, and drives only the eight risers. Each
+riser drives the wire up to its tile's clock pin. The tiles' own trees add
+their insertion, and the block's registers wait for it behind a chain of
+delay buffers that starts at the spine buffer, so that the registers of both
+levels are clocked together. The tile pins come out within 14 ps of each
+other, and the tiles' registers about 6, 3 and 1 ps ahead of the block's
+mean at SS, TT and FF (table below). The clock distribution is the same at
+both grades. The parent should balance its tree to the mean arrival at the
+block's registers, because the port budgets count from that mean.
 
 The SRAMs are not balanced with the registers. Every SRAM input needs 50 ps
 of hold, which a register's clock-to-output at FF and a short wire do not
-give, so each SRAM clock pin has a buffer chain of its own from an early
-point of the tree and is clocked 44 to 66 ps ahead of the registers' mean
-at SS. Reads out of the SRAMs gain the lead and writes into them lose it.
+give, so each SRAM clock has a branch of its own from an early point of the
+tree, which ends at the memory's clock gate beside the macro. With the gate
+included, the macro clock pins are clocked 40 to 58 ps ahead of the
+registers' mean at SS. Reads out of the SRAMs gain the lead and writes into
+them lose it.
 
-.. list-table:: Insertion delay from ``clk`` with an ideal edge at the pin, in ps (hand-off run)
+.. list-table:: Insertion delay from ``clk`` with an ideal edge at the pin, in ps (hand-off clock script on the release build, tile pins' mean from the arrival probe)
    :header-rows: 1
 
    * - Corner
@@ -244,36 +249,132 @@ at SS. Reads out of the SRAMs gain the lead and writes into them lose it.
      - Tile clock pins
      - Tile's registers, mean
    * - SS 0.63 V 100 C
-     - 226.3
-     - 210.8 to 236.3
-     - 160.6 to 182.0
-     - 93.7 to 102.0
-     - about 226
+     - 242.1
+     - 220.4 to 261.0
+     - 184.3 to 202.2
+     - 102.4 to 115.8
+     - about 236
    * - TT 0.70 V 25 C
-     - 179.4
-     - 166.5 to 188.0
-     - 129.8 to 144.0
-     - 80.1 to 90.2
-     - about 188
+     - 193.1
+     - 173.8 to 210.6
+     - 145.5 to 161.7
+     - 81.1 to 91.5
+     - about 190
    * - FF 0.77 V 0 C
-     - 155.8
-     - 144.0 to 164.1
-     - 114.8 to 125.7
-     - 74.4 to 85.2
-     - about 171
+     - 168.4
+     - 149.9 to 185.5
+     - 123.7 to 141.0
+     - 70.6 to 81.9
+     - about 168
 
-The register columns cover the 7,148 registers of the top level (its 84
+The register columns cover the 7,153 registers of the top level (its 84
 spare flops among them), which are the ones that face the ports. Each
 register and each macro clock pin is taken midway between its early and late
 arrival, in one session a corner on the final database with propagated
 clocks. The SRAM column covers the six ``clk`` pins of the fakeram7_64x256
-macros and the ``rclk`` and ``wclk`` pins of the two register files. The last
-column adds the tiles' own mean from their clock pin (128.4, 104.1 and
-92.1 ps at SS, TT and FF from the tile's ``mma_tile_clock.txt``, with a
-sharper edge at the pin than the riser gives) to the tile pins' mean (97.7,
-84.3 and 78.7 ps, taken the same way). Sign-off drives ``clk`` through a
-BUFx4 cell and reads means of 235.0 and 160.2 ps at SS and FF. The
-difference is that cell's delay and slower edge.
+macros and the ``rclk`` and ``wclk`` pins of the two register files, each
+behind its gate. The last column adds the tiles' own mean from their clock
+pin (128.4, 104.1 and 92.1 ps at SS, TT and FF from the tile's
+``mma_tile_clock.txt``, with a sharper edge at the pin than the riser gives)
+to the tile pins' mean (107.4, 85.9 and 75.4 ps, taken the same way).
+Sign-off drives ``clk`` through a BUFx4 cell and reads means of 250.3 and
+172.4 ps at SS and FF (release sign-off run at 1.45 GHz). The difference is
+that cell's delay and slower edge.
+
+Clock gates
+~~~~~~~~~~~
+
+Every memory clock and the clock of the eight tiles pass through clock gates
+at the top, behind ``mma_clock_gate``. Each gate takes its enable while
+``clk`` is low and so passes or stops the next rising edge. Every enable is
+a term of registers loaded at the edge before the one that it passes, and it
+is timed against its own gate's clock pin, which the clock reaches ahead of
+the registers. No enable comes from a port, and the tiles' clock pins are
+inside the block.
+
+.. list-table:: Clock gates of the top
+   :header-rows: 1
+
+   * - Clock
+     - Gate
+     - Enable
+   * - ``u_col_w``, ``u_col_e``, ``u_row_w``, ``u_row_e``
+     - ``u_op_queue.g_sram_clock[0]`` to ``[3]``, ``.u_gate``
+     - ``read_now | pair_write``, the macros' own enable
+   * - ``wclk`` of the predicate and command files
+     - ``u_op_queue.u_pred_write_gate``, ``u_cmd_write_gate``
+     - ``input_to_store``, the files' write enable
+   * - ``rclk`` of the predicate and command files
+     - ``u_op_queue.u_pred_read_gate``, ``u_cmd_read_gate``
+     - ``read_now | read_landing``, the files' read enable
+   * - load staging SRAM
+     - ``u_load_stage.u_sram_gate``
+     - ``input_valid | read_waiting``
+   * - store staging SRAM
+     - ``u_store_stage.u_sram_gate``
+     - ``row_valid | read_waiting``
+   * - all eight tiles
+     - ``u_tile_gate``
+     - ``|bc_valid | (tile_drain != 0)``
+
+Every enable is also high while the CFG clock-gate override is set, and
+``scan_en`` opens every gate.
+
+.. list-table:: Enable slack of the clock gates, in ps (memory gates: path-class run, worst of the ten; tiles' gate: release sign-off runs)
+   :header-rows: 1
+
+   * - Gates
+     - Setup at SS, 1.45 GHz
+     - Setup at SS, 1.55 GHz
+     - Hold at FF
+   * - memory gates
+     - +95.0 (``g_sram_clock[0]``, ``u_col_w``)
+     - +50.5 (``g_sram_clock[0]``, ``u_col_w``)
+     - +133.5 (``u_load_stage.u_sram_gate``)
+   * - tiles' gate
+     - +101.7
+     - +57.2
+     - +245.2
+
+The worst memory enable starts at the queue's ``head_count`` registers.
+
+* A memory gate is a clock enable and nothing more. The macro's own enable
+  still decides whether it is accessed, so a gate held open changes power
+  and never a result.
+* The queue's gates take the macros' and files' own enables, which come from
+  registers. The staging macros' access waits in the same cycle on
+  ``ro_ready`` and on issue's pop, too late for a gate, so their gates take a
+  superset from registers: a row arriving (``input_valid``, ``row_valid``)
+  or rows waiting in the SRAM with no read landing (``read_waiting``).
+* The block takes a memory's read data only at the edge after the read. It
+  does not depend on what a macro's outputs do at later edges, whether its
+  gate is open or closed.
+* The CFG clock-gate override (CTRL bit 0) opens every memory gate and the
+  tiles' gate, with the pipeline-stage gates. It changes power alone. The
+  gates that act as write enables (array rows, queue head, staging
+  registers) never open with it.
+* In shift, ``scan_en`` opens every gate, so the memories and the tiles see
+  every shift edge. The memories' enables then follow the shifted state, so
+  a shift can write the memories, whose contents are undefined after scan.
+* In reset, the enables' registers are cleared at ``E3``, and so is the
+  override with CTRL, so the memory gates close. The memories keep their
+  contents, which no rule reads after reset.
+
+The tiles have one gate for all eight, since the workload keeps every tile
+busy and an idle block needs none of them. The ``bc_valid`` registers drive
+the tiles' ``bc_valid`` pins, so the gate passes the edge ``E`` at which a
+tile takes a broadcast, row read or ZERO. ``tile_drain`` is loaded with 5 at
+every edge with a ``bc_valid`` and counts down, which holds the gate open
+from ``E+1`` to ``E+5``: the T1 to T3 registers, the accumulate or read at
+``E+4``, and ``rd_valid`` falling at ``E+5``. With no command in flight the
+tiles' clocks stop. Through reset the count is loaded while ``rst_n`` or its
+first register stage is low, so the gate is open from ``E1`` to ``En+6``.
+Every tile's reset register then takes its copy low from ``E2`` and high at
+``En+3``, as with a free clock, even for a one-edge reset. With an ideal
+edge at ``clk``, the gate's clock pin sees the edge about 30 ps after the
+pin at SS, behind the spine buffer, against about 245 ps at the
+``bc_valid`` registers, so its enable has the period less about 240 ps
+(arrival probe).
 
 Port budgets
 ------------
@@ -289,9 +390,9 @@ both grades. Skew between the parent's registers and the block's mean comes
 out of the 20 ps and 8 ps of uncertainty. The derivation is in the
 implementation plan, Timing budgets and 1.55 GHz grade.
 
-The table gives release 2.0's top at both grades.
+The table gives release 3.0's top.
 
-.. list-table:: Functional mode, worst slack in ps (top sign-off runs at both grades)
+.. list-table:: Functional mode, worst slack in ps (release sign-off runs at both grades)
    :header-rows: 1
 
    * - Ports
@@ -303,63 +404,63 @@ The table gives release 2.0's top at both grades.
    * - ``op_valid``
      - in
      - 276 or 259, and 0
-     - +73.3
-     - +45.8
-     - +46.2
+     - +43.3
+     - +15.8
+     - +24.9
    * - ``op_col``, ``op_row``, ``op_col_pred``, ``op_row_pred``, ``op_cmd``
      - in
      - 276 or 259, and 0
-     - +106.3
-     - +78.8
-     - +7.6
+     - +110.7
+     - +83.2
+     - +10.4
    * - ``ld_valid``
      - in
      - 276 or 259, and 0
-     - +87.6
-     - +60.1
-     - +31.6
+     - +53.5
+     - +26.0
+     - +23.3
    * - ``ld_data``, ``ld_row``
      - in
      - 276 or 259, and 0
-     - +126.8
-     - +99.3
-     - +7.0
+     - +98.8
+     - +71.3
+     - +10.1
    * - ``ro_ready``
      - in
      - 276 or 259, and 0
-     - +66.5
-     - +39.0
-     - +21.3
+     - +37.6
+     - +10.1
+     - +22.2
    * - ``rst_n``
      - in
      - 276 or 259, and 0
-     - +164.6
-     - +137.1
-     - +30.2
+     - +51.5
+     - +24.0
+     - +30.6
    * - ``op_ready``, ``ld_ready``
      - out
      - 310 or 290, and 0
-     - +100.6
-     - +76.1
-     - +94.9
+     - +140.2
+     - +115.7
+     - +84.4
    * - ``ro_valid``, ``ro_data``, ``ro_tag``
      - out
      - 310 or 290, and 0
-     - +109.9
-     - +85.4
-     - +60.0
+     - +85.1
+     - +60.6
+     - +57.7
    * - ``scan_en``, ``scan_in``
      - in
      - 276 or 259, and 0; two cycles for setup
-     - +419.6
-     - +347.6
-     - +23.7
+     - +412.3
+     - +340.3
+     - +24.3
    * - ``scan_out``
      - out
      - 310 or 290, and 0
-     - +65.4
-     - +40.9
-     - +80.1
+     - +67.0
+     - +42.5
+     - +72.7
 
 Each figure is the worst slack among the endpoints whose worst path starts
 or ends at those ports, from sign-off's endpoint slacks.
@@ -369,17 +470,16 @@ output comes straight from a register. ``ro_ready`` is the exception. It is
 used in the same cycle and drives the enables of the row-out registers and
 the pop of the store staging, about 265 flops, which leaves it about 390 ps
 inside the block after its 276 ps outside at 1.45 GHz, 370 ps at the grade.
-It has the least setup slack of the functional ports. ``op_valid`` and
-``ld_valid``, which reach the ready registers or the input clock gates in
-the same cycle, come within about 7 and 21 ps of it, so the parent should
-drive these three from registers near the block's south edge. ``rst_n``
-reaches the ready and valid registers in the same cycle too, with about
-60 ps more than ``ro_ready`` (views check run). Those paths end at registers
-whose worst path starts at another input, so the table shows only its pin
-register. The functional-mode path from the last tile chain to
-``scan_out[31]`` has 1.1 ps less than ``ro_ready`` at 1.45 GHz, but it
-carries no functional data. The interface note, Handshakes, gives what
-``ro_ready`` does.
+``op_valid`` and ``ld_valid`` reach the ready registers and the input
+pipeline's clock gates in the same cycle. ``ro_ready`` has the least setup
+slack of the functional ports, at the store staging's count of held rows,
+and sets the block's worst setup slack at both grades. ``op_valid`` lies
+6 ps above it, at the operand input gate's enable, and ``ld_valid`` 16 ps
+above it, so the parent should drive these three from registers near the
+block's south edge. ``rst_n`` reaches the ready and valid registers in the
+same cycle too, and its worst path ends at ``ro_valid``'s register, 14 ps
+above ``ro_ready``. The interface note, Handshakes, gives what ``ro_ready``
+does.
 
 In shift mode the budgets are 2,000 ps at every port against the 10 ns
 clock.
@@ -399,18 +499,18 @@ clock edge at ``clk``, the port delays are:
 * outputs: a maximum of 310 ps (290 ps at the grade) - ``L`` late and a
   minimum of -``L`` early.
 
-.. list-table:: ``L`` of the block, in ps (views check run)
+.. list-table:: ``L`` of the block, in ps (views checks of the release build, the same at both grades)
    :header-rows: 1
 
    * - Corner
      - Late
      - Early
    * - SS 0.63 V 100 C
-     - 250.8
-     - 210.9
+     - 267.2
+     - 226.3
    * - FF 0.77 V 0 C
-     - 170.2
-     - 144.8
+     - 183.8
+     - 156.4
 
 These arrivals are taken with the BUFx4 driver that sign-off puts on
 ``clk``, and they lie above the mean of the Clock table because the driver
@@ -433,12 +533,12 @@ driver sees none of the resistance of a long net at the pin. In release 1.1
 repairs had moved some port buffers up to 76 um from their pins, and the
 views differed by up to 14.0 ps there (``op_row_pred[6]``). From release
 1.2 each port's buffer stands at its pin and the wire between them is kept.
-Every port agrees within 1.5 ps in setup but ``rst_n`` at FF, where the
-view is 4.8 ps pessimistic on over 200 ps of setup slack. In hold the
-largest difference is at SS on ``ro_ready``, the one input that is not
-registered at its pin, where the view is 3.9 ps pessimistic.
+Every port of the block agrees within 0.7 ps in setup but ``rst_n`` at FF,
+where the view is 5.8 ps pessimistic on about 200 ps of slack. In hold every
+port agrees within 0.4 ps but ``ro_ready``, the one input that is not
+registered at its pin, where the view is 1.0 ps pessimistic at SS.
 
-.. list-table:: The views against the level's own timing, worst difference in ps (views check runs, the same at both grades)
+.. list-table:: The views against the level's own timing, worst difference in ps (views checks of the release build at 1.45 GHz)
    :header-rows: 1
 
    * - Level
@@ -447,18 +547,20 @@ registered at its pin, where the view is 3.9 ps pessimistic.
      - Hold
    * - ``mma_top``
      - SS
-     - -1.5 (``ro_ready``)
-     - -3.9 (``ro_ready``)
+     - -0.7 (``ro_data``)
+     - -1.0 (``ro_ready``)
    * - ``mma_top``
      - FF
-     - -4.8 (``rst_n``)
-     - -0.3 (``ro_data``)
+     - -5.8 (``rst_n``)
+     - -0.2 (``op_col``)
    * - ``mma_tile``
      - SS and FF
      - +0.8 (``rd_data``)
      - -1.1 (``rd_data``)
 
-A difference is the view's slack less the level's own.
+A difference is the view's slack less the level's own. The checks at the
+grade give the same worst differences at both levels, -5.8 ps in setup and
+-1.0 ps in hold for the block, since both sides move by the same period.
 
 Reset
 -----
@@ -469,8 +571,10 @@ the minimum length is one cycle. It passes through three register stages on
 every branch. If ``E0`` is the first edge that samples it low and ``En`` the
 last, ``op_ready``, ``ld_ready`` and ``ro_valid`` are low after ``E0``, the
 readies rise after ``En+4``, and the first transfer can happen at
-``En+5``. The accumulator array keeps no reset value. The interface note,
-Reset, gives the whole rule.
+``En+5``. The tiles' clock gate is open from ``E1`` to ``En+6`` (Clock
+gates), so the tiles take the reset on the same edges as with a free clock.
+The accumulator array keeps no reset value. The interface note, Reset,
+gives the whole rule.
 
 Load port
 ---------
@@ -483,9 +587,9 @@ note, Load staging). The vector unit must therefore not count on ``ld_ready`` st
 high below 64 rows. In return, a LOAD whose row is held issues at most three
 edges late under a stream of rows.
 
-Release 2.0 has release 1.4's function on new layouts of both levels.
-Release 1.4 added the read turn to release 1.3's top as one change in metal.
-Builds from tag v1.3 and earlier have no read turn, so there ``ld_ready``
+Release 1.4 added the read turn to release 1.3's top as one change in metal,
+and every release since has it in the RTL. Builds from tag v1.3 and earlier
+have no read turn, so there ``ld_ready``
 falls only when 64 rows are held and a LOAD waits until the stream pauses or
 the staging fills.
 
@@ -528,7 +632,7 @@ staging). The vector unit sees this as follows.
    :header-rows: 1
 
    * - ``ro_ready``
-     - Release 2.1, by the pacing's phase
+     - Releases 2.1 and 3.0, by the pacing's phase
      - Release 2.0
    * - low one edge in 6
      - 1/3 or 1/2
@@ -555,7 +659,7 @@ The block has full scan on mux-D flops, with 38 chains on ``scan_in`` and
 ``scan_out`` and one enable, ``scan_en``. Bits 0 to 31 are the tiles'
 chains, four for each tile, and bits 32 to 37 are the block's own.
 
-.. list-table:: Chains (tree-stage logs of both levels)
+.. list-table:: Chains (tree-stage logs of the release build)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -580,39 +684,39 @@ chains, four for each tile, and bits 32 to 37 are the block's own.
      - delayed 773 shifts, inverted
    * - 32
      - the block
-     - 1,193
-     - delayed 1,193 shifts, inverted
+     - 1,198
+     - delayed 1,198 shifts, not inverted
    * - 33
      - the block
-     - 1,203
-     - delayed 1,203 shifts, inverted
+     - 1,198
+     - delayed 1,198 shifts, not inverted
    * - 34
      - the block
-     - 1,184
-     - delayed 1,184 shifts, not inverted
+     - 1,182
+     - delayed 1,182 shifts, not inverted
    * - 35
      - the block
-     - 1,187
-     - delayed 1,187 shifts, inverted
+     - 1,198
+     - delayed 1,198 shifts, not inverted
    * - 36
      - the block
-     - 1,209
-     - delayed 1,209 shifts, inverted
+     - 1,199
+     - delayed 1,199 shifts, inverted
    * - 37
      - the block
-     - 1,172
-     - delayed 1,172 shifts, not inverted
+     - 1,178
+     - delayed 1,178 shifts, not inverted
 
 The scan flop of the PDK (SDFH) has only an inverted output and stores the
 inverse of its selected input, so every link of a chain inverts. A chain of
 odd length therefore delivers its input inverted. The 38 chains hold all
-32,148 flops of the block, of which 372 are spare flops (36 in each tile and
-84 in the block's own chains). Every flop is in a chain. Release 2.1 uses two
-of the block's spare flops as the store pacing's registers, in chain 35,
-and changes no chain's order or length. The project's
+32,153 flops of the block, of which 372 are spare flops (36 in each tile and
+84 in the block's own chains). Every flop is in a chain. The project's
 scan-shift simulation shifts through every chain of the final netlists with
-these lengths and polarities (own checks run), and the scan check on both
+these lengths and polarities (scan-shift run), and the scan check on both
 layouts counts every flop against the chains and fails on any outside them.
+The clock gates of the memories and of the tiles open with ``scan_en``, so
+every chain shifts on a free clock (Clock gates).
 
 Shift runs at 100 MHz (10 ns) with ``scan_en`` high, and ``scan_en`` must be
 low in functional mode. It reaches every flop and clock gate of both levels
@@ -641,7 +745,7 @@ the block's own grid and 0.5% in a tile, because the two drops add. Each
 SRAM is counted with the specification's 3 mW on top of what its typical
 Liberty view gives.
 
-.. list-table:: Static IR drop and power (tile and top sign-off runs at both grades)
+.. list-table:: Static IR drop (release sign-off runs of both levels, hierarchy checks)
    :header-rows: 1
 
    * - Figure
@@ -649,12 +753,12 @@ Liberty view gives.
      - 1.55 GHz
      - Limit
    * - Block grid, VDD
-     - 2.03% (14.2 mV)
-     - 2.17% (15.2 mV)
+     - 1.55% (10.9 mV)
+     - 1.66% (11.6 mV)
      - 2.5%
    * - Block grid, VSS
-     - 1.80% (12.6 mV)
-     - 1.91% (13.4 mV)
+     - 1.33% (9.3 mV)
+     - 1.41% (9.9 mV)
      - 2.5%
    * - Tile grid, VDD
      - 0.36% (2.5 mV)
@@ -665,25 +769,13 @@ Liberty view gives.
      - 0.42% (2.9 mV)
      - 0.5%
    * - Both levels, the worst rail of each
-     - 2.43%
-     - 2.59%
+     - 1.95%
+     - 2.08%
      - 3%
-   * - Power on the workload, TT
-     - 252.2 mW
-     - 267.7 mW
-     -
-   * - of which the eight tiles
-     - 159.7 mW (19.97 mW each)
-     - 170.6 mW (21.32 mW each)
-     -
-   * - of which the eight SRAMs
-     - 65.2 mW (estimate)
-     - 67.9 mW (estimate)
-     -
-   * - of which the top level's own cells
-     - 27.3 mW
-     - 29.2 mW
-     -
+
+The block's worst drop lies beside the memories (Memories). The summed drop
+is the project's hierarchy check on the block's and the tile's release
+sign-off runs at the same grade (1.949% and 2.079%).
 
 The top's power comes from sign-off's run of the bench's sustained same-tile
 workload (``test=workload``) at each grade's period and TT, with activity
@@ -692,9 +784,65 @@ counts with the power of the tile's own workload run at the same grade,
 which each top configuration names (19.97 mW at 1.45 GHz and 21.32 mW at
 1.55 GHz). That run keeps the tile busy every cycle, so the figure is above
 what the block's workload draws. The SRAMs' figures are what their Liberty
-views give on the run's activity and 3 mW for each of the eight. The summed
-drop is the project's own hierarchy check on the sign-off runs of each grade
-(own checks run).
+views give on the run's activity and 3 mW for each of the eight, 24 mW in
+all whatever the activity.
+
+Idle power is measured by ``make idle-power-mma_top`` at TT from a
+simulation of the final netlists of both levels: after reset and a short
+workload, with no command or row in flight and none offered, for 1,200
+edges, each level at its own activity. The target is on the figures without
+the memories' 24 mW: idle less 24 mW at most 10% of the sustained figure less
+24 mW, at the same grade. Both are given with and without the allowance.
+
+.. list-table:: Power at TT, in mW (block: release sign-off runs and idle runs; release 2.1: runs/power_2_1.rst)
+   :header-rows: 1
+
+   * - Figure
+     - 1.45 GHz
+     - 1.55 GHz
+     - Release 2.1, 1.45 and 1.55 GHz
+   * - Sustained workload
+     - 221.6
+     - 234.9
+     - 252.2 and 267.7
+   * - of which the eight tiles
+     - 159.7 (19.97 each)
+     - 170.6 (21.32 each)
+     - 159.7 and 170.6
+   * - of which the eight SRAMs (estimate)
+     - 34.5
+     - 35.1
+     - 65.2 and 67.9
+   * - of which the top level's own cells
+     - 27.4
+     - 29.2
+     - 27.3 and 29.2
+   * - Sustained workload, without the 24 mW
+     - 197.6
+     - 210.9
+     - 228.2 and 243.7
+   * - Idle
+     - 34.5
+     - 35.1
+     - 93.3 and 97.9
+   * - Idle, without the 24 mW
+     - 10.5
+     - 11.1
+     - 69.3 and 73.9
+   * - Idle less 24 mW, share of sustained less 24 mW
+     - 5.3%, against at most 10% (19.8 mW)
+     - 5.3%, against at most 10% (21.1 mW)
+     - 30.4% and 30.3%
+
+The configurations' goals on the sustained figure are at most 240 mW at
+1.45 GHz and 255 mW at 1.55 GHz. Under the workload the memories' clock pins
+draw 8.5 mW at 1.45 GHz and 9.1 mW at 1.55 GHz (estimates), where release
+2.1's drew 39.0 mW. At idle and 1.45 GHz the top level draws 9.6 mW without
+the allowance: 4.7 mW in the clock tree up to its gates, 3.0 mW in the
+registers on the ungated clock, 0.7 mW in the gates and 1.0 mW of memory
+leakage. The eight tiles draw 0.9 mW together, their leakage alone, since
+their clock is stopped. At 1.55 GHz the top level draws 10.2 mW at idle
+(power breakdowns of the release build).
 
 Placement
 ---------
@@ -719,7 +867,7 @@ SRAM row and the control, and the eight tiles stack above it with
 ``u_tile0`` lowest. A channel of 2.55 um lies below each tile, for routing
 only.
 
-.. list-table:: Floorplan (final layouts)
+.. list-table:: Floorplan (final layouts of the release build)
    :header-rows: 1
 
    * - Region
@@ -732,7 +880,7 @@ only.
      -
    * - south region
      - 278 x 74.56 um
-     - 62.3% of the rows beside the macros (61.3% without the spare cells)
+     - 62.7% of the rows beside the macros (61.8% without the spare cells)
      - 62%
    * - tile, ``mma_tile``, eight
      - 278 x 15.93 um, 57 rows
@@ -744,8 +892,9 @@ only.
      - at most 10 um
 
 The tile's utilization is that of its sign-off run. The south region's is
-the floorplan check's on the same top layout, standard cells over the rows
-beside the macros and their halos.
+the floorplan check's on the top's final layout, standard cells over the
+rows beside the macros and their halos, and the share without the spare
+cells is the finish stage's report of the same layout.
 
 Spare cells
 -----------
@@ -766,7 +915,7 @@ scan chain (the ``scan_in`` bit) and position in it, counted from
 ``scan_in``. The plan's Spare cells section gives the mix's reasons and the
 reach.
 
-.. list-table:: Spare map (release 2.0 layouts, ``make spares-mma_tile spares-mma_top``)
+.. list-table:: Spare map (``make spares-mma_tile`` and ``make spares-mma_top`` in the release build)
    :header-rows: 1
 
    * - Level and region
@@ -779,25 +928,26 @@ reach.
      - ``control_0``, ``control_1``
      - 15.3 um
    * - top, pin registers (port strip)
-     - ``r0c0`` to ``r0c5``, ``r0c9`` to ``r0c13``
-     - 25.1 um
+     - ``r0c1`` to ``r0c5``, ``r0c9`` to ``r0c13``
+     - 23.8 um
    * - top, queue
-     - ``r1c0``, ``r1c2``, ``r1c4``, ``r1c10``, ``r1c12``, ``r2c0``,
-       ``r2c2``, ``r2c4``, ``r2c7``, ``r2c10``, ``r2c12``, and ``r3c0`` to
-       ``r3c13`` in the quarter of the grid's top row next to the band
-     - 25.5 um
+     - ``r0c0``, ``r1c0``, ``r1c2``, ``r1c4``, ``r1c10``, ``r1c12``,
+       ``r2c0``, ``r2c2``, ``r2c4``, ``r2c7``, ``r2c10``, ``r2c12``, and
+       ``r3c0`` to ``r3c13`` in the quarter of the grid's top row next to
+       the band
+     - 23.4 um
    * - top, staging
      - ``r0c6`` to ``r0c8``, ``r1c6``, ``r1c7``, ``r2c6``
-     - 25.0 um
+     - 25.3 um
    * - top, broadcast and row mux (band)
      - reached from the top row's groups
-     - 18.7 um and 19.4 um
+     - 19.2 um and 20.7 um
    * - top, issue and status
      - reached from the staging and queue groups around it
-     - 18.6 um
-   * - top, all other logic (buffers, tree and repair cells)
+     - 20.2 um
+   * - top, all other logic (buffers, tree, gates and repair cells)
      - 
-     - 26.2 um
+     - 25.9 um
 
 The top's groups ``rRcC`` stand in row R (0 at the port strip, 3 under the
 band) and column C (0 at the west edge) of a 14 x 4 grid of areas of about
@@ -806,60 +956,24 @@ mostly under the memories and hold under 5 um2 of cells, and those in
 columns 8 and 9, beside the register files, have no window clear of the
 memories' halos, so these 14 areas hold no group. Every logic cell of the
 tile lies within 20 um of a group (18.9 um at worst) and every one of the
-top within 30 um (26.2 um). The spare map of each level, printed by its
+top within 30 um (25.9 um). The spare map of each level, printed by its
 check, also lists each spare flop's chain, position and the chain's length.
+Release 3.0 uses no spare cell, so every spare of both levels is free.
+Release 2.1 took six of the top's spares for the store pacing, which release
+3.0 has in its RTL instead.
 
-Release 2.1 uses six spares of the top, in two groups, for the store
-pacing (implementation plan, Store pacing in metal). Every other spare of
-both levels is free. The hand-off list of the top marks the six ``used`` in
-its state column, and the spare map counts them under its used spares (one
-in ``r1c7``, five in ``r3c7``). The two flops keep their clock leaf, scan
-enable and place in their chain.
-
-.. list-table:: Spares used by release 2.1
-   :header-rows: 1
-
-   * - Spare
-     - Group
-     - Function
-     - Chain (``scan_in`` bit), position
-   * - ``spare_r1c7_NAND2x1_0``
-     - ``r1c7``, staging
-     - the store staging holds rows
-     - 
-   * - ``spare_r3c7_SDFHx1_1``
-     - ``r3c7``, queue
-     - register of that flag beside issue
-     - 35, 118
-   * - ``spare_r3c7_AO22x1_0``
-     - ``r3c7``, queue
-     - slot free, paced
-     - 
-   * - ``spare_r3c7_INVx1_0``
-     - ``r3c7``, queue
-     - pacing toggle, from the flop's QN
-     - 
-   * - ``spare_r3c7_NOR2x1_0``
-     - ``r3c7``, queue
-     - the toggle's next value, low in reset
-     - 
-   * - ``spare_r3c7_SDFHx1_0``
-     - ``r3c7``, queue
-     - pacing toggle register
-     - 35, 125
-
-On the global route of release 2.0's top, 12 of the 42 groups stand on
-cells that overflow by one or two tracks. Two of them (``r2c7``, ``r3c8``)
-are some pin register's only group within 30 um, and ten (``r0c2``,
-``r0c3``, ``r0c5``, ``r0c7``, ``r0c8``, ``r1c4``, ``r1c10``, ``r2c6``,
-``r3c4``, ``r3c5``) are not, so the own check ``spare-overflow-mma_top``
-fails. This is listed under Known limitations.
+On the global route of the release build's top, 11 of the 42 groups stand
+on cells that overflow by one to three tracks. One of them, ``r3c8``, is
+the only group within 30 um of 11 pin registers, which the rule allows. The
+other ten (``r0c2``, ``r0c3``, ``r0c5``, ``r0c7``, ``r0c8``, ``r0c9``,
+``r1c4``, ``r2c6``, ``r3c2``, ``r3c5``) are no pin register's only group, so
+the own check ``spare-overflow-mma_top`` fails. This is listed under Known
+limitations.
 
 A metal-only change starts from the release's final databases, rebuilt from
-its commit. Two clean builds give byte-identical final DEFs, whose hashes
-are in the run record of the new base, and release 2.1's changed top
-records its own in its run record. Neither of release 2.1's groups stands
-on an overflowing cell. The change follows these rules.
+its commit. The tile's final DEF is release 2.0's, which ``make tile-base``
+checks against the hash in the run record of the new base. The change
+follows these rules.
 
 * A gate is taken by moving its inputs from the tie nets to the changed nets
   and connecting its output. The other gates of its group stay tied.
@@ -878,6 +992,15 @@ on an overflowing cell. The change follows these rules.
 * A used spare flop has no reset. A bit that must be defined after reset
   takes one of the group's NOR2 or NAND2 cells on the unit's synchronous
   reset.
+* Every clock of a tile, its ungated leaves included, stops while the top's
+  tiles' gate is closed. A spare flop taken in a tile sees edges only while
+  a command is in the tiles' pipelines, through reset and shift, and with the
+  override set, and a change in the tile must hold to that. The top's
+  ungated leaves run on every edge.
+* A memory is clocked only at the edges that its gate's enable names. A
+  change that adds an access to a memory must add it to the gate's enable
+  too, and that term must come from registers, since the gate's enable is
+  timed against a clock pin that leads the registers.
 * The changed nets are routed again on the routed database, with every cell
   and its place held. A change in the tile serves all eight tiles, and the
   block's views and GDS are then rebuilt from the changed tile. Sign-off of
@@ -889,38 +1012,50 @@ Memories
 The SRAMs have typical views alone. Their arcs therefore carry 10% of derate
 in place of 5% at every corner, and every figure that rests on them is an
 estimate: the SRAM path slacks, the SRAMs' share of the power and the worst
-IR drop. That drop lies at clock tree buffers beside the memories, on VDD at
-``clkbuf_leaf_9_clk`` in the channel between ``u_row_w`` and the load
-staging SRAM, and on VSS at ``clkbuf_leaf_25_clk`` between the two register
-files.
+IR drop. That drop lies beside the memories, on VDD at ``_27443_`` in the
+channel between the store staging SRAM and ``u_row_e``, and on VSS at
+the register ``u_store_stage.tag[42][7]`` between the two register files
+(release sign-off runs, at both grades).
 
-.. list-table:: SRAM paths, worst slack in ps, estimates (top sign-off run)
+Each macro clock pin is driven by its own clock gate, an ICGx8DC beside the
+macro, sized for the example macros' 25 fF clock pins (Clock gates). A real
+memory put in place of an example one sees clock edges only at the edges
+that its gate passes, and must keep its contents and its read data while
+its clock is stopped. One with a heavier clock pin needs its gate's size,
+the pin's slew and the branch's lead over the registers checked again.
+
+.. list-table:: SRAM paths, worst slack in ps, estimates (release sign-off runs)
    :header-rows: 1
 
    * - Path
      - Check
-     - Slack
+     - 1.45 GHz
+     - 1.55 GHz
    * - ``ro_ready`` to the store staging's ``ce_in``
      - setup at SS
-     - +77.3
-   * - ``u_op_queue.read_landing`` to ``u_row_w``'s ``ce_in``
+     - +61.2
+     - +33.7
+   * - registers to the queue's macros (``u_op_queue.pair_valid`` to ``u_row_e``'s ``wd_in``)
      - setup at SS
-     - +133.3
+     - +104.5
+     - +60.0
    * - ``u_row_w`` ``rd_out`` to the queue head (``u_op_queue.g_slot``)
      - setup at SS
-     - +103.8
+     - +119.7
+     - +75.2
    * - ``ro_ready`` to the store staging's ``we_in``
      - hold at FF
-     - +26.2
-   * - ``u_op_queue.odd_col`` to ``u_col_w``'s ``wd_in``
+     - +28.2
+     - +28.2
+   * - registers to the queue's macros (``u_op_queue.odd_col`` to ``u_col_e``'s ``wd_in``)
      - hold at FF
-     - +26.3
+     - +15.3
+     - +15.3
 
 Because the SRAMs are clocked ahead of their registers (see Clock), the
 paths into them lose the lead in setup and gain it in hold, and the paths
-out of them gain it in setup. The second and third figures are the SRAM
-write and read classes of the same layout's path classes (path-class run),
-and the others come from sign-off's endpoint slacks.
+out of them gain it in setup. Every figure is the worst of sign-off's
+endpoint slacks in its class.
 
 The register files are laid out and signed off with the PDK's own
 fakeregfile_128x64 abstract, unchanged. Its 210 signal pins are 24 nm long
@@ -956,67 +1091,91 @@ Known limitations
   arrivals that late after the tile's mean register clock. The block's
   sign-off reads these views, and the project's flat run across both levels,
   with the tiles' own netlists and parasitics, proves hold across the
-  boundary (+7.3 ps at FF at both grades, own checks run). On the final
-  layouts every tile input's shortest path lies above its minimum, by at
-  least 3.4 ps (``rst_n`` of ``u_tile0``, tile-budget run). That is inside
-  the 5 ps margin that the minimums keep for skew between the levels, and
-  the flat run times that pin too.
+  boundary (every path at least +7.6 ps at FF at both grades, flat timing
+  runs). On the final layouts every tile input's shortest path lies at
+  least 9.2 ps above its minimum (``bc_valid`` of ``u_tile0``, tile-budget
+  run), more than the 5 ps margin that the minimums keep for skew between
+  the levels.
 * Ten of the top's 42 spare groups stand on global-route cells that
-  overflow by one or two tracks without being any pin register's only group
-  in reach (Spare cells). The detailed route is clean, and a change that
+  overflow by one to three tracks without being any pin register's only
+  group in reach (Spare cells). The detailed route is clean, and a change that
   takes one of their cells may find the wiring around it crowded.
 
 Runs
 ----
 
-The block of release 2.1 differs from release 2.0's only in the top's
-metal. The Row-out port section follows the interface note, and the spares
-of release 2.1 come from the change's run record. Every other figure above
-comes from release 2.0's runs below, all on one clean build of commit
-d0096ff. A second clean build gave byte-identical final DEFs at both levels
-(run record of the new base), and the later commits up to b50d0a6 changed
-only documents, records and layout pictures.
+Release 3.0's top is a new layout. Its figures above come from the release
+build, one ``make signoff`` on a clean checkout of commit 8ff3fe1, and from
+the runs below on that build. The top's final
+DEF has the SHA-256
+``a59f78c02b37677a7fb3e89a3052e096fa1d160eb16175ef98825f6914bef716``. The
+tile is release 2.0's layout, byte for byte. The release build rebuilt it
+to release 2.0's final DEF hash and signed it off again, and its views and
+``mma_tile_clock.txt`` are those of release 2.0's hand-off run. The Row-out
+port section follows the interface note.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - What it is
+   * - release sign-off runs
+     - The block's whole sign-off under ``mma_top`` and ``mma_top_1550`` in
+       the release build, each reading the tile's run at its grade. Both end
+       in SIGNOFF PASS, with setup at SS of +37.6 and +10.1 ps, hold of
+       +7.8 ps at FF and +23.0 ps at SS, and 221.6 and 234.9 mW of workload
+       power against the goals of 240 and 255 mW. The registers' mean
+       insertion is 250.3 ps at SS, 198.5 ps at TT and 172.4 ps at FF, and
+       the port skew 17.3 ps. Port, gate and SRAM slacks are from their
+       endpoint slacks in functional mode, and the block's IR drop and power
+       from their reports.
    * - tile sign-off runs
      - The tile's whole sign-off under ``mma_tile`` and ``mma_tile_1550`` in
-       ``make signoff`` on a clean checkout of commit d0096ff with an empty
-       build folder, 25 December 2026, both SIGNOFF PASS
-       (``runs/mma_tile_signoff.txt``, ``runs/signoff.csv``).
-   * - top sign-off runs
-     - The block's whole sign-off under ``mma_top`` and ``mma_top_1550`` in
-       the same ``make signoff``, each reading the tile's views and its
-       passing run at the same grade, both SIGNOFF PASS
-       (``runs/mma_top_signoff.txt``, ``runs/signoff.csv``). Port and SRAM
-       slacks are from their endpoint slacks in functional mode.
-   * - own checks run
-     - The own checks of the same ``make signoff``. All pass but one: scan
-       shift through all 38 chains, the four-state reset check, flat timing
-       across both levels (+58.0 ps of setup at 1.45 GHz and +23.3 ps at the
-       grade, +7.3 ps of hold at FF), the summed IR drop (2.43% and 2.59%
-       against 3%), the load staging guard proof, the views checks at both
-       grades and the spare maps. ``spare-overflow-mma_top`` fails, with 12
-       of the top's 42 groups on overflowing cells and 10 of them not a pin
-       register's only group (Spare cells), so ``make signoff`` ends in that
-       failure (``runs/base_2_0.rst``).
-   * - hand-off run
-     - ``make handoff`` on the same build from a clean checkout of commit
-       b50d0a6, which wrote the tile's views. The block's views were up to
-       date, since the views check of the own checks run had written them
-       from the same final database, so their manifest names commit d0096ff
-       with local changes (the figures file that ``make signoff`` writes).
-       The release runs of all four configurations come from the same
-       checkout, each SIGNOFF PASS at the release bars with the figures of
-       the sign-off runs (``runs/release.txt``).
-   * - views check run
-     - The views checks of the own checks run, on the hand-off views.
+       the same build, both SIGNOFF PASS.
+   * - idle runs and power breakdowns
+     - ``make idle-power-mma_top`` in the own checks of the release build,
+       on the final netlists of both levels, with the release sign-off runs
+       for the sustained figures. It passes at both grades, with 10.5 and
+       11.1 mW of idle power without the allowance against 19.8 and
+       21.1 mW.
+   * - hierarchy checks
+     - ``make hierarchy-figures`` and ``hierarchy-figures-1550`` on the
+       sign-off runs of both levels, 1.949% and 2.079% against 3%.
+   * - flat timing runs
+     - ``make flat-timing`` and ``flat-timing-1550`` on the same runs, which
+       pass with +38.4 ps of setup at SS and +7.6 ps of hold at FF at
+       1.45 GHz, and +10.9 and +7.6 ps at 1.55 GHz.
    * - tile-budget run
-     - ``make tile-budgets`` on the same sign-off runs (implementation plan,
-       Timing budgets).
+     - The measurement of ``make tile-budgets`` on the release sign-off runs
+       at 1.45 GHz (implementation plan, Timing budgets), run after the
+       build.
+   * - scan-shift run
+     - ``make scan-shift-mma_top`` in the own checks, on netlists written
+       from the final DEFs of both levels, which shifts through all 38
+       chains and passes.
+   * - hand-off views and views checks
+     - The block's views in ``build/mma_top/handoff/``, written by ``make
+       handoff-mma_top`` in the release build, and the views checks of
+       ``make views-mma_top``, ``views-mma_top-1550``, ``views-mma_tile``
+       and ``views-mma_tile-1550`` in its own checks, which pass.
+   * - hand-off clock script
+     - The script of ``make handoff-mma_top`` that writes
+       ``mma_top_clock.txt``, on the release build's final database.
+   * - arrival probe
+     - One session a corner on the release build's final database with the
+       hand-off clock script's settings (an ideal edge at ``clk`` and
+       propagated clocks), run after the build, which reads the arrival at
+       the tiles' clock pins, the tiles' gate and the ``bc_valid``
+       registers, each midway between early and late.
    * - path-class run
-     - ``make path-classes`` on the same sign-off runs
-       (``runs/path_classes.txt``).
+     - ``make path-classes`` on the release sign-off runs, at checkout
+       a87050f, whose flow is that of 8ff3fe1.
+   * - spare map and overflow check
+     - ``make spares-mma_tile`` and ``spares-mma_top``, which pass, and
+       ``make spare-overflow-mma_top``, which fails with 11 of the 42 groups
+       on overflowing cells, 10 of them not a pin register's only group, in
+       the own checks of the release build.
+   * - release 2.0's hand-off run
+     - ``make handoff`` on release 2.0's clean build of commit d0096ff, from
+       a checkout of commit b50d0a6, which wrote the tile's views, its
+       ``mma_tile_clock.txt`` among them.

@@ -278,7 +278,7 @@ What failed
   one-edge reset at an idle block never reached the tiles. The gate proof's
   reset comparison fails on that RTL, which is one of its bad inputs.
 * ``spare-overflow-mma_top`` fails, as in releases 1.3 to 2.1: 11 of the 42
-  groups stand on global-route cells that overflow by one or two tracks, 10
+  groups stand on global-route cells that overflow by one to three tracks, 10
   of them not a pin register's only group within 30 um.
 
 Not measured: glitch power, power at SS and FF, and the memories' real
