@@ -166,7 +166,7 @@ Closed:
 - The project's own checks pass at both grades but one (below).
 - The top's final DEF, SHA-256
   a59f78c02b37677a7fb3e89a3052e096fa1d160eb16175ef98825f6914bef716, came
-  out the same in the release build, the development build and @CIDEF@.
+  out the same in the release build, the development build and CI on two clean clones with empty build folders (a87050f and aeddf87).
 
 Open (signoff/pending):
 
@@ -245,7 +245,10 @@ the clock-gate proofs, the layout at full size at both levels through
 detailed routing and finish, the early sign-off of each placed level, the
 floorplan and scan checks, the equivalence of each level's last netlist with
 its RTL and the tile's DEF hash. It ends with a line `N passed, M failed`:
-@CI@
+23 passed, 0 failed on a clean clone of aeddf87 (about 19 minutes of
+steps), with the top's final DEF byte-identical to the release build's. A
+first run on a clean clone of a87050f failed one step, the flow check on
+the top (a false input hold miss, fixed in 23f24ef).
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the
 sign-off command under all four configurations and the project's own checks.
