@@ -31,7 +31,13 @@ set_design_rules -same_polarity
 foreach box $::env(DESIGN_BLACKBOXES) {
     read_rtl -blackbox $box
 }
-read_rtl -top $top {*}$::env(DESIGN_FILES)
+# A derivative's design description names its defines, such as the 16-lane
+# derivative's cell names.
+set define_args {}
+foreach define [expr {[info exists ::env(DESIGN_DEFINES)] ? $::env(DESIGN_DEFINES) : {}}] {
+    lappend define_args -define $define
+}
+read_rtl -top $top {*}$define_args {*}$::env(DESIGN_FILES)
 
 # CONSTRAINTS
 foreach sdc $::env(DESIGN_SDC) {
