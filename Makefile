@@ -49,6 +49,7 @@ define run_stage
 endef
 
 design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+design_defines = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json')).get('defines', [])))")
 
 # The hand-off views of level $(1) from its build folder $(2), with the stamp
 # and log of stage folder $(3), and $(4) more options of its spare list.
@@ -73,7 +74,7 @@ define handoff_views
 	    done && \
 	    $(if $($(1)_HANDOFF_FILES),cp $($(1)_HANDOFF_FILES) $(2)/handoff/ &&) \
 	    $(PYTHON_EXE) scripts/spare_map.py --def $(2)/final.def --level $(1) --lefs $(KIT_LEFS) $($(1)_LEFS) \
-	        --settings $($(1)_FLOW)/settings.tcl --list $(2)/handoff/$(1)_spares.csv $(4) && \
+	        --settings $($(1)_SETTINGS) --block $($(1)_BLOCK) --list $(2)/handoff/$(1)_spares.csv $(4) && \
 	    $(PYTHON_EXE) flow/handoff/manifest.py --level $(1) --folder $(2)/handoff \
 	        --database $(2)/final.odb --allow-empty $($(1)_GDS_EMPTY),\
 	    $(addprefix $(2)/,final.odb final.def final.gds final.v final.spef $(1).lef) \
@@ -89,6 +90,7 @@ endef
 # are the layouts of those instances for the GDS, built by LEVEL_GDS_VIEWS,
 # and LEVEL_GDS_EMPTY the cells that may stay empty there.
 mma_tile_FLOW := flow/tile
+mma_tile_SDC_DIR := mma_tile
 mma_tile_SDC := constraints/mma_tile/func.sdc
 mma_tile_BOXES :=
 mma_tile_LEFS :=
@@ -103,6 +105,7 @@ mma_tile_PICTURE_WIDTH := 1200
 
 MEMORIES := fakeram7_64x256 fakeregfile_128x64
 mma_top_FLOW := flow/top
+mma_top_SDC_DIR := mma_top
 mma_top_SDC := constraints/mma_top/func.sdc
 mma_top_BOXES := mma_tile
 mma_top_LEFS := $(BUILD)/mma_tile/mma_tile.lef $(foreach memory,$(MEMORIES),$(PLATFORM)/lef/$(memory).lef)
@@ -115,6 +118,46 @@ mma_top_GDS_VIEWS := gds-mma_tile
 mma_top_GDS_EMPTY := "fake*"
 mma_top_PICTURE_WIDTH := 800
 
+# THE 16-LANE DERIVATIVE
+# Its levels take release 3.0's layout scripts and constraints, with their
+# own settings read over release 3.0's, their own outline and pin file, and
+# the derivative's tile in the top (plan, A 16-lane derivative with its own
+# outline).
+mma_tile_l16_FLOW := flow/tile
+mma_tile_l16_SETTINGS := flow/tile/settings_l16.tcl
+mma_tile_l16_BLOCK := flow/common/block_l16.tcl
+mma_tile_l16_SDC_DIR := mma_tile
+mma_tile_l16_SDC := constraints/mma_tile/func.sdc
+mma_tile_l16_BOXES :=
+mma_tile_l16_LEFS :=
+mma_tile_l16_LIBS_SLOW :=
+mma_tile_l16_LIBS_FAST :=
+mma_tile_l16_LIBS_TYPICAL :=
+mma_tile_l16_VIEWS :=
+mma_tile_l16_GDS :=
+mma_tile_l16_GDS_VIEWS :=
+mma_tile_l16_GDS_EMPTY :=
+mma_tile_l16_PICTURE_WIDTH := 1200
+mma_tile_l16_PICTURE_SCRIPT := flow/pictures/mma_tile.tcl
+
+mma_top_l16_FLOW := flow/top
+mma_top_l16_SETTINGS := flow/top/settings_l16.tcl
+mma_top_l16_BLOCK := flow/common/block_l16.tcl
+mma_top_l16_PINS := flow/top/pins_l16.csv
+mma_top_l16_SDC_DIR := mma_top
+mma_top_l16_SDC := constraints/mma_top/func.sdc
+mma_top_l16_BOXES := mma_tile_l16
+mma_top_l16_LEFS := $(BUILD)/mma_tile_l16/mma_tile_l16.lef $(foreach memory,$(MEMORIES),$(PLATFORM)/lef/$(memory).lef)
+mma_top_l16_LIBS_SLOW := $(BUILD)/mma_tile_l16/mma_tile_l16_slow.lib $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
+mma_top_l16_LIBS_FAST := $(BUILD)/mma_tile_l16/mma_tile_l16_fast.lib $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
+mma_top_l16_LIBS_TYPICAL := $(BUILD)/mma_tile_l16/mma_tile_l16_typical.lib $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
+mma_top_l16_VIEWS := abstract-mma_tile_l16
+mma_top_l16_GDS := $(BUILD)/mma_tile_l16/final.gds
+mma_top_l16_GDS_VIEWS := gds-mma_tile_l16
+mma_top_l16_GDS_EMPTY := "fake*"
+mma_top_l16_PICTURE_WIDTH := 800
+mma_top_l16_PICTURE_SCRIPT := flow/pictures/mma_top.tcl
+
 COMMON_FLOW := $(wildcard flow/common/*.tcl) tools/layout.tcl
 PICTURE_SCALE := 2
 KIT_GDS := $(foreach flavor,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
@@ -126,12 +169,15 @@ KIT_LAYERS := $(PLATFORM)/KLayout/asap7.lyt
 # reads the database of the last routed stage.
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
-$(1)_PINS := $$(wildcard $$($(1)_FLOW)/pins.csv)
-$(1)_CONSTRAINTS = $$(wildcard constraints/$(1)/*.sdc) $$(wildcard constraints/common/*.sdc)
-$(1)_ENV = GRADE=$(LAYOUT_GRADE) BUILD_DIR=$$($(1)_DIR) MACRO_LEFS="$$($(1)_LEFS)" \
+$(1)_SETTINGS ?= $$($(1)_FLOW)/settings.tcl
+$(1)_BLOCK ?= flow/common/block.tcl
+$(1)_PICTURE_SCRIPT ?= flow/pictures/$(1).tcl
+$(1)_PINS ?= $$(wildcard $$($(1)_FLOW)/pins.csv)
+$(1)_CONSTRAINTS = $$(wildcard constraints/$$($(1)_SDC_DIR)/*.sdc) $$(wildcard constraints/common/*.sdc)
+$(1)_ENV = GRADE=$(LAYOUT_GRADE) BUILD_DIR=$$($(1)_DIR) LEVEL_SETTINGS=$$($(1)_SETTINGS) MACRO_LEFS="$$($(1)_LEFS)" \
     MACRO_LIBS_SLOW="$$($(1)_LIBS_SLOW)" MACRO_LIBS_FAST="$$($(1)_LIBS_FAST)" \
     MACRO_LIBS_TYPICAL="$$($(1)_LIBS_TYPICAL)"
-$(1)_FLOW_IN = $$($(1)_CONSTRAINTS) $(COMMON_FLOW) $$($(1)_FLOW)/settings.tcl $$($(1)_LEFS) $$($(1)_LIBS_SLOW) \
+$(1)_FLOW_IN = $$($(1)_CONSTRAINTS) $(COMMON_FLOW) $$($(1)_FLOW)/settings.tcl $$($(1)_SETTINGS) $$($(1)_LEFS) $$($(1)_LIBS_SLOW) \
     $$($(1)_LIBS_FAST)
 $(1)_ROUTED := $$(if $$(wildcard $$($(1)_FLOW)/eco.tcl),eco,route)
 
@@ -141,7 +187,8 @@ $(1)_ROUTED := $$(if $$(wildcard $$($(1)_FLOW)/eco.tcl),eco,route)
 
 synth-$(1): $$($(1)_VIEWS)
 	$$(call run_stage,$(1),synth,\
-	    env GRADE=$(LAYOUT_GRADE) DESIGN_TOP=$(1) DESIGN_FILES="$$(call design_files,$(1))" DESIGN_SDC="$$($(1)_SDC)" \
+	    env GRADE=$(LAYOUT_GRADE) DESIGN_TOP=$(1) DESIGN_FILES="$$(call design_files,$(1))" \
+	    DESIGN_DEFINES="$$(call design_defines,$(1))" DESIGN_SDC="$$($(1)_SDC)" \
 	    DESIGN_BLACKBOXES="$$($(1)_BOXES)" MACRO_LIBS="$$($(1)_LIBS_SLOW)" SYNTH_DIR=$$($(1)_DIR) \
 	    SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $$(call SYNTH,$$($(1)_DIR)),\
 	    designs/$(1).json $$(call design_files,$(1)) $$($(1)_CONSTRAINTS) $$($(1)_LIBS_SLOW) \
@@ -222,23 +269,23 @@ picture-$(1): finish-$(1)
 	    rm -f $$($(1)_DIR)/final_full.png $$($(1)_DIR)/final.png $$($(1)_DIR)/final_spares*.png && \
 	    env QT_QPA_PLATFORM=offscreen BUILD_DIR=$$($(1)_DIR) STAGE=final BOXES="$$($(1)_BOXES)" \
 	    SCALE=$(PICTURE_SCALE) WIDTH=$$($(1)_PICTURE_WIDTH) MACRO_LEFS="$$($(1)_LEFS)" \
-	    $(OPENROAD) -no_init -exit flow/pictures/$(1).tcl && \
+	    $(OPENROAD) -no_init -exit $$($(1)_PICTURE_SCRIPT) && \
 	    $$(PYTHON_EXE) flow/pictures/shrink.py --factor $(PICTURE_SCALE) $$($(1)_DIR)/final_full.png \
 	    $$($(1)_DIR)/final.png && \
 	    if [ -f $$($(1)_DIR)/final_spares_full.png ]; then \
 	        $$(PYTHON_EXE) flow/pictures/shrink.py --factor $(PICTURE_SCALE) $$($(1)_DIR)/final_spares_full.png \
 	            $$($(1)_DIR)/final_spares.png; fi,\
-	    $$($(1)_DIR)/final.def flow/common/kit.tcl flow/pictures/$(1).tcl flow/pictures/shrink.py)
+	    $$($(1)_DIR)/final.def flow/common/kit.tcl $$($(1)_PICTURE_SCRIPT) flow/pictures/shrink.py)
 
 picture-place-$(1): place-$(1)
 	$$(call run_stage,$(1),picture_place,\
 	    rm -f $$($(1)_DIR)/place_full.png $$($(1)_DIR)/place.png && \
 	    env QT_QPA_PLATFORM=offscreen BUILD_DIR=$$($(1)_DIR) STAGE=place BOXES="$$($(1)_BOXES)" \
 	    SCALE=$(PICTURE_SCALE) WIDTH=$$($(1)_PICTURE_WIDTH) MACRO_LEFS="$$($(1)_LEFS)" \
-	    $(OPENROAD) -no_init -exit flow/pictures/$(1).tcl && \
+	    $(OPENROAD) -no_init -exit $$($(1)_PICTURE_SCRIPT) && \
 	    $$(PYTHON_EXE) flow/pictures/shrink.py --factor $(PICTURE_SCALE) $$($(1)_DIR)/place_full.png \
 	    $$($(1)_DIR)/place.png,\
-	    $$($(1)_DIR)/place.def flow/common/kit.tcl flow/pictures/$(1).tcl flow/pictures/shrink.py)
+	    $$($(1)_DIR)/place.def flow/common/kit.tcl $$($(1)_PICTURE_SCRIPT) flow/pictures/shrink.py)
 
 # Floorplan, scan, layer and flavor targets held by the project's own checks,
 # on the placed and on the final layout.
@@ -270,10 +317,10 @@ endef
 
 define layout_checks
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/$(1)/$(2).def --lef $(KIT_LEFS) $($(1)_LEFS) \
-	    --settings $($(1)_FLOW)/settings.tcl --stage $(2) $(if $($(1)_PINS),--pins $($(1)_PINS))
+	    --settings $($(1)_SETTINGS) --block $($(1)_BLOCK) --stage $(2) $(if $($(1)_PINS),--pins $($(1)_PINS))
 	$(PYTHON) scripts/check_scan.py --def $(BUILD)/$(1)/$(2).def --lef $(KIT_LEFS) $($(1)_LEFS) \
-	    --settings $($(1)_FLOW)/settings.tcl
-	$(PYTHON) scripts/check_layers.py --def $(BUILD)/$(1)/$(2).def --settings $($(1)_FLOW)/settings.tcl \
+	    --settings $($(1)_SETTINGS)
+	$(PYTHON) scripts/check_layers.py --def $(BUILD)/$(1)/$(2).def --settings $($(1)_SETTINGS) \
 	    --limits signoff/$(1).limits.toml
 	$(PYTHON) scripts/check_flavors.py --def $(BUILD)/$(1)/$(2).def --lef $(KIT_LEFS) $($(1)_LEFS)
 endef
@@ -289,7 +336,8 @@ HANDOFF_SCRIPTS := flow/handoff/constraints.tcl flow/handoff/clock.tcl flow/hand
 mma_tile_HANDOFF_FILES :=
 mma_top_HANDOFF_FILES := flow/top/pins.csv
 
-$(foreach level,mma_tile mma_top,$(eval $(call level_rules,$(level))))
+LEVELS := mma_tile mma_top mma_tile_l16 mma_top_l16
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # RELEASE 2.0'S TILE
 # The tile is release 2.0's, and its final DEF must be that release's byte

@@ -1,6 +1,7 @@
 {
   "top": "mma_tile",
   "files": [
+    "rtl/mma_lanes_pkg.sv",
     "rtl/mma_pkg.sv",
     "rtl/mma_clock_gate.sv",
     "rtl/mma_tile_adder.sv",

@@ -1,6 +1,7 @@
 {
   "top": "mma_top",
   "files": [
+    "rtl/mma_lanes_pkg.sv",
     "rtl/mma_pkg.sv",
     "rtl/mma_broadcast.sv",
     "rtl/mma_clock_gate.sv",

@@ -2,7 +2,7 @@
 package mma_pkg;
 
   // SIZING
-  localparam int LANES = 32;                 // INT8 multiplier lanes a tile, 16 or 32
+  localparam int LANES = mma_lanes_pkg::LANES;  // INT8 multiplier lanes a tile, 16 or 32
   localparam int PHASES_INT8 = 32 / LANES;   // cycles per INT8 outer product
   localparam int PHASES_INT16 = 64 / LANES;  // cycles per INT16 outer product
   localparam int TILES = 8;

@@ -1,5 +1,11 @@
 // Hardened tile: four accumulator rows with their multiplier lanes, sum trees and accumulate adders.
+// The 16-lane derivative's cell has a name of its own, so that both designs'
+// views can sit in one library.
+`ifdef MMA_L16
+module mma_tile_l16
+`else
 module mma_tile
+`endif
   import mma_pkg::*;
 (
   input  logic                     clk,

@@ -1,5 +1,13 @@
 // Top level of the outer-product accumulator: queues, broadcast, eight tiles and row out.
+// The 16-lane derivative's cells have names of their own, so that both designs'
+// views can sit in one library.
+`ifdef MMA_L16
+`define MMA_TILE_CELL mma_tile_l16
+module mma_top_l16
+`else
+`define MMA_TILE_CELL mma_tile
 module mma_top
+`endif
   import mma_pkg::*;
 (
   input  logic                 clk,
@@ -230,7 +238,7 @@ module mma_top
   logic [TILES-1:0]    rd_valid;
   logic [VEC_BITS-1:0] rd_data [TILES];
 
-  mma_tile u_tile0 (
+  `MMA_TILE_CELL u_tile0 (
     .clk            (tile_clk),
     .rst_n          (reset_copy[0]),
     .scan_en        (scan_en),
@@ -253,7 +261,7 @@ module mma_top
     .rd_data        (rd_data[0])
   );
 
-  mma_tile u_tile1 (
+  `MMA_TILE_CELL u_tile1 (
     .clk            (tile_clk),
     .rst_n          (reset_copy[1]),
     .scan_en        (scan_en),
@@ -276,7 +284,7 @@ module mma_top
     .rd_data        (rd_data[1])
   );
 
-  mma_tile u_tile2 (
+  `MMA_TILE_CELL u_tile2 (
     .clk            (tile_clk),
     .rst_n          (reset_copy[2]),
     .scan_en        (scan_en),
@@ -299,7 +307,7 @@ module mma_top
     .rd_data        (rd_data[2])
   );
 
-  mma_tile u_tile3 (
+  `MMA_TILE_CELL u_tile3 (
     .clk            (tile_clk),
     .rst_n          (reset_copy[3]),
     .scan_en        (scan_en),
@@ -322,7 +330,7 @@ module mma_top
     .rd_data        (rd_data[3])
   );
 
-  mma_tile u_tile4 (
+  `MMA_TILE_CELL u_tile4 (
     .clk            (tile_clk),
     .rst_n          (reset_copy[4]),
     .scan_en        (scan_en),
@@ -345,7 +353,7 @@ module mma_top
     .rd_data        (rd_data[4])
   );
 
-  mma_tile u_tile5 (
+  `MMA_TILE_CELL u_tile5 (
     .clk            (tile_clk),
     .rst_n          (reset_copy[5]),
     .scan_en        (scan_en),
@@ -368,7 +376,7 @@ module mma_top
     .rd_data        (rd_data[5])
   );
 
-  mma_tile u_tile6 (
+  `MMA_TILE_CELL u_tile6 (
     .clk            (tile_clk),
     .rst_n          (reset_copy[6]),
     .scan_en        (scan_en),
@@ -391,7 +399,7 @@ module mma_top
     .rd_data        (rd_data[6])
   );
 
-  mma_tile u_tile7 (
+  `MMA_TILE_CELL u_tile7 (
     .clk            (tile_clk),
     .rst_n          (reset_copy[7]),
     .scan_en        (scan_en),
@@ -463,3 +471,5 @@ module mma_top
   );
 
 endmodule
+
+`undef MMA_TILE_CELL

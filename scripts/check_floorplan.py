@@ -146,11 +146,18 @@ def check_macros(layout, lef, settings, problems):
             print(f"channel {name_a} to {name_b}: {channel:.2f} um")
             if channel > float(settings["max_channel"]) or channel < 0:
                 problems.append(f"channel between {name_a} and {name_b} is {channel:.2f} um")
-    for name, (master, place) in layout.components.items():
-        if lef.kind.get(master) == "BLOCK" and master != settings.get("tile_master"):
-            wanted = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}.get(settings.get("macro_orient"))
-            if wanted and place and place[2] != wanted:
-                problems.append(f"macro {name} is placed {place[2]}, not {wanted}")
+    names = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+    macros = sorted((place[0], name, place[2]) for name, (master, place) in layout.components.items()
+                    if lef.kind.get(master) == "BLOCK" and master != settings.get("tile_master") and place)
+    if settings.get("macro_pairs", "0") == "1":
+        wanted = [names.get(orient) for orient in settings.get("macro_orients", "").strip("{}").split()]
+        if len(wanted) != len(macros):
+            problems.append(f"{len(macros)} macros placed against {len(wanted)} orientations in the settings")
+    else:
+        wanted = [names.get(settings.get("macro_orient"))] * len(macros)
+    for (_, name, orient), want in zip(macros, wanted):
+        if want and orient != want:
+            problems.append(f"macro {name} is placed {orient}, not {want}")
 
 
 def main():

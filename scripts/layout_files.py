@@ -127,11 +127,15 @@ class Lef:
 
 
 def read_settings(path):
-    """The values of 'set array(key) value' lines in a flow settings file."""
+    """The values of 'set array(key) value' lines in a flow settings file,
+    after those of the settings files that it sources first."""
     text = read_text(path)
     found = {}
-    for match in re.finditer(r"^set \w+\((\w+)\) (.+?)\s*$", text, re.M):
-        found[match.group(1)] = match.group(2).strip('"')
+    for match in re.finditer(r"^source (\S+)\s*$|^set \w+\((\w+)\) (.+?)\s*$", text, re.M):
+        if match.group(1):
+            found.update(read_settings(match.group(1)))
+        else:
+            found[match.group(2)] = match.group(3).strip('"')
     if not found:
         raise CheckError(f"{path} sets no values")
     return found

@@ -210,6 +210,16 @@ proc driver_input {inst} {
     error "Clock tree: [$inst getName] has no clock input"
 }
 
+proc driver_output {inst} {
+    foreach pin {Y GCLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    error "Clock tree: [$inst getName] has no clock output"
+}
+
 # LEAVES
 # Each domain (the clock pin's own registers, or one gate's) is cut into
 # clusters by region and then by x. A region is a span of x, or a box. A cluster's driver stands at its centre:

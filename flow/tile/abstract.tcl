@@ -5,7 +5,7 @@
 # into every arc.
 
 source flow/common/read.tcl
-source flow/tile/settings.tcl
+source $::env(LEVEL_SETTINGS)
 
 read_db $build/final.odb
 read_spef $build/final.spef

@@ -5,7 +5,7 @@ source flow/common/reports.tcl
 source flow/common/scan.tcl
 source flow/common/clock.tcl
 source flow/common/spares.tcl
-source flow/tile/settings.tcl
+source $::env(LEVEL_SETTINGS)
 
 read_db $build/place.odb
 read_sdc $tile(sdc)

@@ -2,7 +2,7 @@ source flow/common/read.tcl
 source flow/common/block.tcl
 source flow/common/pins.tcl
 source flow/common/scan.tcl
-source flow/tile/settings.tcl
+source $::env(LEVEL_SETTINGS)
 
 read_verilog $build/synth.v
 link_design $tile(top)

@@ -1,7 +1,7 @@
 source flow/common/read.tcl
 source flow/common/flavors.tcl
 source flow/common/reports.tcl
-source flow/tile/settings.tcl
+source $::env(LEVEL_SETTINGS)
 
 read_db $build/cts.odb
 set ::clock_tree_built 1

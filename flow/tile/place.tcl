@@ -3,7 +3,7 @@ source flow/common/block.tcl
 source flow/common/scan.tcl
 source flow/common/flavors.tcl
 source flow/common/spares.tcl
-source flow/tile/settings.tcl
+source $::env(LEVEL_SETTINGS)
 
 read_db $build/floorplan.odb
 read_sdc $tile(sdc)

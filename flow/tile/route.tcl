@@ -1,6 +1,6 @@
 source flow/common/read.tcl
 source flow/common/reports.tcl
-source flow/tile/settings.tcl
+source $::env(LEVEL_SETTINGS)
 
 read_db $build/groute.odb
 set ::clock_tree_built 1

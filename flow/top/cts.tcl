@@ -5,7 +5,7 @@ source flow/common/block.tcl
 source flow/common/scan.tcl
 source flow/common/clock.tcl
 source flow/common/spares.tcl
-source flow/top/settings.tcl
+source $::env(LEVEL_SETTINGS)
 
 read_db $build/place.odb
 read_sdc $top(sdc)
@@ -193,20 +193,39 @@ set root_pins [lsearch -all -inline -not -exact [$port_net getITerms] NULL]
 set tile_clocks [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $tile_clocks]
 set spine [new_buffer $top(tile_riser_buffer) clock_spine_0 $port_net $pin_x $pin_y]
 set register_spine_net [[$spine findITerm Y] getNet]
-place_cell $tile_gate $pin_x [expr {round($branch_y - $top(tile_gate_drop) * $dbu)}]
-[$tile_gate findITerm CLK] connect $register_spine_net
-set spine_net [[$tile_gate findITerm GCLK] getNet]
-set spine_nets [list $register_spine_net $spine_net]
+if {$top(tile_gate_risers)} {
+    set spine_net $register_spine_net
+    set spine_nets [list $register_spine_net]
+} else {
+    place_cell $tile_gate $pin_x [expr {round($branch_y - $top(tile_gate_drop) * $dbu)}]
+    [$tile_gate findITerm CLK] connect $register_spine_net
+    set spine_net [[$tile_gate findITerm GCLK] getNet]
+    set spine_nets [list $register_spine_net $spine_net]
+}
 set branches {}
 set riser_nets {}
 set index 0
 foreach iterm $tile_clocks {
     set x [expr {round($pin_x + ($index - 3.5) * $top(tile_branch_pitch) * $dbu)}]
-    set riser [new_buffer $top(tile_riser_buffer) clock_riser_$index $spine_net $x $branch_y]
-    $iterm connect [[$riser findITerm Y] getNet]
-    lappend riser_nets [[$riser findITerm Y] getNet]
+    if {$top(tile_gate_risers)} {
+        set riser [copy_gate $tile_gate $top(tile_gate_cell) clock_riser_$index $spine_net $x $branch_y]
+    } else {
+        set riser [new_buffer $top(tile_riser_buffer) clock_riser_$index $spine_net $x $branch_y]
+    }
+    set riser_net [[driver_output $riser] getNet]
+    $iterm connect $riser_net
+    lappend riser_nets $riser_net
     dict set branches $iterm [list $riser {} 0 $x $spine_net]
     incr index
+}
+
+# Copies of the tiles' gate in the risers' places take over the gate's
+# enable, so the gate itself goes.
+if {$top(tile_gate_risers)} {
+    set gate_net [[$tile_gate findITerm GCLK] getNet]
+    odb::dbInst_destroy $tile_gate
+    odb::dbNet_destroy $gate_net
+    puts "Clock tree: the tiles' gate copied into the $index risers' places"
 }
 
 route_on_layers $top(tile_branch_layers) [concat $spine_nets $riser_nets]
@@ -244,7 +263,7 @@ for {set round 0} {$round < $top(clock_balance_rounds)} {incr round} {
         set more [expr {$count + int(floor($short / $top(clock_delay_step) + 0.5))}]
         if {$more == $count || $more < 0} continue
         set chain [rebuild_chain clock_tile_delay_[lsearch [dict keys $branches] $iterm] $chain $spine_net \
-            [list [$riser findITerm A]] $more $x [expr {$branch_y - round(2 * $top(tile_branch_gap) * $dbu)}]]
+            [list [driver_input $riser]] $more $x [expr {$branch_y - round(2 * $top(tile_branch_gap) * $dbu)}]]
         dict set branches $iterm [list $riser $chain $more $x $spine_net]
         incr changed
     }

@@ -2,7 +2,7 @@ source flow/common/read.tcl
 source flow/common/flavors.tcl
 source flow/common/reports.tcl
 source flow/common/clock.tcl
-source flow/top/settings.tcl
+source $::env(LEVEL_SETTINGS)
 
 read_db $build/route.odb
 set ::clock_tree_built 1
@@ -41,8 +41,8 @@ proc tile_pin_arrivals {} {
     set arrivals {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match clock_riser_* [$inst getName]]} {
-            set net [[$inst findITerm Y] getNet]
-            set pin [lindex [lsearch -all -inline -not [$net getITerms] [$inst findITerm Y]] 0]
+            set output [driver_output $inst]
+            set pin [lindex [lsearch -all -inline -not [[$output getNet] getITerms] $output] 0]
             dict set arrivals $inst [clock_arrival $pin max]
         }
     }
@@ -59,7 +59,7 @@ proc balance_clock {round trim_tiles} {
         if {!$trim_tiles} break
         set count [expr {int(floor(($latest - $arrival) / $top(eco_trim_step) + 0.5))}]
         for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $top(clock_delay_buffer) -load_pins [get_pins [$inst getName]/A] \
+            insert_buffer -buffer_cell $top(clock_delay_buffer) -load_pins [get_pins [$inst getName]/[[[driver_input $inst] getMTerm] getName]] \
                 -buffer_name clock_tile_trim -net_name clock_tile_trim
             incr added
         }

@@ -3,7 +3,7 @@
 set ::env(CORNERS) "slow fast typical"
 source flow/common/read.tcl
 source flow/common/reports.tcl
-source flow/top/settings.tcl
+source $::env(LEVEL_SETTINGS)
 
 read_db $build/$::env(ROUTED_STAGE).odb
 

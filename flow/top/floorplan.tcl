@@ -2,7 +2,7 @@ source flow/common/read.tcl
 source flow/common/block.tcl
 source flow/common/pins.tcl
 source flow/common/scan.tcl
-source flow/top/settings.tcl
+source $::env(LEVEL_SETTINGS)
 
 read_verilog $build/synth.v
 link_design $top(top)
@@ -49,19 +49,69 @@ foreach name $top(macros) {
     set master [[$block_db findInst $name] getMaster]
     set macro_width [expr {$macro_width + [$master getWidth] / double($dbu)}]
 }
-set channel [expr {($width - $top(margin) - $macro_width) / [llength $top(macros)]}]
 set y [expr {$top(margin) + $top(port_strip)}]
+if {$top(macro_pairs)} {
+    # Pairs face their pin edges across a shared channel, and stand back to
+    # back only their halos apart, so the channels are the row's slack over
+    # the pairs.
+    set pairs [expr {[llength $top(macros)] / 2}]
+    set channel [expr {($width - $macro_width - 2 * $pairs * $top(macro_halo)) / $pairs}]
+    set gaps {}
+    foreach name $top(macros) orient $top(macro_orients) {
+        lappend gaps [expr {$orient eq "MY" ? $top(macro_halo) : $channel - $top(macro_halo)}]
+    }
+} else {
+    set channel [expr {($width - $top(margin) - $macro_width) / [llength $top(macros)]}]
+    set gaps [lrepeat [llength $top(macros)] $channel]
+    set top(macro_orients) [lrepeat [llength $top(macros)] $top(macro_orient)]
+}
 set x 0.0
-foreach name $top(macros) {
+set channel_spans {}
+foreach name $top(macros) orient $top(macro_orients) gap $gaps {
     set inst [$block_db findInst $name]
-    set x [expr {$x + $channel}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $top(macro_orient)
+    if {$orient ne "MY"} {
+        lappend channel_spans [list [expr {$x + $top(macro_halo)}] [expr {$x + $gap - $top(macro_halo)}]]
+    }
+    set x [expr {$x + $gap}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
     set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
+    if {$orient eq "MY"} {
+        set x [expr {$x + $top(macro_halo)}]
+    }
     if {$y + [[$inst getMaster] getHeight] / double($dbu) + $top(macro_halo) > $south} {
         error "Macro row: $name reaches into the tile stack"
     }
 }
 puts [format "Macro row: %d macros, channels of %.2f um" [llength $top(macros)] $channel]
+
+# With pairs, the M5 straps take the offset that keeps one whole pair
+# farthest inside every channel's rows, on the manufacturing grid.
+if {$top(macro_pairs)} {
+    set pair_width [expr {2 * $top(m5_width) + $top(m5_spacing)}]
+    set best_clearance -1e9
+    for {set step 0} {$step * 0.036 < $top(m5_pitch)} {incr step} {
+        set offset [expr {$step * 0.036}]
+        set clearance 1e9
+        foreach span $channel_spans {
+            lassign $span x0 x1
+            set inside -1e9
+            for {set k [expr {int(floor(($x0 - $offset) / $top(m5_pitch)))}]} {$offset + $k * $top(m5_pitch) < $x1} {incr k} {
+                set left [expr {$offset + $k * $top(m5_pitch) - $top(m5_width) / 2}]
+                set inside [expr {max($inside, min($left - $x0, $x1 - $left - $pair_width))}]
+            }
+            set clearance [expr {min($clearance, $inside)}]
+        }
+        if {$clearance > $best_clearance} {
+            set best_clearance $clearance
+            set top(m5_offset) $offset
+        }
+    }
+    if {$best_clearance < 0} {
+        error [format "Macro row: no M5 strap offset leaves a pair inside every channel (best %.2f um)" $best_clearance]
+    }
+    puts [format "Macro row: M5 pairs at offset %.3f um, at least %.2f um inside every channel's rows" \
+        $top(m5_offset) $best_clearance]
+}
 
 # TAPS
 # Rows within a channel's width of a tile are cut, so the channels between
@@ -181,8 +231,13 @@ set layer [[ord::get_db_tech] findLayer $layer]
 foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] ne $top(file_master)} continue
     set box [$inst getBBox]
-    odb::dbObstruction_create $block_db $layer [expr {[$box xMin] + round($west * $dbu)}] [$box yMin] \
-        [expr {[$box xMin] + round($east * $dbu)}] [$box yMax]
+    if {[$inst getOrient] eq "MY"} {
+        odb::dbObstruction_create $block_db $layer [expr {[$box xMax] - round($east * $dbu)}] [$box yMin] \
+            [expr {[$box xMax] - round($west * $dbu)}] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block_db $layer [expr {[$box xMin] + round($west * $dbu)}] [$box yMin] \
+            [expr {[$box xMin] + round($east * $dbu)}] [$box yMax]
+    }
     puts "Pin edge of [$inst getName]: [$layer getName] blocked"
 }
 
@@ -197,7 +252,40 @@ foreach x [free_tracks $top(pin_layer) $top(pin_clearance) $top(pin_length)] {
 set y [expr {[ord::dbu_to_microns [[$block_db getDieArea] yMin]] + $top(pin_length) / 2}]
 set pin_width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $top(pin_layer)] getWidth]]
 set placed {}
-set pin_file [open flow/top/pins.csv]
+if {![file exists $top(pin_file)]} {
+    # A new outline has no pin file yet. Its pins are spread in the byte-lane
+    # order over each lane's span, and the control ports over the middle, on
+    # the free tracks; the pin file is then written from this floorplan and
+    # committed, and the stage fails until it is.
+    proc lane_pins {lane} {
+        set names {}
+        for {set byte [expr {4 * $lane}]} {$byte < 4 * $lane + 4} {incr byte} {
+            foreach port {op_col op_row ld_data ro_data} {
+                for {set bit 0} {$bit < 8} {incr bit} {
+                    lappend names "$port\[[expr {8 * $byte + $bit}]\]"
+                }
+            }
+            lappend names "op_col_pred\[$byte\]" "op_row_pred\[$byte\]"
+        }
+        return $names
+    }
+    set tracks [lsort -real [dict keys $free]]
+    set tracks [lmap x $tracks {ord::dbu_to_microns $x}]
+    array set taken {}
+    for {set lane 0} {$lane < $lanes(count)} {incr lane} {
+        place_south_pins [lane_pins $lane] {*}[lane_span $width $lane] $top(pin_layer) $top(pin_length) tracks taken
+    }
+    set control {}
+    foreach port {scan_in op_valid op_ready op_cmd ld_valid ld_ready ld_row rst_n clk scan_en ro_valid ro_ready
+                  ro_tag scan_out} {
+        lappend control {*}[lsort -dictionary [lmap bit [get_ports $port] {get_full_name $bit}]]
+    }
+    place_south_pins $control {*}[control_span $width] $top(pin_layer) $top(pin_length) tracks taken
+    write_db $build/floorplan.odb
+    write_def $build/floorplan.def
+    error "Pins: no pin file $top(pin_file); write it from $build/floorplan.def by the lane order"
+}
+set pin_file [open $top(pin_file)]
 while {[gets $pin_file line] >= 0} {
     if {[string match "#*" $line] || [string match "pin,*" $line]} continue
     lassign [split $line ,] name direction lane byte layer x

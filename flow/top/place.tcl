@@ -4,7 +4,7 @@ source flow/common/scan.tcl
 source flow/common/flavors.tcl
 source flow/common/risers.tcl
 source flow/common/spares.tcl
-source flow/top/settings.tcl
+source $::env(LEVEL_SETTINGS)
 
 read_db $build/floorplan.odb
 read_sdc $top(sdc)

@@ -22,6 +22,7 @@ set top(macros) {u_op_queue.u_col_w.u_macro u_op_queue.u_row_w.u_macro u_load_st
                  u_op_queue.u_pred_file.u_macro u_op_queue.u_cmd_file.u_macro u_store_stage.u_store_sram.u_macro
                  u_op_queue.u_row_e.u_macro u_op_queue.u_col_e.u_macro}
 set top(macro_orient) R0
+set top(macro_pairs) 0
 set top(port_strip) 6.0
 set top(macro_halo) 1.0
 # Register file pin edge: V4 blocked from 24 nm west of the edge to the M4
@@ -75,6 +76,7 @@ set top(stack_rows) 6
 set top(m9_cut_pitch) 0.114
 
 # PINS
+set top(pin_file) flow/top/pins.csv
 set top(pin_layer) M7
 set top(pin_length) 0.6
 set top(pin_clearance) 0.12
@@ -145,6 +147,7 @@ set top(tile_riser_buffer) BUFx24_ASAP7_75t_SL
 # risers, clear of their delay buffers.
 set top(tile_gate_cell) ICGx8DC_ASAP7_75t_SL
 set top(tile_gate_drop) 4.0
+set top(tile_gate_risers) 0
 set top(tile_branch_layers) M6-M7
 # Leaves of the registers' tree as in the tile, in four bands of height.
 set top(clock_leaf_size) 32
