@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Proves the last netlist of a level's layout flow equal to its RTL.
 # Usage: tools/equiv.sh LEVEL DATABASE
-# The environment gives DESIGN_FILES and DESIGN_BLACKBOXES, as for synthesis,
+# The environment gives DESIGN_FILES, DESIGN_DEFINES and DESIGN_BLACKBOXES, as for synthesis,
 # and EQUIV_TOP the top module where it is not the level's name.
 set -euo pipefail
 
@@ -68,11 +68,15 @@ for lib in ${MACRO_LIBS:-}; do
     lib_args+=(--lib "$(realpath "$lib")")
     libraries+=("'$(realpath "$lib")'")
 done
+define_args=()
+for define in ${DESIGN_DEFINES:-}; do
+    define_args+=(-D "$define")
+done
 files=()
 for file in $DESIGN_FILES; do
     files+=("$source_root/$file")
 done
-gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
+gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" "${define_args[@]}" --remove-port scan_out \
     --findings "$work/in/reference.findings" -o "$work/in/reference.v" "${files[@]}" \
     > "$work/reference.log" 2>&1
 
