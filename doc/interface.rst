@@ -275,30 +275,79 @@ that of executing the commands one at a time in that order. In particular:
 Throughput and latency
 ----------------------
 
-With ``LANES`` multiplier lanes a tile (32 in this build), one INT8 MOPA issues
-every ``32/LANES`` cycles and one INT16 MOPA every ``64/LANES`` cycles, back to
-back into the same tile with no bubble. That is ``8 * LANES`` INT8 and
-``LANES`` INT16 multiply-accumulates a cycle. ZERO, LOAD, STORE, STATUS, CFG
-and NOP issue in one cycle each. The operand queue accepts one entry a cycle
-while it has room, so ``op_ready`` stays high under a sustained stream of
-single-cycle commands while the store staging holds no rows.
+With ``LANES`` multiplier lanes a tile, one INT8 MOPA issues every
+``32/LANES`` cycles and one INT16 MOPA every ``64/LANES`` cycles, back to
+back into the same tile with no bubble. These cycles are the MOPA's phases.
+ZERO, LOAD, STORE, STATUS, CFG and NOP issue in one cycle each. The operand
+queue accepts one entry a cycle while it has room, so ``op_ready`` stays high
+under a sustained stream of single-cycle commands while the store staging
+holds no rows. The block is built at two sizes, which differ only in the
+figures below and the latencies that follow from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mma_top``
+     - ``mma_top_l16``
+   * - ``LANES``
+     - 32
+     - 16
+   * - phases of an INT8 MOPA
+     - 1
+     - 2
+   * - phases of an INT16 MOPA
+     - 2
+     - 4
+   * - INT8 multiply-accumulates a cycle (``8 * LANES``)
+     - 256
+     - 128
+   * - INT16 multiply-accumulates a cycle (``LANES``)
+     - 32
+     - 16
+   * - STATUS word 6
+     - 32
+     - 16
 
 Latency is counted in rising edges from the edge ``E0`` at which a command is
-accepted, with the queue empty and nothing else in flight.
+accepted. In the first five rows the queue is empty and nothing else is in
+flight. In the last four a STORE is accepted at ``E0``, one edge after the
+commands named, which were accepted one an edge into an idle block, and its
+row is transferred with ``ro_ready`` high.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
-     - Edge
+     - ``mma_top``
+     - ``mma_top_l16``
    * - command leaves the queue (issue)
      - ``E1``
-   * - MOPA, ZERO or LOAD writes ZA (single phase)
+     - ``E1``
+   * - ZERO or LOAD writes ZA
      - ``E6``
-   * - last phase of an INT16 MOPA writes ZA (32 lanes; 16 lanes ``E9``)
+     - ``E6``
+   * - last phase of an INT8 MOPA writes ZA
+     - ``E6``
      - ``E7``
+   * - last phase of an INT16 MOPA writes ZA
+     - ``E7``
+     - ``E9``
    * - STORE or STATUS row first shown with ``ro_valid`` high
      - after ``E8``, transferred at ``E9`` if ``ro_ready`` is high
+     - the same
+   * - STORE row behind an INT8 MOPA
+     - ``E9``
+     - ``E10``
+   * - STORE row behind an INT16 MOPA
+     - ``E10``
+     - ``E12``
+   * - STORE row behind an INT16 MOPA and an INT8 MOPA
+     - ``E10``
+     - ``E13``
+   * - STORE row behind eight INT8 MOPAs
+     - ``E9``
+     - ``E17``
 
 A command updates ZA at most ten cycles after it leaves the queue.
 
@@ -500,11 +549,24 @@ Cost of the pacing
 The pacing slows issue while rows are held. A STORE or STATUS that reaches
 the head at an edge that the toggle forbids waits one edge, and every command
 behind it waits too. A repeating group of commands that takes an odd number
-of edges loses one edge a group, so STORE, INT8 MOPA, INT8 MOPA takes four
-edges instead of three (MOPAs at 1/2 an edge instead of 2/3), and so does
-STORE, INT16 MOPA at 32 lanes (MOPAs at 1/4 instead of 1/3). A group of even
-length, such as STORE and INT8 MOPA, loses nothing, and a STATUS in a MOPA
-stream costs at most one edge.
+of edges loses one edge a group, and a group of even length loses nothing.
+A STATUS in a MOPA stream costs at most one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, repeated while rows are held
+     - ``mma_top``
+     - ``mma_top_l16``
+   * - STORE, INT8 MOPA
+     - 2 edges
+     - 4 edges instead of 3
+   * - STORE, INT8 MOPA, INT8 MOPA
+     - 4 edges instead of 3
+     - 6 edges instead of 5
+   * - STORE, INT16 MOPA
+     - 4 edges instead of 3
+     - 6 edges instead of 5
 
 The pacing also changes the row-out rate while rows are held. Held rows leave
 at edges of one parity. An edge with ``ro_ready`` low and ``ro_valid`` high
@@ -563,7 +625,9 @@ edges, so every bound is reached. It exits non-zero on a failure, and
 fails.
 
 The table below and the rates of the section above come from
-``python3 model/store_pacing.py --explore``. The steady row-out rates are
+``python3 model/store_pacing.py --explore``, at 32 lanes. With
+``--lanes-package rtl/mma_lanes_pkg_l16.sv`` the model runs at 16 lanes,
+where the search reaches the same three bounds. The steady row-out rates are
 taken over edges 2,000 to 6,000 of an endless STORE stream, and the MOPA
 rates over 96 edges of a repeating mix that starts with 60 rows held. Each
 case of the table starts with the staging empty, runs its ``ro_ready``

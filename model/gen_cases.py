@@ -1,5 +1,5 @@
+import argparse
 import random
-import sys
 from pathlib import Path
 
 from mma_model import (MmaModel, OP_MOPA, OP_STATUS, OP_STORE, cfg, load, mopa,
@@ -793,11 +793,17 @@ GENERATORS = [
 
 def main():
     root = Path(__file__).resolve().parent.parent
-    folder = root / "tests" / "cases"
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes-package", type=Path, default=root / "rtl" / "mma_lanes_pkg.sv",
+                        help="package file that gives LANES")
+    parser.add_argument("--out", type=Path, default=root / "tests" / "cases", help="folder of the case files")
+    parser.add_argument("names", nargs="*", help="cases to write, every case when none is given")
+    args = parser.parse_args()
+    folder = args.out
     folder.mkdir(parents=True, exist_ok=True)
-    lanes = package_lanes(root / "rtl" / "mma_pkg.sv")
+    lanes = package_lanes(args.lanes_package)
     pool = OperandPool()
-    wanted = set(sys.argv[1:])
+    wanted = set(args.names)
     for name, generator, seed in GENERATORS:
         case = Case(name, pool, lanes, seed)
         generator(case)

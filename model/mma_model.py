@@ -24,9 +24,9 @@ COUNTED = {OP_MOPA: 0, OP_ZERO: 1, OP_LOAD: 2, OP_STORE: 3, OP_STATUS: 4}
 
 
 def package_lanes(path=None):
-    """Read LANES from the RTL package, so that the model follows the build."""
+    """Read LANES from a lanes package (rtl/mma_lanes_pkg.sv by default), so that the model follows the build."""
     if path is None:
-        path = Path(__file__).resolve().parent.parent / "rtl" / "mma_pkg.sv"
+        path = Path(__file__).resolve().parent.parent / "rtl" / "mma_lanes_pkg.sv"
     text = Path(path).read_text()
     match = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", text)
     if not match:

@@ -5,8 +5,12 @@ from collections import deque, namedtuple
 
 from mma_model import package_lanes
 
-LANES = package_lanes()
-PHASES = {"mopa8": 32 // LANES, "mopa16": 64 // LANES}
+
+def phases(lanes):
+    return {"mopa8": 32 // lanes, "mopa16": 64 // lanes}
+
+
+PHASES = phases(package_lanes())
 ROW_COMMANDS = ("store", "status")
 ARRIVAL = 7          # issue edge to the edge at which the store staging takes the row
 DEPTH = 64           # store staging slots
@@ -403,7 +407,12 @@ def main():
     parser.add_argument("--bound-without-pacing", action="store_true",
                         help="hold the variant without pacing to the bounds too, which must fail")
     parser.add_argument("--trace", action="store_true", help="print the worst paths of the search")
+    parser.add_argument("--lanes-package", help="package file that gives LANES, rtl/mma_lanes_pkg.sv by default")
     args = parser.parse_args()
+
+    lanes = package_lanes(args.lanes_package)
+    PHASES.update(phases(lanes))
+    print(f"{lanes} lanes: {PHASES['mopa8']} phases an INT8 MOPA, {PHASES['mopa16']} an INT16 MOPA")
 
     failures = []
     variants = [("without", False), ("with", True)]

@@ -1,7 +1,12 @@
+import random
 import sys
+from pathlib import Path
 
-from mma_model import (ALL_ONES, BLOCK_ID, MmaModel, cfg, load, mopa, nop, rows_match, status, store,
-                       zero)
+from gen_cases import Case, IssueSchedule, OperandPool
+from mma_model import (ALL_ONES, BLOCK_ID, MmaModel, cfg, load, mopa, nop, package_lanes, rows_match, status,
+                       store, zero)
+
+ROOT = Path(__file__).resolve().parent.parent
 
 
 def put_bytes(values, first):
@@ -216,6 +221,69 @@ def test_reset():
     model.load_row(5, 0x77)
     model.operand(store(5, 12))
     assert model.take_rows()[0][1] == 0x77, "load rows before reset are dropped"
+
+
+# 16 LANES
+
+def test_lanes_packages():
+    check("release package", package_lanes(), 32)
+    check("release package by name", package_lanes(ROOT / "rtl" / "mma_lanes_pkg.sv"), 32)
+    check("derivative package", package_lanes(ROOT / "rtl" / "mma_lanes_pkg_l16.sv"), 16)
+    check("model default", MmaModel().lanes, 32)
+
+
+def test_lanes_show_only_in_status():
+    # the same random stream at both sizes differs in the lanes word alone
+    rng = random.Random(16)
+    models = {lanes: MmaModel(lanes=lanes) for lanes in (32, 16)}
+    commands = [(zero(0xFF), 0, 0, 0, 0)]
+    status_tags = set()
+    for tag in range(256):
+        choice = rng.random()
+        if choice < 0.5:
+            commands.append((mopa(rng.randrange(8), rng.random() < 0.5, rng.random() < 0.5, rng.random() < 0.5),
+                             rng.getrandbits(256), rng.getrandbits(256), rng.getrandbits(32), rng.getrandbits(32)))
+        elif choice < 0.85:
+            commands.append((store(rng.randrange(32), tag), 0, 0, 0, 0))
+        else:
+            commands.append((status(tag), 0, 0, 0, 0))
+            status_tags.add(tag)
+    for model in models.values():
+        for command in commands:
+            model.operand(*command)
+    wide = models[32].take_rows()
+    narrow = models[16].take_rows()
+    check("rows out", len(narrow), len(wide))
+    lanes_word = 0xFFFFFFFF << 192
+    for (tag, data, mask), (narrow_tag, narrow_data, narrow_mask) in zip(wide, narrow):
+        check("tag", narrow_tag, tag)
+        check("mask", narrow_mask, mask)
+        check(f"row of tag {tag} outside the lanes word", narrow_data & ~lanes_word, data & ~lanes_word)
+        if tag in status_tags:
+            check(f"lanes at 32, tag {tag}", element(data, 192, 32), 32)
+            check(f"lanes at 16, tag {tag}", element(narrow_data, 192, 32), 16)
+        else:
+            check(f"row of tag {tag}", narrow_data, data)
+
+
+def schedule_edges(lanes, commands):
+    # the E-number of the last command of a chain accepted one an edge into an idle block
+    schedule = IssueSchedule(Case("schedule", OperandPool(), lanes, 0))
+    return [schedule.accept(command) for command in commands][-1]
+
+
+def test_latency_edges():
+    chains = [
+        ([store(0, 1)], 9, 9),
+        ([mopa(0), store(0, 1)], 9, 10),
+        ([mopa(0, int16=True), store(0, 1)], 10, 12),
+        ([mopa(1, int16=True), mopa(2), store(2, 1)], 10, 13),
+        ([mopa(1)] * 8 + [store(1, 1)], 9, 17),
+        ([mopa(5, int16=True)] * 3 + [store(5, 1), store(13, 2)], 12, 18),
+    ]
+    for commands, edge_32, edge_16 in chains:
+        check(f"E-number at 32 lanes, {len(commands)} commands", schedule_edges(32, commands), edge_32)
+        check(f"E-number at 16 lanes, {len(commands)} commands", schedule_edges(16, commands), edge_16)
 
 
 def test_masked_compare():

@@ -1,7 +1,18 @@
 `timescale 1ns/1ps
 
+// DESIGN UNDER TEST
+`ifdef MMA_L16
+`define MMA_BENCH_DUT mma_top_l16
+`define MMA_BENCH_CASES "tests/cases_l16/"
+`else
+`define MMA_BENCH_DUT mma_top
+`define MMA_BENCH_CASES "tests/cases/"
+`endif
+
 module mma_tb;
   import mma_pkg::*;
+
+  localparam string CASE_FOLDER = `MMA_BENCH_CASES;
 
   // BENCH MEMORIES
   localparam int CMD_MAX = 8192;
@@ -99,7 +110,7 @@ module mma_tb;
   logic [SCAN_BITS-1:0] scan_in;
   logic [SCAN_BITS-1:0] scan_out;
 
-  mma_top dut (
+  `MMA_BENCH_DUT dut (
     .clk(clk),
     .rst_n(rst_n),
     .op_valid(op_valid),
@@ -377,10 +388,11 @@ module mma_tb;
       $display("BENCH FAIL: +then=%s names no test, or the same test as +test", then_name);
       $finish;
     end
-    $display("bench: period %0.4f ns, ld_ready by release %s", shown_period, ld_rule);
+    $display("bench: period %0.4f ns, ld_ready by release %s, %0d lanes, cases in %s", shown_period, ld_rule, LANES,
+             CASE_FOLDER);
 
     for (int i = 0; i < OPERAND_MAX; i++) operand_mem[i] = '1;
-    $readmemh("tests/cases/operands.hex", operand_mem);
+    $readmemh({CASE_FOLDER, "operands.hex"}, operand_mem);
     if (operand_mem[0] == '1) begin
       $display("BENCH FAIL: operands.hex is missing");
       $finish;
@@ -423,7 +435,7 @@ module mma_tb;
     int file;
     if (name == "load_stream" || name == "store_stream") return 1'b1;
     if (name == "") return 1'b0;
-    file = $fopen({"tests/cases/", name, ".cmd.hex"}, "r");
+    file = $fopen({CASE_FOLDER, name, ".cmd.hex"}, "r");
     if (file == 0) return 1'b0;
     $fclose(file);
     return 1'b1;
@@ -447,7 +459,7 @@ module mma_tb;
     for (int i = 0; i < LOAD_MAX; i++) load_mem[i] = '0;
     for (int i = 0; i < EXPECT_MAX; i++) expect_mem[i] = '0;
     for (int i = 0; i < CMD_MAX; i++) ro_low_span[i] = 0;
-    folder = "tests/cases/";
+    folder = CASE_FOLDER;
     if (test_name == "load_stream") begin
       build_load_stream();
     end else if (test_name == "store_stream") begin
@@ -658,10 +670,10 @@ module mma_tb;
   // every STORE reads one of them back. The first stream holds one row early in 100 STOREs one an
   // edge, long enough for release 2.0 to fill all 64 slots behind it. Then come single-edge drops,
   // two of them adjacent, lows of 20 and 100 edges, ro_ready toggling at every edge, row commands
-  // spaced by MOPAs, ZEROs, NOPs and STATUSes, STOREs alternating with INT16 MOPAs (rows three edges
-  // apart), and last 40 STOREs one an edge into an empty staging, which must leave one an edge. After
-  // the toggling, ro_ready is low for 20 edges and then one edge in every 6, and again with one in
-  // every 16, each pattern once on even and once on odd edges.
+  // spaced by MOPAs, ZEROs, NOPs and STATUSes, STOREs alternating with two-phase MOPAs (rows three
+  // edges apart), and last 40 STOREs one an edge into an empty staging, which must leave one an
+  // edge. After the toggling, ro_ready is low for 20 edges and then one edge in every 6, and again
+  // with one in every 16, each pattern once on even and once on odd edges.
   int build_position;
   int build_rows;
   logic [7:0] build_tag;
@@ -778,9 +790,10 @@ module mma_tb;
     end
 
     // rows three edges apart
+    // The two-phase MOPA is INT16 at 32 lanes and INT8 at 16.
     for (int n = 0; n < 40; n++) begin
       add_store(n == 2 ? 1 : 0, '0);
-      add_filler(1);
+      add_filler(PHASES_INT16 == 2 ? 1 : 0);
     end
 
     // empty staging, one row an edge
@@ -2003,3 +2016,6 @@ module mma_tb;
   endtask
 
 endmodule
+
+`undef MMA_BENCH_DUT
+`undef MMA_BENCH_CASES

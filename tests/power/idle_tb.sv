@@ -1,6 +1,13 @@
 // Testbench that runs a short workload through the block, drains it and holds every port idle over the activity window.
 `timescale 1ns / 1ps
 
+// DESIGN UNDER TEST
+`ifdef MMA_L16
+`define MMA_BENCH_DUT mma_top_l16
+`else
+`define MMA_BENCH_DUT mma_top
+`endif
+
 module idle_tb;
 
   // SETTINGS
@@ -45,7 +52,7 @@ module idle_tb;
   logic [7:0] ro_tag;
   logic window_mark = 1'b0;                   // toggles at both ends of the window, so the dump spans it
 
-  mma_top dut (
+  `MMA_BENCH_DUT dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -461,3 +468,5 @@ module idle_tb;
   end
 
 endmodule
+
+`undef MMA_BENCH_DUT

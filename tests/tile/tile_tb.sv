@@ -1,5 +1,12 @@
 `timescale 1ns/1ps
 
+// DESIGN UNDER TEST
+`ifdef MMA_L16
+`define MMA_BENCH_DUT mma_tile_l16
+`else
+`define MMA_BENCH_DUT mma_tile
+`endif
+
 module tile_tb;
   import mma_pkg::*;
 
@@ -45,7 +52,7 @@ module tile_tb;
   logic                    rd_valid;
   logic [VEC_BITS-1:0]     rd_data;
 
-  mma_tile dut (
+  `MMA_BENCH_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -667,3 +674,5 @@ module tile_tb;
   end
 
 endmodule
+
+`undef MMA_BENCH_DUT

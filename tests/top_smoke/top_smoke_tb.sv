@@ -1,4 +1,12 @@
 // Directed smoke testbench of the top level against a small in-bench model.
+
+// DESIGN UNDER TEST
+`ifdef MMA_L16
+`define MMA_BENCH_DUT mma_top_l16
+`else
+`define MMA_BENCH_DUT mma_top
+`endif
+
 module top_smoke_tb;
   import mma_pkg::*;
 
@@ -27,7 +35,7 @@ module top_smoke_tb;
   logic [SCAN_BITS-1:0] scan_in = '0;
   logic [SCAN_BITS-1:0] scan_out;
 
-  mma_top dut (.*);
+  `MMA_BENCH_DUT dut (.*);
 
   // CYCLE COUNT
   // Inputs change and outputs are sampled at the falling edge, so a transfer
@@ -641,3 +649,5 @@ module top_smoke_tb;
   end
 
 endmodule
+
+`undef MMA_BENCH_DUT

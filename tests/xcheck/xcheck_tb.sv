@@ -1,6 +1,13 @@
 // Four-state testbench that starts the block from unknown state and holds its control outputs known after reset.
 `timescale 1ns / 1ps
 
+// DESIGN UNDER TEST
+`ifdef MMA_L16
+`define MMA_BENCH_DUT mma_top_l16
+`else
+`define MMA_BENCH_DUT mma_top
+`endif
+
 module xcheck_tb;
   import mma_pkg::*;
 
@@ -45,7 +52,7 @@ module xcheck_tb;
   logic [SCAN_BITS-1:0] scan_in;
   logic [SCAN_BITS-1:0] scan_out;
 
-  mma_top dut (
+  `MMA_BENCH_DUT dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .op_valid    (op_valid),
@@ -221,3 +228,5 @@ module xcheck_tb;
   end
 
 endmodule
+
+`undef MMA_BENCH_DUT
