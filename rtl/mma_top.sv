@@ -215,7 +215,6 @@ module mma_top
   localparam int TILE_DRAIN = 5;
 
   logic [2:0] tile_drain;
-  logic       tile_clk;
 
   always_ff @(posedge clk) begin
     if (!ready_reset_n) begin
@@ -227,19 +226,40 @@ module mma_top
     end
   end
 
+`ifdef MMA_L16
+  // The 16-lane derivative has a copy of the gate for each tile, on the same
+  // enable, so that each stands in its tile's clock branch in place of a
+  // buffer.
+  logic [TILES-1:0] tile_gated_clk;
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_tile_gate
+    mma_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((|bc_valid) | (tile_drain != 3'd0) | cg_override),
+      .test_enable (scan_en),
+      .gated_clk   (tile_gated_clk[tile])
+    );
+  end
+
+`define MMA_TILE_CLK(index) tile_gated_clk[index]
+`else
+  logic tile_clk;
+
   mma_clock_gate u_tile_gate (
     .clk         (clk),
     .enable      ((|bc_valid) | (tile_drain != 3'd0) | cg_override),
     .test_enable (scan_en),
     .gated_clk   (tile_clk)
   );
+`define MMA_TILE_CLK(index) tile_clk
+`endif
 
   // TILES
   logic [TILES-1:0]    rd_valid;
   logic [VEC_BITS-1:0] rd_data [TILES];
 
   `MMA_TILE_CELL u_tile0 (
-    .clk            (tile_clk),
+    .clk            (`MMA_TILE_CLK(0)),
     .rst_n          (reset_copy[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
@@ -262,7 +282,7 @@ module mma_top
   );
 
   `MMA_TILE_CELL u_tile1 (
-    .clk            (tile_clk),
+    .clk            (`MMA_TILE_CLK(1)),
     .rst_n          (reset_copy[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
@@ -285,7 +305,7 @@ module mma_top
   );
 
   `MMA_TILE_CELL u_tile2 (
-    .clk            (tile_clk),
+    .clk            (`MMA_TILE_CLK(2)),
     .rst_n          (reset_copy[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
@@ -308,7 +328,7 @@ module mma_top
   );
 
   `MMA_TILE_CELL u_tile3 (
-    .clk            (tile_clk),
+    .clk            (`MMA_TILE_CLK(3)),
     .rst_n          (reset_copy[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
@@ -331,7 +351,7 @@ module mma_top
   );
 
   `MMA_TILE_CELL u_tile4 (
-    .clk            (tile_clk),
+    .clk            (`MMA_TILE_CLK(4)),
     .rst_n          (reset_copy[4]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[19:16]),
@@ -354,7 +374,7 @@ module mma_top
   );
 
   `MMA_TILE_CELL u_tile5 (
-    .clk            (tile_clk),
+    .clk            (`MMA_TILE_CLK(5)),
     .rst_n          (reset_copy[5]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[23:20]),
@@ -377,7 +397,7 @@ module mma_top
   );
 
   `MMA_TILE_CELL u_tile6 (
-    .clk            (tile_clk),
+    .clk            (`MMA_TILE_CLK(6)),
     .rst_n          (reset_copy[6]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[27:24]),
@@ -400,7 +420,7 @@ module mma_top
   );
 
   `MMA_TILE_CELL u_tile7 (
-    .clk            (tile_clk),
+    .clk            (`MMA_TILE_CLK(7)),
     .rst_n          (reset_copy[7]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[31:28]),
@@ -473,3 +493,4 @@ module mma_top
 endmodule
 
 `undef MMA_TILE_CELL
+`undef MMA_TILE_CLK

@@ -33,12 +33,23 @@ def main():
             files = design["files"]
         except (ValueError, KeyError) as error:
             raise CheckError(f"{arguments.design} gives no file list: {error}")
+        label = f"{label} of {design.get('top', arguments.design)}"
+        defines = design.get("defines", [])
+        includes = design.get("inc", [])
+        for field, values in (("defines", defines), ("inc", includes)):
+            if not isinstance(values, list) or not all(isinstance(value, str) for value in values):
+                raise CheckError(f"{arguments.design} gives '{field}' that is not a list of names")
         sources = files + arguments.models + [arguments.bench]
         for path in sources:
             read_text(path)
+
+        # SOURCE LIST
+        # The design's defines and include folders apply to the bench too,
+        # which takes its DUT's name from them.
+        options = [f"+define+{name}" for name in defines] + [f"+incdir+{folder}" for folder in includes]
         os.makedirs(arguments.work, exist_ok=True)
         with open(os.path.join(arguments.work, "sources.f"), "w") as handle:
-            handle.write("\n".join(sources) + "\n")
+            handle.write("\n".join(options + sources) + "\n")
 
         plusargs = arguments.plusargs
         if plusargs.startswith("@"):

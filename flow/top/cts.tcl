@@ -69,9 +69,10 @@ puts "Clock tree: [expr {[llength $memory_clocks] / 3}] memory clock gates taken
 
 # TILE CLOCK PINS
 # The tiles' clock pins hang on one gate, which becomes the spine of their
-# branches below. The pins and the gate's clock pin are taken off the tree.
+# branches below, or each on a gate of its own, which becomes its riser. The
+# pins and the gates' clock pins are taken off the tree.
 set tile_clocks {}
-set tile_gate ""
+set tile_gates {}
 foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] ne $top(tile_master)} continue
     set iterm [$inst findITerm clk]
@@ -79,17 +80,22 @@ foreach inst [$block_db getInsts] {
     if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
         error "Clock tree: [$inst getName]/clk is not behind a clock gate"
     }
-    if {$tile_gate eq ""} {
-        set tile_gate [$driver getInst]
-    } elseif {[$driver getInst] ne $tile_gate} {
-        error "Clock tree: the tiles' clock pins hang on more than one gate"
-    }
+    dict set tile_gates $iterm [$driver getInst]
     lappend tile_clocks $iterm
     $iterm disconnect
 }
-$tile_gate swapMaster [[ord::get_db] findMaster $top(tile_gate_cell)]
-[$tile_gate findITerm CLK] disconnect
-[[$tile_gate findITerm GCLK] getNet] setSigType CLOCK
+set gates [lsort -unique [dict values $tile_gates]]
+if {$top(tile_gate_risers) && [llength $gates] != [llength $tile_clocks]} {
+    error "Clock tree: the tiles' clock pins share [llength $gates] gates, not one each"
+} elseif {!$top(tile_gate_risers) && [llength $gates] != 1} {
+    error "Clock tree: the tiles' clock pins hang on more than one gate"
+}
+foreach gate $gates {
+    $gate swapMaster [[ord::get_db] findMaster $top(tile_gate_cell)]
+    [$gate findITerm CLK] disconnect
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+}
+set tile_gate [lindex $gates 0]
 
 # REGISTERS' TREE
 # Every gate's registers are spread over the width of the south region, so
@@ -208,7 +214,9 @@ set index 0
 foreach iterm $tile_clocks {
     set x [expr {round($pin_x + ($index - 3.5) * $top(tile_branch_pitch) * $dbu)}]
     if {$top(tile_gate_risers)} {
-        set riser [copy_gate $tile_gate $top(tile_gate_cell) clock_riser_$index $spine_net $x $branch_y]
+        set riser [dict get $tile_gates $iterm]
+        place_cell $riser $x $branch_y
+        [$riser findITerm CLK] connect $spine_net
     } else {
         set riser [new_buffer $top(tile_riser_buffer) clock_riser_$index $spine_net $x $branch_y]
     }
@@ -219,13 +227,8 @@ foreach iterm $tile_clocks {
     incr index
 }
 
-# Copies of the tiles' gate in the risers' places take over the gate's
-# enable, so the gate itself goes.
 if {$top(tile_gate_risers)} {
-    set gate_net [[$tile_gate findITerm GCLK] getNet]
-    odb::dbInst_destroy $tile_gate
-    odb::dbNet_destroy $gate_net
-    puts "Clock tree: the tiles' gate copied into the $index risers' places"
+    puts "Clock tree: the tiles' $index gates stand in the risers' places"
 }
 
 route_on_layers $top(tile_branch_layers) [concat $spine_nets $riser_nets]

@@ -38,9 +38,18 @@ set block_db [ord::get_db_block]
 set tile_insertion [expr {$top(late_derate) * [tile_clock_insertion [lindex $macro_libs(slow) 0]]}]
 
 proc tile_pin_arrivals {} {
+    global top
+    set risers {}
+    if {$top(tile_gate_risers)} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] eq $top(tile_master)} {
+                lappend risers [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+            }
+        }
+    }
     set arrivals {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match clock_riser_* [$inst getName]]} {
+        if {[string match clock_riser_* [$inst getName]] || $inst in $risers} {
             set output [driver_output $inst]
             set pin [lindex [lsearch -all -inline -not [[$output getNet] getITerms] $output] 0]
             dict set arrivals $inst [clock_arrival $pin max]

@@ -58,7 +58,13 @@ if {$top(macro_pairs)} {
     set channel [expr {($width - $macro_width - 2 * $pairs * $top(macro_halo)) / $pairs}]
     set gaps {}
     foreach name $top(macros) orient $top(macro_orients) {
-        lappend gaps [expr {$orient eq "MY" ? $top(macro_halo) : $channel - $top(macro_halo)}]
+        if {$orient ne "MY"} {
+            lappend gaps $channel
+        } elseif {![llength $gaps]} {
+            lappend gaps $top(macro_halo)
+        } else {
+            lappend gaps [expr {2 * $top(macro_halo)}]
+        }
     }
 } else {
     set channel [expr {($width - $top(margin) - $macro_width) / [llength $top(macros)]}]
@@ -75,9 +81,6 @@ foreach name $top(macros) orient $top(macro_orients) gap $gaps {
     set x [expr {$x + $gap}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
     set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
-    if {$orient eq "MY"} {
-        set x [expr {$x + $top(macro_halo)}]
-    }
     if {$y + [[$inst getMaster] getHeight] / double($dbu) + $top(macro_halo) > $south} {
         error "Macro row: $name reaches into the tile stack"
     }

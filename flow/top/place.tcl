@@ -132,6 +132,27 @@ for {set row 0} {$row < $top(spare_rows)} {incr row} {
         lappend spare_areas $area
     }
 }
+# Pairs of memories share their channels, and a grid area there holds too
+# little of a channel for a group, so each channel is an area of its own, with
+# its group in the middle third of the memories' height.
+if {$top(macro_pairs)} {
+    set boxes [lsort -real -index 0 [lmap name $top(macros) {
+        set box [[$block_db findInst $name] getBBox]
+        list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+    }]]
+    set channel 0
+    foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+        lassign $west - y0 x0 y1
+        set x0 [expr {$x0 + $top(macro_halo)}]
+        set x1 [expr {[lindex $east 0] - $top(macro_halo)}]
+        if {$x1 - $x0 > $spares(group_width)} {
+            set third [expr {($y1 - $y0) / 3.0}]
+            lappend spare_areas [list channel$channel $x0 $y0 $x1 $y1 [expr {$y0 + $third}] [expr {$y1 - $third}]]
+            incr channel
+        }
+    }
+}
 insert_spare_groups [spare_sites $spare_areas $top(spare_min_area) [spare_keepouts $top(macro_halo)]] \
     $top(spare_mix) [[$block_db findBTerm clk] getNet] scan_en
 

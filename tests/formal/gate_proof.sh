@@ -2,7 +2,17 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=${GATE_PROOF_DIR:-$root/build/gate_proof}
+
+# DESIGN
+# Release 3.0 by default. The derivative's tasks carry its suffix.
+design=${1:-${FORMAL_DESIGN:-mma_top}}
+case $design in
+  mma_top) suffix= ;;
+  mma_top_l16) suffix=_l16 ;;
+  *) echo "FAIL: no proofs for design $design, only mma_top and mma_top_l16"; exit 1 ;;
+esac
+
+out=${GATE_PROOF_DIR:-$root/build/gate_proof$suffix}
 jobs=${GATE_PROOF_JOBS:-4}
 limit=${GATE_PROOF_TIMEOUT:-300}
 
@@ -38,6 +48,7 @@ started=$(date +%s)
 
 while read -r name task want label file change; do
   [ -n "$name" ] || continue
+  task=$task$suffix
   work=$out/$name
   rm -rf "$work"
   mkdir -p "$work/tree/tests"
@@ -78,8 +89,8 @@ EOF
 
 elapsed=$(($(date +%s) - started))
 if [ $status -eq 0 ]; then
-  echo "PASS clock gates: every memory and tile edge passes its gate, and the bad inputs fail (${elapsed} s)"
+  echo "PASS clock gates on $design: every memory and tile edge passes its gate, and the bad inputs fail (${elapsed} s)"
 else
-  echo "FAIL clock gates (${elapsed} s)"
+  echo "FAIL clock gates on $design (${elapsed} s)"
 fi
 exit $status

@@ -1,3 +1,11 @@
+`ifdef MMA_L16
+`define TOP_CELL mma_top_l16
+`define TILE_CELL mma_tile_l16
+`else
+`define TOP_CELL mma_top
+`define TILE_CELL mma_tile
+`endif
+
 module tile_gate_miter
   import mma_pkg::*;
 (
@@ -11,7 +19,7 @@ module tile_gate_miter
   // script cuts issue, status and the other units, so bc_valid, bc_op and
   // cg_override are free at every edge. The tiles' rd_data and every input
   // that only the cut units read are unused, and their logic is removed.
-  mma_top u_top (
+  `TOP_CELL u_top (
     .clk         (clk),
     .rst_n       (rst_n),
     .op_valid    (1'b0),
@@ -37,7 +45,7 @@ module tile_gate_miter
   // FREE-RUNNING TILES
   // One copy of each tile on the free clock, with the same inputs.
   for (genvar p = 0; p < TILES; p++) begin : g_free
-    mma_tile u_tile (
+    `TILE_CELL u_tile (
       .clk            (clk),
       .rst_n          (u_top.reset_copy[p]),
       .scan_en        (scan_en),
@@ -130,11 +138,18 @@ module tile_gate_miter
   // An edge is needed where a tile takes bc_valid high and while any of its
   // valid stages is high, since its stage registers, accumulator rows and
   // read register load only at those edges.
-  logic             gate_open;
+  logic [TILES-1:0] gate_open;
   logic [TILES-1:0] edge_needed;
   logic [TILES-1:0] op_match;
 
-  assign gate_open = u_top.u_tile_gate.enable | u_top.u_tile_gate.test_enable;
+  // The 16-lane derivative has a gate for each tile.
+`ifdef MMA_L16
+  for (genvar p = 0; p < TILES; p++) begin : g_gate
+    assign gate_open[p] = u_top.g_tile_gate[p].u_gate.enable | u_top.g_tile_gate[p].u_gate.test_enable;
+  end
+`else
+  assign gate_open = {TILES{u_top.u_tile_gate.enable | u_top.u_tile_gate.test_enable}};
+`endif
 
   for (genvar p = 0; p < TILES; p++) begin : g_compare
     assign edge_needed[p] = u_top.bc_valid[p] | (|free_valid[p]);
@@ -149,10 +164,13 @@ module tile_gate_miter
       reset_equal: assert (gated_reset == free_reset);
     end
     if (cycle == 3'd4) begin
-      edge_open: assert (!(|edge_needed) || gate_open);
+      edge_open: assert (&(~edge_needed | gate_open));
       valid_equal: assert (gated_valid == free_valid);
       op_equal: assert (&op_match);
     end
   end
 
 endmodule
+
+`undef TOP_CELL
+`undef TILE_CELL
