@@ -1,6 +1,8 @@
 """Times a hardened level from its LEF and Liberty views, as the level above
 reads them, and holds every port's setup and hold slack to the level's own
-timing on its routed netlist and parasitics, at each corner."""
+timing on its routed netlist and parasitics, at each corner. The slow view's
+minimum period is held to the period of every grade that the level signs off
+at."""
 
 import argparse
 import os
@@ -11,7 +13,9 @@ from concurrent.futures import ThreadPoolExecutor
 from layout_files import CheckError, fail, read_text
 
 INSTANCE = "u_block"
+SLOW = "SS"
 INFINITE = float("inf")
+BRACES = re.compile(r"[{}]")
 KINDS = ("REFERENCE", "CLOCK", "PORT", "DONE", "ERROR")
 
 # Constraints that the parent takes over from the block's written SDC, where
@@ -62,6 +66,61 @@ def liberty_pins(path, cell):
     if not pins:
         raise CheckError(f"cell {cell} of {path} has no pin")
     return pins
+
+
+def braced(text, opening):
+    """The body of the group whose brace opens at index opening."""
+    depth = 0
+    for brace in BRACES.finditer(text, opening):
+        depth += 1 if brace.group() == "{" else -1
+        if depth == 0:
+            return text[opening + 1:brace.start()]
+    raise CheckError("a group is not closed")
+
+
+def minimum_period(path, cell):
+    """The largest minimum period on the cell's clock pins in ps, and the pin
+    that gives it."""
+    text = re.sub(r"/\*.*?\*/", " ", read_text(path), flags=re.S)
+    unit = re.search(r'\btime_unit\s*:\s*"?(1|10|100)(ps|ns)"?\s*;', text)
+    if not unit:
+        raise CheckError(f"{path} has no time unit in ps or ns")
+    scale = int(unit.group(1)) * (1000 if unit.group(2) == "ns" else 1)
+    start = re.search(rf'^\s*cell\s*\(\s*"?{re.escape(cell)}"?\s*\)\s*\{{', text, re.M)
+    if not start:
+        raise CheckError(f"{path} has no cell {cell}")
+    section = braced(text, start.end() - 1)
+
+    figures = []
+    clocks = []
+    for pin in re.finditer(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', section):
+        body = braced(section, pin.end() - 1)
+        if not re.search(r'\bclock\s*:\s*"?true"?\s*;', body):
+            continue
+        name = pin.group(1)
+        clocks.append(name)
+        values = re.findall(r'\bmin_period\s*:\s*"?([^";]+?)"?\s*;', body)
+        for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            group = braced(body, timing.end() - 1)
+            if not re.search(r'\btiming_type\s*:\s*"?minimum_period"?\s*;', group):
+                continue
+            tables = re.findall(r'\b(?:rise|fall)_constraint\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([^"]*)"', group)
+            if not tables:
+                raise CheckError(f"the minimum period of pin {name} of {path} holds no values")
+            values += [value for table in tables for value in table.split(",")]
+        for value in values:
+            try:
+                figure = float(value) * scale
+            except ValueError:
+                figure = None
+            if figure is None or not 0 < figure < INFINITE:
+                raise CheckError(f"minimum period '{value.strip()}' of pin {name} of {path} cannot be read")
+            figures.append((figure, name))
+    if not clocks:
+        raise CheckError(f"cell {cell} of {path} has no clock pin")
+    if not figures:
+        raise CheckError(f"the view gives no minimum period at {', '.join(clocks)}")
+    return max(figures)
 
 
 def write_parent(path, level, pins):
@@ -256,6 +315,8 @@ def main():
     parser.add_argument("--macro-lefs", nargs="*", default=[])
     parser.add_argument("--macro-libs", nargs="*", default=[], help="CORNER=LIBERTY of the level's own macros")
     parser.add_argument("--tolerance", type=float, required=True, help="largest slack difference, ps")
+    parser.add_argument("--periods-ns", type=float, nargs="+", required=True,
+                        help="the functional period of each grade that the level signs off at")
     parser.add_argument("--script", default="scripts/views_timing.tcl")
     parser.add_argument("--timer", default="openroad")
     parser.add_argument("--work", required=True)
@@ -272,6 +333,8 @@ def main():
             if not separator:
                 raise CheckError(f"'{entry}' is not CORNER=LIBERTY")
             views[corner] = path
+        if SLOW not in views:
+            raise CheckError(f"no {SLOW} view among the views")
         macro_libs = {corner: [] for corner in views}
         for entry in arguments.macro_libs:
             corner, separator, path = entry.partition("=")
@@ -300,6 +363,19 @@ def main():
         for name in sorted(set(pins) & set(found)):
             if pins[name] != found[name]:
                 problems.append(f"{corner}: pin {name} is {pins[name]} in the LEF and {found[name]} in the Liberty")
+
+    # MINIMUM PERIOD
+    periods = [round(period * 1000, 3) for period in arguments.periods_ns]
+    slowest = None
+    try:
+        slowest, clock_pin = minimum_period(views[SLOW], arguments.level)
+        print(f"{SLOW}: the view's minimum period is {slowest:.1f} ps at {clock_pin}")
+    except CheckError as error:
+        problems.append(f"{SLOW}: {error}")
+    for period in periods:
+        if slowest is not None and slowest > period:
+            problems.append(f"{SLOW}: the view's minimum period of {slowest:.1f} ps is over the period of "
+                            f"{period:.1f} ps")
 
     # SESSIONS
     # Each corner times the block first, whose written constraints and
@@ -377,7 +453,8 @@ def main():
     ports = max((len(result[0]) for _, result, _ in outcomes), default=0)
     print(f"PASS {label}: the slacks of all {ports} ports in the views within {arguments.tolerance:g} ps of the "
           f"block's own at {' and '.join(views)} (worst difference setup {signed(worst['setup'])} ps, "
-          f"hold {signed(worst['hold'])} ps)")
+          f"hold {signed(worst['hold'])} ps), and the {SLOW} view's minimum period of {slowest:.1f} ps within the "
+          f"period of {' and '.join(f'{period:.1f}' for period in periods)} ps")
 
 
 if __name__ == "__main__":

@@ -29,6 +29,12 @@ library (case_block_slow) {
       direction : input;
       clock : true;
       capacitance : 6.5;
+      timing () {
+        related_pin : "clk";
+        timing_type : minimum_period;
+        rise_constraint (scalar) { values ("146.1"); }
+        fall_constraint (scalar) { values ("146.1"); }
+      }
     }
     pin (d) {
       direction : input;
