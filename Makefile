@@ -339,14 +339,17 @@ mma_top_HANDOFF_FILES := flow/top/pins.csv
 LEVELS := mma_tile mma_top mma_tile_l16 mma_top_l16
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# RELEASE 2.0'S TILE
-# The tile is release 2.0's, and its final DEF must be that release's byte
-# for byte.
-BASE_RECORD := runs/base_2_0.rst
+# RELEASE 3.0'S LAYOUTS
+# Release 3.0's final DEFs must come out byte for byte as released, since
+# the derivative shares their scripts.
+BASE_RECORD := runs/base_3_0.rst
 
-.PHONY: tile-base
+.PHONY: tile-base top-base
 tile-base: finish-mma_tile
 	$(PYTHON) scripts/check_base_hash.py --def $(mma_tile_DIR)/final.def --level mma_tile --record $(BASE_RECORD)
+
+top-base: finish-mma_top
+	$(PYTHON) scripts/check_base_hash.py --def $(mma_top_DIR)/final.def --level mma_top --record $(BASE_RECORD)
 
 # WORST PATHS BY CLASS
 # Each level's path classes at SS in mode func, timed from the netlist and

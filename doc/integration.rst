@@ -562,6 +562,54 @@ A difference is the view's slack less the level's own. The checks at the
 grade give the same worst differences at both levels, -5.8 ps in setup and
 -1.0 ps in hold for the block, since both sides move by the same period.
 
+Each Liberty view also gives a minimum period on ``clk``. The layout tool
+writes it as the level's own register-to-register minimum at the view's
+corner. This is the period less the worst setup slack between the level's
+registers (at the block, its memories and tiles too), counted with the
+20 ps of setup uncertainty and the 5% derates, and with clock reconvergence
+pessimism removed. Paths from and to the ports are left out, because their
+budgets are the parent's. The figure is taken with the slowest edge that the
+view admits at ``clk`` (its ``max_transition``, 319.5 ps on the tile and
+319.4 ps on the block) and with no driving cell.
+
+The figure can therefore differ from the minimum period that OpenROAD's sta
+reads on the same netlist and parasitics with the sign-off constraints. The
+slow edge lengthens the clock paths from the pin, and the pessimism removal
+cancels nearly all of it, since launch and capture share the first buffer on
+both levels (0.2 ps remains on the tile, none on the block). The layout
+tool also times inputs of one gate that sit on the same net as switching
+together, while sta times them one at a time. The block's worst register
+path ends in an AO332x1 whose B2 and B3 pins share a net, and that gate
+takes 53.1 ps in the layout tool against 41.4 ps in sta, so the block's view
+reads 8.2 ps over sta's figure. With both effects taken out, the two timers
+agree within 0.1 ps on both levels. ``make views`` fails when a level's slow
+view gives no minimum period, or one over the functional period of any grade
+that the level is signed off at.
+
+.. list-table:: Minimum period at SS, in ps (the release build's slow views, and sta on the same netlists and parasitics, the same at both grades)
+   :header-rows: 1
+
+   * - Level
+     - View
+     - Timer
+     - Period
+   * - ``mma_tile``
+     - 626.1
+     - 625.4
+     - 689.6 and 645.1
+   * - ``mma_top``
+     - 612.3
+     - 604.2
+     - 689.6 and 645.1
+   * - ``mma_tile_l16``
+     - not yet measured
+     - not yet measured
+     - 689.6
+   * - ``mma_top_l16``
+     - not yet measured
+     - not yet measured
+     - 689.6
+
 Reset
 -----
 

@@ -25,6 +25,10 @@ TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.s
 OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat-timing-1550 hierarchy-figures \
     hierarchy-figures-1550 formal gate-proof views-mma_tile views-mma_tile-1550 views-mma_top views-mma_top-1550 \
     spares-mma_tile spares-mma_top spare-overflow-mma_top idle-power-mma_top test-idle-power
+# The 16-lane derivative's, at its one grade.
+OWN_CHECKS_L16 := scan-shift-mma_tile_l16 scan-shift-mma_top_l16 four-state-l16 flat-timing-l16 hierarchy-figures-l16 \
+    formal-l16 gate-proof-l16 views-mma_tile_l16 views-mma_top_l16 spares-mma_tile_l16 spares-mma_top_l16 \
+    spare-overflow-mma_top_l16 idle-power-mma_top_l16
 
 # SPEED GRADES
 # The checks that read the functional constraints run at each grade: with
@@ -33,10 +37,11 @@ OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat
 AT_1450 := env -u GRADE
 AT_1550 := env GRADE=1550
 
-.PHONY: own-checks test-own-checks $(OWN_CHECKS) flat-timing-place tile-budgets views
+.PHONY: own-checks test-own-checks $(OWN_CHECKS) $(OWN_CHECKS_L16) flat-timing-place tile-budgets views
 
 own-checks:
-	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+	@status=0; for check in $(OWN_CHECKS) $(OWN_CHECKS_L16); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # NETLIST OF A LAYOUT
 # Written from the DEF of CHECK_STAGE, which the GDS is also made from.
@@ -52,19 +57,19 @@ endef
 # Chain lengths, spare flops included, are those that the tree stage
 # recorded when it laid the chains anew. At the top, the tiles' chains take
 # the low scan bits, four a tile.
-scan-shift-mma_tile:
-	$(call layout_netlist,mma_tile)
-	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/mma_tile/$(CHECK_STAGE).v --top mma_tile \
-	    --record $(BUILD)/mma_tile/cts.log --models $(SCAN_MODELS) --work $(CHECKS_DIR)/mma_tile/scan \
+scan-shift-mma_tile scan-shift-mma_tile_l16: scan-shift-%:
+	$(call layout_netlist,$*)
+	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/$*/$(CHECK_STAGE).v --top $* \
+	    --record $(BUILD)/$*/cts.log --models $(SCAN_MODELS) --work $(CHECKS_DIR)/$*/scan \
 	    --threads $(CHECKS_THREADS) --simulator $(SCAN_SIMULATOR)
 
-scan-shift-mma_top:
-	$(call layout_netlist,mma_tile)
-	$(call layout_netlist,mma_top)
-	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/mma_top/$(CHECK_STAGE).v \
-	    $(CHECKS_DIR)/mma_tile/$(CHECK_STAGE).v --top mma_top --record $(BUILD)/mma_top/cts.log \
-	    --block-record $(BUILD)/mma_tile/cts.log --blocks 8 --models $(SCAN_MODELS) $(MEMORY_MODELS) \
-	    --work $(CHECKS_DIR)/mma_top/scan --threads $(CHECKS_THREADS) --simulator $(SCAN_SIMULATOR)
+scan-shift-mma_top scan-shift-mma_top_l16: scan-shift-%:
+	$(call layout_netlist,$($*_BOXES))
+	$(call layout_netlist,$*)
+	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/$*/$(CHECK_STAGE).v \
+	    $(CHECKS_DIR)/$($*_BOXES)/$(CHECK_STAGE).v --top $* --record $(BUILD)/$*/cts.log \
+	    --block-record $(BUILD)/$($*_BOXES)/cts.log --blocks 8 --models $(SCAN_MODELS) $(MEMORY_MODELS) \
+	    --work $(CHECKS_DIR)/$*/scan --threads $(CHECKS_THREADS) --simulator $(SCAN_SIMULATOR)
 
 # FOUR-STATE RESET
 # The simulator's four-state command comes from SIM_FOUR_STATE in the tool
@@ -75,6 +80,11 @@ four_state = $(PYTHON) scripts/check_four_state.py --models $(MEMORY_MODELS) sim
 
 four-state:
 	$(call four_state,$(FOUR_STATE_DIR))
+
+# The 16-lane derivative, from its own design description.
+.PHONY: four-state-l16
+four-state-l16:
+	$(call four_state,$(FOUR_STATE_DIR)_l16) --design designs/mma_top_l16.json
 
 # FLAT TIMING
 # From the netlists and parasitics of the levels' sign-off runs.
@@ -87,6 +97,11 @@ flat-timing-1550:
 	$(AT_1550) $(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top_1550 \
 	    --block-out $(SIGNOFF_OUT)/mma_tile_1550 --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) \
 	    --work $(CHECKS_DIR)/flat_1550 --jobs $(CHECKS_THREADS)
+
+flat-timing-l16:
+	$(AT_1450) $(PYTHON) scripts/check_flat_timing.py --top mma_top_l16 --block mma_tile_l16 \
+	    --top-out $(SIGNOFF_OUT)/mma_top_l16 --block-out $(SIGNOFF_OUT)/mma_tile_l16 --mode $(TOP_MODES) \
+	    --macro-libs $(MEMORY_LIBS) --timer $(TIMER) --work $(CHECKS_DIR)/flat_l16 --jobs $(CHECKS_THREADS)
 
 # The tile's shortest external paths at FF, from the levels' sign-off runs,
 # which give its minimum input and output delays (plan, Timing budgets).
@@ -131,11 +146,19 @@ flat-timing-place:
 formal:
 	FORMAL_DIR=$(CHECKS_DIR)/formal FORMAL_JOBS=$(CHECKS_THREADS) tests/formal/run.sh
 
+.PHONY: formal-l16
+formal-l16:
+	FORMAL_DIR=$(CHECKS_DIR)/formal_l16 FORMAL_JOBS=$(CHECKS_THREADS) tests/formal/run.sh mma_top_l16
+
 # MEMORY AND TILE CLOCK GATES
 # Proofs that each memory gate and the tiles' gate pass every edge that their
 # memory or tiles need, with their bad inputs, which must fail.
 gate-proof:
 	GATE_PROOF_DIR=$(CHECKS_DIR)/gate_proof GATE_PROOF_JOBS=$(CHECKS_THREADS) tests/formal/gate_proof.sh
+
+.PHONY: gate-proof-l16
+gate-proof-l16:
+	GATE_PROOF_DIR=$(CHECKS_DIR)/gate_proof_l16 GATE_PROOF_JOBS=$(CHECKS_THREADS) tests/formal/gate_proof.sh mma_top_l16
 
 # IR DROP AND CLOCKS
 hierarchy-figures:
@@ -146,23 +169,39 @@ hierarchy-figures-1550:
 	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile_1550/report.json \
 	    mma_top=$(SIGNOFF_OUT)/mma_top_1550/report.json --ir-limit $(IR_DROP_LIMIT)
 
+hierarchy-figures-l16:
+	$(PYTHON) scripts/check_hierarchy.py --report mma_tile_l16=$(SIGNOFF_OUT)/mma_tile_l16/report.json \
+	    mma_top_l16=$(SIGNOFF_OUT)/mma_top_l16/report.json --ir-limit $(IR_DROP_LIMIT)
+
 # TIMING VIEWS
 # Each level's LEF and Liberty views, timed as the level above reads them,
 # against the level's own timing on the netlist and parasitics that they
 # were written from, at SS and FF. The tile's are the views that the top
 # reads, and the block's those of its hand-off folder. The tolerance is 2% of
 # the functional period at each grade (integration notes, Timing views).
+# The slow view's minimum period must be within the functional period of
+# every grade that the level signs off at, whichever grade's rule runs.
 VIEWS_TOLERANCE := 13.8
 VIEWS_TOLERANCE_1550 := 12.9
 VIEWS_DIR := $(CHECKS_DIR)/views
 mma_tile_CHECKED_VIEWS := $(BUILD)/mma_tile/mma_tile
 mma_tile_CHECKED_LAYOUT := $(BUILD)/mma_tile/final
+mma_tile_VIEWS_PERIODS := 0.6896 0.6451
 mma_top_CHECKED_VIEWS := $(BUILD)/mma_top/handoff/mma_top
 mma_top_CHECKED_LAYOUT := $(BUILD)/mma_top/handoff/mma_top
+mma_top_VIEWS_PERIODS := 0.6896 0.6451
+mma_tile_l16_CHECKED_VIEWS := $(BUILD)/mma_tile_l16/mma_tile_l16
+mma_tile_l16_CHECKED_LAYOUT := $(BUILD)/mma_tile_l16/final
+mma_tile_l16_VIEWS_PERIODS := 0.6896
+mma_top_l16_CHECKED_VIEWS := $(BUILD)/mma_top_l16/handoff/mma_top_l16
+mma_top_l16_CHECKED_LAYOUT := $(BUILD)/mma_top_l16/handoff/mma_top_l16
+mma_top_l16_VIEWS_PERIODS := 0.6896
 
 views: views-mma_tile views-mma_top views-mma_tile-1550 views-mma_top-1550
 views-mma_tile views-mma_tile-1550: abstract-mma_tile
 views-mma_top views-mma_top-1550: handoff-mma_top
+views-mma_tile_l16: abstract-mma_tile_l16
+views-mma_top_l16: handoff-mma_top_l16
 
 # $(1) is the level, $(2) the grade's setting of GRADE, $(3) the tolerance,
 # $(4) the work folder and $(5) the views' cell where it is not the level.
@@ -171,10 +210,10 @@ define check_views
 	    --views SS=$($(1)_CHECKED_VIEWS)_slow.lib FF=$($(1)_CHECKED_VIEWS)_fast.lib \
 	    --netlist $($(1)_CHECKED_LAYOUT).v --spef $($(1)_CHECKED_LAYOUT).spef --sdc $($(1)_SDC) \
 	    --macro-lefs $($(1)_LEFS) --macro-libs $(addprefix SS=,$($(1)_LIBS_SLOW)) $(addprefix FF=,$($(1)_LIBS_FAST)) \
-	    --tolerance $(3) --timer $(OPENROAD) --work $(4) --jobs $(CHECKS_THREADS)
+	    --tolerance $(3) --periods-ns $($(1)_VIEWS_PERIODS) --timer $(OPENROAD) --work $(4) --jobs $(CHECKS_THREADS)
 endef
 
-views-mma_tile views-mma_top: views-%:
+views-mma_tile views-mma_top views-mma_tile_l16 views-mma_top_l16: views-%:
 	$(call check_views,$*,$(AT_1450),$(VIEWS_TOLERANCE),$(VIEWS_DIR)/$*)
 
 views-mma_tile-1550 views-mma_top-1550: views-%-1550:
@@ -188,21 +227,29 @@ SPARE_DISTANCE_mma_tile ?= 20
 SPARE_DISTANCE_mma_top ?= 30
 SPARE_GROUPS_mma_tile := 18
 SPARE_GROUPS_mma_top := 30
+SPARE_DISTANCE_mma_tile_l16 ?= 20
+SPARE_DISTANCE_mma_top_l16 ?= 30
+SPARE_GROUPS_mma_tile_l16 := 18
+SPARE_GROUPS_mma_top_l16 := 30
 
 spares-mma_tile: finish-mma_tile
 spares-mma_top: finish-mma_top
-spares-mma_tile spares-mma_top: spares-%:
+spares-mma_tile_l16: finish-mma_tile_l16
+spares-mma_top_l16: finish-mma_top_l16
+spares-mma_tile spares-mma_top spares-mma_tile_l16 spares-mma_top_l16: spares-%:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/spare_map.py --def $(BUILD)/$*/$(CHECK_STAGE).def --level $* --lefs $(KIT_LEFS) $($*_LEFS) \
-	    --settings $($*_FLOW)/settings.tcl --max-distance $(SPARE_DISTANCE_$*) --min-groups $(SPARE_GROUPS_$*) \
-	    --map $(CHECKS_DIR)/spares_$*.txt
+	    --settings $($*_SETTINGS) --block $($*_BLOCK) --max-distance $(SPARE_DISTANCE_$*) \
+	    --min-groups $(SPARE_GROUPS_$*) --map $(CHECKS_DIR)/spares_$*.txt
 
 # A top group may stand on a cell that the global route overflows only as
 # some pin register's one group within reach. The layout is the global
 # route's, whose congestion report it is.
 spare-overflow-mma_top: groute-mma_top
-	$(PYTHON) scripts/check_spare_overflow.py --def $(BUILD)/mma_top/groute.def --lef $(KIT_LEFS) $(mma_top_LEFS) \
-	    --level mma_top --reach $(SPARE_DISTANCE_mma_top) --congestion $(BUILD)/mma_top/groute_congestion.rpt
+spare-overflow-mma_top_l16: groute-mma_top_l16
+spare-overflow-mma_top spare-overflow-mma_top_l16: spare-overflow-%:
+	$(PYTHON) scripts/check_spare_overflow.py --def $(BUILD)/$*/groute.def --lef $(KIT_LEFS) $($*_LEFS) \
+	    --level $* --reach $(SPARE_DISTANCE_$*) --congestion $(BUILD)/$*/groute_congestion.rpt
 
 # HOLD CELLS AND POWER BY GROUP
 # Reports, not held to a target. The hold buffers of each level's
@@ -247,7 +294,7 @@ hold_case = $(PYTHON) scripts/hold_classes.py --def $(CASES)/layout/$(1).def --l
 views_case = $(PYTHON) scripts/check_views.py --level case_block --lef $(CASES)/views/$(1).lef \
     --views SS=$(CASES)/views/$(2).lib FF=$(CASES)/views/$(3).lib --netlist $(CASES)/views/case_block.v \
     --spef $(CASES)/views/case_block.spef --sdc $(CASES)/views/case_block.sdc --tolerance $(VIEWS_TOLERANCE) \
-    --timer $(OPENROAD) --work $(CASES_DIR)/views_$(1)_$(2)_$(3) --jobs 2
+    --periods-ns 1.0 0.9 --timer $(OPENROAD) --work $(CASES_DIR)/views_$(1)_$(2)_$(3) --jobs 2
 spare_case = $(PYTHON) scripts/spare_map.py --def $(CASES)/$(1).def --level mma_tile --lefs $(KIT_LEFS) \
     --settings $(CASES)/spares/settings.tcl --max-distance 20 --min-groups 2 \
     --list $(CASES_DIR)/spares_$(notdir $(1)).csv --map $(CASES_DIR)/spares_$(notdir $(1)).txt
@@ -303,5 +350,7 @@ test-own-checks:
 	$(call expect_failure,$(call views_case,case_block,case_block_slow_late,case_block_fast),SS: setup slack of d)
 	$(call expect_failure,$(call views_case,case_block,case_block_slow,case_block_slow),FF: setup slack of q)
 	$(call expect_failure,$(call views_case,case_block_without_q,case_block_slow,case_block_fast),port q is timed on the block and missing from the view)
+	$(call expect_failure,$(call views_case,case_block,case_block_slow_long_period,case_block_fast),SS: the view's minimum period of 950.0 ps is over the period of 900.0 ps)
+	$(call expect_failure,$(call views_case,case_block,case_block_slow_no_period,case_block_fast),SS: the view gives no minimum period at clk)
 	$(call expect_failure,$(call views_case,missing,case_block_slow,case_block_fast),cannot run: missing)
 	@echo "every own check failed on its bad input"

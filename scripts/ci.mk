@@ -8,19 +8,24 @@ mma_tile_CI_ROUTED ?= 1
 mma_top_CI_STAGE ?= finish
 mma_top_CI_DATABASE ?= final
 mma_top_CI_ROUTED ?= 1
+mma_tile_l16_CI_STAGE ?= finish
+mma_tile_l16_CI_DATABASE ?= final
+mma_tile_l16_CI_ROUTED ?= 1
+mma_top_l16_CI_STAGE ?= finish
+mma_top_l16_CI_DATABASE ?= final
+mma_top_l16_CI_ROUTED ?= 1
 EQUIV_SCRIPT ?= tools/equiv.sh
 OPENROAD ?= openroad
 
-.PHONY: ci ci-flow-mma_tile ci-flow-mma_top test-equiv equiv-mma_tile equiv-mma_top flow-report-mma_tile \
-    flow-report-mma_top test-flow-report
+.PHONY: ci test-equiv test-flow-report $(foreach level,$(LEVELS),ci-flow-$(level) equiv-$(level) flow-report-$(level))
 ci:
 	bash scripts/ci.sh
 
-ci-flow-mma_tile ci-flow-mma_top: ci-flow-%:
+$(foreach level,$(LEVELS),ci-flow-$(level)): ci-flow-%:
 	$(MAKE) $($*_CI_STAGE)-$*
 
-equiv-mma_tile equiv-mma_top: equiv-%:
-	DESIGN_FILES="$(call design_files,$*)" DESIGN_BLACKBOXES="$($*_BOXES)" \
+$(foreach level,$(LEVELS),equiv-$(level)): equiv-%:
+	DESIGN_FILES="$(call design_files,$*)" DESIGN_DEFINES="$(call design_defines,$*)" DESIGN_BLACKBOXES="$($*_BOXES)" \
 	    MACRO_LIBS="$($*_LIBS_SLOW)" THREADS=$(THREADS) \
 	    bash $(EQUIV_SCRIPT) $* $(BUILD)/$*/$($*_CI_DATABASE).odb
 
@@ -31,7 +36,7 @@ test-equiv: place-mma_tile
 	    THREADS=$(THREADS) bash $(EQUIV_SCRIPT) mma_tile $(BUILD)/mma_tile/place.odb > $(BUILD)/test-equiv.log 2>&1; \
 	    grep -q "Verdict: NOT-EQUIVALENT" $(BUILD)/test-equiv.log
 
-flow-report-mma_tile flow-report-mma_top: flow-report-%:
+$(foreach level,$(LEVELS),flow-report-$(level)): flow-report-%:
 	LEVEL=$* STAGE=$($*_CI_DATABASE) ROUTED=$($*_CI_ROUTED) BUILD_DIR=$(BUILD)/$* MACRO_LEFS="$($*_LEFS)" \
 	    MACRO_LIBS_SLOW="$($*_LIBS_SLOW)" MACRO_LIBS_FAST="$($*_LIBS_FAST)" SDC_FILE="$($*_SDC)" \
 	    $(OPENROAD) -exit -no_init scripts/check_flow.tcl > $(BUILD)/$*/check_flow.log 2>&1 || \

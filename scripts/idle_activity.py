@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--idle-edges", type=int, default=1200)
     parser.add_argument("--plusargs", default="")
+    parser.add_argument("--cells", nargs=2, default=["mma_top", "mma_tile"], help="the top's and the tile's cell names")
+    parser.add_argument("--defines", nargs="*", default=[], help="defines of the bench, such as the design's")
     parser.add_argument("--work", required=True)
     parser.add_argument("--dump", required=True, help="activity file of the idle window")
     parser.add_argument("--threads", type=int, default=4)
@@ -44,8 +46,8 @@ def main():
         # the other flavors are wrappers of the main one.
         models = defined_modules(kit + arguments.models)
         designs = defined_modules(arguments.netlist)
-        if "mma_top" not in designs or "mma_tile" not in designs:
-            raise CheckError("the netlists must define mma_top and mma_tile")
+        if any(cell not in designs for cell in arguments.cells):
+            raise CheckError(f"the netlists must define {' and '.join(arguments.cells)}")
         masters = set().union(*(used_masters(path) for path in arguments.netlist)) - set(designs)
         flavors = write_flavors(arguments.work, masters, models)
 
@@ -57,7 +59,7 @@ def main():
         build = [*shlex.split(arguments.simulator), "--binary", "--timing", "--trace", "--trace-underscore",
                  "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps", "--x-initial", "unique",
                  "--x-assign", "0", "-j", str(arguments.threads), "--top-module", "idle_tb", "-Mdir", objects,
-                 arguments.bench, flavors, *arguments.models, *kit, *arguments.netlist]
+                 *(f"-D{define}" for define in arguments.defines), arguments.bench, flavors, *arguments.models, *kit, *arguments.netlist]
         stamp = os.path.join(arguments.work, "build.cmd")
         command = shlex.join(build)
         current = os.path.exists(binary) and os.path.exists(stamp) and read_text(stamp) == command

@@ -19,6 +19,9 @@ PERIOD_NS_1550 := 0.6451
 PERIOD_PS_1450 := 689.6
 PERIOD_PS_1550 := 645.1
 TILE_SCOPES := $(foreach tile,0 1 2 3 4 5 6 7,tile$(tile)=idle_tb/dut/u_tile$(tile))
+TOP_CELL ?= mma_top
+TILE_CELL ?= mma_tile
+IDLE_DEFINES ?=
 
 IDLE_MEASURES := $(foreach grade,$(GRADES),idle-power-measure-$(grade))
 IDLE_CHECKS := $(foreach grade,$(GRADES),idle-power-check-$(grade))
@@ -36,7 +39,7 @@ idle-power-mma_top:
 # period in ps that its clock port must show, where the bench drives it.
 define idle_timer
 	env THREADS=$(CHECKS_THREADS) POWER_DIR=$(POWER_DIR)/$* DATABASE=$(2)/final.odb SPEF=$(2)/final.spef \
-	    SDC=$(2)/final.sdc PERIOD_PS=$(6) MACRO_LIBS="$(if $(3),$(TILE_BUILD)/mma_tile_typical.lib $(MEMORY_LIBS))" \
+	    SDC=$(2)/final.sdc PERIOD_PS=$(6) MACRO_LIBS="$(if $(3),$(TILE_BUILD)/$(TILE_CELL)_typical.lib $(MEMORY_LIBS))" \
 	    BLOCKS="$(3)" MACROS="$(4)" SCOPES="$(5)" ACTIVITY=$(POWER_DIR)/$*/idle.vcd \
 	    $(PNR) scripts/idle_power.tcl > $(POWER_DIR)/$*/$(1).log 2>&1 || \
 	    { grep "IDLE POWER ERROR" $(POWER_DIR)/$*/$(1).log || tail -n 20 $(POWER_DIR)/$*/$(1).log; exit 1; }
@@ -47,17 +50,29 @@ $(IDLE_MEASURES): idle-power-measure-%:
 	@mkdir -p $(POWER_DIR)/$*
 	$(PYTHON) scripts/idle_activity.py --netlist $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v \
 	    --models $(SCAN_MODELS) $(MEMORY_MODELS) --simulator "$(IDLE_SIMULATOR)" --period-ns $(PERIOD_NS_$*) \
-	    --idle-edges $(IDLE_EDGES) --work $(POWER_DIR)/sim --dump $(POWER_DIR)/$*/idle.vcd --threads $(CHECKS_THREADS)
-	$(call idle_timer,top,$(TOP_BUILD),mma_tile,$(MEMORIES),top=idle_tb/dut,$(PERIOD_PS_$*))
+	    --idle-edges $(IDLE_EDGES) --work $(POWER_DIR)/sim --dump $(POWER_DIR)/$*/idle.vcd --threads $(CHECKS_THREADS) \
+	    --cells $(TOP_CELL) $(TILE_CELL) $(if $(IDLE_DEFINES),--defines $(IDLE_DEFINES))
+	$(call idle_timer,top,$(TOP_BUILD),$(TILE_CELL),$(MEMORIES),top=idle_tb/dut,$(PERIOD_PS_$*))
 	$(call idle_timer,tile,$(TILE_BUILD),,,$(TILE_SCOPES),)
 	$(PYTHON) scripts/power_breakdown.py --grade $* --period-ns $(PERIOD_NS_$*) --top-idle $(POWER_DIR)/$*/top.tsv \
 	    --top-pins $(POWER_DIR)/$*/top_macro_pins.tsv --tile-idle $(foreach tile,0 1 2 3 4 5 6 7,$(POWER_DIR)/$*/tile$(tile).tsv) \
 	    --top-def $(TOP_BUILD)/final.def --tile-def $(TILE_BUILD)/final.def \
-	    --lef $(KIT_LEFS) $(TILE_BUILD)/mma_tile.lef $(foreach memory,$(MEMORIES),$(PLATFORM)/lef/$(memory).lef) \
+	    --lef $(KIT_LEFS) $(TILE_BUILD)/$(TILE_CELL).lef $(foreach memory,$(MEMORIES),$(PLATFORM)/lef/$(memory).lef) \
+	    --block $(TILE_CELL) \
 	    --macro-libs $(MEMORY_LIBS) --limits $(POWER_LIMITS_$*) \
 	    --top-sustained $(dir $(SUSTAINED_REPORT_$*))power/instances.tsv \
 	    --top-sustained-activity $(dir $(SUSTAINED_REPORT_$*))activity/activity.tcl --tile-sustained $(SUSTAINED_TILE_$*) \
 	    --out $(POWER_DIR)
+
+# The 16-lane derivative at its one grade, with its own views and sign-off
+# runs.
+.PHONY: idle-power-mma_top_l16
+idle-power-mma_top_l16:
+	$(MAKE) --no-print-directory idle-power-mma_top GRADES=1450 TOP_CELL=mma_top_l16 TILE_CELL=mma_tile_l16 \
+	    TOP_BUILD=$(BUILD)/mma_top_l16 TILE_BUILD=$(BUILD)/mma_tile_l16 POWER_DIR=$(CHECKS_DIR)/power_l16 \
+	    IDLE_DEFINES=MMA_L16 SUSTAINED_REPORT_1450=$(SUSTAINED_RUNS)/mma_top_l16/report.json \
+	    SUSTAINED_TILE_1450=$(SUSTAINED_RUNS)/mma_tile_l16/power/instances.tsv \
+	    POWER_LIMITS_1450=signoff/mma_top_l16.limits.toml
 
 $(IDLE_CHECKS): idle-power-check-%:
 	$(PYTHON) scripts/check_idle_power.py --idle $(POWER_DIR)/idle_$*.json --sustained $(SUSTAINED_REPORT_$*) \

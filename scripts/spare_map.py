@@ -29,7 +29,10 @@ INVERTER = "INV"
 GROUP_NAMES = {
     "mma_tile": re.compile(r"lane[0-7]_[01]|control_[01]"),
     "mma_top": re.compile(r"r[0-3]c([0-9]|1[0-3])"),
+    "mma_tile_l16": re.compile(r"lane[0-7]_[01]|control_[01]"),
+    "mma_top_l16": re.compile(r"r[0-3]c([0-9]|1[0-3])|channel[0-3]"),
 }
+TILE_LEVELS = ("mma_tile", "mma_tile_l16")
 
 # Cells without logic
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL")
@@ -342,7 +345,7 @@ class Regions:
 
     def __init__(self, level, layout, block_path):
         self.level = level
-        if level == "mma_tile":
+        if level in TILE_LEVELS:
             _, _, count, control_width = read_block(block_path)
             width = layout.die[2] - layout.die[0]
             self.spans = [(f"lane {lane}", lane_span(width, count, control_width, lane)) for lane in range(count)]
@@ -359,7 +362,7 @@ class Regions:
         return self.spans[0][0] if x < self.spans[0][1][0] else self.spans[-1][0]
 
     def of_cell(self, name, point):
-        if self.level == "mma_tile":
+        if self.level in TILE_LEVELS:
             return self.of_point(point[0])
         for unit, patterns in UNITS:
             if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
@@ -422,7 +425,7 @@ def spare_map(arguments, lef, spares, cells, regions):
     # A tile's groups are listed west to east by region.
     group_region = {}
     for group in groups:
-        if regions.level == "mma_tile":
+        if regions.level in TILE_LEVELS:
             group_region[group] = regions.of_point(spares.centres[group][0])
         else:
             # Most of the top's cells carry no unit's name, so a group serves
@@ -432,7 +435,7 @@ def spare_map(arguments, lef, spares, cells, regions):
             units = regions.names[:-1]
             region = max(units, key=lambda name: (counts[name], -units.index(name)))
             group_region[group] = region if counts[region] else OTHER
-    if regions.level == "mma_tile":
+    if regions.level in TILE_LEVELS:
         groups = sorted(groups, key=lambda group: (regions.names.index(group_region[group]), natural(group)))
 
     rows = []
@@ -442,7 +445,7 @@ def spare_map(arguments, lef, spares, cells, regions):
         used = sum(1 for name in spares.members[group] if name in spares.used)
         rows.append([group, f"{x:.2f}", f"{y:.2f}", group_region[group], served[group],
                      f"{min(others):.2f}" if others else "-", used])
-    if regions.level == "mma_tile":
+    if regions.level in TILE_LEVELS:
         served_by = ["its region is the lane or control group that its centre lies in."]
     else:
         served_by = ["its region is the named unit with",
