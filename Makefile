@@ -2,6 +2,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 BUILD := build
+SIGNOFF_JOBS ?= $(THREADS)
 OPENROAD ?= openroad
 PYTHON ?= python3
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -11,12 +12,13 @@ KIT_LEFS := $(foreach flavor,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_
 all: handoff-mma_top
 tile: handoff-mma_tile
 top: handoff-mma_top
-handoff: handoff-mma_tile handoff-mma_top
+handoff: handoff-mma_tile handoff-mma_top handoff-mma_tile_l16 handoff-mma_top_l16
 
 # Every level from the RTL to GDS and its whole sign-off runs at both speed
 # grades, the tile first, since the top's run needs the tile's to have
 # passed, and the project's own checks across them.
-signoff: signoff-mma_tile signoff-mma_tile_1550 signoff-mma_top signoff-mma_top_1550
+signoff: signoff-mma_tile signoff-mma_tile_1550 signoff-mma_top signoff-mma_top_1550 signoff-mma_tile_l16 \
+    signoff-mma_top_l16
 	$(MAKE) own-checks
 
 # SPEED GRADES
@@ -183,7 +185,7 @@ $(1)_ROUTED := $$(if $$(wildcard $$($(1)_FLOW)/eco.tcl),eco,route)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1) \
     abstract-$(1) handoff-$(1) picture-$(1) picture-place-$(1) check-$(1) check-place-$(1) early-$(1) \
-    signoff-$(1) signoff-$(1)_1550 clean-$(1)
+    signoff-$(1) clean-$(1)
 
 synth-$(1): $$($(1)_VIEWS)
 	$$(call run_stage,$(1),synth,\
@@ -300,16 +302,12 @@ early-$(1): place-$(1)
 	signoff run signoff/$(1).toml --early $$($(1)_DIR)/place.def
 
 # The whole sign-off, one at a time on the machine. SIGNOFF_ARGS=--record
-# renews the level's row in runs/signoff.csv.
+# renews the level's row in runs/signoff.csv. Its jobs change no figure, so
+# they need not be the layout's threads.
 signoff-$(1): gds-$(1)
 	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q "[s]ignoff run signoff/"; then \
 	    echo "another whole sign-off run is going"; exit 1; fi
-	env -u GRADE signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(THREADS) $(SIGNOFF_ARGS)
-
-signoff-$(1)_1550: gds-$(1)
-	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q "[s]ignoff run signoff/"; then \
-	    echo "another whole sign-off run is going"; exit 1; fi
-	env -u GRADE signoff run signoff/$(1)_1550.toml --out $(BUILD)/signoff/$(1)_1550 -j $(THREADS) $(SIGNOFF_ARGS)
+	env -u GRADE signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 clean-$(1):
 	rm -rf $$($(1)_DIR)
@@ -335,9 +333,20 @@ HANDOFF_SCRIPTS := flow/handoff/constraints.tcl flow/handoff/clock.tcl flow/hand
     scripts/check_scan.py scripts/layout_files.py
 mma_tile_HANDOFF_FILES :=
 mma_top_HANDOFF_FILES := flow/top/pins.csv
+mma_tile_l16_HANDOFF_FILES :=
+mma_top_l16_HANDOFF_FILES := flow/top/pins_l16.csv
 
 LEVELS := mma_tile mma_top mma_tile_l16 mma_top_l16
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Release 3.0's levels sign off at the grade too, on the same layouts.
+.PHONY: signoff-mma_tile_1550 signoff-mma_top_1550
+signoff-mma_tile_1550: gds-mma_tile
+signoff-mma_top_1550: gds-mma_top
+signoff-mma_tile_1550 signoff-mma_top_1550: signoff-%_1550:
+	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q "[s]ignoff run signoff/"; then \
+	    echo "another whole sign-off run is going"; exit 1; fi
+	env -u GRADE signoff run signoff/$*_1550.toml --out $(BUILD)/signoff/$*_1550 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # RELEASE 3.0'S LAYOUTS
 # Release 3.0's final DEFs must come out byte for byte as released, since

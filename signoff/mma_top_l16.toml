@@ -1,4 +1,4 @@
-include = ["signoff/mma_top_l16.limits.toml", "signoff/mma_top.bumps.toml"]
+include = ["signoff/mma_top_l16.limits.toml", "signoff/mma_top_l16.bumps.toml"]
 design = "designs/mma_top_l16.json"
 
 # Folder of the tile's layout and timing views.

@@ -166,10 +166,11 @@ proc draw {} {
 
     # CLOCK GATES
     # The memories' gates, each beside its macro's clock pin, in yellow, and
-    # the tiles' gate at the clock pin, in green.
+    # the tiles' gate or gates, in green.
     gui::clear_highlights -1
     gui::clear_labels
     set gates 0
+    set tile_gates 0
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm GCLK] getNet]
@@ -184,6 +185,12 @@ proc draw {} {
                 || [string match clock_tile_* [[$iterm getInst] getName]]} {
                 gui::highlight_inst [$inst getName] 0
                 add_label -position [list $x [expr {$y + 1}]] -anchor "bottom left" -size 14 -color #00ff00 "tiles' gate"
+                incr tile_gates
+            } elseif {[$master isBlock] && [$master getName] in $::env(BOXES)} {
+                gui::highlight_inst [$inst getName] 0
+                add_label -position [list [expr {$x - 1.5}] [expr {$y + 1}]] -anchor "bottom left" -size 11 \
+                    -color #00ff00 [string map {u_tile ""} [[$iterm getInst] getName]]
+                incr tile_gates
             } elseif {[$master isBlock] && [$master getName] ni $::env(BOXES)} {
                 gui::highlight_inst [$inst getName] 1
                 set pin [[$iterm getMTerm] getName]
@@ -198,7 +205,7 @@ proc draw {} {
     }
     label_memories 16
     add_label -position [list 1 [expr {$south - 1}]] -anchor "top left" -size 14 -color #ffff00 \
-        "memory clock gates and the tiles' gate ($gates)"
+        [expr {$tile_gates > 1 ? "memory clock gates and the tiles' gates ($gates)" : "memory clock gates and the tiles' gate ($gates)"}]
     save_image -area [list 0 0 $width $south] -width [expr {3 * $::env(WIDTH) / 2}] \
         $::env(BUILD_DIR)/$::env(STAGE)_south_gates.png
 }
