@@ -1451,6 +1451,227 @@ figures without the 24 mW allowance: idle less 24 mW at most 10% of the
 sustained workload's figure less 24 mW at the same grade. Both figures are
 given with and without the allowance.
 
+A 16-lane derivative
+--------------------
+
+The derivative is the block at ``LANES`` = 16, for a core that needs half the
+rate in less area: 128 INT8 and 16 INT16 multiply-accumulates a cycle, an
+INT8 outer product every two cycles and an INT16 one every four. The
+function, ports, pin order, memories, clocks, modes and every other target
+are release 3.0's, at 1.45 GHz only. Its cells are ``mma_tile_l16`` and
+``mma_top_l16`` in every view, so that both designs' views sit in one
+library, and one commit builds and signs off both.
+
+* The RTL is release 3.0's. The derivative's lanes package gives 16, and
+  the define ``MMA_L16`` in its design descriptions names its two cells and
+  gives it one tiles' clock gate a tile (Clocks below). The bench takes its
+  DUT and case folder from the same define, and the derivative's cases are
+  the same generator's at 16 lanes. Release 3.0's netlists and final DEFs
+  come out byte for byte as before (``make tile-base`` and ``make
+  top-base``).
+* The layout scripts are release 3.0's. Each stage reads its level's
+  settings, and the derivative's settings are read over release 3.0's with
+  its own outline, pin file, macro row and tile gates.
+* The limits are release 3.0's 1.45 GHz limits with the tile's cell ceiling
+  at 48,000, ``bench_lanes`` held to 16 and die-area goals of 2,700 to
+  3,450 um2 (tile) and 45,000 to 55,000 um2 (top). The die-area goals are
+  caps, and the outline follows from the utilization targets.
+
+Sizes
+~~~~~
+
+A trial synthesis of the tile at 16 lanes gave the counts below. Cells and
+area scale by about 0.7, the flops by 0.82.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Cells
+     - Flops
+     - Area (um2)
+   * - 32 lanes (release 3.0)
+     - 15,992
+     - 3,089
+     - 2,349.6
+   * - 16 lanes
+     - 10,864
+     - 2,530
+     - 1,664.4
+   * - ratio
+     - 0.68
+     - 0.82
+     - 0.71
+
+The tile's final cells are counted by part. The scan swap grows with the
+flops (1,848.8 um2 after it, against 2,574.8 um2 in release 3.0), while the
+spare groups (32.8 um2) and the port buffers stay as they are, so the cells
+grow more over the scan netlist than release 3.0's 1.13. A first layout at
+1.13 had 45 rows and ended at 2,172.6 um2, 1.175 times the scan netlist and
+70.4% of its rows, outside the 2 points that the utilization check allows.
+The derivative takes 1.16, which gives 46 rows, and the tile came out at
+2,150.6 um2 and 67.6%.
+
+Outline
+~~~~~~~
+
+The width sets the tile's rows first and then the top's south region:
+
+* height is the width over 1.25, and the south region is what eight tiles
+  of 46 rows (12.96 um) and eight channels of 2.55 um leave of it;
+* the top's own cells are release 3.0's, about 5,450 um2 at the global
+  route, and need about 8,800 um2 of rows at 62% beside the memories, their
+  halos and the pin strip;
+* one tile row more (47 rows) takes 2.2 um of height a tile, 17.3 um in
+  all, about 4,400 um2 of the south region, several points of the top's
+  utilization, so the tile's rows are fixed first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width (um)
+     - Tile rows at 1.16
+     - South region (um)
+     - Top at 62% (estimate)
+   * - 254.4
+     - 46
+     - 79.4
+     - about 67%
+   * - 256.4
+     - 46
+     - 81.0
+     - 62.7% (final layout)
+   * - 262.0
+     - 45
+     - 87.7
+     - about 50%, at the top's die-area cap
+
+The outline is 256.4 x 205.12 um (52,593 um2), with tiles of 256.4 x 12.96
+um (3,323 um2), inside both caps. The top's cap with the aspect ratio allows
+at most about 262 um. The first top layout at this width came out at 60.9%
+with the macro row's east end 4 um short, and the final one at 62.7%.
+
+Macro row
+~~~~~~~~~
+
+The six 64x256 memories (33.25 x 46.8 um) and the two register files (8.36 x
+33.6 um) take 216.2 um of the width. In one row at equal spacing, as in
+release 3.0, each memory would have a channel of 4.99 um in front of its
+pins, 2.99 um of rows between the halos, against release 3.0's 7.69 um and
+5.69 um. Release 3.0's IR drop relied on one whole pair of M5 straps
+(0.312 um wide at a 5.4 um pitch) in every channel, and no offset of the
+pairs does that for eight channels of 2.99 um: the best leaves one pair
+0.39 um across a channel's edge.
+
+The row is therefore laid as mirrored pairs. The first memory of each pair
+is mirrored (MY) so that its pins face the second's across a shared channel,
+and the pairs stand back to back two halos apart, with a halo at each die
+edge. Four channels of 8.04 um (6.04 um of rows) take the row's slack. The
+floorplan then searches the M5 offset on the manufacturing grid for the pair
+that lies farthest inside every channel's rows, and finds 1.188 um, with
+each pair at least 2.02 um inside. Lanes 0 to 3 keep ``col_w`` and ``row_w``
+below them and lanes 4 to 7 ``col_e`` and ``row_e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - West (mirrored)
+     - East
+   * - 1
+     - ``col_w``
+     - ``row_w``
+   * - 2
+     - load staging
+     - predicate file
+   * - 3
+     - command file
+     - store staging
+   * - 4
+     - ``row_e``
+     - ``col_e``
+
+A channel of a pair holds too little of a spare area's grid for a group, and
+a first placement left a cell 41.5 um from the nearest group, so each
+channel is a spare area of its own, with its group in the middle third of
+the memories' height. The first placement's congestion estimate was a little
+higher than release 3.0's (top 5% of the routing estimate at 1.36 of the
+target horizontally and 1.22 vertically, against 1.21 and 1.09), and the
+routed top has no violation.
+
+Pins and wires over the tiles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin file keeps release 3.0's order and its 1,210 pins, written by the
+floorplan's lane rule and then read back from the file. A lane spans
+(256.4 - 24) / 8 = 29.05 um, against 31.75 um; its 136 pins at the
+three-track minimum of M7 need 26.1 um, about 10% less.
+
+M6 is horizontal in the kit, so M7 carries every vertical wire over the
+tiles. Each lane's 296 crossings over the bottom tile (column and row slice
+bytes, their predicates and 224 read wires) meet about 400 M7 tracks after
+the straps. The first global route put 695 gcell edges over the bottom tile
+one track over the adjusted capacity, all vertical, in lanes 0, 1, 5, 6 and
+7, against 41 in release 3.0; every one kept free tracks (7 of 8 used where
+the router plans 6), and the detailed route was clean. The fallback of a
+128-bit tile read port over two cycles was not needed.
+
+Clocks
+~~~~~~
+
+The tile's tree is release 3.0's: leaves of 32 flops on copies of their gates,
+taps of six leaves and a trunk for each half. Its floor follows as in Tile
+clock distribution. The derivative has 2,530 flops, which still need four
+drivers from the pin at a fanout of 8 (317 leaf drivers, 40, 5 and the
+root), and the wire from the pin to the strip's end is 128.2 um against
+139 um, about 19 ps against 22. The tile's floor is therefore about 128 ps,
+and its target is 130 ps.
+
+The top's registers are clocked with the tiles' registers, so the top's
+insertion is the latest tile pin's arrival plus the tile's insertion.
+Release 3.0's one tiles' gate below the risers' row added about 15 ps to
+every tile branch (250.3 ps against release 2.1's 235.0 ps). The derivative
+has one gate a tile in its RTL, on the one registered enable, and the tree
+stage sets each gate in its riser's place, so the gating adds no stage. The
+gates' clock pins take about 6 fF each where a riser buffer takes 2.3 fF, so
+the end of the spine wire carries about 28 fF more. Release 2.1, with
+riser buffers and no gate, reached its tile pins 101.2 ps after the clock
+pin (235.0 ps less the tile's 133.8 ps). With that path and the tile's floor
+the top's floor is about 229 ps, and its target is 235 ps.
+
+On the derivative's final layout the tile pins come 120.7 ps after the
+clock pin (249.8 ps less 129.1 ps), against 116.5 ps in release 3.0 and
+101.2 ps in release 2.1, so the gates' load on the spine costs more than the
+gate stage that it saved, and the target is missed.
+
+The copies in the risers' places were first made by the tree stage from
+the one RTL gate, but the equivalence check then found no partner in the
+RTL for the tiles' clock pins, so the RTL holds the eight gates. A second
+spine buffer below the risers' row, to drive the gates' pins, made the tile
+pins later at the tree stage and was dropped (runs/derivative_4_0.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion at SS
+     - Floor
+     - Target
+     - Derivative
+     - Release 3.0
+   * - tile
+     - about 128 ps
+     - 130 ps
+     - 129.1 ps
+     - 133.8 ps
+   * - top
+     - about 229 ps
+     - 235 ps
+     - 249.8 ps
+     - 250.3 ps
+
+The memory gates, the memories' clock lead, the pacing, the scan-ready
+spares and the idle-power check are release 3.0's.
+
 Known limitations
 -----------------
 

@@ -1,0 +1,136 @@
+The 16-lane derivative's layouts
+================================
+
+These are the runs that decided the 16-lane derivative's layout, from the
+trial synthesis to sign-off, in the development build at 8 threads, failed
+ones included. Timing in the flow's summaries is at the layout's grade
+(1.55 GHz constraints), setup at SS and hold at FF. The plan's section "A
+16-lane derivative" gives the sizes and the reasons; this record gives what
+the runs showed.
+
+Trial synthesis
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Cells
+     - Flops
+     - Area (um2)
+     - Worst slack (estimate)
+   * - release 3.0, 32 lanes
+     - 15,992
+     - 3,089
+     - 2,349.6
+     - -53.4 ps
+   * - derivative, 16 lanes
+     - 10,864
+     - 2,530
+     - 1,664.4
+     - -56.1 ps
+
+The slacks are synthesis's own, with ideal clocks and fan-out wires, and
+release 3.0's tile closes from the same figure. The top's synthesis gave
+21,413 cells and 7,069 flops, against 20,700 and 7,069.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rows
+     - Utilization
+     - Setup (ps)
+     - Hold (ps)
+     - Result
+   * - 1, growth 1.13, width 254.4 um
+     - 45
+     - 70.4%
+     - +15.3
+     - +8.0
+     - over the 2-point band (2,172.6 um2 of cells)
+   * - 2, growth 1.16, width 256.4 um
+     - 46
+     - 67.6%
+     - +23.2
+     - +7.9
+     - kept; 0 violations after the detailed route
+
+Three placements stopped before run 1 at the spare groups: with the loop's
+keep-out at 60 ps and 1 um (about 800 cells) lane 0's second area had no
+clear window in its middle half, and at 40 ps with 1 um and with 0.5 um
+(about 580 cells) lanes 0 and 2 had none. The derivative's strip is 12.96 um
+high against 15.93 um, and the loop's near-critical cells cover more of each
+area. At 20 ps and 0.5 um (219 cells) every area has a window, and the
+farthest logic cell lies 16.7 um from a group, against the 20 um limit.
+
+Top
+---
+
+* Floorplan. Without a pin file the floorplan places the pins by the lane
+  rule and stops; ``scripts/pin_file.py`` wrote ``flow/top/pins_l16.csv``
+  (1,210 pins) from that floorplan, and every later run reads it.
+* First placement, one gate copy a riser made by the tree stage. The macro
+  row left 4.0 um at the east edge (the pairs stood only one halo apart
+  back to back), and the routing estimate's top 5% read 1.36 of the target
+  horizontally and 1.22 vertically, against release 3.0's 1.21 and 1.09.
+  The layout routed with 0 violations, at 60.9%, setup +23.4 ps and hold
+  +8.5 ps. The equivalence check of its netlist ended INCONCLUSIVE: it was
+  EQUIVALENT at placement and INCONCLUSIVE after the tree stage, whose
+  copies of the tiles' gate had no partner in the RTL for the tiles' clock
+  pins. The RTL now has a gate for each tile.
+* Second placement, with the RTL's eight gates. It stopped at the spare
+  reach: a cell at the east edge stood 41.5 um from the nearest group. The
+  pairs now stand two halos apart and each shared channel is a spare area of
+  its own; the next placement has 47 groups and its farthest cell is 24.9 um
+  from one.
+* Final layout. Channels of 8.04 um, M5 pairs at an offset of 1.188 um, at
+  least 2.02 um inside each channel's rows. 62.7% of the rows (61.7%
+  without spares), setup +23.0 ps, hold +7.1 ps, 0 violations and 0
+  antenna faults after the detailed route. The netlist is EQUIVALENT to the
+  RTL.
+* A second spine buffer below the risers' row, meant to take the gates'
+  clock pins (about 6 fF each, against 2.3 fF for a riser buffer) off the
+  end of the spine wire, put the tile pins 5 to 8 ps later at the tree stage
+  (152.3 to 162.9 ps against 146.5 to 156.9 ps), and was dropped.
+
+Wires over the tiles
+--------------------
+
+The global route's congestion report, read lane by lane over the bottom tile
+(vertical edges are M7's, since M6 runs east-west):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Vertical edges over the tiles past the adjusted capacity
+     - By lane (0 to 7)
+     - Past the full capacity
+   * - release 3.0
+     - 41
+     - up to 16 a lane
+     - none
+   * - derivative, first
+     - 695, each by one track (7 of 8 used)
+     - 118, 137, 15, 1, 3, 75, 176, 170
+     - none
+   * - derivative, final
+     - 753 (708 by one track, 6 by two)
+     - 175, 145, 15, 3, 10, 71, 193, 141
+     - none
+
+Every edge kept free tracks, and both layouts routed with 0 violations, so
+the fallback of a 128-bit tile read port over two cycles was not needed.
+
+Spare groups on overflowing cells
+---------------------------------
+
+The own check ``spare-overflow-mma_top_l16`` fails on the final layout: 8
+of the 47 groups stand on global-route cells past the adjusted capacity,
+none of them a pin register's only group within 30 um (channel2, r0c7,
+r0c11, r1c7, r2c6, r3c4, r3c5, r3c7). The first layout had 3 of 44. The
+detailed route is clean.
