@@ -67,7 +67,7 @@ define handoff_views
 	        $(2)/handoff/ && \
 	    for view in $(HANDOFF_VIEWS); do \
 	        mode=$${view%%:*}; grade=$${view#*:}; grade=$${grade%%:*}; name=$${view##*:}; \
-	        env $($(1)_ENV) BUILD_DIR=$(2) GRADE=$$grade CORNERS="$(HANDOFF_CORNERS)" MODE_SDC=constraints/$(1)/$$mode.sdc \
+	        env $($(1)_ENV) BUILD_DIR=$(2) GRADE=$$grade CORNERS="$(HANDOFF_CORNERS)" MODE_SDC=constraints/$($(1)_SDC_DIR)/$$mode.sdc \
 	            VIEW=$(2)/handoff/$(1)_$$name.sdc $(PNR) flow/handoff/constraints.tcl || exit 1; \
 	    done && \
 	    for corner in $(HANDOFF_CORNERS); do \

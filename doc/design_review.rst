@@ -1071,3 +1071,78 @@ of the section.
        ``bc_valid``, as MOPA, ZERO and STORE do.
      - ``gate-proof`` (tile gate), the bench's ``latency``, ``fill`` and
        ``workload`` runs
+
+Release 4.0 16-lane derivative
+------------------------------
+
+The plan's section on the derivative was reviewed before its layout by one
+reader with the plan, release 3.0 and the kit's memory LEFs, with rows D1 to
+D6. Once the plan's section A 16-lane derivative was written, one more
+reader had only the requirements and that section. Its rows follow D6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The macro row was sized with the wrong register file. The kit's
+       128x64 file is 8.36 x 33.6 um, so one row of eight at a width of
+       about 252 um leaves channels of about 4.4 um (2.4 um of rows), and
+       no single offset of the M5 strap pairs falls inside every channel,
+       which release 3.0's IR drop relied on.
+     - serious
+     - Mirrored pairs face their pins across four shared channels of
+       8.04 um at the derivative's 256.4 um, and the floorplan searches the
+       M5 offset that keeps a pair farthest inside every channel (1.188 um,
+       at least 2.02 um inside). One row at 256.4 um would leave 4.99 um
+       channels, where the best offset leaves a pair 0.39 um across an
+       edge.
+     - the first placement's record and the floorplan's log (run record,
+       The 16-lane derivative's layouts), and the derivative's IR drop in
+       sign-off
+   * - D2
+     - The locked bench and cases can't run the derivative: the benches
+       name ``mma_top`` and ``mma_tile``, and the cases are the 32-lane
+       set.
+     - serious
+     - The bench takes its DUT and case folder from the define
+       ``MMA_L16``; the derivative has its own lanes package, design
+       descriptions and cases, generated at 16 lanes; release 3.0's cases
+       stay byte for byte.
+     - the twelve bench runs on both designs' RTL and netlists in sign-off,
+       the tile bench on both tiles, and a byte comparison of release 3.0's
+       regenerated cases (34 files, no difference)
+   * - D3
+     - Only M7 runs north over the tiles, about 400 tracks a lane against
+       296 crossings over the bottom tile.
+     - minor
+     - The first global route was read lane by lane: 695 vertical edges
+       over the bottom tile one track past the router's adjusted capacity,
+       none past the full capacity, and the detailed route was clean. The
+       fallback read port was not needed.
+     - the first and final global routes' congestion by lane (run record)
+   * - D4
+     - The pin count and lane span were misstated.
+     - minor
+     - The pin file has 1,210 pins at a lane span of 29.05 um; 136 pins at
+       the three-track minimum need 26.1 um.
+     - the pin file check of the floorplan check on the derivative
+   * - D5
+     - The tile's area was scaled by the logic ratio alone.
+     - minor
+     - Sizes are counted by part, the tile's rows first: the growth over
+       the scan netlist is 1.16 (a first layout grew 1.175 at 45 rows and
+       70.4%), and 46 rows give 67.6%.
+     - the utilization check at both levels (67.6% and 62.7%)
+   * - D6
+     - The die-area goals are caps, not the outline.
+     - minor
+     - The plan says so; the outline follows from the utilization targets,
+       3,323 um2 and 52,593 um2 against caps of 3,450 and 55,000 um2, and
+       the top's cap allows a width of about 262 um.
+     - sign-off's die-area goals and the utilization check

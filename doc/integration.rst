@@ -1116,6 +1116,72 @@ no marker at the files. Note that in the PDK's view 105 of the 210 pin ends
 have a strip corner within the end-of-line keep-out of M4. A real register
 file put in its place should keep its supply clear of its pin ends.
 
+16-lane derivative
+------------------
+
+The derivative is a second hard macro, cell ``mma_top_l16``, with the same
+ports, pin order, clock, modes and supplies as ``mma_top`` at half the
+multiply rate (128 INT8 and 16 INT16 multiply-accumulates a cycle), at
+1.45 GHz only. It holds eight ``mma_tile_l16`` tiles. Every view names its
+cells ``mma_top_l16`` and ``mma_tile_l16``, so the views of both designs can
+sit in one library. For RTL simulation its sources are those of
+``designs/mma_top_l16.json``, read with the define ``MMA_L16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mma_top_l16``
+     - ``mma_top``
+   * - Outline
+     - 256.4 x 205.12 um (52,593 um2)
+     - 278 x 222.4 um (61,827 um2)
+   * - Tile
+     - 256.4 x 12.96 um, 46 rows
+     - 278 x 15.93 um, 57 rows
+   * - Pin file
+     - ``flow/top/pins_l16.csv``, 1,210 pins, 29.05 um a lane
+     - ``flow/top/pins.csv``, 1,210 pins, 31.75 um a lane
+   * - Macro row
+     - mirrored pairs across four channels of 8.04 um
+     - one row, a channel of 7.69 um before each memory
+   * - Tiles' clock gates
+     - one a tile, in its riser's place
+     - one, below the risers
+   * - Insertion at SS, tile and top
+     - 129.1 ps and 249.8 ps
+     - 133.8 ps and 250.3 ps
+   * - Skew at SS, tile and top
+     - 22.1 ps and 22.3 ps
+     - 27.8 ps and 34.6 ps
+   * - Memory clock lead at SS (tree stage)
+     - 35.4 to 50.4 ps, 26.0 to 39.2 ps at FF
+     - 37.7 to 56.5 ps, 27.5 to 44.7 ps at FF
+   * - Power at TT, sustained workload
+     - 160.3 mW with the memories' 24 mW
+     - 221.6 mW
+   * - Power at TT, idle
+     - 34.6 mW, 10.6 mW without the memories' 24 mW (7.8%)
+     - 34.5 mW, 10.5 mW (5.3%)
+   * - Spare groups, tile and top
+     - 18 and 47 (four of them in the shared channels)
+     - 18 and 42
+
+``make handoff`` writes the derivative's views into
+``build/mma_tile_l16/handoff/`` and ``build/mma_top_l16/handoff/`` with the
+same files, checks and manifest as release 3.0's, the pin file and the
+spare list included. The spare list names the channel groups
+``channel0`` to ``channel3``. The port budgets, the reset, the ports'
+behaviour and the power grid's pins are release 3.0's. The IR figures take
+release 3.0's bump array over the smaller die, with the feed points that
+stand on a strap of their rail inside it (375 of VDD's 400 and 425 of VSS's
+540).
+
+The tile pins come 120.7 ps after the clock pin, 4.2 ps later than in
+release 3.0, since each tile gate's clock pin loads the spine more than a
+riser buffer. The derivative's figures come from its development build's
+sign-off runs; the release build's are in the README.
+
 Known limitations
 -----------------
 
