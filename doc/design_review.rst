@@ -1146,3 +1146,84 @@ reader had only the requirements and that section. Its rows follow D6.
        3,323 um2 and 52,593 um2 against caps of 3,450 and 55,000 um2, and
        the top's cap allows a width of about 262 um.
      - sign-off's die-area goals and the utilization check
+   * - R1
+     - The section did not say how a row is updated over the two or four
+       phases at 16 lanes, what a row read or load meets mid-product, or
+       whether the ten-cycle latency still holds.
+     - serious (as reported)
+     - None needed in the design, which keeps the order of commands at
+       16 lanes; the section now says so, and the interface note gives the
+       phases and latencies for both builds (INT16 last phase at ``E9``).
+     - the derivative's bench runs ``order``, ``latency``, ``mix_compute``
+       and ``mix_control`` on its RTL and netlists, with the 16-lane cases
+   * - R2
+     - The top's floor left out the gates' load on the spine, so the
+       target of 235 ps lay below the floor, and the miss had no pending
+       row and no stated cost.
+     - serious
+     - The floor now counts the gates' 28 fF (about 10 ps), about 239 ps,
+       and the target is 240 ps. The miss (249.8 ps) is a pending row, and
+       the section names the row-out paths as its cost.
+     - sign-off's clock latency and setup at SS, and signoff/pending
+   * - R3
+     - The section gave no sign-off results for the derivative.
+     - minor
+     - The results stand in the README and the run record, which the
+       section points to.
+     - the README's table and the run record
+   * - R4
+     - The M5 pair margin was taken as unreachable, and a 5.4 um pitch
+       puts alternate pairs off the M5 routing tracks.
+     - minor (partly borne out)
+     - A pair is two 0.12 um straps 0.072 um apart, 0.312 um in all, which
+       gives the 2.02 um margin. The straps stand off the routing tracks as
+       release 3.0's do; sign-off's DRC passes on them.
+     - the floorplan's log and sign-off's drc and ir checks
+   * - R5
+     - CI's and make signoff's budgets with four levels were not given.
+     - minor
+     - CI runs the derivative's levels beside release 3.0's; its time is
+       recorded with the release.
+     - the landing's CI time
+   * - R6
+     - One tile row was overstated eightfold, and the growth of 1.16 is
+       below the 1.175 measured.
+     - serious (as reported)
+     - Corrected to 0.27 um a tile, 2.16 um and about 550 um2; the section
+       says that 1.16 was set by the result and what margin 46 rows leave.
+     - the utilization check at both levels
+   * - R7
+     - Submodules keep release 3.0's names with other contents, which can
+       clash in one library.
+     - minor
+     - The hand-off netlists are flat, which the section now says. The
+       derivative has its own coverage and mutant runs.
+     - the derivative's sign-off coverage and mutants, and the hand-off
+       manifests
+   * - R8
+     - The cell ceiling and die-area goals were not derived.
+     - minor
+     - None in the design. They are the specification's locked limits; the
+       plan says that the die-area goals act as caps.
+     - sign-off's size and goals checks
+   * - R9
+     - The floor's driver counts differ from the built tree's.
+     - minor
+     - The section says that the floor assumes a fanout of 8 at every
+       level.
+     - the derivative tile's sign-off clock latency, 129.1 ps
+   * - R10
+     - Lanes 3 and 4 do not sit above their queue memories.
+     - minor (as reported)
+     - The section now gives which lanes stand over which channel; the
+       middle lanes' operand paths cross the south region as in release
+       3.0.
+     - the top's setup at SS in sign-off
+   * - R11
+     - What takes M7 tracks over the tiles and what the global route
+       tolerates were not said.
+     - minor
+     - The section names the M7 strap pairs and says that the stage fails
+       only past the full capacity, with the final counts in the run
+       record.
+     - the groute stage and the run record

@@ -1462,13 +1462,21 @@ are release 3.0's, at 1.45 GHz only. Its cells are ``mma_tile_l16`` and
 ``mma_top_l16`` in every view, so that both designs' views sit in one
 library, and one commit builds and signs off both.
 
-* The RTL is release 3.0's. The derivative's lanes package gives 16, and
+* The RTL is release 3.0's at 16 lanes. An INT8 outer product updates its
+  row over two phases and an INT16 one over four, as the interface note's
+  throughput table gives. Commands still take effect as if executed one at
+  a time, which the bench's order, latency and mixed runs check at 16
+  lanes, and the last phase of an INT16 MOPA writes ZA at ``E9``, within
+  the ten cycles.
+  The derivative's lanes package gives 16, and
   the define ``MMA_L16`` in its design descriptions names its two cells and
   gives it one tiles' clock gate a tile (Clocks below). The bench takes its
   DUT and case folder from the same define, and the derivative's cases are
   the same generator's at 16 lanes. Release 3.0's netlists and final DEFs
   come out byte for byte as before (``make tile-base`` and ``make
   top-base``).
+* Each level's hand-off netlist is flat, so release 3.0's submodule names
+  inside it do not clash with the derivative's in one library.
 * The layout scripts are release 3.0's. Each stage reads its level's
   settings, and the derivative's settings are read over release 3.0's with
   its own outline, pin file, macro row and tile gates.
@@ -1510,7 +1518,9 @@ grow more over the scan netlist than release 3.0's 1.13. A first layout at
 1.13 had 45 rows and ended at 2,172.6 um2, 1.175 times the scan netlist and
 70.4% of its rows, outside the 2 points that the utilization check allows.
 The derivative takes 1.16, which gives 46 rows, and the tile came out at
-2,150.6 um2 and 67.6%.
+2,150.6 um2 and 67.6%. The factor was set by that result rather than
+derived: at the measured 1.175 the rule gives 47 rows (about 66.2%), and
+46 rows leave 2.4 points to the check's upper bound for later growth.
 
 Outline
 ~~~~~~~
@@ -1522,8 +1532,8 @@ The width sets the tile's rows first and then the top's south region:
 * the top's own cells are release 3.0's, about 5,450 um2 at the global
   route, and need about 8,800 um2 of rows at 62% beside the memories, their
   halos and the pin strip;
-* one tile row more (47 rows) takes 2.2 um of height a tile, 17.3 um in
-  all, about 4,400 um2 of the south region, several points of the top's
+* one tile row more (47 rows) takes 0.27 um of height a tile, 2.16 um in
+  all, about 550 um2 of the south region and six points of the top's
   utilization, so the tile's rows are fixed first.
 
 .. list-table::
@@ -1569,8 +1579,11 @@ and the pairs stand back to back two halos apart, with a halo at each die
 edge. Four channels of 8.04 um (6.04 um of rows) take the row's slack. The
 floorplan then searches the M5 offset on the manufacturing grid for the pair
 that lies farthest inside every channel's rows, and finds 1.188 um, with
-each pair at least 2.02 um inside. Lanes 0 to 3 keep ``col_w`` and ``row_w``
-below them and lanes 4 to 7 ``col_e`` and ``row_e``.
+each pair at least 2.02 um inside. The west pair's channel lies under lanes 0
+and 1 and the east pair's under lanes 6 and 7, so lanes 2 to 5 reach their
+column and row memories up to about 90 um across the south region, as
+release 3.0's middle lanes did; the operand input paths are held by the
+top's setup at SS.
 
 .. list-table::
    :header-rows: 1
@@ -1609,9 +1622,12 @@ three-track minimum of M7 need 26.1 um, about 10% less.
 
 M6 is horizontal in the kit, so M7 carries every vertical wire over the
 tiles. Each lane's 296 crossings over the bottom tile (column and row slice
-bytes, their predicates and 224 read wires) meet about 400 M7 tracks after
-the straps. The first global route put 695 gcell edges over the bottom tile
-one track over the adjusted capacity, all vertical, in lanes 0, 1, 5, 6 and
+bytes, their predicates and 224 read wires) meet about 400 of its 454 M7
+tracks, since the M7 strap pairs at a 5.4 um pitch that drop the M8 mesh
+onto the tiles' M5 straps take the rest. The first global route put 695 gcell edges over the bottom tile
+one track over the adjusted capacity (the router keeps a quarter of each
+layer for the detailed route, and the stage fails only on edges past the
+full capacity), all vertical, in lanes 0, 1, 5, 6 and
 7, against 41 in release 3.0; every one kept free tracks (7 of 8 used where
 the router plans 6), and the detailed route was clean. The fallback of a
 128-bit tile read port over two cycles was not needed.
@@ -1621,9 +1637,10 @@ Clocks
 
 The tile's tree is release 3.0's: leaves of 32 flops on copies of their gates,
 taps of six leaves and a trunk for each half. Its floor follows as in Tile
-clock distribution. The derivative has 2,530 flops, which still need four
-drivers from the pin at a fanout of 8 (317 leaf drivers, 40, 5 and the
-root), and the wire from the pin to the strip's end is 128.2 um against
+clock distribution, with a fanout of 8 at every level rather than the built
+tree's leaves of 32 flops and taps of six. The derivative has 2,530 flops,
+which still need four drivers from the pin at that fanout (317 leaf
+drivers, 40, 5 and the root), and the wire from the pin to the strip's end is 128.2 um against
 139 um, about 19 ps against 22. The tile's floor is therefore about 128 ps,
 and its target is 130 ps.
 
@@ -1636,8 +1653,10 @@ stage sets each gate in its riser's place, so the gating adds no stage. The
 gates' clock pins take about 6 fF each where a riser buffer takes 2.3 fF, so
 the end of the spine wire carries about 28 fF more. Release 2.1, with
 riser buffers and no gate, reached its tile pins 101.2 ps after the clock
-pin (235.0 ps less the tile's 133.8 ps). With that path and the tile's floor
-the top's floor is about 229 ps, and its target is 235 ps.
+pin (235.0 ps less the tile's 133.8 ps). The gates' 28 fF more at the end
+of the spine cost the spine buffer about 10 ps (about 0.35 ps/fF from the
+kit's SS tables), so the pin path's floor is about 111 ps, the top's floor
+about 239 ps, and its target 240 ps.
 
 On the derivative's final layout the tile pins come 120.7 ps after the
 clock pin (249.8 ps less 129.1 ps), against 116.5 ps in release 3.0 and
@@ -1664,13 +1683,16 @@ pins later at the tree stage and was dropped (runs/derivative_4_0.rst).
      - 129.1 ps
      - 133.8 ps
    * - top
-     - about 229 ps
-     - 235 ps
+     - about 239 ps
+     - 240 ps
      - 249.8 ps
      - 250.3 ps
 
 The memory gates, the memories' clock lead, the pacing, the scan-ready
 spares and the idle-power check are release 3.0's.
+
+The missed top target costs the row-out paths, whose registers launch at
+the top's insertion. They are held by the top's setup at SS in sign-off.
 
 Known limitations
 -----------------
