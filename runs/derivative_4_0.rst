@@ -134,3 +134,42 @@ of the 47 groups stand on global-route cells past the adjusted capacity,
 none of them a pin register's only group within 30 um (channel2, r0c7,
 r0c11, r1c7, r2c6, r3c4, r3c5, r3c7). The first layout had 3 of 44. The
 detailed route is clean.
+
+Clock figures against release 3.0
+---------------------------------
+
+Insertion and skew are sign-off's at SS (clock latency and skew of the
+level's own registers). Hold cells are counted by ``scripts/hold_classes.py``
+on the final DEFs, and the memory leads are the tree stage's, from each
+memory's clock pin to the registers' mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+     - Release 3.0
+   * - tile insertion
+     - 129.1 ps
+     - 133.8 ps
+   * - top insertion
+     - 249.8 ps
+     - 250.3 ps
+   * - tile pins after the clock pin
+     - 120.7 ps
+     - 116.5 ps
+   * - skew, tile and top
+     - 22.1 and 22.3 ps
+     - 27.8 and 34.6 ps
+   * - hold cells, tile and top
+     - 99 and 2,707
+     - 207 and 2,945
+   * - hold cells on chains that end at a memory pin
+     - 24
+     - 7
+   * - memory leads at SS
+     - 35.4 to 50.4 ps
+     - 37.7 to 56.5 ps
+   * - memory leads at FF
+     - 26.0 to 39.2 ps
+     - 27.5 to 44.7 ps

@@ -441,6 +441,56 @@ routed.
      - 0
      - 5,397
      - `power`_
+   * - derivative tile trial synthesis
+     - mma_tile_l16
+     - synthesis at 16 lanes
+     - -56.1 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,664
+     - `derivative_4_0`_
+   * - derivative tile, 45 rows
+     - mma_tile_l16
+     - routed at 254.4 um, growth 1.13; 70.4%, outside the utilization band
+     - +15.3 (grade constraints)
+     - 0
+     - +8.0 (FF)
+     - n/a
+     - 0
+     - 2,173
+     - `derivative_4_0`_
+   * - derivative tile, 46 rows
+     - mma_tile_l16
+     - routed at 256.4 um, growth 1.16; 67.6%; development sign-off PASS
+     - +57.5 (1.45 GHz)
+     - 0
+     - +7.9 (FF)
+     - n/a
+     - 0
+     - 2,141
+     - `derivative_4_0`_
+   * - derivative top, gate copies by the tree stage
+     - mma_top_l16
+     - routed, 60.9%; equivalence INCONCLUSIVE after the tree stage
+     - +23.4 (grade constraints)
+     - 0
+     - +8.5 (FF)
+     - 695 M7 edges over the bottom tile one track past the adjusted capacity
+     - 0
+     - 5,444
+     - `derivative_4_0`_
+   * - derivative top, a gate a tile in the RTL
+     - mma_top_l16
+     - routed, 62.7%; development sign-off PASS but record and ir (bump points of release 3.0's die), then ir PASS with the derivative's points
+     - +54.8 (1.45 GHz)
+     - 0
+     - +7.1 (FF)
+     - 753 M7 edges over the bottom tile past the adjusted capacity, none past the full capacity
+     - 0
+     - 5,521
+     - `derivative_4_0`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst
@@ -459,3 +509,4 @@ routed.
 .. _eco2: eco2.rst
 .. _power_2_1: power_2_1.rst
 .. _power: power.rst
+.. _derivative_4_0: derivative_4_0.rst
