@@ -586,7 +586,7 @@ agree within 0.1 ps on both levels. ``make views`` fails when a level's slow
 view gives no minimum period, or one over the functional period of any grade
 that the level is signed off at.
 
-.. list-table:: Minimum period at SS, in ps (the release build's slow views, and sta on the same netlists and parasitics, the same at both grades)
+.. list-table:: Minimum period at SS, in ps (release 3.0's release build and the derivative's development build, slow views and sta on the same netlists and parasitics)
    :header-rows: 1
 
    * - Level
@@ -602,12 +602,12 @@ that the level is signed off at.
      - 604.2
      - 689.6 and 645.1
    * - ``mma_tile_l16``
-     - not yet measured
-     - not yet measured
+     - 621.2
+     - 620.5
      - 689.6
    * - ``mma_top_l16``
-     - not yet measured
-     - not yet measured
+     - 602.7
+     - 602.6
      - 689.6
 
 Reset
