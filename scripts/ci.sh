@@ -48,7 +48,6 @@ release_steps() {
     step model python3 model/test_mma_model.py
     step model_wrong_input bash -c '! python3 model/test_mma_model.py --wrong > build/ci/model_wrong.out 2>&1 && grep -q "deliberately wrong: expected" build/ci/model_wrong.out'
     step layout_checks_bad_inputs make test-checks
-    step own_checks_bad_inputs make test-own-checks
 
     step top_function signoff_partial signoff/mma_top.toml --only lock,design,bench,coverage,mutants \
         --out build/ci/signoff/mma_top.function -j 4
@@ -84,6 +83,10 @@ derivative_steps() {
 
     layout_steps mma_tile_l16
     layout_steps mma_top_l16
+
+    # The own checks' bad inputs read only their cases, so they run in the
+    # shorter of the two lines.
+    step own_checks_bad_inputs make test-own-checks
 }
 
 rm -f "$log_dir"/results_*.txt
