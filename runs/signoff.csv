@@ -31,6 +31,22 @@ mma_tile_1550,setup_slack_ns,0.023303
 mma_tile_1550,synth_cells,15992
 mma_tile_1550,timed_endpoints,16396
 mma_tile_1550,wire_length_um,98435.4
+mma_tile_l16,bench_cycles,5144
+mma_tile_l16,bench_tile_int16_macs_per_cycle,4
+mma_tile_l16,bench_tile_int8_macs_per_cycle,16
+mma_tile_l16,cell_area_um2,2140.88
+mma_tile_l16,core_area_um2,3179.02
+mma_tile_l16,die_area_um2,3322.94
+mma_tile_l16,excepted_endpoints,5316
+mma_tile_l16,exceptions,3
+mma_tile_l16,hold_slack_ns,0.007862
+mma_tile_l16,multicycles,3
+mma_tile_l16,period_ns,0.6896
+mma_tile_l16,power_mw,12.7329
+mma_tile_l16,setup_slack_ns,0.05749
+mma_tile_l16,synth_cells,10864
+mma_tile_l16,timed_endpoints,13556
+mma_tile_l16,wire_length_um,75801.6
 mma_top,bench_cycles,2932
 mma_top,bench_int16_macs_per_cycle,32
 mma_top,bench_int8_macs_per_cycle,256
@@ -79,3 +95,27 @@ mma_top_1550,setup_slack_ns,0.010102
 mma_top_1550,synth_cells,20684
 mma_top_1550,timed_endpoints,46630
 mma_top_1550,wire_length_um,892804
+mma_top_l16,bench_cycles,5748
+mma_top_l16,bench_int16_macs_per_cycle,16
+mma_top_l16,bench_int8_macs_per_cycle,128
+mma_top_l16,bench_lanes,16
+mma_top_l16,bench_load_rows_per_cycle,0.45
+mma_top_l16,bench_load_wait_max,2
+mma_top_l16,bench_store_rows_per_cycle,0.45
+mma_top_l16,bench_store_wait_max,10
+mma_top_l16,cell_area_um2,5455.66
+mma_top_l16,core_area_um2,20698.5
+mma_top_l16,die_area_um2,52592.8
+mma_top_l16,die_aspect_ratio,1.25
+mma_top_l16,excepted_endpoints,15144
+mma_top_l16,exceptions,5
+mma_top_l16,hold_slack_ns,0.007056
+mma_top_l16,int16_rate_ratio,1
+mma_top_l16,int8_rate_ratio,1
+mma_top_l16,multicycles,3
+mma_top_l16,period_ns,0.6896
+mma_top_l16,power_mw,160.255
+mma_top_l16,setup_slack_ns,0.054842
+mma_top_l16,synth_cells,20846
+mma_top_l16,timed_endpoints,46676
+mma_top_l16,wire_length_um,829877
