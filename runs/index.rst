@@ -491,6 +491,16 @@ routed.
      - 0
      - 5,521
      - `derivative_4_0`_
+   * - release build of release 4.0
+     - all four levels
+     - clean ``make signoff`` at 67b57da, all six configurations SIGNOFF PASS, then ``--release`` PASS on each; derivative insertion 129.1 / 249.8 ps, 160.3 mW, idle 10.6 mW
+     - +57.5 tile, +54.8 top (derivative, 1.45 GHz)
+     - 0
+     - +7.9 tile, +7.1 top (FF)
+     - 11 and 8 spare groups on cells past the adjusted capacity
+     - 0
+     - 5,521 (derivative top)
+     - `derivative_4_0`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst

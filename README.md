@@ -15,7 +15,7 @@ the row read mux. The memories' clocks and the tiles' clock are gated.
 The 16-lane derivative (`mma_tile_l16`, `mma_top_l16`) has the same function
 and ports at half the rate in less area, at 1.45 GHz only. Its outline is
 256.4 x 205.12 um over tiles of 256.4 x 12.96 um (46 rows), with the macro row
-in mirrored pairs and a copy of the tiles' clock gate in each riser's place.
+in mirrored pairs and a tiles' clock gate for each tile in its riser's place.
 
 ![Top layout: eight tiles over the south region with its memory row and pins](runs/mma_top_final.png)
 
@@ -26,9 +26,10 @@ The picture shows release 3.0's top.
 Timing is at SS 0.63 V 100 C with 5% OCV and 20 ps setup uncertainty, hold at
 SS and FF with 8 ps. Release 3.0's layouts are signed off at 1.45 GHz
 (`mma_tile`, `mma_top`) and at the grade (`mma_tile_1550`, `mma_top_1550`).
-Counts and areas include the spare cells (without them in brackets). Release
-3.0's figures come from one `make signoff` on a clean checkout of commit
-8ff3fe1. The derivative's figures come from commit —.
+Counts and areas include the spare cells (without them in brackets). The
+figures come from one `make signoff` on a clean checkout of commit 67b57da
+with an empty build folder; release 3.0's are the same as its own release
+build's at 8ff3fe1.
 
 | Target | Release 3.0, 1.45 / 1.55 GHz | 16-lane derivative, 1.45 GHz |
 |---|---|---|
@@ -40,7 +41,7 @@ Counts and areas include the spare cells (without them in brackets). Release
 | Clock insertion at SS, tile 120 ps, top 230 ps | tile 133.8 ps, top 250.3 ps (both open) | tile 129.1 ps (target 130 ps, met), top 249.8 ps (target 240 ps, open) |
 | Utilization on the final layout, 68% tile, 62% top | tile 69.4% (68.7%), top 62.7% (61.8%) of the south region's rows | tile 67.6% (66.6%), top 62.7% (61.7%) |
 | Die area, 4,000 to 4,450 and 56,000 to 62,000 um2 (derivative 2,700 to 3,450 and 45,000 to 55,000 um2) | tile 4,428 um2, top 61,827 um2 | tile 3,323 um2, top 52,593 um2 |
-| Synthesized cells against the planned 72,000 tile (derivative 48,000) and 50,000 top, and placed cells | tile 15,992, placed 18,707 (18,455); top 20,684, placed 31,565 (30,977) | tile 10,864, placed 12,958; top 20,846, placed 32,193 |
+| Synthesized cells against the planned 72,000 tile (derivative 48,000) and 50,000 top, and placed cells | tile 15,992, placed 18,707 (18,455); top 20,684, placed 31,565 (30,977) | tile 10,864, placed 12,958 (12,706); top 20,846, placed 32,193 (31,441) |
 | INT8 and INT16 MACs a cycle on the sustained workload, 8 x lanes and lanes | 256 and 32 | 128 and 16 |
 | Latency from issue to the array, at most 10 cycles | 6, 7 for INT16 | 6, 7 for INT8, 9 for INT16 |
 | LOAD wait under a load stream (bench `load_stream`), at most 3 edges | 2 edges | 2 edges |
@@ -52,22 +53,30 @@ before and after the gates are in the [release notes](doc/releases.rst).
 
 ## Status
 
-Both levels of release 3.0 give SIGNOFF PASS under all four configurations, in
-both modes at SS, TT and FF. The benches, proofs, equivalence, four-state reset
-check and scan-shift simulation pass, and so do the project's own checks but
-`spare-overflow-mma_top`. Open in signoff/pending:
+Both designs give SIGNOFF PASS under all six configurations, release 3.0's
+four and the derivative's two, in both modes at SS, TT and FF, in one `make
+signoff` and in `signoff run --release` on each. The benches, proofs,
+equivalence, four-state reset check and scan-shift simulation pass on both
+designs, and so do the project's own checks but the two spare-overflow
+checks. Release 3.0's final DEFs are those it was released with. Open in
+signoff/pending:
 
 - `tile_clock_insertion`, 133.8 ps against 120 ps. The plan derives a floor of
   about 131 ps for a fanout of 8 over 139 um of M4.
 - `top_clock_insertion`, 250.3 ps against 230 ps, 15.3 ps more than release
   2.1's, since every tile branch now passes the tiles' gate.
-- `spare_overflow`, 11 of the top's 42 spare groups on global-route cells that
-  overflow by one to three tracks, ten of them not a pin register's only group
+- `spare_overflow`, 11 of the top's 42 spare groups on global-route cells past
+  the router's adjusted capacity, ten of them not a pin register's only group
   within 30 um. The detailed route is clean.
+- `top_clock_insertion_l16`, the derivative's top at 249.8 ps against its
+  target of 240 ps. Its tile gates stand in the risers' places, but their
+  clock pins load the spine more than the gate stage saved.
+- `spare_overflow_l16`, 8 of the derivative top's 47 spare groups on such
+  cells, none a pin register's only group. The detailed route is clean.
 
-The derivative's closed and open items are to be added with its figures.
-Neither design is checked inside a chip or with the memories' real timing,
-power and layout.
+The derivative's tile meets its own insertion target (129.1 ps against
+130 ps). Neither design is checked inside a chip or with the memories' real
+timing, power and layout.
 
 ## Building and testing
 
@@ -81,8 +90,8 @@ hashes of release 3.0's final DEFs. It ends with a line `N passed, M failed`.
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the
 sign-off command under six configurations, release 3.0's four and the
 derivative's `mma_tile_l16` and `mma_top_l16`, then the own checks of both
-designs. `make handoff` builds release 3.0's views under build/LEVEL/handoff/
-with a manifest that names their commit. The [integration
+designs. `make handoff` builds both designs' views under build/LEVEL/handoff/
+with manifests that name their commit. The [integration
 notes](doc/integration.rst) give what integration needs.
 
 The project needs the `signoff` command, which is the project's sign-off, and
