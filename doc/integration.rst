@@ -586,7 +586,7 @@ agree within 0.1 ps on both levels. ``make views`` fails when a level's slow
 view gives no minimum period, or one over the functional period of any grade
 that the level is signed off at.
 
-.. list-table:: Minimum period at SS, in ps (release 3.0's release build and the derivative's development build, slow views and sta on the same netlists and parasitics)
+.. list-table:: Minimum period at SS, in ps (release 3.0's release build and the derivative's development build, whose final DEFs equal the release build's; slow views and sta on the same netlists and parasitics)
    :header-rows: 1
 
    * - Level
@@ -1179,8 +1179,8 @@ stand on a strap of their rail inside it (375 of VDD's 400 and 425 of VSS's
 
 The tile pins come 120.7 ps after the clock pin, 4.2 ps later than in
 release 3.0, since each tile gate's clock pin loads the spine more than a
-riser buffer. The derivative's figures come from its development build's
-sign-off runs; the release build's are in the README.
+riser buffer. The figures are those of the release build at 67b57da, whose final DEFs are
+the development build's byte for byte.
 
 Known limitations
 -----------------
