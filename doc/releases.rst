@@ -30,7 +30,9 @@ steps: SIGNOFF PASS with 28, 28, 30, 30, 28 and 30 passed. ``make
 handoff`` on that checkout wrote the views of all four levels, with
 manifests that name commit 656abec. ``make ci`` on a clean clone of f3493a1
 gave 38 passed, 0 failed, in about 30 minutes while a sign-off build ran
-beside it.
+beside it, and ``.ci/run`` on a clean clone of 714eed6 with an empty home
+folder gave 38 passed, 0 failed, in about 24 minutes, alone on the machine.
+Later commits change only documents.
 
 The derivative's own checks: scan shift through all 38 chains (635 to 1,205
 flops), four-state reset, flat timing +54.4 ps setup and +7.1 ps hold,
