@@ -25,29 +25,39 @@ mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
 # PROOFS AND BAD INPUTS
-# Each line gives a name, the proof task, the verdict it must give, the
-# assertion that must fail, and for a bad input the RTL file and the sed
-# change made to a copy of it. A proof must end in PASS. A bad input must end
-# in FAIL at its own assertion. UNKNOWN, ERROR, a time-out, a missing status
-# or a change that does not hit exactly one line fails the check.
+# Each line gives a name, the design it applies to (both, mma_top or
+# mma_top_l16), the proof task, the verdict it must give, the assertion that
+# must fail, and for a bad input the RTL file and the sed change made to a copy
+# of it. A proof must end in PASS. A bad input must end in FAIL at its own
+# assertion. UNKNOWN, ERROR, a time-out, a missing status or a change that does
+# not hit exactly one line fails the check. A line for the other design is
+# reported as skipped.
 cases='
-queue queue PASS -
-load_stage load PASS -
-store_stage store PASS -
-tiles tile PASS -
-store_without_read_waiting store FAIL staging mma_store_stage.sv s/(row_valid | read_waiting | cg_override)/(row_valid | cg_override)/
-load_without_read_waiting load FAIL staging mma_load_stage.sv s/(input_valid | read_waiting | cg_override)/(input_valid | cg_override)/
-queue_command_read_on_read_now queue FAIL cmd_read mma_op_queue.sv /u_cmd_read_gate/,/gated_clk/s/(file_read | cg_override)/(read_now | cg_override)/
-queue_vectors_on_writes queue FAIL col_west mma_op_queue.sv s/(sram_enable | cg_override)/(pair_write | cg_override)/
-tile_drain_4 tile FAIL edge_open mma_top.sv s/TILE_DRAIN = 5;/TILE_DRAIN = 4;/
-tile_drain_from_issue_reset tile FAIL reset_equal mma_top.sv s/if (!ready_reset_n) begin/if (!reset_copy[UNIT_ISSUE]) begin/
+queue both queue PASS -
+load_stage both load PASS -
+store_stage both store PASS -
+tiles both tile PASS -
+store_without_read_waiting both store FAIL staging mma_store_stage.sv s/(row_valid | read_waiting | cg_override)/(row_valid | cg_override)/
+load_without_read_waiting both load FAIL staging mma_load_stage.sv s/(input_valid | read_waiting | cg_override)/(input_valid | cg_override)/
+queue_command_read_on_read_now both queue FAIL cmd_read mma_op_queue.sv /u_cmd_read_gate/,/gated_clk/s/(file_read | cg_override)/(read_now | cg_override)/
+queue_vectors_on_writes both queue FAIL col_west mma_op_queue.sv s/(sram_enable | cg_override)/(pair_write | cg_override)/
+tile_drain_4 both tile FAIL edge_open mma_top.sv s/TILE_DRAIN = 5;/TILE_DRAIN = 4;/
+tile_drain_6 both tile FAIL idle_closed mma_top.sv s/TILE_DRAIN = 5;/TILE_DRAIN = 6;/
+tile_drain_from_issue_reset both tile FAIL reset_equal mma_top.sv s/if (!ready_reset_n) begin/if (!reset_copy[UNIT_ISSUE]) begin/
+tile_drain_reloaded_every_edge both tile FAIL idle_closed mma_top.sv s/end else if (|bc_valid) begin/end else if (1) begin/
+tile_gate_open_every_edge mma_top tile FAIL idle_closed mma_top.sv /u_tile_gate (/,/gated_clk/s/((|bc_valid) | (tile_drain/((1) | (tile_drain/
+tile_gates_open_every_edge mma_top_l16 tile FAIL idle_closed mma_top.sv /g_tile_gate/,/gated_clk/s/((|bc_valid) | (tile_drain/((1) | (tile_drain/
 '
 
 status=0
 started=$(date +%s)
 
-while read -r name task want label file change; do
+while read -r name applies task want label file change; do
   [ -n "$name" ] || continue
+  if [ "$applies" != both ] && [ "$applies" != "$design" ]; then
+    echo "$name: skipped, applies to $applies only"
+    continue
+  fi
   task=$task$suffix
   work=$out/$name
   rm -rf "$work"
@@ -89,7 +99,7 @@ EOF
 
 elapsed=$(($(date +%s) - started))
 if [ $status -eq 0 ]; then
-  echo "PASS clock gates on $design: every memory and tile edge passes its gate, and the bad inputs fail (${elapsed} s)"
+  echo "PASS clock gates on $design: every memory and tile edge passes its gate, the tiles' gate closes when idle, and the bad inputs fail (${elapsed} s)"
 else
   echo "FAIL clock gates on $design (${elapsed} s)"
 fi

@@ -159,6 +159,22 @@ module tile_gate_miter
                        & (!free_valid[p][1] || gated_t3_store[p] == free_t3_store[p]);
   end
 
+  // EDGES SINCE THE LAST BROADCAST OR RESET
+  // The edge that takes the last bc_valid, or the first edge that samples
+  // rst_n high, is edge 1. The drain passes edges 2 to 6, so the gate must be
+  // closed after edge 6 in every cycle without bc_valid.
+  logic       rst_n_sampled = 1'b0;
+  logic [2:0] idle_edges = 3'd0;
+
+  always_ff @(posedge clk) begin
+    rst_n_sampled <= rst_n;
+    if ((|u_top.bc_valid) || !rst_n || !rst_n_sampled) begin
+      idle_edges <= 3'd1;
+    end else if (idle_edges != 3'd7) begin
+      idle_edges <= idle_edges + 3'd1;
+    end
+  end
+
   always_comb begin
     if (cycle >= 3'd3) begin
       reset_equal: assert (gated_reset == free_reset);
@@ -167,6 +183,9 @@ module tile_gate_miter
       edge_open: assert (&(~edge_needed | gate_open));
       valid_equal: assert (gated_valid == free_valid);
       op_equal: assert (&op_match);
+    end
+    if (idle_edges >= 3'd6 && u_top.bc_valid == '0 && !u_top.cg_override && !scan_en) begin
+      idle_closed: assert (gate_open == '0);
     end
   end
 
