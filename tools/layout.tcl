@@ -38,3 +38,15 @@ proc keep_port_buffers {} {
 proc check_routing_rules {report} {
     detailed_route -check_only -output_drc $report
 }
+
+# SETUP REPAIR
+# With cells set to few, setup repair changes only the cells of the ends
+# that miss, a few at a time, where by default it sizes every cell of the
+# design together once any end misses.
+proc repair_setup {margin cells} {
+    if {$cells eq "few"} {
+        repair_timing -setup -setup_margin $margin -few_cells
+    } else {
+        repair_timing -setup -setup_margin $margin
+    }
+}
