@@ -17,17 +17,25 @@ handoff: handoff-mma_tile handoff-mma_top handoff-mma_tile_l16 handoff-mma_top_l
 # Every level from the RTL to GDS and its whole sign-off runs at both speed
 # grades, the tile first, since the top's run needs the tile's to have
 # passed, and the project's own checks across them.
-signoff: signoff-mma_tile signoff-mma_tile_1550 signoff-mma_top signoff-mma_top_1550 signoff-mma_tile_l16 \
-    signoff-mma_top_l16
+signoff: signoff-mma_tile signoff-mma_tile_1550 signoff-mma_tile_1650 signoff-mma_top signoff-mma_top_1550 \
+    signoff-mma_top_1650 signoff-mma_tile_l16 signoff-mma_top_l16
 	$(MAKE) own-checks
 
 # SPEED GRADES
-# Both levels are laid out once, with the constraints of the 1.55 GHz grade
-# (GRADE=1550), and the same layouts are signed off under the configurations
-# of the specification's 1.45 GHz and of the grade. Sign-off runs set GRADE
-# only from their configuration.
-LAYOUT_GRADE := 1550
-GRADES := 1450 1550
+# The layout grade is a setting of each design: the 32-lane block's two
+# levels are laid out once with the constraints of the 1.65 GHz grade
+# (GRADE=1650) and signed off under the configurations of the
+# specification's 1.45 GHz and of both grades; the 16-lane derivative keeps
+# the 1.55 GHz layout grade of its release. Sign-off runs set GRADE only
+# from their configuration.
+LAYOUT_GRADE := 1650
+mma_tile_l16_LAYOUT_GRADE := 1550
+mma_top_l16_LAYOUT_GRADE := 1550
+# The tile's netlist is synthesized at 1.55 GHz: at 1.65 GHz synthesis
+# spends about 130 um2 more on the multiplier, more than the tile's rows
+# hold, where the layout's threshold swaps and sizing close it for less.
+mma_tile_SYNTH_GRADE := 1550
+GRADES := 1450 1550 1650
 
 # STAGES
 # Each stage writes its database under build/LEVEL/ and runs only when the
@@ -65,7 +73,7 @@ define handoff_views
 	    cp $(2)/final.spef $(2)/handoff/$(1).spef && \
 	    cp $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) \
 	        $(2)/handoff/ && \
-	    for view in $(HANDOFF_VIEWS); do \
+	    for view in $($(1)_HANDOFF_VIEWS); do \
 	        mode=$${view%%:*}; grade=$${view#*:}; grade=$${grade%%:*}; name=$${view##*:}; \
 	        env $($(1)_ENV) BUILD_DIR=$(2) GRADE=$$grade CORNERS="$(HANDOFF_CORNERS)" MODE_SDC=constraints/$($(1)_SDC_DIR)/$$mode.sdc \
 	            VIEW=$(2)/handoff/$(1)_$$name.sdc $(PNR) flow/handoff/constraints.tcl || exit 1; \
@@ -78,7 +86,7 @@ define handoff_views
 	    $(PYTHON_EXE) scripts/spare_map.py --def $(2)/final.def --level $(1) --lefs $(KIT_LEFS) $($(1)_LEFS) \
 	        --settings $($(1)_SETTINGS) --block $($(1)_BLOCK) --list $(2)/handoff/$(1)_spares.csv $(4) && \
 	    $(PYTHON_EXE) flow/handoff/manifest.py --level $(1) --folder $(2)/handoff \
-	        --database $(2)/final.odb --allow-empty $($(1)_GDS_EMPTY),\
+	        --database $(2)/final.odb --grades $($(1)_HANDOFF_GRADES) --allow-empty $($(1)_GDS_EMPTY),\
 	    $(addprefix $(2)/,final.odb final.def final.gds final.v final.spef $(1).lef) \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) $($(1)_FLOW_IN) \
 	    $($(1)_LIBS_TYPICAL) $(HANDOFF_SCRIPTS) $($(1)_HANDOFF_FILES))
@@ -171,12 +179,14 @@ KIT_LAYERS := $(PLATFORM)/KLayout/asap7.lyt
 # reads the database of the last routed stage.
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
+$(1)_LAYOUT_GRADE ?= $(LAYOUT_GRADE)
+$(1)_SYNTH_GRADE ?= $$($(1)_LAYOUT_GRADE)
 $(1)_SETTINGS ?= $$($(1)_FLOW)/settings.tcl
 $(1)_BLOCK ?= flow/common/block.tcl
 $(1)_PICTURE_SCRIPT ?= flow/pictures/$(1).tcl
 $(1)_PINS ?= $$(wildcard $$($(1)_FLOW)/pins.csv)
 $(1)_CONSTRAINTS = $$(wildcard constraints/$$($(1)_SDC_DIR)/*.sdc) $$(wildcard constraints/common/*.sdc)
-$(1)_ENV = GRADE=$(LAYOUT_GRADE) BUILD_DIR=$$($(1)_DIR) LEVEL_SETTINGS=$$($(1)_SETTINGS) MACRO_LEFS="$$($(1)_LEFS)" \
+$(1)_ENV = GRADE=$$($(1)_LAYOUT_GRADE) BUILD_DIR=$$($(1)_DIR) LEVEL_SETTINGS=$$($(1)_SETTINGS) MACRO_LEFS="$$($(1)_LEFS)" \
     MACRO_LIBS_SLOW="$$($(1)_LIBS_SLOW)" MACRO_LIBS_FAST="$$($(1)_LIBS_FAST)" \
     MACRO_LIBS_TYPICAL="$$($(1)_LIBS_TYPICAL)"
 $(1)_FLOW_IN = $$($(1)_CONSTRAINTS) $(COMMON_FLOW) $$($(1)_FLOW)/settings.tcl $$($(1)_SETTINGS) $$($(1)_LEFS) $$($(1)_LIBS_SLOW) \
@@ -189,7 +199,7 @@ $(1)_ROUTED := $$(if $$(wildcard $$($(1)_FLOW)/eco.tcl),eco,route)
 
 synth-$(1): $$($(1)_VIEWS)
 	$$(call run_stage,$(1),synth,\
-	    env GRADE=$(LAYOUT_GRADE) DESIGN_TOP=$(1) DESIGN_FILES="$$(call design_files,$(1))" \
+	    env GRADE=$$($(1)_SYNTH_GRADE) DESIGN_TOP=$(1) DESIGN_FILES="$$(call design_files,$(1))" \
 	    DESIGN_DEFINES="$$(call design_defines,$(1))" DESIGN_SDC="$$($(1)_SDC)" \
 	    DESIGN_BLACKBOXES="$$($(1)_BOXES)" MACRO_LIBS="$$($(1)_LIBS_SLOW)" SYNTH_DIR=$$($(1)_DIR) \
 	    SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $$(call SYNTH,$$($(1)_DIR)),\
@@ -327,8 +337,17 @@ endef
 # Each level's views at every corner and in every mode, with the files in
 # LEVEL_HANDOFF_FILES delivered beside them as they are.
 HANDOFF_CORNERS := slow typical fast
-# Constraint views as mode:grade:name, the functional mode at both grades.
-HANDOFF_VIEWS := func:1450:func func:1550:func_1550 shift:1450:shift
+# Constraint views as mode:grade:name, the functional mode at each grade
+# that the level signs off.
+mma_tile_HANDOFF_GRADES := 1550 1650
+mma_top_HANDOFF_GRADES := 1550 1650
+mma_tile_l16_HANDOFF_GRADES := 1550
+mma_top_l16_HANDOFF_GRADES := 1550
+handoff_view_list = func:1450:func $(foreach grade,$($(1)_HANDOFF_GRADES),func:$(grade):func_$(grade)) shift:1450:shift
+mma_tile_HANDOFF_VIEWS := $(call handoff_view_list,mma_tile)
+mma_top_HANDOFF_VIEWS := $(call handoff_view_list,mma_top)
+mma_tile_l16_HANDOFF_VIEWS := $(call handoff_view_list,mma_tile_l16)
+mma_top_l16_HANDOFF_VIEWS := $(call handoff_view_list,mma_top_l16)
 HANDOFF_SCRIPTS := flow/handoff/constraints.tcl flow/handoff/clock.tcl flow/handoff/manifest.py scripts/spare_map.py \
     scripts/check_scan.py scripts/layout_files.py
 mma_tile_HANDOFF_FILES :=
@@ -339,26 +358,23 @@ mma_top_l16_HANDOFF_FILES := flow/top/pins_l16.csv
 LEVELS := mma_tile mma_top mma_tile_l16 mma_top_l16
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Release 3.0's levels sign off at the grade too, on the same layouts.
-.PHONY: signoff-mma_tile_1550 signoff-mma_top_1550
-signoff-mma_tile_1550: gds-mma_tile
-signoff-mma_top_1550: gds-mma_top
-signoff-mma_tile_1550 signoff-mma_top_1550: signoff-%_1550:
+# The 32-lane levels sign off at both grades too, on the same layouts.
+.PHONY: signoff-mma_tile_1550 signoff-mma_top_1550 signoff-mma_tile_1650 signoff-mma_top_1650
+signoff-mma_tile_1550 signoff-mma_tile_1650: gds-mma_tile
+signoff-mma_top_1550 signoff-mma_top_1650: gds-mma_top
+signoff-mma_tile_1550 signoff-mma_top_1550 signoff-mma_tile_1650 signoff-mma_top_1650: signoff-%:
 	@if pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q "[s]ignoff run signoff/"; then \
 	    echo "another whole sign-off run is going"; exit 1; fi
-	env -u GRADE signoff run signoff/$*_1550.toml --out $(BUILD)/signoff/$*_1550 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	env -u GRADE signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# RELEASE 3.0'S LAYOUTS
-# Release 3.0's final DEFs must come out byte for byte as released, since
-# the derivative shares their scripts.
-BASE_RECORD := runs/base_3_0.rst
+# FINAL LAYOUTS
+# Each level's final DEF must come out byte for byte as its run record
+# gives: the 32-lane block's new layouts, and the derivative's as released.
+LAYOUT_HASHES := runs/layout_hashes.rst
 
-.PHONY: tile-base top-base
-tile-base: finish-mma_tile
-	$(PYTHON) scripts/check_base_hash.py --def $(mma_tile_DIR)/final.def --level mma_tile --record $(BASE_RECORD)
-
-top-base: finish-mma_top
-	$(PYTHON) scripts/check_base_hash.py --def $(mma_top_DIR)/final.def --level mma_top --record $(BASE_RECORD)
+.PHONY: $(foreach level,$(LEVELS),hash-$(level))
+$(foreach level,$(LEVELS),hash-$(level)): hash-%: finish-%
+	$(PYTHON) scripts/check_base_hash.py --def $($*_DIR)/final.def --level $* --record $(LAYOUT_HASHES)
 
 # WORST PATHS BY CLASS
 # Each level's path classes at SS in mode func, timed from the netlist and
@@ -388,14 +404,20 @@ path-classes:
 	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),,env -u GRADE)
 	$(call path_classes,mma_tile,$(mma_tile_LIBS_SLOW),_1550,env GRADE=1550)
 	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),_1550,env GRADE=1550)
+	$(call path_classes,mma_tile,$(mma_tile_LIBS_SLOW),_1650,env GRADE=1650)
+	$(call path_classes,mma_top,$(PATH_CLASS_LIBS),_1650,env GRADE=1650)
 	$(call path_classes,mma_top,$(PATH_CLASS_LIBS_FAST),,env -u GRADE,,CORNER=FF DELAY=min,_hold)
+	$(call path_classes,mma_tile_l16,$(mma_tile_l16_LIBS_SLOW),,env -u GRADE)
+	$(call path_classes,mma_top_l16,$(mma_top_l16_LIBS_SLOW),,env -u GRADE)
+	$(call path_classes,mma_top_l16,$(mma_top_l16_LIBS_FAST),,env -u GRADE,,CORNER=FF DELAY=min,_hold)
 	@{ echo "Worst setup path of each class at SS (0.63 V, 100 C) with 5% OCV and propagated clocks,"; \
 	  echo "timed from each level's sign-off run with its netlist, parasitics, libraries and"; \
 	  echo "constraints, at checkout $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with local changes'). Cells are those on the"; \
 	  echo "data path between the launching and the capturing element, and buffers counts the"; \
-	  echo "buffers and inverters among them. The top's last table gives the worst hold path"; \
-	  echo "of each class at FF (0.77 V, 0 C) instead."; \
-	  for report in mma_tile mma_top mma_tile_1550 mma_top_1550 mma_top_hold; do \
+	  echo "buffers and inverters among them. The tables of each top named hold give the worst"; \
+	  echo "hold path of each class at FF (0.77 V, 0 C) instead."; \
+	  for report in mma_tile mma_top mma_tile_1550 mma_top_1550 mma_tile_1650 mma_top_1650 mma_top_hold \
+	      mma_tile_l16 mma_top_l16 mma_top_l16_hold; do \
 	      echo; cat $(PATH_CLASSES_DIR)/$$report.txt; done; } \
 	  > $(PATH_CLASSES_DIR)/path_classes.txt
 	@cat $(PATH_CLASSES_DIR)/path_classes.txt

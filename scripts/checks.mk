@@ -22,9 +22,9 @@ MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(PLATFORM)/lib/NLDM/$(memory).lib)
 SCAN_MODELS := tests/scan/scan_flops.sv sim/ICGx1_ASAP7_75t_R.sv
 TOP_MODES := func=constraints/mma_top/func.sdc shift=constraints/mma_top/shift.sdc
 
-OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat-timing-1550 hierarchy-figures \
-    hierarchy-figures-1550 formal gate-proof views-mma_tile views-mma_tile-1550 views-mma_top views-mma_top-1550 \
-    spares-mma_tile spares-mma_top spare-overflow-mma_top idle-power-mma_top test-idle-power
+OWN_CHECKS := scan-shift-mma_tile scan-shift-mma_top four-state flat-timing flat-timing-1550 flat-timing-1650 \
+    hierarchy-figures hierarchy-figures-1550 hierarchy-figures-1650 formal gate-proof views-mma_tile views-mma_tile-1550 \
+    views-mma_tile-1650 views-mma_top views-mma_top-1550 views-mma_top-1650 spares-mma_tile spares-mma_top spare-overflow-mma_top idle-power-mma_top test-idle-power
 # The 16-lane derivative's, at its one grade.
 OWN_CHECKS_L16 := scan-shift-mma_tile_l16 scan-shift-mma_top_l16 four-state-l16 flat-timing-l16 hierarchy-figures-l16 \
     formal-l16 gate-proof-l16 views-mma_tile_l16 views-mma_top_l16 spares-mma_tile_l16 spares-mma_top_l16 \
@@ -32,10 +32,11 @@ OWN_CHECKS_L16 := scan-shift-mma_tile_l16 scan-shift-mma_top_l16 four-state-l16 
 
 # SPEED GRADES
 # The checks that read the functional constraints run at each grade: with
-# GRADE unset for the specification's 1.45 GHz, and at 1550 on the grade's
-# sign-off runs.
+# GRADE unset for the specification's 1.45 GHz, and at 1550 and 1650 on the
+# grades' sign-off runs.
 AT_1450 := env -u GRADE
 AT_1550 := env GRADE=1550
+AT_1650 := env GRADE=1650
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS) $(OWN_CHECKS_L16) flat-timing-place tile-budgets views
 
@@ -97,6 +98,11 @@ flat-timing-1550:
 	$(AT_1550) $(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top_1550 \
 	    --block-out $(SIGNOFF_OUT)/mma_tile_1550 --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) \
 	    --work $(CHECKS_DIR)/flat_1550 --jobs $(CHECKS_THREADS)
+
+flat-timing-1650:
+	$(AT_1650) $(PYTHON) scripts/check_flat_timing.py --top-out $(SIGNOFF_OUT)/mma_top_1650 \
+	    --block-out $(SIGNOFF_OUT)/mma_tile_1650 --mode $(TOP_MODES) --macro-libs $(MEMORY_LIBS) --timer $(TIMER) \
+	    --work $(CHECKS_DIR)/flat_1650 --jobs $(CHECKS_THREADS)
 
 flat-timing-l16:
 	$(AT_1450) $(PYTHON) scripts/check_flat_timing.py --top mma_top_l16 --block mma_tile_l16 \
@@ -169,6 +175,10 @@ hierarchy-figures-1550:
 	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile_1550/report.json \
 	    mma_top=$(SIGNOFF_OUT)/mma_top_1550/report.json --ir-limit $(IR_DROP_LIMIT)
 
+hierarchy-figures-1650:
+	$(PYTHON) scripts/check_hierarchy.py --report mma_tile=$(SIGNOFF_OUT)/mma_tile_1650/report.json \
+	    mma_top=$(SIGNOFF_OUT)/mma_top_1650/report.json --ir-limit $(IR_DROP_LIMIT)
+
 hierarchy-figures-l16:
 	$(PYTHON) scripts/check_hierarchy.py --report mma_tile_l16=$(SIGNOFF_OUT)/mma_tile_l16/report.json \
 	    mma_top_l16=$(SIGNOFF_OUT)/mma_top_l16/report.json --ir-limit $(IR_DROP_LIMIT)
@@ -183,13 +193,14 @@ hierarchy-figures-l16:
 # every grade that the level signs off at, whichever grade's rule runs.
 VIEWS_TOLERANCE := 13.8
 VIEWS_TOLERANCE_1550 := 12.9
+VIEWS_TOLERANCE_1650 := 12.1
 VIEWS_DIR := $(CHECKS_DIR)/views
 mma_tile_CHECKED_VIEWS := $(BUILD)/mma_tile/mma_tile
 mma_tile_CHECKED_LAYOUT := $(BUILD)/mma_tile/final
-mma_tile_VIEWS_PERIODS := 0.6896 0.6451
+mma_tile_VIEWS_PERIODS := 0.6896 0.6451 0.6060
 mma_top_CHECKED_VIEWS := $(BUILD)/mma_top/handoff/mma_top
 mma_top_CHECKED_LAYOUT := $(BUILD)/mma_top/handoff/mma_top
-mma_top_VIEWS_PERIODS := 0.6896 0.6451
+mma_top_VIEWS_PERIODS := 0.6896 0.6451 0.6060
 mma_tile_l16_CHECKED_VIEWS := $(BUILD)/mma_tile_l16/mma_tile_l16
 mma_tile_l16_CHECKED_LAYOUT := $(BUILD)/mma_tile_l16/final
 mma_tile_l16_VIEWS_PERIODS := 0.6896
@@ -197,9 +208,9 @@ mma_top_l16_CHECKED_VIEWS := $(BUILD)/mma_top_l16/handoff/mma_top_l16
 mma_top_l16_CHECKED_LAYOUT := $(BUILD)/mma_top_l16/handoff/mma_top_l16
 mma_top_l16_VIEWS_PERIODS := 0.6896
 
-views: views-mma_tile views-mma_top views-mma_tile-1550 views-mma_top-1550
-views-mma_tile views-mma_tile-1550: abstract-mma_tile
-views-mma_top views-mma_top-1550: handoff-mma_top
+views: views-mma_tile views-mma_top views-mma_tile-1550 views-mma_top-1550 views-mma_tile-1650 views-mma_top-1650
+views-mma_tile views-mma_tile-1550 views-mma_tile-1650: abstract-mma_tile
+views-mma_top views-mma_top-1550 views-mma_top-1650: handoff-mma_top
 views-mma_tile_l16: abstract-mma_tile_l16
 views-mma_top_l16: handoff-mma_top_l16
 
@@ -218,6 +229,9 @@ views-mma_tile views-mma_top views-mma_tile_l16 views-mma_top_l16: views-%:
 
 views-mma_tile-1550 views-mma_top-1550: views-%-1550:
 	$(call check_views,$*,$(AT_1550),$(VIEWS_TOLERANCE_1550),$(VIEWS_DIR)/$*_1550)
+
+views-mma_tile-1650 views-mma_top-1650: views-%-1650:
+	$(call check_views,$*,$(AT_1650),$(VIEWS_TOLERANCE_1650),$(VIEWS_DIR)/$*_1650)
 
 # SPARE CELLS
 # Every group of the CHECK_STAGE layout against its mix and tie nets, and

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Runs every check of a landing, release 3.0's and the 16-lane derivative's
-# side by side, and ends with one count line.
+# Runs every check of a landing, the 32-lane block's and the 16-lane
+# derivative's side by side, and ends with one count line.
 # Usage: scripts/ci.sh [STEP...]   (no argument runs them all)
 set -uo pipefail
 
@@ -43,7 +43,7 @@ layout_steps() {
     step ${level}_equiv make equiv-$level
 }
 
-# RELEASE 3.0
+# THE 32-LANE BLOCK
 release_steps() {
     step model python3 model/test_mma_model.py
     step model_wrong_input bash -c '! python3 model/test_mma_model.py --wrong > build/ci/model_wrong.out 2>&1 && grep -q "deliberately wrong: expected" build/ci/model_wrong.out'
@@ -56,17 +56,21 @@ release_steps() {
     step load_guard_proof make formal
     step clock_gate_proof make gate-proof
 
-    # The 1.55 GHz configurations sign off the same layouts, so CI checks only
+    # The grades' configurations sign off the same layouts, so CI checks only
     # that they and their limits match the locked copies.
-    step top_grade_lock signoff_partial signoff/mma_top_1550.toml --only lock --out build/ci/signoff/mma_top_1550.lock
-    step tile_grade_lock signoff_partial signoff/mma_tile_1550.toml --only lock --out build/ci/signoff/mma_tile_1550.lock
+    for grade in 1550 1650; do
+        step top_${grade}_lock signoff_partial signoff/mma_top_$grade.toml --only lock \
+            --out build/ci/signoff/mma_top_$grade.lock
+        step tile_${grade}_lock signoff_partial signoff/mma_tile_$grade.toml --only lock \
+            --out build/ci/signoff/mma_tile_$grade.lock
+    done
 
     layout_steps mma_tile
     layout_steps mma_top
 
-    # Release 3.0's final DEFs must come out byte for byte as released.
-    step tile_base make tile-base
-    step top_base make top-base
+    # The final DEFs must come out byte for byte as recorded.
+    step tile_hash make hash-mma_tile
+    step top_hash make hash-mma_top
 
     step equiv_bad_input make test-equiv
     step flow_report_bad_inputs make test-flow-report
@@ -83,6 +87,10 @@ derivative_steps() {
 
     layout_steps mma_tile_l16
     layout_steps mma_top_l16
+
+    # The derivative's final DEFs stay release 4.0's.
+    step tile_l16_hash make hash-mma_tile_l16
+    step top_l16_hash make hash-mma_top_l16
 
     # The own checks' bad inputs read only their cases, so they run in the
     # shorter of the two lines.

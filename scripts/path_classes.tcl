@@ -3,12 +3,14 @@ source flow/common/kit.tcl
 suppress_msg 1212
 
 set level $::env(LEVEL)
+# The derivative's levels take release 3.0's constraints and classes.
+set base [regsub {_l16$} $level {}]
 set run $::env(SIGNOFF_RUN)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 # max for setup, min for hold
 set delay [expr {[info exists ::env(DELAY)] ? $::env(DELAY) : "max"}]
-set sdc constraints/$level/$mode.sdc
+set sdc constraints/$base/$mode.sdc
 
 proc fail {message} {
     puts "PATH CLASSES ERROR $message"
@@ -96,10 +98,24 @@ set classes(mma_top) {
                                                          u_op_queue.u_*_write_gate.u_icg/ENA
                                                          u_op_queue.u_*_read_gate.u_icg/ENA
                                                          *.u_sram_gate.u_icg/ENA}}
-    {tiles' clock gate}      {}                         {get_pins u_tile_gate.u_icg/ENA}
+    {tiles' clock gate}      {}                         {tile_gate_enables}
     {input ports}            {input_ports}              {}
     {output ports}           {}                         {all_outputs}
     {any path}               {}                         {}
+}
+
+# The enable pins of the tiles' gates: the one gate of release 3.0, or the
+# derivative's copy of it for each tile.
+proc tile_gate_enables {} {
+    set pins {}
+    foreach cell [get_cells -regexp {.*tile_gate.*\.u_icg}] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "ENA"} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
 }
 
 # Inputs registered at the pins, without ro_ready and the clock.
@@ -142,7 +158,7 @@ proc depth {end} {
 
 # REPORT
 set rows {}
-foreach {name from to} $classes($level) {
+foreach {name from to} $classes($base) {
     set options {}
     set through_command [expr {[info exists through($name)] ? $through($name) : ""}]
     foreach {option command} [list -from $from -through $through_command -to $to] {
@@ -190,13 +206,16 @@ proc line {row widths} {
 # The layout's DEF is the one in the run's own build folder, which is named
 # after its configuration; a change's run also lists its start.
 set definition unknown
-foreach key [list build/$level/final.def build/[regsub {_1550$} [dict get $report name] {}]/final.def] {
+foreach key [list build/$level/final.def build/[regsub {_1[56]50$} [dict get $report name] {}]/final.def] {
     if {[dict exists $inputs $key]} {
         set definition [string range [dict get $inputs $key] 0 11]
     }
 }
 set output [open $::env(REPORT) w]
-set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) == 1550 ? "1.55 GHz" : "1.45 GHz"}]
+set grade "1.45 GHz"
+if {[info exists ::env(GRADE)]} {
+    set grade [dict get {1450 "1.45 GHz" 1550 "1.55 GHz" 1650 "1.65 GHz"} $::env(GRADE)]
+}
 puts $output "$level, mode $mode at $corner, $grade[expr {$delay eq "min" ? ", hold" : ""}]"
 puts $output ""
 puts $output [format "Sign-off run %s (verdict %s, setup slack %.1f ps), final.def sha256 %s." $run \

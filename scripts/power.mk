@@ -8,16 +8,21 @@ TILE_BUILD ?= $(BUILD)/mma_tile
 SUSTAINED_RUNS ?= $(SIGNOFF_OUT)
 SUSTAINED_REPORT_1450 ?= $(SUSTAINED_RUNS)/mma_top/report.json
 SUSTAINED_REPORT_1550 ?= $(SUSTAINED_RUNS)/mma_top_1550/report.json
+SUSTAINED_REPORT_1650 ?= $(SUSTAINED_RUNS)/mma_top_1650/report.json
 SUSTAINED_TILE_1450 ?= $(SUSTAINED_RUNS)/mma_tile/power/instances.tsv
 SUSTAINED_TILE_1550 ?= $(SUSTAINED_RUNS)/mma_tile_1550/power/instances.tsv
+SUSTAINED_TILE_1650 ?= $(SUSTAINED_RUNS)/mma_tile_1650/power/instances.tsv
 POWER_LIMITS_1450 ?= signoff/mma_top.limits.toml
 POWER_LIMITS_1550 ?= signoff/mma_top_1550.limits.toml
+POWER_LIMITS_1650 ?= signoff/mma_top_1650.limits.toml
 IDLE_EDGES := 1200
 IDLE_SHARE := 0.10
 PERIOD_NS_1450 := 0.6896
 PERIOD_NS_1550 := 0.6451
+PERIOD_NS_1650 := 0.6060
 PERIOD_PS_1450 := 689.6
 PERIOD_PS_1550 := 645.1
+PERIOD_PS_1650 := 606.0
 TILE_SCOPES := $(foreach tile,0 1 2 3 4 5 6 7,tile$(tile)=idle_tb/dut/u_tile$(tile))
 TOP_CELL ?= mma_top
 TILE_CELL ?= mma_tile
@@ -27,7 +32,7 @@ IDLE_MEASURES := $(foreach grade,$(GRADES),idle-power-measure-$(grade))
 IDLE_CHECKS := $(foreach grade,$(GRADES),idle-power-check-$(grade))
 .PHONY: idle-power-mma_top $(IDLE_MEASURES) $(IDLE_CHECKS)
 
-# Both grades are measured before either is judged, so that a failed check
+# Every grade is measured before any is judged, so that a failed check
 # still leaves every breakdown.
 idle-power-mma_top:
 	@for grade in $(GRADES); do $(MAKE) --no-print-directory idle-power-measure-$$grade || exit 1; done

@@ -1,7 +1,7 @@
 # GRADE
-# The layouts are built for the 1.55 GHz grade and signed off at both
-# grades. With GRADE set to 1550 (an environment or Tcl variable) the
-# constraints are the grade's, else the specification's 1.45 GHz. The tile's
+# The layouts are built for the 1.65 GHz grade and signed off at all three
+# grades. With GRADE set to 1550 or 1650 (an environment or Tcl variable)
+# the constraints are that grade's, else the specification's 1.45 GHz. The tile's
 # port budgets keep their share of the period (plan, Timing budgets).
 source constraints/common/grade.sdc
 

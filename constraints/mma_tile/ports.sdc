@@ -14,7 +14,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # PORT BUDGETS
-# At the 1.55 GHz grade each maximum keeps the share of the period that it
+# At the faster grades each maximum keeps the share of the period that it
 # has at 1.45 GHz (plan, Timing budgets); the shift mode keeps the 1.45 GHz
 # values, which its 10 ns period does not bind.
 if {![info exists grade_scale]} {

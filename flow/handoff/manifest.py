@@ -15,7 +15,10 @@ CORNERS = {
     "fast": ("FF", 0.77, 0.0),
 }
 # Constraints of each mode, with the functional mode at both speed grades.
-CONSTRAINTS = {"func": "mode func at 1.45 GHz", "func_1550": "mode func at 1.55 GHz", "shift": "mode shift"}
+CONSTRAINTS = {"func": "mode func at 1.45 GHz", "shift": "mode shift"}
+# Periods (ps) of the faster grades whose functional constraints a level
+# delivers, by grade.
+GRADE_PERIODS = {"1550": "645.1", "1650": "606.0"}
 
 
 class ViewError(Exception):
@@ -203,8 +206,14 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--database", required=True, help="the final database that the views come from")
     parser.add_argument("--allow-empty", nargs="*", default=[], help="cells that may have no shapes in the GDS")
+    parser.add_argument("--grades", nargs="*", default=["1550"],
+                        help="the faster grades whose functional constraints the level delivers")
     args = parser.parse_args()
     level, folder = args.level, args.folder
+    for grade in args.grades:
+        if grade not in GRADE_PERIODS:
+            sys.exit(f"FAIL {level} hand-off: no period known for grade {grade}")
+        CONSTRAINTS[f"func_{grade}"] = f"mode func at {int(grade) / 1000:.2f} GHz"
 
     required = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.spef", f"{level}_clock.txt",
                 f"{level}_spares.csv"]
@@ -223,7 +232,9 @@ def main():
         for view in CONSTRAINTS:
             check_text(folder, f"{level}_{view}.sdc", r"^create_clock ")
         check_text(folder, f"{level}_func.sdc", r"^create_clock .*-period 689\.6")
-        check_text(folder, f"{level}_func_1550.sdc", r"^create_clock .*-period 645\.1")
+        for grade in args.grades:
+            period = GRADE_PERIODS[grade].replace(".", r"\.")
+            check_text(folder, f"{level}_func_{grade}.sdc", rf"^create_clock .*-period {period}")
         for label, _, _ in CORNERS.values():
             check_text(folder, f"{level}_clock.txt", rf"^corner \w+ \({label}\)")
         check_text(folder, f"{level}_spares.csv", r"^instance,group,master,.*\nspare_\w+,")
