@@ -62,3 +62,47 @@ proc limit_flavor_share {from to share margins} {
     lassign [flavor_counts $from] count total
     puts [format "Flavors: %d of %d cells are %s (%.1f%%)" $count $total $from [expr {100.0 * $count / $total}]]
 }
+
+# The other way: cells of the slower flavors on the least slack take the fast
+# flavor's twin, which shares their footprint, until the fast flavor holds its
+# share. A register counts by its data input too, where its setup time lies. Swaps go in steps, so that each step sees the slack that the last
+# one left, and stop at cells with more than the window of setup slack. A
+# step of zero swaps nothing.
+proc fill_flavor_share {to share window step} {
+    if {$step <= 0} return
+    while 1 {
+        lassign [flavor_counts $to] count total
+        set room [expr {int($share * $total) - $count}]
+        if {$room <= 0} break
+        set candidates {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [$inst getMaster]
+            set name [$master getName]
+            if {[$master getType] ne "CORE" || [string match *$to $name] || [$inst isDoNotTouch] ||
+                [drives_clock $inst] || ![regexp {^(.*)(_ASAP7_75t_[A-Z]+)$} $name -> base]} continue
+            set twin [[ord::get_db] findMaster $base$to]
+            if {$twin eq "NULL"} continue
+            set slack 1e30
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+                set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+                if {$pin eq ""} continue
+                set slack [expr {min($slack, [get_property $pin slack_max])}]
+            }
+            if {$slack < $window} {
+                lappend candidates [list $slack $inst $twin]
+            }
+        }
+        if {$candidates eq {}} break
+        set swapped 0
+        foreach candidate [lsort -real -increasing -index 0 $candidates] {
+            if {$swapped >= min($room, $step)} break
+            [lindex $candidate 1] swapMaster [lindex $candidate 2]
+            incr swapped
+        }
+        puts "Flavors: $swapped cells to $to below $window ps of slack"
+        if {$swapped < $step} break
+    }
+    lassign [flavor_counts $to] count total
+    puts [format "Flavors: %d of %d cells are %s (%.1f%%)" $count $total $to [expr {100.0 * $count / $total}]]
+}

@@ -86,9 +86,11 @@ write_clock_reports $build tree
 
 # REPAIR
 # Setup at SS, hold at SS and FF. Hold buffers on the input ports come out of
-# their setup slack, so hold repair keeps the setup margin too.
+# their setup slack, so hold repair keeps the setup margin too. Cells on the
+# least slack take SLVT first, which costs no area.
 repair_design
-repair_timing -setup -setup_margin $tile(setup_margin)
+fill_flavor_share $tile(fast_flavor) $tile(final_fast_share) $tile(fast_window) $tile(fast_step)
+repair_setup $tile(setup_margin) $tile(cts_repair_cells)
 repair_timing -hold -hold_margin $tile(hold_margin) -setup_margin $tile(setup_margin)
 limit_flavor_share $tile(fast_flavor) $tile(main_flavor) $tile(final_fast_share) {150 100 60 40 25 10}
 

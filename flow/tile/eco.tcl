@@ -23,9 +23,10 @@ read_sdc $tile(sdc)
 # again.
 global_route -start_incremental
 repair_design
+fill_flavor_share $tile(fast_flavor) $tile(eco_fast_share) $tile(fast_window) $tile(fast_step)
 repair_timing -setup -setup_margin $tile(eco_setup_margin) -skip_pin_swap
 repair_timing -hold -hold_margin $tile(eco_hold_margin) -setup_margin $tile(eco_setup_margin)
-limit_flavor_share $tile(fast_flavor) $tile(main_flavor) $tile(final_fast_share) {150 100 60 40 25 10}
+limit_flavor_share $tile(fast_flavor) $tile(main_flavor) $tile(eco_fast_share) {150 100 60 40 25 10}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 # register is picked on the routed wires.
 read_sdc $tile(sdc)
 repair_design
-repair_timing -setup -setup_margin $tile(setup_margin)
+repair_setup $tile(setup_margin) $tile(groute_repair_cells)
 repair_timing -hold -hold_margin $tile(hold_margin) -setup_margin $tile(setup_margin)
 limit_flavor_share $tile(fast_flavor) $tile(main_flavor) $tile(final_fast_share) {150 100 60 40 25 10}
 

@@ -52,11 +52,14 @@ buffer_ports
 keep_spare_flops 1
 set_max_fanout $tile(max_fanout) [current_design]
 repair_design
-repair_timing -setup
 
 # THRESHOLD FLAVORS
-# Setup repair takes SLVT freely. Cells with the most slack go back to LVT
-# until SLVT is within its share, and a second repair keeps every flavor.
+# Cells on the least slack take SLVT before any is sized, since the flavors
+# share footprints, and setup repair takes SLVT freely. Cells with the most
+# slack then go back to LVT until SLVT is within its share, and a second
+# repair keeps every flavor.
+fill_flavor_share $tile(fast_flavor) $tile(fast_share) $tile(fast_window) $tile(fast_step)
+repair_timing -setup
 limit_flavor_share $tile(fast_flavor) $tile(main_flavor) $tile(fast_share) {150 100 60 40 25 10}
 set_opt_config -keep_sizing_vt 1
 repair_timing -setup -skip_vt_swap

@@ -19,8 +19,11 @@ set tile(tap_distance) 25
 # M1 and M2 rails, and M5 straps that are the tile's power pins. The tile
 # holds 0.5% of static drop on each rail, and nearly all of it lies on the
 # thin rails between two straps, so the straps stand 5.4 um apart. At
-# 10.8 um the routed tile dropped 0.77%.
-set tile(strap_width) 0.12
+# 10.8 um the routed tile dropped 0.77%. At 1.65 GHz the drop peaked at
+# 0.55% beside a trunk buffer, in the via stacks that join the rails to the
+# straps. Straps of 0.216 um take twice the cuts in each stack, and the
+# tile dropped 0.34%.
+set tile(strap_width) 0.216
 set tile(strap_spacing) 0.072
 set tile(strap_pitch) 5.4
 set tile(strap_offset) 2.0
@@ -55,12 +58,18 @@ set tile(loop_keepout_margin) 1.0
 set tile(spare_mix) {NAND2x1 2 NOR2x1 2 INVx1 1 BUFx2 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 AO22x1 1 SDFHx1 2}
 
 # THRESHOLD FLAVORS
-# SLVT is capped at 32% of the cells; placement leaves room for the tree
-# and hold repair, and the later stages hold it at the final share.
+# SLVT is capped at 32% of the cells, the tree's included. Ahead of repair
+# at placement and after the tree, the cells within 40 ps of setup slack
+# take SLVT up to the stage's share, least slack first, since the flavors
+# share footprints. The tree's buffers and hold repair add to the cells
+# after placement, and the routed tile's ECO fills SLVT to the cap.
 set tile(fast_flavor) _ASAP7_75t_SL
 set tile(main_flavor) _ASAP7_75t_L
-set tile(fast_share) 0.28
-set tile(final_fast_share) 0.30
+set tile(fast_share) 0.315
+set tile(final_fast_share) 0.315
+set tile(eco_fast_share) 0.32
+set tile(fast_window) 40
+set tile(fast_step) 300
 
 # CLOCK TREE
 # Leaves of at most 32 flops hold a leaf driver's load near 20 fF, where an
@@ -82,9 +91,14 @@ set tile(clock_wire_layer) M5
 
 # TIMING REPAIR
 # The hold margin covers the few picoseconds by which hold inside a block
-# reads worse in flat timing of the whole block.
+# reads worse in flat timing of the whole block. Setup repair after the tree
+# and on global routes changes only the cells of the ends that miss, since
+# sizing every cell together there took the routed tile to 70.1 to 70.2% of
+# its rows at 1.65 GHz, past the utilization band.
 set tile(hold_margin) 6
 set tile(setup_margin) 10
+set tile(cts_repair_cells) few
+set tile(groute_repair_cells) few
 
 # ROUTING
 # Global routing keeps a quarter of each layer's tracks for the detailed

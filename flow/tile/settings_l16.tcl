@@ -19,3 +19,18 @@ set tile(max_die_area) 3450
 # window there.
 set tile(loop_keepout_window) 20
 set tile(loop_keepout_margin) 0.5
+
+# POWER GRID
+set tile(strap_width) 0.12
+
+# THRESHOLD FLAVORS
+# The derivative keeps its release's shares, and no cell takes SLVT ahead of
+# repair.
+set tile(fast_share) 0.28
+set tile(final_fast_share) 0.30
+set tile(eco_fast_share) 0.30
+set tile(fast_step) 0
+
+# TIMING REPAIR
+set tile(cts_repair_cells) all
+set tile(groute_repair_cells) all
