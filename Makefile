@@ -14,12 +14,13 @@ tile: handoff-mma_tile
 top: handoff-mma_top
 handoff: handoff-mma_tile handoff-mma_top handoff-mma_tile_l16 handoff-mma_top_l16
 
-# Every level from the RTL to GDS and its whole sign-off runs at both speed
-# grades, the tile first, since the top's run needs the tile's to have
-# passed, and the project's own checks across them.
+# Every level from the RTL to GDS and its whole sign-off runs at every
+# grade, the tile first, since the top's run needs the tile's to have
+# passed, the derivative's final DEFs against its release, and the
+# project's own checks across them.
 signoff: signoff-mma_tile signoff-mma_tile_1550 signoff-mma_tile_1650 signoff-mma_top signoff-mma_top_1550 \
     signoff-mma_top_1650 signoff-mma_tile_l16 signoff-mma_top_l16
-	$(MAKE) own-checks
+	@status=0; $(MAKE) hash-mma_tile_l16 hash-mma_top_l16 || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 # SPEED GRADES
 # The layout grade is a setting of each design: the 32-lane block's two
