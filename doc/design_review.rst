@@ -1227,3 +1227,68 @@ reader had only the requirements and that section. Its rows follow D6.
        only past the full capacity, with the final counts in the run
        record.
      - the groute stage and the run record
+
+Release 5.0 1.65 GHz grade
+--------------------------
+
+The plan's section on the grade was reviewed before any layout by two
+readers, with the plan, release 3.0's and 4.0's records, the scripts, the
+constraints and the RTL. Their rows are E1 to E5, all serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The views check fails at 606.0 ps on paths that the plan did not
+       list. Release 3.0's views give 626.1 ps (tile) and 612.3 ps (top);
+       the top's is set by a register path through an AO332x1 with two
+       inputs on one net, which the view times about 12 ps slower than the
+       timer.
+     - serious
+     - The views' minimum periods are a target. The tile's register paths
+       aim at about +4.5 ps of sign-off slack, and the views check ran on
+       the first routed layouts at 606.0 ps.
+     - ``views-mma_tile-1650`` and ``views-mma_top-1650`` in ``make
+       signoff``: 603.9 ps (tile) and 571.3 ps (top) on the development
+       build
+   * - E2
+     - The tile's area can't pay for the step in the fixed outline: about
+       24 um2 of room, a 58th row breaks the cap, and release 1.2's step
+       cost 60 um2.
+     - serious
+     - Trial layouts at 606.0 ps first, with a ledger of area and SLVT by
+       fix. Threshold swaps ahead of sizing, repair of failing ends only,
+       no flop added.
+     - the run record's trials and ledger (run record, The 1.65 GHz grade
+       on new layouts), and the utilization and die-area checks: the final
+       tile at 69.3%
+   * - E3
+     - An added pipeline stage fails the locked bench's ``latency`` case
+       and the store wait goal.
+     - serious
+     - No stage is added; the RTL is unchanged.
+     - the locked bench's twelve runs on RTL and netlists in sign-off, and
+       ``bench_store_wait_max`` at 10
+   * - E4
+     - The tile's IR-drop share is nearly used: earlier layouts scale to
+       0.48 to 0.49% at 1.65 GHz, against the locked 0.5%.
+     - serious
+     - The drop was read on the first routed trial at 1.65 GHz (0.47%),
+       and on a later one at 0.55%; the straps widened to 0.216 um double
+       the cuts in each rail's via stack.
+     - the tile's ``ir`` check at every grade and ``hierarchy-figures-1650``:
+       0.34% on the final tile at 1.65 GHz
+   * - E5
+     - One layout grade for all levels would lay the derivative out at
+       606.0 ps, and its hashes could not hold.
+     - serious
+     - The layout grade is a setting of each design: 1650 for the 32-lane
+       levels, 1550 for the derivative.
+     - ``hash-mma_tile_l16`` and ``hash-mma_top_l16`` in CI and ``make
+       signoff`` (runs, Final layouts by hash)

@@ -23,7 +23,8 @@ on a rising edge at which valid and ready are both high.
    * - ``clk``
      - in
      - 1
-     - the one clock, 1.45 GHz (689.6 ps) in functional mode
+     - the one clock, 1.45 GHz (689.6 ps) in functional mode, or 1.55 or
+       1.65 GHz (645.1 or 606.0 ps) in the 32-lane block's faster grades
    * - ``rst_n``
      - in
      - 1

@@ -1472,9 +1472,8 @@ library, and one commit builds and signs off both.
   the define ``MMA_L16`` in its design descriptions names its two cells and
   gives it one tiles' clock gate a tile (Clocks below). The bench takes its
   DUT and case folder from the same define, and the derivative's cases are
-  the same generator's at 16 lanes. Release 3.0's netlists and final DEFs
-  come out byte for byte as before (``make tile-base`` and ``make
-  top-base``).
+  the same generator's at 16 lanes. In release 4.0, release 3.0's netlists
+  and final DEFs came out byte for byte as before.
 * Each level's hand-off netlist is flat, so release 3.0's submodule names
   inside it do not clash with the derivative's in one library.
 * The layout scripts are release 3.0's. Each stage reads its level's
@@ -1693,6 +1692,139 @@ spares and the idle-power check are release 3.0's.
 
 The missed top target costs the row-out paths, whose registers launch at
 the top's insertion. They are held by the top's setup at SS in sign-off.
+
+A 1.65 GHz grade on the same outline
+------------------------------------
+
+A faster bin of the core runs the block at 1.65 GHz (606.0 ps). The
+32-lane block's two levels are laid out anew so that one set of final
+layouts closes at 1.65 GHz and is signed off at all three grades: 1.45 GHz
+(``mma_tile``, ``mma_top``), 1.55 GHz (``_1550``) and 1.65 GHz
+(``mma_tile_1650``, ``mma_top_1650``). The outline (278 x 222.4 um, the tile
+57 rows), the pin file, the memories, clocks, modes, function and every
+cycle of the interface are release 3.0's, so the new block replaces the old
+one in the chip's floorplan. The RTL is unchanged, and so are the bench and
+its cases, which are locked for this step. Release 3.0 stays buildable from
+its commit, and the derivative keeps release 4.0's layouts.
+
+Limits and budgets
+~~~~~~~~~~~~~~~~~~
+
+* Period 606.0 ps, with release 3.0's uncertainty, derates and corners.
+  Shift stays at 10 ns with its 2 ns budgets.
+* The vector unit runs on the same clock, so the top's port budgets keep
+  the share of the period that 276 and 310 ps have at 1.45 GHz, rounded up:
+  243 ps in and 273 ps out (242.5 and 272.4 exactly).
+* The tile's port budgets scale with the period as at 1.55 GHz: 404 ps for
+  the broadcast and reset, 387 ps for the read outputs, 615 ps for
+  ``scan_en``, 352 and 360 ps for the scan pins. Each minimum stays.
+* Sustained power at TT at most 240, 255 and 270 mW at the three grades
+  (270 mW is the 1.55 GHz goal scaled by frequency and rounded down). The
+  1.65 GHz top configuration states no goal of its own, since goals add up
+  and a copy of the 255 mW goal would bind.
+* Every other limit is release 3.0's, the die-area caps included.
+
+Layout grade by design
+~~~~~~~~~~~~~~~~~~~~~~
+
+The layout grade is a setting of each design: 1650 for ``mma_tile`` and
+``mma_top``, 1550 for the derivative. At 1650 the derivative's tile would
+fall to about -16 ps in the flow and grow for a grade at which it is never
+signed off. Its final DEFs keep release 4.0's hashes, which CI and ``make
+signoff`` check (runs, Final layouts by hash).
+
+The tile's netlist is synthesized at 1.55 GHz and laid out at 1.65 GHz.
+Synthesis at 1.65 GHz spent 130 um2 more on the multiplier (2,479.7 against
+2,349.6 um2), more than the tile's rows hold, where the layout's threshold
+swaps and sizing close the grade for less. The top is synthesized at its
+layout grade.
+
+What must move
+~~~~~~~~~~~~~~
+
+Release 3.0's layouts timed at 606.0 ps (run record, The 1.65 GHz grade on
+new layouts) miss in the tile's T1 to T2 multiplier stage (-15.8 ps), T2 to
+T3 (-8.7 ps) and the accumulate loop (-2.2 ps), and at the top in the
+``ro_ready`` enables (-13.4 ps) and the gates on the input pins (-7.7 ps).
+The broadcast, row mux, memory paths, outputs and the gates' enables keep
+slack.
+
+The views check holds each slow view's minimum period to 606.0 ps. Release
+3.0's tile view gives 626.1 ps, 4.3 ps over what the timer's worst register
+path needs, so the tile's register paths need about +4.5 ps of the timer's
+slack, not zero. Release 3.0's top view gives 612.3 ps on a register path
+whose AO332x1 has two inputs on one net, which the view times about 12 ps
+slower than the timer, so that path must gain at least 6.3 ps in the view.
+
+Area
+~~~~
+
+The outline is fixed. The tile's 57 rows (4,271.6 um2) were at 69.4%
+against the target of 68% and the check's band to 70%, about 24 um2 of
+room, and a 58th row breaks the 4,450 um2 cap. The top's rows were at 62.7%,
+about 112 um2 from the band's edge. Release 1.2's step to 1.55 GHz closed a
+miss of the same size with 60 um2 more tile cells, which this step can't
+pay.
+
+* Threshold swaps come first, since the kit's flavors share footprints.
+  Cells within 40 ps of setup slack take SLVT, least slack first, ahead of
+  repair at placement and after the tree (31.5%) and in the routed ECO
+  (32%), a register counted by its data pin too. The specification's cap
+  is 32% of the cells, the tree's included.
+* Setup repair after the tree and on global routes changes only the cells
+  of the failing ends. Sizing every cell together there took the routed
+  tile to 70.1 to 70.2% in every trial.
+* ``t1_operands`` is the multiplier's narrowest cut (18 bits a lane), so no
+  logic moves ahead of it, and T2 to T3 has no neighbour with slack. No
+  flop is added.
+* Every fix is kept in a ledger of area and SLVT cells (run record, Area
+  and SLVT ledger). The final tile holds 2,959.3 um2 (69.3%), 6.9 um2 less
+  than release 3.0's, with 32.0% SLVT against 25.3%.
+
+No added stage
+~~~~~~~~~~~~~~
+
+A STORE runs through the same tile pipeline as a MOPA, so a stage anywhere
+from issue through the tile to the staging would move the locked bench's
+``latency`` case by an edge and the store wait bound from 10 to 11 edges.
+Closure comes from within the existing stages.
+
+IR drop
+~~~~~~~
+
+The static drop grows with the switching current. The tile's 0.42% at
+1.55 GHz was expected near 0.45 to 0.49% at 1.65 GHz, against the locked
+0.5%. The first routed trial read 0.47%, and a later one 0.55% on VSS beside
+the east trunk buffer, where the drop lies in the via stacks that join the
+0.018 um rails to the M5 straps. Straps of 0.216 um in place of 0.12 um
+take twice the cuts in each stack (six, four and four in V2, V3 and V4),
+and the final tile drops 0.34%. The wider straps stand at the same pitch
+and offset, so the top's grid and the tiles' pins keep their places.
+
+Power
+~~~~~
+
+Sustained power scales with frequency: about 249 mW at 1.65 GHz from
+release 3.0's figures, and more with the upsizing, against the 270 mW goal.
+The tile's SLVT share costs leakage (figures in the sign-off section of the
+run record).
+
+Clocks
+~~~~~~
+
+The tree's design, the memories' clock lead, the gates and the spares are
+release 3.0's. Insertion and skew at both levels are recorded against
+release 3.0's, and the listed insertion targets stand.
+
+Stop rule
+~~~~~~~~~
+
+If a level could not close at 606.0 ps in the fixed outline after three
+well-founded attempts, the highest frequency at which both levels close
+with every other target met would be recorded with its limiting paths and
+the ledger, and the 1.65 GHz configurations would stay open. The new
+layouts replace release 3.0's only if they pass every target of its four
+configurations.
 
 Known limitations
 -----------------

@@ -173,3 +173,61 @@ memory's clock pin to the registers' mean.
    * - memory leads at FF
      - 26.0 to 39.2 ps
      - 27.5 to 44.7 ps
+
+The 24 hold cells at memory pins stand on 18 pins: the command file's write
+data and enable (3), the store staging's write data and enable (5), and the
+write data of ``col_w`` (11), ``row_e`` (3) and ``row_w`` (2). Seventeen
+came in at the tree stage and seven at the global route, where release 3.0
+added none. None of them mends a miss. Timed at FF with every hold cell
+taken out, each of the 18 pins meets the 6 ps margin by 16.2 ps or more at
+the end of the tree stage, and the seven that gained their cell at the
+global route met it by 22.6 ps or more on that stage's wires before its
+repair. The hold repair also pads ends that meet the margin narrowly, and
+which memory pins it pads shifts with small changes to the run. A rerun of
+the global route's hold repair from the tree stage's layout (at 4 threads,
+so its routes differ a little from the build's) put 3 cells at memory pins
+in each design, and none in either with the padding turned off.
+
+The memory inputs are not tighter in the derivative. Its hold margins are
+release 3.0's (6 ps at the tree stage and global route, 3 ps at the ECO).
+The shortest register-to-pin paths into the queue memories take 60.5 ps at
+FF against 60.6 ps, and those into the command file and store staging are
+longer (78.9 and 81.9 ps against 58.6 and 67.1 ps). The smaller leads only
+move the padding: 21 of the 24 cells sit at the four memories with the
+smallest leads at FF (command file write 26.0 ps, ``row_w`` 27.7, ``col_w``
+28.3, store staging 28.7), which had 43.0, 33.2, 30.1 and 44.7 ps in release
+3.0. Counted on the worst hold path into each memory pin, the derivative has
+fewer hold cells than release 3.0. Most of those stand ahead of the last gate
+in front of the pin, which a pairing-buffer register often shares with the
+head buffer, and the count by end pin files them under other gate inputs.
+
+.. list-table:: Hold into the memories at FF (flow's estimates and extraction, sign-off as marked)
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+     - Release 3.0
+   * - hold cells at memory pins (pins)
+     - 24 (18)
+     - 7 (6)
+   * - added at the tree stage and at the global route
+     - 17 and 7
+     - 7 and 0
+   * - worst of those pins without hold cells, end of the tree stage
+     - +16.2 ps
+     - +16.1 ps
+   * - the same on the final extracted wires
+     - +9.4 ps
+     - +4.7 ps
+   * - worst memory pin without hold cells, end of the tree stage
+     - +11.4 ps
+     - +9.7 ps
+   * - memory pins under 20 ps without hold cells, end of the tree stage
+     - 30
+     - 44
+   * - hold cells on the worst hold paths into the memory pins
+     - 77
+     - 134
+   * - worst memory pin at sign-off
+     - +14.5 ps
+     - +15.3 ps

@@ -501,6 +501,46 @@ routed.
      - 0
      - 5,521 (derivative top)
      - `derivative_4_0`_
+   * - release 3.0 timed at 1.65 GHz
+     - mma_tile, mma_top
+     - sign-off timing of release 3.0's final databases at 606.0 ps
+     - -15.8 tile (T1 to T2), -13.4 top (``ro_ready``)
+     - -511 tile, -24 top
+     - met
+     - n/a
+     - 0
+     - 2,966 tile
+     - `grade_1650`_
+   * - tile trials A to N at 1.65 GHz
+     - mma_tile
+     - 13 layouts in the fixed outline; over the band at 70.1 to 74.0%, or short of the view's +4.5 ps, or over the drop
+     - -1.8 to +17.5 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,959 to 3,161
+     - `grade_1650`_
+   * - final tile at 1.65 GHz
+     - mma_tile
+     - SLVT ahead of sizing (32.0%), repair of failing ends, straps of 0.216 um; 69.3%; view 603.9 ps; drop 0.34%
+     - +5.5 (sign-off, 1.65 GHz)
+     - 0
+     - +7.0 (FF)
+     - n/a
+     - 0
+     - 2,959
+     - `grade_1650`_
+   * - top on the final tile at 1.65 GHz
+     - mma_top
+     - release 3.0's scripts at the grade; 63.4%; view 571.3 ps
+     - +11.9 (sign-off, 1.65 GHz)
+     - 0
+     - +8.0 (FF)
+     - n/a
+     - 0
+     - 5,563
+     - `grade_1650`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst
@@ -520,3 +560,4 @@ routed.
 .. _power_2_1: power_2_1.rst
 .. _power: power.rst
 .. _derivative_4_0: derivative_4_0.rst
+.. _grade_1650: grade_1650.rst

@@ -1,0 +1,250 @@
+The 1.65 GHz grade on new layouts
+=================================
+
+These are the runs that decided the 32-lane block's new layouts for the
+1.65 GHz grade (606.0 ps), from release 3.0's layouts timed at the grade to
+sign-off, failed ones included. The plan's section "A 1.65 GHz grade on
+the same outline" gives the budgets; this record gives what the runs
+showed. Flow figures are the layout flow's own summaries at the layout's
+grade, setup at SS. Sign-off figures are from ``signoff run`` with
+``--only timing`` (and ``power,ir`` where named) on the build named, or from
+the whole sign-off runs of the release build.
+
+Release 3.0 timed at 1.65 GHz
+-----------------------------
+
+Release 3.0's final databases (the release 4.0 build, final DEFs
+``2f78f420...`` and ``a59f78c0...``) were timed by sign-off under
+``mma_tile_1650`` and ``mma_top_1650``, and ``make path-classes``'s script
+read those runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slack at 606.0 ps (ps)
+     - Worst path
+   * - tile, T1 operands to T2
+     - -15.8
+     - ``t1_operands[337]`` to ``t2_product[321]``, 14 cells, the FAx1
+       chain mostly in LVT
+   * - tile, T2 products to T3
+     - -8.7
+     - ``t2_product[492]`` to ``t3_increment[215]``
+   * - accumulate loop
+     - -2.2
+     - ``g_row[0].row_value[137]`` to ``g_row[3].row_value[191]``
+   * - tile, T0 to T1
+     - +43.9
+     -
+   * - tile, ports
+     - +19.8 in, +24.9 out
+     -
+   * - top, ``ro_ready`` enables
+     - -13.4
+     - ``ro_ready`` to ``u_store_stage.stored_rows[6]``
+   * - top, gates on input pins
+     - -7.7
+     - ``op_valid`` to ``u_input_gate.u_icg_leaf_131/ENA``
+   * - top, other classes
+     - +11.4 to +112.0
+     -
+
+Sign-off failed the tile on 135 of 9,553 endpoints (-511 ps in all) and
+the top on 5 of 26,753 setup endpoints (-24 ps in all), and on the tiles'
+clock pins' minimum period: the tile's view gives 626.1 ps.
+
+Tile trials
+-----------
+
+Each trial is a whole layout of the tile in the fixed outline (57 rows,
+4,271.6 um2 of rows; the band ends at 70.0%, 2,990 um2). Release 3.0's
+final tile holds 2,966.2 um2 (69.4%) with 25.3% SLVT. Area is the flow's
+cell area at the last stage run, spares included; SLVT is the share of the
+flow's count at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Area (um2)
+     - Rows
+     - SLVT
+     - Flow setup (ps)
+     - Sign-off (ps)
+     - Result
+   * - A
+     - release 3.0's flow, synthesis and layout at 1.65 GHz
+     - 3,148.8 (global route)
+     - 73.7%
+     - 26.6%
+     - +15.5
+     -
+     - stopped: synthesis alone spent 130 um2 (2,479.7 against
+       2,349.6 um2), and the tree stage took the rows to 74.0%
+   * - B
+     - the netlist synthesized at 1.55 GHz, laid out at 1.65 GHz
+     - 3,020.4 (global route)
+     - 70.7%
+     - 25.5%
+     - +0.3
+     -
+     - stopped: over the band, and repair after the tree made no use of
+       SLVT (``0 VT`` among 9,104 resized cells)
+   * - C
+     - synthesis at 1.65 GHz with leakage unpriced (2,372.4 um2, 54.6%
+       SLVT)
+     -
+     -
+     -
+     -
+     -
+     - stopped at placement: the loop's near-critical cells left a spare
+       area no clear window
+   * - D1
+     - B, and cells within 40 ps of setup slack take SLVT, least slack
+       first, ahead of repair at placement (30%) and after the tree (31.5%)
+     - 2,997.7
+     - 70.2%
+     - 28.7%
+     - +9.6
+     - +14.4
+     - over the band by 0.2 points; drop 0.47% at 1.65 GHz
+   * - E
+     - D1 with a setup margin of 5 ps and SLVT filled on global routes
+     - 3,022.3
+     - 70.8%
+     - 31.3%
+     - +12.7
+     -
+     - worse: the faster cells on global routes took 147 hold buffers,
+       and repair rebuilt 351 cones (674 cells)
+   * - G, H
+     - D1 with power recovery after repair (global route; tree and global
+       route)
+     - 2,995.7, 2,998.3 (global route)
+     - 70.1%, 70.2%
+     -
+     -
+     -
+     - no change: recovery took back every move
+   * - I
+     - D1, with setup repair after the tree and on global routes changing
+       only the cells of the failing ends
+     - 2,959.1
+     - 69.3%
+     - 29.9%
+     - +1.6
+     - +10.9
+     - timing and area met; the tile dropped 0.55% on VSS beside the east
+       trunk buffer, over the locked 0.5%
+   * - J
+     - I, with the whole design sized on global routes
+     - 2,995.2
+     - 70.1%
+     - 29.9%
+     - +5.3
+     -
+     - over the band
+   * - K
+     - I with M5 straps of 0.216 um
+     - 2,998.6
+     - 70.2%
+     - 31.1%
+     - +4.5
+     - met
+     - drop 0.38%; the placement came out 38 um2 larger, and the tile over
+       the band
+   * - L1
+     - K, the second repair at placement on failing ends, and the whole
+       design sized after the tree
+     - 2,997.8
+     - 70.2%
+     - 27.8%
+     - +6.9
+     - +11.1
+     - over the band
+   * - L5
+     - K with 31.5% SLVT at placement
+     - 2,960.4
+     - 69.3%
+     - 31.1%
+     - -1.8
+     - +1.4
+     - area met; the tile's view would miss 606.0 ps (target +4.5 ps)
+   * - M1, M2
+     - L1 and L5 sized after the tree at a lower price of area for speed
+     - 2,995.3, 3,050.3
+     - 70.1%, 71.4%
+     -
+     -
+     -
+     - over the band
+   * - N
+     - L5 with SLVT filled to 32% in the routed ECO
+     - 2,961.1
+     - 69.3%
+     - 31.9%
+     - -1.8
+     - +1.4
+     - the worst path was already all SLVT but its capture register, whose
+       slack the fill did not see on its data pin
+   * - final
+     - N, with a register's data pin counted in the fill
+     - 2,959.3
+     - 69.3%
+     - 32.0%
+     - +2.1
+     - +5.5
+     - kept: view 603.9 ps, drop 0.34%
+
+A change to the strap width or to the placement's repair moved the placed
+area by up to 40 um2 in either direction, more than the band's room, so we
+judged each idea on the routed tile and sign-off's slack, not at placement.
+The layouts come out the same at 6, 7 and 8 threads (trials K and the final
+tile at 8 threads gave the same placement).
+
+Area and SLVT ledger
+--------------------
+
+The ledger adds each fix that the final tile keeps, against release 3.0's
+final tile (2,966.2 um2, 4,715 SLVT cells of 18,670, 25.3%). The room to the
+band's edge was 24 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Area (um2)
+     - SLVT cells
+     - Sign-off setup at 606.0 ps
+   * - release 3.0's tile
+     - 2,966.2
+     - 4,715
+     - -15.8 ps
+   * - tile synthesized at 1.55 GHz, laid out at 1.65 GHz (trial B)
+     - +54.2
+     - +64
+     - not routed
+   * - SLVT ahead of repair at placement and after the tree (D1)
+     - -22.7
+     - +611
+     - +14.4 ps
+   * - setup repair of failing ends only (I)
+     - -38.6
+     - +267
+     - +10.9 ps
+   * - straps of 0.216 um, SLVT at 31.5% at placement, SLVT to 32% in the
+       ECO with registers counted by their data pins (final)
+     - +0.2
+     - +216
+     - +5.5 ps
+   * - final tile
+     - 2,959.3 (69.3%)
+     - 5,862 of 18,334 (32.0%)
+     - +5.5 ps
+
+No flop was added, and no pipeline stage; the SLVT cells cost no area, since
+the flavors share footprints. The leakage that they cost is in the
+sign-off section.
