@@ -27,13 +27,14 @@ $(foreach level,$(LEVELS),ci-flow-$(level)): ci-flow-%:
 $(foreach level,$(LEVELS),equiv-$(level)): equiv-%:
 	DESIGN_FILES="$(call design_files,$*)" DESIGN_DEFINES="$(call design_defines,$*)" DESIGN_BLACKBOXES="$($*_BOXES)" \
 	    MACRO_LIBS="$($*_LIBS_SLOW)" THREADS=$(THREADS) \
-	    bash $(EQUIV_SCRIPT) $* $(BUILD)/$*/$($*_CI_DATABASE).odb
+	    bash $(EQUIV_SCRIPT) $* $(BUILD)/$*/$($*_CI_DATABASE).odb $(BUILD)/$*/synth.v
 
 # The accumulate adder with the size ignored in its carry select must be
 # found unequal; any other end of the run fails this test.
 test-equiv: place-mma_tile
 	DESIGN_FILES="$(subst rtl/mma_tile_adder.sv,tests/cases/equiv/mma_tile_adder_wrong.sv,$(call design_files,mma_tile))" \
-	    THREADS=$(THREADS) bash $(EQUIV_SCRIPT) mma_tile $(BUILD)/mma_tile/place.odb > $(BUILD)/test-equiv.log 2>&1; \
+	    THREADS=$(THREADS) bash $(EQUIV_SCRIPT) mma_tile $(BUILD)/mma_tile/place.odb $(BUILD)/mma_tile/synth.v \
+	    > $(BUILD)/test-equiv.log 2>&1; \
 	    grep -q "Verdict: NOT-EQUIVALENT" $(BUILD)/test-equiv.log
 
 $(foreach level,$(LEVELS),flow-report-$(level)): flow-report-%:
