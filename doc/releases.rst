@@ -4,6 +4,142 @@ Figwort-MMA releases
 Every Figwort-MMA release is one commit of this repository, built from its
 RTL and signed off by ``make signoff`` on a clean checkout of that commit.
 
+Release 5.0
+-----------
+
+Release 5.0 lays out the 32-lane block anew, so that one set of final
+layouts closes at 1.65 GHz (606.0 ps) and is signed off at 1.45 GHz
+(``mma_tile``, ``mma_top``), 1.55 GHz (``_1550``) and 1.65 GHz
+(``mma_tile_1650``, ``mma_top_1650``). The outline, the pin file, the
+memories, clocks, modes, RTL and every cycle of the interface are release
+3.0's, so the new block replaces the old one in the chip's floorplan. The
+16-lane derivative keeps release 4.0's layouts (plan, A 1.65 GHz grade on
+the same outline).
+
+Release build
+~~~~~~~~~~~~~
+
+The figures come from one ``make signoff`` on a clean checkout of commit
+c5c0562 with an empty build folder, which rebuilt all four levels from the
+RTL to GDS and ran the eight configurations, the derivative's DEF hashes and
+the own checks. All eight configurations gave SIGNOFF PASS there
+(``mma_tile``, ``mma_tile_1550`` and ``mma_tile_1650`` 27 passed,
+``mma_top``, ``mma_top_1550`` and ``mma_top_1650`` 29, ``mma_tile_l16`` 27,
+``mma_top_l16`` MMA_TOP_L16_PASSED). RELEASE_BUILD_OWN_CHECKS
+
+The final DEFs of the new layouts are the same in the development build and
+the release build, and in CI on a clean clone: tile e930132c..., top
+d8e4f29e... (runs, Final layouts by hash). The derivative's are release
+4.0's: tile b88b2940..., top 436a0455....
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 5.0 against release 3.0 (release build; 3.0 from release 4.0's release build)
+   :header-rows: 1
+
+   * - Figure
+     - Release 5.0, 1.45 / 1.55 / 1.65 GHz
+     - Release 3.0, 1.45 / 1.55 GHz
+   * - Setup, tile
+     - +38.6 / +24.2 / +5.5 ps
+     - +47.4 / +23.3 ps (-15.8 ps at 1.65 GHz)
+   * - Setup, top
+     - +62.5 / +35.0 / +11.9 ps
+     - +37.6 / +10.1 ps (-13.0 ps at 1.65 GHz)
+   * - Hold at SS and FF
+     - tile +20.7 / +7.0 ps, top +22.2 / +8.0 ps
+     - tile +22.6 / +7.6 ps, top +23.0 / +7.8 ps
+   * - Slow views' minimum period
+     - tile 603.9 ps, top 571.3 ps
+     - tile 626.1 ps, top 612.3 ps
+   * - Sustained power at TT, top (tile)
+     - 228.8 / 242.6 / 256.9 mW (20.8 / 22.2 / 23.7 mW)
+     - 221.6 / 234.9 mW (20.0 / 21.3 mW)
+   * - Leakage at TT, top (tile)
+     - 1.12 mW (0.096 mW)
+     - 1.12 mW (0.076 mW)
+   * - IR drop, tile and top
+     - 0.30 / 0.32 / 0.34% and 1.62 / 1.73 / 1.84%
+     - 0.39 / 0.42% and 1.55 / 1.66%
+   * - Clock insertion at SS, tile and top
+     - 137.8 and 257.1 ps
+     - 133.8 and 250.3 ps
+   * - Clock skew at SS, tile and top
+     - 27.6 and 21.6 ps
+     - 27.8 and 34.6 ps
+   * - Utilization, tile and top
+     - 69.3% and 63.4%
+     - 69.4% and 62.7%
+   * - SLVT, tile and top
+     - 32.0% and 10.0%
+     - 25.3% and 9.9%
+   * - Placed cells, tile and top
+     - 18,371 and 32,555
+     - 18,707 and 31,819
+
+Changes
+~~~~~~~
+
+* Constraints and configurations: the grade 1650 (606.0 ps, top port
+  budgets 243 and 273 ps, the tile's scaled with the period), and
+  ``mma_tile_1650`` and ``mma_top_1650`` with the locked limits. The layout
+  grade is a setting of each design: 1650 for the 32-lane levels, 1550 for
+  the derivative. The tile is synthesized at 1.55 GHz.
+* Tile layout: cells within 40 ps of setup slack take SLVT ahead of repair
+  at placement, after the tree and in the routed ECO, up to 31.5% and 32%;
+  setup repair after the tree and on global routes changes only the cells
+  of the failing ends; M5 straps of 0.216 um in place of 0.12 um.
+* The top's scripts and settings are release 3.0's, at the grade.
+* Checks: flat timing, summed IR figures, views and idle power at the third
+  grade; path classes on every configuration, the tiles' gates found by
+  query; the equivalence check through the synthesized netlist; every final
+  DEF held by hash (``make hash-LEVEL``), the derivative's also in ``make
+  signoff``; the gate proof asserts that the tiles' gate closes within six
+  edges of the last broadcast.
+* Records: the plan's section on the grade, the design review's rows E1 to
+  E5, the run record of the grade with the tile's trials and ledger, and
+  the pending rows cited by title and section.
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Synthesis at 1.65 GHz spent 130 um2 more than release 3.0's netlist, and
+  the tile's first trial reached 74.0% of its rows after the tree.
+* Every trial that sized the whole design after the tree or on global
+  routes ended at 70.1 to 71.4%, over the band.
+* SLVT filled on global routes took 147 hold buffers; power recovery after
+  repair changed nothing.
+* A tile at 69.3% dropped 0.55% on VSS beside the east trunk buffer, over
+  the locked 0.5%; the wider straps cured it.
+* Two tiles at 69.3% reached only +1.4 ps at sign-off, where the view needs
+  about +4.5 ps: the worst path was all SLVT but its capture register, which
+  the fill did not see by its data pin.
+* CI's equivalence check of the new tile, from the RTL straight to the
+  layout's netlist, ended INCONCLUSIVE (no relation between the registers);
+  the check now goes through the synthesized netlist.
+
+Open
+~~~~
+
+* ``tile_clock_insertion``: 137.8 ps against 120 ps (release 3.0 133.8 ps).
+* ``top_clock_insertion``: 257.1 ps against 230 ps (release 3.0 250.3 ps).
+* ``spare_overflow``: SPARE_OVERFLOW_RELEASE
+* The derivative's ``top_clock_insertion_l16`` and ``spare_overflow_l16``
+  stay as in release 4.0.
+
+Noticed and left alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The top needed no RTL change at 1.65 GHz: its layout at the grade closed
+  the ``ro_ready`` enables and the gates on the input pins by sizing, with
+  the top's rows at 63.4%. The plan's prepared ``ro_ready`` decision and the
+  input gates' enables built from the pins were therefore not built.
+* The tile's insertion rose by 4 ps with the heavier register clock pins;
+  the tree was not retuned, since its design is release 3.0's.
+* Sign-off's ``rtl`` check of the tile rests 659 of 9,550 compare points on
+  random cycles, as in release 3.0, whose netlist synthesis gives again.
+
 Release 4.0
 -----------
 

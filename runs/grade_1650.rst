@@ -248,3 +248,83 @@ band's edge was 24 um2.
 No flop was added, and no pipeline stage; the SLVT cells cost no area, since
 the flavors share footprints. The leakage that they cost is in the
 sign-off section.
+
+The top
+-------
+
+The top's scripts and settings are release 3.0's, run at the grade. A first
+top on release 3.0's tile views closed setup at 606.0 ps in sign-off
+(+21.4 ps) at 62.7% of its rows, failing only the tiles' clock pins'
+minimum period, which the tile's view set. On the final tile's views the top
+came out at 63.4% (5,562.9 um2 against 5,501.3 um2, 112 um2 of room) with
++11.9 ps. Its layout closed the ``ro_ready`` enables and the gates on the
+input pins by sizing, so the RTL is unchanged. The top's view fell from
+612.3 ps to 571.3 ps; which register path now sets it was not read.
+
+Clocks
+------
+
+The tile's insertion rose from 133.8 to 137.8 ps at SS, over the whole tree
+(the earliest and latest register clock pins both about 4 ps later). The
+tree is release 3.0's, and its registers' clock pins load it 57 fF more
+(1,515 against 1,458 fF): 587 SDFHx4 registers against 278, and more SLVT
+registers, whose clock pins are about 3% heavier. The top's insertion rose
+with the tiles' from 250.3 to 257.1 ps. Skew at SS is 27.6 ps in the tile
+(27.8) and 21.6 ps at the top (34.6).
+
+Sign-off
+--------
+
+``make signoff`` on a clean checkout of c5c0562 with an empty build folder
+(release build) gave SIGNOFF PASS under all six configurations of the
+32-lane block and both of the derivative's. Its final DEFs equal the
+development build's.
+
+.. list-table:: Release build, sign-off figures
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup (ps)
+     - Hold SS / FF (ps)
+     - Power (mW)
+     - IR drop
+   * - ``mma_tile``
+     - PASS, 27
+     - +38.6
+     - +20.7 / +7.0
+     - 20.8
+     - 0.30%
+   * - ``mma_tile_1550``
+     - PASS, 27
+     - +24.2
+     - +20.7 / +7.0
+     - 22.2
+     - 0.32%
+   * - ``mma_tile_1650``
+     - PASS, 27
+     - +5.5
+     - +20.7 / +7.0
+     - 23.7
+     - 0.34%
+   * - ``mma_top``
+     - PASS, 29
+     - +62.5
+     - +22.2 / +8.0
+     - 228.8
+     - 1.62%
+   * - ``mma_top_1550``
+     - PASS, 29
+     - +35.0
+     - +22.2 / +8.0
+     - 242.6
+     - 1.73%
+   * - ``mma_top_1650``
+     - PASS, 29
+     - +11.9
+     - +22.2 / +8.0
+     - 256.9
+     - 1.84%
+
+The tile's leakage at TT is 0.096 mW against release 3.0's 0.076 mW, the
+cost of SLVT at 32.0% against 25.3%; the top's is 1.12 mW in both.

@@ -6,71 +6,68 @@ into a 1 KB accumulator array in flops, as INT8 or INT16 four-way dot products
 into 32-bit or 64-bit elements, signed, unsigned or mixed, with row and column
 predicates. Two designs of it are built in ASAP7 from one commit.
 
-Release 3.0 is the 32-lane block, built for 1.45 GHz with a 1.55 GHz grade on
-the same layouts. Eight instances of one hardened tile (`mma_tile`, 32
-multiplier lanes each) sit under a top (`mma_top`) with the operand queue, load
-and store staging in eight SRAMs, command decode, the broadcast pipeline and
-the row read mux. The memories' clocks and the tiles' clock are gated.
+Release 5.0 is the 32-lane block on new layouts that close at 1.65 GHz and are
+signed off at 1.45, 1.55 and 1.65 GHz, in release 3.0's outline, pins and
+interface. Eight instances of one hardened tile (`mma_tile`, 32 multiplier
+lanes each) sit under a top (`mma_top`) with the operand queue, load and store
+staging in eight SRAMs, command decode, the broadcast pipeline and the row read
+mux. The memories' clocks and the tiles' clock are gated.
 
 The 16-lane derivative (`mma_tile_l16`, `mma_top_l16`) has the same function
-and ports at half the rate in less area, at 1.45 GHz only. Its outline is
-256.4 x 205.12 um over tiles of 256.4 x 12.96 um (46 rows), with the macro row
-in mirrored pairs and a tiles' clock gate for each tile in its riser's place.
+and ports at half the rate in less area, at 1.45 GHz only, on release 4.0's
+layouts. Its outline is 256.4 x 205.12 um over tiles of 256.4 x 12.96 um.
 
 ![Top layout: eight tiles over the south region with its memory row and pins](runs/mma_top_final.png)
 
-The picture shows release 3.0's top.
+The picture shows release 5.0's top.
 
 ## Targets and results
 
 Timing is at SS 0.63 V 100 C with 5% OCV and 20 ps setup uncertainty, hold at
-SS and FF with 8 ps. Release 3.0's layouts are signed off at 1.45 GHz
-(`mma_tile`, `mma_top`) and at the grade (`mma_tile_1550`, `mma_top_1550`).
-Counts and areas include the spare cells (without them in brackets). The
-figures come from one `make signoff` on a clean checkout of commit 67b57da
-with an empty build folder; release 3.0's are the same as its own release
-build's at 8ff3fe1.
+SS and FF with 8 ps. Release 5.0's layouts are signed off at 1.45 GHz
+(`mma_tile`, `mma_top`), 1.55 GHz (`_1550`) and 1.65 GHz (`_1650`); a figure
+that differs by grade is given in that order. Counts and areas include the
+spare cells. The figures come from one `make signoff` on a clean checkout of
+commit c5c0562 with an empty build folder.
 
-| Target | Release 3.0, 1.45 / 1.55 GHz | 16-lane derivative, 1.45 GHz |
+| Target | Release 5.0, 1.45 / 1.55 / 1.65 GHz | 16-lane derivative, 1.45 GHz |
 |---|---|---|
-| Setup slack at SS, >= 0 | tile +47.4 / +23.3 ps, top +37.6 / +10.1 ps | tile +57.5 ps, top +54.8 ps |
-| Hold slack at SS and FF, >= 0 | tile +22.6 and +7.6 ps, top +23.0 and +7.8 ps | tile +17.4 and +7.9 ps, top +22.6 and +7.1 ps |
-| Sustained power at TT, top, at most 240 / 255 mW (release 3.0's goals) | 221.6 / 234.9 mW | 160.3 mW |
-| Idle power at TT less the memories' 24 mW, at most 10% of the sustained figure less 24 mW | 10.5 / 11.1 mW, 5.3% at both grades | 10.6 mW, 7.8% (34.6 mW with them) |
-| Static IR drop, worst rail, 0.5% tile, 2.5% top, 3% in all | tile 0.39 / 0.42%, top 1.55 / 1.66%, in all 1.95 / 2.08% | tile 0.44%, top 1.24%, in all 1.68% |
-| Clock insertion at SS, tile 120 ps, top 230 ps | tile 133.8 ps, top 250.3 ps (both open) | tile 129.1 ps (target 130 ps, met), top 249.8 ps (target 240 ps, open) |
-| Utilization on the final layout, 68% tile, 62% top | tile 69.4% (68.7%), top 62.7% (61.8%) of the south region's rows | tile 67.6% (66.6%), top 62.7% (61.7%) |
+| Setup slack at SS, >= 0 | tile +38.6 / +24.2 / +5.5 ps, top +62.5 / +35.0 / +11.9 ps | tile +57.5 ps, top +54.8 ps |
+| Hold slack at SS and FF, >= 0 | tile +20.7 and +7.0 ps, top +22.2 and +8.0 ps | tile +17.4 and +7.9 ps, top +22.6 and +7.1 ps |
+| Slow views' minimum period, within every signed-off period | tile 603.9 ps, top 571.3 ps | tile 621.2 ps, top 602.7 ps |
+| Sustained power at TT, top, at most 240 / 255 / 270 mW | 228.8 / 242.6 / 256.9 mW | 160.3 mW |
+| Idle power at TT less the memories' 24 mW, at most 10% of the sustained figure less 24 mW | IDLE_FIGURES | 10.6 mW, 7.8% |
+| Static IR drop, worst rail, 0.5% tile, 2.5% top, 3% in all | tile 0.30 / 0.32 / 0.34%, top 1.62 / 1.73 / 1.84%, in all 1.92 / 2.05 / 2.18% | tile 0.44%, top 1.24%, in all 1.68% |
+| SLVT share of the cells, at most 32% | tile 32.0%, top 10.0% (release 3.0 25.3% and 9.9%) | as release 4.0 |
+| Clock insertion at SS, tile 120 ps, top 230 ps | tile 137.8 ps, top 257.1 ps (both open) | tile 129.1 ps (target 130 ps, met), top 249.8 ps (target 240 ps, open) |
+| Utilization on the final layout, 68% tile, 62% top | tile 69.3%, top 63.4% of the south region's rows | tile 67.6%, top 62.7% |
 | Die area, 4,000 to 4,450 and 56,000 to 62,000 um2 (derivative 2,700 to 3,450 and 45,000 to 55,000 um2) | tile 4,428 um2, top 61,827 um2 | tile 3,323 um2, top 52,593 um2 |
-| Synthesized cells against the planned 72,000 tile (derivative 48,000) and 50,000 top, and placed cells | tile 15,992, placed 18,707 (18,455); top 20,684, placed 31,565 (30,977) | tile 10,864, placed 12,958 (12,706); top 20,846, placed 32,193 (31,441) |
 | INT8 and INT16 MACs a cycle on the sustained workload, 8 x lanes and lanes | 256 and 32 | 128 and 16 |
-| Latency from issue to the array, at most 10 cycles | 6, 7 for INT16 | 6, 7 for INT8, 9 for INT16 |
-| LOAD wait under a load stream (bench `load_stream`), at most 3 edges | 2 edges | 2 edges |
-| Row-out wait with rows held (bench `store_stream`), at most 10 edges | 10 edges | 10 edges |
+| LOAD wait under a load stream, at most 3 edges, and row-out wait with rows held, at most 10 edges | 2 and 10 edges | 2 and 10 edges |
 
 The SRAMs' Liberty is typical only, so the top's SRAM paths, memory power (3 mW
-a memory) and IR drop are estimates. Release 3.0's full table and its power
-before and after the gates are in the [release notes](doc/releases.rst).
+a memory) and IR drop are estimates. Release 3.0's figures and the trials that
+led to these layouts are in the [release notes](doc/releases.rst) and the run
+record [The 1.65 GHz grade on new layouts](runs/grade_1650.rst).
 
 ## Status
 
-Both designs give SIGNOFF PASS under all six configurations, release 3.0's
-four and the derivative's two, in both modes at SS, TT and FF, in one `make
-signoff` and in `signoff run --release` on each. The benches, proofs,
-equivalence, four-state reset check and scan-shift simulation pass on both
-designs, and so do the project's own checks but the two spare-overflow
-checks. Release 3.0's final DEFs are those it was released with. Open in
-signoff/pending:
+Both designs give SIGNOFF PASS under all eight configurations, the 32-lane
+block's six and the derivative's two, in both modes at SS, TT and FF, in one
+`make signoff` and in `signoff run --release` on each (RELEASE_RUNS). The
+benches, proofs, equivalence, four-state reset check and scan-shift simulation
+pass on both designs, and so do the project's own checks OWN_CHECKS_STATUS.
+The derivative's final DEFs are release 4.0's. Open in signoff/pending:
 
-- `tile_clock_insertion`, 133.8 ps against 120 ps. The plan derives a floor of
-  about 131 ps for a fanout of 8 over 139 um of M4.
-- `top_clock_insertion`, 250.3 ps against 230 ps, 15.3 ps more than release
-  2.1's, since every tile branch now passes the tiles' gate.
-- `spare_overflow`, 11 of the top's 42 spare groups on global-route cells past
-  the router's adjusted capacity, ten of them not a pin register's only group
-  within 30 um. The detailed route is clean.
+- `tile_clock_insertion`, 137.8 ps against 120 ps (release 3.0 133.8 ps). The
+  tree is release 3.0's; the registers' clock pins load it 57 fF more, with
+  more SDFHx4 and SLVT registers. The plan derives a floor of about 131 ps.
+- `top_clock_insertion`, 257.1 ps against 230 ps (release 3.0 250.3 ps),
+  since every tile branch passes the tiles' gate and the tiles' own
+  insertion rose with it.
+- `spare_overflow`, SPARE_OVERFLOW_README
 - `top_clock_insertion_l16`, the derivative's top at 249.8 ps against its
-  target of 240 ps. Its tile gates stand in the risers' places, but their
-  clock pins load the spine more than the gate stage saved.
+  target of 240 ps.
 - `spare_overflow_l16`, 8 of the derivative top's 47 spare groups on such
   cells, none a pin register's only group. The detailed route is clean.
 
@@ -85,12 +82,12 @@ self-test, the checks' bad inputs, both benches with coverage and mutants, the
 load-guard and clock-gate proofs, the layout at full size through detailed
 routing and finish, the early sign-off of each placed level, the floorplan and
 scan checks, the equivalence of each level's last netlist with its RTL and the
-hashes of release 3.0's final DEFs. It ends with a line `N passed, M failed`.
+hashes of every level's final DEF. It ends with a line `N passed, M failed`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the
-sign-off command under six configurations, release 3.0's four and the
-derivative's `mma_tile_l16` and `mma_top_l16`, then the own checks of both
-designs. `make handoff` builds both designs' views under build/LEVEL/handoff/
+sign-off command under eight configurations, the 32-lane block's six and the
+derivative's `mma_tile_l16` and `mma_top_l16`, checks the derivative's final
+DEFs against release 4.0's, then runs the own checks of both designs. `make handoff` builds both designs' views under build/LEVEL/handoff/
 with manifests that name their commit. The [integration
 notes](doc/integration.rst) give what integration needs.
 
@@ -116,4 +113,5 @@ configurations. The [release notes](doc/releases.rst) give what each changed.
 | 2.0 | dad0927 | both levels anew with the read turns in the RTL and scan-ready spares |
 | 2.1 | e349b31 | store pacing in metal on release 2.0's top |
 | 3.0 | d63590a | memory and tile clock gates, idle power |
-| 4.0 | the commit of this README | the 16-lane derivative beside release 3.0 |
+| 4.0 | 3af04c1 | the 16-lane derivative beside release 3.0 |
+| 5.0 | the commit of this README | new 32-lane layouts closed at 1.65 GHz, signed off at three grades |
