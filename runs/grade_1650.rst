@@ -328,3 +328,53 @@ development build's.
 
 The tile's leakage at TT is 0.096 mW against release 3.0's 0.076 mW, the
 cost of SLVT at 32.0% against 25.3%; the top's is 1.12 mW in both.
+
+Path classes at 1.65 GHz
+------------------------
+
+``make path-classes`` on the release build (runs/path_classes.txt holds
+every configuration's tables, the derivative's included, its tiles' gates
+found by query). Before is release 3.0's layouts timed at 606.0 ps, above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Before (ps)
+     - After (ps)
+   * - tile, T0 to T1
+     - +43.9
+     - +63.6
+   * - tile, T1 operands to T2
+     - -15.8
+     - +5.5
+   * - tile, T2 products to T3
+     - -8.7
+     - +9.4
+   * - accumulate loop
+     - -2.2
+     - +11.3
+   * - tile, input and output ports
+     - +19.8 and +24.9
+     - +11.1 and +27.0
+   * - top, broadcast to any tile
+     - +79.9
+     - +111.4
+   * - top, row-read mux
+     - +34.0
+     - +61.0
+   * - top, SRAM read and write
+     - +36.1 and +20.9
+     - +60.9 and +60.2
+   * - top, ``ro_ready`` enables
+     - -13.4
+     - +23.5
+   * - top, gates on input pins
+     - -7.7
+     - +11.9
+   * - top, memory clock gates and tiles' clock gate
+     - +11.4 and +18.1
+     - +65.3 and +63.1
+   * - top, output ports
+     - +20.8
+     - +35.9
