@@ -3,10 +3,11 @@ Figwort-MMA integration notes
 
 Figwort-MMA is the widening integer outer-product accumulator of a core's
 matrix extension, hardened in ASAP7 as one block, ``mma_top``, of
-278 x 222.4 um. It runs on one clock of 1.45 GHz (689.6 ps), or 1.55 GHz
-(645.1 ps) in its faster grade, on the same layout, talks to the
-core's vector unit over three valid/ready interfaces whose 1,210 signal pins
-all lie on the south edge, and takes its supplies on M9. Inside, eight
+278 x 222.4 um. It runs on one clock of 1.45 GHz (689.6 ps), or in its
+faster grades at 1.55 GHz (645.1 ps) or 1.65 GHz (606.0 ps), all three on
+one layout. It talks to the core's vector unit over three valid/ready
+interfaces whose 1,210 signal pins all lie on the south edge, and takes its
+supplies on M9. Inside, eight
 instances of the hardened tile ``mma_tile`` form a stack over a south region
 that holds eight SRAMs and the control. These notes give what the chip needs
 to place, connect, clock, test and power the block. What the ports do is in
@@ -14,19 +15,26 @@ the Figwort-MMA interface note, and how the block was built is in the
 Figwort-MMA implementation plan.
 
 The figures below come from the runs listed under Runs at the end, so that
-they can be brought up to date in one place.
+they can be brought up to date in one place. Figures of the block and its
+tile are those of release 5.0's layouts unless they are marked as release
+3.0's, and the derivative's are those of release 4.0.
 
 Instantiation and views
 -----------------------
 
 The block is one hard macro, cell ``mma_top``, with no parameters. It is
-built with 32 multiplier lanes a tile. Release 3.0 is a new top, built from
-its RTL on release 2.0's floorplan and methods, with clock gates on the
-memories and on the tiles (Clock gates). Its tile is release 2.0's, byte for
-byte, and ``make tile-base`` holds the tile's final DEF to that release's
-hash. Release 2.1 made the store pacing in metal, and release 3.0 has it in
-the RTL. For RTL simulation of the chip, the sources are those listed in
-``designs/mma_top.json``, with the memory models in ``sim/``.
+built with 32 multiplier lanes a tile. Release 5.0 lays out both levels
+anew so that one set of final layouts closes at 1.65 GHz and is signed off
+at 1.45, 1.55 and 1.65 GHz (The 1.65 GHz grade). The outline, the tile's 57
+rows, the pin file, the memories, clocks, modes, function and every cycle of
+the interface are release 3.0's, and so is the RTL, so the new block takes
+the old one's place in the chip's floorplan unchanged. ``make hash-mma_tile``
+and ``make hash-mma_top`` rebuild a level and hold its final DEF to the
+SHA-256 in the run record's Final layouts by hash. Release 3.0 brought the
+clock gates on the memories and on the tiles (Clock gates) and the store
+pacing in RTL, which release 2.1 had made in metal. For RTL simulation of
+the chip, the sources are those listed in ``designs/mma_top.json``, with the
+memory models in ``sim/``.
 
 ``make handoff`` builds the views of both levels from their final databases,
 the block's into ``build/mma_top/handoff/`` (``make handoff-mma_top``) and
@@ -37,9 +45,9 @@ the views come from, and records the checks below. The hand-off stage's
 stamp holds the commit, so the views are written again at every new commit
 and name it. The build fails when a view is missing, when a Liberty view's
 conditions are not those of its corner, when an output arc or the minimum
-period is not faster at each faster corner, when the GDS and the LEF
-disagree on the outline, or when a cell of the GDS other than the SRAMs is
-empty.
+period is not faster at each faster corner, when a functional SDC does not
+carry its grade's period, when the GDS and the LEF disagree on the outline,
+or when a cell of the GDS other than the SRAMs is empty.
 
 .. list-table:: Block views, in ``build/mma_top/handoff/``
    :header-rows: 1
@@ -83,11 +91,12 @@ empty.
      - every corner
      - ``make finish-mma_top``
      - The block's Liberty views are timed on it. Sign-off extracts its own.
-   * - ``mma_top_func.sdc``, ``mma_top_func_1550.sdc``, ``mma_top_shift.sdc``
-     - ``func`` at 1.45 and 1.55 GHz, ``shift``
+   * - ``mma_top_func.sdc``, ``mma_top_func_1550.sdc``,
+       ``mma_top_func_1650.sdc``, ``mma_top_shift.sdc``
+     - ``func`` at 1.45, 1.55 and 1.65 GHz, ``shift``
      - ``make handoff-mma_top``
      - Written from ``constraints/mma_top/``, which the block's sign-off
-       reads in each mode, with ``GRADE`` unset and at 1550.
+       reads in each mode, with ``GRADE`` unset, at 1550 and at 1650.
    * - ``mma_top_clock.txt``
      - SS, TT, FF
      - ``make handoff-mma_top``
@@ -132,8 +141,9 @@ empty.
      - The tile's Liberty views are timed on the SPEF. Flat timing across the
        two levels uses sign-off's own netlist and parasitics of the tile
        instead.
-   * - ``mma_tile_func.sdc``, ``mma_tile_func_1550.sdc``, ``mma_tile_shift.sdc``
-     - ``func`` at 1.45 and 1.55 GHz, ``shift``
+   * - ``mma_tile_func.sdc``, ``mma_tile_func_1550.sdc``,
+       ``mma_tile_func_1650.sdc``, ``mma_tile_shift.sdc``
+     - ``func`` at 1.45, 1.55 and 1.65 GHz, ``shift``
      - ``make handoff-mma_tile``
      - Written from ``constraints/mma_tile/``, which the tile's sign-off
        reads.
@@ -185,38 +195,43 @@ The manifests record the latest clock-to-output of each Liberty view at the
 first point of its tables, and its minimum period. Both count from the
 view's clock pin.
 
-.. list-table:: Liberty views, in ps (block: the release build's hand-off views; tile: release 2.0's hand-off run)
+.. list-table:: Liberty views, in ps (tile: release 5.0's release build, its views read as the manifest reads them; block: release 3.0's hand-off views, not re-measured on release 5.0's layout)
    :header-rows: 1
 
    * - View
      - SS 0.63 V 100 C
      - TT 0.70 V 25 C
      - FF 0.77 V 0 C
-   * - ``mma_top``, latest clock-to-output
+   * - ``mma_tile``, latest clock-to-output
+     - 270.6 (``rd_data[94]``)
+     - 203.1 (``rd_data[223]``)
+     - 167.7 (``rd_data[223]``)
+   * - ``mma_tile``, minimum period
+     - 603.9
+     - 449.8
+     - 365.0
+   * - ``mma_top``, latest clock-to-output, release 3.0
      - 492.1 (``scan_out[30]``)
      - 372.8 (``scan_out[30]``)
      - 308.6 (``scan_out[28]``)
-   * - ``mma_top``, minimum period
+   * - ``mma_top``, minimum period, release 3.0
      - 612.3
      - 482.7
      - 442.0
-   * - ``mma_tile``, latest clock-to-output
-     - 266.2 (``scan_out[3]``)
-     - 197.1 (``scan_out[3]``)
-     - 162.1 (``rd_data[255]``)
-   * - ``mma_tile``, minimum period
-     - 626.1
-     - 456.8
-     - 373.7
+
+Release 3.0's tile gave 266.2, 197.1 and 162.1 ps of clock-to-output and
+626.1, 456.8 and 373.7 ps of minimum period. The slow view of release 5.0's
+block gives a minimum period of 571.3 ps (Timing views).
 
 Clock
 -----
 
 ``clk`` is the only clock. It runs at 689.6 ps in functional mode, or
-645.1 ps in the 1.55 GHz grade, and at 10 ns for scan shift, and the block
-assumes 20 ps of setup and 8 ps of hold uncertainty on it. The pin drives
-one spine buffer, which loads the parent's driver with 2.3 to 2.9 fF at TT
-(the release build's typical Liberty view).
+645.1 ps and 606.0 ps in the 1.55 and 1.65 GHz grades, and at 10 ns for
+scan shift, and the block assumes 20 ps of setup and 8 ps of hold
+uncertainty on it. The pin drives one spine buffer, which loads the
+parent's driver with 2.3 to 2.9 fF at TT (release 3.0's typical Liberty
+view).
 
 The block's clock distribution starts at ``clk`` on the south edge. A spine
 buffer (BUFx24) at the pin drives the wire up to the tiles' clock gate
@@ -225,21 +240,52 @@ buffer (BUFx24) at the pin drives the wire up to the tiles' clock gate
 riser drives the wire up to its tile's clock pin. The tiles' own trees add
 their insertion, and the block's registers wait for it behind a chain of
 delay buffers that starts at the spine buffer, so that the registers of both
-levels are clocked together. The tile pins come out within 14 ps of each
-other, and the tiles' registers about 6, 3 and 1 ps ahead of the block's
-mean at SS, TT and FF (table below). The clock distribution is the same at
-both grades. The parent should balance its tree to the mean arrival at the
-block's registers, because the port budgets count from that mean.
+levels are clocked together. The tree stage of release 5.0's top reaches
+the tile pins within 8.4 ps of each other at SS (150.2 to 158.6 ps, in its
+own estimate). The clock distribution is the same at every grade. The
+parent should balance its tree to the mean arrival at the block's
+registers, because the port budgets count from that mean.
 
 The SRAMs are not balanced with the registers. Every SRAM input needs 50 ps
 of hold, which a register's clock-to-output at FF and a short wire do not
 give, so each SRAM clock has a branch of its own from an early point of the
 tree, which ends at the memory's clock gate beside the macro. With the gate
-included, the macro clock pins are clocked 40 to 58 ps ahead of the
-registers' mean at SS. Reads out of the SRAMs gain the lead and writes into
-them lose it.
+included, the tree stage puts the macro clock pins 34.3 to 52.9 ps ahead of
+the registers' mean at SS and 25.0 to 42.0 ps at FF (tree-stage log of the
+release build, against 37.7 to 56.5 and 27.5 to 44.7 ps in release 3.0).
+Reads out of the SRAMs gain the lead and writes into them lose it.
 
-.. list-table:: Insertion delay from ``clk`` with an ideal edge at the pin, in ps (hand-off clock script on the release build, tile pins' mean from the arrival probe)
+.. list-table:: Mean clock arrival at the registers, in ps, with sign-off's BUFx4 driver on ``clk`` (release sign-off run at 1.45 GHz and tile sign-off run, release 5.0's release build)
+   :header-rows: 1
+
+   * - Corner
+     - Mean at the block's registers
+     - Range of those registers
+     - Tile's registers, mean from its clock pin
+   * - SS 0.63 V 100 C
+     - 257.1 (release 3.0: 250.3)
+     - 244.7 to 266.3
+     - 137.8 (133.8)
+   * - TT 0.70 V 25 C
+     - 201.8 (198.5)
+     - 191.8 to 210.5
+     - 111.6 (108.2)
+   * - FF 0.77 V 0 C
+     - 173.4 (172.4)
+     - 164.5 to 182.3
+     - 98.5 (95.5)
+
+The parent's budgets count from these means (Port budgets). The block's
+registers lie 21.6 ps apart at SS by sign-off's skew figure (34.6 ps in
+release 3.0), and the tile's 27.6 ps (27.8 ps). The tile's insertion rose
+4.0 ps at SS with the heavier load of its registers' clock pins (The
+1.65 GHz grade).
+
+The table below is release 3.0's and was not measured again on release
+5.0's layouts. It gives the insertion with an ideal edge at ``clk``, which
+the hand-off clock script writes into ``mma_top_clock.txt``.
+
+.. list-table:: Insertion delay from ``clk`` with an ideal edge at the pin, in ps, release 3.0 (hand-off clock script on release 3.0's release build, tile pins' mean from the arrival probe)
    :header-rows: 1
 
    * - Corner
@@ -267,19 +313,20 @@ them lose it.
      - 70.6 to 81.9
      - about 168
 
-The register columns cover the 7,153 registers of the top level (its 84
-spare flops among them), which are the ones that face the ports. Each
-register and each macro clock pin is taken midway between its early and late
-arrival, in one session a corner on the final database with propagated
-clocks. The SRAM column covers the six ``clk`` pins of the fakeram7_64x256
-macros and the ``rclk`` and ``wclk`` pins of the two register files, each
-behind its gate. The last column adds the tiles' own mean from their clock
-pin (128.4, 104.1 and 92.1 ps at SS, TT and FF from the tile's
-``mma_tile_clock.txt``, with a sharper edge at the pin than the riser gives)
-to the tile pins' mean (107.4, 85.9 and 75.4 ps, taken the same way).
-Sign-off drives ``clk`` through a BUFx4 cell and reads means of 250.3 and
-172.4 ps at SS and FF (release sign-off run at 1.45 GHz). The difference is
-that cell's delay and slower edge.
+The register columns of both tables cover the 7,153 registers of the top
+level (its 84 spare flops among them), which are the ones that face the
+ports. In the table above, each register and each macro clock pin is taken
+midway between its early and late arrival, in one session a corner on the
+final database with propagated clocks. The SRAM column covers the six
+``clk`` pins of the fakeram7_64x256 macros and the ``rclk`` and ``wclk``
+pins of the two register files, each behind its gate. The last column adds
+the tiles' own mean from their clock pin (128.4, 104.1 and 92.1 ps at SS, TT
+and FF from the tile's ``mma_tile_clock.txt``, with a sharper edge at the
+pin than the riser gives) to the tile pins' mean (107.4, 85.9 and 75.4 ps,
+taken the same way). Sign-off drives ``clk`` through a BUFx4 cell and read
+means of 250.3 and 172.4 ps at SS and FF on that layout (release 3.0's
+release sign-off run at 1.45 GHz). The difference is that cell's delay and
+slower edge.
 
 Clock gates
 ~~~~~~~~~~~
@@ -320,23 +367,29 @@ inside the block.
 Every enable is also high while the CFG clock-gate override is set, and
 ``scan_en`` opens every gate.
 
-.. list-table:: Enable slack of the clock gates, in ps (memory gates: path-class run, worst of the ten; tiles' gate: release sign-off runs)
+.. list-table:: Enable slack of the clock gates, in ps (release sign-off runs, worst of each class among sign-off's endpoint slacks)
    :header-rows: 1
 
    * - Gates
      - Setup at SS, 1.45 GHz
      - Setup at SS, 1.55 GHz
+     - Setup at SS, 1.65 GHz
      - Hold at FF
    * - memory gates
-     - +95.0 (``g_sram_clock[0]``, ``u_col_w``)
-     - +50.5 (``g_sram_clock[0]``, ``u_col_w``)
-     - +133.5 (``u_load_stage.u_sram_gate``)
+     - +148.9 (``u_load_stage.u_sram_gate``)
+     - +104.4 (``u_load_stage.u_sram_gate``)
+     - +65.3 (``u_load_stage.u_sram_gate``)
+     - +123.1 (``u_load_stage.u_sram_gate``)
    * - tiles' gate
-     - +101.7
-     - +57.2
-     - +245.2
+     - +146.7
+     - +102.2
+     - +63.1
+     - +231.4
 
-The worst memory enable starts at the queue's ``head_count`` registers.
+The worst memory enable starts at the load staging's count of held rows
+(``stored_rows``). On release 3.0's layout the worst were +95.0 and +50.5 ps
+at the queue's ``g_sram_clock[0]`` (from ``head_count``) and +101.7 and
++57.2 ps at the tiles' gate, at 1.45 and 1.55 GHz.
 
 * A memory gate is a clock enable and nothing more. The macro's own enable
   still decides whether it is accessed, so a gate held open changes power
@@ -374,7 +427,7 @@ Every tile's reset register then takes its copy low from ``E2`` and high at
 edge at ``clk``, the gate's clock pin sees the edge about 30 ps after the
 pin at SS, behind the spine buffer, against about 245 ps at the
 ``bc_valid`` registers, so its enable has the period less about 240 ps
-(arrival probe).
+(arrival probe on release 3.0's layout, not repeated on release 5.0's).
 
 Port budgets
 ------------
@@ -383,103 +436,115 @@ Every input and output is timed against the external delays below, counted
 from the mean clock arrival at the block's registers. Sign-off takes a BUFx4
 driver on each input and 8 fF on each output. At 1.45 GHz the parent's path
 from its register to an input pin may take up to 276 ps, and from an output
-pin to its register's setup up to 310 ps. At the 1.55 GHz grade the budgets
-are 259 and 290 ps, the same share of the period. The minimum delays are
-zero, so the block meets hold for any arrival at or after the clock edge, at
-both grades. Skew between the parent's registers and the block's mean comes
-out of the 20 ps and 8 ps of uncertainty. The derivation is in the
-implementation plan, Timing budgets and 1.55 GHz grade.
+pin to its register's setup up to 310 ps. The faster grades keep the same
+share of the period: 259 and 290 ps at 1.55 GHz, and 243 and 273 ps at
+1.65 GHz (242.5 and 272.4 ps, rounded up). The minimum delays are zero, so
+the block meets hold for any arrival at or after the clock edge, at every
+grade. Skew between the parent's registers and the block's mean comes out
+of the 20 ps and 8 ps of uncertainty. The derivation is in the
+implementation plan, Timing budgets, 1.55 GHz grade and A 1.65 GHz grade on
+the same outline.
 
-The table gives release 3.0's top.
-
-.. list-table:: Functional mode, worst slack in ps (release sign-off runs at both grades)
+.. list-table:: Functional mode, worst slack in ps (release sign-off runs at the three grades, release 5.0's release build)
    :header-rows: 1
 
    * - Ports
      - Direction
-     - External delay, max and min
+     - External delay, max at 1.45, 1.55 and 1.65 GHz, and min
      - Setup at SS, 1.45 GHz
      - Setup at SS, 1.55 GHz
+     - Setup at SS, 1.65 GHz
      - Hold at FF
    * - ``op_valid``
      - in
-     - 276 or 259, and 0
-     - +43.3
-     - +15.8
-     - +24.9
+     - 276, 259 or 243, and 0
+     - +76.6
+     - +49.1
+     - +26.0
+     - +42.8
    * - ``op_col``, ``op_row``, ``op_col_pred``, ``op_row_pred``, ``op_cmd``
      - in
-     - 276 or 259, and 0
-     - +110.7
-     - +83.2
-     - +10.4
+     - 276, 259 or 243, and 0
+     - +98.1
+     - +70.6
+     - +47.5
+     - +8.2
    * - ``ld_valid``
      - in
-     - 276 or 259, and 0
-     - +53.5
-     - +26.0
-     - +23.3
+     - 276, 259 or 243, and 0
+     - +62.5
+     - +35.0
+     - +11.9
+     - +22.5
    * - ``ld_data``, ``ld_row``
      - in
-     - 276 or 259, and 0
-     - +98.8
-     - +71.3
-     - +10.1
+     - 276, 259 or 243, and 0
+     - +98.9
+     - +71.4
+     - +48.3
+     - +10.0
    * - ``ro_ready``
      - in
-     - 276 or 259, and 0
-     - +37.6
-     - +10.1
-     - +22.2
+     - 276, 259 or 243, and 0
+     - +74.2
+     - +46.7
+     - +23.6
+     - +16.2
    * - ``rst_n``
      - in
-     - 276 or 259, and 0
-     - +51.5
-     - +24.0
-     - +30.6
+     - 276, 259 or 243, and 0
+     - +69.8
+     - +42.3
+     - +19.2
+     - +19.6
    * - ``op_ready``, ``ld_ready``
      - out
-     - 310 or 290, and 0
-     - +140.2
-     - +115.7
-     - +84.4
+     - 310, 290 or 273, and 0
+     - +136.2
+     - +111.7
+     - +89.6
+     - +88.6
    * - ``ro_valid``, ``ro_data``, ``ro_tag``
      - out
-     - 310 or 290, and 0
-     - +85.1
-     - +60.6
-     - +57.7
+     - 310, 290 or 273, and 0
+     - +108.4
+     - +83.9
+     - +61.8
+     - +62.5
    * - ``scan_en``, ``scan_in``
      - in
-     - 276 or 259, and 0; two cycles for setup
-     - +412.3
-     - +340.3
-     - +24.3
+     - 276, 259 or 243, and 0; two cycles for setup
+     - +384.2
+     - +312.2
+     - +250.0
+     - +23.7
    * - ``scan_out``
      - out
-     - 310 or 290, and 0
-     - +67.0
-     - +42.5
-     - +72.7
+     - 310, 290 or 273, and 0
+     - +82.5
+     - +58.0
+     - +35.9
+     - +77.2
 
 Each figure is the worst slack among the endpoints whose worst path starts
-or ends at those ports, from sign-off's endpoint slacks.
+or ends at those ports, from sign-off's endpoint slacks. Hold is the same at
+every grade. On release 3.0's layouts the worst functional port was
+``ro_ready`` at +37.6 and +10.1 ps at 1.45 and 1.55 GHz.
 
 The operand, load and reset inputs are registered at the pins, and every
 output comes straight from a register. ``ro_ready`` is the exception. It is
 used in the same cycle and drives the enables of the row-out registers and
 the pop of the store staging, about 265 flops, which leaves it about 390 ps
-inside the block after its 276 ps outside at 1.45 GHz, 370 ps at the grade.
-``op_valid`` and ``ld_valid`` reach the ready registers and the input
-pipeline's clock gates in the same cycle. ``ro_ready`` has the least setup
-slack of the functional ports, at the store staging's count of held rows,
-and sets the block's worst setup slack at both grades. ``op_valid`` lies
-6 ps above it, at the operand input gate's enable, and ``ld_valid`` 16 ps
-above it, so the parent should drive these three from registers near the
-block's south edge. ``rst_n`` reaches the ready and valid registers in the
-same cycle too, and its worst path ends at ``ro_valid``'s register, 14 ps
-above ``ro_ready``. The interface note, Handshakes, gives what ``ro_ready``
-does.
+inside the block after its 276 ps outside at 1.45 GHz, and about 365 and
+345 ps at the faster grades. ``op_valid`` and ``ld_valid`` reach the ready
+registers and the input pipeline's clock gates in the same cycle.
+``ld_valid`` has the least setup slack of the functional ports, at the load
+input gate's enable, and sets the block's worst setup slack at every grade.
+``rst_n``, whose worst path ends at ``ro_valid``'s register, lies 7.3 ps
+above it, ``ro_ready`` 11.7 ps, at the store staging's count of held rows,
+and ``op_valid`` 14.1 ps, at the operand input gate's enable. The parent
+should drive these four from registers near the block's south edge. The
+interface note, Handshakes, gives what ``ro_ready`` does.
 
 In shift mode the budgets are 2,000 ps at every port against the 10 ns
 clock.
@@ -494,12 +559,12 @@ from its views therefore moves each budget by the clock arrival, behind the
 late for the maximum delays and early for the minimum ones. Counted from the
 clock edge at ``clk``, the port delays are:
 
-* inputs: a maximum of 276 ps (259 ps at the grade) + ``L`` late and a
-  minimum of ``L`` early;
-* outputs: a maximum of 310 ps (290 ps at the grade) - ``L`` late and a
-  minimum of -``L`` early.
+* inputs: a maximum of 276 ps (259 and 243 ps at the 1.55 and 1.65 GHz
+  grades) + ``L`` late and a minimum of ``L`` early;
+* outputs: a maximum of 310 ps (290 and 273 ps) - ``L`` late and a minimum
+  of -``L`` early.
 
-.. list-table:: ``L`` of the block, in ps (views checks of the release build, the same at both grades)
+.. list-table:: ``L`` of the block, in ps, release 3.0 (views checks of release 3.0's release build, the same at both of its grades; not re-measured on release 5.0's layout)
    :header-rows: 1
 
    * - Corner
@@ -513,32 +578,33 @@ clock edge at ``clk``, the port delays are:
      - 156.4
 
 These arrivals are taken with the BUFx4 driver that sign-off puts on
-``clk``, and they lie above the mean of the Clock table because the driver
-gives the pin a slower edge than the ideal one there. The views' delay arcs
-are nominal, so the parent derates the block's cell for on-chip variation as
-it does its other cells (5% in the check). The setup and hold arcs already
-hold the block's derated paths inside, and a delay derate leaves them alone.
+``clk``, and they lie above the ideal-edge mean of the Clock section because
+the driver gives the pin a slower edge. The views' delay arcs are nominal,
+so the parent derates the block's cell for on-chip variation as it does its
+other cells (5% in the check). The setup and hold arcs already hold the
+block's derated paths inside, and a delay derate leaves them alone.
 
-``make views``, which ``make own-checks`` runs, times both levels this way at
-SS and FF and holds the views to the level's own timing. One session times
-the level's routed netlist with its parasitics, its own constraints and
-propagated clocks, the top with the tile's Liberty views as in its sign-off.
-A second session reads the LEF and the Liberty view into a generated parent
-that holds one instance, with the same constraints and the port delays moved
-as above. Every port's worst setup and hold slack must agree within 2% of
-the period, 13.8 ps at 1.45 GHz and 12.9 ps at the grade (``make views``
-runs both), and the check also fails on a port that one side lacks or times
-alone. Each port is a single capacitance in the views, so the parent's
-driver sees none of the resistance of a long net at the pin. In release 1.1
-repairs had moved some port buffers up to 76 um from their pins, and the
-views differed by up to 14.0 ps there (``op_row_pred[6]``). From release
-1.2 each port's buffer stands at its pin and the wire between them is kept.
-Every port of the block agrees within 0.7 ps in setup but ``rst_n`` at FF,
-where the view is 5.8 ps pessimistic on about 200 ps of slack. In hold every
-port agrees within 0.4 ps but ``ro_ready``, the one input that is not
-registered at its pin, where the view is 1.0 ps pessimistic at SS.
+``make views``, which ``make own-checks`` runs, times both levels this way
+at SS and FF and holds the views to the level's own timing. One session
+times the level's routed netlist with its parasitics, its own constraints
+and propagated clocks, the top with the tile's Liberty views as in its
+sign-off. A second session reads the LEF and the Liberty view into a
+generated parent that holds one instance, with the same constraints and the
+port delays moved as above. Every port's worst setup and hold slack must
+agree within 2% of the period, 13.8, 12.9 and 12.1 ps at 1.45, 1.55 and
+1.65 GHz (``make views`` runs all three), and the check also fails on a port that
+one side lacks or times alone. Each port is a single capacitance in the
+views, so the parent's driver sees none of the resistance of a long net at
+the pin. In release 1.1 repairs had moved some port buffers up to 76 um from
+their pins, and the views differed by up to 14.0 ps there
+(``op_row_pred[6]``). From release 1.2 each port's buffer stands at its pin
+and the wire between them is kept. On release 3.0's layouts every port of
+the block agreed within 0.7 ps in setup but ``rst_n`` at FF, where the view
+was 5.8 ps pessimistic on about 200 ps of slack. In hold every port agreed
+within 0.4 ps but ``ro_ready``, the one input that is not registered at its
+pin, where the view was 1.0 ps pessimistic at SS.
 
-.. list-table:: The views against the level's own timing, worst difference in ps (views checks of the release build at 1.45 GHz)
+.. list-table:: The views against the level's own timing, worst difference in ps, release 3.0 (views checks of release 3.0's release build at 1.45 GHz; not re-measured on release 5.0's layouts)
    :header-rows: 1
 
    * - Level
@@ -558,9 +624,9 @@ registered at its pin, where the view is 1.0 ps pessimistic at SS.
      - +0.8 (``rd_data``)
      - -1.1 (``rd_data``)
 
-A difference is the view's slack less the level's own. The checks at the
-grade give the same worst differences at both levels, -5.8 ps in setup and
--1.0 ps in hold for the block, since both sides move by the same period.
+A difference is the view's slack less the level's own. Release 3.0's checks
+at 1.55 GHz gave the same worst differences at both levels, -5.8 ps in setup
+and -1.0 ps in hold for the block, since both sides move by the same period.
 
 Each Liberty view also gives a minimum period on ``clk``. The layout tool
 writes it as the level's own register-to-register minimum at the view's
@@ -569,24 +635,25 @@ registers (at the block, its memories and tiles too), counted with the
 20 ps of setup uncertainty and the 5% derates, and with clock reconvergence
 pessimism removed. Paths from and to the ports are left out, because their
 budgets are the parent's. The figure is taken with the slowest edge that the
-view admits at ``clk`` (its ``max_transition``, 319.5 ps on the tile and
-319.4 ps on the block) and with no driving cell.
+view admits at ``clk`` (its ``max_transition``, 319.4 ps on release 5.0's
+tile and on release 3.0's block) and with no driving cell.
 
 The figure can therefore differ from the minimum period that OpenROAD's sta
 reads on the same netlist and parasitics with the sign-off constraints. The
 slow edge lengthens the clock paths from the pin, and the pessimism removal
 cancels nearly all of it, since launch and capture share the first buffer on
-both levels (0.2 ps remains on the tile, none on the block). The layout
-tool also times inputs of one gate that sit on the same net as switching
-together, while sta times them one at a time. The block's worst register
-path ends in an AO332x1 whose B2 and B3 pins share a net, and that gate
-takes 53.1 ps in the layout tool against 41.4 ps in sta, so the block's view
-reads 8.2 ps over sta's figure. With both effects taken out, the two timers
-agree within 0.1 ps on both levels. ``make views`` fails when a level's slow
-view gives no minimum period, or one over the functional period of any grade
-that the level is signed off at.
+both levels. The layout tool also times inputs of one gate that sit on the
+same net as switching together, while sta times them one at a time. On
+release 3.0's layouts 0.2 ps of the slow edge remained on the tile and none
+on the block, and the block's worst register path ended in an AO332x1 whose
+B2 and B3 pins share a net. That gate took 53.1 ps in the layout tool against
+41.4 ps in sta, so the block's view read 8.2 ps over sta's figure. With both
+effects taken out, the two timers agreed within 0.1 ps on both levels. This
+comparison was not repeated on release 5.0's layouts. ``make views`` fails
+when a level's slow view gives no minimum period, or one over the
+functional period of any grade that the level is signed off at.
 
-.. list-table:: Minimum period at SS, in ps (release 3.0's release build and the derivative's development build, whose final DEFs equal the release build's; slow views and sta on the same netlists and parasitics)
+.. list-table:: Minimum period at SS, in ps (slow views, and sta on the same netlists and parasitics)
    :header-rows: 1
 
    * - Level
@@ -594,10 +661,18 @@ that the level is signed off at.
      - Timer
      - Period
    * - ``mma_tile``
+     - 603.9
+     - not measured
+     - 689.6, 645.1 and 606.0
+   * - ``mma_top``
+     - 571.3
+     - not measured
+     - 689.6, 645.1 and 606.0
+   * - ``mma_tile``, release 3.0
      - 626.1
      - 625.4
      - 689.6 and 645.1
-   * - ``mma_top``
+   * - ``mma_top``, release 3.0
      - 612.3
      - 604.2
      - 689.6 and 645.1
@@ -609,6 +684,109 @@ that the level is signed off at.
      - 602.7
      - 602.6
      - 689.6
+
+Release 5.0's tile view is the release build's. Its block view comes from
+the views check of the development build, whose final DEFs are the release
+build's, and sta was not run on release 5.0's layouts for this comparison.
+Release 3.0's rows come from its release build, and the derivative's from
+its development build, whose final DEFs equal release 4.0's release
+build's.
+
+The 1.65 GHz grade
+------------------
+
+Release 5.0's layouts are laid out at 1.65 GHz (606.0 ps) and signed off at
+all three grades, under ``mma_tile`` and ``mma_top`` at 1.45 GHz,
+``mma_tile_1550`` and ``mma_top_1550`` at 1.55 GHz and ``mma_tile_1650`` and
+``mma_top_1650`` at 1.65 GHz. A grade changes only the period and the port
+budgets. Uncertainty, derates, corners, shift mode and every cycle of the
+interface are the same at all three. The parent picks a grade by the
+functional SDC that it reads, while the GDS, LEF, netlists and Liberty views
+serve every grade.
+
+.. list-table:: The three grades (release sign-off runs of both levels; views: the tile's slow view of the release build, the block's from the views check of the development build)
+   :header-rows: 1
+
+   * - Figure
+     - 1.45 GHz
+     - 1.55 GHz
+     - 1.65 GHz
+   * - Period
+     - 689.6 ps
+     - 645.1 ps
+     - 606.0 ps
+   * - Block's port budgets, in and out
+     - 276 and 310 ps
+     - 259 and 290 ps
+     - 243 and 273 ps
+   * - Tile's port budgets: ``bc_*`` and ``rst_n``, ``rd_*``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 460, 440, 700, 400 and 410 ps
+     - 430, 412, 655, 374 and 384 ps
+     - 404, 387, 615, 352 and 360 ps
+   * - Minimum period of the slow views, tile and block
+     - 603.9 and 571.3 ps
+     - 603.9 and 571.3 ps
+     - 603.9 and 571.3 ps
+   * - Worst setup at SS, tile and block
+     - +38.7 and +62.5 ps
+     - +24.2 and +35.0 ps
+     - +5.5 and +11.9 ps
+   * - Worst hold at FF, tile and block
+     - +7.0 and +8.0 ps
+     - +7.0 and +8.0 ps
+     - +7.0 and +8.0 ps
+   * - Sustained power at TT, and the goal
+     - 228.8 mW (240)
+     - 242.6 mW (255)
+     - 256.9 mW (270)
+   * - Static IR drop, both levels
+     - 1.92%
+     - 2.05%
+     - 2.18%
+   * - Mean insertion at SS, tile and block
+     - 137.8 and 257.1 ps
+     - 137.8 and 257.1 ps
+     - 137.8 and 257.1 ps
+   * - Skew at SS, tile and block
+     - 27.6 and 21.6 ps
+     - 27.6 and 21.6 ps
+     - 27.6 and 21.6 ps
+
+The tile's worst setup path at 1.65 GHz runs from ``t1_operands`` to
+``t2_product``, the multiplier's T1 to T2 stage, and the tile's worst at the
+two slower grades is the input ``bc_row[55]``. The block's worst at every
+grade is ``ld_valid`` (Port budgets). The block's sign-off checks the tiles'
+clock pins against the tile view's 603.9 ps. Release 3.0's views gave
+626.1 ps (tile) and 612.3 ps (block), over the 1.65 GHz period. Idle power
+was not measured again on the new layouts. Release 3.0's was 34.5 and
+35.1 mW at 1.45 and 1.55 GHz, 10.5 and 11.1 mW without the memories'
+allowance (Power). Insertion and skew do not depend on the grade.
+
+What changed against release 3.0:
+
+* The tile takes SLVT ahead of sizing. Cells within 40 ps of setup slack
+  take SLVT, least slack first, before repair at placement, after the tree
+  and in the routed ECO, and setup repair after the tree and on global
+  routes changes only the cells of the failing ends. The final tile has
+  32.0% SLVT cells against 25.3%, 2,959.3 um2 of cells against 2,966.2 um2
+  (69.3% of its rows against 69.4%) and 18,809 cells against 19,145.
+* The tile's M5 straps are 0.216 um wide in place of 0.12 um, at the same
+  pitch and offset, so the top's grid and the tiles' supply pins keep their
+  places. Each rail's via stack has twice the cuts, and the tile's drop is
+  0.34% at 1.65 GHz.
+* The tile's registers load its clock tree more. 587 of its 3,125 flops
+  are SDFHx4 against 278, and 849 are SLVT against 667, so their clock pins
+  take 1,523 fF against 1,469 fF at SS (+54 fF, the kit's pin capacitances
+  on sign-off's netlists). The tile's insertion at SS rose by 4.0 ps, from
+  133.8 to 137.8 ps.
+* The top is synthesized and laid out at 1.65 GHz with release 3.0's
+  scripts on the new tile. Its south region is at 63.4% of its rows against
+  62.7%, with 36,134 cells against 35,398. Its registers' mean insertion at
+  SS is 257.1 ps against 250.3 ps, and its skew 21.6 ps against 34.6 ps.
+* The RTL, the outline, the pin file, the memories, the clock tree's design
+  and its gates, the number of scan chains and the spare groups are release
+  3.0's.
 
 Reset
 -----
@@ -716,55 +894,56 @@ chains, four for each tile, and bits 32 to 37 are the block's own.
      - ``scan_out`` against ``scan_in``
    * - ``4p`` for tile ``u_tile<p>``
      - tile ``p``
-     - 782
-     - delayed 782 shifts, not inverted
+     - 806
+     - delayed 806 shifts, not inverted
    * - ``4p+1`` for tile ``u_tile<p>``
      - tile ``p``
-     - 788
-     - delayed 788 shifts, not inverted
+     - 775
+     - delayed 775 shifts, inverted
    * - ``4p+2`` for tile ``u_tile<p>``
      - tile ``p``
-     - 782
-     - delayed 782 shifts, not inverted
+     - 765
+     - delayed 765 shifts, inverted
    * - ``4p+3`` for tile ``u_tile<p>``
      - tile ``p``
-     - 773
-     - delayed 773 shifts, inverted
+     - 779
+     - delayed 779 shifts, inverted
    * - 32
      - the block
-     - 1,198
-     - delayed 1,198 shifts, not inverted
+     - 1,206
+     - delayed 1,206 shifts, not inverted
    * - 33
      - the block
-     - 1,198
-     - delayed 1,198 shifts, not inverted
+     - 1,194
+     - delayed 1,194 shifts, not inverted
    * - 34
      - the block
-     - 1,182
-     - delayed 1,182 shifts, not inverted
+     - 1,179
+     - delayed 1,179 shifts, inverted
    * - 35
      - the block
-     - 1,198
-     - delayed 1,198 shifts, not inverted
+     - 1,205
+     - delayed 1,205 shifts, inverted
    * - 36
      - the block
-     - 1,199
-     - delayed 1,199 shifts, inverted
+     - 1,194
+     - delayed 1,194 shifts, not inverted
    * - 37
      - the block
-     - 1,178
-     - delayed 1,178 shifts, not inverted
+     - 1,175
+     - delayed 1,175 shifts, inverted
 
 The scan flop of the PDK (SDFH) has only an inverted output and stores the
 inverse of its selected input, so every link of a chain inverts. A chain of
 odd length therefore delivers its input inverted. The 38 chains hold all
 32,153 flops of the block, of which 372 are spare flops (36 in each tile and
-84 in the block's own chains). Every flop is in a chain. The project's
-scan-shift simulation shifts through every chain of the final netlists with
-these lengths and polarities (scan-shift run), and the scan check on both
-layouts counts every flop against the chains and fails on any outside them.
-The clock gates of the memories and of the tiles open with ``scan_en``, so
-every chain shifts on a free clock (Clock gates).
+84 in the block's own chains), as in release 3.0, but the new layouts split
+them differently among the chains. Every flop is in a chain. The project's
+scan-shift simulation shifts through all 38 chains of the final netlists
+with these lengths and polarities and passes (scan-shift run), and the scan
+check on both layouts counts every flop against the chains and fails on any
+outside them. The clock gates of the memories and of the tiles open with
+``scan_en``, so every chain shifts on a free clock (Clock gates).
 
 Shift runs at 100 MHz (10 ns) with ``scan_en`` high, and ``scan_en`` must be
 low in functional mode. It reaches every flop and clock gate of both levels
@@ -793,47 +972,56 @@ the block's own grid and 0.5% in a tile, because the two drops add. Each
 SRAM is counted with the specification's 3 mW on top of what its typical
 Liberty view gives.
 
-.. list-table:: Static IR drop (release sign-off runs of both levels, hierarchy checks)
+.. list-table:: Static IR drop (release sign-off runs of both levels)
    :header-rows: 1
 
    * - Figure
      - 1.45 GHz
      - 1.55 GHz
+     - 1.65 GHz
      - Limit
    * - Block grid, VDD
-     - 1.55% (10.9 mV)
-     - 1.66% (11.6 mV)
+     - 1.62% (11.3 mV)
+     - 1.73% (12.1 mV)
+     - 1.84% (12.9 mV)
      - 2.5%
    * - Block grid, VSS
-     - 1.33% (9.3 mV)
      - 1.41% (9.9 mV)
+     - 1.50% (10.5 mV)
+     - 1.59% (11.1 mV)
      - 2.5%
    * - Tile grid, VDD
-     - 0.36% (2.5 mV)
-     - 0.39% (2.7 mV)
+     - 0.30% (2.1 mV)
+     - 0.32% (2.2 mV)
+     - 0.34% (2.4 mV)
      - 0.5%
    * - Tile grid, VSS
-     - 0.39% (2.8 mV)
-     - 0.42% (2.9 mV)
+     - 0.28% (2.0 mV)
+     - 0.30% (2.1 mV)
+     - 0.32% (2.3 mV)
      - 0.5%
    * - Both levels, the worst rail of each
-     - 1.95%
-     - 2.08%
+     - 1.92%
+     - 2.05%
+     - 2.18%
      - 3%
 
-The block's worst drop lies beside the memories (Memories). The summed drop
-is the project's hierarchy check on the block's and the tile's release
-sign-off runs at the same grade (1.949% and 2.079%).
+The block's worst drop lies beside the memories (Memories). The last row
+adds the worst rail of the block's and the tile's release sign-off runs at
+the same grade, as the project's hierarchy check does. The tile's M5 straps
+are wider than in release 3.0 (The 1.65 GHz grade), and its drop fell from
+0.39% to 0.30% at 1.45 GHz and from 0.42% to 0.32% at 1.55 GHz. The block's
+grid is release 3.0's, and its drop at 1.45 GHz went from 1.55% to 1.62%.
 
 The top's power comes from sign-off's run of the bench's sustained same-tile
 workload (``test=workload``) at each grade's period and TT, with activity
 from a run without cell delays, so glitch power is left out. Each tile
 counts with the power of the tile's own workload run at the same grade,
-which each top configuration names (19.97 mW at 1.45 GHz and 21.32 mW at
-1.55 GHz). That run keeps the tile busy every cycle, so the figure is above
-what the block's workload draws. The SRAMs' figures are what their Liberty
-views give on the run's activity and 3 mW for each of the eight, 24 mW in
-all whatever the activity.
+which each top configuration names (20.82, 22.23 and 23.70 mW at 1.45, 1.55
+and 1.65 GHz). That run keeps the tile busy every cycle, so the figure is
+above what the block's workload draws. The SRAMs' figures are what their
+Liberty views give on the run's activity and 3 mW for each of the eight,
+24 mW in all whatever the activity.
 
 Idle power is measured by ``make idle-power-mma_top`` at TT from a
 simulation of the final netlists of both levels: after reset and a short
@@ -841,56 +1029,69 @@ workload, with no command or row in flight and none offered, for 1,200
 edges, each level at its own activity. The target is on the figures without
 the memories' 24 mW: idle less 24 mW at most 10% of the sustained figure less
 24 mW, at the same grade. Both are given with and without the allowance.
+Idle power was not measured again on release 5.0's layouts, and the table
+gives release 3.0's.
 
-.. list-table:: Power at TT, in mW (block: release sign-off runs and idle runs; release 2.1: runs/power_2_1.rst)
+.. list-table:: Power at TT, in mW (release 5.0: release sign-off runs; release 3.0: its release sign-off runs and idle runs)
    :header-rows: 1
 
    * - Figure
      - 1.45 GHz
      - 1.55 GHz
-     - Release 2.1, 1.45 and 1.55 GHz
+     - 1.65 GHz
+     - Release 3.0, 1.45 and 1.55 GHz
    * - Sustained workload
-     - 221.6
-     - 234.9
-     - 252.2 and 267.7
+     - 228.8
+     - 242.6
+     - 256.9
+     - 221.6 and 234.9
    * - of which the eight tiles
-     - 159.7 (19.97 each)
-     - 170.6 (21.32 each)
+     - 166.6 (20.82 each)
+     - 177.9 (22.23 each)
+     - 189.6 (23.70 each)
      - 159.7 and 170.6
    * - of which the eight SRAMs (estimate)
      - 34.5
-     - 35.1
-     - 65.2 and 67.9
+     - 35.2
+     - 35.8
+     - 34.5 and 35.1
    * - of which the top level's own cells
-     - 27.4
-     - 29.2
-     - 27.3 and 29.2
+     - 27.7
+     - 29.6
+     - 31.5
+     - 27.4 and 29.2
    * - Sustained workload, without the 24 mW
-     - 197.6
-     - 210.9
-     - 228.2 and 243.7
+     - 204.8
+     - 218.6
+     - 232.9
+     - 197.6 and 210.9
    * - Idle
-     - 34.5
-     - 35.1
-     - 93.3 and 97.9
+     - not measured
+     - not measured
+     - not measured
+     - 34.5 and 35.1
    * - Idle, without the 24 mW
-     - 10.5
-     - 11.1
-     - 69.3 and 73.9
+     - not measured
+     - not measured
+     - not measured
+     - 10.5 and 11.1
    * - Idle less 24 mW, share of sustained less 24 mW
-     - 5.3%, against at most 10% (19.8 mW)
-     - 5.3%, against at most 10% (21.1 mW)
-     - 30.4% and 30.3%
+     - not measured
+     - not measured
+     - not measured
+     - 5.3% and 5.3%, against at most 10% (19.8 and 21.1 mW)
 
-The configurations' goals on the sustained figure are at most 240 mW at
-1.45 GHz and 255 mW at 1.55 GHz. Under the workload the memories' clock pins
-draw 8.5 mW at 1.45 GHz and 9.1 mW at 1.55 GHz (estimates), where release
-2.1's drew 39.0 mW. At idle and 1.45 GHz the top level draws 9.6 mW without
-the allowance: 4.7 mW in the clock tree up to its gates, 3.0 mW in the
-registers on the ungated clock, 0.7 mW in the gates and 1.0 mW of memory
-leakage. The eight tiles draw 0.9 mW together, their leakage alone, since
-their clock is stopped. At 1.55 GHz the top level draws 10.2 mW at idle
-(power breakdowns of the release build).
+The configurations' goals on the sustained figure are at most 240, 255 and
+270 mW at 1.45, 1.55 and 1.65 GHz. The tile's own workload run draws 4.3%
+more than release 3.0's at 1.45 and 1.55 GHz, and its leakage is 0.096 mW
+against 0.076 mW. On release 3.0's layouts the memories' clock pins drew
+8.5 mW at 1.45 GHz and 9.1 mW at 1.55 GHz under the workload (estimates), where
+release 2.1's drew 39.0 mW. At idle and 1.45 GHz release 3.0's top level
+drew 9.6 mW without the allowance: 4.7 mW in the clock tree up to its gates,
+3.0 mW in the registers on the ungated clock, 0.7 mW in the gates and 1.0 mW
+of memory leakage. The eight tiles drew 0.9 mW together, their leakage
+alone, since their clock is stopped. At 1.55 GHz the top level drew 10.2 mW
+at idle (power breakdowns of release 3.0's release build).
 
 Placement
 ---------
@@ -928,21 +1129,23 @@ only.
      -
    * - south region
      - 278 x 74.56 um
-     - 62.7% of the rows beside the macros (61.8% without the spare cells)
+     - 63.4% of the rows beside the macros (62.5% without the spare cells)
      - 62%
    * - tile, ``mma_tile``, eight
      - 278 x 15.93 um, 57 rows
-     - 69.4% (68.7% without the spare cells)
+     - 69.3% (68.5% without the spare cells)
      - 68%
    * - channel, eight
      - 2.55 um high
      -
      - at most 10 um
 
-The tile's utilization is that of its sign-off run. The south region's is
-the floorplan check's on the top's final layout, standard cells over the
-rows beside the macros and their halos, and the share without the spare
-cells is the finish stage's report of the same layout.
+Both figures are the finish stage's reports of the final layouts, standard
+cells over the rows (at the top, the rows beside the macros and their
+halos), with and without the spare cells. The tile holds 2,959.3 um2 of
+cells, and the south region 5,562.9 um2. Release 3.0's layouts were at
+69.4% (68.7%) in the tile and 62.7% (61.8%) in the south region. The tile's
+sign-off run reads 69.3% too.
 
 Spare cells
 -----------
@@ -963,7 +1166,7 @@ scan chain (the ``scan_in`` bit) and position in it, counted from
 ``scan_in``. The plan's Spare cells section gives the mix's reasons and the
 reach.
 
-.. list-table:: Spare map (``make spares-mma_tile`` and ``make spares-mma_top`` in the release build)
+.. list-table:: Spare map, release 3.0 (``make spares-mma_tile`` and ``make spares-mma_top`` in release 3.0's release build; not re-measured on release 5.0's layouts)
    :header-rows: 1
 
    * - Level and region
@@ -997,31 +1200,33 @@ reach.
      - 
      - 25.9 um
 
-The top's groups ``rRcC`` stand in row R (0 at the port strip, 3 under the
-band) and column C (0 at the west edge) of a 14 x 4 grid of areas of about
-19.9 x 17.3 um. The areas of rows 1 and 2 in columns 1, 3, 5, 11 and 13 lie
-mostly under the memories and hold under 5 um2 of cells, and those in
-columns 8 and 9, beside the register files, have no window clear of the
-memories' halos, so these 14 areas hold no group. Every logic cell of the
-tile lies within 20 um of a group (18.9 um at worst) and every one of the
-top within 30 um (25.9 um). The spare map of each level, printed by its
+Release 5.0's layouts keep the groups and their mix, 252 spare cells in the
+tile and 672 in the top (finish-stage reports of the release build). The
+top's groups ``rRcC`` stand in row R (0 at the port strip, 3 under the band)
+and column C (0 at the west edge) of a 14 x 4 grid of areas of about
+19.9 x 17.3 um. The areas of rows 1 and 2 in columns 1, 3, 5, 11 and 13 lie mostly
+under the memories and hold under 5 um2 of cells, and those in columns 8 and
+9, beside the register files, have no window clear of the memories' halos,
+so these 14 areas hold no group. Every logic cell of the tile must lie
+within 20 um of a group and every one of the top within 30 um. Release 3.0's
+worst were 18.9 and 25.9 um. The spare map of each level, printed by its
 check, also lists each spare flop's chain, position and the chain's length.
-Release 3.0 uses no spare cell, so every spare of both levels is free.
+Release 5.0 uses no spare cell, so every spare of both levels is free.
 Release 2.1 took six of the top's spares for the store pacing, which release
 3.0 has in its RTL instead.
 
-On the global route of the release build's top, 11 of the 42 groups stand
-on cells that overflow by one to three tracks. One of them, ``r3c8``, is
+On the global route of release 3.0's top, 11 of the 42 groups stood
+on cells that overflow by one to three tracks. One of them, ``r3c8``, was
 the only group within 30 um of 11 pin registers, which the rule allows. The
 other ten (``r0c2``, ``r0c3``, ``r0c5``, ``r0c7``, ``r0c8``, ``r0c9``,
-``r1c4``, ``r2c6``, ``r3c2``, ``r3c5``) are no pin register's only group, so
-the own check ``spare-overflow-mma_top`` fails. This is listed under Known
-limitations.
+``r1c4``, ``r2c6``, ``r3c2``, ``r3c5``) were no pin register's only group, so
+the own check ``spare-overflow-mma_top`` failed there. This is listed under
+Known limitations.
 
 A metal-only change starts from the release's final databases, rebuilt from
-its commit. The tile's final DEF is release 2.0's, which ``make tile-base``
-checks against the hash in the run record of the new base. The change
-follows these rules.
+its commit. ``make hash-mma_tile`` and ``make hash-mma_top`` check both
+final DEFs against the hashes in the run record's Final layouts by hash. The
+change follows these rules.
 
 * A gate is taken by moving its inputs from the tie nets to the changed nets
   and connecting its output. The other gates of its group stay tied.
@@ -1060,10 +1265,10 @@ Memories
 The SRAMs have typical views alone. Their arcs therefore carry 10% of derate
 in place of 5% at every corner, and every figure that rests on them is an
 estimate: the SRAM path slacks, the SRAMs' share of the power and the worst
-IR drop. That drop lies beside the memories, on VDD at ``_27443_`` in the
-channel between the store staging SRAM and ``u_row_e``, and on VSS at
-the register ``u_store_stage.tag[42][7]`` between the two register files
-(release sign-off runs, at both grades).
+IR drop. That drop lies beside the memories, on VDD at ``_26895_`` in the
+channel between ``u_row_w`` and the load staging SRAM, and on VSS at the
+register ``u_op_queue.input_cmd[20]`` between the two register files
+(release sign-off runs, at every grade).
 
 Each macro clock pin is driven by its own clock gate, an ICGx8DC beside the
 macro, sized for the example macros' 25 fF clock pins (Clock gates). A real
@@ -1079,31 +1284,39 @@ the pin's slew and the branch's lead over the registers checked again.
      - Check
      - 1.45 GHz
      - 1.55 GHz
-   * - ``ro_ready`` to the store staging's ``ce_in``
+     - 1.65 GHz
+   * - ``ro_ready`` to the store staging's ``we_in`` and ``ce_in``
      - setup at SS
-     - +61.2
-     - +33.7
-   * - registers to the queue's macros (``u_op_queue.pair_valid`` to ``u_row_e``'s ``wd_in``)
+     - +98.6
+     - +71.1
+     - +48.0
+   * - registers to the queue's macros (``u_op_queue.read_landing`` to ``u_col_e``'s ``we_in``)
      - setup at SS
-     - +104.5
-     - +60.0
+     - +149.8
+     - +105.3
+     - +66.2
    * - ``u_row_w`` ``rd_out`` to the queue head (``u_op_queue.g_slot``)
      - setup at SS
-     - +119.7
-     - +75.2
+     - +144.5
+     - +100.0
+     - +60.9
    * - ``ro_ready`` to the store staging's ``we_in``
      - hold at FF
-     - +28.2
-     - +28.2
-   * - registers to the queue's macros (``u_op_queue.odd_col`` to ``u_col_e``'s ``wd_in``)
+     - +26.5
+     - +26.5
+     - +26.5
+   * - registers to the queue's macros (``u_op_queue.odd_row`` to ``u_row_e``'s ``wd_in``)
      - hold at FF
-     - +15.3
-     - +15.3
+     - +18.4
+     - +18.4
+     - +18.4
 
 Because the SRAMs are clocked ahead of their registers (see Clock), the
 paths into them lose the lead in setup and gain it in hold, and the paths
 out of them gain it in setup. Every figure is the worst of sign-off's
-endpoint slacks in its class.
+endpoint slacks in its class. On release 3.0's layout the three setup
+classes gave +61.2, +104.5 and +119.7 ps at 1.45 GHz, and the two hold
+classes +28.2 and +15.3 ps.
 
 The register files are laid out and signed off with the PDK's own
 fakeregfile_128x64 abstract, unchanged. Its 210 signal pins are 24 nm long
@@ -1131,8 +1344,8 @@ sit in one library. For RTL simulation its sources are those of
    :header-rows: 1
 
    * - Item
-     - ``mma_top_l16``
-     - ``mma_top``
+     - ``mma_top_l16`` (release 4.0)
+     - ``mma_top`` (release 5.0)
    * - Outline
      - 256.4 x 205.12 um (52,593 um2)
      - 278 x 222.4 um (61,827 um2)
@@ -1150,19 +1363,19 @@ sit in one library. For RTL simulation its sources are those of
      - one, below the risers
    * - Insertion at SS, tile and top
      - 129.1 ps and 249.8 ps
-     - 133.8 ps and 250.3 ps
+     - 137.8 ps and 257.1 ps
    * - Skew at SS, tile and top
      - 22.1 ps and 22.3 ps
-     - 27.8 ps and 34.6 ps
+     - 27.6 ps and 21.6 ps
    * - Memory clock lead at SS (tree stage)
      - 35.4 to 50.4 ps, 26.0 to 39.2 ps at FF
-     - 37.7 to 56.5 ps, 27.5 to 44.7 ps at FF
-   * - Power at TT, sustained workload
+     - 34.3 to 52.9 ps, 25.0 to 42.0 ps at FF
+   * - Power at TT, sustained workload, 1.45 GHz
      - 160.3 mW with the memories' 24 mW
-     - 221.6 mW
-   * - Power at TT, idle
+     - 228.8 mW
+   * - Power at TT, idle, 1.45 GHz
      - 34.6 mW, 10.6 mW without the memories' 24 mW (7.8%)
-     - 34.5 mW, 10.5 mW (5.3%)
+     - release 3.0: 34.5 mW, 10.5 mW (5.3%)
    * - Spare groups, tile and top
      - 18 and 47 (four of them in the shared channels)
      - 18 and 42
@@ -1179,8 +1392,9 @@ stand on a strap of their rail inside it (375 of VDD's 400 and 425 of VSS's
 
 The tile pins come 120.7 ps after the clock pin, 4.2 ps later than in
 release 3.0, since each tile gate's clock pin loads the spine more than a
-riser buffer. The figures are those of the release build at 67b57da, whose final DEFs are
-the development build's byte for byte.
+riser buffer. The derivative's figures are those of release 4.0's release
+build at 67b57da, whose final DEFs are the development build's byte for
+byte. ``make signoff`` holds the derivative's final DEFs to those hashes.
 
 Known limitations
 -----------------
@@ -1205,28 +1419,32 @@ Known limitations
   arrivals that late after the tile's mean register clock. The block's
   sign-off reads these views, and the project's flat run across both levels,
   with the tiles' own netlists and parasitics, proves hold across the
-  boundary (every path at least +7.6 ps at FF at both grades, flat timing
-  runs). On the final layouts every tile input's shortest path lies at
-  least 9.2 ps above its minimum (``bc_valid`` of ``u_tile0``, tile-budget
-  run), more than the 5 ps margin that the minimums keep for skew between
-  the levels.
-* Ten of the top's 42 spare groups stand on global-route cells that
-  overflow by one to three tracks without being any pin register's only
-  group in reach (Spare cells). The detailed route is clean, and a change that
+  boundary. On release 5.0's layouts every path has at least +7.0 ps of
+  hold and +62.0 ps of setup at 1.45 GHz (flat timing run), against +7.6 ps
+  of hold on release 3.0's. On release 3.0's layouts every tile input's
+  shortest path lay at least 9.2 ps above its minimum (``bc_valid`` of
+  ``u_tile0``, tile-budget run), more than the 5 ps margin that the
+  minimums keep for skew between the levels, and this was not measured
+  again on release 5.0's layouts.
+* On release 3.0's top, ten of the 42 spare groups stood on global-route
+  cells that overflow by one to three tracks without being any pin
+  register's only group in reach (Spare cells). Release 5.0's top was not
+  checked for it again. The detailed route is clean, and a change that
   takes one of their cells may find the wiring around it crowded.
 
 Runs
 ----
 
-Release 3.0's top is a new layout. Its figures above come from the release
-build, one ``make signoff`` on a clean checkout of commit 8ff3fe1, and from
-the runs below on that build. The top's final
-DEF has the SHA-256
-``a59f78c02b37677a7fb3e89a3052e096fa1d160eb16175ef98825f6914bef716``. The
-tile is release 2.0's layout, byte for byte. The release build rebuilt it
-to release 2.0's final DEF hash and signed it off again, and its views and
-``mma_tile_clock.txt`` are those of release 2.0's hand-off run. The Row-out
-port section follows the interface note.
+Release 5.0's layouts are new at both levels. Their figures above come from
+the release build, one ``make signoff`` on a clean checkout of commit
+c5c0562 with an empty build folder, and from the runs below on that build.
+Its final DEFs have the SHA-256 hashes of the run record's Final layouts by
+hash, ``e930132c150586a3c7fd5cb58c4f7a8e76f7530578fc14e0fa033bd4d8b508c6``
+for the tile and
+``d8e4f29e17a883e597335b32f3874cbe24dcae667f3800f99f4c61aa00f58bd3`` for the
+top. Figures marked as release 3.0's come from release 3.0's layouts and
+were not measured again on the new ones. The Row-out port section follows
+the interface note.
 
 .. list-table::
    :header-rows: 1
@@ -1234,62 +1452,48 @@ port section follows the interface note.
    * - Run
      - What it is
    * - release sign-off runs
-     - The block's whole sign-off under ``mma_top`` and ``mma_top_1550`` in
-       the release build, each reading the tile's run at its grade. Both end
-       in SIGNOFF PASS, with setup at SS of +37.6 and +10.1 ps, hold of
-       +7.8 ps at FF and +23.0 ps at SS, and 221.6 and 234.9 mW of workload
-       power against the goals of 240 and 255 mW. The registers' mean
-       insertion is 250.3 ps at SS, 198.5 ps at TT and 172.4 ps at FF, and
-       the port skew 17.3 ps. Port, gate and SRAM slacks are from their
+     - The block's whole sign-off under ``mma_top``, ``mma_top_1550`` and
+       ``mma_top_1650`` in the release build, each reading the tile's run at
+       its grade. All three end in SIGNOFF PASS with 29 checks passed,
+       with setup at SS of +62.5, +35.0 and +11.9 ps, hold of +8.0 ps at FF
+       and +22.2 ps at SS, and 228.8, 242.6 and 256.9 mW of workload power
+       against the goals of 240, 255 and 270 mW. The registers' mean
+       insertion is 257.1 ps at SS, 201.8 ps at TT and 173.4 ps at FF, and
+       the port skew 12.4 ps. Port, gate and SRAM slacks are from their
        endpoint slacks in functional mode, and the block's IR drop and power
        from their reports.
    * - tile sign-off runs
-     - The tile's whole sign-off under ``mma_tile`` and ``mma_tile_1550`` in
-       the same build, both SIGNOFF PASS.
-   * - idle runs and power breakdowns
-     - ``make idle-power-mma_top`` in the own checks of the release build,
-       on the final netlists of both levels, with the release sign-off runs
-       for the sustained figures. It passes at both grades, with 10.5 and
-       11.1 mW of idle power without the allowance against 19.8 and
-       21.1 mW.
-   * - hierarchy checks
-     - ``make hierarchy-figures`` and ``hierarchy-figures-1550`` on the
-       sign-off runs of both levels, 1.949% and 2.079% against 3%.
-   * - flat timing runs
-     - ``make flat-timing`` and ``flat-timing-1550`` on the same runs, which
-       pass with +38.4 ps of setup at SS and +7.6 ps of hold at FF at
-       1.45 GHz, and +10.9 and +7.6 ps at 1.55 GHz.
-   * - tile-budget run
-     - The measurement of ``make tile-budgets`` on the release sign-off runs
-       at 1.45 GHz (implementation plan, Timing budgets), run after the
-       build.
+     - The tile's whole sign-off under ``mma_tile``, ``mma_tile_1550`` and
+       ``mma_tile_1650`` in the same build, each SIGNOFF PASS with 27
+       checks passed, with setup at SS of +38.7, +24.2 and +5.5 ps and hold
+       of +7.0 ps at FF.
+   * - tree-stage and finish-stage logs
+     - The layout logs of both levels in the release build: the chains, the
+       memories' clock lead and the tile pins' arrival from the tree stage,
+       and the cells, areas and utilization from the finish stage.
+   * - tile's Liberty views
+     - The tile's slow, typical and fast views, written by the release
+       build's abstract stage, read as the hand-off manifest reads them.
+   * - views check of the development build
+     - ``make views-mma_top``, ``views-mma_top-1550`` and
+       ``views-mma_top-1650`` on the development build, whose final DEFs
+       are the release build's. The checks at all three grades read a
+       minimum period of 571.3 ps from the block's slow view.
    * - scan-shift run
-     - ``make scan-shift-mma_top`` in the own checks, on netlists written
-       from the final DEFs of both levels, which shifts through all 38
-       chains and passes.
-   * - hand-off views and views checks
-     - The block's views in ``build/mma_top/handoff/``, written by ``make
-       handoff-mma_top`` in the release build, and the views checks of
-       ``make views-mma_top``, ``views-mma_top-1550``, ``views-mma_tile``
-       and ``views-mma_tile-1550`` in its own checks, which pass.
-   * - hand-off clock script
-     - The script of ``make handoff-mma_top`` that writes
-       ``mma_top_clock.txt``, on the release build's final database.
-   * - arrival probe
-     - One session a corner on the release build's final database with the
-       hand-off clock script's settings (an ideal edge at ``clk`` and
-       propagated clocks), run after the build, which reads the arrival at
-       the tiles' clock pins, the tiles' gate and the ``bc_valid``
-       registers, each midway between early and late.
-   * - path-class run
-     - ``make path-classes`` on the release sign-off runs, at checkout
-       a87050f, whose flow is that of 8ff3fe1.
-   * - spare map and overflow check
-     - ``make spares-mma_tile`` and ``spares-mma_top``, which pass, and
-       ``make spare-overflow-mma_top``, which fails with 11 of the 42 groups
-       on overflowing cells, 10 of them not a pin register's only group, in
-       the own checks of the release build.
-   * - release 2.0's hand-off run
-     - ``make handoff`` on release 2.0's clean build of commit d0096ff, from
-       a checkout of commit b50d0a6, which wrote the tile's views, its
-       ``mma_tile_clock.txt`` among them.
+     - ``make scan-shift-mma_tile`` and ``scan-shift-mma_top`` in the own
+       checks of the release build, on netlists written from the final DEFs
+       of both levels, which shift through all 38 chains (765 to 1,206
+       flops) and pass.
+   * - flat timing run
+     - ``make flat-timing`` in the own checks of the release build, on the
+       sign-off runs of both levels at 1.45 GHz, which passes with +62.0 ps
+       of setup and +7.0 ps of hold over its four mode and corner sessions.
+   * - release 3.0's runs
+     - Release 3.0's release build, one ``make signoff`` on a clean checkout
+       of commit 8ff3fe1, and the runs on it: the hand-off views and the
+       hand-off clock script, the arrival probe, the views checks, the idle
+       runs and power breakdowns, the flat timing runs, the tile-budget run
+       and the spare map and overflow check. Release
+       4.0's release build (a clean ``make signoff`` at 67b57da) rebuilt
+       release 3.0's final DEFs byte for byte and gave the same sign-off
+       figures, from which the comparisons with release 3.0 are taken.

@@ -266,8 +266,8 @@ Clocks
 
 The tile's insertion rose from 133.8 to 137.8 ps at SS, over the whole tree
 (the earliest and latest register clock pins both about 4 ps later). The
-tree is release 3.0's, and its registers' clock pins load it 57 fF more
-(1,515 against 1,458 fF): 587 SDFHx4 registers against 278, and more SLVT
+tree is release 3.0's, and its registers' clock pins load it 54 fF more at
+SS (1,523 against 1,469 fF): 587 SDFHx4 registers against 278, and more SLVT
 registers, whose clock pins are about 3% heavier. The top's insertion rose
 with the tiles' from 250.3 to 257.1 ps. Skew at SS is 27.6 ps in the tile
 (27.8) and 21.6 ps at the top (34.6).

@@ -60,7 +60,7 @@ pass on both designs, and so do the project's own checks OWN_CHECKS_STATUS.
 The derivative's final DEFs are release 4.0's. Open in signoff/pending:
 
 - `tile_clock_insertion`, 137.8 ps against 120 ps (release 3.0 133.8 ps). The
-  tree is release 3.0's; the registers' clock pins load it 57 fF more, with
+  tree is release 3.0's; the registers' clock pins load it 54 fF more, with
   more SDFHx4 and SLVT registers. The plan derives a floor of about 131 ps.
 - `top_clock_insertion`, 257.1 ps against 230 ps (release 3.0 250.3 ps),
   since every tile branch passes the tiles' gate and the tiles' own
