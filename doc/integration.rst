@@ -195,7 +195,7 @@ The manifests record the latest clock-to-output of each Liberty view at the
 first point of its tables, and its minimum period. Both count from the
 view's clock pin.
 
-.. list-table:: Liberty views, in ps (tile: release 5.0's release build, its views read as the manifest reads them; block: release 3.0's hand-off views, not re-measured on release 5.0's layout)
+.. list-table:: Liberty views, in ps (release 5.0's release build: the block's hand-off manifest, the tile's views read as the manifest reads them)
    :header-rows: 1
 
    * - View
@@ -210,18 +210,18 @@ view's clock pin.
      - 603.9
      - 449.8
      - 365.0
-   * - ``mma_top``, latest clock-to-output, release 3.0
-     - 492.1 (``scan_out[30]``)
-     - 372.8 (``scan_out[30]``)
-     - 308.6 (``scan_out[28]``)
-   * - ``mma_top``, minimum period, release 3.0
-     - 612.3
-     - 482.7
-     - 442.0
+   * - ``mma_top``, latest clock-to-output
+     - 492.4 (``scan_out[29]``)
+     - 377.6 (``scan_out[28]``)
+     - 318.6 (``scan_out[28]``)
+   * - ``mma_top``, minimum period
+     - 571.3
+     - 478.2
+     - 441.4
 
 Release 3.0's tile gave 266.2, 197.1 and 162.1 ps of clock-to-output and
-626.1, 456.8 and 373.7 ps of minimum period. The slow view of release 5.0's
-block gives a minimum period of 571.3 ps (Timing views).
+626.1, 456.8 and 373.7 ps of minimum period, and its block 492.1, 372.8 and
+308.6 ps and 612.3, 482.7 and 442.0 ps.
 
 Clock
 -----
@@ -281,11 +281,10 @@ release 3.0), and the tile's 27.6 ps (27.8 ps). The tile's insertion rose
 4.0 ps at SS with the heavier load of its registers' clock pins (The
 1.65 GHz grade).
 
-The table below is release 3.0's and was not measured again on release
-5.0's layouts. It gives the insertion with an ideal edge at ``clk``, which
+The table below gives the insertion with an ideal edge at ``clk``, which
 the hand-off clock script writes into ``mma_top_clock.txt``.
 
-.. list-table:: Insertion delay from ``clk`` with an ideal edge at the pin, in ps, release 3.0 (hand-off clock script on release 3.0's release build, tile pins' mean from the arrival probe)
+.. list-table:: Insertion delay from ``clk`` with an ideal edge at the pin, in ps (hand-off clock script on release 5.0's release build)
    :header-rows: 1
 
    * - Corner
@@ -293,25 +292,24 @@ the hand-off clock script writes into ``mma_top_clock.txt``.
      - Range of those registers
      - SRAM clock pins
      - Tile clock pins
-     - Tile's registers, mean
    * - SS 0.63 V 100 C
-     - 242.1
-     - 220.4 to 261.0
-     - 184.3 to 202.2
-     - 102.4 to 115.8
-     - about 236
+     - 248.2
+     - 235.8 to 257.6
+     - 196.5 to 217.3
+     - 101.9 to 114.5
    * - TT 0.70 V 25 C
-     - 193.1
-     - 173.8 to 210.6
-     - 145.5 to 161.7
-     - 81.1 to 91.5
-     - about 190
+     - 196.1
+     - 185.9 to 204.6
+     - 151.2 to 170.2
+     - 80.5 to 92.2
    * - FF 0.77 V 0 C
-     - 168.4
-     - 149.9 to 185.5
-     - 123.7 to 141.0
-     - 70.6 to 81.9
-     - about 168
+     - 169.2
+     - 160.1 to 177.9
+     - 126.1 to 145.6
+     - 69.9 to 81.9
+
+Release 3.0's gave means of 242.1, 193.1 and 168.4 ps, SRAM pins from 184.3
+to 202.2 ps at SS and tile pins from 102.4 to 115.8 ps at SS.
 
 The register columns of both tables cover the 7,153 registers of the top
 level (its 84 spare flops among them), which are the ones that face the
@@ -319,14 +317,10 @@ ports. In the table above, each register and each macro clock pin is taken
 midway between its early and late arrival, in one session a corner on the
 final database with propagated clocks. The SRAM column covers the six
 ``clk`` pins of the fakeram7_64x256 macros and the ``rclk`` and ``wclk``
-pins of the two register files, each behind its gate. The last column adds
-the tiles' own mean from their clock pin (128.4, 104.1 and 92.1 ps at SS, TT
-and FF from the tile's ``mma_tile_clock.txt``, with a sharper edge at the
-pin than the riser gives) to the tile pins' mean (107.4, 85.9 and 75.4 ps,
-taken the same way). Sign-off drives ``clk`` through a BUFx4 cell and read
-means of 250.3 and 172.4 ps at SS and FF on that layout (release 3.0's
-release sign-off run at 1.45 GHz). The difference is that cell's delay and
-slower edge.
+pins of the two register files, each behind its gate. Sign-off drives
+``clk`` through a BUFx4 cell and reads means of 257.1 and 173.4 ps at SS and
+FF (release sign-off runs). The difference is that cell's delay and slower
+edge.
 
 Clock gates
 ~~~~~~~~~~~
@@ -759,9 +753,9 @@ two slower grades is the input ``bc_row[55]``. The block's worst at every
 grade is ``ld_valid`` (Port budgets). The block's sign-off checks the tiles'
 clock pins against the tile view's 603.9 ps. Release 3.0's views gave
 626.1 ps (tile) and 612.3 ps (block), over the 1.65 GHz period. Idle power
-was not measured again on the new layouts. Release 3.0's was 34.5 and
-35.1 mW at 1.45 and 1.55 GHz, 10.5 and 11.1 mW without the memories'
-allowance (Power). Insertion and skew do not depend on the grade.
+is 10.9, 11.5 and 12.1 mW without the memories' allowance at the three
+grades, 5.3, 5.3 and 5.2% of the sustained figures less the allowance
+(Power). Insertion and skew do not depend on the grade.
 
 What changed against release 3.0:
 
@@ -1029,10 +1023,8 @@ workload, with no command or row in flight and none offered, for 1,200
 edges, each level at its own activity. The target is on the figures without
 the memories' 24 mW: idle less 24 mW at most 10% of the sustained figure less
 24 mW, at the same grade. Both are given with and without the allowance.
-Idle power was not measured again on release 5.0's layouts, and the table
-gives release 3.0's.
 
-.. list-table:: Power at TT, in mW (release 5.0: release sign-off runs; release 3.0: its release sign-off runs and idle runs)
+.. list-table:: Power at TT, in mW (release 5.0: release sign-off runs and the idle runs of the release build's own checks; release 3.0: its release sign-off runs and idle runs)
    :header-rows: 1
 
    * - Figure
@@ -1066,19 +1058,19 @@ gives release 3.0's.
      - 232.9
      - 197.6 and 210.9
    * - Idle
-     - not measured
-     - not measured
-     - not measured
+     - 34.9
+     - 35.5
+     - 36.1
      - 34.5 and 35.1
    * - Idle, without the 24 mW
-     - not measured
-     - not measured
-     - not measured
+     - 10.9
+     - 11.5
+     - 12.1
      - 10.5 and 11.1
    * - Idle less 24 mW, share of sustained less 24 mW
-     - not measured
-     - not measured
-     - not measured
+     - 5.3%, against at most 10% (20.5 mW)
+     - 5.3% (21.9 mW)
+     - 5.2% (23.3 mW)
      - 5.3% and 5.3%, against at most 10% (19.8 and 21.1 mW)
 
 The configurations' goals on the sustained figure are at most 240, 255 and
@@ -1086,12 +1078,14 @@ The configurations' goals on the sustained figure are at most 240, 255 and
 more than release 3.0's at 1.45 and 1.55 GHz, and its leakage is 0.096 mW
 against 0.076 mW. On release 3.0's layouts the memories' clock pins drew
 8.5 mW at 1.45 GHz and 9.1 mW at 1.55 GHz under the workload (estimates), where
-release 2.1's drew 39.0 mW. At idle and 1.45 GHz release 3.0's top level
-drew 9.6 mW without the allowance: 4.7 mW in the clock tree up to its gates,
-3.0 mW in the registers on the ungated clock, 0.7 mW in the gates and 1.0 mW
-of memory leakage. The eight tiles drew 0.9 mW together, their leakage
-alone, since their clock is stopped. At 1.55 GHz the top level drew 10.2 mW
-at idle (power breakdowns of release 3.0's release build).
+release 2.1's drew 39.0 mW. At idle and 1.45 GHz release 5.0's top level
+draws 9.8 mW without the allowance: 5.0 mW in the clock tree up to its gates,
+3.0 mW in the registers on the ungated clock, 0.6 mW in the gates and 1.0 mW
+of memory leakage. The eight tiles draw 1.1 mW together, their leakage
+alone, since their clock is stopped (0.9 mW on release 3.0's tiles, with
+less SLVT). At 1.55 and 1.65 GHz the top level draws 10.4 and 11.0 mW at
+idle (power breakdowns of the release build; release 3.0's top level drew
+9.6 and 10.2 mW at 1.45 and 1.55 GHz).
 
 Placement
 ---------
@@ -1215,13 +1209,13 @@ Release 5.0 uses no spare cell, so every spare of both levels is free.
 Release 2.1 took six of the top's spares for the store pacing, which release
 3.0 has in its RTL instead.
 
-On the global route of release 3.0's top, 11 of the 42 groups stood
-on cells that overflow by one to three tracks. One of them, ``r3c8``, was
-the only group within 30 um of 11 pin registers, which the rule allows. The
-other ten (``r0c2``, ``r0c3``, ``r0c5``, ``r0c7``, ``r0c8``, ``r0c9``,
-``r1c4``, ``r2c6``, ``r3c2``, ``r3c5``) were no pin register's only group, so
-the own check ``spare-overflow-mma_top`` failed there. This is listed under
-Known limitations.
+On the global route of release 5.0's top, 8 of the 42 groups stand on
+cells past the router's adjusted capacity (own check
+``spare-overflow-mma_top`` of the release build). One of them is the only
+group within 30 um of some pin registers, which the rule allows. The other
+seven (``r0c2``, ``r0c7``, ``r1c4``, ``r2c6``, ``r2c7``, ``r3c2``, ``r3c8``)
+are no pin register's only group, so the check fails there; release 3.0's
+top had 11 and ten. This is listed under Known limitations.
 
 A metal-only change starts from the release's final databases, rebuilt from
 its commit. ``make hash-mma_tile`` and ``make hash-mma_top`` check both
@@ -1375,7 +1369,7 @@ sit in one library. For RTL simulation its sources are those of
      - 228.8 mW
    * - Power at TT, idle, 1.45 GHz
      - 34.6 mW, 10.6 mW without the memories' 24 mW (7.8%)
-     - release 3.0: 34.5 mW, 10.5 mW (5.3%)
+     - 34.9 mW, 10.9 mW (5.3%)
    * - Spare groups, tile and top
      - 18 and 47 (four of them in the shared channels)
      - 18 and 42
@@ -1420,17 +1414,18 @@ Known limitations
   sign-off reads these views, and the project's flat run across both levels,
   with the tiles' own netlists and parasitics, proves hold across the
   boundary. On release 5.0's layouts every path has at least +7.0 ps of
-  hold and +62.0 ps of setup at 1.45 GHz (flat timing run), against +7.6 ps
-  of hold on release 3.0's. On release 3.0's layouts every tile input's
+  hold, and +62.0, +34.5 and +5.5 ps of setup at 1.45, 1.55 and 1.65 GHz
+  (flat timing runs), against +7.6 ps of hold on release 3.0's. On release 3.0's layouts every tile input's
   shortest path lay at least 9.2 ps above its minimum (``bc_valid`` of
   ``u_tile0``, tile-budget run), more than the 5 ps margin that the
   minimums keep for skew between the levels, and this was not measured
   again on release 5.0's layouts.
-* On release 3.0's top, ten of the 42 spare groups stood on global-route
-  cells that overflow by one to three tracks without being any pin
-  register's only group in reach (Spare cells). Release 5.0's top was not
-  checked for it again. The detailed route is clean, and a change that
-  takes one of their cells may find the wiring around it crowded.
+* On release 5.0's top, 8 of the 42 spare groups stand on global-route
+  cells past the router's adjusted capacity, seven of them not any pin
+  register's only group in reach (r0c2, r0c7, r1c4, r2c6, r2c7, r3c2 and
+  r3c8; own spare-overflow check of the release build; release 3.0: 11 and
+  ten). The detailed route is clean, and a change that takes one of their
+  cells may find the wiring around it crowded.
 
 Runs
 ----
@@ -1474,20 +1469,29 @@ the interface note.
    * - tile's Liberty views
      - The tile's slow, typical and fast views, written by the release
        build's abstract stage, read as the hand-off manifest reads them.
-   * - views check of the development build
-     - ``make views-mma_top``, ``views-mma_top-1550`` and
-       ``views-mma_top-1650`` on the development build, whose final DEFs
-       are the release build's. The checks at all three grades read a
-       minimum period of 571.3 ps from the block's slow view.
+   * - views checks
+     - ``make views-mma_tile``, ``views-mma_top`` and their ``-1550`` and
+       ``-1650`` runs in the own checks of the release build, which pass
+       and read minimum periods of 603.9 ps (tile) and 571.3 ps (block)
+       from the slow views.
+   * - idle runs and power breakdowns
+     - ``make idle-power-mma_top`` in the own checks of the release build,
+       at 1.45, 1.55 and 1.65 GHz, which pass at 5.3, 5.3 and 5.2%.
+   * - spare map and overflow check
+     - ``make spares-mma_tile``, ``spares-mma_top`` and
+       ``spare-overflow-mma_top`` in the own checks of the release build:
+       18 and 42 groups, none used, and 8 groups on overflowing cells, a
+       pending failure.
    * - scan-shift run
      - ``make scan-shift-mma_tile`` and ``scan-shift-mma_top`` in the own
        checks of the release build, on netlists written from the final DEFs
        of both levels, which shift through all 38 chains (765 to 1,206
        flops) and pass.
-   * - flat timing run
-     - ``make flat-timing`` in the own checks of the release build, on the
-       sign-off runs of both levels at 1.45 GHz, which passes with +62.0 ps
-       of setup and +7.0 ps of hold over its four mode and corner sessions.
+   * - flat timing runs
+     - ``make flat-timing``, ``flat-timing-1550`` and ``flat-timing-1650``
+       in the own checks of the release build, on the sign-off runs of both
+       levels at each grade, which pass with +62.0, +34.5 and +5.5 ps of
+       setup and +7.0 ps of hold over their four mode and corner sessions.
    * - release 3.0's runs
      - Release 3.0's release build, one ``make signoff`` on a clean checkout
        of commit 8ff3fe1, and the runs on it: the hand-off views and the

@@ -25,7 +25,7 @@ RTL to GDS and ran the eight configurations, the derivative's DEF hashes and
 the own checks. All eight configurations gave SIGNOFF PASS there
 (``mma_tile``, ``mma_tile_1550`` and ``mma_tile_1650`` 27 passed,
 ``mma_top``, ``mma_top_1550`` and ``mma_top_1650`` 29, ``mma_tile_l16`` 27,
-``mma_top_l16`` MMA_TOP_L16_PASSED). RELEASE_BUILD_OWN_CHECKS
+``mma_top_l16`` 29). RELEASE_BUILD_OWN_CHECKS
 
 The final DEFs of the new layouts are the same in the development build and
 the release build, and in CI on a clean clone: tile e930132c..., top
@@ -42,7 +42,7 @@ Figures
      - Release 5.0, 1.45 / 1.55 / 1.65 GHz
      - Release 3.0, 1.45 / 1.55 GHz
    * - Setup, tile
-     - +38.6 / +24.2 / +5.5 ps
+     - +38.7 / +24.2 / +5.5 ps
      - +47.4 / +23.3 ps (-15.8 ps at 1.65 GHz)
    * - Setup, top
      - +62.5 / +35.0 / +11.9 ps
@@ -124,7 +124,9 @@ Open
 
 * ``tile_clock_insertion``: 137.8 ps against 120 ps (release 3.0 133.8 ps).
 * ``top_clock_insertion``: 257.1 ps against 230 ps (release 3.0 250.3 ps).
-* ``spare_overflow``: SPARE_OVERFLOW_RELEASE
+* ``spare_overflow``: 8 of the top's 42 spare groups stand on global-route
+  cells past the adjusted capacity, seven of them not a pin register's only
+  group within 30 um (release 3.0: 11 and ten); the detailed route is clean.
 * The derivative's ``top_clock_insertion_l16`` and ``spare_overflow_l16``
   stay as in release 4.0.
 

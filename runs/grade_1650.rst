@@ -291,7 +291,7 @@ development build's.
      - IR drop
    * - ``mma_tile``
      - PASS, 27
-     - +38.6
+     - +38.7
      - +20.7 / +7.0
      - 20.8
      - 0.30%

@@ -32,11 +32,11 @@ commit c5c0562 with an empty build folder.
 
 | Target | Release 5.0, 1.45 / 1.55 / 1.65 GHz | 16-lane derivative, 1.45 GHz |
 |---|---|---|
-| Setup slack at SS, >= 0 | tile +38.6 / +24.2 / +5.5 ps, top +62.5 / +35.0 / +11.9 ps | tile +57.5 ps, top +54.8 ps |
+| Setup slack at SS, >= 0 | tile +38.7 / +24.2 / +5.5 ps, top +62.5 / +35.0 / +11.9 ps | tile +57.5 ps, top +54.8 ps |
 | Hold slack at SS and FF, >= 0 | tile +20.7 and +7.0 ps, top +22.2 and +8.0 ps | tile +17.4 and +7.9 ps, top +22.6 and +7.1 ps |
 | Slow views' minimum period, within every signed-off period | tile 603.9 ps, top 571.3 ps | tile 621.2 ps, top 602.7 ps |
 | Sustained power at TT, top, at most 240 / 255 / 270 mW | 228.8 / 242.6 / 256.9 mW | 160.3 mW |
-| Idle power at TT less the memories' 24 mW, at most 10% of the sustained figure less 24 mW | IDLE_FIGURES | 10.6 mW, 7.8% |
+| Idle power at TT less the memories' 24 mW, at most 10% of the sustained figure less 24 mW | 10.9 / 11.5 / 12.1 mW, 5.3 / 5.3 / 5.2% | 10.6 mW, 7.8% |
 | Static IR drop, worst rail, 0.5% tile, 2.5% top, 3% in all | tile 0.30 / 0.32 / 0.34%, top 1.62 / 1.73 / 1.84%, in all 1.92 / 2.05 / 2.18% | tile 0.44%, top 1.24%, in all 1.68% |
 | SLVT share of the cells, at most 32% | tile 32.0%, top 10.0% (release 3.0 25.3% and 9.9%) | as release 4.0 |
 | Clock insertion at SS, tile 120 ps, top 230 ps | tile 137.8 ps, top 257.1 ps (both open) | tile 129.1 ps (target 130 ps, met), top 249.8 ps (target 240 ps, open) |
@@ -65,7 +65,9 @@ The derivative's final DEFs are release 4.0's. Open in signoff/pending:
 - `top_clock_insertion`, 257.1 ps against 230 ps (release 3.0 250.3 ps),
   since every tile branch passes the tiles' gate and the tiles' own
   insertion rose with it.
-- `spare_overflow`, SPARE_OVERFLOW_README
+- `spare_overflow`, 8 of the top's 42 spare groups on global-route cells past
+  the router's adjusted capacity, seven of them not a pin register's only group
+  within 30 um (release 3.0: 11 and ten). The detailed route is clean.
 - `top_clock_insertion_l16`, the derivative's top at 249.8 ps against its
   target of 240 ps.
 - `spare_overflow_l16`, 8 of the derivative top's 47 spare groups on such
