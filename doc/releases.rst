@@ -25,7 +25,17 @@ RTL to GDS and ran the eight configurations, the derivative's DEF hashes and
 the own checks. All eight configurations gave SIGNOFF PASS there
 (``mma_tile``, ``mma_tile_1550`` and ``mma_tile_1650`` 27 passed,
 ``mma_top``, ``mma_top_1550`` and ``mma_top_1650`` 29, ``mma_tile_l16`` 27,
-``mma_top_l16`` 29). RELEASE_BUILD_OWN_CHECKS
+``mma_top_l16`` 29), the derivative's final DEFs matched release 4.0's, and
+the own checks passed but ``spare-overflow-mma_top`` (8 of 42 groups) and
+``spare-overflow-mma_top_l16`` (8 of 47), which are pending; ``make
+signoff`` therefore ended non-zero after them, as in earlier releases. The
+own checks of the new layouts: scan shift through all 38 chains (765 to
+1,206 flops), four-state reset, flat timing +62.0, +34.5 and +5.5 ps setup
+and +7.0 ps hold at the three grades, summed drop 1.92, 2.05 and 2.18%,
+views within 0.8 ps (slow views' minimum periods 603.9 and 571.3 ps), spare
+maps of 18 and 42 groups, the load-guard and clock-gate proofs with their
+bad inputs, and idle power 10.9, 11.5 and 12.1 mW without the memories'
+allowance (5.3, 5.3 and 5.2%). RELEASE_RUNS_NOTE
 
 The final DEFs of the new layouts are the same in the development build and
 the release build, and in CI on a clean clone: tile e930132c..., top

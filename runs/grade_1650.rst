@@ -202,8 +202,9 @@ flow's count at that stage.
 A change to the strap width or to the placement's repair moved the placed
 area by up to 40 um2 in either direction, more than the band's room, so we
 judged each idea on the routed tile and sign-off's slack, not at placement.
-The layouts come out the same at 6, 7 and 8 threads (trials K and the final
-tile at 8 threads gave the same placement).
+Trials at 6 and 7 threads gave the same figures at every stage as the same
+settings at 8 threads (K against its rerun at 8, L5 against N's placement);
+whole DEFs were compared only at 8 threads.
 
 Area and SLVT ledger
 --------------------
@@ -272,6 +273,31 @@ registers, whose clock pins are about 3% heavier. The top's insertion rose
 with the tiles' from 250.3 to 257.1 ps. Skew at SS is 27.6 ps in the tile
 (27.8) and 21.6 ps at the top (34.6).
 
+.. list-table:: Hold cells and memory leads, release build against release 3.0's (``scripts/hold_classes.py`` on the final DEFs; leads from the tree stage's log)
+   :header-rows: 1
+
+   * - Figure
+     - Release 5.0
+     - Release 3.0
+   * - hold cells, tile
+     - 200 (17.0 um2)
+     - 207 (17.5 um2)
+   * - hold cells, top
+     - 3,462 (289.9 um2)
+     - 2,945 (250.3 um2)
+   * - of which on chains that end at a memory pin (pins)
+     - 14 (12)
+     - 7 (6)
+   * - memory clock leads at SS and FF
+     - 34.3 to 52.9 ps, 25.0 to 42.0 ps
+     - 37.7 to 56.5 ps, 27.5 to 44.7 ps
+
+The top's hold cells rose by 517 (39.6 um2 of the 61.6 um2 that the top grew): 227 more
+on chains that end at flop data inputs and 297 more at other gate inputs.
+Why was not traced. The memory pins took 14, and the derivative's record
+shows that such cells at memory pins can be padding of ends that met the
+margin; this was not checked on the new top.
+
 Sign-off
 --------
 
@@ -329,6 +355,21 @@ development build's.
 The tile's leakage at TT is 0.096 mW against release 3.0's 0.076 mW, the
 cost of SLVT at 32.0% against 25.3%; the top's is 1.12 mW in both.
 
+The own checks in the same ``make signoff`` passed but the two
+spare-overflow checks. On the new layouts: scan shift through all 38 chains
+(765 to 1,206 flops); four-state reset; flat timing +62.0, +34.5 and
++5.5 ps of setup and +7.0 ps of hold at the three grades; summed drop
+1.919, 2.046 and 2.179%; views within 0.8 ps of each level's own timing,
+with slow views' minimum periods of 603.9 ps (tile) and 571.3 ps (top) at
+every grade; spare maps of 18 and 42 groups, none used; the load-guard and
+clock-gate proofs, the tiles' gate closing within six edges; idle power
+10.9, 11.5 and 12.1 mW without the memories' allowance, 5.3, 5.3 and 5.2%
+of the sustained figures less the allowance. ``spare-overflow-mma_top``
+fails with 8 of 42 groups on global-route cells past the adjusted capacity,
+seven of them (``r0c2``, ``r0c7``, ``r1c4``, ``r2c6``, ``r2c7``, ``r3c2``,
+``r3c8``) not a pin register's only group; release 3.0 had 11 and ten. It
+stays pending. The derivative's checks gave its release 4.0 figures again.
+
 Path classes at 1.65 GHz
 ------------------------
 
@@ -378,3 +419,25 @@ found by query). Before is release 3.0's layouts timed at 606.0 ps, above.
    * - top, output ports
      - +20.8
      - +35.9
+
+What failed or went unchecked
+-----------------------------
+
+* The tile trials were judged by the flow's figures and by sign-off's
+  timing group (with its power and ir groups where named), not by whole
+  sign-off runs; only the final layouts had whole runs.
+* The plan's RTL changes for the top, the ``ro_ready`` decision prepared a
+  cycle ahead and the input gates' enables built from the pins, were not
+  made, since the top's layout at the grade closed both classes (+23.5 and
+  +11.9 ps).
+* Which register path sets each level's view now, and by how much the view
+  and sta differ on it, was not read; both views are within 606.0 ps.
+* The tile's clock tree was not retuned for the heavier register clock
+  pins, so its insertion rose by 4 ps and stays open against 120 ps.
+* The loop's registers were not placed for the loop; the loop closed at
+  +11.3 ps without it.
+* A first CI run on a clean clone of 1305acf failed one step, the tile's
+  equivalence from the RTL straight to the layout's netlist (INCONCLUSIVE,
+  no relation between the registers found); the check now goes through
+  the synthesized netlist, and CI on a clean clone of 34466e3 gave 42
+  passed, 0 failed.

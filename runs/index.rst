@@ -541,6 +541,16 @@ routed.
      - 0
      - 5,563
      - `grade_1650`_
+   * - release build of release 5.0
+     - all four levels
+     - clean ``make signoff`` at c5c0562, all eight configurations SIGNOFF PASS, own checks pass but the two spare-overflow checks; then ``--release`` PASS on each; 228.8 / 242.6 / 256.9 mW, idle 10.9 / 11.5 / 12.1 mW
+     - +5.5 tile, +11.9 top (1.65 GHz)
+     - 0
+     - +7.0 tile, +8.0 top (FF)
+     - 8 and 8 spare groups on cells past the adjusted capacity
+     - 0
+     - 2,959 tile, 5,563 top
+     - `grade_1650`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_place: tile_place.rst

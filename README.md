@@ -56,7 +56,8 @@ Both designs give SIGNOFF PASS under all eight configurations, the 32-lane
 block's six and the derivative's two, in both modes at SS, TT and FF, in one
 `make signoff` and in `signoff run --release` on each (RELEASE_RUNS). The
 benches, proofs, equivalence, four-state reset check and scan-shift simulation
-pass on both designs, and so do the project's own checks OWN_CHECKS_STATUS.
+pass on both designs, and so do the project's own checks but the two
+spare-overflow checks.
 The derivative's final DEFs are release 4.0's. Open in signoff/pending:
 
 - `tile_clock_insertion`, 137.8 ps against 120 ps (release 3.0 133.8 ps). The
