@@ -35,7 +35,14 @@ and +7.0 ps hold at the three grades, summed drop 1.92, 2.05 and 2.18%,
 views within 0.8 ps (slow views' minimum periods 603.9 and 571.3 ps), spare
 maps of 18 and 42 groups, the load-guard and clock-gate proofs with their
 bad inputs, and idle power 10.9, 11.5 and 12.1 mW without the memories'
-allowance (5.3, 5.3 and 5.2%). RELEASE_RUNS_NOTE
+allowance (5.3, 5.3 and 5.2%).
+
+``signoff run --release`` on each configuration, each with its own
+``--out``, ran on the same build from a clean checkout of 34466e3, which
+adds to c5c0562 only documents, the layout pictures, the recorded figures
+and the equivalence check of CI: SIGNOFF PASS with 28, 28, 28, 30, 30, 30,
+28 and 30 checks passed. ``make handoff`` on that checkout wrote the views
+of all four levels, with manifests that name commit 34466e3. CI_NOTE
 
 The final DEFs of the new layouts are the same in the development build and
 the release build, and in CI on a clean clone: tile e930132c..., top

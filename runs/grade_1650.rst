@@ -304,7 +304,10 @@ Sign-off
 ``make signoff`` on a clean checkout of c5c0562 with an empty build folder
 (release build) gave SIGNOFF PASS under all six configurations of the
 32-lane block and both of the derivative's. Its final DEFs equal the
-development build's.
+development build's. ``signoff run --release`` on each configuration, each
+with its own ``--out``, on the same build from a clean checkout of 34466e3
+gave SIGNOFF PASS with 28, 28, 28, 30, 30, 30, 28 and 30 checks passed
+(runs/release.txt).
 
 .. list-table:: Release build, sign-off figures
    :header-rows: 1

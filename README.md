@@ -54,7 +54,8 @@ record [The 1.65 GHz grade on new layouts](runs/grade_1650.rst).
 
 Both designs give SIGNOFF PASS under all eight configurations, the 32-lane
 block's six and the derivative's two, in both modes at SS, TT and FF, in one
-`make signoff` and in `signoff run --release` on each (RELEASE_RUNS). The
+`make signoff` and in `signoff run --release` on each (28, 28, 28, 30, 30, 30,
+28 and 30 checks passed). The
 benches, proofs, equivalence, four-state reset check and scan-shift simulation
 pass on both designs, and so do the project's own checks but the two
 spare-overflow checks.
