@@ -42,7 +42,14 @@ allowance (5.3, 5.3 and 5.2%).
 adds to c5c0562 only documents, the layout pictures, the recorded figures
 and the equivalence check of CI: SIGNOFF PASS with 28, 28, 28, 30, 30, 30,
 28 and 30 checks passed. ``make handoff`` on that checkout wrote the views
-of all four levels, with manifests that name commit 34466e3. CI_NOTE
+of all four levels, with manifests that name commit 34466e3. ``.ci/run``
+on a clean clone of dbe6897 with an empty home folder gave 42 passed, 0
+failed, in 1,310 s (about 22 minutes), beside the last release run for
+its first 16 minutes; ``make ci`` on a clean clone of 34466e3 gave the
+same count in about 36 minutes beside the release runs and the own checks.
+A first run on a clean clone of 1305acf failed one step, the tile's
+equivalence (What failed on the way). Later commits change only
+documents.
 
 The final DEFs of the new layouts are the same in the development build and
 the release build, and in CI on a clean clone: tile e930132c..., top

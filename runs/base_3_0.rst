@@ -13,3 +13,7 @@ derivative's settings (derivative commit 77c8fb0):
 
 * ``mma_tile``: ``2f78f420b6438ad6ed82bf384faafdfcaf9ece7001c737f7af9df4d3c7006bf8``
 * ``mma_top``: ``a59f78c02b37677a7fb3e89a3052e096fa1d160eb16175ef98825f6914bef716``
+
+Release 5.0 replaced both levels' layouts and these two targets; its final
+DEFs, and the derivative's, are held by ``make hash-LEVEL`` (Final layouts by
+hash). Release 3.0's layouts are built from its own commit.
