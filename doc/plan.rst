@@ -1806,8 +1806,10 @@ Power
 
 Sustained power scales with frequency: about 249 mW at 1.65 GHz from
 release 3.0's figures, and more with the upsizing, against the 270 mW goal.
-The tile's SLVT share costs leakage (figures in the sign-off section of the
-run record).
+The release build drew 228.8, 242.6 and 256.9 mW at the three grades
+against 240, 255 and 270 mW, and idles at 5.3, 5.3 and 5.2% of them less
+the memories' allowance. The tile's SLVT at 32.0% raises its leakage at TT
+from 0.076 to 0.096 mW, 0.16 mW over the block.
 
 Clocks
 ~~~~~~
