@@ -154,7 +154,7 @@ set top(clock_leaf_size) 32
 set top(clock_leaf_bands) 4
 set top(clock_leaf_buffer) BUFx12f_ASAP7_75t_SL
 set top(clock_leaf_gate) ICGx8DC_ASAP7_75t_SL
-# Gates whose enable comes from an input pin: the enable is a port's, 259 ps
+# Gates whose enable comes from an input pin: the enable is a port's, 243 ps
 # late at the grade, and each copy needs it about 70 ps ahead of its clock.
 set top(input_gates) {u_op_queue.u_input_gate.u_icg u_load_stage.u_input_gate.u_icg}
 set top(enable_fanout) 6
