@@ -600,8 +600,8 @@ note's rules in a cycle model of their own, 3,000 random runs.
      - sign-off's equiv and rtl checks of the change, and the bench
    * - L3
      - A read turn depends on a LOAD's issue edge, which no port shows and
-       which the queue path leaves open by an edge or two, so ``ld_ready``
-       cannot be predicted after every edge from the ports.
+       which the load staging leaves open by up to three edges, so
+       ``ld_ready`` cannot be predicted after every edge from the ports.
      - medium
      - The note says how a bench judges it. It replays the staging where
        every LOAD's issue edge is pinned (by a STORE of the loaded row), and

@@ -184,7 +184,7 @@ ZERO
 
 Mask bit ``k`` writes zero to every row of ZAk.D, that is every ZA row ``r``
 with ``r mod 8 = k``. A mask of all ones clears the whole array. A mask of
-zero does nothing.
+zero writes nothing.
 
 LOAD
 ~~~~
@@ -222,15 +222,15 @@ The vector holds eight 32-bit words, word ``w`` in bits ``32w+31`` to ``32w``.
    * - 4
      - STATUS commands counted
    * - 5
-     - configuration register CTRL, upper bits zero
+     - CTRL in bits 1 and 0, bits 31 to 2 zero
    * - 6
      - multiplier lanes per tile (32 or 16)
    * - 7
      - block identifier, ``0x4D4D4131``
 
-Each counter counts the commands of its opcode that are ahead of the STATUS,
-from the last reset or counter clear, while CTRL bit 1 is set. A STATUS is not
-counted in its own vector. Counters wrap at 32 bits.
+Each counter counts the commands of its opcode, whatever their fields, that
+are ahead of the STATUS, from the last reset or counter clear, while CTRL bit 1
+is set. A STATUS is not counted in its own vector. Counters wrap at 32 bits.
 
 CFG
 ~~~
@@ -243,7 +243,8 @@ CFG
      - Effect of a write
    * - 0
      - CTRL
-     - bit 0 clock-gate override, bit 1 counter enable; reset value 2
+     - bit 0 clock-gate override, bit 1 counter enable; data bits 15 to 2 are
+       ignored; reset value 2
    * - 1
      - CLEAR
      - every counter is set to zero; the data are ignored
@@ -364,7 +365,7 @@ command ahead of it, with these exceptions:
 * While the store staging holds rows, a STORE or STATUS issues only at an
   edge that the pacing toggle allows, so it and the commands behind it can
   wait one edge more (see Store staging).
-* The queue SRAM path can add an edge or two when the queue is not empty.
+* The queue SRAM path adds no edge.
 
 A STORE or STATUS row can first be taken at the eighth edge after its issue
 edge, or later if rows ahead of it are still waiting on the row-out
@@ -446,8 +447,9 @@ Releases 1.3 and earlier differ only in having no read turn, so a LOAD whose
 row was in the SRAM waited there until the load stream paused or the staging
 held 64 rows.
 
-The rows counted here are those in the SRAM alone, not the rows held in the
-staging. A LOAD's issue edge shows at the ports only through its effects, a
+The read turn's condition counts the rows in the SRAM alone. The 64-row rule
+counts every row received and not yet taken by a LOAD, wherever it is held.
+A LOAD's issue edge shows at the ports only through its effects, a
 STORE of the loaded row for example, so a testbench replays the staging by
 these rules where it can pin every LOAD's issue edge, and elsewhere checks
 that a low below the 64-row rule lasts one edge and follows an edge at
@@ -510,9 +512,8 @@ longest as ``FIGURE store_wait_max``, which sign-off reads as
 ``bench_store_wait_max``.
 
 The issue edge is not seen at the ports. It is at least one edge after the
-command is accepted, an edge or two later when the entry passes through the
-queue SRAM, and later again under the rules of Throughput and latency. A row
-that goes straight to the row-out registers shows its issue edge exactly,
+command is accepted, or later under the rules of Throughput and latency. A
+row that goes straight to the row-out registers shows its issue edge exactly,
 since ``ro_valid`` is high after its arrival edge. A testbench that cannot
 pin an issue edge counts with the earliest that these rules allow. That can only
 add waits, so the figure it measures is never below the true one.

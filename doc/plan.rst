@@ -500,7 +500,7 @@ did not list; the final layouts give every pin.
      - +39.5
      - +32.4
      - 30
-     - 30
+     - 25 (from release 1.3)
    * - ``scan_in``
      - +20.6
      - +21.4
@@ -540,8 +540,8 @@ layouts, which the eco stage's balance holds within half a delay step. The
 outputs keep zero, since their minimum is the top's hold requirement at the
 pin. On the release 1.2 layouts (``make tile-budgets``) every input's
 shortest path lies above its minimum, by 6.9 ps on ``rst_n`` and 5.9 ps on
-``bc_col`` but by only 2.4 ps on ``scan_en``, which now falls inside the
-margin. The flat run across both levels, which times every tile pin at FF,
+``bc_col`` but by only 2.4 ps on ``scan_en``, whose minimum is therefore
+25 ps. The flat run across both levels, which times every tile pin at FF,
 passes hold at +6.9 ps at both grades.
 
 On the release 1.0 layouts each input minimum kept 14 ps of the shortest

@@ -43,7 +43,7 @@ commit c5c0562 with an empty build folder.
 | Utilization on the final layout, 68% tile, 62% top | tile 69.3%, top 63.4% of the south region's rows | tile 67.6%, top 62.7% |
 | Die area, 4,000 to 4,450 and 56,000 to 62,000 um2 (derivative 2,700 to 3,450 and 45,000 to 55,000 um2) | tile 4,428 um2, top 61,827 um2 | tile 3,323 um2, top 52,593 um2 |
 | INT8 and INT16 MACs a cycle on the sustained workload, 8 x lanes and lanes | 256 and 32 | 128 and 16 |
-| LOAD wait under a load stream, at most 3 edges, and row-out wait with rows held, at most 10 edges | 2 and 10 edges | 2 and 10 edges |
+| LOAD wait, at most 3 edges, and row-out wait with rows held, at most 10 edges | 2 edges in the testbench's load stream (the interface note's rules allow 3), 10 in its store stream | the same |
 
 The SRAMs' Liberty is typical only, so the top's SRAM paths, memory power (3 mW
 a memory) and IR drop are estimates. Release 3.0's figures and the trials that
